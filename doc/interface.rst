@@ -12,33 +12,33 @@ Ports
 
 The ports are listed in pin order, west to east along the south edge.
 
-================== ===== ===== ========== ==================================================
-Port               Dir   Width Clock      Meaning
-================== ===== ===== ========== ==================================================
-``tone_valid``     in    1     clk        beat offered
-``tone_ready``     out   1     clk        beat taken when both are high
-``tone_data``      in    96    clk        stream or row s at bits 24s+23 to 24s (I low, Q high)
-``tone_train``     in    1     clk        the beat is a channel column of a training field
-``tone_first``     in    1     clk        first beat of a field or symbol
-``tone_last``      in    1     clk        last beat of a field or symbol
-``clk``            in    1               core clock, 1,120 MHz
-``rst_n``          in    1     async      core reset, active low
-``dec_valid``      out   1     clk        decisions offered
-``dec_ready``      in    1     clk        decisions taken when both are high
-``dec_data``       out   80    clk        index of stream s at 12s+11 to 12s, gain at 48+8s+7 to 48+8s
-``dec_last``       out   1     clk        decisions of the last tone of a symbol
-``ring_clk``       in    1               ring clock, 100 MHz, asynchronous to ``clk``
-``ring_rst_n``     in    1     async      ring reset, active low
-``ring_in``        in    8     ring_clk   ring byte from the previous node
-``ring_in_frame``  in    1     ring_clk   marks byte 0 of a frame
-``ring_out``       out   8     ring_clk   ring byte to the next node
-``ring_out_frame`` out   1     ring_clk   marks byte 0 of a frame
-``ring_node_id``   in    4     ring_clk   strap, this node's ring address
-``scan_en``        in    1               scan shift enable, 0 in functional mode
-``test_mode``      in    1               test mode, 0 in functional mode
-``scan_in``        in    16              chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
-``scan_out``       out   16              chain outputs
-================== ===== ===== ========== ==================================================
+================== === ===== ======== ============================================================
+Port               Dir Width Domain   Meaning
+================== === ===== ======== ============================================================
+``tone_valid``     in  1     clk      beat offered
+``tone_ready``     out 1     clk      beat taken when both are high
+``tone_data``      in  96    clk      stream or row s at bits 24s+23 to 24s (I low, Q high)
+``tone_train``     in  1     clk      the beat is a channel column of a training field
+``tone_first``     in  1     clk      first beat of a field or symbol
+``tone_last``      in  1     clk      last beat of a field or symbol
+``clk``            in  1     clk      core clock, 1,120 MHz
+``rst_n``          in  1     async    core reset, active low
+``dec_valid``      out 1     clk      decisions offered
+``dec_ready``      in  1     clk      decisions taken when both are high
+``dec_data``       out 80    clk      index of stream s at 12s+11 to 12s, gain at 48+8s+7 to 48+8s
+``dec_last``       out 1     clk      decisions of the last tone of a symbol
+``ring_clk``       in  1     ring_clk ring clock, 100 MHz, asynchronous to ``clk``
+``ring_rst_n``     in  1     async    ring reset, active low
+``ring_in``        in  8     ring_clk ring byte from the previous node
+``ring_in_frame``  in  1     ring_clk marks byte 0 of a frame
+``ring_out``       out 8     ring_clk ring byte to the next node
+``ring_out_frame`` out 1     ring_clk marks byte 0 of a frame
+``ring_node_id``   in  4     static   strap, this node's ring address
+``scan_en``        in  1     static   scan shift enable, 0 in functional mode
+``test_mode``      in  1     static   test mode, 0 in functional mode
+``scan_in``        in  16    both     chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``
+``scan_out``       out 16    both     chain outputs
+================== === ===== ======== ============================================================
 
 Within ``tone_data`` each 12-bit field is a two's complement sample, I in the lower half of its 24
 bits and Q in the upper half. ``dec_data`` carries, for stream s from 0 to 3, a 12-bit symbol index

@@ -1,0 +1,324 @@
+mdet plan
+=========
+
+mdet is a four-stream MIMO detector for one 80 MHz segment of a 320 MHz Wi-Fi 7 channel. The
+access-point SoC carries four of them. During the training fields mdet takes the channel of every
+tone, computes a sorted QR decomposition with CORDIC Givens rotations, and stores R and the record of
+the rotations. On each data tone it replays the rotations on the received vector, runs a
+layer-dependent K-best search with on-demand expansion over four layers, and returns four hard
+decisions and four stream gains. A channel tracker refreshes a quarter of the stored channels every
+symbol from the decisions. mdet is built in ASAP7 at 1,120 MHz and carried to 1,160 MHz by a timing
+ECO on the routed database.
+
+What you see at the ports and registers is in :doc:`interface`. The review of this plan is in
+:doc:`design_review`. The search follows "Designs of High-Quality MIMO Detection and Precoding
+Processors for MIMO-OFDM Systems" (layer-dependent K-best search, section 4.4.1; on-demand
+expansion, section 4.4.2; search and update unit, section 4.5.3; Givens rotation and CORDIC,
+sections 6.3.1 and 6.3.2).
+
+Data flow
+---------
+
+The block runs in 12-cycle tone slots, and every unit takes one tone per slot.
+
+================= ============================================================================
+Unit              Job
+================= ============================================================================
+input stage       beat counting, tone index, slot pacing, admission credits, ordering waits,
+                  protocol errors, configuration take-over
+store controller  four banks of three SRAMs, bank arbitration, the data read of each data tone
+sorted QR unit    column norms and order, CORDIC lanes, one channel per slot in training, the
+                  tracker's reverse replay and QR during data symbols
+rotation unit     replay of the 16 recorded angles on y in eight levels, three rotators in turn,
+                  reciprocals of the diagonal
+layer units 1-4   interference cancellation, Schnorr-Euchner child generation, metrics, sorted
+                  frontier with on-demand expansion, survivor paths
+output stage      stream order, gains, eight-entry output queue
+channel tracker   256-entry queue over three SRAMs, LMS correction, requests to the QR unit
+ring node         frame decoding, registers, both clock-domain crossings, status counters
+================= ============================================================================
+
+A training tone enters the QR unit after its fourth beat, and the QR unit writes its word into the
+store. A data tone's word is read from the store in the cycle the tone is taken, and the rotation
+unit replays the tone's rotations on y. The four layer units then search rows 3, 2, 1 and 0 of the
+triangular system in turn, and the output stage puts the decisions back into stream order. A tracked
+tone's received vector waits in the tracker queue for its decisions, and the tracker then asks the
+QR unit to rebuild the channel, corrects it and asks for a new QR.
+
+Survivor counts
+---------------
+
+The layer-dependent search keeps K survivors in the first two layers, where the early decisions
+carry the most error, and fewer further down (section 4.4.1 of the thesis). mdet keeps K, K,
+ceil(K/2) and 1, with K = ``SURVIVORS``. The requirements accept K from 8 to 12 and plan for 10.
+The last layer keeps only the best leaf, which is a running minimum. The chosen value and its cell
+count are recorded under "Size".
+
+Arithmetic
+----------
+
+This section fixes every bit. ``model/mdet_model.py`` implements it in functions of the same names,
+and the RTL must agree with it exactly. ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity, and sat(x, n) clips x to the n-bit two's complement range.
+
+CORDIC
+~~~~~~
+
+Values inside the QR unit, the rotation unit and the tracker are 18 bits wide. A 12-bit sample v
+enters as ``v << 4``. An angle is recorded as a quadrant bit q and ten direction bits d[9:0].
+
+Vectoring of (x, y) first negates both when x is negative and sets q. It then runs ten
+micro-rotations for i from 0 to 9. When y is zero or positive, d[i] is 1 and the step is
+``x, y = x + (y >>> i), y - (x >>> i)``. Otherwise d[i] is 0 and the step is
+``x, y = x - (y >>> i), y + (x >>> i)``. Both lines use the old x and y.
+
+Rotation of (u, v) by a record applies the negation when q is set, then the ten steps with the
+recorded directions. Inverse rotation runs the ten steps with every direction reversed, and then the
+negation when q is set.
+
+Every vectoring, rotation and inverse rotation ends with the gain compensation
+``comp(w) = (w >>> 1) + (w >>> 3) - (w >>> 6) - (w >>> 9)`` on each output, which scales by 0.6074
+against the CORDIC gain of 1.6468, and then sat(., 18). The sums inside are exact.
+
+Sorted QR
+~~~~~~~~~
+
+The column norms are ``norm[c] = sum over r of (Re h[r][c] >>> 4)^2 + (Im h[r][c] >>> 4)^2``. The
+column order perm lists the four columns by ascending norm, ties to the lower column. The working
+matrix is ``A[r][k] = h[r][perm[k]] << 4``.
+
+The QR uses a fixed schedule of 16 angles, numbered a0 to a15 in this order.
+
+====== ========================== ===================================
+Column Angles                     Rotation
+====== ========================== ===================================
+0      a0, a1, a2, a3             phase of rows 0, 1, 2, 3
+0      a4, a5                     Givens (0, 1) and Givens (2, 3)
+0      a6                         Givens (0, 2)
+1      a7, a8, a9                 phase of rows 1, 2, 3
+1      a10                        Givens (1, 3)
+1      a11                        Givens (1, 2)
+2      a12, a13                   phase of rows 2, 3
+2      a14                        Givens (2, 3)
+3      a15                        phase of row 3
+====== ========================== ===================================
+
+The phase of row i in column k is a vectoring of (Re A[i][k], Im A[i][k]), which leaves A[i][k]
+real, followed by a rotation of (Re A[i][j], Im A[i][j]) for every later column j. Givens (p, i) in
+column k is a vectoring of (Re A[p][k], Re A[i][k]), which leaves A[i][k] at zero, followed by
+rotations of (Re A[p][j], Re A[i][j]) and of (Im A[p][j], Im A[i][j]) for every later column j. The
+outputs of a vectoring are taken as (x, 0). Rotations on disjoint rows commute, so any hardware
+order that keeps each element's own sequence gives the same bits.
+
+R is then ``R[k][k] = sat(Re A[k][k] >>> 4, 12)``, which is never negative, and
+``R[k][j] = sat(A[k][j] >>> 4, 12)`` for each part when j is above k.
+
+Channel word
+~~~~~~~~~~~~
+
+Each tone's word is 384 bits.
+
+=========== ===============================================================
+Bits        Contents
+=========== ===============================================================
+47 to 0     R00, R11, R22, R33, 12 bits each
+191 to 48   R01, R02, R03, R12, R13, R23, 24 bits each, I in the lower 12
+367 to 192  angle a at bits 192 + 11a upward: bit 10 q, bits 9 to 0 d[9:0]
+372 to 368  column order, perm[0] x 6 + r1 x 2 + r2
+383 to 373  zero
+=========== ===============================================================
+
+r1 is the rank of perm[1] among the three columns other than perm[0], and r2 the rank of perm[2]
+among the two left, both counted in ascending column order. ``model/error_analysis.py`` compares the
+fixed-point QR and replay with floating point and shows that 12 bits of R, ten directions and a
+quadrant bit per angle and the 5-bit order are enough (design review item DR-12).
+
+Replay on y
+~~~~~~~~~~~
+
+The rotation unit sets ``Y[i] = y_i << 4`` and applies the 16 angles in order. A phase of row i
+rotates (Re Y[i], Im Y[i]). Givens (p, i) rotates (Re Y[p], Re Y[i]) and (Im Y[p], Im Y[i]). That is
+22 rotations. Then ``z_i = sat(Y[i] >>> 4, 12)`` for each part. Since rotations on disjoint rows
+commute, the replay runs in eight levels, each as early as its rows allow.
+
+===== ================ ==========================
+Level Angles           Real rotation pairs on y
+===== ================ ==========================
+1     a0, a1, a2, a3   4
+2     a4, a5           4
+3     a6, a7, a9       4
+4     a8, a10          3
+5     a11, a13         3
+6     a12              1
+7     a14              2
+8     a15              1
+===== ================ ==========================
+
+The reciprocals are
+``inv[k] = min(65535, floor(2^24 / R[k][k]))``, and 65535 for a zero diagonal.
+
+Search
+~~~~~~
+
+The constellation gives L_re and L_im levels per axis and S = log2(L_re) (see :doc:`interface`).
+Level n on an axis with L levels is ``lev(n) = 2n - (L - 1)``. Layer l works on row r = 4 - l. For a
+parent path, which has chosen levels for the rows below r in detection order, the target of row r is
+``t = (z_r << S) - sum over j > r of R[r][j] x lev(j)``, complex and exact.
+
+On each axis, with Rd = R[r][r] and inv = inv[r]:
+
+* the centre in lattice units with two fraction bits is ``cf = (t * inv) >>> 22``,
+* the nearest level is ``n0 = clamp((cf + ((L - 1) << 2) + 4) >>> 3, 0, L - 1)``,
+* the direction is +1 when ``cf >= lev(n0) << 2`` and -1 otherwise,
+* the ranked levels are n0, n0 + dir, n0 - dir, n0 + 2 dir, n0 - 2 dir and so on, skipping indices
+  outside 0 to L - 1, and the first min(L, 4) of them are kept,
+* the distance of rank k is ``d[k] = (e' * e') >> 6`` with ``e = t - Rd * lev(n_k)`` and
+  ``e' = clamp(e >>> S, -2047, 2047)``.
+
+A child of the parent is a pair (a, b) of a real rank and an imaginary rank. Its metric is the
+parent's metric plus ``d_re[a] + d_im[b]``, 19 bits at most. A parent hands out its children one at
+a time. It keeps a next imaginary rank for each real rank, all starting at 0. Real rank a is open when
+a is 0 or rank a - 1 has handed out at least one child. The next child is, among the open ranks with
+children left, the one with the least ``d_re[a] + d_im[next b]``, ties to the lower a. This is the
+Schnorr-Euchner order over the 4 x 4 neighbourhood of the centre, and it is exact because the
+distance is a sum of two sorted sequences.
+
+A layer's parents are the previous layer's survivors, numbered in the order they left it. The first
+layer has one parent, the root, with metric 0. The frontier starts with the first child of every
+parent. Each cycle the entry with the least (metric, parent number) leaves as the next survivor, and
+its parent's next child, if it has one, is inserted in order. A layer stops after K_l survivors or
+when the frontier is empty. The last layer keeps only its first survivor.
+
+The decision on sorted column k goes to stream perm[k], as the index ``(n_im << S) | n_re`` and the
+gain ``min(255, R[k][k] >> 3)``.
+
+Tracker
+~~~~~~~
+
+The tracker rebuilds the tone's channel by running the 16 angles backwards on R. It starts from
+``B = R << 4``, zero below the diagonal, and for a from 15 down to 0 applies the inverse rotation of
+angle a to the rows that the angle touched, in every column. Then ``Hs[r][k] = sat(B[r][k] >>> 4, 12)``
+and ``H[r][perm[k]] = Hs[r][k]``.
+
+With the decided levels x_s of each stream and the tone's tracking step, the LMS correction is
+``e_r = y_r - ((sum over s of H[r][s] x_s) >>> S)`` and
+``H'[r][s] = sat(H[r][s] + ((e_r conj(x_s)) >>> (S + step)), 12)``. The QR unit then runs the
+sorted QR of H' and writes the new word.
+
+Latency
+-------
+
+The latency runs from the cycle that takes a data tone's beat to the rise of ``dec_valid``. The
+budget below assumes P = 4 cycles from a parent to its child's metric.
+
+========================================= ====== ======= =======
+Stage                                     K = 8  K = 10  K = 12
+========================================= ====== ======= =======
+input register and store read             3      3       3
+rotation unit                             28     28      28
+layer 1, K children of the root           12     14      16
+layer 2                                   12     14      16
+layer 3                                   8      9       10
+layer 4, best leaf                        5      5       5
+stream order and output register          2      2       2
+total (requirement 80, target 76)         70     75      80
+========================================= ====== ======= =======
+
+At K = 12 the budget leaves no margin, which is why K = 10 is planned. The measured figures are in
+the README and in ``runs/``.
+
+Size
+----
+
+============== ======= ===================================================
+Unit           Cells   Basis
+============== ======= ===================================================
+input stage    1,500   counters, 384-bit training register
+store control  1,500   bank multiplexers, 384-bit read register
+sorted QR unit 18,000  16 CORDIC lanes, norms, schedule, three channels
+rotation unit  7,000   three rotators, four reciprocals
+layer units    18,000  metrics, children, frontiers at K = 10
+output stage   1,500   queue of eight 81-bit entries
+tracker        4,000   LMS products, queue control
+ring node      2,000   registers, crossings, counters
+total          53,500
+============== ======= ===================================================
+
+The cell counts per unit at the first synthesis and the choice of ``SURVIVORS`` are recorded in
+``runs/``.
+
+Floorplan
+---------
+
+The block is flat. At about 50,000 cells and 15 macros one sign-off run fits the machine, and a
+partition would cut the 384-bit word and share the single pin edge.
+
+The macros take 12 x 1,404.5 + 2 x 702.2 + 351.1 = 18,610 um2. About 53,500 cells at 0.12 um2 each
+plus 15% for scan, the tree and repair give about 7,400 um2 of cells. At 54% utilization the core is
+about 48,200 um2, which at 2:1 is about 310 by 155 um. The outline is recomputed from the first
+synthesis and set in the floorplan script.
+
+The channel store is one row of twelve upright ``fakeram_256x128`` along the north edge. A macro has
+all its pins on its left edge, so the macros stand in facing pairs, the west one mirrored, with a pin
+channel of about 10 um between them and a small gap back to back. The row is ordered by word slice:
+slice 0 of banks 0 to 3 at the west end, then slice 1, then slice 2. Each 128-bit slice of all four
+banks then sits in two adjacent pairs and the bank multiplexer stays local. The tracker buffer sits
+below the east end of the store row with its pins facing west. The band of about 70 um below the
+macros holds the logic. From west to east it holds the input stage and the rotation unit under
+slices 0 and 1, the layer units ending above the decision pins, the output stage at the decision
+pins, then the QR unit and the tracker under slice 2 and the tracker buffer, and the ring node at
+the ring pins. The macros block M1 to M4 only, so M5 to M7 route over them.
+
+All pins sit on the south edge, west to east in the baseband spine's order: the tone group, then
+``clk`` and ``rst_n``, then the decision group, then the ring group, then the test pins. Within a bus
+the bits go streams 0 to 3, I before Q, LSB first. The pin-order file ``flow/mdet.pins`` is written
+from this order.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1,120 MHz (0.8928 ns) in the functional mode. ``ring_clk`` runs at 100 MHz and is
+asynchronous to ``clk``. In the scan shift mode both clocks run at 100 MHz with ``scan_en`` and
+``test_mode`` at 1, and every flip-flop but the reset synchronizers is on a chain of its own clock.
+There is no capture mode of its own.
+
+Each domain has a two-stage reset synchronizer that asserts at once and releases on its clock. Its
+flip-flops have an asynchronous clear, so they are the only registers off the scan chains. All other
+registers use a synchronous reset from it, because the ASAP7 scan flip-flops have no asynchronous
+reset. Every clock gate is enabled while its domain is in reset, so gated registers see clock edges
+during reset. In ``test_mode`` the synchronizer's output is replaced by the pin.
+
+The ``clk`` root enters at the middle of the south edge. The port registers hang on a balanced,
+ungated branch. The SRAM clock pins sit at the top of each macro's pin edge, about 84 um from the
+logic band, so they are sinks of their own branch with a buffer at the top of each pin channel,
+balanced to arrive 30 to 50 ps before the register mean. That keeps hold into the SRAM inputs near
+the 50 ps that the SRAMs need, and the read paths can afford it. Each unit has a clock gate with a
+test enable. The ring domain has its own small tree.
+
+mdet is one flat level, so there is no hierarchy to time flat and no IR budget to share between
+levels.
+
+Power
+-----
+
+Signals use M1 to M7, and M8 and M9 carry power only. The grid has M1 and M2 rails, M5 and M6
+straps, and an M8 and M9 mesh, with macro grids joining the SRAMs' M4 pins.
+
+The logic is estimated at about 45 mW and the macros at 40.5 mW (3 mW per 256x128 and 1.5 mW per
+smaller macro, the requirements' estimates), about 1.8 W/mm2 overall and 2.4 W/mm2 in the logic
+band. The static drop limit is 3% per rail. The supply comes from flip-chip bumps about 50 um apart
+per rail. Each bump is modelled as source points along the M9 straps under its 16 um pad, because
+one source point per bump overstates the drop of a thin M9 (design review item DR-10). The M8 and M9
+mesh is sized for the band's density at 1,160 MHz before the floorplan is frozen, since the ECO
+cannot change the grid.
+
+Timing
+------
+
+Setup carries 25 ps of uncertainty and 5% OCV, and the SRAMs, which have only a typical view, 10%.
+Hold carries 8 ps. The tone inputs have 40% of the period (357 ps at 1,120 MHz), the decision
+outputs 50% (446 ps), and the ring ports 4.5 ns each way. The riskiest paths are the frontier loop,
+the SRAM read data (218 ps clock to output before derate), the CORDIC stages of three or four
+micro-rotations a cycle, the metric squares and the 384-bit word crossing the row. LVT is the base
+flavour and SLVT stays under 20% of cells at 1,120 MHz, so the 1,160 MHz ECO has room under the 32%
+cap. The base layout keeps about 30 ps of setup slack for the same reason.
