@@ -61,19 +61,28 @@ low. ``tone_first`` marks tone 0 and ``tone_last`` marks tone M-1, both on one b
 symbol. Any M from 1 to 1,024 is legal, so you can run short symbols.
 
 The tone index counts from 0 at ``tone_first`` and saturates at 1,024. A beat with ``tone_first``
-always starts a new field or symbol. An unfinished field is then rejected, and an unfinished symbol
-simply ends, so no ``dec_last`` is given for it. Beats that arrive after a ``tone_last`` and before
-the next ``tone_first`` are taken, dropped and counted as protocol errors.
+always starts a new field or symbol. An unfinished symbol simply ends there, so no ``dec_last`` is
+given for it, and it does not advance the symbol count. An unfinished field is rejected.
 
-A training field is rejected when a ``tone_first`` arrives on a beat other than column 0, its
-``tone_last`` arrives on a beat other than column 3, ``tone_train`` falls within the field, or the
-field holds more than 1,024 tones. A rejected field counts one protocol error and leaves N at 0.
-Words of its tones that were already stored stay in the channel store but are never used, because N
-is 0.
+A training field is rejected at the first beat that breaks it:
 
-N is set to 0 at the first beat of every training field, and to the field's tone count at the
-``tone_last`` of a good field. Every data tone gives one set of decisions, in order. A data tone with
-an index at or above N gives index 0 and gain 0 on all four streams.
+* a beat with ``tone_first`` before the field's ``tone_last`` (that beat then starts the new field or
+  symbol),
+* a beat with ``tone_train`` low,
+* a beat with ``tone_last`` that is not column 3 of its tone,
+* the first beat of tone 1,024, the 1,025th tone.
+
+A rejected field counts one protocol error and leaves N at 0. Its remaining beats are dropped
+without further errors, up to and including the next beat with ``tone_last``. Words of its tones
+that were already stored stay in the channel store but are never used, because N is 0.
+
+Beats that arrive after a ``tone_last`` and before the next ``tone_first`` are taken, dropped and
+counted as one protocol error each. The block is in this state after a core reset too. Within a
+data symbol, every beat without ``tone_first`` is a data tone, whatever its ``tone_train``.
+
+N is set to 0 at the first beat of every training field and by a core reset, and to the field's tone
+count at the ``tone_last`` of a good field. Every data tone gives one set of decisions, in order. A
+data tone with an index at or above N gives index 0 and gain 0 on all four streams.
 
 Decisions
 ---------
@@ -123,10 +132,11 @@ enable. The core copies it when it takes a data beat with ``tone_first``. Every 
 copy, so a change written during a symbol takes effect exactly from the first tone of the next
 symbol.
 
-The block refreshes its stored channels from its own decisions. The data symbol count n is set to 0
-at the first beat of every training field and counts up at every data ``tone_last``. Data tone t of
-symbol n is selected for tracking when refresh is enabled in its configuration, t is below N, and
-t modulo 4 equals n modulo 4. So a run of four full symbols refreshes every stored tone once. After
+The block refreshes its stored channels from its own decisions. The data symbol count n is eight
+bits wide. It is set to 0 at the first beat of every training field and by a core reset, and counts
+up at every data ``tone_last``. Data tone t of symbol n is selected for tracking when refresh is
+enabled in its configuration, t is below N, and t modulo 4 equals n modulo 4.
+So a run of four full symbols refreshes every stored tone once. After
 the tone's decisions, the tracker rebuilds its channel, applies an LMS correction with step
 2^-step and the decided symbols, computes a new sorted QR and writes it back. Updates already
 selected finish when you disable refresh.

@@ -155,7 +155,9 @@ Level Angles           Real rotation pairs on y
 ===== ================ ==========================
 
 The reciprocals are
-``inv[k] = min(65535, floor(2^24 / R[k][k]))``, and 65535 for a zero diagonal.
+``inv[k] = min(2^20 - 1, floor(2^24 / R[k][k]))``, 20 bits, and 2^20 - 1 for a zero diagonal. A 16-bit
+reciprocal would saturate on the 12% of diagonal entries below 256 and move the search centre far
+enough to lose the transmitted level.
 
 Search
 ~~~~~~
@@ -172,8 +174,9 @@ On each axis, with Rd = R[r][r] and inv = inv[r]:
 * the direction is +1 when ``cf >= lev(n0) << 2`` and -1 otherwise,
 * the ranked levels are n0, n0 + dir, n0 - dir, n0 + 2 dir, n0 - 2 dir and so on, skipping indices
   outside 0 to L - 1, and the first min(L, 4) of them are kept,
-* the distance of rank k is ``d[k] = (e' * e') >> 6`` with ``e = t - Rd * lev(n_k)`` and
-  ``e' = clamp(e >>> S, -2047, 2047)``.
+* the distance of rank k is ``d[k] = (e' * e') >> 2`` with ``e = t - Rd * lev(n_k)`` and
+  ``e' = clamp(e >>> S, -511, 511)``. The distance keeps two fraction bits of the
+  squared error, because neighbouring 4096-QAM levels lie only about 9 LSB of z apart.
 
 A child of the parent is a pair (a, b) of a real rank and an imaginary rank. Its metric is the
 parent's metric plus ``d_re[a] + d_im[b]``, 19 bits at most. A parent hands out its children one at
