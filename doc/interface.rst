@@ -214,19 +214,23 @@ Resets
 
 Each clock domain has its own reset. A reset of one domain alone leaves the other running. Hold
 ``rst_n`` low for at least four cycles of a running ``clk``, and ``ring_rst_n`` for at least four
-cycles of a running ``ring_clk``. Both may assert at any time.
+cycles of a running ``ring_clk``. Both may assert at any time. Each reset takes effect at once and
+ends at the second rising edge of its clock after the pin rises, when its two-stage synchronizer
+releases. The cycle after that edge is the first cycle after the reset.
 
 While the core is in reset, ``tone_ready`` and ``dec_valid`` are low, and no beat is taken in the
 cycle the reset asserts. A core reset loses every tone in flight and every decision not yet taken,
-clears N, the symbol count and the status counters, and stops tracker updates. After it ends, the
-block takes beats in the first cycle but drops them until a beat with ``tone_first``, so a field or
+clears N, the symbol count and the status counters, and stops tracker updates. After it ends,
+``tone_ready`` can rise in the first cycle, and the block takes beats but drops them until a beat
+with ``tone_first``, so a field or
 symbol cut by the reset is lost whole. Until you send a good training field, every data tone gives
 index 0 and gain 0. The core's copy of CONFIG is invalid until the first transfer from the ring
 after the reset, a few ring cycles later. Until then the core uses the reset value of CONFIG.
 
 While the ring node is in reset, ``ring_out`` and ``ring_out_frame`` are low, so the ring is broken at
 this node. A ring reset returns CONFIG to its reset value, and the core takes that value at its next
-transfer. A frame that starts in the first ``ring_clk`` cycle after the reset ends is served.
+transfer. A frame whose byte 0 arrives in the first ``ring_clk`` cycle after the reset ends is
+served. Bytes that arrive before that are lost, since the ring has no flow control.
 
 Test pins
 ---------
