@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+# Tracker vectors
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
+import mdet_model as model  # noqa: E402
+
+RATE_TONES = 64
+FILL_TONES = 256
+
+
+def random_sample(rng, amplitude):
+    return rng.randint(-amplitude, amplitude - 1)
+
+
+def channel(rng):
+    """H[row][stream] from a rebuilt QR word, or random parts with edge values."""
+    if rng.random() < 0.5:
+        amplitude = rng.choice((64, 512, 2048))
+        h_re = [[random_sample(rng, amplitude) for _ in range(4)] for _ in range(4)]
+        h_im = [[random_sample(rng, amplitude) for _ in range(4)] for _ in range(4)]
+        word = model.pack_word(model.sorted_qr(h_re, h_im))
+        h_re, h_im = model.rebuild(model.unpack_word(word))
+        return word, h_re, h_im
+    edges = (-2048, 2047, -1, 0)
+    h_re = [[rng.choice(edges) if rng.random() < 0.1 else random_sample(rng, 2048) for _ in range(4)] for _ in range(4)]
+    h_im = [[rng.choice(edges) if rng.random() < 0.1 else random_sample(rng, 2048) for _ in range(4)] for _ in range(4)]
+    return rng.getrandbits(384), h_re, h_im
+
+
+def received(rng):
+    if rng.random() < 0.1:
+        return [rng.choice((-2048, 2047)) for _ in range(4)], [rng.choice((-2048, 2047)) for _ in range(4)]
+    amplitude = rng.choice((16, 512, 2048))
+    return [random_sample(rng, amplitude) for _ in range(4)], [random_sample(rng, amplitude) for _ in range(4)]
+
+
+def decisions(rng, constellation):
+    real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
+    shift = model.axis_shift(constellation)
+    indices = []
+    for _ in range(4):
+        n_re = rng.choice((0, real_levels - 1, rng.randrange(real_levels)))
+        n_im = rng.choice((0, imag_levels - 1, rng.randrange(imag_levels)))
+        indices.append((n_im << shift) | n_re)
+    return indices
+
+
+def pack_matrix(h_re, h_im):
+    value = 0
+    for r in range(4):
+        for s in range(4):
+            value |= (h_re[r][s] & 0xFFF) << (96 * s + 24 * r)
+            value |= (h_im[r][s] & 0xFFF) << (96 * s + 24 * r + 12)
+    return value
+
+
+def tone_line(rng, index, cfg, symbol):
+    constellation = cfg & 7
+    step = (cfg >> 3) & 15
+    word, h_re, h_im = channel(rng)
+    y_re, y_im = received(rng)
+    indices = decisions(rng, constellation)
+    new_re, new_im = model.lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
+    data = sum((value & 0xFFF) << (12 * s) for s, value in enumerate(indices))
+    return (f"{index:03x}{cfg:02x}{symbol:02x}{model.join_samples(y_re, y_im):024x}{data:012x}"
+            f"{word:096x}{pack_matrix(h_re, h_im):096x}{pack_matrix(new_re, new_im):096x}")
+
+
+def symbol_tones(symbol, count, rng, dense):
+    """Tracked tone indices of one data symbol, in admission order."""
+    tracked = list(range(symbol & 3, 1024, 4))
+    if dense:
+        return tracked[:count]
+    return sorted(rng.sample(tracked, count))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write tracker unit vectors")
+    parser.add_argument("--tones", type=int, default=800, help="tones of the random part")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default="build/tracker/vectors")
+    arguments = parser.parse_args()
+
+    rng = random.Random(arguments.seed)
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    lines = []
+
+    # rate part: one 64-QAM symbol, step 4
+    print(f"gen_tracker_vectors: {RATE_TONES} rate tones")
+    cfg = 0x80 | (4 << 3) | 3
+    for index in symbol_tones(0, RATE_TONES, rng, True):
+        lines.append(tone_line(rng, index, cfg, 0))
+
+    # fill part: every tracked tone of one symbol
+    print(f"gen_tracker_vectors: {FILL_TONES} fill tones")
+    cfg = 0x80 | (2 << 3) | 5
+    for index in symbol_tones(1, FILL_TONES, rng, True):
+        lines.append(tone_line(rng, index, cfg, 1))
+
+    # random part: short symbols, each with its own configuration
+    print(f"gen_tracker_vectors: {arguments.tones} random tones")
+    symbol = 2
+    left = arguments.tones
+    while left > 0:
+        count = min(left, rng.choice((1, 2, 3, 5, 8, 20)))
+        cfg = 0x80 | (rng.randrange(16) << 3) | rng.randrange(8)
+        for index in symbol_tones(symbol, count, rng, False):
+            lines.append(tone_line(rng, index, cfg, symbol & 0xFF))
+        left -= count
+        symbol += rng.choice((1, 1, 1, 2, 5))
+
+    header = f"// made by tb/gen_tracker_vectors.py --seed {arguments.seed} --tones {arguments.tones}\n"
+    (out / "tones.hex").write_text(header + "\n".join(lines) + "\n")
+    (out / "count.hex").write_text(header + f"{len(lines):08x}\n{RATE_TONES:08x}\n{FILL_TONES:08x}\n")
+    print(f"gen_tracker_vectors: wrote {len(lines)} tones to {out}")
+
+
+if __name__ == "__main__":
+    main()
