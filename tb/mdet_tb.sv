@@ -1,0 +1,995 @@
+// mdet top-level testbench
+
+`timescale 1ns/1ps
+
+module mdet_tb;
+
+  localparam int STIMULUS_DEPTH = 32768;
+  localparam int EXPECT_DEPTH = 32768;
+  localparam logic [3:0] NODE_ID = 4'd5;
+  localparam longint SLOT_CYCLES = 12;
+  localparam longint CREDITS = 8;
+  localparam int LATENCY_LIMIT = 76;
+  localparam real INTERVAL_LIMIT = 12.0;
+  localparam longint CORE_RESET_CYCLES = 8;
+  localparam int RING_RESET_CYCLES = 8;
+  localparam int RING_QUIET_CYCLES = 4;
+  localparam longint SETTLE_CYCLES = 2000;
+  localparam longint QUIET_CYCLES = 3000;
+  localparam int COUNTER_RETRIES = 3;
+  localparam int BEAT_WAIT_LIMIT = 40000;
+  localparam int FIRST_BEAT_WAIT_LIMIT = 200;
+  localparam int DECISION_WAIT_LIMIT = 2000;
+  localparam int MESSAGE_LIMIT = 10;
+  localparam int CANDIDATE_LIMIT = 64;
+  localparam real RING_HALF_NS = 5.0;
+  localparam real RING_PHASE_NS = 3.217;
+
+  localparam logic [7:0] REG_CONFIG = 8'd0;
+  localparam logic [7:0] REG_TONES = 8'd1;
+  localparam logic [7:0] REG_ERRORS = 8'd5;
+  localparam logic [7:0] REG_STALLS = 8'd6;
+  localparam logic [7:0] REG_ID = 8'd7;
+  localparam logic [31:0] CONFIG_RESET = 32'h0000_0143;
+  localparam logic [31:0] CONFIG_MASK = 32'h0000_01f7;
+  localparam logic [31:0] ID_VALUE = 32'h6d64_6574;
+  localparam logic [31:0] COUNTER_UNSET = 32'hdead_beef;
+
+  localparam logic [3:0] EVENT_BEAT = 4'd0;
+  localparam logic [3:0] EVENT_CONFIG = 4'd1;
+  localparam logic [3:0] EVENT_IDLE = 4'd2;
+  localparam logic [3:0] EVENT_END = 4'd3;
+  localparam logic [3:0] EVENT_CORE_RESET = 4'd4;
+  localparam logic [3:0] EVENT_RING_RESET = 4'd5;
+  localparam logic [3:0] EVENT_HOLD = 4'd6;
+
+  localparam logic [3:0] ENTRY_MUST = 4'd0;
+  localparam logic [3:0] ENTRY_MAY = 4'd1;
+  localparam logic [3:0] ENTRY_END = 4'd2;
+
+  localparam int KIND_OTHER = 0;
+  localparam int KIND_DECISION = 1;
+  localparam int KIND_LATENCY = 2;
+  localparam string KIND_NAMES [3] = '{"protocol", "decision", "latency"};
+
+  localparam logic [3:0] ITEM_FRAME = 4'd0;
+  localparam logic [3:0] ITEM_RESET = 4'd1;
+
+  // Ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic tone_valid = 1'b0;
+  wire tone_ready;
+  logic [95:0] tone_data = '0;
+  logic tone_train = 1'b0;
+  logic tone_first = 1'b0;
+  logic tone_last = 1'b0;
+  wire dec_valid;
+  logic dec_ready = 1'b1;
+  wire [79:0] dec_data;
+  wire dec_last;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b1;
+  logic [7:0] ring_in = '0;
+  logic ring_in_frame = 1'b0;
+  wire [7:0] ring_out;
+  wire ring_out_frame;
+  logic [3:0] ring_node_id = NODE_ID;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+
+  mdet dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .tone_valid(tone_valid),
+    .tone_ready(tone_ready),
+    .tone_data(tone_data),
+    .tone_train(tone_train),
+    .tone_first(tone_first),
+    .tone_last(tone_last),
+    .dec_valid(dec_valid),
+    .dec_ready(dec_ready),
+    .dec_data(dec_data),
+    .dec_last(dec_last),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in(ring_in),
+    .ring_in_frame(ring_in_frame),
+    .ring_out(ring_out),
+    .ring_out_frame(ring_out_frame),
+    .ring_node_id(ring_node_id),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Case data
+  string test_name = "workload";
+  logic [103:0] stimulus [STIMULUS_DEPTH];
+  logic [95:0] expected [EXPECT_DEPTH];
+  logic [31:0] counters [8];
+  int stimulus_count = 0;
+  int expect_count = 0;
+  int training_beats = 0;
+  int data_beats = 0;
+  int core_resets = 0;
+  int ring_resets = 0;
+  int config_writes = 0;
+  int holds = 0;
+  int may_entries = 0;
+  longint idle_total = 0;
+  longint hold_total = 0;
+
+  // Run state
+  real period_ns = 0.8928;
+  longint cycle = 0;
+  longint hold_until = 0;
+  int errors = 0;
+  int kind_errors [3] = '{0, 0, 0};
+  bit exact = 1'b0;
+  bit latency_checked = 1'b0;
+  bit workload = 1'b0;
+  bit case_active = 1'b1;
+  bit core_armed = 1'b0;
+  bit ring_armed = 1'b0;
+  logic [31:0] expected_config = CONFIG_RESET;
+  logic [31:0] random_state = 32'h1d87_2b41;
+
+  // Core monitor state
+  longint accepted_since_reset = 0;
+  longint handed_since_reset = 0;
+  longint handed_total = 0;
+  longint stalls_since_reset = 0;
+  longint last_handover = 0;
+  longint last_tone_start = 0;
+  bit tone_start_valid = 1'b0;
+  int training_column = 0;
+  bit core_reset_seen = 1'b0;
+  bit stall_pending = 1'b0;
+  logic [80:0] stall_decision = '0;
+  bit presented = 1'b0;
+  longint rise_cycle = 0;
+  longint accept_cycles [$];
+  int latency_max = 0;
+  longint latency_count = 0;
+  bit previous_handed_valid = 1'b0;
+  bit previous_handed_last = 1'b0;
+  longint previous_handed_cycle = 0;
+  longint interval_sum = 0;
+  longint interval_count = 0;
+  int candidates [$];
+  int decision_number = 0;
+  logic [80:0] phase_decisions [$];
+
+  // Ring state
+  logic [63:0] ring_items [$];
+  longint ring_items_pushed = 0;
+  longint ring_items_done = 0;
+  bit foreign_enable = 1'b0;
+  logic [31:0] ring_read_values [$];
+  longint foreign_frames = 0;
+  longint ring_bytes_checked = 0;
+
+  // Report errors
+  task automatic report_kind(input int kind, input string text);
+    errors++;
+    kind_errors[kind]++;
+    if (kind_errors[kind] <= MESSAGE_LIMIT) $display("mdet_tb: error at cycle %0d: %s", cycle, text);
+    if (kind_errors[kind] == MESSAGE_LIMIT + 1) $display("mdet_tb: further %s errors not shown", KIND_NAMES[kind]);
+  endtask
+
+  task automatic report_error(input string text);
+    report_kind(KIND_OTHER, text);
+  endtask
+
+  task automatic abort_run(input string text);
+    report_error(text);
+    $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  endtask
+
+  function automatic logic [31:0] next_random();
+    random_state = {random_state[30:0], random_state[31] ^ random_state[21] ^ random_state[1] ^ random_state[0]};
+    return random_state;
+  endfunction
+
+  function automatic string decision_text(input logic [80:0] decision);
+    return $sformatf("last %0d index %03x %03x %03x %03x gain %02x %02x %02x %02x",
+                     decision[80], decision[11:0], decision[23:12], decision[35:24], decision[47:36],
+                     decision[55:48], decision[63:56], decision[71:64], decision[79:72]);
+  endfunction
+
+  // Clocks
+  initial begin : core_clock
+    real high_ns;
+    real low_ns;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8928;
+    high_ns = $floor(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  initial begin : ring_clock
+    #(RING_PHASE_NS);
+    forever begin
+      ring_clk = 1'b1;
+      #(RING_HALF_NS) ring_clk = 1'b0;
+      #(RING_HALF_NS);
+    end
+  end
+
+  // Drive dec_ready
+  initial begin : decision_ready
+    forever begin
+      @(negedge clk);
+      dec_ready = (cycle >= hold_until);
+    end
+  end
+
+  // Expected decisions
+  function automatic logic [3:0] entry_kind(input int position);
+    if (position >= expect_count) return ENTRY_END;
+    return expected[position][95:92];
+  endfunction
+
+  function automatic int run_end(input int position);
+    int p = position;
+    while (entry_kind(p) == ENTRY_MAY) p++;
+    return p;
+  endfunction
+
+  function automatic bit entry_matches(input int position, input logic [80:0] decision);
+    return entry_kind(position) != ENTRY_END && expected[position][80:0] == decision;
+  endfunction
+
+  function automatic string entry_place(input int position);
+    int symbol = 0;
+    int tone = 0;
+    for (int i = 0; i < position && i < expect_count; i++) begin
+      if (expected[i][80]) begin
+        symbol++;
+        tone = 0;
+      end else begin
+        tone++;
+      end
+    end
+    return $sformatf("entry %0d, symbol %0d tone %0d", position, symbol, tone);
+  endfunction
+
+  task automatic add_candidate(ref int list [$], input int position);
+    foreach (list[i]) if (list[i] == position) return;
+    list.push_back(position);
+  endtask
+
+  // Match a decision against every alignment that the lost groups allow
+  task automatic check_decision(input logic [80:0] decision);
+    int next [$];
+    int p;
+    int q;
+    decision_number++;
+    foreach (candidates[i]) begin
+      p = candidates[i];
+      if (entry_matches(p, decision)) add_candidate(next, p + 1);
+      if (entry_kind(p) == ENTRY_MAY) begin
+        q = run_end(p);
+        if (entry_matches(q, decision)) add_candidate(next, q + 1);
+      end
+    end
+    if (next.size() == 0) begin
+      p = candidates[0];
+      if (entry_kind(p) == ENTRY_MAY && entry_kind(run_end(p)) != ENTRY_END) p = run_end(p);
+      if (entry_kind(p) == ENTRY_END) begin
+        report_kind(KIND_DECISION, $sformatf("decision %0d not expected (%s)", decision_number, decision_text(decision)));
+        next.push_back(p);
+      end else begin
+        report_kind(KIND_DECISION, $sformatf("decision %0d mismatch at %s: got %s, expected %s", decision_number,
+                               entry_place(p), decision_text(decision), decision_text(expected[p][80:0])));
+        next.push_back(p + 1);
+      end
+    end
+    if (next.size() > CANDIDATE_LIMIT) abort_run("decision list too ambiguous to follow");
+    candidates = next;
+  endtask
+
+  task automatic check_decisions_complete();
+    int p;
+    foreach (candidates[i]) if (entry_kind(run_end(candidates[i])) == ENTRY_END) return;
+    p = run_end(candidates[0]);
+    report_kind(KIND_DECISION, $sformatf("%0d decisions received, first missing one is %s (%s)", decision_number,
+                           entry_place(p), decision_text(expected[p][80:0])));
+  endtask
+
+  // Core port monitor
+  initial forever begin : core_monitor
+    logic accepted;
+    logic handed;
+    logic [80:0] decision;
+    int latency;
+    @(posedge clk);
+    cycle = cycle + 1;
+    accepted = (tone_valid === 1'b1) && (tone_ready === 1'b1);
+    handed = (dec_valid === 1'b1) && (dec_ready === 1'b1);
+    decision = {dec_last, dec_data};
+
+    // Check reset behaviour
+    if (rst_n === 1'b0) begin
+      if (core_armed && tone_ready !== 1'b0) report_error("tone_ready high while rst_n is low");
+      if (core_armed && core_reset_seen && dec_valid !== 1'b0) report_error("dec_valid high while rst_n is low");
+    end else if (core_armed) begin
+      if ($isunknown(tone_ready) || $isunknown(dec_valid)) report_error("tone_ready or dec_valid unknown after reset");
+      if (stall_pending && (dec_valid !== 1'b1 || decision !== stall_decision))
+        report_error($sformatf("decision changed while dec_ready was low: %s became %s",
+                               decision_text(stall_decision), decision_text(decision)));
+    end
+
+    // Track admissions
+    if (accepted && rst_n === 1'b1) begin
+      if (!tone_train) begin
+        if (exact) begin
+          if (accepted_since_reset - handed_since_reset >= CREDITS)
+            report_error($sformatf("data tone admitted with %0d tones in flight", accepted_since_reset - handed_since_reset));
+          if (tone_start_valid && cycle - last_tone_start < SLOT_CYCLES)
+            report_error($sformatf("data tone admitted %0d cycles after the previous tone", cycle - last_tone_start));
+          accept_cycles.push_back(cycle);
+        end
+        accepted_since_reset++;
+        last_tone_start = cycle;
+        tone_start_valid = 1'b1;
+      end else begin
+        training_column = tone_first ? 0 : (training_column + 1) % 4;
+        if (training_column == 0) begin
+          if (exact && tone_start_valid && cycle - last_tone_start < SLOT_CYCLES)
+            report_error($sformatf("training tone admitted %0d cycles after the previous tone", cycle - last_tone_start));
+          last_tone_start = cycle;
+          tone_start_valid = 1'b1;
+        end
+      end
+    end
+
+    // Track decisions
+    if (dec_valid === 1'b1 && !presented) begin
+      presented = 1'b1;
+      rise_cycle = cycle;
+    end
+    if (dec_valid === 1'b1 && dec_ready !== 1'b1 && rst_n === 1'b1) stalls_since_reset++;
+    if (handed) begin
+      handed_total++;
+      handed_since_reset++;
+      last_handover = cycle;
+      if (exact && accept_cycles.size() == 0) report_error("decision handed over with no data tone in flight");
+      if (exact && accept_cycles.size() > 0) begin
+        latency = int'(rise_cycle - accept_cycles.pop_front());
+        latency_count++;
+        if (latency > latency_max) latency_max = latency;
+        if (latency_checked && latency > LATENCY_LIMIT)
+          report_kind(KIND_LATENCY, $sformatf("decision %0d came %0d cycles after its tone", decision_number + 1, latency));
+      end
+      if (previous_handed_valid && !previous_handed_last && holds == 0) begin
+        interval_sum += cycle - previous_handed_cycle;
+        interval_count++;
+      end
+      previous_handed_valid = 1'b1;
+      previous_handed_last = dec_last;
+      previous_handed_cycle = cycle;
+      if (case_active) check_decision(decision);
+      else phase_decisions.push_back(decision);
+      presented = 1'b0;
+    end
+    stall_pending = (rst_n === 1'b1) && (dec_valid === 1'b1) && (dec_ready !== 1'b1);
+    stall_decision = decision;
+
+    // Clear the bookkeeping of a core reset
+    if (rst_n === 1'b0) begin
+      core_reset_seen = core_armed;
+      core_armed = 1'b1;
+      accepted_since_reset = 0;
+      handed_since_reset = 0;
+      stalls_since_reset = 0;
+      accept_cycles.delete();
+      presented = 1'b0;
+      previous_handed_valid = 1'b0;
+      tone_start_valid = 1'b0;
+      stall_pending = 1'b0;
+    end else begin
+      core_reset_seen = 1'b0;
+    end
+  end
+
+  // Protocol assertions
+  assert property (@(posedge clk) disable iff (!rst_n || !core_armed)
+                   (dec_valid && !dec_ready) |=> (dec_valid && $stable(dec_data) && $stable(dec_last)))
+    else $error("decision not held while dec_ready was low");
+
+  assert property (@(posedge clk) disable iff (!rst_n || !core_armed) !$isunknown({tone_ready, dec_valid}))
+    else $error("tone_ready or dec_valid unknown");
+
+  assert property (@(posedge clk) disable iff (!core_armed) !rst_n |-> !tone_ready)
+    else $error("tone_ready high during core reset");
+
+  assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_armed) !$isunknown({ring_out, ring_out_frame}))
+    else $error("ring output unknown");
+
+  // Ring driver
+  initial begin : ring_server
+    logic [63:0] item;
+    bit active;
+    bit driven;
+    int position;
+    int quiet;
+    logic [31:0] noise;
+    active = 1'b0;
+    position = 0;
+    quiet = 0;
+    item = '0;
+    forever begin
+      @(negedge ring_clk);
+      driven = 1'b0;
+      while (!driven) begin
+        if (!active && ring_items.size() > 0) begin
+          item = ring_items.pop_front();
+          active = 1'b1;
+          position = 0;
+        end
+        if (!active) begin
+          noise = next_random();
+          ring_in = (quiet > 0) ? 8'h00 : noise[7:0];
+          ring_in_frame = 1'b0;
+          if (quiet > 0) quiet--;
+          driven = 1'b1;
+        end else if (item[63:60] == ITEM_FRAME) begin
+          ring_in = item[8 * position +: 8];
+          ring_in_frame = (position == 0);
+          position++;
+          if (position == int'(item[59:56])) begin
+            active = 1'b0;
+            ring_items_done++;
+          end
+          driven = 1'b1;
+        end else if (position < int'(item[31:0])) begin
+          noise = next_random();
+          ring_rst_n = 1'b0;
+          ring_in = noise[7:0];
+          ring_in_frame = noise[8];
+          position++;
+          driven = 1'b1;
+        end else begin
+          ring_rst_n = 1'b1;
+          active = 1'b0;
+          quiet = RING_QUIET_CYCLES;
+          ring_items_done++;
+        end
+      end
+    end
+  end
+
+  function automatic logic [63:0] frame_item(input bit write, input logic [3:0] node, input logic [7:0] register,
+                                             input logic [31:0] data, input int bytes);
+    return {ITEM_FRAME, 4'(bytes), 8'h00, data, register, write, 3'b000, node};
+  endfunction
+
+  function automatic logic [63:0] reset_item(input int cycles);
+    return {ITEM_RESET, 28'h0, 32'(cycles)};
+  endfunction
+
+  task automatic ring_push(input logic [63:0] item);
+    ring_items.push_back(item);
+    ring_items_pushed++;
+  endtask
+
+  task automatic ring_wait(input longint ticket);
+    while (ring_items_done < ticket) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_write(input logic [7:0] register, input logic [31:0] data);
+    ring_push(frame_item(1'b1, NODE_ID, register, data, 6));
+    ring_wait(ring_items_pushed);
+  endtask
+
+  task automatic ring_read_result(output logic [31:0] data);
+    while (ring_read_values.size() == 0) @(posedge ring_clk);
+    data = ring_read_values.pop_front();
+  endtask
+
+  task automatic ring_read(input logic [7:0] register, output logic [31:0] data);
+    ring_push(frame_item(1'b0, NODE_ID, register, 32'hc3c3_c3c3, 6));
+    ring_read_result(data);
+  endtask
+
+  task automatic ring_expect(input logic [7:0] register, input logic [31:0] value, input logic [31:0] mask,
+                             input string name);
+    logic [31:0] data;
+    ring_read(register, data);
+    if ((data & mask) !== (value & mask))
+      report_error($sformatf("%s reads %08x, expected %08x", name, data, value));
+  endtask
+
+  task automatic ring_quiesce();
+    foreign_enable = 1'b0;
+    ring_wait(ring_items_pushed);
+    repeat (2) @(posedge ring_clk);
+  endtask
+
+  // Foreign ring traffic
+  initial begin : foreign_traffic
+    logic [31:0] choice;
+    logic [3:0] node;
+    forever begin
+      choice = next_random();
+      repeat (8 + int'(choice[4:0])) @(posedge ring_clk);
+      if (foreign_enable && ring_items.size() == 0) begin
+        choice = next_random();
+        node = choice[3:0];
+        if (node == NODE_ID) node = node + 4'd1;
+        ring_push(frame_item(choice[4], node, choice[15:8], next_random(), (choice[7:5] == 3'd0) ? 3 : 6));
+        foreign_frames++;
+      end
+    end
+  end
+
+  // Ring port monitor
+  initial begin : ring_monitor
+    bit previous_reset;
+    bit previous_valid;
+    bit previous_replace;
+    logic [7:0] previous_byte;
+    logic previous_frame;
+    int position;
+    int previous_position;
+    logic [7:0] header;
+    logic [31:0] value;
+    previous_reset = 1'b0;
+    previous_valid = 1'b0;
+    previous_replace = 1'b0;
+    previous_byte = '0;
+    previous_frame = 1'b0;
+    position = 6;
+    previous_position = 6;
+    header = '0;
+    value = '0;
+    forever begin
+      @(posedge ring_clk);
+
+      // Check the byte taken at the previous edge
+      if (ring_armed && previous_reset) begin
+        if (ring_out !== 8'h00 || ring_out_frame !== 1'b0)
+          report_error($sformatf("ring output %02x frame %0d while ring_rst_n is low", ring_out, ring_out_frame));
+      end else if (ring_armed && previous_valid && ring_rst_n === 1'b0 && ring_out === 8'h00 && ring_out_frame === 1'b0) begin
+        // An asynchronous reset may clear the byte before this edge
+        ring_bytes_checked++;
+      end else if (ring_armed && previous_valid) begin
+        ring_bytes_checked++;
+        if (ring_out_frame !== previous_frame)
+          report_error($sformatf("ring frame bit %0d passed as %0d", previous_frame, ring_out_frame));
+        if (previous_replace) begin
+          value[8 * (previous_position - 2) +: 8] = ring_out;
+          if (previous_position == 5) ring_read_values.push_back(value);
+        end else if (ring_out !== previous_byte) begin
+          report_error($sformatf("ring byte %02x (frame byte %0d) passed as %02x", previous_byte, previous_position, ring_out));
+        end
+      end
+
+      // Take the byte of this edge
+      if (ring_rst_n === 1'b0) begin
+        ring_armed = 1'b1;
+        previous_reset = 1'b1;
+        previous_valid = 1'b0;
+        position = 6;
+      end else begin
+        previous_reset = 1'b0;
+        previous_valid = ring_armed;
+        if (ring_in_frame) begin
+          position = 0;
+          header = ring_in;
+        end else if (position < 6) begin
+          position++;
+        end
+        previous_position = position;
+        previous_byte = ring_in;
+        previous_frame = ring_in_frame;
+        previous_replace = (position >= 2) && (position <= 5) && (header[7:4] == 4'h0) && (header[3:0] == NODE_ID);
+      end
+    end
+  end
+
+  // Tone port driver
+  task automatic wait_cycles(input longint count);
+    for (longint i = 0; i < count; i++) @(posedge clk);
+  endtask
+
+  task automatic stop_beats();
+    @(negedge clk);
+    tone_valid = 1'b0;
+  endtask
+
+  // Change inputs at the falling edge, because tone_ready may depend on the offered beat
+  task automatic offer_beat(input logic [98:0] beat, input int limit, output int waited);
+    @(negedge clk);
+    tone_valid = 1'b1;
+    tone_train = beat[98];
+    tone_first = beat[97];
+    tone_last = beat[96];
+    tone_data = beat[95:0];
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (tone_ready === 1'b1) break;
+      waited++;
+      if (waited >= limit)
+        abort_run($sformatf("beat (train %0d first %0d last %0d) not accepted after %0d cycles",
+                            beat[98], beat[97], beat[96], waited));
+    end
+  endtask
+
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    tone_valid = 1'b1;
+    rst_n = 1'b0;
+    wait_cycles(CORE_RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 1'b1;
+    tone_valid = 1'b0;
+  endtask
+
+  // Read the case files
+  task automatic load_case();
+    string folder;
+    folder = {"tests/cases/", test_name, "/"};
+    for (int i = 0; i < STIMULUS_DEPTH; i++) stimulus[i] = {4'hf, 100'h0};
+    for (int i = 0; i < EXPECT_DEPTH; i++) expected[i] = {4'hf, 92'h0};
+    for (int i = 0; i < 8; i++) counters[i] = COUNTER_UNSET;
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "expect.hex"}, expected);
+    $readmemh({folder, "counters.hex"}, counters);
+
+    // Count events
+    stimulus_count = -1;
+    for (int i = 0; i < STIMULUS_DEPTH && stimulus_count < 0; i++) begin
+      case (stimulus[i][103:100])
+        EVENT_BEAT: if (stimulus[i][98]) training_beats++; else data_beats++;
+        EVENT_CONFIG: config_writes++;
+        EVENT_IDLE: idle_total += longint'(stimulus[i][31:0]);
+        EVENT_END: stimulus_count = i;
+        EVENT_CORE_RESET: core_resets++;
+        EVENT_RING_RESET: ring_resets++;
+        EVENT_HOLD: begin
+          holds++;
+          hold_total += longint'(stimulus[i][31:0]);
+        end
+        default: abort_run($sformatf("%sstimulus.hex entry %0d has no valid event", folder, i + 1));
+      endcase
+    end
+    if (stimulus_count < 0) abort_run({folder, "stimulus.hex has no end event"});
+
+    // Count expected decisions
+    expect_count = -1;
+    for (int i = 0; i < EXPECT_DEPTH && expect_count < 0; i++) begin
+      case (expected[i][95:92])
+        ENTRY_MUST: ;
+        ENTRY_MAY: may_entries++;
+        ENTRY_END: expect_count = i;
+        default: abort_run($sformatf("%sexpect.hex entry %0d has no valid kind", folder, i + 1));
+      endcase
+    end
+    if (expect_count < 0) abort_run({folder, "expect.hex has no end entry"});
+    for (int i = 0; i < 5; i++)
+      if (counters[i] === COUNTER_UNSET) abort_run({folder, "counters.hex has fewer than five values"});
+  endtask
+
+  // Drive the event list
+  task automatic run_events();
+    logic [103:0] event_word;
+    int waited;
+    bit previous_data;
+    bit previous_training;
+    int column;
+    longint hold;
+    longint ticket;
+    previous_data = 1'b0;
+    previous_training = 1'b0;
+    column = 0;
+    for (int e = 0; e < stimulus_count; e++) begin
+      event_word = stimulus[e];
+      case (event_word[103:100])
+        EVENT_BEAT: begin
+          offer_beat(event_word[98:0], BEAT_WAIT_LIMIT, waited);
+          if (event_word[98]) begin
+            column = event_word[97] ? 0 : (column + 1) % 4;
+            if (exact && previous_training && column != 0 && waited != 0)
+              report_error($sformatf("training beat of column %0d waited %0d cycles", column, waited));
+          end else begin
+            if (workload && previous_data && longint'(waited) + 1 > SLOT_CYCLES)
+              report_error($sformatf("data beat waited %0d cycles after the previous data beat", waited + 1));
+            if (event_word[96])
+              $display("mdet_tb: data symbol ended at cycle %0d (%0d decisions so far)", cycle, handed_total);
+          end
+          if (event_word[98] && event_word[96])
+            $display("mdet_tb: training field ended at cycle %0d", cycle);
+          previous_data = !event_word[98];
+          previous_training = event_word[98];
+        end
+        EVENT_CONFIG: begin
+          stop_beats();
+          ring_write(REG_CONFIG, {23'h0, event_word[8:0]});
+          ticket = cycle;
+          expected_config = {23'h0, event_word[8:0]};
+          ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after write");
+          wait_cycles(SETTLE_CYCLES - (cycle - ticket));
+          previous_data = 1'b0;
+          previous_training = 1'b0;
+          $display("mdet_tb: CONFIG %03x written at cycle %0d", event_word[8:0], ticket);
+        end
+        EVENT_IDLE: begin
+          stop_beats();
+          wait_cycles(longint'(event_word[31:0]));
+          previous_data = 1'b0;
+          previous_training = 1'b0;
+        end
+        EVENT_CORE_RESET: begin
+          $display("mdet_tb: core reset at cycle %0d", cycle);
+          core_reset_pulse();
+          wait_cycles(SETTLE_CYCLES);
+          previous_data = 1'b0;
+          previous_training = 1'b0;
+        end
+        EVENT_RING_RESET: begin
+          $display("mdet_tb: ring reset at cycle %0d", cycle);
+          stop_beats();
+          ring_quiesce();
+          ticket = cycle;
+
+          // Cut a write to this node with the reset
+          ring_push(frame_item(1'b1, NODE_ID, REG_CONFIG, 32'h0000_0000, 3));
+          ring_push(reset_item(RING_RESET_CYCLES));
+          ring_wait(ring_items_pushed);
+          expected_config = CONFIG_RESET;
+          repeat (RING_QUIET_CYCLES + 1) @(posedge ring_clk);
+          ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after ring reset");
+          foreign_enable = 1'b1;
+          wait_cycles(SETTLE_CYCLES - (cycle - ticket));
+          previous_data = 1'b0;
+          previous_training = 1'b0;
+        end
+        EVENT_HOLD: begin
+          hold = longint'(event_word[31:0]);
+          if (cycle + hold > hold_until) hold_until = cycle + hold;
+        end
+        default: ;
+      endcase
+    end
+    stop_beats();
+  endtask
+
+  // Wait for the pipeline, the tracker and the counter crossing
+  task automatic drain();
+    while (cycle < hold_until || cycle - last_handover < QUIET_CYCLES) @(posedge clk);
+    wait_cycles(SETTLE_CYCLES);
+  endtask
+
+  // Read the status registers at the end of a case
+  task automatic check_registers();
+    logic [31:0] data;
+    logic [31:0] values [8];
+    bit settled;
+    string names [8];
+    names = '{"CONFIG", "TONES", "SYMBOLS", "FIELDS", "UPDATES", "ERRORS", "STALLS", "ID"};
+
+    // Read the counters until they settle
+    settled = 1'b0;
+    for (int attempt = 0; attempt <= COUNTER_RETRIES && !settled; attempt++) begin
+      if (attempt > 0) begin
+        $display("mdet_tb: counters not settled, waiting %0d more cycles", QUIET_CYCLES);
+        wait_cycles(QUIET_CYCLES);
+      end
+      settled = 1'b1;
+      for (int r = 1; r <= 5; r++) begin
+        ring_read(8'(r), values[r]);
+        if (values[r] !== counters[r - 1]) settled = 1'b0;
+      end
+    end
+    for (int r = 1; r <= 5; r++)
+      if (values[r] !== counters[r - 1])
+        report_error($sformatf("%s reads %0d, expected %0d", names[r], values[r], counters[r - 1]));
+    if (values[1] !== 32'(handed_since_reset))
+      report_error($sformatf("TONES reads %0d, but %0d decisions were handed over", values[1], handed_since_reset));
+    $display("mdet_tb: counters TONES %0d SYMBOLS %0d FIELDS %0d UPDATES %0d ERRORS %0d",
+             values[1], values[2], values[3], values[4], values[5]);
+
+    // Check configuration, stalls and identity
+    ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG");
+    ring_expect(REG_STALLS, 32'(stalls_since_reset), 32'hffff_ffff, "STALLS");
+    ring_read(REG_STALLS, data);
+    $display("mdet_tb: STALLS %0d", data);
+    if (workload && data != 0) report_error("STALLS is not zero after the workload");
+    if (test_name == "backpressure" && data == 0) report_error("STALLS is zero after the backpressure case");
+    ring_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID");
+
+    // Cut a write to CONFIG with a read
+    ring_push(frame_item(1'b1, NODE_ID, REG_CONFIG, expected_config ^ 32'h0000_0007, 5));
+    ring_push(frame_item(1'b0, NODE_ID, REG_CONFIG, 32'hc3c3_c3c3, 6));
+    ring_read_result(data);
+    if ((data & CONFIG_MASK) !== (expected_config & CONFIG_MASK))
+      report_error($sformatf("CONFIG reads %08x after a cut write, expected %08x", data, expected_config));
+
+    // Write read-only and unused addresses
+    ring_write(REG_TONES, 32'hffff_ffff);
+    ring_write(REG_ID, 32'h0000_0000);
+    ring_write(8'd8, 32'h5555_5555);
+    ring_write(8'd255, 32'haaaa_aaaa);
+    ring_expect(REG_TONES, counters[0], 32'hffff_ffff, "TONES after a write");
+    ring_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
+    ring_expect(8'd8, 32'h0, 32'hffff_ffff, "address 8");
+    ring_expect(8'd255, 32'h0, 32'hffff_ffff, "address 255");
+    ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after other writes");
+  endtask
+
+  // Take a field that starts in the first cycle after a core reset
+  task automatic check_first_beat_after_core_reset(input bit direct);
+    logic [95:0] column_data;
+    logic [80:0] decision;
+    int waited;
+    $display("mdet_tb: field offered in the first cycle after a core reset, test_mode %0d", direct);
+    case_active = 1'b0;
+    @(negedge clk);
+    test_mode = direct;
+    wait_cycles(4);
+
+    // Offer column 0 through the reset
+    column_data = '0;
+    column_data[11:0] = 12'h400;
+    @(negedge clk);
+    tone_valid = 1'b1;
+    tone_train = 1'b1;
+    tone_first = 1'b1;
+    tone_last = 1'b0;
+    tone_data = column_data;
+    rst_n = 1'b0;
+    wait_cycles(CORE_RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge clk);
+      if (tone_ready === 1'b1) break;
+      waited++;
+      if (waited >= FIRST_BEAT_WAIT_LIMIT) abort_run("beat offered in the first cycle after a core reset not accepted");
+    end
+    $display("mdet_tb: first beat taken in cycle %0d after rst_n rose", waited + 1);
+
+    // Take the beat at once when the synchronizer is bypassed
+    if (direct && waited != 0) report_error($sformatf("first beat after a core reset in test_mode waited %0d cycles", waited));
+
+    // Send columns 1 to 3 and one data tone
+    for (int c = 1; c < 4; c++) begin
+      column_data = '0;
+      column_data[24 * c +: 12] = 12'h400;
+      offer_beat({1'b1, 1'b0, c == 3, column_data}, BEAT_WAIT_LIMIT, waited);
+    end
+    stop_beats();
+    wait_cycles(SETTLE_CYCLES);
+    offer_beat({1'b0, 1'b1, 1'b1, 96'h0}, BEAT_WAIT_LIMIT, waited);
+    stop_beats();
+
+    // Check the decision and the counters
+    waited = 0;
+    while (phase_decisions.size() == 0 && waited < DECISION_WAIT_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (phase_decisions.size() != 1) begin
+      report_error($sformatf("%0d decisions for the tone after the reset, expected 1", phase_decisions.size()));
+    end else begin
+      decision = phase_decisions.pop_front();
+      if (!decision[80] || decision[55:48] == 0 || decision[63:56] == 0 || decision[71:64] == 0 || decision[79:72] == 0)
+        report_error($sformatf("tone after the reset field gave %s", decision_text(decision)));
+    end
+    drain();
+    ring_expect(REG_TONES, 32'd1, 32'hffff_ffff, "TONES after the reset field");
+    ring_expect(8'd2, 32'd1, 32'hffff_ffff, "SYMBOLS after the reset field");
+    ring_expect(8'd3, 32'd1, 32'hffff_ffff, "FIELDS after the reset field");
+    ring_expect(8'd4, {31'h0, expected_config[8]}, 32'hffff_ffff, "UPDATES after the reset field");
+    ring_expect(REG_ERRORS, 32'd0, 32'hffff_ffff, "ERRORS after the reset field");
+    @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
+  // Read in the first ring cycle after a ring reset
+  task automatic check_first_frame_after_ring_reset(input bit direct);
+    logic [31:0] data;
+    $display("mdet_tb: read frame in the first ring cycle after a ring reset, test_mode %0d", direct);
+    ring_quiesce();
+    @(negedge ring_clk);
+    test_mode = direct;
+    repeat (2) @(posedge ring_clk);
+    ring_push(reset_item(RING_RESET_CYCLES));
+    ring_push(frame_item(1'b0, NODE_ID, REG_ID, 32'hc3c3_c3c3, 6));
+    ring_read_result(data);
+    if (data !== ID_VALUE)
+      report_error($sformatf("ID read in the first ring cycle after reset gave %08x", data));
+    expected_config = CONFIG_RESET;
+    ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after the last ring reset");
+    @(negedge ring_clk);
+    test_mode = 1'b0;
+  endtask
+
+  // Run one case
+  initial begin : main
+    real watchdog_ns;
+    real interval;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    workload = (test_name == "workload");
+    load_case();
+    exact = (core_resets == 0) && (may_entries == 0) && (counters[4] == 0) && (data_beats == expect_count);
+    latency_checked = exact && (holds == 0);
+    candidates.push_back(0);
+    $display("mdet_tb: case %s: %0d training beats, %0d data beats, %0d decisions expected (%0d may be lost)",
+             test_name, training_beats, data_beats, expect_count, may_entries);
+    $display("mdet_tb: %0d CONFIG writes, %0d core resets, %0d ring resets, %0d holds; admission checks %0d, latency checks %0d",
+             config_writes, core_resets, ring_resets, holds, exact, latency_checked);
+
+    // Start the watchdog
+    watchdog_ns = period_ns * (40000.0 + 16.0 * (training_beats + data_beats) + real'(idle_total) + real'(hold_total)
+                               + 4000.0 * (config_writes + core_resets + ring_resets) + 20000.0);
+    fork
+      begin
+        #(watchdog_ns);
+        abort_run($sformatf("watchdog expired after %0d cycles", cycle));
+      end
+    join_none
+
+    // Reset both domains
+    #(period_ns / 4.0);
+    rst_n = 1'b0;
+    ring_push(reset_item(RING_RESET_CYCLES));
+    wait_cycles(CORE_RESET_CYCLES);
+    @(negedge clk);
+    rst_n = 1'b1;
+    ring_wait(ring_items_pushed);
+    wait_cycles(SETTLE_CYCLES);
+    foreign_enable = 1'b1;
+
+    // Run the case
+    run_events();
+    $display("mdet_tb: stimulus done at cycle %0d, draining", cycle);
+    drain();
+    $display("mdet_tb: %0d decisions received by cycle %0d", handed_total, cycle);
+    check_decisions_complete();
+    check_registers();
+    foreign_enable = 1'b0;
+    case_active = 1'b0;
+
+    // Check the access after each reset
+    if (test_name == "core_reset") begin
+      check_first_beat_after_core_reset(1'b0);
+      check_first_beat_after_core_reset(1'b1);
+    end
+    if (test_name == "ring_reset") begin
+      check_first_frame_after_ring_reset(1'b0);
+      check_first_frame_after_ring_reset(1'b1);
+    end
+
+    // Report figures
+    $display("mdet_tb: %0d foreign frames, %0d ring bytes checked", foreign_frames, ring_bytes_checked);
+    if (exact) $display("mdet_tb: latency at most %0d cycles over %0d tones", latency_max, latency_count);
+    if (workload) begin
+      interval = (interval_count > 0) ? real'(interval_sum) / real'(interval_count) : 0.0;
+      $display("FIGURE tone_interval_cycles %0.2f", interval);
+      $display("FIGURE latency_cycles %0d", latency_max);
+      if (interval_count == 0 || interval > INTERVAL_LIMIT)
+        report_error($sformatf("mean decision interval %0.2f cycles", interval));
+      if (latency_count == 0) report_error("no latency measured in the workload");
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("mdet_tb: %0d protocol, %0d decision and %0d latency errors", kind_errors[KIND_OTHER],
+             kind_errors[KIND_DECISION], kind_errors[KIND_LATENCY]);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
