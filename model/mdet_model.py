@@ -5,7 +5,7 @@ import argparse
 import sys
 from pathlib import Path
 
-SURVIVORS = 10
+SURVIVORS = 8
 TONES = 1024
 
 RECIPROCAL_LIMIT = (1 << 20) - 1

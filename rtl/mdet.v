@@ -1,7 +1,7 @@
 // MIMO detector top level
 
 module mdet #(
-    parameter SURVIVORS = 10
+    parameter SURVIVORS = 8
 ) (
     input  wire        tone_valid,
     output wire        tone_ready,

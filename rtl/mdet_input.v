@@ -69,6 +69,7 @@ module mdet_input (
     reg  [10:0]  tone;
     reg  [10:0]  tone_limit;
     reg  [7:0]   symbol;
+    reg  [7:0]   symbol_tag;
     reg  [7:0]   symbol_cfg;
     reg          symbol_tracking;
     reg  [287:0] columns;
@@ -87,21 +88,22 @@ module mdet_input (
     // Ordering waits shared by every data beat
     wire credit_full = credits[3];
     wire wait_training = train_valid || train_pending;
-    wire earlier_oldest = track_oldest_valid && (track_oldest_symbol != symbol);
-    wire wait_symbols = (track_symbols_in_flight == 2'd3) || ((track_symbols_in_flight == 2'd2) && !symbol_tracking);
-    wire data_blocked = slot_blocked || credit_full || wait_training || wait_symbols;
+    wire data_blocked = slot_blocked || credit_full || wait_training;
 
-    // Waits of a data beat that starts a symbol
+    // Waits of a data beat that starts a symbol, for which every update in flight is earlier
     wire first_limit_zero = (mode == IN_FIELD) || (tone_limit == 11'd0);
     wire first_tracked = core_cfg[7] && !first_limit_zero && (symbol[1:0] == 2'd0);
-    wire first_wait_update = earlier_oldest && (track_oldest_index == 10'd0);
-    wire ready_data_first = !data_blocked && !first_wait_update && !(first_tracked && track_full);
+    wire first_wait_symbols = track_symbols_in_flight[1];
+    wire first_wait_update = track_oldest_valid && (track_oldest_index == 10'd0);
+    wire ready_data_first = !data_blocked && !first_wait_symbols && !first_wait_update && !(first_tracked && track_full);
 
     // Waits of a data beat within a symbol
+    wire earlier_oldest = track_oldest_valid && (track_oldest_symbol != symbol_tag);
+    wire next_wait_symbols = (track_symbols_in_flight == 2'd3) || ((track_symbols_in_flight == 2'd2) && !symbol_tracking);
     wire next_in_range = tone < tone_limit;
     wire next_tracked = symbol_cfg[7] && next_in_range && (tone[1:0] == symbol[1:0]);
     wire next_wait_update = earlier_oldest && ({1'b0, track_oldest_index} <= tone);
-    wire ready_data_next = !data_blocked && !next_wait_update && !(next_tracked && track_full);
+    wire ready_data_next = !data_blocked && !next_wait_symbols && !next_wait_update && !(next_tracked && track_full);
 
     // Waits of a training beat
     wire ready_train_first = !slot_blocked && !track_busy && !track_valid;
@@ -142,6 +144,7 @@ module mdet_input (
     wire [10:0] beat_tone = tone_first ? 11'd0 : tone;
     wire [10:0] beat_limit = (tone_first && (tone_train || (mode == IN_FIELD))) ? 11'd0 : tone_limit;
     wire [7:0]  beat_cfg = tone_first ? core_cfg : symbol_cfg;
+    wire [7:0]  beat_symbol_tag = tone_first ? symbol_tag + 8'd1 : symbol_tag;
     wire [10:0] next_tone = (beat_tone == TONES) ? TONES : beat_tone + 11'd1;
 
     // Classify a training beat
@@ -173,6 +176,7 @@ module mdet_input (
             tone <= 11'd0;
             tone_limit <= 11'd0;
             symbol <= 8'd0;
+            symbol_tag <= 8'd0;
             symbol_cfg <= RESET_CFG;
             symbol_tracking <= 1'b0;
         end else if (accept) begin
@@ -181,6 +185,8 @@ module mdet_input (
             tone_limit <= beat_limit;
             if (tone_first && !tone_train) begin
                 symbol_cfg <= core_cfg;
+                symbol_tag <= beat_symbol_tag;
+                symbol_tracking <= 1'b0;
             end
             if (tone_first && tone_train) begin
                 symbol <= 8'd0;
@@ -268,7 +274,7 @@ module mdet_input (
             data_in_range <= data_in_range_now;
             data_last <= tone_last;
             data_tracked <= data_tracked_now;
-            track_symbol <= symbol;
+            track_symbol <= beat_symbol_tag;
         end
     end
 
