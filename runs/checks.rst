@@ -1,0 +1,97 @@
+Reset and scan checks
+=====================
+
+This page records the simulation checks of the reset from an unknown state and of the scan shift,
+with the result lines of each run. The targets are in ``tools/checks.mk``, which the root
+``Makefile`` includes; they write under ``build/checks/``. Each run below was started from the
+repository root as ``make -f Makefile -f tools/checks.mk TARGET``, which is the same as
+``make TARGET`` once the include is in place.
+
+The netlists were those of one flow run: ``build/flow/synth/mdet.v`` (213,529 cells, 43,454
+registers, MD5 ``bd00d2ce``) and the netlist written after detailed placement,
+``build/flow/mdet_placed.v`` (43,450 scan flops stitched, MD5 ``0ce3537c``).
+
+Reset from an unknown state
+---------------------------
+
+``tb/reset_x_tb.sv`` starts with every register unknown, runs both clocks for eight ``clk`` cycles,
+then holds ``rst_n`` low for four ``clk`` edges and ``ring_rst_n`` low for four ``ring_clk`` edges,
+the minimum the interface allows. After each release it offers beats without ``tone_first`` (taken
+and dropped) with ``dec_ready`` high, and checks in every cycle for 2,000 ``clk`` cycles that
+``tone_ready``, ``dec_valid`` and ``scan_out`` are known, and in every ``ring_clk`` cycle that
+``ring_out`` and ``ring_out_frame`` are known. ``dec_last`` and ``dec_data`` are checked while
+``dec_valid`` is high, since the handshake qualifies them. The four-state simulator runs the netlists
+with the kit's cell models under the netlist's cell names and without the cells' timing.
+
+``make xcheck-rtl`` (1 s) and ``make xcheck-netlist`` on the synthesized netlist (5 s) both end
+with the same lines::
+
+    reset_x: checked 2000 clk cycles and 175 ring_clk cycles after release, tone_ready high in 1998
+    reset_x: unknown cycles: tone_ready 0, dec_valid 0, dec_last 0, dec_data 0 (of 0 valid), scan_out 0, ring_out 0, ring_out_frame 0
+    reset_x: note: dec_last unknown in 2000 cycles with dec_valid low
+    reset_x: PASS
+
+``make xcheck-stitched`` runs the same bench on the placed netlist (6 s) and passes with the same
+counts. It leaves ``scan_out`` unchecked, because there each scan output shows the last register of
+its chain, a data register without reset; that run found ``scan_out`` unknown in all 2,000 cycles.
+
+``make xcheck-fails`` copies ``rtl/mdet_output.v`` to ``build/checks/broken/`` without the reset of
+``head_valid``, the valid register of the decision port, and runs the RTL check with it. The check
+fails as it should::
+
+    reset_x: dec_valid unknown in cycle 3 after release
+    ...
+    reset_x: unknown cycles: tone_ready 0, dec_valid 1998, dec_last 0, dec_data 0 (of 0 valid), scan_out 0, ring_out 0, ring_out_frame 0
+    reset_x: FAIL, 1998 bad samples
+    reset_x: failed (simulator exit 1)
+    xcheck-fails: the check failed on the broken design, as it should
+
+A missing netlist (``models: netlist ... is missing or empty``) and a syntax error in an RTL file
+(``reset_x: no verdict line (simulator exit 1)``) also end the targets with a non-zero exit.
+
+Scan shift
+----------
+
+``flow/scan_chains.py`` reads the placed netlist and follows each chain from ``scan_in[i]`` through
+buffers, inverters and assigns to a scan input, then from that flop's ``QN`` to the next, until it
+reaches ``scan_out[i]``. It counts the inversions, traces each flop's clock back to its port, and
+fails on a chain that forks, stops, ends at the wrong port or mixes clocks, and on scan flops that
+are on no chain. ``tb/scan_shift_tb.sv`` reads the traced lengths and inversions, holds ``scan_en``
+and ``test_mode`` at 1, runs both clocks at 100 MHz and shifts a different pseudo-random bit
+sequence into each chain for the longest chain plus 256 cycles. At each ``scan_out`` it requires
+every bit after exactly the chain's length, with the traced polarity, and requires the output to
+turn known exactly at that length.
+
+``make scan-sim`` (20 to 40 s, of which about 13 s trace)::
+
+    scan: chain  0 on clk       2878 flops, non-inverting
+    ...
+    scan: chain 14 on clk       2879 flops, inverting
+    scan: chain 15 on ring_clk   279 flops, inverting
+    scan: PASS, 43450 flops on 16 chains, longest 2879
+    scan_shift: 16 chains from build/checks/scan_sim/chains.hex, longest 2879, shifting 3135 cycles
+    scan_shift: chain  0 on clk      length 2878 non-inverting: first known at cycle 2878, 258 bits checked, 0 errors
+    ...
+    scan_shift: chain 14 on clk      length 2879 inverting    : first known at cycle 2879, 257 bits checked, 0 errors
+    scan_shift: chain 15 on ring_clk length  279 inverting    : first known at cycle  279, 2857 bits checked, 0 errors
+    scan_shift: PASS
+
+Chains 0 to 13 have 2,878 flops, chain 14 has 2,879 and chain 15 has 279. The traced order agrees
+flop for flop with the order that the stitching stage recorded in ``build/flow/layout/scan_chains.tsv``.
+
+``make scan-fails`` (35 s) writes ``build/checks/broken/mdet_placed.v``, a copy with the scan input
+of the middle flop of chain 3 (position 1,439) tied low. The trace of the copy fails::
+
+    scan: error: chain 3: u_search.layer[2].u_layer._00841_ after 1439 flops reaches no scan input or scan_out
+    scan: error: 1439 scan flops are on no chain, such as u_search.layer[2].u_layer.inner.cancel[1].out_im[15]$_DFF_P_
+    scan: FAIL, 2 errors
+    scan-fails: the trace failed on the broken chain, as it should
+
+The shift of the copy, checked against the intact netlist's table, fails on chain 3 alone::
+
+    scan_shift: chain 3 cycle 2879: scan_out 1, expected 0
+    scan_shift: chain  3 on clk      length 2878 non-inverting: first known at cycle 1439, 258 bits checked, 124 errors
+    scan_shift: chain 3 turned known at cycle 1439, not at its length
+    scan_shift: FAIL, 125 errors
+    scan_shift: failed (simulator exit 1)
+    scan-fails: the shift failed on the broken chain, as it should
