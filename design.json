@@ -1,18 +1,46 @@
 {
   "top": "mdet",
-  "files": ["rtl/*.v"],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 0.8928, "target_ns": 0.8928},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  "files": [
+    "rtl/*.v"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8928,
+      "target_ns": 0.8928
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "mdet_tb",
-    "files": ["tb/mdet_tb.sv"],
-    "inc": [],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/mdet_tb.sv"
+    ],
+    "inc": [
+      "rtl"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -28,13 +56,30 @@
   "spec": "doc/interface.rst",
   "model": "model/mdet_model.py",
   "macros": [
-    {"name": "fakeram_256x128", "model": "rtl/sim/fakeram_256x128.v"},
-    {"name": "fakeram_256x64", "model": "rtl/sim/fakeram_256x64.v"},
-    {"name": "fakeram7_256x32", "model": "rtl/sim/fakeram7_256x32.v"}
+    {
+      "name": "fakeram_256x128",
+      "model": "rtl/sim/fakeram_256x128.v"
+    },
+    {
+      "name": "fakeram_256x64",
+      "model": "rtl/sim/fakeram_256x64.v"
+    },
+    {
+      "name": "fakeram7_256x32",
+      "model": "rtl/sim/fakeram7_256x32.v"
+    }
   ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/mdet_func.sdc"]},
-  "goal": {"figure": "bench_tone_interval_cycles", "claimed": null},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/mdet_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tone_interval_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": [

@@ -33,218 +33,17 @@ module mdet_qr (
   localparam LANES = 6;
   localparam ELEMENTS = 32;
   localparam ANGLES = 16;
-  localparam LATENCY = 7;
-
-  localparam [1:0] VECTOR = 2'd0;
-  localparam [1:0] ROTATE = 2'd1;
-  localparam [1:0] INVERSE = 2'd2;
-  localparam KIND_VECTOR = 0;
-  localparam KIND_INVERSE = 2;
 
   localparam [1:0] TRAINING = 2'd0;
   localparam [1:0] UPDATE = 2'd1;
   localparam [1:0] REBUILD = 2'd2;
 
-  // The reverse schedule uses a lane slot of the forward schedule only at the same issue cycle, so
-  // any mix of jobs, one per slot, never puts two operations on a lane in the same cycle.
-  localparam FORWARD_OPS = 64;
-  localparam REBUILD_OPS = 64;
-  localparam FORWARD_END = 80;
-  localparam REBUILD_END = 80;
-
-  // Forward schedule: kind, lane, issue cycle, u and v elements, angle, final writes
-  function [27:0] forward_op;
-    input integer n;
-    begin
-      case (n)
-         0: forward_op = {VECTOR, 3'd0, 7'd0 , 5'd0 , 5'd1 , 4'd0 , 2'b00};
-         1: forward_op = {VECTOR, 3'd1, 7'd0 , 5'd8 , 5'd9 , 4'd1 , 2'b00};
-         2: forward_op = {VECTOR, 3'd2, 7'd0 , 5'd16, 5'd17, 4'd2 , 2'b00};
-         3: forward_op = {VECTOR, 3'd3, 7'd0 , 5'd24, 5'd25, 4'd3 , 2'b00};
-         4: forward_op = {ROTATE, 3'd0, 7'd7 , 5'd2 , 5'd3 , 4'd0 , 2'b00};
-         5: forward_op = {ROTATE, 3'd1, 7'd7 , 5'd10, 5'd11, 4'd1 , 2'b00};
-         6: forward_op = {ROTATE, 3'd2, 7'd7 , 5'd18, 5'd19, 4'd2 , 2'b00};
-         7: forward_op = {ROTATE, 3'd3, 7'd7 , 5'd26, 5'd27, 4'd3 , 2'b00};
-         8: forward_op = {VECTOR, 3'd4, 7'd7 , 5'd0 , 5'd8 , 4'd4 , 2'b00};
-         9: forward_op = {VECTOR, 3'd5, 7'd7 , 5'd16, 5'd24, 4'd5 , 2'b00};
-        10: forward_op = {ROTATE, 3'd0, 7'd8 , 5'd4 , 5'd5 , 4'd0 , 2'b00};
-        11: forward_op = {ROTATE, 3'd1, 7'd8 , 5'd12, 5'd13, 4'd1 , 2'b00};
-        12: forward_op = {ROTATE, 3'd2, 7'd8 , 5'd20, 5'd21, 4'd2 , 2'b00};
-        13: forward_op = {ROTATE, 3'd3, 7'd8 , 5'd28, 5'd29, 4'd3 , 2'b00};
-        14: forward_op = {ROTATE, 3'd4, 7'd8 , 5'd6 , 5'd7 , 4'd0 , 2'b00};
-        15: forward_op = {ROTATE, 3'd5, 7'd8 , 5'd14, 5'd15, 4'd1 , 2'b00};
-        16: forward_op = {ROTATE, 3'd0, 7'd9 , 5'd22, 5'd23, 4'd2 , 2'b00};
-        17: forward_op = {ROTATE, 3'd1, 7'd9 , 5'd30, 5'd31, 4'd3 , 2'b00};
-        18: forward_op = {ROTATE, 3'd0, 7'd14, 5'd2 , 5'd10, 4'd4 , 2'b00};
-        19: forward_op = {ROTATE, 3'd1, 7'd14, 5'd3 , 5'd11, 4'd4 , 2'b00};
-        20: forward_op = {ROTATE, 3'd2, 7'd14, 5'd18, 5'd26, 4'd5 , 2'b00};
-        21: forward_op = {ROTATE, 3'd3, 7'd14, 5'd19, 5'd27, 4'd5 , 2'b00};
-        22: forward_op = {VECTOR, 3'd4, 7'd14, 5'd0 , 5'd16, 4'd6 , 2'b10};
-        23: forward_op = {ROTATE, 3'd0, 7'd15, 5'd4 , 5'd12, 4'd4 , 2'b00};
-        24: forward_op = {ROTATE, 3'd1, 7'd15, 5'd5 , 5'd13, 4'd4 , 2'b00};
-        25: forward_op = {ROTATE, 3'd2, 7'd15, 5'd20, 5'd28, 4'd5 , 2'b00};
-        26: forward_op = {ROTATE, 3'd3, 7'd15, 5'd21, 5'd29, 4'd5 , 2'b00};
-        27: forward_op = {ROTATE, 3'd4, 7'd15, 5'd6 , 5'd14, 4'd4 , 2'b00};
-        28: forward_op = {ROTATE, 3'd5, 7'd15, 5'd7 , 5'd15, 4'd4 , 2'b00};
-        29: forward_op = {ROTATE, 3'd0, 7'd16, 5'd22, 5'd30, 4'd5 , 2'b00};
-        30: forward_op = {ROTATE, 3'd1, 7'd16, 5'd23, 5'd31, 4'd5 , 2'b00};
-        31: forward_op = {ROTATE, 3'd2, 7'd21, 5'd2 , 5'd18, 4'd6 , 2'b10};
-        32: forward_op = {ROTATE, 3'd3, 7'd21, 5'd3 , 5'd19, 4'd6 , 2'b10};
-        33: forward_op = {VECTOR, 3'd4, 7'd21, 5'd10, 5'd11, 4'd7 , 2'b00};
-        34: forward_op = {VECTOR, 3'd5, 7'd21, 5'd26, 5'd27, 4'd9 , 2'b00};
-        35: forward_op = {ROTATE, 3'd0, 7'd22, 5'd4 , 5'd20, 4'd6 , 2'b10};
-        36: forward_op = {ROTATE, 3'd1, 7'd22, 5'd5 , 5'd21, 4'd6 , 2'b10};
-        37: forward_op = {ROTATE, 3'd0, 7'd23, 5'd6 , 5'd22, 4'd6 , 2'b10};
-        38: forward_op = {ROTATE, 3'd1, 7'd23, 5'd7 , 5'd23, 4'd6 , 2'b10};
-        39: forward_op = {ROTATE, 3'd2, 7'd28, 5'd12, 5'd13, 4'd7 , 2'b00};
-        40: forward_op = {VECTOR, 3'd3, 7'd28, 5'd18, 5'd19, 4'd8 , 2'b00};
-        41: forward_op = {ROTATE, 3'd4, 7'd28, 5'd28, 5'd29, 4'd9 , 2'b00};
-        42: forward_op = {VECTOR, 3'd5, 7'd28, 5'd10, 5'd26, 4'd10, 2'b00};
-        43: forward_op = {ROTATE, 3'd0, 7'd29, 5'd14, 5'd15, 4'd7 , 2'b00};
-        44: forward_op = {ROTATE, 3'd1, 7'd29, 5'd30, 5'd31, 4'd9 , 2'b00};
-        45: forward_op = {ROTATE, 3'd2, 7'd35, 5'd20, 5'd21, 4'd8 , 2'b00};
-        46: forward_op = {ROTATE, 3'd3, 7'd35, 5'd12, 5'd28, 4'd10, 2'b00};
-        47: forward_op = {ROTATE, 3'd4, 7'd35, 5'd13, 5'd29, 4'd10, 2'b00};
-        48: forward_op = {VECTOR, 3'd5, 7'd35, 5'd10, 5'd18, 4'd11, 2'b10};
-        49: forward_op = {ROTATE, 3'd4, 7'd36, 5'd22, 5'd23, 4'd8 , 2'b00};
-        50: forward_op = {ROTATE, 3'd5, 7'd36, 5'd14, 5'd30, 4'd10, 2'b00};
-        51: forward_op = {ROTATE, 3'd0, 7'd37, 5'd15, 5'd31, 4'd10, 2'b00};
-        52: forward_op = {ROTATE, 3'd0, 7'd42, 5'd12, 5'd20, 4'd11, 2'b10};
-        53: forward_op = {ROTATE, 3'd1, 7'd42, 5'd13, 5'd21, 4'd11, 2'b10};
-        54: forward_op = {VECTOR, 3'd2, 7'd42, 5'd28, 5'd29, 4'd13, 2'b00};
-        55: forward_op = {ROTATE, 3'd2, 7'd46, 5'd14, 5'd22, 4'd11, 2'b10};
-        56: forward_op = {ROTATE, 3'd3, 7'd46, 5'd15, 5'd23, 4'd11, 2'b10};
-        57: forward_op = {VECTOR, 3'd1, 7'd49, 5'd20, 5'd21, 4'd12, 2'b00};
-        58: forward_op = {ROTATE, 3'd2, 7'd49, 5'd30, 5'd31, 4'd13, 2'b00};
-        59: forward_op = {ROTATE, 3'd4, 7'd58, 5'd22, 5'd23, 4'd12, 2'b00};
-        60: forward_op = {VECTOR, 3'd5, 7'd58, 5'd20, 5'd28, 4'd14, 2'b10};
-        61: forward_op = {ROTATE, 3'd2, 7'd65, 5'd22, 5'd30, 4'd14, 2'b10};
-        62: forward_op = {ROTATE, 3'd3, 7'd65, 5'd23, 5'd31, 4'd14, 2'b10};
-        63: forward_op = {VECTOR, 3'd3, 7'd73, 5'd30, 5'd31, 4'd15, 2'b10};
-        default: forward_op = 28'd0;
-      endcase
-    end
-  endfunction
-
-  // Reverse schedule
-  function [27:0] rebuild_op;
-    input integer n;
-    begin
-      case (n)
-         0: rebuild_op = {INVERSE, 3'd0, 7'd0 , 5'd30, 5'd31, 4'd15, 2'b00};
-         1: rebuild_op = {INVERSE, 3'd1, 7'd0 , 5'd20, 5'd28, 4'd14, 2'b00};
-         2: rebuild_op = {INVERSE, 3'd2, 7'd0 , 5'd10, 5'd18, 4'd11, 2'b00};
-         3: rebuild_op = {INVERSE, 3'd3, 7'd0 , 5'd0 , 5'd16, 4'd6 , 2'b00};
-         4: rebuild_op = {INVERSE, 3'd0, 7'd7 , 5'd22, 5'd30, 4'd14, 2'b00};
-         5: rebuild_op = {INVERSE, 3'd1, 7'd7 , 5'd23, 5'd31, 4'd14, 2'b00};
-         6: rebuild_op = {INVERSE, 3'd2, 7'd7 , 5'd20, 5'd21, 4'd12, 2'b00};
-         7: rebuild_op = {INVERSE, 3'd3, 7'd7 , 5'd28, 5'd29, 4'd13, 2'b00};
-         8: rebuild_op = {INVERSE, 3'd4, 7'd7 , 5'd10, 5'd26, 4'd10, 2'b00};
-         9: rebuild_op = {INVERSE, 3'd5, 7'd7 , 5'd18, 5'd19, 4'd8 , 2'b00};
-        10: rebuild_op = {INVERSE, 3'd0, 7'd8 , 5'd16, 5'd24, 4'd5 , 2'b00};
-        11: rebuild_op = {INVERSE, 3'd1, 7'd8 , 5'd0 , 5'd8 , 4'd4 , 2'b00};
-        12: rebuild_op = {INVERSE, 3'd0, 7'd14, 5'd22, 5'd23, 4'd12, 2'b00};
-        13: rebuild_op = {INVERSE, 3'd1, 7'd14, 5'd30, 5'd31, 4'd13, 2'b00};
-        14: rebuild_op = {INVERSE, 3'd2, 7'd14, 5'd12, 5'd20, 4'd11, 2'b00};
-        15: rebuild_op = {INVERSE, 3'd3, 7'd14, 5'd13, 5'd21, 4'd11, 2'b00};
-        16: rebuild_op = {INVERSE, 3'd4, 7'd14, 5'd26, 5'd27, 4'd9 , 2'b00};
-        17: rebuild_op = {INVERSE, 3'd5, 7'd14, 5'd10, 5'd11, 4'd7 , 2'b00};
-        18: rebuild_op = {INVERSE, 3'd0, 7'd15, 5'd2 , 5'd18, 4'd6 , 2'b00};
-        19: rebuild_op = {INVERSE, 3'd1, 7'd15, 5'd3 , 5'd19, 4'd6 , 2'b00};
-        20: rebuild_op = {INVERSE, 3'd2, 7'd15, 5'd24, 5'd25, 4'd3 , 2'b11};
-        21: rebuild_op = {INVERSE, 3'd3, 7'd15, 5'd16, 5'd17, 4'd2 , 2'b11};
-        22: rebuild_op = {INVERSE, 3'd4, 7'd15, 5'd8 , 5'd9 , 4'd1 , 2'b11};
-        23: rebuild_op = {INVERSE, 3'd5, 7'd15, 5'd0 , 5'd1 , 4'd0 , 2'b11};
-        24: rebuild_op = {INVERSE, 3'd2, 7'd21, 5'd14, 5'd22, 4'd11, 2'b00};
-        25: rebuild_op = {INVERSE, 3'd3, 7'd21, 5'd15, 5'd23, 4'd11, 2'b00};
-        26: rebuild_op = {INVERSE, 3'd4, 7'd21, 5'd12, 5'd28, 4'd10, 2'b00};
-        27: rebuild_op = {INVERSE, 3'd5, 7'd21, 5'd13, 5'd29, 4'd10, 2'b00};
-        28: rebuild_op = {INVERSE, 3'd0, 7'd22, 5'd20, 5'd21, 4'd8 , 2'b00};
-        29: rebuild_op = {INVERSE, 3'd1, 7'd22, 5'd18, 5'd26, 4'd5 , 2'b00};
-        30: rebuild_op = {INVERSE, 3'd0, 7'd23, 5'd19, 5'd27, 4'd5 , 2'b00};
-        31: rebuild_op = {INVERSE, 3'd1, 7'd23, 5'd2 , 5'd10, 4'd4 , 2'b00};
-        32: rebuild_op = {INVERSE, 3'd4, 7'd25, 5'd3 , 5'd11, 4'd4 , 2'b00};
-        33: rebuild_op = {INVERSE, 3'd2, 7'd28, 5'd14, 5'd30, 4'd10, 2'b00};
-        34: rebuild_op = {INVERSE, 3'd3, 7'd28, 5'd15, 5'd31, 4'd10, 2'b00};
-        35: rebuild_op = {INVERSE, 3'd4, 7'd28, 5'd22, 5'd23, 4'd8 , 2'b00};
-        36: rebuild_op = {INVERSE, 3'd5, 7'd28, 5'd28, 5'd29, 4'd9 , 2'b00};
-        37: rebuild_op = {INVERSE, 3'd0, 7'd29, 5'd12, 5'd13, 4'd7 , 2'b00};
-        38: rebuild_op = {INVERSE, 3'd1, 7'd29, 5'd4 , 5'd20, 4'd6 , 2'b00};
-        39: rebuild_op = {INVERSE, 3'd4, 7'd29, 5'd5 , 5'd21, 4'd6 , 2'b00};
-        40: rebuild_op = {INVERSE, 3'd3, 7'd30, 5'd26, 5'd27, 4'd3 , 2'b11};
-        41: rebuild_op = {INVERSE, 3'd4, 7'd30, 5'd18, 5'd19, 4'd2 , 2'b11};
-        42: rebuild_op = {INVERSE, 3'd2, 7'd35, 5'd30, 5'd31, 4'd9 , 2'b00};
-        43: rebuild_op = {INVERSE, 3'd3, 7'd35, 5'd14, 5'd15, 4'd7 , 2'b00};
-        44: rebuild_op = {INVERSE, 3'd4, 7'd35, 5'd6 , 5'd22, 4'd6 , 2'b00};
-        45: rebuild_op = {INVERSE, 3'd5, 7'd35, 5'd7 , 5'd23, 4'd6 , 2'b00};
-        46: rebuild_op = {INVERSE, 3'd4, 7'd36, 5'd20, 5'd28, 4'd5 , 2'b00};
-        47: rebuild_op = {INVERSE, 3'd5, 7'd36, 5'd21, 5'd29, 4'd5 , 2'b00};
-        48: rebuild_op = {INVERSE, 3'd0, 7'd37, 5'd4 , 5'd12, 4'd4 , 2'b00};
-        49: rebuild_op = {INVERSE, 3'd5, 7'd37, 5'd5 , 5'd13, 4'd4 , 2'b00};
-        50: rebuild_op = {INVERSE, 3'd5, 7'd41, 5'd10, 5'd11, 4'd1 , 2'b11};
-        51: rebuild_op = {INVERSE, 3'd0, 7'd42, 5'd22, 5'd30, 4'd5 , 2'b00};
-        52: rebuild_op = {INVERSE, 3'd1, 7'd42, 5'd23, 5'd31, 4'd5 , 2'b00};
-        53: rebuild_op = {INVERSE, 3'd2, 7'd42, 5'd6 , 5'd14, 4'd4 , 2'b00};
-        54: rebuild_op = {INVERSE, 3'd5, 7'd42, 5'd7 , 5'd15, 4'd4 , 2'b00};
-        55: rebuild_op = {INVERSE, 3'd2, 7'd46, 5'd28, 5'd29, 4'd3 , 2'b11};
-        56: rebuild_op = {INVERSE, 3'd3, 7'd46, 5'd20, 5'd21, 4'd2 , 2'b11};
-        57: rebuild_op = {INVERSE, 3'd1, 7'd49, 5'd30, 5'd31, 4'd3 , 2'b11};
-        58: rebuild_op = {INVERSE, 3'd2, 7'd49, 5'd22, 5'd23, 4'd2 , 2'b11};
-        59: rebuild_op = {INVERSE, 3'd4, 7'd58, 5'd12, 5'd13, 4'd1 , 2'b11};
-        60: rebuild_op = {INVERSE, 3'd5, 7'd58, 5'd14, 5'd15, 4'd1 , 2'b11};
-        61: rebuild_op = {INVERSE, 3'd2, 7'd65, 5'd2 , 5'd3 , 4'd0 , 2'b11};
-        62: rebuild_op = {INVERSE, 3'd3, 7'd65, 5'd4 , 5'd5 , 4'd0 , 2'b11};
-        63: rebuild_op = {INVERSE, 3'd3, 7'd73, 5'd6 , 5'd7 , 4'd0 , 2'b11};
-        default: rebuild_op = 28'd0;
-      endcase
-    end
-  endfunction
-
-  // Last age that reads each element; first and last age that hold each result
-  function [11:0] element_span;
-    input integer e;
-    begin
-      case (e)
-         0: element_span = {4'd1, 4'd1, 4'd6};
-         1: element_span = {4'd1, 4'd1, 4'd6};
-         2: element_span = {4'd5, 4'd2, 4'd6};
-         3: element_span = {4'd5, 4'd2, 4'd6};
-         4: element_span = {4'd5, 4'd2, 4'd6};
-         5: element_span = {4'd5, 4'd2, 4'd6};
-         6: element_span = {4'd6, 4'd2, 4'd6};
-         7: element_span = {4'd6, 4'd2, 4'd6};
-         8: element_span = {4'd1, 4'd1, 4'd6};
-         9: element_span = {4'd1, 4'd1, 4'd6};
-        10: element_span = {4'd3, 4'd3, 4'd6};
-        11: element_span = {4'd3, 4'd4, 4'd6};
-        12: element_span = {4'd4, 4'd4, 4'd6};
-        13: element_span = {4'd4, 4'd4, 4'd6};
-        14: element_span = {4'd4, 4'd4, 4'd6};
-        15: element_span = {4'd4, 4'd4, 4'd6};
-        16: element_span = {4'd1, 4'd1, 4'd6};
-        17: element_span = {4'd1, 4'd1, 4'd6};
-        18: element_span = {4'd2, 4'd3, 4'd6};
-        19: element_span = {4'd2, 4'd3, 4'd6};
-        20: element_span = {4'd4, 4'd4, 4'd6};
-        21: element_span = {4'd4, 4'd4, 4'd6};
-        22: element_span = {4'd5, 4'd4, 4'd6};
-        23: element_span = {4'd5, 4'd4, 4'd6};
-        24: element_span = {4'd1, 4'd1, 4'd6};
-        25: element_span = {4'd1, 4'd1, 4'd6};
-        26: element_span = {4'd2, 4'd3, 4'd6};
-        27: element_span = {4'd2, 4'd3, 4'd6};
-        28: element_span = {4'd4, 4'd4, 4'd6};
-        29: element_span = {4'd3, 4'd4, 4'd6};
-        30: element_span = {4'd6, 4'd4, 4'd6};
-        31: element_span = {4'd6, 4'd4, 4'd6};
-        default: element_span = 12'd0;
-      endcase
-    end
-  endfunction
+  // Schedule tables
+  // Jobs of one kind never meet on a lane. The forward and reverse schedules share lane phases,
+  // so a job waits while one of the other kind holds an age that its wait mask names.
+  `include "mdet_qr_schedule.vh"
 
   localparam OPS = FORWARD_OPS + REBUILD_OPS;
-  localparam LAST_END = (FORWARD_END > REBUILD_END) ? FORWARD_END : REBUILD_END;
-  localparam AGES = LAST_END / SLOT + 1;
   localparam FORWARD_AGE = FORWARD_END / SLOT;
   localparam FORWARD_PHASE = FORWARD_END % SLOT;
   localparam REBUILD_AGE = REBUILD_END / SLOT;
@@ -284,72 +83,6 @@ module mdet_qr (
     end
   endfunction
 
-  // Operation fields; operations of the reverse schedule follow the forward ones
-  function [27:0] schedule_op;
-    input integer n;
-    begin
-      if (n < FORWARD_OPS) begin
-        schedule_op = forward_op(n);
-      end else begin
-        schedule_op = rebuild_op(n - FORWARD_OPS);
-      end
-    end
-  endfunction
-
-  // Field of an operation, as an integer
-  function integer op_field;
-    input integer n;
-    input integer low;
-    input integer width;
-    reg [27:0] op;
-    begin
-      op = schedule_op(n);
-      op_field = {4'd0, op >> low} & ((1 << width) - 1);
-    end
-  endfunction
-
-  function integer op_kind;
-    input integer n;
-    begin
-      op_kind = op_field(n, 26, 2);
-    end
-  endfunction
-
-  function integer op_lane;
-    input integer n;
-    begin
-      op_lane = op_field(n, 23, 3);
-    end
-  endfunction
-
-  function integer op_issue;
-    input integer n;
-    begin
-      op_issue = op_field(n, 16, 7);
-    end
-  endfunction
-
-  function integer op_u;
-    input integer n;
-    begin
-      op_u = op_field(n, 11, 5);
-    end
-  endfunction
-
-  function integer op_v;
-    input integer n;
-    begin
-      op_v = op_field(n, 6, 5);
-    end
-  endfunction
-
-  function integer op_angle;
-    input integer n;
-    begin
-      op_angle = op_field(n, 2, 4);
-    end
-  endfunction
-
   // Element number of row r, column c, part p
   function integer element;
     input integer r;
@@ -359,148 +92,6 @@ module mdet_qr (
       element = (r * 4 + c) * 2 + p;
     end
   endfunction
-
-  // Ages of an element: last read, first result, last result
-  function integer span_field;
-    input integer e;
-    input integer low;
-    reg [11:0] span;
-    begin
-      span = element_span(e);
-      span_field = {20'd0, span >> low} & 15;
-    end
-  endfunction
-
-  // Writers of each register: count at [31:28], operation i at [7i +: 7]
-  // No register takes more than four writers in one age with the schedules above.
-  function [32*ELEMENTS*AGES-1:0] writer_table;
-    input integer finals;
-    integer n;
-    integer age;
-    integer entry;
-    integer count;
-    begin
-      writer_table = 0;
-      for (n = 0; n < OPS; n = n + 1) begin
-        age = (op_issue(n) + LATENCY) / SLOT;
-        if (finals == 0 || op_field(n, 1, 1) != 0) begin
-          entry = 32 * (age * ELEMENTS + op_u(n));
-          count = {28'd0, writer_table[entry + 28 +: 4]};
-          writer_table[entry + 7 * count +: 7] = n[6:0];
-          writer_table[entry + 28 +: 4] = count[3:0] + 4'd1;
-        end
-        if (op_kind(n) != KIND_VECTOR && (finals == 0 || op_field(n, 0, 1) != 0)) begin
-          entry = 32 * (age * ELEMENTS + op_v(n));
-          count = {28'd0, writer_table[entry + 28 +: 4]};
-          writer_table[entry + 7 * count +: 7] = n[6:0];
-          writer_table[entry + 28 +: 4] = count[3:0] + 4'd1;
-        end
-      end
-    end
-  endfunction
-
-  // Vectoring operations landing each record: count at [15:14], operation i at [7i +: 7]
-  function [16*ANGLES*AGES-1:0] recorder_table;
-    input integer unused;
-    integer n;
-    integer age;
-    integer entry;
-    integer count;
-    begin
-      recorder_table = 0;
-      for (n = 0; n < OPS; n = n + 1) begin
-        if (op_kind(n) == KIND_VECTOR) begin
-          age = (op_issue(n) + LATENCY) / SLOT;
-          entry = 16 * (age * ANGLES + op_angle(n));
-          count = {30'd0, recorder_table[entry + 14 +: 2]};
-          recorder_table[entry + 7 * count +: 7] = n[6:0];
-          recorder_table[entry + 14 +: 2] = count[1:0] + 2'd1;
-        end
-      end
-    end
-  endfunction
-
-  // Operations of each lane: count at [255:248], operation i at [7i +: 7]
-  function [256*LANES-1:0] lane_table;
-    input integer unused;
-    integer n;
-    integer entry;
-    integer count;
-    begin
-      lane_table = 0;
-      for (n = 0; n < OPS; n = n + 1) begin
-        entry = 256 * op_lane(n);
-        count = {24'd0, lane_table[entry + 248 +: 8]};
-        lane_table[entry + 7 * count +: 7] = n[6:0];
-        lane_table[entry + 248 +: 8] = count[7:0] + 8'd1;
-      end
-    end
-  endfunction
-
-  // Lanes that land a final value through v
-  function integer lane_rounds_v;
-    input integer lane;
-    integer n;
-    begin
-      lane_rounds_v = 0;
-      for (n = 0; n < OPS; n = n + 1) begin
-        if (op_lane(n) == lane && op_field(n, 0, 1) != 0) begin
-          lane_rounds_v = 1;
-        end
-      end
-    end
-  endfunction
-
-  // Position of a lane's rounded v in its bus
-  function integer rounded_v_slot;
-    input integer lane;
-    integer l2;
-    begin
-      rounded_v_slot = 0;
-      for (l2 = 0; l2 < lane; l2 = l2 + 1) begin
-        rounded_v_slot = rounded_v_slot + lane_rounds_v(l2);
-      end
-    end
-  endfunction
-
-  // Bus positions of held elements and results; ages outside an element's span hold nothing
-  function [10*ELEMENTS*AGES+9:0] slot_table;
-    input integer results;
-    integer age;
-    integer e;
-    integer count;
-    reg held;
-    begin
-      slot_table = 0;
-      count = 0;
-      for (age = 0; age < AGES; age = age + 1) begin
-        for (e = 0; e < ELEMENTS; e = e + 1) begin
-          if (results != 0) begin
-            held = age >= span_field(e, 4) && age <= span_field(e, 0);
-          end else begin
-            held = age <= span_field(e, 8);
-          end
-          slot_table[10 * (age * ELEMENTS + e) +: 10] = count[9:0];
-          if (held) begin
-            count = count + 1;
-          end
-        end
-      end
-      slot_table[10 * ELEMENTS * AGES +: 10] = count[9:0];
-    end
-  endfunction
-
-
-  // Tables derived from the schedules
-  localparam [32*ELEMENTS*AGES-1:0] WRITERS = writer_table(0);
-  localparam [32*ELEMENTS*AGES-1:0] FINAL_WRITERS = writer_table(1);
-  localparam [16*ANGLES*AGES-1:0]   RECORDERS = recorder_table(0);
-  localparam [256*LANES-1:0]        LANE_OPS = lane_table(0);
-  localparam [10*ELEMENTS*AGES+9:0] ELEMENT_SLOT = slot_table(0);
-  localparam [10*ELEMENTS*AGES+9:0] RESULT_SLOT = slot_table(1);
-  localparam ELEMENT_SLOTS = ELEMENT_SLOT[10*ELEMENTS*AGES +: 10];
-  localparam RESULT_SLOTS = RESULT_SLOT[10*ELEMENTS*AGES +: 10];
-  localparam ROUNDED_V_LANES = rounded_v_slot(LANES);
 
   genvar k;
   genvar e;
@@ -527,6 +118,24 @@ module mdet_qr (
     end
   end
 
+  // Count slots in threes
+  reg [1:0] third;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      third <= 2'd0;
+    end else if (boundary) begin
+      third <= (third == 2'd2) ? 2'd0 : third + 2'd1;
+    end
+  end
+
+  // Job of each age
+  reg        job_valid [0:AGES-1];
+  reg        job_rebuild [0:AGES-1];
+  reg        job_tracker [0:AGES-1];
+  reg  [9:0] job_index [0:AGES-1];
+  reg  [4:0] job_order [0:AGES-1];
+
   // Request buffer
   reg          buffer_valid;
   reg  [1:0]   buffer_kind;
@@ -542,15 +151,60 @@ module mdet_qr (
   wire         take_update;
   wire         take_rebuild;
 
-  assign buffer_leaving = boundary && buffer_valid && (buffer_kind == REBUILD || order_ready);
+  // Decide whether the buffered job may start
+  // A rebuild starts only in the first slot of three and, while rebuilds run, an update only in
+  // the second. The schedules never meet there, so the tracker keeps a rebuild and an update
+  // every three slots; the wait masks cover every other mix.
+  reg forward_blocked;
+  reg rebuild_blocked;
+  reg rebuilds_running;
+  reg buffer_start;
+
+  always @* begin
+    forward_blocked = 1'b0;
+    rebuild_blocked = 1'b0;
+    rebuilds_running = 1'b0;
+    for (j = 0; j < AGES; j = j + 1) begin
+      if (job_valid[j] && job_rebuild[j]) begin
+        rebuilds_running = 1'b1;
+      end
+      if (job_valid[j] && job_rebuild[j] && FORWARD_WAITS[j]) begin
+        forward_blocked = 1'b1;
+      end
+      if (job_valid[j] && !job_rebuild[j] && REBUILD_WAITS[j]) begin
+        rebuild_blocked = 1'b1;
+      end
+    end
+  end
+
+  always @* begin
+    case (buffer_kind)
+      REBUILD: buffer_start = third == 2'd0 && !rebuild_blocked;
+      UPDATE:  buffer_start = (third == 2'd1 || !rebuilds_running) && order_ready && !forward_blocked;
+      default: buffer_start = order_ready && !forward_blocked;
+    endcase
+  end
+
+  assign buffer_leaving = boundary && buffer_valid && buffer_start;
   assign buffer_open = !buffer_valid || buffer_leaving;
+
+  // Take a tracker request only for a slot in which it may start
+  // While rebuilds run, an update taken late in a slot would miss its order and hold the buffer
+  // for three slots, so it waits outside.
+  wire [1:0] next_third;
+  wire       rebuild_turn;
+  wire       update_turn;
+
+  assign next_third = !boundary ? third : (third == 2'd2) ? 2'd0 : third + 2'd1;
+  assign rebuild_turn = next_third == 2'd0;
+  assign update_turn = !rebuilds_running || (next_third == 2'd1 && (boundary || phase <= 4'd3));
   assign take_train = train_valid && buffer_open;
-  assign take_update = update_valid && buffer_open && !train_valid;
-  assign take_rebuild = rebuild_valid && buffer_open && !train_valid && !update_valid;
+  assign take_update = update_valid && buffer_open && !train_valid && update_turn && !(rebuild_turn && rebuild_valid);
+  assign take_rebuild = rebuild_valid && buffer_open && !train_valid && rebuild_turn;
 
   assign train_ready = buffer_open;
-  assign update_ready = buffer_open && !train_valid;
-  assign rebuild_ready = buffer_open && !train_valid && !update_valid;
+  assign update_ready = buffer_open && !train_valid && update_turn && !(rebuild_turn && rebuild_valid);
+  assign rebuild_ready = buffer_open && !train_valid && rebuild_turn;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -633,13 +287,7 @@ module mdet_qr (
     end
   endgenerate
 
-  // Job of each age
-  reg        job_valid [0:AGES-1];
-  reg        job_rebuild [0:AGES-1];
-  reg        job_tracker [0:AGES-1];
-  reg  [9:0] job_index [0:AGES-1];
-  reg  [4:0] job_order [0:AGES-1];
-
+  // Move jobs on at slot boundaries
   always @(posedge clk) begin
     if (reset) begin
       job_valid[0] <= 1'b0;
@@ -690,21 +338,46 @@ module mdet_qr (
   // State of every age
   wire [18*ELEMENT_SLOTS-1:0] element_bus;
   wire [12*RESULT_SLOTS-1:0]  result_bus;
-  wire [11*ANGLES*AGES-1:0]   record_bus;
+  wire [11*RECORD_SLOTS-1:0]  record_bus;
+
+  // Jobs of the next cycle
+  wire [3:0]      phase_next;
+  wire [AGES-1:0] valid_next;
+  wire [AGES-1:0] rebuild_next;
+
+  assign phase_next = boundary ? 4'd0 : phase + 4'd1;
+  assign valid_next[0] = boundary ? buffer_leaving : job_valid[0];
+  assign rebuild_next[0] = boundary ? buffer_kind == REBUILD : job_rebuild[0];
+
+  generate
+    for (k = 1; k < AGES; k = k + 1) begin : next_age
+      assign valid_next[k] = boundary ? job_valid[k-1] : job_valid[k];
+      assign rebuild_next[k] = boundary ? job_rebuild[k-1] : job_rebuild[k];
+    end
+  endgenerate
 
   // Issue and landing strobes of every operation
-  wire [OPS-1:0] issue_hit;
+  // Register the issue strobes a cycle ahead, since the operand multiplexers and the first
+  // micro-rotation share the issue cycle.
+  reg  [OPS-1:0] issue_hit;
   wire [OPS-1:0] land_hit;
 
   generate
     for (n = 0; n < OPS; n = n + 1) begin : operation
-      localparam AGE = op_issue(n) / SLOT;
-      localparam ISSUE_PHASE = op_issue(n) % SLOT;
-      localparam LAND_PHASE = (op_issue(n) + LATENCY - 1) % SLOT;
-      localparam LANE = op_lane(n);
+      localparam integer AGE = {28'd0, OP_AGE[4*n +: 4]};
+      localparam ISSUE_PHASE = OP_PHASE[4*n +: 4];
+      localparam LAND_PHASE = OP_LAND_PHASE[4*n +: 4];
+      localparam LANE = OP_LANE[3*n +: 3];
       localparam IS_REBUILD = n >= FORWARD_OPS;
 
-      assign issue_hit[n] = phase == ISSUE_PHASE[3:0] && job_valid[AGE] && job_rebuild[AGE] == IS_REBUILD;
+      always @(posedge clk) begin
+        if (reset) begin
+          issue_hit[n] <= 1'b0;
+        end else begin
+          issue_hit[n] <= phase_next == ISSUE_PHASE[3:0] && valid_next[AGE] && rebuild_next[AGE] == IS_REBUILD;
+        end
+      end
+
       assign land_hit[n] = phase == LAND_PHASE[3:0] && lane_valid[LANE] && lane_rebuild[LANE] == IS_REBUILD;
     end
   endgenerate
@@ -717,8 +390,8 @@ module mdet_qr (
       for (e = 0; e < ELEMENTS; e = e + 1) begin : slot
         localparam ENTRY = k * ELEMENTS + e;
 
-        if (k <= span_field(e, 8)) begin : held
-          localparam COUNT = WRITERS[32*ENTRY + 28 +: 4];
+        if (ELEMENT_HELD[ENTRY]) begin : held
+          localparam COUNT = WRITER_COUNT[3*ENTRY +: 3];
           localparam SLOT_HERE = ELEMENT_SLOT[10*ENTRY +: 10];
 
           wire [COUNT:0]      hits;
@@ -731,11 +404,11 @@ module mdet_qr (
           assign terms[17:0] = 18'd0;
 
           for (i = 0; i < COUNT; i = i + 1) begin : writer
-            localparam integer OP = {25'd0, WRITERS[32*ENTRY + 7*i +: 7]};
-            localparam LANE = op_lane(OP);
+            localparam integer OP = {25'd0, WRITER_OPS[7*(4*ENTRY+i) +: 7]};
+            localparam LANE = OP_LANE[3*OP +: 3];
 
             assign hits[i+1] = land_hit[OP];
-            if (op_u(OP) == e) begin : through_u
+            if (OP_U[5*OP +: 5] == e) begin : through_u
               assign terms[18*(i+1) +: 18] = {18{land_hit[OP]}} & lane_u[18*LANE +: 18];
             end else begin : through_v
               assign terms[18*(i+1) +: 18] = {18{land_hit[OP]}} & lane_v[18*LANE +: 18];
@@ -766,8 +439,8 @@ module mdet_qr (
           assign element_bus[18*SLOT_HERE +: 18] = value;
         end
 
-        if (k >= span_field(e, 4) && k <= span_field(e, 0)) begin : final_value
-          localparam COUNT = FINAL_WRITERS[32*ENTRY + 28 +: 4];
+        if (RESULT_HELD[ENTRY]) begin : final_value
+          localparam COUNT = FINAL_COUNT[3*ENTRY +: 3];
           localparam SLOT_HERE = RESULT_SLOT[10*ENTRY +: 10];
 
           wire [COUNT:0]       hits;
@@ -779,14 +452,14 @@ module mdet_qr (
           assign terms[11:0] = 12'd0;
 
           for (i = 0; i < COUNT; i = i + 1) begin : writer
-            localparam integer OP = {25'd0, FINAL_WRITERS[32*ENTRY + 7*i +: 7]};
-            localparam LANE = op_lane(OP);
+            localparam integer OP = {25'd0, FINAL_OPS[7*(4*ENTRY+i) +: 7]};
+            localparam LANE = OP_LANE[3*OP +: 3];
 
             assign hits[i+1] = land_hit[OP];
-            if (op_u(OP) == e) begin : through_u
+            if (OP_U[5*OP +: 5] == e) begin : through_u
               assign terms[12*(i+1) +: 12] = {12{land_hit[OP]}} & lane_u_rounded[12*LANE +: 12];
             end else begin : through_v
-              assign terms[12*(i+1) +: 12] = {12{land_hit[OP]}} & lane_v_rounded[12*rounded_v_slot(LANE) +: 12];
+              assign terms[12*(i+1) +: 12] = {12{land_hit[OP]}} & lane_v_rounded[12*ROUNDED_V_SLOT[3*LANE +: 3] +: 12];
             end
           end
 
@@ -797,7 +470,7 @@ module mdet_qr (
             end
           end
 
-          if (k == span_field(e, 4)) begin : first
+          if (RESULT_FIRST[ENTRY]) begin : first
             always @(posedge clk) begin
               if (|hits) begin
                 result <= landed;
@@ -819,110 +492,143 @@ module mdet_qr (
 
       for (a = 0; a < ANGLES; a = a + 1) begin : angle
         localparam ENTRY = k * ANGLES + a;
-        localparam COUNT = RECORDERS[16*ENTRY + 14 +: 2];
+        localparam PREVIOUS = (k == 0) ? ENTRY : ENTRY - ANGLES;
+        localparam COUNT = RECORDER_COUNT[2*ENTRY +: 2];
 
-        wire [COUNT:0]       hits;
-        wire [11*COUNT+10:0] terms;
-        wire [10:0]          shifted;
-        reg  [10:0]          landed;
-        reg  [10:0]          record;
+        if (RECORD_HELD[ENTRY]) begin : held
+          wire [COUNT:0]       hits;
+          wire [11*COUNT+10:0] terms;
+          reg  [10:0]          landed;
+          reg  [10:0]          record;
 
-        assign hits[0] = 1'b0;
-        assign terms[10:0] = 11'd0;
+          assign hits[0] = 1'b0;
+          assign terms[10:0] = 11'd0;
 
-        for (i = 0; i < COUNT; i = i + 1) begin : writer
-          localparam integer OP = {25'd0, RECORDERS[16*ENTRY + 7*i +: 7]};
-          localparam LANE = op_lane(OP);
+          for (i = 0; i < COUNT; i = i + 1) begin : writer
+            localparam integer OP = {25'd0, RECORDER_OPS[7*(2*ENTRY+i) +: 7]};
+            localparam LANE = OP_LANE[3*OP +: 3];
 
-          assign hits[i+1] = land_hit[OP];
-          assign terms[11*(i+1) +: 11] = {11{land_hit[OP]}} & lane_record[11*LANE +: 11];
-        end
-
-        always @* begin
-          landed = 11'd0;
-          for (j = 0; j <= COUNT; j = j + 1) begin
-            landed = landed | terms[11*j +: 11];
+            assign hits[i+1] = land_hit[OP];
+            assign terms[11*(i+1) +: 11] = {11{land_hit[OP]}} & lane_record[11*LANE +: 11];
           end
-        end
 
-        if (k == 0) begin : first
-          assign shifted = buffer_data[192 + 11*a +: 11];
-        end else begin : later
-          assign shifted = record_bus[11*(ENTRY-ANGLES) +: 11];
-        end
-
-        always @(posedge clk) begin
-          if (|hits) begin
-            record <= landed;
-          end else if (boundary) begin
-            record <= shifted;
+          always @* begin
+            landed = 11'd0;
+            for (j = 0; j <= COUNT; j = j + 1) begin
+              landed = landed | terms[11*j +: 11];
+            end
           end
-        end
 
-        assign record_bus[11*ENTRY +: 11] = record;
+          if (k == 0) begin : first
+            always @(posedge clk) begin
+              if (|hits) begin
+                record <= landed;
+              end else if (boundary) begin
+                record <= buffer_data[192 + 11*a +: 11];
+              end
+            end
+          end else if (RECORD_HELD[PREVIOUS]) begin : later
+            always @(posedge clk) begin
+              if (|hits) begin
+                record <= landed;
+              end else if (boundary) begin
+                record <= record_bus[11*RECORD_SLOT[8*PREVIOUS +: 8] +: 11];
+              end
+            end
+          end else begin : landing
+            always @(posedge clk) begin
+              if (|hits) begin
+                record <= landed;
+              end
+            end
+          end
+
+          assign record_bus[11*RECORD_SLOT[8*ENTRY +: 8] +: 11] = record;
+        end
       end
     end
   endgenerate
 
+  // Directions one stage ahead in every lane, for operations that follow them
+  wire [10*LANES-1:0] lane_directions;
+  wire [LANES-1:0]    lane_quadrants;
+
   // CORDIC lanes and their operand selection
   generate
     for (l = 0; l < LANES; l = l + 1) begin : lane
-      localparam COUNT = LANE_OPS[256*l + 248 +: 8];
+      localparam COUNT = LANE_COUNT[8*l +: 8];
 
       wire [COUNT-1:0]    takes;
       wire [COUNT-1:0]    vector_takes;
       wire [COUNT-1:0]    inverse_takes;
       wire [COUNT-1:0]    rebuild_takes;
+      wire [COUNT-1:0]    follow_takes;
+      wire [3*COUNT-1:0]  leader_terms;
       wire [11*COUNT-1:0] record_terms;
       wire [18*COUNT-1:0] u_terms;
       wire [18*COUNT-1:0] v_terms;
       reg  [10:0]         record;
+      reg  [2:0]          leader;
       reg  [17:0]         u;
       reg  [17:0]         v;
 
       for (i = 0; i < COUNT; i = i + 1) begin : candidate
-        localparam integer OP = {25'd0, LANE_OPS[256*l + 7*i +: 7]};
-        localparam AGE = op_issue(OP) / SLOT;
-        localparam KIND = op_kind(OP);
-        localparam U_SLOT = ELEMENT_SLOT[10*(AGE*ELEMENTS + op_u(OP)) +: 10];
-        localparam V_SLOT = ELEMENT_SLOT[10*(AGE*ELEMENTS + op_v(OP)) +: 10];
-        localparam RECORD = AGE * ANGLES + op_angle(OP);
+        localparam integer OP = {25'd0, LANE_OPS[7*(LANE_WIDTH*l+i) +: 7]};
+        localparam integer AGE = {28'd0, OP_AGE[4*OP +: 4]};
+        localparam U_SLOT = OP_U_SLOT[10*OP +: 10];
+        localparam V_SLOT = OP_V_SLOT[10*OP +: 10];
+        localparam RECORD = AGE * ANGLES + {28'd0, OP_ANGLE[4*OP +: 4]};
 
         assign takes[i] = issue_hit[OP];
-        assign vector_takes[i] = issue_hit[OP] && KIND == KIND_VECTOR;
-        assign inverse_takes[i] = issue_hit[OP] && KIND == KIND_INVERSE;
+        assign vector_takes[i] = issue_hit[OP] && OP_VECTOR[OP];
+        assign inverse_takes[i] = issue_hit[OP] && OP_INVERSE[OP];
         assign rebuild_takes[i] = issue_hit[OP] && OP >= FORWARD_OPS;
-        assign record_terms[11*i +: 11] = {11{issue_hit[OP] && KIND != KIND_VECTOR}} & record_bus[11*RECORD +: 11];
+        assign follow_takes[i] = issue_hit[OP] && OP_FOLLOW[OP];
+        assign leader_terms[3*i +: 3] = {3{issue_hit[OP]}} & OP_LEADER[3*OP +: 3];
+
+        if (OP_VECTOR[OP] || OP_FOLLOW[OP]) begin : no_record
+          assign record_terms[11*i +: 11] = 11'd0;
+        end else begin : read_record
+          assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & record_bus[11*RECORD_SLOT[8*RECORD +: 8] +: 11];
+        end
         assign u_terms[18*i +: 18] = {18{issue_hit[OP]}} & element_bus[18*U_SLOT +: 18];
         assign v_terms[18*i +: 18] = {18{issue_hit[OP]}} & element_bus[18*V_SLOT +: 18];
       end
 
       always @* begin
         record = 11'd0;
+        leader = 3'd0;
         u = 18'd0;
         v = 18'd0;
         for (j = 0; j < COUNT; j = j + 1) begin
           record = record | record_terms[11*j +: 11];
+          leader = leader | leader_terms[3*j +: 3];
           u = u | u_terms[18*j +: 18];
           v = v | v_terms[18*j +: 18];
         end
       end
 
-      mdet_qr_lane cordic (
-        .clk            (clk),
-        .reset          (reset),
-        .issue_valid    (|takes),
-        .issue_rebuild  (|rebuild_takes),
-        .vectoring      (|vector_takes),
-        .inverse        (|inverse_takes),
-        .record_in      (record),
-        .u_in           (u),
-        .v_in           (v),
-        .result_valid   (lane_valid[l]),
-        .result_rebuild (lane_rebuild[l]),
-        .record_out     (lane_record[11*l +: 11]),
-        .u_out          (lane_u[18*l +: 18]),
-        .v_out          (lane_v[18*l +: 18])
+      mdet_qr_lane #(.LANES(LANES)) cordic (
+        .clk              (clk),
+        .reset            (reset),
+        .issue_valid      (|takes),
+        .issue_rebuild    (|rebuild_takes),
+        .vectoring        (|vector_takes),
+        .inverse          (|inverse_takes),
+        .follow           (|follow_takes),
+        .leader           (leader),
+        .record_in        (record),
+        .u_in             (u),
+        .v_in             (v),
+        .lane_directions  (lane_directions),
+        .lane_quadrants   (lane_quadrants),
+        .ahead_directions (lane_directions[10*l +: 10]),
+        .ahead_quadrant   (lane_quadrants[l]),
+        .result_valid     (lane_valid[l]),
+        .result_rebuild   (lane_rebuild[l]),
+        .record_out       (lane_record[11*l +: 11]),
+        .u_out            (lane_u[18*l +: 18]),
+        .v_out            (lane_v[18*l +: 18])
       );
 
       // Round results to 12 bits for R and the rebuilt channel
@@ -931,21 +637,18 @@ module mdet_qr (
       assign u_scaled = lane_u[18*l+4 +: 14];
       assign lane_u_rounded[12*l +: 12] = (u_scaled > 14'sd2047) ? 12'h7FF : (u_scaled < -14'sd2048) ? 12'h800 : u_scaled[11:0];
 
-      if (lane_rounds_v(l) != 0) begin : round_v
+      if (LANE_ROUNDS_V[l]) begin : round_v
         wire signed [13:0] v_scaled;
 
         assign v_scaled = lane_v[18*l+4 +: 14];
-        assign lane_v_rounded[12*rounded_v_slot(l) +: 12] = (v_scaled > 14'sd2047) ? 12'h7FF :
+        assign lane_v_rounded[12*ROUNDED_V_SLOT[3*l +: 3] +: 12] = (v_scaled > 14'sd2047) ? 12'h7FF :
                                                              (v_scaled < -14'sd2048) ? 12'h800 : v_scaled[11:0];
       end
     end
   endgenerate
 
   // Word of a finished channel
-  wire         forward_done;
   wire [383:0] forward_word;
-
-  assign forward_done = job_valid[FORWARD_AGE] && !job_rebuild[FORWARD_AGE] && phase == FORWARD_PHASE[3:0];
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : word_diagonal
@@ -961,7 +664,7 @@ module mdet_qr (
     end
 
     for (a = 0; a < ANGLES; a = a + 1) begin : word_angle
-      assign forward_word[192 + 11*a +: 11] = record_bus[11*(FORWARD_AGE*ANGLES + a) +: 11];
+      assign forward_word[192 + 11*a +: 11] = record_bus[11*RECORD_SLOT[8*(FORWARD_AGE*ANGLES + a) +: 8] +: 11];
     end
   endgenerate
 
@@ -969,24 +672,24 @@ module mdet_qr (
   assign forward_word[383:373] = 11'd0;
 
   // Store write port
-  // The store takes a QR write within a slot; a word finished while the previous one still
-  // waits would replace it.
+  // The word is offered straight from its age until the job moves on, at least two cycles. The
+  // store refuses a QR write only in a cycle with a data read to the same bank, and data reads
+  // come at least a slot apart, so the write always lands in time.
+  reg written;
+
   always @(posedge clk) begin
-    if (reset) begin
-      write_valid <= 1'b0;
-    end else if (forward_done) begin
-      write_valid <= 1'b1;
-    end else if (write_ready) begin
-      write_valid <= 1'b0;
+    if (reset || boundary) begin
+      written <= 1'b0;
+    end else if (write_valid && write_ready) begin
+      written <= 1'b1;
     end
   end
 
-  always @(posedge clk) begin
-    if (forward_done) begin
-      write_index <= job_index[FORWARD_AGE];
-      write_word <= forward_word;
-      write_tracker <= job_tracker[FORWARD_AGE];
-    end
+  always @* begin
+    write_valid = job_valid[FORWARD_AGE] && !job_rebuild[FORWARD_AGE] && phase >= FORWARD_PHASE[3:0] && !written;
+    write_index = job_index[FORWARD_AGE];
+    write_word = forward_word;
+    write_tracker = job_tracker[FORWARD_AGE];
   end
 
   assign update_written = write_valid && write_ready && write_tracker;

@@ -1,99 +1,141 @@
 // QR CORDIC lane
 
-module mdet_qr_lane (
-  input  wire               clk,
-  input  wire               reset,
-  input  wire               issue_valid,
-  input  wire               issue_rebuild,
-  input  wire               vectoring,
-  input  wire               inverse,
-  input  wire [10:0]        record_in,
-  input  wire signed [17:0] u_in,
-  input  wire signed [17:0] v_in,
-  output wire               result_valid,
-  output wire               result_rebuild,
-  output wire [10:0]        record_out,
-  output wire signed [17:0] u_out,
-  output wire signed [17:0] v_out
+module mdet_qr_lane #(
+  parameter LANES = 6
+) (
+  input  wire                clk,
+  input  wire                reset,
+  input  wire                issue_valid,
+  input  wire                issue_rebuild,
+  input  wire                vectoring,
+  input  wire                inverse,
+  input  wire                follow,
+  input  wire [2:0]          leader,
+  input  wire [10:0]         record_in,
+  input  wire signed [17:0]  u_in,
+  input  wire signed [17:0]  v_in,
+  input  wire [10*LANES-1:0] lane_directions,
+  input  wire [LANES-1:0]    lane_quadrants,
+  output wire [9:0]          ahead_directions,
+  output wire                ahead_quadrant,
+  output wire                result_valid,
+  output wire                result_rebuild,
+  output wire [10:0]         record_out,
+  output wire signed [17:0]  u_out,
+  output wire signed [17:0]  v_out
 );
 
-  localparam STAGES = 5;
+  localparam STEPS = 10;
 
-  reg  [STAGES:0]    valid;
-  reg  [STAGES:0]    rebuild;
-  reg  [STAGES-1:0]  vector_mode;
-  reg  [STAGES-1:0]  inverse_mode;
-  reg  [STAGES:0]    quadrant;
-  reg  [9:0]         directions [0:STAGES];
-  reg  signed [19:0] u_stage [0:STAGES];
-  reg  signed [19:0] v_stage [0:STAGES];
+  reg  [STEPS:1]     valid;
+  reg  [STEPS:1]     rebuild;
+  reg  [STEPS:1]     quadrant;
+  reg  [STEPS-1:1]   vector_mode;
+  reg  [STEPS-1:1]   inverse_mode;
+  reg  [STEPS-1:1]   follow_mode;
+  reg  [2:0]         leader_lane [1:STEPS-1];
+  reg  [9:0]         directions [1:STEPS];
+  reg  signed [19:0] u_stage [1:STEPS];
+  reg  signed [19:0] v_stage [1:STEPS];
 
+  wire [7:0]         leader_quadrants;
+  wire [79:0]        leader_directions;
   wire               issue_quadrant;
-  wire signed [19:0] u_wide;
-  wire signed [19:0] v_wide;
-  wire               late_negate;
+  wire               v_not_positive;
+  wire               first_direction;
+  wire               first_used;
+  wire signed [19:0] u_first;
+  wire signed [19:0] v_first;
 
-  // Take the quadrant and negate before the micro-rotations
-  assign issue_quadrant = vectoring ? u_in[17] : record_in[10];
-  assign u_wide = {{2{u_in[17]}}, u_in};
-  assign v_wide = {{2{v_in[17]}}, v_in};
+  // Widen the leader buses to eight lanes, so that no lane number reads past their ends
+  assign leader_quadrants = {{(8-LANES){1'b0}}, lane_quadrants};
+  assign leader_directions = {{(80-10*LANES){1'b0}}, lane_directions};
+
+  // Take the quadrant and the first direction
+  // Negate after micro-rotation 0, which commutes with the negate as it has no shift. A vectoring
+  // then takes its first direction from the sign of the negated v.
+  assign issue_quadrant = vectoring ? u_in[17] : follow ? leader_quadrants[leader] : record_in[10];
+  assign v_not_positive = v_in[17] | (v_in == 18'd0);
+  assign first_direction = vectoring ? (issue_quadrant ? v_not_positive : !v_in[17]) :
+                           follow    ? leader_directions[10*leader] :
+                                       record_in[0];
+
+  mdet_cordic_stage #(.WIDTH(20), .FIRST(0), .COUNT(1)) micro_first (
+    .vectoring      (1'b0),
+    .inverse        (inverse),
+    .directions_in  (first_direction),
+    .u_in           ({{2{u_in[17]}}, u_in}),
+    .v_in           ({{2{v_in[17]}}, v_in}),
+    .directions_out (first_used),
+    .u_out          (u_first),
+    .v_out          (v_first)
+  );
 
   always @(posedge clk) begin
-    if (issue_quadrant && !inverse) begin
-      u_stage[0] <= -u_wide;
-      v_stage[0] <= -v_wide;
-    end else begin
-      u_stage[0] <= u_wide;
-      v_stage[0] <= v_wide;
-    end
-    quadrant[0] <= issue_quadrant;
-    directions[0] <= record_in[9:0];
-    vector_mode[0] <= vectoring;
-    inverse_mode[0] <= inverse;
-    rebuild[0] <= issue_rebuild;
+    u_stage[1] <= u_first;
+    v_stage[1] <= v_first;
+    quadrant[1] <= issue_quadrant;
+    directions[1] <= {record_in[9:1], first_used};
+    vector_mode[1] <= vectoring;
+    inverse_mode[1] <= inverse;
+    follow_mode[1] <= follow;
+    leader_lane[1] <= leader;
+    rebuild[1] <= issue_rebuild;
   end
 
-  // Run two micro-rotations a stage
+  // Run one micro-rotation a stage
   genvar s;
   generate
-    for (s = 0; s < STAGES; s = s + 1) begin : stage
-      wire [1:0]         used;
+    for (s = 1; s < STEPS; s = s + 1) begin : stage
+      wire               direction;
+      wire               used;
+      wire signed [19:0] u_start;
+      wire signed [19:0] v_start;
       wire signed [19:0] u_next;
       wire signed [19:0] v_next;
       wire [9:0]         merged;
 
-      mdet_cordic_stage #(.WIDTH(20), .FIRST(2*s), .COUNT(2)) micro (
+      // Follow the directions of the operation one stage ahead in the leader lane
+      assign direction = follow_mode[s] ? leader_directions[10*leader_lane[s] + s] : directions[s][s];
+
+      if (s == 1) begin : negate
+        assign u_start = (quadrant[1] && !inverse_mode[1]) ? -u_stage[1] : u_stage[1];
+        assign v_start = (quadrant[1] && !inverse_mode[1]) ? -v_stage[1] : v_stage[1];
+      end else begin : plain
+        assign u_start = u_stage[s];
+        assign v_start = v_stage[s];
+      end
+
+      mdet_cordic_stage #(.WIDTH(20), .FIRST(s), .COUNT(1)) micro (
         .vectoring      (vector_mode[s]),
         .inverse        (inverse_mode[s]),
-        .directions_in  (directions[s][2*s +: 2]),
-        .u_in           (u_stage[s]),
-        .v_in           (v_stage[s]),
+        .directions_in  (direction),
+        .u_in           (u_start),
+        .v_in           (v_start),
         .directions_out (used),
         .u_out          (u_next),
         .v_out          (v_next)
       );
 
-      if (s == 0) begin : low
-        assign merged = {directions[s][9:2], used};
-      end else if (s == STAGES - 1) begin : high
-        assign merged = {used, directions[s][2*s-1:0]};
+      if (s == STEPS - 1) begin : high
+        assign merged = {used, directions[s][s-1:0]};
       end else begin : middle
-        assign merged = {directions[s][9:2*s+2], used, directions[s][2*s-1:0]};
+        assign merged = {directions[s][9:s+1], used, directions[s][s-1:0]};
       end
 
-      if (s < STAGES - 1) begin : pass
+      if (s < STEPS - 1) begin : pass
         always @(posedge clk) begin
           u_stage[s+1] <= u_next;
           v_stage[s+1] <= v_next;
           vector_mode[s+1] <= vector_mode[s];
           inverse_mode[s+1] <= inverse_mode[s];
+          follow_mode[s+1] <= follow_mode[s];
+          leader_lane[s+1] <= leader_lane[s];
         end
       end else begin : last
         // Negate after the last micro-rotation of an inverse rotation
-        assign late_negate = inverse_mode[s] & quadrant[s];
-
         always @(posedge clk) begin
-          if (late_negate) begin
+          if (inverse_mode[s] && quadrant[s]) begin
             u_stage[s+1] <= -u_next;
             v_stage[s+1] <= -v_next;
           end else begin
@@ -114,25 +156,35 @@ module mdet_qr_lane (
   // Track valid operations
   always @(posedge clk) begin
     if (reset) begin
-      valid <= {(STAGES+1){1'b0}};
+      valid <= {STEPS{1'b0}};
     end else begin
-      valid <= {valid[STAGES-1:0], issue_valid};
+      valid <= {valid[STEPS-1:1], issue_valid};
     end
   end
 
+  // Show the directions one stage ahead to followers
+  genvar k;
+  generate
+    for (k = 0; k < STEPS; k = k + 1) begin : ahead
+      assign ahead_directions[k] = directions[k+1][k];
+    end
+  endgenerate
+
+  assign ahead_quadrant = quadrant[1];
+
   // Compensate the gain
   mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_u (
-    .value_in  (u_stage[STAGES]),
+    .value_in  (u_stage[STEPS]),
     .value_out (u_out)
   );
 
   mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_v (
-    .value_in  (v_stage[STAGES]),
+    .value_in  (v_stage[STEPS]),
     .value_out (v_out)
   );
 
-  assign result_valid = valid[STAGES];
-  assign result_rebuild = rebuild[STAGES];
-  assign record_out = {quadrant[STAGES], directions[STAGES]};
+  assign result_valid = valid[STEPS];
+  assign result_rebuild = rebuild[STEPS];
+  assign record_out = {quadrant[STEPS], directions[STEPS]};
 
 endmodule

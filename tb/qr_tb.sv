@@ -62,6 +62,7 @@ module qr_tb;
   int update_cycle [0:MAX_VECTORS-1];
   int rebuild_latency_most = 0;
   int update_latency_most = 0;
+  int spread = 24;
   string folder;
 
   mdet_qr dut (
@@ -99,6 +100,9 @@ module qr_tb;
   initial begin
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/qr/vectors";
+    end
+    if ($test$plusargs("steady")) begin
+      spread = 1;
     end
     $readmemh({folder, "/counts.hex"}, counts);
     $readmemh({folder, "/train.hex"}, train_vectors);
@@ -160,11 +164,14 @@ module qr_tb;
     end
   end
 
-  // Drive tracker updates at most one per 36 cycles, from the start
+  // Drive tracker updates on a grid of at least 36 cycles, from the start
   initial begin
+    int next_offer;
     wait_cycles(20);
+    next_offer = cycle;
     for (int n = 0; n < update_count; n++) begin
-      wait_cycles(TRACKER_GAP + ($urandom % 24));
+      next_offer = next_offer + TRACKER_GAP + ($urandom % spread);
+      while (cycle < next_offer) @(negedge clk);
       update_valid = 1'b1;
       update_index = update_vectors[n][777:768];
       update_h = update_vectors[n][767:384];
@@ -179,11 +186,15 @@ module qr_tb;
     end
   end
 
-  // Drive rebuild requests after the training field
+  // Drive rebuild requests on the same kind of grid after the training field
   initial begin
+    int next_offer;
     wait (training_done);
+    @(negedge clk);
+    next_offer = cycle;
     for (int n = 0; n < rebuild_count; n++) begin
-      wait_cycles(TRACKER_GAP + ($urandom % 24));
+      next_offer = next_offer + TRACKER_GAP + ($urandom % spread);
+      while (cycle < next_offer) @(negedge clk);
       rebuild_valid = 1'b1;
       rebuild_word = rebuild_vectors[n][767:384];
       #0.2;
@@ -197,9 +208,17 @@ module qr_tb;
     end
   end
 
-  // Hold off store writes now and then
+  // Hold off store writes now and then, at most once a slot as the store's data reads do
+  int write_hold_gap = 0;
+
   always @(negedge clk) begin
-    write_ready = ($urandom % 8) != 0;
+    if (write_hold_gap == 0 && ($urandom % 4) == 0) begin
+      write_ready = 1'b0;
+      write_hold_gap = SLOT - 1;
+    end else begin
+      write_ready = 1'b1;
+      write_hold_gap = (write_hold_gap > 0) ? write_hold_gap - 1 : 0;
+    end
   end
 
   // Check written words
@@ -295,6 +314,13 @@ module qr_tb;
     $display("qr_tb: training latency %0d to %0d cycles from accept to write", latency_least, latency_most);
     $display("qr_tb: longest update %0d cycles, longest rebuild %0d cycles", update_latency_most, rebuild_latency_most);
     $display("qr_tb: training stalls %0d cycles, longest %0d", train_stall, train_stall_longest);
+    if (update_count > 1 && rebuild_count > 1) begin
+      $display("qr_tb: mean interval %0d.%02d cycles between updates, %0d.%02d between rebuilds",
+               (update_cycle[update_count-1] - update_cycle[0]) / (update_count - 1),
+               (update_cycle[update_count-1] - update_cycle[0]) * 100 / (update_count - 1) % 100,
+               (rebuild_cycle[rebuild_count-1] - rebuild_cycle[0]) / (rebuild_count - 1),
+               (rebuild_cycle[rebuild_count-1] - rebuild_cycle[0]) * 100 / (rebuild_count - 1) % 100);
+    end
     $display("qr_tb: lane use while training %0d of %0d lane cycles", lane_issues, 6 * busy_cycles);
     if (trained != train_count || updated != update_count || rebuilt != rebuild_count) begin
       errors = errors + 1;
