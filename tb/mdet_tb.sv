@@ -14,6 +14,7 @@ module mdet_tb;
   localparam longint CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 8;
   localparam int RING_QUIET_CYCLES = 4;
+  localparam int RING_RELEASE_CYCLES = 2;
   localparam longint SETTLE_CYCLES = 2000;
   localparam longint QUIET_CYCLES = 3000;
   localparam int COUNTER_RETRIES = 3;
@@ -458,6 +459,13 @@ module mdet_tb;
           ring_in_frame = noise[8];
           position++;
           driven = 1'b1;
+        end else if (position < int'(item[31:0]) + int'(item[59:56])) begin
+          // Keep the ring idle until the reset synchronizer has released
+          ring_rst_n = 1'b1;
+          ring_in = 8'h00;
+          ring_in_frame = 1'b0;
+          position++;
+          driven = 1'b1;
         end else begin
           ring_rst_n = 1'b1;
           active = 1'b0;
@@ -473,8 +481,8 @@ module mdet_tb;
     return {ITEM_FRAME, 4'(bytes), 8'h00, data, register, write, 3'b000, node};
   endfunction
 
-  function automatic logic [63:0] reset_item(input int cycles);
-    return {ITEM_RESET, 28'h0, 32'(cycles)};
+  function automatic logic [63:0] reset_item(input int cycles, input int release_cycles = RING_RELEASE_CYCLES);
+    return {ITEM_RESET, 4'(release_cycles), 24'h0, 32'(cycles)};
   endfunction
 
   task automatic ring_push(input logic [63:0] item);
@@ -906,7 +914,7 @@ module mdet_tb;
     @(negedge ring_clk);
     test_mode = direct;
     repeat (2) @(posedge ring_clk);
-    ring_push(reset_item(RING_RESET_CYCLES));
+    ring_push(reset_item(RING_RESET_CYCLES, direct ? 0 : RING_RELEASE_CYCLES));
     ring_push(frame_item(1'b0, NODE_ID, REG_ID, 32'hc3c3_c3c3, 6));
     ring_read_result(data);
     if (data !== ID_VALUE)
