@@ -1,101 +1,138 @@
 // Ranked levels and distances of one axis
 
 module mdet_axis #(
-    parameter COUNT = 4,
-    parameter TW = 22,
-    parameter XW = 40
+    parameter COUNT = 4
 ) (
     input  wire                clk,
-    input  wire [XW-1:0]       centre,
-    input  wire [TW-1:0]       target,
-    input  wire [11:0]         diagonal,
+    // Only the bits from the level step up decide the nearest level.
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire signed [38:0]  centre,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire signed [20:0]  target,
     input  wire [6:0]          levels,
+    input  wire [11:0]         diagonal,
     input  wire [2:0]          shift,
     output reg  [5:0]          nearest,
-    output reg  [3*COUNT-1:0]  offset,
-    output reg  [7:0]          first_level,
+    output reg                 upward,
     output reg  [16*COUNT-1:0] distance
 );
 
-    // Find the nearest level from the scaled centre
-    wire               below = centre[XW-1];
-    wire [XW-26:0]     coarse = centre[XW-1:25];
-    wire               above = !below && (coarse >= {{(XW-32){1'b0}}, levels});
-    wire [5:0]         top = levels[5:0] - 6'd1;
-    wire [5:0]         near = below ? 6'd0 : (above ? top : coarse[5:0]);
-    wire               upward = below ? 1'b0 : (above ? 1'b1 : centre[24]);
+    // Clamp the centre to the nearest level and find the direction
+    wire        below = centre[38];
+    wire [13:0] coarse = centre[38:25];
+    wire        above = !below && (coarse >= {7'd0, levels});
+    wire [5:0]  top = levels[5:0] - 6'd1;
 
-    // Rank the levels in zigzag order around the nearest one
-    reg signed [3:0] rank_offset [0:3];
-    integer          found;
-    integer          step;
-    integer          candidate;
-    integer          limit;
-    integer          m;
-
-    always @* begin
-        for (m = 0; m < 4; m = m + 1) begin
-            rank_offset[m] = 4'sd0;
-        end
-        limit = {25'd0, levels};
-        found = 1;
-        for (m = 1; m < 7; m = m + 1) begin
-            step = (m + 1) / 2;
-            if ((m % 2 == 1) != upward) begin
-                step = -step;
-            end
-            candidate = {26'd0, near} + step;
-            if (candidate >= 0 && candidate < limit && found < 4) begin
-                rank_offset[found] = step[3:0];
-                found = found + 1;
-            end
-        end
-    end
-
-    // Register ranks and levels
-    reg signed [TW-1:0] target_2;
-    reg signed [11:0]   diagonal_2;
-    reg [2:0]           shift_2;
-    reg signed [7:0]    level_2 [0:COUNT-1];
-    integer             n;
+    reg signed [20:0] target_1;
+    reg [6:0]         levels_1;
+    reg [11:0]        diagonal_1;
+    reg [2:0]         shift_1;
+    reg [2:0]         shift_2;
 
     always @(posedge clk) begin
-        nearest <= near;
-        first_level <= {1'b0, near, 1'b0} - {1'b0, levels} + 8'd1;
-        target_2 <= target;
-        diagonal_2 <= diagonal;
-        shift_2 <= shift;
-        for (n = 0; n < COUNT; n = n + 1) begin
-            offset[3*n +: 3] <= rank_offset[n][2:0];
-            level_2[n] <= {1'b0, near, 1'b0} + {{3{rank_offset[n][3]}}, rank_offset[n], 1'b0} - {1'b0, levels} + 8'd1;
+        nearest <= below ? 6'd0 : (above ? top : coarse[5:0]);
+        upward <= below ? 1'b0 : (above ? 1'b1 : centre[24]);
+        target_1 <= target;
+        levels_1 <= levels;
+        diagonal_1 <= diagonal;
+        shift_1 <= shift;
+        shift_2 <= shift_1;
+    end
+
+    // Rank the levels in zigzag order, skipping those outside the constellation
+    function [11:0] rank_offsets;
+        input [5:0] near;
+        input       up;
+        input [6:0] count;
+        integer     found;
+        integer     m;
+        integer     step;
+        integer     candidate;
+        begin
+            rank_offsets = 12'd0;
+            found = 1;
+            for (m = 1; m < 7; m = m + 1) begin
+                step = (m + 1) / 2;
+                if ((m % 2 == 1) != up) begin
+                    step = -step;
+                end
+                candidate = {26'd0, near} + step;
+                if (candidate >= 0 && candidate < {25'd0, count} && found < 4) begin
+                    rank_offsets[3*found +: 3] = step[2:0];
+                    found = found + 1;
+                end
+            end
         end
-    end
+    endfunction
 
-    // Subtract the lattice point, then scale, clip and square
-    localparam signed [TW-1:0] LIMIT = 511;
-    reg [2:0] shift_3;
+    // Subtract the lattice point of each rank; the other ranks move by 2, 4 or 6 times the diagonal
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0]        offsets = rank_offsets(nearest, upward, levels_1);
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [7:0]  first_level = {1'b0, nearest, 1'b0} - {1'b0, levels_1} + 8'sd1;
+    wire signed [12:0] scale = {1'b0, diagonal_1};
+    wire signed [21:0] base = target_1 - scale * first_level;
+    wire [14:0]        double = {2'd0, diagonal_1, 1'b0};
+    wire [14:0]        quadruple = {1'b0, diagonal_1, 2'd0};
+    wire [14:0]        sextuple = double + quadruple;
 
-    always @(posedge clk) begin
-        shift_3 <= shift_2;
-    end
-
-    genvar g;
+    genvar k;
     generate
-        for (g = 0; g < COUNT; g = g + 1) begin : rank
-            reg signed [TW-1:0]  error_3;
-            wire signed [TW-1:0] scaled = error_3 >>> shift_3;
-            wire                 high = scaled > LIMIT;
-            wire                 low = scaled < -LIMIT;
-            wire [9:0]           clipped = high ? 10'd511 : (low ? 10'h201 : scaled[9:0]);
-            wire [19:0]          wide = {{10{clipped[9]}}, clipped};
-            // The square is below 2^18 and its two low bits are dropped.
+        for (k = 0; k < COUNT; k = k + 1) begin : rank
+            // The shift is at least one, so bit 0 of the error is never read.
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [19:0]          square = wide * wide;
+            reg signed [21:0] error_2;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [2:0]        step = offsets[3*k +: 3];
+            wire [1:0]        size = step[2] ? 2'd0 - step[1:0] : step[1:0];
+            wire [14:0]       move = (size == 2'd1) ? double : ((size == 2'd2) ? quadruple : ((size == 2'd3) ? sextuple : 15'd0));
+
+            always @(posedge clk) begin
+                error_2 <= step[2] ? base + $signed({7'd0, move}) : base - $signed({7'd0, move});
+            end
+
+            // Take ten bits above the shift and clip where the bits above them differ
+            wire [10:0] differ = error_2[20:10] ^ {11{error_2[21]}};
+            reg  [9:0]  window;
+            reg         fits;
+
+            always @* begin
+                case (shift_2)
+                    3'd1: window = error_2[10:1];
+                    3'd2: window = error_2[11:2];
+                    3'd3: window = error_2[12:3];
+                    3'd4: window = error_2[13:4];
+                    3'd5: window = error_2[14:5];
+                    default: window = error_2[15:6];
+                endcase
+                case (shift_2)
+                    3'd1: fits = differ[10:0] == 11'd0;
+                    3'd2: fits = differ[10:1] == 10'd0;
+                    3'd3: fits = differ[10:2] == 9'd0;
+                    3'd4: fits = differ[10:3] == 8'd0;
+                    3'd5: fits = differ[10:4] == 7'd0;
+                    default: fits = differ[10:5] == 6'd0;
+                endcase
+            end
+
+            wire [8:0] negated = 9'd0 - window[8:0];
+            wire       lowest = window == 10'h200;
+            wire [8:0] clipped = (!fits || lowest) ? 9'd511 : (window[9] ? negated : window[8:0]);
+
+            // Square by folded partial products
+            wire [17:0] folded [0:8];
+            genvar      i;
+
+            for (i = 0; i < 9; i = i + 1) begin : fold
+                assign folded[i] = {18{clipped[i]}} & (((({9'd0, clipped}) >> (i + 1)) << (2 * i + 2)) | (18'd1 << (2 * i)));
+            end
+
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [17:0] square = folded[0] + folded[1] + folded[2] + folded[3] + folded[4] + folded[5] + folded[6] + folded[7] + folded[8];
             /* verilator lint_on UNUSEDSIGNAL */
 
             always @(posedge clk) begin
-                error_3 <= target_2 - diagonal_2 * level_2[g];
-                distance[16*g +: 16] <= square[17:2];
+                distance[16*k +: 16] <= square[17:2];
             end
         end
     endgenerate

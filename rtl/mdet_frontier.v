@@ -1,159 +1,102 @@
-// Sorted frontier of one tone
+// Sorted frontier of the popping tone
 
 module mdet_frontier #(
-    parameter DEPTH = 10,
-    parameter SLOTS = 10,
-    parameter PAYLOAD = 8,
-    parameter WIDTH = 164 + PAYLOAD
+    parameter DEPTH = 8,
+    parameter METRIC = 19
 ) (
-    input  wire               clk,
-    input  wire               reset,
-    input  wire               swap,
-    input  wire [DEPTH-1:0]   swap_valid,
-    input  wire [DEPTH*63-1:0] swap_entries,
-    input  wire [SLOTS*WIDTH-1:0] swap_slots,
-    input  wire [WIDTH-1:0]   swap_head_word,
-    input  wire               pop,
-    input  wire [2:0]         real_count,
-    input  wire [2:0]         imag_count,
-    output wire               head_valid,
-    output wire [18:0]        head_metric,
-    output wire [2:0]         head_real_offset,
-    output wire [2:0]         head_imag_offset,
-    output reg  [PAYLOAD-1:0] head_payload
+    input  wire                    clk,
+    input  wire                    reset,
+    input  wire                    swap,
+    input  wire [DEPTH-1:0]        swap_valid,
+    input  wire [DEPTH*METRIC-1:0] swap_metric,
+    input  wire [DEPTH*4-1:0]      swap_parent,
+    input  wire [DEPTH*4-1:0]      swap_slot,
+    input  wire [DEPTH*(2*METRIC+2)-1:0] swap_children,
+    input  wire                    pop,
+    input  wire [DEPTH-1:0]        keep,
+    input  wire [2*METRIC+1:0]     first_children,
+    input  wire [2*METRIC+1:0]     second_children,
+    output wire                    head_valid,
+    output wire [METRIC-1:0]       head_metric,
+    output wire [3:0]              head_parent,
+    output wire [3:0]              head_slot,
+    output wire [1:0]              head_row,
+    output wire [1:0]              head_column,
+    output reg  [DEPTH-1:0]        entry_valid,
+    output reg  [DEPTH*4-1:0]      entry_slot
 );
 
-    // A parent keeps one entry per open row of its children, so the least (metric, slot, row) here is
-    // the least next child over all parents, as a per-parent child generator would give.
+    // A parent keeps one entry per open row, keyed (metric, parent, row), so the least entry is the
+    // least next child over all parents, as each parent's own child generator would give. Each entry
+    // carries the metrics of its next child in the row and of the first child of the row below, so
+    // that a pop compares registered metrics only.
+    localparam CHILDREN = 2 * METRIC + 2;
 
-    // Entry fields
-    localparam DATA = 73;
-    localparam METRIC = 0;
-    localparam SLOT = 19;
-    localparam ROW = 23;
-    localparam COLUMN = 25;
-    localparam REAL_OFFSET = 27;
-    localparam IMAG_OFFSET = 30;
-    localparam NEXT_VALID = 33;
-    localparam NEXT_METRIC = 34;
-    localparam OPEN_VALID = 53;
-    localparam OPEN_METRIC = 54;
-
-    reg [DEPTH-1:0]      entry_valid;
-    reg [DEPTH*DATA-1:0] entry_data;
-
-    // Parent tables: row sums, imaginary distances, offsets, payload
-    reg [SLOTS*WIDTH-1:0] slot;
-
-    wire [DATA-1:0] head = entry_data[DATA-1:0];
-    wire [3:0]      head_slot = head[SLOT +: 4];
-    wire [1:0]      head_row = head[ROW +: 2];
-    wire [1:0]      head_column = head[COLUMN +: 2];
+    reg [DEPTH*CHILDREN-1:0] entry_children;
+    reg [DEPTH*METRIC-1:0] entry_metric;
+    reg [DEPTH*4-1:0]      entry_parent;
+    reg [DEPTH*2-1:0]      entry_row;
+    reg [DEPTH*2-1:0]      entry_column;
 
     assign head_valid = entry_valid[0];
-    assign head_metric = head[METRIC +: 19];
-    assign head_real_offset = head[REAL_OFFSET +: 3];
-    assign head_imag_offset = head[IMAG_OFFSET +: 3];
-
-    // Select the head's slot
-    // Keep the head parent's tables in a register: a new head is either the second entry or a child of the old head
-    reg [WIDTH-1:0] table_word;
-    reg [WIDTH-1:0] second_word;
-    wire [3:0]      second_slot = entry_data[DATA+SLOT +: 4];
-    integer         i;
-
-    always @* begin
-        second_word = {WIDTH{1'b0}};
-        for (i = 0; i < SLOTS; i = i + 1) begin
-            second_word = second_word | ({WIDTH{second_slot == i[3:0]}} & slot[WIDTH*i +: WIDTH]);
-        end
-    end
-
-    wire [75:0] row_sum = table_word[75:0];
-    wire [63:0] imag_distance = table_word[139:76];
-    wire [11:0] real_offset = table_word[151:140];
-    wire [11:0] imag_offset = table_word[163:152];
-
-    always @* begin
-        head_payload = table_word[WIDTH-1 -: PAYLOAD];
-    end
-
-    // Build the next child in the head's row
-    wire [1:0]  next_column = head_column + 2'd1;
-    wire [2:0]  after_next_column = {1'b0, head_column} + 3'd2;
-    wire [18:0] next_next_metric = row_sum[19*head_row +: 19] + {3'd0, imag_distance[16*after_next_column[1:0] +: 16]};
-    wire [DATA-1:0] next_entry;
-
-    assign next_entry[METRIC +: 19] = head[NEXT_METRIC +: 19];
-    assign next_entry[SLOT +: 4] = head_slot;
-    assign next_entry[ROW +: 2] = head_row;
-    assign next_entry[COLUMN +: 2] = next_column;
-    assign next_entry[REAL_OFFSET +: 3] = head[REAL_OFFSET +: 3];
-    assign next_entry[IMAG_OFFSET +: 3] = imag_offset[3*next_column +: 3];
-    assign next_entry[NEXT_VALID] = after_next_column < imag_count;
-    assign next_entry[NEXT_METRIC +: 19] = next_next_metric;
-    assign next_entry[OPEN_VALID] = 1'b0;
-    assign next_entry[OPEN_METRIC +: 19] = 19'd0;
-
-    // Build the first child of the row below
-    wire [1:0]  open_row = head_row + 2'd1;
-    wire [2:0]  after_open_row = {1'b0, head_row} + 3'd2;
-    wire [18:0] open_next_metric = row_sum[19*open_row +: 19] + {3'd0, imag_distance[31:16]};
-    wire [18:0] open_open_metric = row_sum[19*after_open_row[1:0] +: 19] + {3'd0, imag_distance[15:0]};
-    wire [DATA-1:0] open_entry;
-
-    assign open_entry[METRIC +: 19] = head[OPEN_METRIC +: 19];
-    assign open_entry[SLOT +: 4] = head_slot;
-    assign open_entry[ROW +: 2] = open_row;
-    assign open_entry[COLUMN +: 2] = 2'd0;
-    assign open_entry[REAL_OFFSET +: 3] = real_offset[3*open_row +: 3];
-    assign open_entry[IMAG_OFFSET +: 3] = 3'd0;
-    assign open_entry[NEXT_VALID] = imag_count > 3'd1;
-    assign open_entry[NEXT_METRIC +: 19] = open_next_metric;
-    assign open_entry[OPEN_VALID] = after_open_row < real_count;
-    assign open_entry[OPEN_METRIC +: 19] = open_open_metric;
-
-    // Choose the two insertions
-    wire            first_valid = entry_valid[0] & head[NEXT_VALID];
-    wire [DATA-1:0] first_data = next_entry;
-    wire            second_valid = pop & entry_valid[0] & head[OPEN_VALID];
-    wire [DATA-1:0] second_data = open_entry;
+    assign head_metric = entry_metric[METRIC-1:0];
+    assign head_parent = entry_parent[3:0];
+    assign head_slot = entry_slot[3:0];
+    assign head_row = entry_row[1:0];
+    assign head_column = entry_column[1:0];
 
     // Shift out the head
-    wire [DEPTH-1:0]      queue_valid = {1'b0, entry_valid[DEPTH-1:1]};
-    wire [DEPTH*DATA-1:0] queue_data = {{DATA{1'b0}}, entry_data[DEPTH*DATA-1:DATA]};
+    wire [DEPTH-1:0]        rest_valid = {1'b0, entry_valid[DEPTH-1:1]};
+    wire [DEPTH*METRIC-1:0] rest_metric = {{METRIC{1'b0}}, entry_metric[DEPTH*METRIC-1:METRIC]};
+    wire [DEPTH*4-1:0]      rest_parent = {4'd0, entry_parent[DEPTH*4-1:4]};
+    wire [DEPTH*4-1:0]      rest_slot = {4'd0, entry_slot[DEPTH*4-1:4]};
+    wire [DEPTH*2-1:0]      rest_row = {2'd0, entry_row[DEPTH*2-1:2]};
+    wire [DEPTH*2-1:0]      rest_column = {2'd0, entry_column[DEPTH*2-1:2]};
+    wire [DEPTH*CHILDREN-1:0] rest_children = {{CHILDREN{1'b0}}, entry_children[DEPTH*CHILDREN-1:CHILDREN]};
 
-    // Compare both insertions with every entry on (metric, slot, row)
+    // Read the head's children
+    wire              next_valid = entry_children[0];
+    wire [METRIC-1:0] next_metric = entry_children[1 +: METRIC];
+    wire              open_valid = entry_children[METRIC+1];
+    wire [METRIC-1:0] open_metric = entry_children[METRIC+2 +: METRIC];
+
+    // Compare both children of the head with every remaining entry
+    wire             first_valid = head_valid & next_valid;
+    wire             second_valid = head_valid & open_valid;
+    wire [1:0]       open_row = head_row + 2'd1;
+    wire [1:0]       next_column = head_column + 2'd1;
     wire [DEPTH-1:0] first_before;
     wire [DEPTH-1:0] second_before;
-    wire [24:0]      first_key = {first_data[METRIC +: 19], first_data[SLOT +: 4], first_data[ROW +: 2]};
-    wire [24:0]      second_key = {second_data[METRIC +: 19], second_data[SLOT +: 4], second_data[ROW +: 2]};
-    wire             first_leads = first_valid & (!second_valid | (first_key < second_key));
+    wire             first_leads = first_valid & (!second_valid | (next_metric <= open_metric));
+
+    wire [METRIC+5:0] first_key = {next_metric, head_parent, head_row};
+    wire [METRIC+5:0] second_key = {open_metric, head_parent, open_row};
 
     genvar k;
     generate
         for (k = 0; k < DEPTH; k = k + 1) begin : compare
-            wire [24:0] key = {queue_data[DATA*k+METRIC +: 19], queue_data[DATA*k+SLOT +: 4], queue_data[DATA*k+ROW +: 2]};
-            assign first_before[k] = first_valid & (!queue_valid[k] | (first_key < key));
-            assign second_before[k] = second_valid & (!queue_valid[k] | (second_key < key));
+            wire [METRIC+5:0] key = {rest_metric[METRIC*k +: METRIC], rest_parent[4*k +: 4], rest_row[2*k +: 2]};
+            assign first_before[k] = first_valid & (!rest_valid[k] | (first_key < key));
+            assign second_before[k] = second_valid & (!rest_valid[k] | (second_key < key));
         end
     endgenerate
 
     // Merge by position
-    reg [DEPTH-1:0]      merged_valid;
-    reg [DEPTH*DATA-1:0] merged_data;
-    reg                  take_own;
-    reg                  take_one_back;
-    reg                  take_two_back;
-    reg                  take_first;
-    reg                  take_second;
-    reg [DATA-1:0]       word;
-    reg                  word_valid;
-    integer j;
+    reg [DEPTH-1:0]        merged_valid;
+    reg [DEPTH*METRIC-1:0] merged_metric;
+    reg [DEPTH*4-1:0]      merged_parent;
+    reg [DEPTH*4-1:0]      merged_slot;
+    reg [DEPTH*2-1:0]      merged_row;
+    reg [DEPTH*2-1:0]      merged_column;
+    reg [DEPTH*CHILDREN-1:0] merged_children;
+    reg                    take_own;
+    reg                    take_one_back;
+    reg                    take_two_back;
+    reg                    take_first;
+    reg                    take_second;
+    integer                j;
 
     always @* begin
-        merged_valid = {DEPTH{1'b0}};
-        merged_data = {DEPTH*DATA{1'b0}};
         for (j = 0; j < DEPTH; j = j + 1) begin
             take_own = !first_before[j] & !second_before[j];
             take_one_back = (j >= 1) && (first_before[j-1] ^ second_before[j-1]);
@@ -165,72 +108,87 @@ module mdet_frontier #(
                 take_second = second_before[j] & ((j == 0) || !second_before[j-1]);
                 take_first = (j >= 1) && first_before[j-1] && ((j == 1) || !first_before[j-2]);
             end
-            word = {DATA{1'b0}};
-            word_valid = 1'b0;
+            merged_valid[j] = 1'b0;
+            merged_metric[METRIC*j +: METRIC] = {METRIC{1'b0}};
+            merged_parent[4*j +: 4] = 4'd0;
+            merged_slot[4*j +: 4] = 4'd0;
+            merged_row[2*j +: 2] = 2'd0;
+            merged_column[2*j +: 2] = 2'd0;
+            merged_children[CHILDREN*j +: CHILDREN] = {CHILDREN{1'b0}};
             if (take_own) begin
-                word = word | queue_data[DATA*j +: DATA];
-                word_valid = word_valid | queue_valid[j];
+                merged_valid[j] = rest_valid[j];
+                merged_metric[METRIC*j +: METRIC] = rest_metric[METRIC*j +: METRIC];
+                merged_parent[4*j +: 4] = rest_parent[4*j +: 4];
+                merged_slot[4*j +: 4] = rest_slot[4*j +: 4];
+                merged_row[2*j +: 2] = rest_row[2*j +: 2];
+                merged_column[2*j +: 2] = rest_column[2*j +: 2];
+                merged_children[CHILDREN*j +: CHILDREN] = rest_children[CHILDREN*j +: CHILDREN];
             end
             if (take_one_back) begin
-                word = word | queue_data[DATA*(j-1) +: DATA];
-                word_valid = word_valid | queue_valid[j-1];
+                merged_valid[j] = rest_valid[j-1];
+                merged_metric[METRIC*j +: METRIC] = rest_metric[METRIC*(j-1) +: METRIC];
+                merged_parent[4*j +: 4] = rest_parent[4*(j-1) +: 4];
+                merged_slot[4*j +: 4] = rest_slot[4*(j-1) +: 4];
+                merged_row[2*j +: 2] = rest_row[2*(j-1) +: 2];
+                merged_column[2*j +: 2] = rest_column[2*(j-1) +: 2];
+                merged_children[CHILDREN*j +: CHILDREN] = rest_children[CHILDREN*(j-1) +: CHILDREN];
             end
             if (take_two_back) begin
-                word = word | queue_data[DATA*(j-2) +: DATA];
-                word_valid = word_valid | queue_valid[j-2];
+                merged_valid[j] = rest_valid[j-2];
+                merged_metric[METRIC*j +: METRIC] = rest_metric[METRIC*(j-2) +: METRIC];
+                merged_parent[4*j +: 4] = rest_parent[4*(j-2) +: 4];
+                merged_slot[4*j +: 4] = rest_slot[4*(j-2) +: 4];
+                merged_row[2*j +: 2] = rest_row[2*(j-2) +: 2];
+                merged_column[2*j +: 2] = rest_column[2*(j-2) +: 2];
+                merged_children[CHILDREN*j +: CHILDREN] = rest_children[CHILDREN*(j-2) +: CHILDREN];
             end
             if (take_first) begin
-                word = word | first_data;
-                word_valid = 1'b1;
+                merged_valid[j] = 1'b1;
+                merged_metric[METRIC*j +: METRIC] = next_metric;
+                merged_parent[4*j +: 4] = head_parent;
+                merged_slot[4*j +: 4] = head_slot;
+                merged_row[2*j +: 2] = head_row;
+                merged_column[2*j +: 2] = next_column;
+                merged_children[CHILDREN*j +: CHILDREN] = first_children;
             end
             if (take_second) begin
-                word = word | second_data;
-                word_valid = 1'b1;
+                merged_valid[j] = 1'b1;
+                merged_metric[METRIC*j +: METRIC] = open_metric;
+                merged_parent[4*j +: 4] = head_parent;
+                merged_slot[4*j +: 4] = head_slot;
+                merged_row[2*j +: 2] = open_row;
+                merged_column[2*j +: 2] = 2'd0;
+                merged_children[CHILDREN*j +: CHILDREN] = second_children;
             end
-            merged_valid[j] = word_valid;
-            merged_data[DATA*j +: DATA] = word;
         end
     end
 
     // Take the loaded tone at the swap
-    reg [DEPTH*DATA-1:0] loaded_data;
-    integer              n;
-
-    always @* begin
-        for (n = 0; n < DEPTH; n = n + 1) begin
-            loaded_data[DATA*n+METRIC +: 19] = swap_entries[63*n +: 19];
-            loaded_data[DATA*n+SLOT +: 4] = swap_entries[63*n+19 +: 4];
-            loaded_data[DATA*n+ROW +: 2] = 2'd0;
-            loaded_data[DATA*n+COLUMN +: 2] = 2'd0;
-            loaded_data[DATA*n+REAL_OFFSET +: 3] = 3'd0;
-            loaded_data[DATA*n+IMAG_OFFSET +: 3] = 3'd0;
-            loaded_data[DATA*n+NEXT_VALID] = swap_entries[63*n+23];
-            loaded_data[DATA*n+NEXT_METRIC +: 19] = swap_entries[63*n+24 +: 19];
-            loaded_data[DATA*n+OPEN_VALID] = swap_entries[63*n+43];
-            loaded_data[DATA*n+OPEN_METRIC +: 19] = swap_entries[63*n+44 +: 19];
-        end
-    end
-
     always @(posedge clk) begin
         if (reset) begin
             entry_valid <= {DEPTH{1'b0}};
         end else if (swap) begin
             entry_valid <= swap_valid;
         end else if (pop) begin
-            entry_valid <= merged_valid;
+            entry_valid <= merged_valid & keep;
         end
     end
 
     always @(posedge clk) begin
         if (swap) begin
-            entry_data <= loaded_data;
-            slot <= swap_slots;
-            table_word <= swap_head_word;
+            entry_metric <= swap_metric;
+            entry_parent <= swap_parent;
+            entry_slot <= swap_slot;
+            entry_row <= {(2*DEPTH){1'b0}};
+            entry_column <= {(2*DEPTH){1'b0}};
+            entry_children <= swap_children;
         end else if (pop) begin
-            entry_data <= merged_data;
-            if (!first_before[0] && !second_before[0]) begin
-                table_word <= second_word;
-            end
+            entry_metric <= merged_metric;
+            entry_parent <= merged_parent;
+            entry_slot <= merged_slot;
+            entry_row <= merged_row;
+            entry_column <= merged_column;
+            entry_children <= merged_children;
         end
     end
 

@@ -1,44 +1,74 @@
 // Search layer
 
-// Each layer uses only its own rows of the shared buses and context.
-/* verilator lint_off UNUSEDSIGNAL */
 module mdet_layer #(
     parameter LAYER = 1,
-    parameter SURVIVORS = 10
+    parameter SURVIVORS = 8
 ) (
     input  wire         clk,
     input  wire         reset,
-    input  wire         context_valid,
-    input  wire [191:0] context_r,
-    input  wire [79:0]  context_inv,
-    input  wire [7:0]   context_cfg,
+    input  wire [383:0] tone_z,
+    input  wire [767:0] tone_r,
+    input  wire [319:0] tone_inv,
+    input  wire [31:0]  tone_cfg,
+    input  wire [1:0]   prior_tone,
     input  wire         parent_valid,
     input  wire         parent_last,
+    input  wire [1:0]   parent_tone,
+    // Each layer reads only the metric bits and rows its parents can hold.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [18:0]  parent_metric,
     input  wire [47:0]  parent_path,
-    input  wire [175:0] parent_target,
-    input  wire [43:0]  parent_centre_re,
-    input  wire [43:0]  parent_centre_im,
-    output wire         next_context_valid,
-    output wire [191:0] next_context_r,
-    output wire [79:0]  next_context_inv,
-    output wire [7:0]   next_context_cfg,
+    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [2:0]   parent_real_offset,
+    input  wire [2:0]   parent_imag_offset,
+    input  wire [41:0]  parent_target,
+    input  wire [73:0]  parent_centre,
+    input  wire [55:0]  parent_product,
+    output wire [1:0]   popping_tone,
     output wire         survivor_valid,
     output wire         survivor_last,
+    output wire [1:0]   survivor_tone,
     output wire [18:0]  survivor_metric,
     output wire [47:0]  survivor_path,
-    output wire [175:0] survivor_target,
-    output wire [43:0]  survivor_centre_re,
-    output wire [43:0]  survivor_centre_im
+    output wire [2:0]   survivor_real_offset,
+    output wire [2:0]   survivor_imag_offset,
+    output wire [41:0]  survivor_target,
+    output wire [73:0]  survivor_centre
 );
 
-    localparam TW = 22;
-    localparam XW = 44;
     localparam ROW = 4 - LAYER;
     localparam HALF = (SURVIVORS + 1) / 2;
-    localparam PARENTS = (LAYER == 1) ? 1 : SURVIVORS;
+    localparam PARENTS = (LAYER == 1) ? 1 : ((LAYER == 4) ? HALF : SURVIVORS);
     localparam POPS = (LAYER == 3) ? HALF : SURVIVORS;
     localparam RANKS = (LAYER == 4) ? 1 : 4;
+    localparam METRIC = (LAYER == 1) ? 17 : ((LAYER == 2) ? 18 : 19);
+    localparam PRIOR = (LAYER == 1) ? 1 : METRIC - 1 + ((LAYER == 4) ? 1 : 0);
+
+    // Count the parents whose tables can be live at once: the popping tone's entries shrink
+    // by one a pop while the next tone's parents arrive.
+    function integer slot_count;
+        input integer parents;
+        input integer pops;
+        integer q;
+        integer held;
+        integer most;
+        begin
+            most = 1;
+            for (q = 0; q < parents; q = q + 1) begin
+                held = pops - (12 - parents + q);
+                if (held < 0) begin
+                    held = 0;
+                end
+                if (held > parents) begin
+                    held = parents;
+                end
+                if (held + ((q < pops) ? q : pops) + 1 > most) begin
+                    most = held + ((q < pops) ? q : pops) + 1;
+                end
+            end
+            slot_count = most;
+        end
+    endfunction
 
     // Decode the constellation
     function [2:0] axis_shift;
@@ -68,27 +98,16 @@ module mdet_layer #(
         end
     endfunction
 
-    function [2:0] real_count;
-        input [2:0] code;
+    // Give the lattice level of an index
+    function signed [7:0] level;
+        input [5:0] index;
+        input [6:0] count;
         begin
-            real_count = (axis_shift(code) == 3'd1) ? 3'd2 : 3'd4;
+            level = {1'b0, index, 1'b0} - {1'b0, count} + 8'd1;
         end
     endfunction
 
-    function [2:0] imag_count;
-        input [2:0] code;
-        begin
-            if (code == 3'd0) begin
-                imag_count = 3'd1;
-            end else if (code == 3'd1) begin
-                imag_count = 3'd2;
-            end else begin
-                imag_count = 3'd4;
-            end
-        end
-    endfunction
-
-    // Pick R entries of the word
+    // Find the coupling R[row][column] in the word
     function integer pair;
         input integer row;
         input integer column;
@@ -103,164 +122,194 @@ module mdet_layer #(
         end
     endfunction
 
-    // Hold the context of two tones
-    reg         load_bank;
-    reg [191:0] bank_r [0:1];
-    reg [79:0]  bank_inv [0:1];
-    reg [7:0]   bank_cfg [0:1];
+    // Pick the tone fields
+    wire [2:0] cfg_1 = tone_cfg[8*parent_tone +: 3];
+    wire [2:0] shift_1 = axis_shift(cfg_1[2:0]);
+    wire [6:0] real_levels_1 = real_levels(cfg_1[2:0]);
+    wire [6:0] imag_levels_1 = imag_levels(cfg_1[2:0]);
 
-    always @(posedge clk) begin
-        if (reset) begin
-            load_bank <= 1'b0;
-        end else if (context_valid) begin
-            load_bank <= !load_bank;
+    // Form the target and the biased centre of this row for the parent
+    wire signed [20:0] target_re_1;
+    wire signed [20:0] target_im_1;
+    wire signed [38:0] centre_re_1;
+    wire signed [38:0] centre_im_1;
+
+    generate
+        if (LAYER == 1) begin : root
+
+            // Add the two halves of the root's reciprocal product
+            wire signed [36:0] low_re = parent_centre[36:0];
+            wire signed [36:0] low_im = parent_centre[73:37];
+            wire signed [27:0] high_re = parent_product[27:0];
+            wire signed [27:0] high_im = parent_product[55:28];
+
+            assign target_re_1 = parent_target[20:0];
+            assign target_im_1 = parent_target[41:21];
+            assign centre_re_1 = $signed({{2{low_re[36]}}, low_re}) + (high_re * 1024) + $signed({8'd0, real_levels_1, 24'd0});
+            assign centre_im_1 = $signed({{2{low_im[36]}}, low_im}) + (high_im * 1024) + $signed({8'd0, imag_levels_1, 24'd0});
+
+            // The root's reciprocal halves need no coupling.
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [1:0] unused_tone = prior_tone;
+            wire [5:0] unused_offsets = {parent_real_offset, parent_imag_offset};
+            /* verilator lint_on UNUSEDSIGNAL */
+
+        end else begin : child
+
+            // Scale the coupling to the parent's row by the reciprocal, one tone ahead
+            wire [191:0]       prior_r = tone_r[192*prior_tone +: 192];
+            wire [19:0]        prior_inv = tone_inv[80*prior_tone+20*ROW +: 20];
+            wire signed [11:0] prior_re = prior_r[pair(ROW, ROW+1) +: 12];
+            wire signed [11:0] prior_im = prior_r[pair(ROW, ROW+1)+12 +: 12];
+            reg signed [32:0]  gain_re;
+            reg signed [32:0]  gain_im;
+
+            always @(posedge clk) begin
+                gain_re <= prior_re * $signed({1'b0, prior_inv});
+                gain_im <= prior_im * $signed({1'b0, prior_inv});
+            end
+
+            // Move the parent's bases by its chosen offsets
+            wire [191:0]       r_1 = tone_r[192*parent_tone +: 192];
+            wire signed [11:0] coupling_re = r_1[pair(ROW, ROW+1) +: 12];
+            wire signed [11:0] coupling_im = r_1[pair(ROW, ROW+1)+12 +: 12];
+            wire signed [2:0]  step_re = parent_real_offset;
+            wire signed [2:0]  step_im = parent_imag_offset;
+            wire signed [20:0] base_re = parent_target[20:0];
+            wire signed [20:0] base_im = parent_target[41:21];
+            wire signed [36:0] middle_re = parent_centre[36:0];
+            wire signed [36:0] middle_im = parent_centre[73:37];
+
+            assign target_re_1 = base_re - 2 * (coupling_re * step_re - coupling_im * step_im);
+            assign target_im_1 = base_im - 2 * (coupling_re * step_im + coupling_im * step_re);
+            assign centre_re_1 = $signed({{2{middle_re[36]}}, middle_re}) - 2 * (gain_re * step_re - gain_im * step_im);
+            assign centre_im_1 = $signed({{2{middle_im[36]}}, middle_im}) - 2 * (gain_re * step_im + gain_im * step_re);
+
+            // Only the high halves of the root use the product port.
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [55:0] unused_product = parent_product;
+            /* verilator lint_on UNUSEDSIGNAL */
         end
-    end
+    endgenerate
 
-    always @(posedge clk) begin
-        if (context_valid) begin
-            bank_r[!load_bank] <= context_r;
-            bank_inv[!load_bank] <= context_inv;
-            bank_cfg[!load_bank] <= context_cfg;
-        end
-    end
-
-    // Decode the arriving tone's constellation for the ranking stage
-    reg [7:0]  cfg_2;
-    reg [11:0] diagonal_2;
-    reg [6:0]  real_levels_2;
-    reg [6:0]  imag_levels_2;
-    reg [2:0]  shift_2;
-
-    always @(posedge clk) begin
-        if (context_valid) begin
-            cfg_2 <= context_cfg;
-            diagonal_2 <= context_r[12*ROW +: 12];
-            real_levels_2 <= real_levels(context_cfg[2:0]);
-            imag_levels_2 <= imag_levels(context_cfg[2:0]);
-            shift_2 <= axis_shift(context_cfg[2:0]);
-        end
-    end
-
-    // Rank both axes of the parent's target
-    wire [5:0]        real_nearest;
-    wire [5:0]        imag_nearest;
-    wire [3*RANKS-1:0] real_offset;
-    wire [3*RANKS-1:0] imag_offset;
-    wire [7:0]        real_first;
-    wire [7:0]        imag_first;
-    wire [16*RANKS-1:0] real_distance;
-    wire [16*RANKS-1:0] imag_distance;
+    // Rank both axes
+    wire [11:0]          diagonal_1 = tone_r[192*parent_tone+12*ROW +: 12];
+    wire [5:0]           real_nearest_2;
+    wire [5:0]           imag_nearest_2;
+    wire                 real_upward_2;
+    wire                 imag_upward_2;
+    wire [16*RANKS-1:0]  real_distance_4;
+    wire [16*RANKS-1:0]  imag_distance_4;
 
     mdet_axis #(
-        .COUNT (RANKS),
-        .TW    (TW),
-        .XW    (XW)
+        .COUNT (RANKS)
     ) u_real (
-        .clk         (clk),
-        .centre      (parent_centre_re),
-        .target      (parent_target[2*TW*ROW +: TW]),
-        .diagonal    (diagonal_2),
-        .levels      (real_levels_2),
-        .shift       (shift_2),
-        .nearest     (real_nearest),
-        .offset      (real_offset),
-        .first_level (real_first),
-        .distance    (real_distance)
+        .clk      (clk),
+        .centre   (centre_re_1),
+        .target   (target_re_1),
+        .levels   (real_levels_1),
+        .diagonal (diagonal_1),
+        .shift    (shift_1),
+        .nearest  (real_nearest_2),
+        .upward   (real_upward_2),
+        .distance (real_distance_4)
     );
 
     mdet_axis #(
-        .COUNT (RANKS),
-        .TW    (TW),
-        .XW    (XW)
+        .COUNT (RANKS)
     ) u_imag (
-        .clk         (clk),
-        .centre      (parent_centre_im),
-        .target      (parent_target[2*TW*ROW+TW +: TW]),
-        .diagonal    (diagonal_2),
-        .levels      (imag_levels_2),
-        .shift       (shift_2),
-        .nearest     (imag_nearest),
-        .offset      (imag_offset),
-        .first_level (imag_first),
-        .distance    (imag_distance)
+        .clk      (clk),
+        .centre   (centre_im_1),
+        .target   (target_im_1),
+        .levels   (imag_levels_1),
+        .diagonal (diagonal_1),
+        .shift    (shift_1),
+        .nearest  (imag_nearest_2),
+        .upward   (imag_upward_2),
+        .distance (imag_distance_4)
     );
 
     // Carry the parent along the ranking stages
-    reg        valid_3;
-    reg        last_3;
-    reg        valid_4;
-    reg        last_4;
-    reg        valid_5;
-    reg        last_5;
-    reg        bank_3;
-    reg        bank_4;
-    reg        bank_5;
-    reg [18:0] metric_3;
-    reg [18:0] metric_4;
-    reg [18:0] metric_5;
-    reg [47:0] path_3;
-    reg [47:0] path_4;
-    reg [47:0] path_5;
-    reg [5:0]  real_nearest_4;
-    reg [5:0]  imag_nearest_4;
-    reg [5:0]  real_nearest_5;
-    reg [5:0]  imag_nearest_5;
+    reg              valid_2;
+    reg              valid_3;
+    reg              valid_4;
+    reg              last_2;
+    reg              last_3;
+    reg              last_4;
+    reg [1:0]        tone_2;
+    reg [1:0]        tone_3;
+    reg [1:0]        tone_4;
+    reg [PRIOR-1:0]  metric_2;
+    reg [PRIOR-1:0]  metric_3;
+    reg [PRIOR-1:0]  metric_4;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg [47:0]       path_2;
+    reg [47:0]       path_3;
+    reg [47:0]       path_4;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg [5:0]        real_nearest_3;
+    reg [5:0]        imag_nearest_3;
+    reg [5:0]        real_nearest_4;
+    reg [5:0]        imag_nearest_4;
+    reg              real_upward_3;
+    reg              imag_upward_3;
+    reg              real_upward_4;
+    reg              imag_upward_4;
 
     always @(posedge clk) begin
         if (reset) begin
+            valid_2 <= 1'b0;
             valid_3 <= 1'b0;
-            last_3 <= 1'b0;
             valid_4 <= 1'b0;
+            last_2 <= 1'b0;
+            last_3 <= 1'b0;
             last_4 <= 1'b0;
-            valid_5 <= 1'b0;
-            last_5 <= 1'b0;
         end else begin
-            valid_3 <= parent_valid;
-            last_3 <= parent_last;
+            valid_2 <= parent_valid;
+            valid_3 <= valid_2;
             valid_4 <= valid_3;
+            last_2 <= parent_last;
+            last_3 <= last_2;
             last_4 <= last_3;
-            valid_5 <= valid_4;
-            last_5 <= last_4;
         end
     end
 
     always @(posedge clk) begin
-        bank_3 <= load_bank;
-        bank_4 <= bank_3;
-        bank_5 <= bank_4;
-        metric_3 <= parent_metric;
+        tone_2 <= parent_tone;
+        tone_3 <= tone_2;
+        tone_4 <= tone_3;
+        metric_2 <= parent_metric[PRIOR-1:0];
+        metric_3 <= metric_2;
         metric_4 <= metric_3;
-        metric_5 <= metric_4;
-        path_3 <= parent_path;
+        path_2 <= parent_path;
+        path_3 <= path_2;
         path_4 <= path_3;
-        path_5 <= path_4;
-        real_nearest_4 <= real_nearest;
-        imag_nearest_4 <= imag_nearest;
-        real_nearest_5 <= real_nearest_4;
-        imag_nearest_5 <= imag_nearest_4;
+        real_nearest_3 <= real_nearest_2;
+        imag_nearest_3 <= imag_nearest_2;
+        real_nearest_4 <= real_nearest_3;
+        imag_nearest_4 <= imag_nearest_3;
+        real_upward_3 <= real_upward_2;
+        imag_upward_3 <= imag_upward_2;
+        real_upward_4 <= real_upward_3;
+        imag_upward_4 <= imag_upward_3;
     end
 
     generate
         if (LAYER == 4) begin : leaf
 
-            // Keep the best first child of the tone's parents
+            // Keep the best first child of the tone's parents; the last compare feeds the output register
             reg         have;
             reg [18:0]  best_metric;
             reg [47:0]  best_path;
-            reg         result_valid;
-            reg [47:0]  result_path;
-            wire [18:0] candidate = metric_5 + {3'd0, real_distance} + {3'd0, imag_distance};
-            wire [47:0] candidate_path = {path_5[47:12], imag_nearest_5, real_nearest_5};
-            wire        better = valid_5 && (!have || candidate < best_metric);
+            wire [18:0] candidate = metric_4 + {3'd0, real_distance_4} + {3'd0, imag_distance_4};
+            wire [47:0] candidate_path = {path_4[47:12], imag_nearest_4, real_nearest_4};
+            wire        better = valid_4 && (!have || candidate < best_metric);
 
             always @(posedge clk) begin
                 if (reset) begin
                     have <= 1'b0;
-                    result_valid <= 1'b0;
                 end else begin
-                    have <= (have | valid_5) & !last_5;
-                    result_valid <= last_5;
+                    have <= (have | valid_4) & !last_4;
                 end
             end
 
@@ -269,191 +318,231 @@ module mdet_layer #(
                     best_metric <= candidate;
                     best_path <= candidate_path;
                 end
-                if (last_5) begin
-                    result_path <= better ? candidate_path : best_path;
-                end
             end
 
-            assign survivor_valid = result_valid;
-            assign survivor_last = result_valid;
+            assign popping_tone = tone_4;
+            assign survivor_valid = last_4;
+            assign survivor_last = last_4;
+            assign survivor_tone = tone_4;
             assign survivor_metric = 19'd0;
-            assign survivor_path = result_path;
-            assign survivor_target = 176'd0;
-            assign survivor_centre_re = 44'd0;
-            assign survivor_centre_im = 44'd0;
-            assign next_context_valid = 1'b0;
-            assign next_context_r = 192'd0;
-            assign next_context_inv = 80'd0;
-            assign next_context_cfg = 8'd0;
+            assign survivor_path = better ? candidate_path : best_path;
+            assign survivor_real_offset = 3'd0;
+            assign survivor_imag_offset = 3'd0;
+            assign survivor_target = 42'd0;
+            assign survivor_centre = 74'd0;
+
+            // The leaf keeps no bases for a further row.
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [383:0] unused_z = tone_z;
+            wire [1:0]   unused_upward = {real_upward_4, imag_upward_4};
+            /* verilator lint_on UNUSEDSIGNAL */
 
         end else begin : inner
 
-            localparam LOWER = 2 * TW * ROW;
             localparam PATH = 12 * (3 - ROW);
-            localparam PAYLOAD = LOWER + 2 * XW + 12 + PATH;
+            localparam TABLE = 4 * METRIC + 64;
+            localparam WIDTH = TABLE + 14 + 42 + 74 + PATH;
+            localparam DEPTH = (LAYER == 1) ? 4 : POPS;
+            localparam LOADS = (PARENTS < POPS) ? PARENTS : POPS;
+            localparam SLOTS = slot_count(PARENTS, POPS);
 
-            // Cancel the first child's levels from the lower rows
-            wire [LOWER-1:0] lower_4;
-            reg [LOWER-1:0] lower_5;
-            reg [LOWER-1:0] lower_6;
+            // Cancel the chosen levels of the rows above from the next row's target
+                        wire signed [11:0] sample_re_1 = tone_z[96*parent_tone+24*(ROW-1) +: 12];
+            wire signed [11:0] sample_im_1 = tone_z[96*parent_tone+24*(ROW-1)+12 +: 12];
+            reg signed [20:0]  partial_re;
+            reg signed [20:0]  partial_im;
+            reg signed [20:0]  partial_re_2;
+            reg signed [20:0]  partial_im_2;
+            reg signed [11:0]  path_r_re;
+            reg signed [11:0]  path_r_im;
+            reg signed [7:0]   path_x_re;
+            reg signed [7:0]   path_x_im;
+            integer            column;
 
-            genvar k;
-            for (k = 0; k < ROW; k = k + 1) begin : lower
-                reg signed [TW-1:0] target_re_3;
-                reg signed [TW-1:0] target_im_3;
-                reg signed [TW-1:0] base_re_4;
-                reg signed [TW-1:0] base_im_4;
-                reg signed [11:0]   coefficient_re;
-                reg signed [11:0]   coefficient_im;
-                wire signed [7:0]   level_re = real_first;
-                wire signed [7:0]   level_im = imag_first;
-
-                always @(posedge clk) begin
-                    coefficient_re <= bank_r[load_bank][pair(k, ROW) +: 12];
-                    coefficient_im <= bank_r[load_bank][pair(k, ROW)+12 +: 12];
-                    target_re_3 <= parent_target[2*TW*k +: TW];
-                    target_im_3 <= parent_target[2*TW*k+TW +: TW];
-                    base_re_4 <= target_re_3 - coefficient_re * level_re + coefficient_im * level_im;
-                    base_im_4 <= target_im_3 - coefficient_re * level_im - coefficient_im * level_re;
-                end
-
-                assign lower_4[2*TW*k +: TW] = base_re_4;
-                assign lower_4[2*TW*k+TW +: TW] = base_im_4;
-            end
-
-            // Carry the ranks to the frontier
-            reg [2:0]         real_count_3;
-            reg [2:0]         imag_count_3;
-            reg [2:0]         real_count_4;
-            reg [2:0]         imag_count_4;
-            reg [2:0]         real_count_5;
-            reg [2:0]         imag_count_5;
-            reg [3*RANKS-1:0] real_offset_4;
-            reg [3*RANKS-1:0] imag_offset_4;
-            reg [3*RANKS-1:0] real_offset_5;
-            reg [3*RANKS-1:0] imag_offset_5;
-            reg [3*RANKS-1:0] real_offset_6;
-            reg [3*RANKS-1:0] imag_offset_6;
-            reg [5:0]         real_nearest_6;
-            reg [5:0]         imag_nearest_6;
-            reg [47:0]        path_6;
-            reg               bank_6;
-
-            always @(posedge clk) begin
-                lower_5 <= lower_4;
-                lower_6 <= lower_5;
-                real_count_3 <= real_count(cfg_2[2:0]);
-                imag_count_3 <= imag_count(cfg_2[2:0]);
-                real_count_4 <= real_count_3;
-                imag_count_4 <= imag_count_3;
-                real_count_5 <= real_count_4;
-                imag_count_5 <= imag_count_4;
-                real_offset_4 <= real_offset;
-                imag_offset_4 <= imag_offset;
-                real_offset_5 <= real_offset_4;
-                imag_offset_5 <= imag_offset_4;
-                real_offset_6 <= real_offset_5;
-                imag_offset_6 <= imag_offset_5;
-                real_nearest_6 <= real_nearest_5;
-                imag_nearest_6 <= imag_nearest_5;
-                path_6 <= path_5;
-                bank_6 <= bank_5;
-            end
-
-            // Scale the next row's target to a centre over two stages
-            reg [19:0]           next_inv_4;
-            reg [7:0]            cfg_4;
-            wire signed [TW-1:0] next_re_4 = lower_4[2*TW*(ROW-1) +: TW];
-            wire signed [TW-1:0] next_im_4 = lower_4[2*TW*(ROW-1)+TW +: TW];
-            wire signed [10:0]   next_low_4 = {1'b0, next_inv_4[9:0]};
-            wire signed [10:0]   next_high_4 = {1'b0, next_inv_4[19:10]};
-            reg signed [32:0]    part_re_low_5;
-            reg signed [32:0]    part_re_high_5;
-            reg signed [32:0]    part_im_low_5;
-            reg signed [32:0]    part_im_high_5;
-            reg [XW-1:0]         real_bias_5;
-            reg [XW-1:0]         imag_bias_5;
-            reg signed [XW-1:0]  centre_re_6;
-            reg signed [XW-1:0]  centre_im_6;
-
-            always @(posedge clk) begin
-                next_inv_4 <= bank_inv[bank_3][20*(ROW-1) +: 20];
-                cfg_4 <= bank_cfg[bank_3];
-                part_re_low_5 <= next_re_4 * next_low_4;
-                part_re_high_5 <= next_re_4 * next_high_4;
-                part_im_low_5 <= next_im_4 * next_low_4;
-                part_im_high_5 <= next_im_4 * next_high_4;
-                real_bias_5 <= {{(XW-31){1'b0}}, real_levels(cfg_4[2:0]), 24'd0};
-                imag_bias_5 <= {{(XW-31){1'b0}}, imag_levels(cfg_4[2:0]), 24'd0};
-                centre_re_6 <= {{(XW-43){part_re_high_5[32]}}, part_re_high_5, 10'd0} + {{(XW-33){part_re_low_5[32]}}, part_re_low_5} + real_bias_5;
-                centre_im_6 <= {{(XW-43){part_im_high_5[32]}}, part_im_high_5, 10'd0} + {{(XW-33){part_im_low_5[32]}}, part_im_low_5} + imag_bias_5;
-            end
-
-            // Sum the metrics of the first children
-            reg         valid_6;
-            reg         last_6;
-            reg [18:0]  metric_00;
-            reg [18:0]  metric_01;
-            reg [18:0]  metric_10;
-            reg         next_valid_6;
-            reg         open_valid_6;
-            reg [75:0]  row_sum_6;
-            reg [63:0]  imag_distance_6;
-            integer     a;
-
-            always @(posedge clk) begin
-                if (reset) begin
-                    valid_6 <= 1'b0;
-                    last_6 <= 1'b0;
-                end else begin
-                    valid_6 <= valid_5;
-                    last_6 <= last_5;
+            always @* begin
+                partial_re = {{9{sample_re_1[11]}}, sample_re_1} <<< shift_1;
+                partial_im = {{9{sample_im_1[11]}}, sample_im_1} <<< shift_1;
+                for (column = ROW + 1; column < 4; column = column + 1) begin
+                    path_r_re = tone_r[192*parent_tone+pair(ROW-1, column) +: 12];
+                    path_r_im = tone_r[192*parent_tone+pair(ROW-1, column)+12 +: 12];
+                    path_x_re = level(parent_path[12*column +: 6], real_levels(cfg_1[2:0]));
+                    path_x_im = level(parent_path[12*column+6 +: 6], imag_levels(cfg_1[2:0]));
+                    partial_re = partial_re - (path_r_re * path_x_re - path_r_im * path_x_im);
+                    partial_im = partial_im - (path_r_re * path_x_im + path_r_im * path_x_re);
                 end
             end
 
             always @(posedge clk) begin
-                metric_00 <= metric_5 + {3'd0, real_distance[15:0]} + {3'd0, imag_distance[15:0]};
-                metric_01 <= metric_5 + {3'd0, real_distance[15:0]} + {3'd0, imag_distance[31:16]};
-                metric_10 <= metric_5 + {3'd0, real_distance[31:16]} + {3'd0, imag_distance[15:0]};
-                next_valid_6 <= imag_count_5 > 3'd1;
-                open_valid_6 <= real_count_5 > 3'd1;
+                partial_re_2 <= partial_re;
+                partial_im_2 <= partial_im;
+            end
+
+            // Cancel the nearest level of this row
+            wire [2:0]         cfg_2 = tone_cfg[8*tone_2 +: 3];
+            wire signed [11:0] lower_re_2 = tone_r[192*tone_2+pair(ROW-1, ROW) +: 12];
+            wire signed [11:0] lower_im_2 = tone_r[192*tone_2+pair(ROW-1, ROW)+12 +: 12];
+            wire signed [7:0]  first_re_2 = level(real_nearest_2, real_levels(cfg_2[2:0]));
+            wire signed [7:0]  first_im_2 = level(imag_nearest_2, imag_levels(cfg_2[2:0]));
+            reg signed [20:0]  next_re_3;
+            reg signed [20:0]  next_im_3;
+            reg signed [20:0]  next_re_4;
+            reg signed [20:0]  next_im_4;
+
+            always @(posedge clk) begin
+                next_re_3 <= partial_re_2 - (lower_re_2 * first_re_2 - lower_im_2 * first_im_2);
+                next_im_3 <= partial_im_2 - (lower_re_2 * first_im_2 + lower_im_2 * first_re_2);
+                next_re_4 <= next_re_3;
+                next_im_4 <= next_im_3;
+            end
+
+            // Multiply the next row's target by both halves of its reciprocal
+            wire [19:0]        inv_3 = tone_inv[80*tone_3+20*(ROW-1) +: 20];
+            reg signed [30:0]  low_re_4;
+            reg signed [30:0]  low_im_4;
+            reg signed [30:0]  high_re_4;
+            reg signed [30:0]  high_im_4;
+
+            always @(posedge clk) begin
+                low_re_4 <= next_re_3 * $signed({1'b0, inv_3[9:0]});
+                low_im_4 <= next_im_3 * $signed({1'b0, inv_3[9:0]});
+                high_re_4 <= next_re_3 * $signed({1'b0, inv_3[19:10]});
+                high_im_4 <= next_im_3 * $signed({1'b0, inv_3[19:10]});
+            end
+
+            // Bias the centre and clip it; a clipped base still clips every child's centre
+            wire [2:0]         cfg_4 = tone_cfg[8*tone_4 +: 3];
+            wire signed [41:0] sum_re_4 = $signed({{11{low_re_4[30]}}, low_re_4}) + (high_re_4 * 1024) + $signed({11'd0, real_levels(cfg_4[2:0]), 24'd0});
+            wire signed [41:0] sum_im_4 = $signed({{11{low_im_4[30]}}, low_im_4}) + (high_im_4 * 1024) + $signed({11'd0, imag_levels(cfg_4[2:0]), 24'd0});
+            wire [36:0]        centre_re_4 = clip(sum_re_4);
+            wire [36:0]        centre_im_4 = clip(sum_im_4);
+
+            // Sum the parent metric with each real distance and the first child
+            reg [4*METRIC-1:0] row_sum_4;
+            wire [METRIC-1:0]  first_metric_4 = metric_4 + pad(real_distance_4[15:0]) + pad(imag_distance_4[15:0]);
+            integer            a;
+
+            always @* begin
                 for (a = 0; a < 4; a = a + 1) begin
-                    row_sum_6[19*a +: 19] <= metric_5 + {3'd0, real_distance[16*a +: 16]};
+                    row_sum_4[METRIC*a +: METRIC] = metric_4 + pad(real_distance_4[16*a +: 16]);
                 end
-                imag_distance_6 <= imag_distance;
+            end
+
+            // Sum the first child's next child and the first child of the row below
+            wire [2:0]            load_real_count = (axis_shift(cfg_4[2:0]) == 3'd1) ? 3'd2 : 3'd4;
+            wire [2:0]            load_imag_count = (cfg_4[2:0] == 3'd0) ? 3'd1 : ((cfg_4[2:0] == 3'd1) ? 3'd2 : 3'd4);
+            wire [METRIC-1:0]     load_next = row_sum_4[METRIC-1:0] + pad(imag_distance_4[31:16]);
+            wire [METRIC-1:0]     load_open = row_sum_4[METRIC +: METRIC] + pad(imag_distance_4[15:0]);
+            wire [2*METRIC+1:0]   load_children = {load_open, load_real_count > 3'd1, load_next, load_imag_count > 3'd1};
+
+            // Find a free table slot
+            wire [SLOTS-1:0] live;
+            reg  [SLOTS-1:0] frontier_live;
+            reg  [SLOTS-1:0] loader_live;
+            reg  [3:0]       free_slot;
+            wire [DEPTH-1:0]   frontier_valid;
+            wire [DEPTH*4-1:0] frontier_slot;
+            wire [LOADS-1:0]   loader_valid;
+            wire [LOADS*4-1:0] loader_slot;
+            integer            e;
+
+            always @* begin
+                frontier_live = {SLOTS{1'b0}};
+                loader_live = {SLOTS{1'b0}};
+                for (e = 0; e < DEPTH; e = e + 1) begin
+                    if (frontier_valid[e]) begin
+                        frontier_live = frontier_live | ({{(SLOTS-1){1'b0}}, 1'b1} << frontier_slot[4*e +: 4]);
+                    end
+                end
+                for (e = 0; e < LOADS; e = e + 1) begin
+                    if (loader_valid[e]) begin
+                        loader_live = loader_live | ({{(SLOTS-1){1'b0}}, 1'b1} << loader_slot[4*e +: 4]);
+                    end
+                end
+            end
+
+            assign live = frontier_live | loader_live;
+
+            always @* begin
+                free_slot = 4'd0;
+                for (e = SLOTS - 1; e >= 0; e = e - 1) begin
+                    if (!live[e]) begin
+                        free_slot = e[3:0];
+                    end
+                end
+            end
+
+            // Write the parent's tables
+            wire [WIDTH-1:0] table_word_4;
+            reg  [WIDTH-1:0] slot_table [0:SLOTS-1];
+
+            if (PATH > 0) begin : with_path
+                assign table_word_4 = {path_4[12*(ROW+1) +: PATH], centre_im_4, centre_re_4, next_im_4, next_re_4,
+                                       imag_upward_4, imag_nearest_4, real_upward_4, real_nearest_4,
+                                       imag_distance_4, row_sum_4};
+            end else begin : without_path
+                assign table_word_4 = {centre_im_4, centre_re_4, next_im_4, next_re_4,
+                                       imag_upward_4, imag_nearest_4, real_upward_4, real_nearest_4,
+                                       imag_distance_4, row_sum_4};
+            end
+
+            genvar s;
+            for (s = 0; s < SLOTS; s = s + 1) begin : slot
+                always @(posedge clk) begin
+                    if (valid_4 && free_slot == s) begin
+                        slot_table[s] <= table_word_4;
+                    end
+                end
             end
 
             // Number the parents of the loading tone
-            reg [3:0] slot;
+            reg [3:0] parent_count;
 
             always @(posedge clk) begin
-                if (reset) begin
-                    slot <= 4'd0;
-                end else if (last_6) begin
-                    slot <= 4'd0;
-                end else if (valid_6) begin
-                    slot <= slot + 4'd1;
+                if (reset || last_4) begin
+                    parent_count <= 4'd0;
+                end else if (valid_4) begin
+                    parent_count <= parent_count + 4'd1;
                 end
             end
 
-            // Pack the slot payload
-            wire [PAYLOAD-1:0] payload_6;
+            // Load the first children in order
+            wire [LOADS-1:0]        merged_valid;
+            wire [LOADS*METRIC-1:0] merged_metric;
+            wire [LOADS*4-1:0]      merged_parent;
+            wire [LOADS*4-1:0]      merged_slot;
+            wire [LOADS*(2*METRIC+2)-1:0] merged_children;
 
-            if (PATH > 0) begin : with_path
-                assign payload_6 = {path_6[47 -: PATH], imag_nearest_6, real_nearest_6, centre_im_6, centre_re_6, lower_6};
-            end else begin : without_path
-                assign payload_6 = {imag_nearest_6, real_nearest_6, centre_im_6, centre_re_6, lower_6};
-            end
+            mdet_loader #(
+                .DEPTH  (LOADS),
+                .METRIC (METRIC)
+            ) u_loader (
+                .clk           (clk),
+                .reset         (reset),
+                .clear         (last_4),
+                .load_valid    (valid_4),
+                .load_metric   (first_metric_4),
+                .load_parent   (parent_count),
+                .load_slot     (free_slot),
+                .load_children (load_children),
+                .merged_valid  (merged_valid),
+                .merged_metric (merged_metric),
+                .merged_parent (merged_parent),
+                .merged_slot   (merged_slot),
+                .merged_children (merged_children),
+                .entry_valid   (loader_valid),
+                .entry_slot    (loader_slot)
+            );
 
-            // Pop the loaded tone once its last parent is in
+            // Pop the loaded tone after its last parent
             reg       popping;
             reg [3:0] pop_count;
+            reg [1:0] pop_tone;
 
             always @(posedge clk) begin
                 if (reset) begin
                     popping <= 1'b0;
                     pop_count <= 4'd0;
-                end else if (last_6) begin
+                end else if (last_4) begin
                     popping <= 1'b1;
                     pop_count <= 4'd0;
                 end else if (popping) begin
@@ -462,295 +551,209 @@ module mdet_layer #(
                 end
             end
 
-            // Load one tone's first children while the previous tone pops.
-            // Both frontiers hold POPS entries: an entry further back can never reach the head.
-            localparam WIDTH = 164 + PAYLOAD;
+            always @(posedge clk) begin
+                if (last_4) begin
+                    pop_tone <= tone_4;
+                end
+            end
 
-            wire [POPS-1:0]          loaded_valid;
-            wire [POPS*63-1:0]       loaded_entries;
-            wire [PARENTS*WIDTH-1:0] loaded_slots;
-            wire [WIDTH-1:0]         loaded_head_word;
-            wire                     head_valid_now;
-            wire [18:0]              head_metric_now;
-            wire [2:0]               real_step;
-            wire [2:0]               imag_step;
-            wire [PAYLOAD-1:0]       payload;
-            reg  [2:0]               pop_real_count;
-            reg  [2:0]               pop_imag_count;
+            assign popping_tone = pop_tone;
 
-            mdet_loader #(
-                .DEPTH (POPS),
-                .SLOTS (PARENTS),
-                .WIDTH (WIDTH)
-            ) u_loader (
-                .clk              (clk),
-                .reset            (reset),
-                .load_valid       (valid_6),
-                .load_first       (slot == 4'd0),
-                .load_slot        (slot),
-                .load_metric      (metric_00),
-                .load_next_valid  (next_valid_6),
-                .load_next_metric (metric_01),
-                .load_open_valid  (open_valid_6),
-                .load_open_metric (metric_10),
-                .load_data        ({payload_6, imag_offset_6, real_offset_6, imag_distance_6, row_sum_6}),
-                .merged_valid     (loaded_valid),
-                .merged_entries   (loaded_entries),
-                .slots            (loaded_slots),
-                .head_word        (loaded_head_word)
-            );
+            // Read the head parent's tables
+            wire               head_valid;
+            wire [METRIC-1:0]  head_metric;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [3:0]         head_parent;
+            /* verilator lint_on UNUSEDSIGNAL */
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [3:0]         head_slot;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire [1:0]         head_row;
+            wire [1:0]         head_column;
+            // A layer with fewer than 16 slots reads only the low bits of the slot number.
+            /* verilator lint_off WIDTHTRUNC */
+            wire [WIDTH-1:0]   head_word = slot_table[head_slot];
+            /* verilator lint_on WIDTHTRUNC */
+            wire [2:0]         pop_cfg = tone_cfg[8*pop_tone +: 3];
+            wire [2:0]         real_count = (axis_shift(pop_cfg[2:0]) == 3'd1) ? 3'd2 : 3'd4;
+            wire [2:0]         imag_count = (pop_cfg[2:0] == 3'd0) ? 3'd1 : ((pop_cfg[2:0] == 3'd1) ? 3'd2 : 3'd4);
+            wire [1:0]         row_next = head_row + 2'd1;
+            wire [1:0]         row_after = head_row + 2'd2;
+            wire [1:0]         column_after = head_column + 2'd2;
+            wire [METRIC-1:0]  next_next = head_word[METRIC*head_row +: METRIC] + pad(head_word[4*METRIC+16*column_after +: 16]);
+            wire [METRIC-1:0]  open_next = head_word[METRIC*row_next +: METRIC] + pad(head_word[4*METRIC+16 +: 16]);
+            wire [METRIC-1:0]  open_open = head_word[METRIC*row_after +: METRIC] + pad(head_word[4*METRIC +: 16]);
+            wire [2:0]         wide_column = {1'b0, head_column} + 3'd2;
+            wire [2:0]         wide_row = {1'b0, head_row} + 3'd2;
+            wire [2*METRIC+1:0] first_children = {{(METRIC+1){1'b0}}, next_next, wide_column < imag_count};
+            wire [2*METRIC+1:0] second_children = {open_open, wide_row < real_count, open_next, imag_count > 3'd1};
+            reg  [DEPTH-1:0]   keep;
+            integer            position;
+
+            // Keep only entries that the remaining pops can reach
+            always @* begin
+                for (position = 0; position < DEPTH; position = position + 1) begin
+                    keep[position] = position + 1 + {28'd0, pop_count} < POPS;
+                end
+            end
+
+            // Pad the loaded entries to the frontier depth
+            wire [DEPTH-1:0]        swap_valid;
+            wire [DEPTH*METRIC-1:0] swap_metric;
+            wire [DEPTH*4-1:0]      swap_parent;
+            wire [DEPTH*4-1:0]      swap_slot;
+            wire [DEPTH*(2*METRIC+2)-1:0] swap_children;
+
+            if (DEPTH > LOADS) begin : padded
+                assign swap_valid = {{(DEPTH-LOADS){1'b0}}, merged_valid};
+                assign swap_metric = {{((DEPTH-LOADS)*METRIC){1'b0}}, merged_metric};
+                assign swap_parent = {{((DEPTH-LOADS)*4){1'b0}}, merged_parent};
+                assign swap_slot = {{((DEPTH-LOADS)*4){1'b0}}, merged_slot};
+                assign swap_children = {{((DEPTH-LOADS)*(2*METRIC+2)){1'b0}}, merged_children};
+            end else begin : full
+                assign swap_valid = merged_valid;
+                assign swap_metric = merged_metric;
+                assign swap_parent = merged_parent;
+                assign swap_slot = merged_slot;
+                assign swap_children = merged_children;
+            end
 
             mdet_frontier #(
-                .DEPTH   (POPS),
-                .SLOTS   (PARENTS),
-                .PAYLOAD (PAYLOAD),
-                .WIDTH   (WIDTH)
+                .DEPTH  (DEPTH),
+                .METRIC (METRIC)
             ) u_frontier (
-                .clk              (clk),
-                .reset            (reset),
-                .swap             (last_6),
-                .swap_valid       (loaded_valid),
-                .swap_entries     (loaded_entries),
-                .swap_slots       (loaded_slots),
-                .swap_head_word   (loaded_head_word),
-                .pop              (popping),
-                .real_count       (pop_real_count),
-                .imag_count       (pop_imag_count),
-                .head_valid       (head_valid_now),
-                .head_metric      (head_metric_now),
-                .head_real_offset (real_step),
-                .head_imag_offset (imag_step),
-                .head_payload     (payload)
+                .clk         (clk),
+                .reset       (reset),
+                .swap        (last_4),
+                .swap_valid  (swap_valid),
+                .swap_metric (swap_metric),
+                .swap_parent (swap_parent),
+                .swap_slot   (swap_slot),
+                .swap_children (swap_children),
+                .pop         (popping),
+                .keep        (keep),
+                .first_children  (first_children),
+                .second_children (second_children),
+                .head_valid  (head_valid),
+                .head_metric (head_metric),
+                .head_parent (head_parent),
+                .head_slot   (head_slot),
+                .head_row    (head_row),
+                .head_column (head_column),
+                .entry_valid (frontier_valid),
+                .entry_slot  (frontier_slot)
             );
 
-            // Scale the next row's coupling by its reciprocal once per tone, over three cycles
-            reg signed [11:0]  coupling_re;
-            reg signed [11:0]  coupling_im;
-            reg signed [10:0]  inv_low;
-            reg signed [10:0]  inv_high;
-            reg                derive;
-            reg                combine;
+            // Choose the popped child's levels
+            wire [5:0]  real_base = head_word[TABLE +: 6];
+            wire        real_up = head_word[TABLE+6];
+            wire [5:0]  imag_base = head_word[TABLE+7 +: 6];
+            wire        imag_up = head_word[TABLE+13];
+            wire [2:0]  real_step = rank_offset(real_base, real_up, real_levels(pop_cfg[2:0]), head_row);
+            wire [2:0]  imag_step = rank_offset(imag_base, imag_up, imag_levels(pop_cfg[2:0]), head_column);
+            wire [5:0]  real_index = real_base + {{3{real_step[2]}}, real_step};
+            wire [5:0]  imag_index = imag_base + {{3{imag_step[2]}}, imag_step};
 
-            always @(posedge clk) begin
-                if (context_valid) begin
-                    coupling_re <= context_r[pair(ROW-1, ROW) +: 12];
-                    coupling_im <= context_r[pair(ROW-1, ROW)+12 +: 12];
-                    inv_low <= {1'b0, context_inv[20*(ROW-1) +: 10]};
-                    inv_high <= {1'b0, context_inv[20*(ROW-1)+10 +: 10]};
-                end
-            end
-            reg signed [21:0]  part_re_low;
-            reg signed [21:0]  part_re_high;
-            reg signed [21:0]  part_im_low;
-            reg signed [21:0]  part_im_high;
-            reg signed [31:0]  bank_gain_re [0:1];
-            reg signed [31:0]  bank_gain_im [0:1];
+            // Emit the survivor with its bases for the next row
+            wire [47:0] upper_path;
 
-            always @(posedge clk) begin
-                if (reset) begin
-                    derive <= 1'b0;
-                    combine <= 1'b0;
-                end else begin
-                    derive <= context_valid;
-                    combine <= derive;
-                end
+            if (PATH > 0) begin : upper
+                assign upper_path = {head_word[WIDTH-1 -: PATH], {(48-PATH){1'b0}}};
+            end else begin : first
+                assign upper_path = 48'd0;
             end
 
-            always @(posedge clk) begin
-                if (derive) begin
-                    part_re_low <= coupling_re * inv_low;
-                    part_re_high <= coupling_re * inv_high;
-                    part_im_low <= coupling_im * inv_low;
-                    part_im_high <= coupling_im * inv_high;
-                end
-                if (combine) begin
-                    bank_gain_re[load_bank] <= {{10{part_re_high[21]}}, part_re_high} * 32'sd1024 + {{10{part_re_low[21]}}, part_re_low};
-                    bank_gain_im[load_bank] <= {{10{part_im_high[21]}}, part_im_high} * 32'sd1024 + {{10{part_im_low[21]}}, part_im_low};
-                end
-            end
-
-            // Take the popping tone's constants at the swap
-            reg signed [11:0] pop_re [0:ROW-1];
-            reg signed [11:0] pop_im [0:ROW-1];
-            reg signed [14:0] pop_six_re [0:ROW-1];
-            reg signed [14:0] pop_six_im [0:ROW-1];
-            reg signed [31:0] pop_gain_re;
-            reg signed [31:0] pop_gain_im;
-            reg signed [34:0] pop_six_gain_re;
-            reg signed [34:0] pop_six_gain_im;
-            integer           row;
-
-            always @(posedge clk) begin
-                if (last_6) begin
-                    for (row = 0; row < ROW; row = row + 1) begin
-                        pop_re[row] <= bank_r[bank_6][pair(row, ROW) +: 12];
-                        pop_im[row] <= bank_r[bank_6][pair(row, ROW)+12 +: 12];
-                        pop_six_re[row] <= 15'sd6 * $signed(bank_r[bank_6][pair(row, ROW) +: 12]);
-                        pop_six_im[row] <= 15'sd6 * $signed(bank_r[bank_6][pair(row, ROW)+12 +: 12]);
-                    end
-                    pop_gain_re <= bank_gain_re[bank_6];
-                    pop_gain_im <= bank_gain_im[bank_6];
-                    pop_six_gain_re <= 35'sd6 * bank_gain_re[bank_6];
-                    pop_six_gain_im <= 35'sd6 * bank_gain_im[bank_6];
-                    pop_real_count <= real_count(bank_cfg[bank_6][2:0]);
-                    pop_imag_count <= imag_count(bank_cfg[bank_6][2:0]);
-                end
-            end
-
-            // Pass the context on at the swap
-            reg         context_out_valid;
-            reg [191:0] context_out_r;
-            reg [79:0]  context_out_inv;
-            reg [7:0]   context_out_cfg;
-
-            always @(posedge clk) begin
-                if (reset) begin
-                    context_out_valid <= 1'b0;
-                end else begin
-                    context_out_valid <= last_6;
-                end
-            end
-
-            always @(posedge clk) begin
-                if (last_6) begin
-                    context_out_r <= bank_r[bank_6];
-                    context_out_inv <= bank_inv[bank_6];
-                    context_out_cfg <= bank_cfg[bank_6];
-                end
-            end
-
-            assign next_context_valid = context_out_valid;
-            assign next_context_r = context_out_r;
-            assign next_context_inv = context_out_inv;
-            assign next_context_cfg = context_out_cfg;
-
-            // Read the popped entry
-            wire [5:0]         real_base = payload[LOWER+2*XW +: 6];
-            wire [5:0]         imag_base = payload[LOWER+2*XW+6 +: 6];
-            wire [5:0]         real_index = real_base + {{3{real_step[2]}}, real_step};
-            wire [5:0]         imag_index = imag_base + {{3{imag_step[2]}}, imag_step};
-
-            // Emit the survivor
-            reg        out_valid;
-            reg        out_last;
-            reg [18:0] out_metric;
-            reg [11:0] out_levels;
+            reg              out_valid;
+            reg              out_last;
+            reg [1:0]        out_tone;
+            reg [METRIC-1:0] out_metric;
+            reg [47:0]       out_path;
+            reg [2:0]        out_real_offset;
+            reg [2:0]        out_imag_offset;
+            reg [41:0]       out_target;
+            reg [73:0]       out_centre;
 
             always @(posedge clk) begin
                 if (reset) begin
                     out_valid <= 1'b0;
                     out_last <= 1'b0;
                 end else begin
-                    out_valid <= popping & head_valid_now;
+                    out_valid <= popping & head_valid;
                     out_last <= popping && {28'd0, pop_count} == POPS - 1;
                 end
             end
 
             always @(posedge clk) begin
-                out_metric <= head_metric_now;
-                out_levels <= {imag_index, real_index};
+                out_tone <= pop_tone;
+                out_metric <= head_metric;
+                out_real_offset <= real_step;
+                out_imag_offset <= imag_step;
+                out_target <= head_word[TABLE+14 +: 42];
+                out_centre <= head_word[TABLE+56 +: 74];
+                out_path <= upper_path | ({36'd0, imag_index, real_index} << (12 * ROW));
             end
 
             assign survivor_valid = out_valid;
             assign survivor_last = out_last;
-            assign survivor_metric = out_metric;
-
-            if (PATH > 0) begin : upper_path
-                reg [PATH-1:0] out_path;
-
-                always @(posedge clk) begin
-                    out_path <= payload[PAYLOAD-1 -: PATH];
-                end
-
-                assign survivor_path = {out_path, out_levels, {(12*ROW){1'b0}}};
-            end else begin : first_path
-                assign survivor_path = {out_levels, 36'd0};
-            end
-
-            // Cancel the popped levels from the lower rows
-            for (k = 0; k < ROW; k = k + 1) begin : cancel
-                wire [TW-1:0]        base_re = payload[2*TW*k +: TW];
-                wire [TW-1:0]        base_im = payload[2*TW*k+TW +: TW];
-                reg [TW-1:0]         out_re;
-                reg [TW-1:0]         out_im;
-
-                wire [TW:0]          re_by_real = small_term(pop_re[k], pop_six_re[k], real_step, 1'b1);
-                wire [TW:0]          im_by_imag = small_term(pop_im[k], pop_six_im[k], imag_step, 1'b0);
-                wire [TW:0]          im_by_real = small_term(pop_im[k], pop_six_im[k], real_step, 1'b1);
-                wire [TW:0]          re_by_imag = small_term(pop_re[k], pop_six_re[k], imag_step, 1'b1);
-
-                always @(posedge clk) begin
-                    out_re <= base_re + re_by_real[TW-1:0] + im_by_imag[TW-1:0] + {{(TW-1){1'b0}}, re_by_real[TW]} + {{(TW-1){1'b0}}, im_by_imag[TW]};
-                    out_im <= base_im + im_by_real[TW-1:0] + re_by_imag[TW-1:0] + {{(TW-1){1'b0}}, im_by_real[TW]} + {{(TW-1){1'b0}}, re_by_imag[TW]};
-                end
-
-                assign survivor_target[2*TW*k +: TW] = out_re;
-                assign survivor_target[2*TW*k+TW +: TW] = out_im;
-            end
-
-            for (k = ROW; k < 4; k = k + 1) begin : upper
-                assign survivor_target[2*TW*k +: 2*TW] = {(2*TW){1'b0}};
-            end
-
-            // Move the next row's centre by the popped levels
-            wire [XW-1:0]        centre_base_re = payload[LOWER +: XW];
-            wire [XW-1:0]        centre_base_im = payload[LOWER+XW +: XW];
-            reg [XW-1:0]         out_centre_re;
-            reg [XW-1:0]         out_centre_im;
-
-            wire [XW:0]          re_gain_by_real = large_term(pop_gain_re, pop_six_gain_re, real_step, 1'b1);
-            wire [XW:0]          im_gain_by_imag = large_term(pop_gain_im, pop_six_gain_im, imag_step, 1'b0);
-            wire [XW:0]          im_gain_by_real = large_term(pop_gain_im, pop_six_gain_im, real_step, 1'b1);
-            wire [XW:0]          re_gain_by_imag = large_term(pop_gain_re, pop_six_gain_re, imag_step, 1'b1);
-
-            always @(posedge clk) begin
-                out_centre_re <= centre_base_re + re_gain_by_real[XW-1:0] + im_gain_by_imag[XW-1:0] + {{(XW-1){1'b0}}, re_gain_by_real[XW]} + {{(XW-1){1'b0}}, im_gain_by_imag[XW]};
-                out_centre_im <= centre_base_im + im_gain_by_real[XW-1:0] + re_gain_by_imag[XW-1:0] + {{(XW-1){1'b0}}, im_gain_by_real[XW]} + {{(XW-1){1'b0}}, re_gain_by_imag[XW]};
-            end
-
-            assign survivor_centre_re = out_centre_re;
-            assign survivor_centre_im = out_centre_im;
+            assign survivor_tone = out_tone;
+            assign survivor_metric = {{(19-METRIC){1'b0}}, out_metric};
+            assign survivor_path = out_path;
+            assign survivor_real_offset = out_real_offset;
+            assign survivor_imag_offset = out_imag_offset;
+            assign survivor_target = out_target;
+            assign survivor_centre = out_centre;
         end
     endgenerate
 
-    // Give value * 2 * step, negated on request, as bits to add and a carry
-    function [TW:0] small_term;
-        input signed [11:0] value;
-        input signed [14:0] six;
-        input [2:0]         step;
-        input               negate;
-        reg [TW-1:0]        magnitude;
-        reg                 invert;
+    // Widen a distance to the metric
+    function [METRIC-1:0] pad;
+        input [15:0] distance;
         begin
-            case (step)
-                3'd1, 3'd7: magnitude = {{(TW-13){value[11]}}, value, 1'b0};
-                3'd2, 3'd6: magnitude = {{(TW-14){value[11]}}, value, 2'b00};
-                3'd3, 3'd5: magnitude = {{(TW-15){six[14]}}, six};
-                default: magnitude = {TW{1'b0}};
-            endcase
-            invert = step[2] ^ negate;
-            small_term = {invert, invert ? ~magnitude : magnitude};
+            pad = {{(METRIC-16){1'b0}}, distance};
         end
     endfunction
 
-    function [XW:0] large_term;
-        input signed [31:0] value;
-        input signed [34:0] six;
-        input [2:0]         step;
-        input               negate;
-        reg [XW-1:0]        magnitude;
-        reg                 invert;
+    // Clip a biased centre to 37 bits
+    function [36:0] clip;
+        input signed [41:0] value;
         begin
-            case (step)
-                3'd1, 3'd7: magnitude = {{(XW-33){value[31]}}, value, 1'b0};
-                3'd2, 3'd6: magnitude = {{(XW-34){value[31]}}, value, 2'b00};
-                3'd3, 3'd5: magnitude = {{(XW-35){six[34]}}, six};
-                default: magnitude = {XW{1'b0}};
-            endcase
-            invert = step[2] ^ negate;
-            large_term = {invert, invert ? ~magnitude : magnitude};
+            if (value > 42'sh0FFFFFFFFF) begin
+                clip = 37'h0FFFFFFFFF;
+            end else if (value < -42'sh1000000000) begin
+                clip = 37'h1000000000;
+            end else begin
+                clip = value[36:0];
+            end
+        end
+    endfunction
+
+    // Give the offset of one rank in zigzag order around the nearest level
+    function [2:0] rank_offset;
+        input [5:0] near;
+        input       up;
+        input [6:0] count;
+        input [1:0] rank;
+        integer     found;
+        integer     m;
+        integer     step;
+        integer     candidate;
+        begin
+            rank_offset = 3'd0;
+            found = 1;
+            for (m = 1; m < 7; m = m + 1) begin
+                step = (m + 1) / 2;
+                if ((m % 2 == 1) != up) begin
+                    step = -step;
+                end
+                candidate = {26'd0, near} + step;
+                if (candidate >= 0 && candidate < {25'd0, count} && found < 4) begin
+                    if (found == {30'd0, rank}) begin
+                        rank_offset = step[2:0];
+                    end
+                    found = found + 1;
+                end
+            end
         end
     endfunction
 
 endmodule
-/* verilator lint_on UNUSEDSIGNAL */

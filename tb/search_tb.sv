@@ -2,6 +2,9 @@
 
 `timescale 1ns / 1ps
 
+// The bench drives the inputs with non-blocking assignments from its stimulus process, so that
+// they change after the clock edge that the design samples.
+/* verilator lint_off INITIALDLY */
 module search_tb;
 
     parameter SURVIVORS = 10;
@@ -378,3 +381,4 @@ module search_tb;
     end
 
 endmodule
+/* verilator lint_on INITIALDLY */
