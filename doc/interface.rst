@@ -45,8 +45,9 @@ bits and Q in the upper half. ``dec_data`` carries, for stream s from 0 to 3, a 
 and an 8-bit gain.
 
 Both handshakes follow the usual valid and ready rules. Once ``dec_valid`` is high, it stays high and
-``dec_data`` and ``dec_last`` stay unchanged until ``dec_ready`` is high. ``tone_ready`` can depend
-on the offered beat (see "Ordering"), so you must hold a beat and its flags until it is taken.
+``dec_data`` and ``dec_last`` stay unchanged until ``dec_ready`` is high. ``tone_ready`` comes
+from a flip-flop and never depends on the offered beat, so it is safe to compute ``tone_valid`` from
+``tone_ready``.
 
 Tone framing
 ------------
@@ -117,12 +118,13 @@ The slot starts at the tone's first beat. Training beats of one tone are taken b
 tone is complete, ``tone_ready`` stays low for the rest of its slot. You can therefore hold
 ``tone_valid`` high and the block paces itself at one tone every 12 cycles, 93 M tones per second.
 
-``tone_ready`` is also low while eight data tones have been taken whose decisions have not yet been
-taken at the decision port. These are the tones in flight plus the tones in the eight-entry output
-queue, so back-pressure on ``dec_ready`` never stalls the search.
+``tone_ready`` is also low, for every kind of beat, while eight data tones have been taken whose
+decisions have not yet been taken at the decision port. These are the tones in flight plus the
+tones in the eight-entry output queue, so back-pressure on ``dec_ready`` never stalls the search.
 
-Without back-pressure, the decisions of a data tone appear (``dec_valid`` rises) at most 76 cycles
-after the cycle that took its beat. The requirement allows 80.
+Without back-pressure and without an ordering wait, the decisions of a data tone appear
+(``dec_valid`` rises) at most 76 cycles after the cycle that took its beat. The requirement allows
+80.
 
 Configuration and tracking
 --------------------------
@@ -151,8 +153,8 @@ These rules fix the outcome wherever two requests can meet on one tone word or o
    write or a tracker read that loses a cycle is retried in the next one and is never lost. Rules 2
    to 4 keep a data read, a write and a tracker read of the same tone word from overlapping, so the
    order within a cycle is not visible at the ports.
-2. The first data beat after a training field waits until every word of that field is stored. The
-   data tones of the next symbol therefore always see the new field.
+2. After a training field ends, good or rejected, no beat is taken until every word of that field
+   is stored. The data tones of the next symbol therefore always see the new field.
 3. A training beat with ``tone_first`` waits until no tracker update is in flight. No tracker write
    can therefore land after a training write of the same tone.
 4. Data tone t of symbol n waits while an update selected in an earlier symbol is in flight and the
@@ -161,8 +163,16 @@ These rules fix the outcome wherever two requests can meet on one tone word or o
    tone t from earlier symbols. With full-length symbols this wait never holds.
 5. A data tone selected for tracking waits while the tracker queue holds 256 tones.
 
-An update is in flight from the cycle its data tone is taken until its new word is stored. Waits 2
-to 5 hold ``tone_ready`` low while the offered beat would break them.
+An update is in flight from the cycle its data tone is taken until its new word is stored.
+
+``tone_ready`` is set one cycle ahead for the beat that the block expects next: the next column of a
+training tone, the next data tone of the current symbol, or, after a ``tone_last``, tone 0 of a new
+data symbol. Between a ``tone_last`` and the next ``tone_first`` the port therefore stays closed
+while tone 0 of a new symbol would have to wait under rules 4 or 5. A beat that the block did not
+expect and that must wait, a training ``tone_first`` under rule 3 or a data ``tone_first`` that cuts
+a field or symbol under rules 2, 4 or 5, is taken into a one-entry hold. ``tone_ready`` is low from
+the next cycle until the held beat goes on. The held beat is then handled exactly as if it had been
+taken at that moment, and its latency includes the wait.
 
 Status counters never lose a count when two events meet in one cycle.
 
