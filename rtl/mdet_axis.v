@@ -12,8 +12,9 @@ module mdet_axis #(
     input  wire [6:0]          levels,
     input  wire [11:0]         diagonal,
     input  wire [2:0]          shift,
-    output reg  [5:0]          nearest,
-    output reg                 upward,
+    output reg signed [7:0]    nearest_level,
+    output reg  [3*COUNT-1:0]  offsets,
+    output reg  [5:0]          base,
     output reg  [16*COUNT-1:0] distance
 );
 
@@ -22,26 +23,42 @@ module mdet_axis #(
     wire [13:0] coarse = centre[38:25];
     wire        above = !below && (coarse >= {7'd0, levels});
     wire [5:0]  top = levels[5:0] - 6'd1;
+    wire [5:0]  near = below ? 6'd0 : (above ? top : coarse[5:0]);
 
-    reg signed [20:0] target_1;
-    reg [6:0]         levels_1;
-    reg [11:0]        diagonal_1;
-    reg [2:0]         shift_1;
-    reg [2:0]         shift_2;
+    reg  [5:0]         nearest;
+    reg                upward;
+    reg signed [22:0]  shifted;
+    reg [6:0]          levels_3;
+    reg [11:0]         diagonal_3;
+    reg [14:0]         sextuple_3;
+    reg [2:0]          shift_3;
+    reg [2:0]          shift_4;
+
+    // Move the target by the outermost level, so that each rank subtracts a positive multiple
+    wire [17:0] top_product = diagonal * top;
 
     always @(posedge clk) begin
-        nearest <= below ? 6'd0 : (above ? top : coarse[5:0]);
+        nearest <= near;
+        nearest_level <= {1'b0, near, 1'b0} - {1'b0, levels} + 8'd1;
         upward <= below ? 1'b0 : (above ? 1'b1 : centre[24]);
-        target_1 <= target;
-        levels_1 <= levels;
-        diagonal_1 <= diagonal;
-        shift_1 <= shift;
-        shift_2 <= shift_1;
+        shifted <= {{2{target[20]}}, target} + $signed({5'd0, top_product});
+        levels_3 <= levels;
+        diagonal_3 <= diagonal;
+        sextuple_3 <= {2'd0, diagonal, 1'b0} + {1'd0, diagonal, 2'd0};
+        shift_3 <= shift;
+        shift_4 <= shift_3;
+    end
+
+    // Scale the nearest level by the diagonal
+    reg [17:0] product;
+
+    always @(posedge clk) begin
+        product <= below ? 18'd0 : (above ? top_product : diagonal * coarse[5:0]);
     end
 
     // Rank the levels in zigzag order, skipping those outside the constellation
     function [11:0] rank_offsets;
-        input [5:0] near;
+        input [5:0] near_index;
         input       up;
         input [6:0] count;
         integer     found;
@@ -56,7 +73,7 @@ module mdet_axis #(
                 if ((m % 2 == 1) != up) begin
                     step = -step;
                 end
-                candidate = {26'd0, near} + step;
+                candidate = {26'd0, near_index} + step;
                 if (candidate >= 0 && candidate < {25'd0, count} && found < 4) begin
                     rank_offsets[3*found +: 3] = step[2:0];
                     found = found + 1;
@@ -65,74 +82,71 @@ module mdet_axis #(
         end
     endfunction
 
-    // Subtract the lattice point of each rank; the other ranks move by 2, 4 or 6 times the diagonal
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0]        offsets = rank_offsets(nearest, upward, levels_1);
+    wire [11:0]  ranked = rank_offsets(nearest, upward, levels_3);
     /* verilator lint_on UNUSEDSIGNAL */
-    wire signed [7:0]  first_level = {1'b0, nearest, 1'b0} - {1'b0, levels_1} + 8'sd1;
-    wire signed [12:0] scale = {1'b0, diagonal_1};
-    wire signed [21:0] base = target_1 - scale * first_level;
-    wire [14:0]        double = {2'd0, diagonal_1, 1'b0};
-    wire [14:0]        quadruple = {1'b0, diagonal_1, 2'd0};
-    wire [14:0]        sextuple = double + quadruple;
+    wire [14:0]  double = {2'd0, diagonal_3, 1'b0};
+    wire [14:0]  quadruple = {1'b0, diagonal_3, 2'd0};
+    reg  [3*COUNT-1:0] offsets_4;
+    reg  [5:0]         nearest_4;
+
+    always @(posedge clk) begin
+        offsets_4 <= ranked[3*COUNT-1:0];
+        offsets <= offsets_4;
+        nearest_4 <= nearest;
+        base <= nearest_4;
+    end
 
     genvar k;
     generate
         for (k = 0; k < COUNT; k = k + 1) begin : rank
+            // Subtract the lattice point of each rank; the other ranks move by 2, 4 or 6 times the diagonal
             // The shift is at least one, so bit 0 of the error is never read.
             /* verilator lint_off UNUSEDSIGNAL */
-            reg signed [21:0] error_2;
+            reg signed [22:0] error_4;
             /* verilator lint_on UNUSEDSIGNAL */
-            wire [2:0]        step = offsets[3*k +: 3];
+            wire [2:0]        step = ranked[3*k +: 3];
             wire [1:0]        size = step[2] ? 2'd0 - step[1:0] : step[1:0];
-            wire [14:0]       move = (size == 2'd1) ? double : ((size == 2'd2) ? quadruple : ((size == 2'd3) ? sextuple : 15'd0));
+            wire [14:0]       move = (size == 2'd1) ? double : ((size == 2'd2) ? quadruple : ((size == 2'd3) ? sextuple_3 : 15'd0));
+            wire signed [16:0] signed_move = step[2] ? $signed({2'd0, move}) : -$signed({2'd0, move});
 
             always @(posedge clk) begin
-                error_2 <= step[2] ? base + $signed({7'd0, move}) : base - $signed({7'd0, move});
+                error_4 <= shifted - $signed({4'd0, product, 1'b0}) + {{6{signed_move[16]}}, signed_move};
             end
 
             // Take ten bits above the shift and clip where the bits above them differ
-            wire [10:0] differ = error_2[20:10] ^ {11{error_2[21]}};
+            wire [11:0] differ = error_4[21:10] ^ {12{error_4[22]}};
             reg  [9:0]  window;
             reg         fits;
 
             always @* begin
-                case (shift_2)
-                    3'd1: window = error_2[10:1];
-                    3'd2: window = error_2[11:2];
-                    3'd3: window = error_2[12:3];
-                    3'd4: window = error_2[13:4];
-                    3'd5: window = error_2[14:5];
-                    default: window = error_2[15:6];
+                case (shift_4)
+                    3'd1: window = error_4[10:1];
+                    3'd2: window = error_4[11:2];
+                    3'd3: window = error_4[12:3];
+                    3'd4: window = error_4[13:4];
+                    3'd5: window = error_4[14:5];
+                    default: window = error_4[15:6];
                 endcase
-                case (shift_2)
-                    3'd1: fits = differ[10:0] == 11'd0;
-                    3'd2: fits = differ[10:1] == 10'd0;
-                    3'd3: fits = differ[10:2] == 9'd0;
-                    3'd4: fits = differ[10:3] == 8'd0;
-                    3'd5: fits = differ[10:4] == 7'd0;
-                    default: fits = differ[10:5] == 6'd0;
+                case (shift_4)
+                    3'd1: fits = differ[11:0] == 12'd0;
+                    3'd2: fits = differ[11:1] == 11'd0;
+                    3'd3: fits = differ[11:2] == 10'd0;
+                    3'd4: fits = differ[11:3] == 9'd0;
+                    3'd5: fits = differ[11:4] == 8'd0;
+                    default: fits = differ[11:5] == 7'd0;
                 endcase
             end
 
-            wire [8:0] negated = 9'd0 - window[8:0];
-            wire       lowest = window == 10'h200;
-            wire [8:0] clipped = (!fits || lowest) ? 9'd511 : (window[9] ? negated : window[8:0]);
-
-            // Square by folded partial products
-            wire [17:0] folded [0:8];
-            genvar      i;
-
-            for (i = 0; i < 9; i = i + 1) begin : fold
-                assign folded[i] = {18{clipped[i]}} & (((({9'd0, clipped}) >> (i + 1)) << (2 * i + 2)) | (18'd1 << (2 * i)));
-            end
-
+            // Square the signed window and take the clip value where it does not fit
+            wire signed [9:0]  value = window;
             /* verilator lint_off UNUSEDSIGNAL */
-            wire [17:0] square = folded[0] + folded[1] + folded[2] + folded[3] + folded[4] + folded[5] + folded[6] + folded[7] + folded[8];
+            wire signed [19:0] square = value * value;
             /* verilator lint_on UNUSEDSIGNAL */
+            wire               lowest = window == 10'h200;
 
             always @(posedge clk) begin
-                distance[16*k +: 16] <= square[17:2];
+                distance[16*k +: 16] <= (!fits || lowest) ? 16'd65280 : square[17:2];
             end
         end
     endgenerate

@@ -2,7 +2,8 @@
 
 module mdet_frontier #(
     parameter DEPTH = 8,
-    parameter METRIC = 19
+    parameter METRIC = 19,
+    parameter TABLE = 64
 ) (
     input  wire                    clk,
     input  wire                    reset,
@@ -11,7 +12,15 @@ module mdet_frontier #(
     input  wire [DEPTH*METRIC-1:0] swap_metric,
     input  wire [DEPTH*4-1:0]      swap_parent,
     input  wire [DEPTH*4-1:0]      swap_slot,
+    input  wire [DEPTH*2-1:0]      swap_row,
+    input  wire [DEPTH*2-1:0]      swap_column,
     input  wire [DEPTH*(2*METRIC+2)-1:0] swap_children,
+    input  wire [TABLE-1:0]        swap_table,
+    input  wire [TABLE-1:0]        second_table,
+    input  wire [5:0]              swap_steps,
+    input  wire [5:0]              first_steps,
+    input  wire [5:0]              second_steps,
+    input  wire [23:0]             rest_offsets,
     input  wire                    pop,
     input  wire [DEPTH-1:0]        keep,
     input  wire [2*METRIC+1:0]     first_children,
@@ -22,6 +31,8 @@ module mdet_frontier #(
     output wire [3:0]              head_slot,
     output wire [1:0]              head_row,
     output wire [1:0]              head_column,
+    output reg  [TABLE-1:0]        head_table,
+    output reg  [5:0]              head_steps,
     output reg  [DEPTH-1:0]        entry_valid,
     output reg  [DEPTH*4-1:0]      entry_slot
 );
@@ -163,6 +174,34 @@ module mdet_frontier #(
         end
     end
 
+    // Keep the table of the head's parent; a new head is either a child of the old one or the second entry
+    wire child_leads = first_before[0] | second_before[0];
+
+    always @(posedge clk) begin
+        if (swap) begin
+            head_table <= swap_table;
+        end else if (pop && !child_leads) begin
+            head_table <= second_table;
+        end
+    end
+
+    // Keep the head's rank offsets, so that the next layer reads them without the table multiplexer
+    wire [5:0] rest_steps = {rest_offsets[12+3*rest_column[1:0] +: 3], rest_offsets[3*rest_row[1:0] +: 3]};
+
+    always @(posedge clk) begin
+        if (swap) begin
+            head_steps <= swap_steps;
+        end else if (pop) begin
+            if (first_leads && first_before[0]) begin
+                head_steps <= first_steps;
+            end else if (!first_leads && second_before[0]) begin
+                head_steps <= second_steps;
+            end else begin
+                head_steps <= rest_steps;
+            end
+        end
+    end
+
     // Take the loaded tone at the swap
     always @(posedge clk) begin
         if (reset) begin
@@ -179,8 +218,8 @@ module mdet_frontier #(
             entry_metric <= swap_metric;
             entry_parent <= swap_parent;
             entry_slot <= swap_slot;
-            entry_row <= {(2*DEPTH){1'b0}};
-            entry_column <= {(2*DEPTH){1'b0}};
+            entry_row <= swap_row;
+            entry_column <= swap_column;
             entry_children <= swap_children;
         end else if (pop) begin
             entry_metric <= merged_metric;

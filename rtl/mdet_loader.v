@@ -8,7 +8,9 @@ module mdet_loader #(
     input  wire                  reset,
     input  wire                  clear,
     input  wire                  load_valid,
-    input  wire [METRIC-1:0]     load_metric,
+    input  wire [METRIC-1:0]     load_base,
+    input  wire [15:0]           load_real,
+    input  wire [15:0]           load_imag,
     input  wire [3:0]            load_parent,
     input  wire [3:0]            load_slot,
     input  wire [2*METRIC+1:0]   load_children,
@@ -17,6 +19,7 @@ module mdet_loader #(
     output reg  [DEPTH*4-1:0]    merged_parent,
     output reg  [DEPTH*4-1:0]    merged_slot,
     output reg  [DEPTH*(2*METRIC+2)-1:0] merged_children,
+    output wire                  load_first,
     output reg  [DEPTH-1:0]      entry_valid,
     output reg  [DEPTH*4-1:0]    entry_slot
 );
@@ -27,15 +30,23 @@ module mdet_loader #(
 
     localparam CHILDREN = 2 * METRIC + 2;
 
-    // Compare on the metric alone, since a later parent loses ties
+    // Sum the first child's metric
+    wire [METRIC-1:0] load_metric = load_base + {{(METRIC-16){1'b0}}, load_real} + {{(METRIC-16){1'b0}}, load_imag};
+
+    // Compare on the metric alone, since a later parent loses ties; the sign of one sum of four
+    // terms gives the compare without waiting for the metric.
     wire [DEPTH-1:0] ahead;
 
     genvar k;
     generate
         for (k = 0; k < DEPTH; k = k + 1) begin : compare
-            assign ahead[k] = load_valid & (!entry_valid[k] | (load_metric < entry_metric[METRIC*k +: METRIC]));
+            wire [METRIC+1:0] difference = {2'd0, load_base} + {{(METRIC-14){1'b0}}, load_real} + {{(METRIC-14){1'b0}}, load_imag}
+                                           - {2'd0, entry_metric[METRIC*k +: METRIC]};
+            assign ahead[k] = load_valid & (!entry_valid[k] | difference[METRIC+1]);
         end
     endgenerate
+
+    assign load_first = ahead[0];
 
     // Insert by position; an entry pushed past the end can never be popped
     integer j;

@@ -66,21 +66,45 @@ module mdet_search #(
         end
     endgenerate
 
-    // Multiply the top row's sample by both halves of its reciprocal
+    // Register the top row's sample and reciprocal, then multiply the sample by the reciprocal
     wire [2:0]         code = search_cfg[2:0];
     wire [2:0]         shift = (code == 3'd0) ? 3'd1 : ((code == 3'd7) ? 3'd6 : code);
-    wire signed [11:0] top_re = search_z[72 +: 12];
-    wire signed [11:0] top_im = search_z[84 +: 12];
-    wire signed [17:0] scaled_re = {{6{top_re[11]}}, top_re} <<< shift;
-    wire signed [17:0] scaled_im = {{6{top_im[11]}}, top_im} <<< shift;
-    wire signed [10:0] inv_low = {1'b0, search_inv[60 +: 10]};
-    wire signed [10:0] inv_high = {1'b0, search_inv[70 +: 10]};
+    reg                taken_valid;
+    reg [1:0]          taken_tone;
+    reg [2:0]          taken_cfg;
+    reg signed [11:0]  top_re;
+    reg signed [11:0]  top_im;
+    reg [19:0]         top_inv;
+    reg signed [17:0]  scaled_re;
+    reg signed [17:0]  scaled_im;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            taken_valid <= 1'b0;
+        end else begin
+            taken_valid <= search_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        taken_tone <= write_tone;
+        taken_cfg <= code;
+        top_re <= search_z[72 +: 12];
+        top_im <= search_z[84 +: 12];
+        top_inv <= search_inv[60 +: 20];
+        scaled_re <= {{6{search_z[83]}}, search_z[72 +: 12]} <<< shift;
+        scaled_im <= {{6{search_z[95]}}, search_z[84 +: 12]} <<< shift;
+    end
+
+    // Bias the product so that the layer only shifts it: the centre is
+    // ((z * inv) + (levels << (24 - shift))) << shift
+    wire [32:0]        bias_re = 33'd1 << 24;
+    wire [32:0]        bias_im = (taken_cfg == 3'd0) ? 33'd1 << 23 : 33'd1 << 24;
     reg                root_valid;
     reg [1:0]          root_tone;
-    reg signed [27:0]  low_re;
-    reg signed [27:0]  low_im;
-    reg signed [27:0]  high_re;
-    reg signed [27:0]  high_im;
+    reg [2:0]          root_cfg;
+    reg signed [32:0]  product_re;
+    reg signed [32:0]  product_im;
     reg signed [17:0]  target_re;
     reg signed [17:0]  target_im;
 
@@ -88,16 +112,15 @@ module mdet_search #(
         if (reset) begin
             root_valid <= 1'b0;
         end else begin
-            root_valid <= search_valid;
+            root_valid <= taken_valid;
         end
     end
 
     always @(posedge clk) begin
-        root_tone <= write_tone;
-        low_re <= scaled_re * inv_low;
-        low_im <= scaled_im * inv_low;
-        high_re <= scaled_re * inv_high;
-        high_im <= scaled_im * inv_high;
+        root_tone <= taken_tone;
+        root_cfg <= taken_cfg;
+        product_re <= top_re * $signed({1'b0, top_inv}) + $signed(bias_re);
+        product_im <= top_im * $signed({1'b0, top_inv}) + $signed(bias_im);
         target_re <= scaled_re;
         target_im <= scaled_im;
     end
@@ -106,24 +129,34 @@ module mdet_search #(
     wire        chain_valid [0:4];
     wire        chain_last [0:4];
     wire [1:0]  chain_tone [0:4];
+    wire [2:0]  chain_cfg [0:4];
     wire [18:0] chain_metric [0:4];
     wire [47:0] chain_path [0:4];
     wire [2:0]  chain_real_offset [0:4];
     wire [2:0]  chain_imag_offset [0:4];
     wire [41:0] chain_target [0:4];
     wire [73:0] chain_centre [0:4];
-    wire [1:0]  popping [0:4];
+    wire [1:0]  ahead [0:4];
+    wire        swapping [0:4];
+    wire        chain_direct [0:4];
+    wire [41:0] chain_direct_target [0:4];
+    wire [73:0] chain_direct_centre [0:4];
 
     assign chain_valid[0] = root_valid;
     assign chain_last[0] = root_valid;
     assign chain_tone[0] = root_tone;
+    assign chain_cfg[0] = root_cfg;
     assign chain_metric[0] = 19'd0;
     assign chain_path[0] = 48'd0;
     assign chain_real_offset[0] = 3'd0;
     assign chain_imag_offset[0] = 3'd0;
     assign chain_target[0] = {{3{target_im[17]}}, target_im, {3{target_re[17]}}, target_re};
-    assign chain_centre[0] = {{9{low_im[27]}}, low_im, {9{low_re[27]}}, low_re};
-    assign popping[0] = root_tone;
+    assign chain_centre[0] = {{4{product_im[32]}}, product_im, {4{product_re[32]}}, product_re};
+    assign ahead[0] = root_tone;
+    assign swapping[0] = 1'b0;
+    assign chain_direct[0] = 1'b0;
+    assign chain_direct_target[0] = 42'd0;
+    assign chain_direct_centre[0] = 74'd0;
 
     genvar l;
     generate
@@ -137,44 +170,76 @@ module mdet_search #(
                 .tone_z               (tone_z),
                 .tone_r               (tone_r),
                 .tone_inv             (tone_inv),
-                .tone_cfg             (tone_cfg),
-                .prior_tone           (popping[l-1]),
+                .prior_tone           (ahead[l-1]),
+                .prior_swap           (swapping[l-1]),
                 .parent_valid         (chain_valid[l-1]),
                 .parent_last          (chain_last[l-1]),
                 .parent_tone          (chain_tone[l-1]),
+                .parent_cfg           (chain_cfg[l-1]),
                 .parent_metric        (chain_metric[l-1]),
                 .parent_path          (chain_path[l-1]),
                 .parent_real_offset   (chain_real_offset[l-1]),
                 .parent_imag_offset   (chain_imag_offset[l-1]),
                 .parent_target        (chain_target[l-1]),
                 .parent_centre        (chain_centre[l-1]),
-                .parent_product       ((l == 1) ? {high_im, high_re} : 56'd0),
-                .popping_tone         (popping[l]),
+                .parent_direct        (chain_direct[l-1]),
+                .parent_direct_target (chain_direct_target[l-1]),
+                .parent_direct_centre (chain_direct_centre[l-1]),
+                .ahead_tone           (ahead[l]),
+                .swap                 (swapping[l]),
                 .survivor_valid       (chain_valid[l]),
                 .survivor_last        (chain_last[l]),
                 .survivor_tone        (chain_tone[l]),
+                .survivor_cfg         (chain_cfg[l]),
                 .survivor_metric      (chain_metric[l]),
                 .survivor_path        (chain_path[l]),
                 .survivor_real_offset (chain_real_offset[l]),
                 .survivor_imag_offset (chain_imag_offset[l]),
                 .survivor_target      (chain_target[l]),
-                .survivor_centre      (chain_centre[l])
+                .survivor_centre      (chain_centre[l]),
+                .survivor_direct      (chain_direct[l]),
+                .direct_target        (chain_direct_target[l]),
+                .direct_centre        (chain_direct_centre[l])
             );
         end
     endgenerate
 
-    // Give the best leaf with its tone's fields
+    // Register the best leaf with its tone's fields
     wire [1:0] done = chain_tone[4];
     wire [2:0] flags = tone_flags[3*done +: 3];
+    reg        done_valid;
+    reg [47:0] done_levels;
+    reg [4:0]  done_order;
+    reg [47:0] done_diagonal;
+    reg [7:0]  done_cfg;
+    reg [10:0] done_index;
+    reg [2:0]  done_flags;
 
-    assign result_valid = chain_valid[4];
-    assign result_levels = chain_path[4];
-    assign result_order = tone_order[5*done +: 5];
-    assign result_diagonal = tone_r[192*done +: 48];
-    assign result_cfg = tone_cfg[8*done +: 8];
-    assign result_index = tone_index[11*done +: 11];
-    assign result_in_range = flags[0];
-    assign result_last = flags[1];
-    assign result_tracked = flags[2];
+    always @(posedge clk) begin
+        if (reset) begin
+            done_valid <= 1'b0;
+        end else begin
+            done_valid <= chain_valid[4];
+        end
+    end
+
+    always @(posedge clk) begin
+        done_levels <= chain_path[4];
+        done_order <= tone_order[5*done +: 5];
+        done_diagonal <= tone_r[192*done +: 48];
+        done_cfg <= tone_cfg[8*done +: 8];
+        done_index <= tone_index[11*done +: 11];
+        done_flags <= flags;
+    end
+
+    assign result_valid = done_valid;
+    assign result_levels = done_levels;
+    assign result_order = done_order;
+    assign result_diagonal = done_diagonal;
+    assign result_cfg = done_cfg;
+    assign result_index = done_index;
+    assign result_in_range = done_flags[0];
+    assign result_last = done_flags[1];
+    assign result_tracked = done_flags[2];
 
 endmodule
