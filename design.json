@@ -71,9 +71,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config.tcl",
     "sdc": [
-      "flow/constraints/mdet_func.sdc"
+      "flow/constraints/mdet_func.sdc",
+      "flow/constraints/mdet_shift.sdc"
     ]
   },
   "goal": {

@@ -25,8 +25,8 @@ module mdet_output (
     output reg         credit_return
 );
 
-    // Decode the column order
-    reg [1:0] stream [0:3];
+    // Decode the column order; stream of sorted column k at [2k +: 2]
+    reg [7:0] stream;
     reg [3:0] free;
     reg [2:0] rank;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -37,48 +37,45 @@ module mdet_output (
 
     always @* begin
         free = 4'b1111;
-        stream[0] = 2'd0;
-        stream[1] = 2'd0;
-        stream[2] = 2'd0;
-        stream[3] = 2'd0;
+        stream = 8'd0;
         rank = 3'd0;
         remainder = 5'd0;
         for (c = 0; c < 4; c = c + 1) begin
             if (result_order >= 5'd6 * c[4:0] && result_order < 5'd6 * c[4:0] + 5'd6) begin
-                stream[0] = c[1:0];
+                stream[1:0] = c[1:0];
             end
         end
-        free[stream[0]] = 1'b0;
+        free[stream[1:0]] = 1'b0;
 
         // Take the second column by its rank among the three left
-        remainder = result_order - 5'd6 * {3'd0, stream[0]};
+        remainder = result_order - 5'd6 * {3'd0, stream[1:0]};
         rank = remainder[3:1];
         seen = 0;
         for (c = 0; c < 4; c = c + 1) begin
             if (free[c]) begin
                 if (seen == {29'd0, rank}) begin
-                    stream[1] = c[1:0];
+                    stream[3:2] = c[1:0];
                 end
                 seen = seen + 1;
             end
         end
-        free[stream[1]] = 1'b0;
+        free[stream[3:2]] = 1'b0;
 
         // Take the third column by its rank among the two left
         seen = 0;
         for (c = 0; c < 4; c = c + 1) begin
             if (free[c]) begin
                 if (seen == {31'd0, result_order[0]}) begin
-                    stream[2] = c[1:0];
+                    stream[5:4] = c[1:0];
                 end
                 seen = seen + 1;
             end
         end
-        free[stream[2]] = 1'b0;
+        free[stream[5:4]] = 1'b0;
 
         for (c = 0; c < 4; c = c + 1) begin
             if (free[c]) begin
-                stream[3] = c[1:0];
+                stream[7:6] = c[1:0];
             end
         end
     end
@@ -96,8 +93,8 @@ module mdet_output (
         gains = 32'd0;
         for (s = 0; s < 4; s = s + 1) begin
             index = {6'd0, result_levels[12*s +: 6]} | ({6'd0, result_levels[12*s+6 +: 6]} << shift);
-            indices[12*stream[s] +: 12] = index;
-            gains[8*stream[s] +: 8] = result_diagonal[12*s+3 +: 8];
+            indices[12*stream[2*s +: 2] +: 12] = index;
+            gains[8*stream[2*s +: 2] +: 8] = result_diagonal[12*s+3 +: 8];
         end
         if (!result_in_range) begin
             indices = 48'd0;
