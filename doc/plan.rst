@@ -27,10 +27,10 @@ Unit              Job
 input stage       beat counting, tone index, slot pacing, admission credits, ordering waits,
                   protocol errors, configuration take-over
 store controller  four banks of three SRAMs, bank arbitration, the data read of each data tone
-sorted QR unit    column norms and order, CORDIC lanes, one channel per slot in training, the
-                  tracker's reverse replay and QR during data symbols
-rotation unit     replay of the 16 recorded angles on y in eight levels, three rotators in turn,
-                  reciprocals of the diagonal
+sorted QR unit    column norms and order, six pipelined CORDIC lanes on a fixed schedule, one
+                  channel per slot in training, the tracker's reverse replay and QR in data symbols
+rotation unit     replay of the 16 recorded angles on y in eight levels on one four-lane loop
+                  with three tones in turn, reciprocals of the diagonal
 layer units 1-4   interference cancellation, Schnorr-Euchner child generation, metrics, sorted
                   frontier with on-demand expansion, survivor paths
 output stage      stream order, gains, eight-entry output queue
@@ -208,47 +208,81 @@ With the decided levels x_s of each stream and the tone's tracking step, the LMS
 ``H'[r][s] = sat(H[r][s] + ((e_r conj(x_s)) >>> (S + step)), 12)``. The QR unit then runs the
 sorted QR of H' and writes the new word.
 
+Units
+-----
+
+The sorted QR unit has six CORDIC lanes. Each lane takes a whole vectoring or rotation per cycle and
+runs one micro-rotation per pipeline stage, so a result is ready eleven cycles after issue. A
+rotation issued the cycle after the vectoring of its angle takes the directions straight from that
+lane. The QR of one channel is 64 operations and the reverse replay 64 inverse rotations, and both
+follow fixed schedules. The schedules are tables in ``rtl/mdet_qr_schedule.vh``, written by
+``model/qr_schedule.py``, which places each operation at the first lane and cycle where its
+operands are ready. Each job moves one age further every 12-cycle slot, so the unit holds several
+channels at once and takes one new job per slot. Training comes first, then tracker updates, then
+rebuilds. Six lanes give 72 operation slots per tone slot against the 64 that a channel needs. The
+first budget's 16 lanes of three or four micro-rotations would have given only 192 lane-cycles against the
+208 that one channel takes.
+
+The rotation unit replays the record on y in the eight levels below. It has one datapath of four
+lanes that loops back on itself and takes four cycles per level, three micro-rotations per stage
+and the gain in the last. Up to three tones share the loop in turn. A level of four micro-rotations
+per cycle did not fit the clock in synthesis, so the replay takes 32 cycles plus three to load and
+deliver, against the 28 of the first budget.
+
+Each layer unit keeps, per parent, one frontier entry for each open real rank, keyed by (metric,
+parent number, rank), so a pop inserts at most two entries. The least entry is then exactly the
+least next child over all parents. The table of the head parent is held in registers, so the
+one-cycle loop only compares, picks and shifts. A parent's table lives in a slot that is reused as
+soon as no reachable entry refers to it, so one set of tables serves two overlapping tones. The
+targets of the next row are rebuilt after ranking from z, R and the path with small products.
+
 Latency
 -------
 
 The latency runs from the cycle that takes a data tone's beat to the rise of ``dec_valid``. The
-budget below assumes P = 4 cycles from a parent to its child's metric.
+table gives the measured figures at the three survivor counts. The bench runs at K = 8, and the
+search's unit bench gives the other two.
 
 ========================================= ====== ======= =======
 Stage                                     K = 8  K = 10  K = 12
 ========================================= ====== ======= =======
 input register and store read             3      3       3
-rotation unit                             28     28      28
+rotation unit, word to search             35     35      35
 layer 1, K children of the root           12     14      16
 layer 2                                   12     14      16
 layer 3                                   8      9       10
 layer 4, best leaf                        5      5       5
-stream order and output register          2      2       2
-total (requirement 80, target 76)         70     75      80
+output register                           1      1       1
+total (requirement 80, target 76)         76     81      86
 ========================================= ====== ======= =======
 
-At K = 12 the budget leaves no margin, which is why K = 10 is planned. The measured figures are in
-the README and in ``runs/``.
+Only K = 8 meets the requirement. K = 8 is also the size nearest the planned cell count (see
+"Size"), so ``SURVIVORS`` is 8, with survivor counts 8, 8, 4 and 1.
 
 Size
 ----
 
-============== ======= ===================================================
-Unit           Cells   Basis
-============== ======= ===================================================
-input stage    1,500   counters, 384-bit training register
-store control  1,500   bank multiplexers, 384-bit read register
-sorted QR unit 18,000  16 CORDIC lanes, norms, schedule, three channels
-rotation unit  7,000   three rotators, four reciprocals
-layer units    18,000  metrics, children, frontiers at K = 10
-output stage   1,500   queue of eight 81-bit entries
-tracker        4,000   LMS products, queue control
-ring node      2,000   registers, crossings, counters
-total          53,500
-============== ======= ===================================================
+The first budget, and the cells of each unit in synthesis at K = 8 with scan not yet inserted
+(flow run r06 of ``runs/``):
 
-The cell counts per unit at the first synthesis and the choice of ``SURVIVORS`` are recorded in
-``runs/``.
+============== ======= ======== ===================================================
+Unit           Budget  Measured Main contents
+============== ======= ======== ===================================================
+input stage    1,500   2,717    framing, credits, 384-bit training register
+store control  1,500   1,651    bank multiplexers, 384-bit read register
+sorted QR unit 18,000  47,134   six lanes, norms, about 10,000 bits of jobs in flight
+rotation unit  7,000   25,930   four-lane loop of 40 micro-rotations, reciprocals
+layer units    18,000  76,937   per-parent tables, frontiers, rank and distance units
+output stage   1,500   2,390    queue of eight 81-bit entries
+tracker        4,000   10,408   four 384-bit buffers, LMS products, queue control
+ring node      2,000   2,642    registers, crossings, counters
+total          53,500  171,190
+============== ======= ======== ===================================================
+
+The budget counted the arithmetic but not the state. An ASAP7 flip-flop has no enable and only an
+inverted output, so every stored bit that holds its value costs a flip-flop, an inverter and a
+multiplexer, and the design holds about 32,000 such bits. The size limit of the specification is
+150,000 cells. ``signoff/pending`` lists the excess with its figure.
 
 Floorplan
 ---------
