@@ -56,35 +56,46 @@ module mdet_axis #(
         product <= below ? 18'd0 : (above ? top_product : diagonal * coarse[5:0]);
     end
 
-    // Rank the levels in zigzag order, skipping those outside the constellation
-    function [11:0] rank_offsets;
-        input [5:0] near_index;
-        input       up;
-        input [6:0] count;
-        integer     found;
-        integer     m;
-        integer     step;
-        integer     candidate;
-        begin
-            rank_offsets = 12'd0;
-            found = 1;
-            for (m = 1; m < 7; m = m + 1) begin
-                step = (m + 1) / 2;
-                if ((m % 2 == 1) != up) begin
-                    step = -step;
-                end
-                candidate = {26'd0, near_index} + step;
-                if (candidate >= 0 && candidate < {25'd0, count} && found < 4) begin
-                    rank_offsets[3*found +: 3] = step[2:0];
-                    found = found + 1;
-                end
+    // List the zigzag candidates, one to three levels either way, favoured side first
+    wire [6:0]  room_up = levels_3 - {1'b0, nearest} - 7'd1;
+    wire [5:0]  room_down = nearest;
+    wire [17:0] candidate_steps = upward ? {3'b101, 3'd3, 3'b110, 3'd2, 3'b111, 3'd1}
+                                         : {3'd3, 3'b101, 3'd2, 3'b110, 3'd1, 3'b111};
+    reg  [5:0]  candidate_ok;
+    integer     m;
+
+    always @* begin
+        for (m = 0; m < 6; m = m + 1) begin
+            if (candidate_steps[3*m+2]) begin
+                candidate_ok[m] = {3'd0, 3'd0 - candidate_steps[3*m +: 3]} <= room_down;
+            end else begin
+                candidate_ok[m] = {4'd0, candidate_steps[3*m +: 3]} <= room_up;
             end
         end
-    endfunction
+    end
 
+    // Rank the valid candidates in order after the nearest level
     /* verilator lint_off UNUSEDSIGNAL */
-    wire [11:0]  ranked = rank_offsets(nearest, upward, levels_3);
+    reg  [11:0] ranked;
     /* verilator lint_on UNUSEDSIGNAL */
+    reg  [2:0]  filled;
+
+    always @* begin
+        ranked = 12'd0;
+        filled = 3'd1;
+        for (m = 0; m < 6; m = m + 1) begin
+            if (candidate_ok[m]) begin
+                case (filled)
+                    3'd1: ranked[5:3] = candidate_steps[3*m +: 3];
+                    3'd2: ranked[8:6] = candidate_steps[3*m +: 3];
+                    3'd3: ranked[11:9] = candidate_steps[3*m +: 3];
+                    default: ranked[2:0] = 3'd0;
+                endcase
+                filled = filled + 3'd1;
+            end
+        end
+    end
+
     wire [14:0]  double = {2'd0, diagonal_3, 1'b0};
     wire [14:0]  quadruple = {1'b0, diagonal_3, 2'd0};
     reg  [3*COUNT-1:0] offsets_4;

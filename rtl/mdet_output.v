@@ -25,60 +25,13 @@ module mdet_output (
     output reg         credit_return
 );
 
-    // Decode the column order; stream of sorted column k at [2k +: 2]
-    reg [7:0] stream;
-    reg [3:0] free;
-    reg [2:0] rank;
-    /* verilator lint_off UNUSEDSIGNAL */
-    reg [4:0] remainder;
-    /* verilator lint_on UNUSEDSIGNAL */
-    integer   c;
-    integer   seen;
+    // Decode the column order
+    wire [7:0] stream;
 
-    always @* begin
-        free = 4'b1111;
-        stream = 8'd0;
-        rank = 3'd0;
-        remainder = 5'd0;
-        for (c = 0; c < 4; c = c + 1) begin
-            if (result_order >= 5'd6 * c[4:0] && result_order < 5'd6 * c[4:0] + 5'd6) begin
-                stream[1:0] = c[1:0];
-            end
-        end
-        free[stream[1:0]] = 1'b0;
-
-        // Take the second column by its rank among the three left
-        remainder = result_order - 5'd6 * {3'd0, stream[1:0]};
-        rank = remainder[3:1];
-        seen = 0;
-        for (c = 0; c < 4; c = c + 1) begin
-            if (free[c]) begin
-                if (seen == {29'd0, rank}) begin
-                    stream[3:2] = c[1:0];
-                end
-                seen = seen + 1;
-            end
-        end
-        free[stream[3:2]] = 1'b0;
-
-        // Take the third column by its rank among the two left
-        seen = 0;
-        for (c = 0; c < 4; c = c + 1) begin
-            if (free[c]) begin
-                if (seen == {31'd0, result_order[0]}) begin
-                    stream[5:4] = c[1:0];
-                end
-                seen = seen + 1;
-            end
-        end
-        free[stream[5:4]] = 1'b0;
-
-        for (c = 0; c < 4; c = c + 1) begin
-            if (free[c]) begin
-                stream[7:6] = c[1:0];
-            end
-        end
-    end
+    mdet_order_decode order_decode (
+        .code   (result_order),
+        .stream (stream)
+    );
 
     // Place indices and gains by stream
     wire [2:0]  code = result_cfg[2:0];
@@ -87,14 +40,20 @@ module mdet_output (
     reg  [31:0] gains;
     reg  [11:0] index;
     integer     s;
+    integer     t;
 
+    // Pick each stream's column without indexed writes, which not every reader builds alike
     always @* begin
         indices = 48'd0;
         gains = 32'd0;
         for (s = 0; s < 4; s = s + 1) begin
             index = {6'd0, result_levels[12*s +: 6]} | ({6'd0, result_levels[12*s+6 +: 6]} << shift);
-            indices[12*stream[2*s +: 2] +: 12] = index;
-            gains[8*stream[2*s +: 2] +: 8] = result_diagonal[12*s+3 +: 8];
+            for (t = 0; t < 4; t = t + 1) begin
+                if (stream[2*s +: 2] == t[1:0]) begin
+                    indices[12*t +: 12] = index;
+                    gains[8*t +: 8] = result_diagonal[12*s+3 +: 8];
+                end
+            end
         end
         if (!result_in_range) begin
             indices = 48'd0;

@@ -49,40 +49,6 @@ module mdet_qr (
   localparam REBUILD_AGE = REBUILD_END / SLOT;
   localparam REBUILD_PHASE = REBUILD_END % SLOT;
 
-  // Column order of a stored order code
-  function [7:0] order_of_code;
-    input [4:0] code;
-    begin
-      case (code)
-        5'd0 : order_of_code = {2'd3, 2'd2, 2'd1, 2'd0};
-        5'd1 : order_of_code = {2'd2, 2'd3, 2'd1, 2'd0};
-        5'd2 : order_of_code = {2'd3, 2'd1, 2'd2, 2'd0};
-        5'd3 : order_of_code = {2'd1, 2'd3, 2'd2, 2'd0};
-        5'd4 : order_of_code = {2'd2, 2'd1, 2'd3, 2'd0};
-        5'd5 : order_of_code = {2'd1, 2'd2, 2'd3, 2'd0};
-        5'd6 : order_of_code = {2'd3, 2'd2, 2'd0, 2'd1};
-        5'd7 : order_of_code = {2'd2, 2'd3, 2'd0, 2'd1};
-        5'd8 : order_of_code = {2'd3, 2'd0, 2'd2, 2'd1};
-        5'd9 : order_of_code = {2'd0, 2'd3, 2'd2, 2'd1};
-        5'd10: order_of_code = {2'd2, 2'd0, 2'd3, 2'd1};
-        5'd11: order_of_code = {2'd0, 2'd2, 2'd3, 2'd1};
-        5'd12: order_of_code = {2'd3, 2'd1, 2'd0, 2'd2};
-        5'd13: order_of_code = {2'd1, 2'd3, 2'd0, 2'd2};
-        5'd14: order_of_code = {2'd3, 2'd0, 2'd1, 2'd2};
-        5'd15: order_of_code = {2'd0, 2'd3, 2'd1, 2'd2};
-        5'd16: order_of_code = {2'd1, 2'd0, 2'd3, 2'd2};
-        5'd17: order_of_code = {2'd0, 2'd1, 2'd3, 2'd2};
-        5'd18: order_of_code = {2'd2, 2'd1, 2'd0, 2'd3};
-        5'd19: order_of_code = {2'd1, 2'd2, 2'd0, 2'd3};
-        5'd20: order_of_code = {2'd2, 2'd0, 2'd1, 2'd3};
-        5'd21: order_of_code = {2'd0, 2'd2, 2'd1, 2'd3};
-        5'd22: order_of_code = {2'd1, 2'd0, 2'd2, 2'd3};
-        5'd23: order_of_code = {2'd0, 2'd1, 2'd2, 2'd3};
-        default: order_of_code = 8'd0;
-      endcase
-    end
-  endfunction
-
   // Element number of row r, column c, part p
   function integer element;
     input integer r;
@@ -697,7 +663,10 @@ module mdet_qr (
   // Rebuilt channel in stream order
   wire [7:0] rebuilt_order;
 
-  assign rebuilt_order = order_of_code(job_order[REBUILD_AGE]);
+  mdet_order_decode rebuilt_decode (
+    .code   (job_order[REBUILD_AGE]),
+    .stream (rebuilt_order)
+  );
   assign rebuilt_valid = job_valid[REBUILD_AGE] && job_rebuild[REBUILD_AGE] && phase == REBUILD_PHASE[3:0];
 
   wire [95:0] rebuilt_column [0:3];
