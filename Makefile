@@ -1,0 +1,121 @@
+# mdet implementation
+
+THREADS ?= 4
+BUILD ?= build/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+LAYOUT_DIR := $(BUILD)/layout
+
+include tools/tools.mk
+include tools/checks.mk
+
+RTL := $(sort $(wildcard rtl/*.v rtl/*.sv))
+HEADERS := $(sort $(wildcard rtl/*.vh rtl/*.svh))
+FUNC_SDC := flow/constraints/mdet_func.sdc
+SHIFT_SDC := flow/constraints/mdet_shift.sdc
+NETLIST := $(BUILD)/synth/mdet.v
+PINS := flow/mdet.pins
+CELL_LIBS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)))
+MACRO_LIBS = $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
+LAYOUT_COMMON := flow/common.tcl flow/config.tcl $(FUNC_SDC)
+
+export PLATFORM_DIR
+export FLOW_BUILD := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export SYNTH_THREADS := $(THREADS)
+export FLOW_NETLIST := $(NETLIST)
+export FLOW_SDC := $(FUNC_SDC)
+export FLOW_PINS := $(PINS)
+
+.PHONY: all synth floorplan place ci-flow check check-fails equivalence early signoff pins power-sources clean FORCE
+
+all: place
+
+# Run a stage when the hash of its command and inputs differs from its stamp
+define stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@hash=$$({ echo '$(3)'; cat $(2); } | sha256sum | cut -c1-16); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+		echo "make: $(1) is up to date"; \
+	else \
+		echo "make: running $(1), log in $(LOGS)/$(1).log"; \
+		rm -f $(STAMPS)/$(1); \
+		$(3) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "make: $(1) failed"; exit 1; }; \
+		grep -h '^\(synth\|floorplan\|flow\|scan\|grid\|place\):' $(LOGS)/$(1).log || true; \
+		echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# Write the pin order from the top's ports
+pins:
+	python3 flow/make_pins.py rtl/mdet.v $(PINS)
+
+# Synthesize
+synth: $(STAMPS)/synth
+$(STAMPS)/synth: FORCE
+	$(call stage,synth,$(RTL) $(HEADERS) $(FUNC_SDC) tools/synth.tcl,env SYNTH_RTL='$(RTL)' SYNTH_HEADERS='$(HEADERS)' SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS='$(CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' $(SYNTHESIS))
+	@mkdir -p $(BUILD)/reports
+	@python3 flow/unit_cells.py $(NETLIST) $(BUILD)/reports/units.txt $(CELL_LIBS)
+
+# Lay out, stage by stage
+floorplan: $(STAMPS)/1_floorplan
+$(STAMPS)/1_floorplan: $(STAMPS)/synth FORCE
+	$(call stage,1_floorplan,$(NETLIST) $(PINS) $(LAYOUT_COMMON) flow/1_floorplan.tcl,$(LAYOUT) flow/1_floorplan.tcl)
+
+$(STAMPS)/2_power_grid: $(STAMPS)/1_floorplan FORCE
+	$(call stage,2_power_grid,$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_COMMON) flow/2_power_grid.tcl,$(LAYOUT) flow/2_power_grid.tcl)
+
+$(STAMPS)/3_scan_swap: $(STAMPS)/2_power_grid FORCE
+	$(call stage,3_scan_swap,$(LAYOUT_DIR)/2_power_grid.odb $(LAYOUT_COMMON) flow/3_scan_swap.tcl,$(LAYOUT) flow/3_scan_swap.tcl)
+
+$(STAMPS)/4_global_place: $(STAMPS)/3_scan_swap FORCE
+	$(call stage,4_global_place,$(LAYOUT_DIR)/3_scan_swap.odb $(LAYOUT_COMMON) flow/4_global_place.tcl,$(LAYOUT) flow/4_global_place.tcl)
+	@python3 flow/unit_paths.py $(BUILD)/reports/4_global_place.ends.txt $(BUILD)/reports/4_global_place.units.txt > /dev/null
+
+$(STAMPS)/5_scan_stitch: $(STAMPS)/4_global_place FORCE
+	$(call stage,5_scan_stitch,$(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_COMMON) flow/5_scan_stitch.tcl,$(LAYOUT) flow/5_scan_stitch.tcl)
+
+$(STAMPS)/6_detail_place: $(STAMPS)/5_scan_stitch FORCE
+	$(call stage,6_detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_COMMON) flow/6_detail_place.tcl,$(LAYOUT) flow/6_detail_place.tcl)
+	@python3 flow/unit_paths.py $(BUILD)/reports/6_detail_place.ends.txt $(BUILD)/reports/6_detail_place.units.txt > /dev/null
+
+place: $(STAMPS)/6_detail_place
+
+# Check the placed design against the floorplan and scan targets
+check: $(STAMPS)/6_detail_place
+	$(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check.log 2>&1 || { grep 'check:' $(LOGS)/check.log; tail -5 $(LOGS)/check.log; exit 1; }
+	@grep 'check:' $(LOGS)/check.log
+
+# Write the bump feed points for the drop analysis
+power-sources: $(STAMPS)/2_power_grid
+	$(LAYOUT) flow/power_sources.tcl
+
+# Show that the check fails on a broken placement
+check-fails: $(STAMPS)/6_detail_place
+	@if FLOW_CHECK_BREAK=1 $(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check_fails.log 2>&1; then \
+		cat $(LOGS)/check_fails.log; echo "make: the check passed a broken placement"; exit 1; \
+	else \
+		grep 'check:' $(LOGS)/check_fails.log; echo "make: the check failed on the broken placement, as it should"; \
+	fi
+
+# Prove the placed netlist equal to the RTL
+equivalence: $(STAMPS)/6_detail_place
+	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' RTL_FILES="$$(ls $(BUILD)/synth/rtl/*.v)" THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)
+
+# Run the whole sign-off on the final layout
+signoff:
+	signoff run signoff/mdet.toml
+
+# Hold the constraints and taps to the limits on the placed layout
+early: $(STAMPS)/6_detail_place
+	signoff run signoff/mdet.toml --early $(BUILD)/mdet_placed.def --out $(BUILD)/early
+
+# Run the flow through placement and check it, for CI
+ci-flow: place check
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

@@ -1,0 +1,178 @@
+# Scan stitching by location
+
+source [file join [file dirname [info script]] common.tcl]
+open_stage 4_global_place
+set block [ord::get_db_block]
+set db [ord::get_db]
+set units [$block getDbUnitsPerMicron]
+set_routing_layers -signal $signal_layers
+set_max_fanout $max_fanout [current_design]
+
+# Trace a clock net back through gates and buffers to its port
+set clock_of_net {}
+proc clock_source {net} {
+    global clock_of_net
+    set seen {}
+    set source ""
+    while {$net ne "NULL" && [llength $seen] < 64} {
+        set name [$net getName]
+        if {[dict exists $clock_of_net $name]} { set source [dict get $clock_of_net $name]; break }
+        lappend seen $name
+        set bterms [$net getBTerms]
+        if {[llength $bterms]} { set source [[lindex $bterms 0] getName]; break }
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            foreach pin {CLK A} {
+                set input [$inst findITerm $pin]
+                if {$input ne "NULL"} { set next [$input getNet]; break }
+            }
+            break
+        }
+        set net $next
+    }
+    foreach name $seen { dict set clock_of_net $name $source }
+    return $source
+}
+
+# Collect the scan flops by clock
+set flops {}
+set domain {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    require {$source in {clk ring_clk}} "scan flop [$inst getName] is clocked from '$source'"
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    lappend flops [list $inst $source $x $y]
+    dict set domain [$inst getName] $source
+}
+
+# Mark the first stages of synchronizers: flops fed straight from the other clock's flops
+set first_stage {}
+foreach entry $flops {
+    lassign $entry inst source
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [[$iterm getInst] getName]
+        if {[dict exists $domain $driver] && [dict get $domain $driver] ne $source} { dict set first_stage [$inst getName] 1 }
+    }
+}
+
+# Order flops in strips down a column, turning at each strip, so that the chain ends near the pins
+proc snake {entries strip_height} {
+    set keyed {}
+    foreach entry $entries {
+        lassign $entry inst source x y
+        set strip [expr {int($y / $strip_height)}]
+        lappend keyed [list $strip [expr {$strip % 2 ? -$x : $x}] $entry]
+    }
+    set keyed [lsort -real -index 1 $keyed]
+    set keyed [lsort -integer -decreasing -index 0 $keyed]
+    lmap item $keyed { lindex $item 2 }
+}
+
+# Split the core flops into columns of equal count, one chain each
+set core [lsearch -all -inline -index 1 $flops clk]
+set ring [lsearch -all -inline -index 1 $flops ring_clk]
+set core [lsort -real -index 2 $core]
+set chains {}
+set count [llength $core]
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+    set first [expr {$chain * $count / $core_chains}]
+    set last [expr {($chain + 1) * $count / $core_chains - 1}]
+    lappend chains [snake [lrange $core $first $last] $scan_strip_height]
+}
+lappend chains [snake $ring $scan_strip_height]
+
+# Move a synchronizer's first stage away from the end of its chain
+set chains [lmap chain $chains {
+    set end [expr {[llength $chain] - 1}]
+    for {set index $end} {$index > 0 && [dict exists $first_stage [[lindex $chain $index 0] getName]]} {incr index -1} {}
+    if {$index != $end} { set chain [concat [lrange $chain 0 $index-1] [lrange $chain $index+1 end] [list [lindex $chain $index]]] }
+    set chain
+}]
+
+# Give a pin an output net
+proc output_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string tolower $pin]"]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Remove what drove a port before it was rewired, back to the first cell with other loads
+proc remove_dangling {net} {
+    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+        set loads 0
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+        }
+        if {$loads || $driver eq "NULL"} return
+        set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"} }]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net [lindex [lsearch -all -inline -not -exact $inputs NULL] 0]
+        if {$net eq ""} return
+    }
+}
+
+# Stitch each chain from its scan input to its scan output
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+set record [open $layout/scan_chains.tsv w]
+puts $record "chain\tposition\tflop\tclock"
+set index 0
+foreach chain $chains {
+    set scan_in [$block findBTerm "scan_in\[$index\]"]
+    set scan_out [$block findBTerm "scan_out\[$index\]"]
+    require {$scan_in ne "NULL" && $scan_out ne "NULL"} "chain $index has no scan ports"
+    set net [$scan_in getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_in_$index"]
+        $scan_in connect $net
+    }
+    set position 0
+    foreach entry $chain {
+        lassign $entry inst source
+        [$inst findITerm SI] connect $net
+        set net [output_net $inst QN]
+        puts $record "$index\t$position\t[$inst getName]\t$source"
+        incr position
+    }
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    remove_dangling $old
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+    set out [$block findNet [$scan_out getName]]
+    if {$out ne "NULL" && [llength [$out getITerms]] + [llength [$out getBTerms]]} { set out [odb::dbNet_create $block "scan_out_$index"] }
+    if {$out eq "NULL"} { set out [odb::dbNet_create $block [$scan_out getName]] }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out
+    $scan_out connect $out
+    set last [lindex $chain end 0]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    puts [format "scan: chain %2d on %-8s %5d flops, %s to %s" $index [lindex $chain 0 1] [llength $chain] \
+        [[lindex $chain 0 0] getName] [$last getName]]
+    incr index
+}
+close $record
+global_connect
+
+# Check that every endpoint is constrained, scan inputs too
+require_constrained 1
+
+# Buffer scan enable and the other wide nets
+estimate_parasitics -placement
+repair_design
+report_stage 5_scan_stitch
+
+save_stage 5_scan_stitch

@@ -1,0 +1,107 @@
+# Shared set-up for the layout stages
+
+source [file join [file dirname [info script]] config.tcl]
+set build $::env(FLOW_BUILD)
+set layout $build/layout
+set reports $build/reports
+file mkdir $layout $reports
+set_thread_count $::env(FLOW_THREADS)
+
+# Read the views
+proc read_views {} {
+    global tech_lef cell_lef macro_lefs cell_libs macro_libs barred_cells
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
+}
+
+# Make a constraint that matches nothing stop the stage
+proc strict_queries {} {
+    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+        if {[info commands ::loose_$query] ne ""} continue
+        rename ::$query ::loose_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [uplevel 1 [list ::loose_QUERY {*}$args]]
+            if {![llength $found] && "-quiet" ni $args} {
+                puts "flow: FAILED QUERY $args matches nothing"
+                exit 1
+            }
+            return $found
+        }]
+    }
+}
+
+# Read the constraints strictly
+proc read_constraints {} {
+    strict_queries
+    read_sdc $::env(FLOW_SDC)
+}
+
+# Open a stage's checkpoint
+proc open_stage {name} {
+    global layout barred_cells platform
+    read_views
+    read_db $layout/$name.odb
+    read_constraints
+    source $platform/setRC.tcl
+    set_dont_use $barred_cells
+}
+
+# Save a stage's checkpoint
+proc save_stage {name} {
+    global layout
+    write_db $layout/$name.odb
+    puts "flow: saved $layout/$name.odb"
+}
+
+# Stop the stage on a failed check
+proc require {condition message} {
+    if {![uplevel 1 [list expr $condition]]} {
+        puts "flow: FAILED $message"
+        exit 1
+    }
+}
+
+# Stop on an unconstrained endpoint; scan inputs may wait for the stitch
+proc require_constrained {stitched} {
+    with_output_to_variable found { check_setup -verbose -unconstrained_endpoints }
+    set open_ends {}
+    set waiting 0
+    set listing 0
+    foreach line [split $found "\n"] {
+        if {[regexp {unconstrained endpoints} $line]} { set listing 1; continue }
+        if {[regexp {^Warning:} $line]} { set listing 0; continue }
+        if {!$listing || ![regexp {^\s+(\S+)} $line -> endpoint]} continue
+        if {!$stitched && [string match */SI $endpoint]} { incr waiting; continue }
+        lappend open_ends $endpoint
+    }
+    if {[llength $open_ends]} { puts "flow: unconstrained: [lrange $open_ends 0 19]" }
+    require {[llength $open_ends] == 0} "[llength $open_ends] endpoints are unconstrained"
+    puts "flow: every endpoint constrained ($waiting scan inputs wait for the stitch)"
+}
+
+# Report slack and area
+proc report_stage {name} {
+    global reports
+    set block [ord::get_db_block]
+    set area 0.0
+    set core [$block getCoreArea]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+    }
+    set units [$block getDbUnitsPerMicron]
+    set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
+    set utilization [expr {100.0 * $area / $units / $units / $core_area}]
+    set wns [sta::worst_slack -max]
+    set tns [sta::total_negative_slack -max]
+    set summary [format "stage %s wns_ps %.1f tns_ps %.1f utilization_pct %.1f core_um2 %.0f" \
+        $name [expr {min(0.0, $wns)}] $tns $utilization $core_area]
+    puts "flow: $summary"
+    set channel [open $reports/$name.summary w]
+    puts $channel $summary
+    close $channel
+    report_checks -path_delay max -group_path_count 200000 -slack_max 100 -format end > $reports/$name.ends.txt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/$name.paths.txt
+}

@@ -1,0 +1,60 @@
+# mdet layout settings
+
+# Platform views
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+set store_master fakeram_256x128
+set buffer_masters {fakeram_256x64 fakeram7_256x32}
+set macro_masters [concat $store_master $buffer_masters]
+set macro_lefs [lmap name $macro_masters { string cat $platform/lef/$name.lef }]
+set cell_libs {}
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend cell_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib*]
+}
+set macro_libs [lmap name $macro_masters { string cat $platform/lib/NLDM/$name.lib }]
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
+
+# Floorplan
+# Keep the core outline of the last sizing run, so that the bump feed points in
+# signoff/mdet.toml stay on their straps; empty sizes the core from the netlist again.
+set core_size {410.832 205.74}
+set utilization 0.54
+set aspect 2.0
+set logic_growth 0.15
+set core_margin 1.08
+set pin_channel 10.0
+set pair_gap 1.08
+set store_buffer_gap 2.16
+set macro_halo 1.08
+set row_min_width 14.0
+set tap_distance 25.0
+
+# Store macro names: bank and word slice
+set store_bank_pattern {bank\D{0,3}(\d+)}
+set store_slice_pattern {slice\D{0,3}(\d+)}
+
+# Pins and layers
+set pin_layer M5
+set pin_depth 0.5
+set signal_layers M2-M7
+
+# Power grid: straps as width, pitch and offset in um
+set rail_width 0.018
+set m5_strap {0.12 2.16 0.5}
+set m6_strap {0.288 4.32 1.0}
+set m7_strap {0.288 8.64 3.0}
+set m8_strap {1.6 8.64 2.0}
+set m9_strap {1.6 8.64 2.0}
+set sram_m5_strap {0.12 2.16 0.8}
+
+# Placement
+set place_density 0.62
+set max_fanout 24
+
+# Scan
+set core_chains 15
+set ring_chain 15
+set scan_strip_height 4.32
