@@ -14,6 +14,8 @@ set cell_libs [setting SYNTH_LIBS]
 set macro_libs [setting SYNTH_MACRO_LIBS]
 set barred [setting SYNTH_DONT_USE]
 set effort [setting SYNTH_EFFORT medium]
+set period_margin [setting SYNTH_PERIOD_MARGIN 0]
+set clock_gate [setting SYNTH_CLOCK_GATE]
 file mkdir $out $out/reports
 
 # Read the libraries, cells first for the time unit
@@ -47,6 +49,22 @@ set_design_rules -same_polarity -keep_cells
 # Read the constraints
 read_sdc -read_dir /opt/signoff $sdc
 
+# Tighten the core clock for synthesis alone
+# Placement loses time on wires and scan loads that the estimate misses, so the adders are built
+# for a shorter period; port budgets and uncertainty stay as the constraints give them.
+if {$period_margin > 0} {
+    set period [get_property [get_clocks clk] period]
+    set tight [expr {$period - $period_margin}]
+    create_clock -name clk -period $tight [get_ports clk]
+    puts [format "synth: core clock tightened from %.1f to %.1f ps for synthesis" $period $tight]
+}
+
+# Gate the clocks of registers that share an enable
+if {$clock_gate ne ""} {
+    set_clock_gating -cells $clock_gate
+    puts "synth: clock gating with $clock_gate"
+}
+
 # Keep the synchronizers as written, so that no raw reset or foreign signal passes them
 set synchronizers [get_cells -hierarchical -quiet -filter "ref_name == mdet_reset_sync || ref_name == mdet_sync"]
 puts "synth: [llength $synchronizers] synchronizers kept as written"
@@ -70,4 +88,9 @@ report_self_check > $out/reports/self_check.txt
 # Write the netlist and its register record
 write_netlist -flat -paths -noattr $out/$top.v
 write_register_record -flat $out/registers.tsv
+if {$clock_gate ne ""} {
+    file delete -force $out/hints
+    write_hints $out/hints
+    puts "synth: wrote the hints for the equivalence check to $out/hints"
+}
 puts "synth: wrote $out/$top.v"
