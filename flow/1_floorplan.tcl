@@ -7,7 +7,7 @@ read_views
 read_verilog $::env(FLOW_NETLIST)
 link_design mdet
 read_constraints
-set_dont_use $barred_cells
+bar_cells
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 

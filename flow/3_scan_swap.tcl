@@ -35,6 +35,27 @@ foreach inst [$block getInsts] {
 puts "scan: $swapped flops swapped for scan flops"
 puts "scan: [llength $kept] flops stay off the chains: [lrange $kept 0 7]"
 
+# Give the clock gates that synthesis inferred the scan enable in place of their tie
+# Synthesis ties their test enable low; in shift every gate must pass the clock to its chain's flops.
+set opened 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set enable [$inst findITerm SE]
+    set net [$enable getNet]
+    if {$net eq $scan_enable} continue
+    set tied [expr {$net eq "NULL"}]
+    if {!$tied} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+    }
+    require {$tied} "clock gate [$inst getName] has its test enable on [$net getName], neither scan_en nor a tie"
+    if {$net ne "NULL"} { $enable disconnect }
+    $enable connect $scan_enable
+    incr opened
+}
+puts "scan: $opened inferred clock gates given the scan enable"
+
 # Keep the supply pins of the new masters on the grid
 global_connect
 

@@ -170,9 +170,19 @@ global_connect
 # Check that every endpoint is constrained, scan inputs too
 require_constrained 1
 
-# Buffer scan enable and the other wide nets
+# Buffer scan enable and the other wide nets, and mend slew and load
 estimate_parasitics -placement
 repair_design
 report_stage 5_scan_stitch
+
+# Repair setup at the slow corner, with SLVT cells allowed
+# Sizing here also strengthens the scan flops whose output now drives the next scan input as well.
+free_slvt
+repair_timing -setup -setup_margin $setup_repair_margin
+estimate_parasitics -placement
+lassign [cell_counts] cells slvt
+puts [format "repair: %d of %d cells SLVT (%.1f%%, cap %.0f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}] [expr {100 * $slvt_cap}]]
+require {$slvt <= $slvt_cap * $cells} "SLVT cells exceed [expr {100 * $slvt_cap}]% of the cells"
+report_stage 5_repair
 
 save_stage 5_scan_stitch

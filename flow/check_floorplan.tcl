@@ -239,6 +239,8 @@ close $channel
 set flops {}
 set plain_flops {}
 set enable_faults 0
+set gates 0
+set gate_faults 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {[string match SDFH* $name]} {
@@ -246,12 +248,17 @@ foreach inst [$block getInsts] {
         if {[port_behind [[$inst findITerm SE] getNet]] ne "scan_en"} { incr enable_faults }
     } elseif {[string match DFF* $name]} {
         lappend plain_flops [$inst getName]
+    } elseif {[string match ICG* $name]} {
+        incr gates
+        set net [[$inst findITerm SE] getNet]
+        if {$net eq "NULL" || [port_behind $net] ne "scan_en"} { incr gate_faults }
     }
 }
 set chained [concat {*}[lmap {chain entries} $chain_of { lmap entry $entries { lindex $entry 1 } }]]
 verdict {[dict size $chain_of] == $core_chains + 1} "[dict size $chain_of] scan chains"
 verdict {[lsort $chained] eq [lsort $flops]} "[llength $chained] chained flops, [llength $flops] scan flops in the design"
 verdict {$enable_faults == 0} "scan enable reaches every scan flop ($enable_faults not)"
+verdict {$gate_faults == 0} "scan enable reaches the test enable of every clock gate ($gate_faults of $gates not)"
 set lengths {}
 set chain_faults 0
 dict for {chain entries} $chain_of {

@@ -9,11 +9,39 @@ set_thread_count $::env(FLOW_THREADS)
 
 # Read the views
 proc read_views {} {
-    global tech_lef cell_lef macro_lefs cell_libs macro_libs barred_cells
+    global tech_lef cell_lef slvt_lef macro_lefs cell_libs slvt_libs macro_libs
     read_lef $tech_lef
     read_lef $cell_lef
+    read_lef $slvt_lef
     foreach lef $macro_lefs { read_lef $lef }
-    foreach lib [concat $cell_libs $macro_libs] { read_liberty $lib }
+    foreach lib [concat $cell_libs $slvt_libs $macro_libs] { read_liberty $lib }
+}
+
+# Bar the cells that no step may use, and SLVT until timing repair
+proc bar_cells {} {
+    global barred_cells slvt_cells
+    set_dont_use [concat $barred_cells $slvt_cells]
+}
+
+# Let timing repair take SLVT cells
+proc free_slvt {} {
+    global barred_cells slvt_cells
+    unset_dont_use $slvt_cells
+    set_dont_use $barred_cells
+}
+
+# Count the standard cells and the SLVT ones among them, taps aside
+proc cell_counts {} {
+    global tap_master
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] eq $tap_master} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+    }
+    list $cells $slvt
 }
 
 # Make a constraint that matches nothing stop the stage
@@ -40,12 +68,12 @@ proc read_constraints {} {
 
 # Open a stage's checkpoint
 proc open_stage {name} {
-    global layout barred_cells platform
+    global layout platform
     read_views
     read_db $layout/$name.odb
     read_constraints
     source $platform/setRC.tcl
-    set_dont_use $barred_cells
+    bar_cells
 }
 
 # Save a stage's checkpoint
@@ -86,18 +114,22 @@ proc report_stage {name} {
     global reports
     set block [ord::get_db_block]
     set area 0.0
+    set cell_area 0.0
     set core [$block getCoreArea]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        if {![$master isBlock]} { set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}] }
     }
     set units [$block getDbUnitsPerMicron]
     set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
     set utilization [expr {100.0 * $area / $units / $units / $core_area}]
     set wns [sta::worst_slack -max]
     set tns [sta::total_negative_slack -max]
-    set summary [format "stage %s wns_ps %.1f tns_ps %.1f utilization_pct %.1f core_um2 %.0f" \
-        $name [expr {min(0.0, $wns)}] $tns $utilization $core_area]
+    set hold [sta::worst_slack -min]
+    lassign [cell_counts] cells slvt
+    set summary [format "stage %s wns_ps %.1f tns_ps %.1f hold_ps %.1f utilization_pct %.1f core_um2 %.0f cell_um2 %.0f cells %d slvt_pct %.2f" \
+        $name $wns $tns $hold $utilization $core_area [expr {$cell_area / $units / $units}] $cells [expr {100.0 * $slvt / max(1, $cells)}]]
     puts "flow: $summary"
     set channel [open $reports/$name.summary w]
     puts $channel $summary

@@ -13,6 +13,12 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
     lappend cell_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_SS_nldm_2*.lib*]
 }
 set macro_libs [lmap name $macro_masters { string cat $platform/lib/NLDM/$name.lib }]
+set slvt_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+set slvt_libs {}
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend slvt_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_2*.lib*]
+}
+set slvt_cells *_ASAP7_75t_SL
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
@@ -53,6 +59,12 @@ set sram_m5_strap {0.12 2.16 0.8}
 # Placement
 set place_density 0.62
 set max_fanout 24
+
+# Timing repair
+# SLVT stays under a fifth of the cells, so that the later frequency step has room under its cap.
+set slvt_cap 0.20
+# Repair aims 30 ps past the clock, which the clock tree and routing will take.
+set setup_repair_margin 30
 
 # Scan
 set core_chains 15

@@ -5,3 +5,8 @@ r03-clean-build,daf6b20+work,detailed placement,-554.6,-242429.5,,0.0991,,30396
 r04-reset-kept,daf6b20+work,detailed placement,-315.4,-225635.6,,0.0992,,24391
 r05-channel-rows,daf6b20+work,detailed placement,-178.2,-39550.4,,0.0995,,25011
 r06-latest-rtl,daf6b20+work,detailed placement,-153.8,-44030.4,,0.0992,,24624
+r07-placement-repair,0dbea11+work,detailed placement,23.6,0.0,7.9,0.0986,,24624
+r08-clock-gating-off,0dbea11+work,detailed placement,28.6,0.0,1.1,0.0988,,24443
+r08-clock-gating,0dbea11+work,detailed placement,-0.1,-0.1,28.8,0.0989,,22104
+r09-synthesis-margin,0dbea11+work,detailed placement,32.6,0.0,22.8,0.0986,,25299
+r10-repair-margin,0dbea11+work,detailed placement,65.7,0.0,23.7,0.0995,,24159
