@@ -50,7 +50,9 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=noisy",
+      "+test=ring_window"
     ]
   },
   "spec": "doc/interface.rst",

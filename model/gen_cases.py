@@ -33,11 +33,12 @@ class CaseBuilder:
         self.truth = {}
         self.ring_config = model.RESET_CONFIG
         self.symbol_config = model.RESET_CONFIG
+        self.unsettled = False
 
     # channels
 
-    def draw_channel(self):
-        deviation = CHANNEL_RMS / math.sqrt(2.0)
+    def draw_channel(self, rms=CHANNEL_RMS):
+        deviation = rms / math.sqrt(2.0)
         while True:
             h = [[complex(self.random.gauss(0, deviation), self.random.gauss(0, deviation)) for c in range(4)]
                  for r in range(4)]
@@ -78,11 +79,18 @@ class CaseBuilder:
         self.events.append(model.control_event(model.KIND_IDLE, cycles))
 
     def core_reset(self):
+        # The model counts a ring reset as a drained pipeline, which a short one is not
+        assert not self.unsettled
         self.events.append(model.control_event(model.KIND_CORE_RESET))
 
-    def ring_reset(self):
+    def ring_reset(self, cycles=0):
+        """A ring reset; with cycles, the next beat comes that many cycles after ring_rst_n falls."""
+        if cycles:
+            # The core may keep its copy until the next transfer, so only the reset value gives one outcome
+            assert self.ring_config == model.RESET_CONFIG
+            self.unsettled = True
         self.ring_config = model.RESET_CONFIG
-        self.events.append(model.control_event(model.KIND_RING_RESET))
+        self.events.append(model.control_event(model.KIND_RING_RESET, cycles))
 
     def hold(self, cycles):
         self.events.append(model.control_event(model.KIND_HOLD, cycles))
@@ -142,6 +150,22 @@ class CaseBuilder:
         if last and stop == tones:
             self.apply_drift()
 
+    def exact_field(self, channels):
+        """A field whose tones carry the given integer channels (h_re, h_im) unchanged."""
+        for tone, (h_re, h_im) in enumerate(channels):
+            for column in range(4):
+                data = model.join_samples([h_re[r][column] for r in range(4)], [h_im[r][column] for r in range(4)])
+                self.beat(data, train=1, first=int(tone == 0 and column == 0),
+                          last=int(tone == len(channels) - 1 and column == 3))
+
+    def exact_symbol(self, samples):
+        """A symbol whose tones carry the given received vectors (y_re, y_im, indices) unchanged."""
+        constellation, _, _ = model.config_fields(self.ring_config)
+        self.symbol_config = self.ring_config
+        for tone, (y_re, y_im, indices) in enumerate(samples):
+            self.sent[len(self.events)] = (indices, constellation)
+            self.beat(model.join_samples(y_re, y_im), first=int(tone == 0), last=int(tone == len(samples) - 1))
+
     def stray_beats(self, count, train):
         for _ in range(count):
             if train:
@@ -149,6 +173,163 @@ class CaseBuilder:
             else:
                 data, _ = self.data_beat(0, 3)
                 self.beat(data)
+
+
+# Tones on a decision boundary
+
+
+def transfer(word):
+    """z as a complex-linear map of y, measured column by column."""
+    scale = 256
+    columns = []
+    for k in range(4):
+        y_re = [0] * 4
+        y_re[k] = scale
+        z_re, z_im = model.replay(word, y_re, [0] * 4)
+        columns.append([complex(z_re[r], z_im[r]) / scale for r in range(4)])
+    return columns
+
+
+def steer(word, columns, y_re, y_im, goal_re, goal_im, rng):
+    """Move y so that z reaches the goal (None leaves a part free); returns y or None."""
+    for attempt in range(200):
+        z_re, z_im = model.replay(word, y_re, y_im)
+        miss = [complex(0 if goal_re[r] is None else goal_re[r] - z_re[r],
+                        0 if goal_im[r] is None else goal_im[r] - z_im[r]) for r in range(4)]
+        if all(value == 0 for value in miss):
+            return y_re, y_im
+        # the replay is close to unitary, so its conjugate transpose undoes it
+        move = [sum(columns[k][r].conjugate() * miss[r] for r in range(4)) for k in range(4)]
+        if attempt >= 6:
+            move = [value + complex(rng.randint(-1, 1), rng.randint(-1, 1)) for value in move]
+        y_re = [model.saturate(y_re[k] + round(move[k].real), 12) for k in range(4)]
+        y_im = [model.saturate(y_im[k] + round(move[k].imag), 12) for k in range(4)]
+    return None
+
+
+def nearest_levels(row, path, z_re, z_im, word, inverse, constellation):
+    """Nearest level indices of a row below the given path of the rows above it."""
+    real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
+    shift = model.axis_shift(constellation)
+    target_re, target_im = model.cancelled_target(row, model.Candidate(0, path, 0), z_re, z_im, word,
+                                                  real_levels, imag_levels, shift)
+    near_re = model.rank_axis(target_re, word.diagonal(row), inverse[row], real_levels, shift)[0][0]
+    near_im = model.rank_axis(target_im, word.diagonal(row), inverse[row], imag_levels, shift)[0][0]
+    return near_re, near_im
+
+
+def boundary_tone(rng, constellation):
+    """A channel and a received vector whose row-1 target, below a layer-2 survivor that took a row-2
+    level under its nearest one, lies exactly midway between levels -1 and +1. The tie's first child is
+    the last survivor of layer 3 and the best leaf comes from it, so the order of the tie decides the
+    decision. Returns None when a draw does not get there."""
+    real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
+    shift = model.axis_shift(constellation)
+    deviation = rng.choice((300.0, 200.0, 120.0)) / math.sqrt(2.0)
+    h_re = [[round(rng.gauss(0, deviation)) for c in range(4)] for r in range(4)]
+    h_im = [[round(rng.gauss(0, deviation)) for c in range(4)] for r in range(4)]
+    if max(abs(v) for row in h_re + h_im for v in row) >= CHANNEL_LIMIT:
+        return None
+    value = model.pack_word(model.sorted_qr(h_re, h_im))
+    word = model.unpack_word(value)
+    inverse = model.reciprocals(word)
+
+    # take an odd coupling and reciprocal on row 1, which set the lowest bit of their product
+    if not (word.r_re[1][2] & inverse[1] & 1):
+        return None
+    columns = transfer(word)
+
+    # send a tone with noise
+    indices = [rng.randrange(real_levels * imag_levels) for s in range(4)]
+    x = [model.index_levels(index, constellation) for index in indices]
+    noise = rng.choice((6.0, 24.0, 60.0)) / (1 << shift)
+    y_re = [model.saturate(round((sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4)) >> shift)
+                                 + rng.gauss(0, noise)), 12) for r in range(4)]
+    y_im = [model.saturate(round((sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4)) >> shift)
+                                 + rng.gauss(0, noise)), 12) for r in range(4)]
+    z_re, z_im = model.replay(word, y_re, y_im)
+    layers = []
+    model.search(z_re, z_im, word, inverse, constellation, trace=layers)
+
+    # pick a layer-2 survivor below its nearest row-2 level whose row-1 target can be zero
+    choices = []
+    for number, parent in enumerate(layers[1]):
+        near_re, near_im = nearest_levels(2, parent.levels[1:], z_re, z_im, word, inverse, constellation)
+        target_re, target_im = model.cancelled_target(1, parent, z_re, z_im, word, real_levels, imag_levels, shift)
+        if parent.levels[0][0] < near_re and target_re % (1 << shift) == 0:
+            choices.append((number, 0, z_re[1] - (target_re >> shift)))
+        if parent.levels[0][1] < near_im and imag_levels > 1 and target_im % (1 << shift) == 0:
+            choices.append((number, 1, z_im[1] - (target_im >> shift)))
+    rng.shuffle(choices)
+    for number, axis, goal in choices[:3]:
+        tone = tie_at_cut(word, inverse, constellation, list(z_re), list(z_im), number, axis, goal)
+        if tone is not None:
+            moved = steer(word, columns, y_re, y_im, tone[0], tone[1], rng)
+            if moved is not None:
+                return (h_re, h_im), (moved[0], moved[1], indices)
+    return None
+
+
+def tied_survivor(layers, number, axis, levels):
+    """Layer-3 survivor that took the first level of the row-1 tie below parent number, while the
+    tie's second level with the same other part was cut; returns its position or None."""
+    first = levels // 2
+    for position, survivor in enumerate(layers[2]):
+        if survivor.parent != number or survivor.levels[0][axis] != first:
+            continue
+        twin = list(survivor.levels[0])
+        twin[axis] = first - 1
+        if not any(other.parent == number and other.levels[0] == tuple(twin) for other in layers[2]):
+            return position
+    return None
+
+
+def tie_at_cut(word, inverse, constellation, z_re, z_im, number, axis, goal):
+    """Complete z around the row-1 goal so that the tie decides the best leaf; returns z or None."""
+    real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
+    shift = model.axis_shift(constellation)
+    (z_re, z_im)[axis][1] = goal
+    levels = (real_levels, imag_levels)[axis]
+
+    # move the other part of z1 until only the tie's first child survives layer 3
+    other = (z_im, z_re)[axis]
+    start = other[1]
+    for offset in sorted(range(-40, 41), key=abs):
+        other[1] = model.saturate(start + offset, 12)
+        layers = []
+        model.search(z_re, z_im, word, inverse, constellation, trace=layers)
+        position = tied_survivor(layers, number, axis, levels)
+        if position is None:
+            continue
+
+        # put the row-0 target of that survivor on a lattice point, so that its leaf is the best
+        survivor = layers[2][position]
+        target_re, target_im = model.cancelled_target(0, survivor, z_re, z_im, word, real_levels, imag_levels, shift)
+        goals = []
+        for n_re in range(real_levels):
+            for n_im in range(imag_levels):
+                goal_re = z_re[0] + ((word.diagonal(0) * model.level(n_re, real_levels) - target_re) >> shift)
+                goal_im = z_im[0] + ((word.diagonal(0) * model.level(n_im, imag_levels) - target_im) >> shift)
+                if max(abs(goal_re), abs(goal_im)) < 1800:
+                    goals.append((abs(goal_re - z_re[0]) + abs(goal_im - z_im[0]), goal_re, goal_im))
+        for _, goal_re, goal_im in sorted(goals)[:16]:
+            row_re = [goal_re] + z_re[1:]
+            row_im = [goal_im] + z_im[1:]
+            layers = []
+            model.search(row_re, row_im, word, inverse, constellation, trace=layers)
+            if tied_survivor(layers, number, axis, levels) == position and layers[3][0].parent == position:
+                return row_re, row_im
+    return None
+
+
+def boundary_tones(seed, constellation, count):
+    rng = random.Random(seed)
+    tones = []
+    while len(tones) < count:
+        tone = boundary_tone(rng, constellation)
+        if tone is not None:
+            tones.append(tone)
+    return tones
 
 
 # Cases
@@ -345,6 +526,47 @@ def ring_reset():
     return case
 
 
+def noisy():
+    case = CaseBuilder("noisy", 9, drift=2.0)
+
+    # strong, weak and very weak channels, so that metrics often tie
+    strengths = (300.0, 150.0, 60.0, 20.0)
+    for tone in range(64):
+        case.truth[tone] = case.draw_channel(strengths[tone % 4])
+    case.field(64, fresh=False)
+
+    # every constellation at two noise levels, so that the best leaf often leaves the first survivors
+    for code in range(8):
+        shift = model.axis_shift(code)
+        for factor in (0.3, 0.7):
+            case.config(config_value(code, 3, code & 1))
+            case.noise = factor * CHANNEL_RMS / (1 << shift)
+            case.symbol(64)
+
+    # tones whose best leaf hangs on a tie at the layer-3 cut, without tracking
+    print("  boundary tones", flush=True)
+    tones = []
+    for code in (1, 2):
+        tones += boundary_tones(20 + code, code, 8)
+    case.exact_field([channel for channel, _ in tones])
+    for code in (1, 2):
+        case.config(config_value(code, 4, 0))
+        case.exact_symbol([samples for _, samples in tones])
+    return case
+
+
+def ring_window():
+    case = CaseBuilder("ring_window", 10, noise=2.0, drift=3.0)
+    case.field(16)
+    case.symbol(16)
+
+    # symbols that start while the ring is in reset or has just left it
+    for n in range(40):
+        case.ring_reset(3 + 7 * (n % 16) + n // 16)
+        case.symbol(3)
+    return case
+
+
 def backpressure():
     case = CaseBuilder("backpressure", 8, noise=2.0, drift=4.0)
     case.field(64)
@@ -365,6 +587,8 @@ CASES = {
     "core_reset": core_reset,
     "ring_reset": ring_reset,
     "backpressure": backpressure,
+    "noisy": noisy,
+    "ring_window": ring_window,
 }
 
 

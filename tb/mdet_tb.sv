@@ -695,11 +695,13 @@ module mdet_tb;
     int waited;
     bit previous_data;
     bit previous_training;
+    bit previous_first;
     int column;
     longint hold;
     longint ticket;
     previous_data = 1'b0;
     previous_training = 1'b0;
+    previous_first = 1'b0;
     column = 0;
     for (int e = 0; e < stimulus_count; e++) begin
       event_word = stimulus[e];
@@ -708,7 +710,9 @@ module mdet_tb;
           offer_beat(event_word[98:0], BEAT_WAIT_LIMIT, waited);
           if (event_word[98]) begin
             column = event_word[97] ? 0 : (column + 1) % 4;
-            if (exact && previous_training && column != 0 && waited != 0)
+
+            // A field's first beat may sit in the hold while tracker updates finish, and column 1 then waits for it
+            if (exact && previous_training && column != 0 && !(column == 1 && previous_first) && waited != 0)
               report_error($sformatf("training beat of column %0d waited %0d cycles", column, waited));
           end else begin
             if (workload && previous_data && longint'(waited) + 1 > SLOT_CYCLES)
@@ -720,6 +724,7 @@ module mdet_tb;
             $display("mdet_tb: training field ended at cycle %0d", cycle);
           previous_data = !event_word[98];
           previous_training = event_word[98];
+          previous_first = event_word[98] && event_word[97];
         end
         EVENT_CONFIG: begin
           stop_beats();
@@ -750,16 +755,24 @@ module mdet_tb;
           stop_beats();
           ring_quiesce();
           ticket = cycle;
-
-          // Cut a write to this node with the reset
-          ring_push(frame_item(1'b1, NODE_ID, REG_CONFIG, 32'h0000_0000, 3));
-          ring_push(reset_item(RING_RESET_CYCLES));
-          ring_wait(ring_items_pushed);
           expected_config = CONFIG_RESET;
-          repeat (RING_QUIET_CYCLES + 1) @(posedge ring_clk);
-          ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after ring reset");
-          foreign_enable = 1'b1;
-          wait_cycles(SETTLE_CYCLES - (cycle - ticket));
+          if (event_word[31:0] != 0) begin
+            // Go on with the beats while the ring is still in reset
+            ring_push(reset_item(RING_RESET_CYCLES));
+            while (ring_rst_n !== 1'b0) @(posedge clk);
+            $display("mdet_tb: ring_rst_n low at cycle %0d, next beat in %0d cycles", cycle, event_word[31:0]);
+            foreign_enable = 1'b1;
+            wait_cycles(longint'(event_word[31:0]));
+          end else begin
+            // Cut a write to this node with the reset
+            ring_push(frame_item(1'b1, NODE_ID, REG_CONFIG, 32'h0000_0000, 3));
+            ring_push(reset_item(RING_RESET_CYCLES));
+            ring_wait(ring_items_pushed);
+            repeat (RING_QUIET_CYCLES + 1) @(posedge ring_clk);
+            ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after ring reset");
+            foreign_enable = 1'b1;
+            wait_cycles(SETTLE_CYCLES - (cycle - ticket));
+          end
           previous_data = 1'b0;
           previous_training = 1'b0;
         end
