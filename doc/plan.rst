@@ -224,10 +224,13 @@ first budget's 16 lanes of three or four micro-rotations would have given only 1
 208 that one channel takes.
 
 The rotation unit replays the record on y in the eight levels below. It has one datapath of four
-lanes that loops back on itself and takes four cycles per level, three micro-rotations per stage
-and the gain in the last. Up to three tones share the loop in turn. A level of four micro-rotations
-per cycle did not fit the clock in synthesis, so the replay takes 32 cycles plus three to load and
-deliver, against the 28 of the first budget.
+lanes that loops back on itself and takes four cycles per level. Up to three tones share the loop
+in turn. Each stage merges two or three micro-rotations into one sum, using the fact that a shifted
+sum equals the sum of the shifted terms plus the carry of the bits shifted out, and the last
+micro-rotation is folded into the gain. Each tone's fields are written once into one of four entries,
+and each angle is kept only while its levels need it. A level of four micro-rotations per cycle did
+not fit the clock in synthesis, so the replay takes 32 cycles plus three to load and deliver,
+against the 28 of the first budget.
 
 Each layer unit keeps, per parent, one frontier entry for each open real rank, keyed by (metric,
 parent number, rank), so a pop inserts at most two entries. The least entry is then exactly the
@@ -262,27 +265,29 @@ Only K = 8 meets the requirement. K = 8 is also the size nearest the planned cel
 Size
 ----
 
-The first budget, and the cells of each unit in synthesis at K = 8 with scan not yet inserted
-(flow run r06 of ``runs/``):
+The first budget, and the cells of each unit in synthesis at K = 8 before scan insertion (flow
+run r10 of ``runs/``):
 
 ============== ======= ======== ===================================================
 Unit           Budget  Measured Main contents
 ============== ======= ======== ===================================================
-input stage    1,500   2,717    framing, credits, 384-bit training register
-store control  1,500   1,651    bank multiplexers, 384-bit read register
-sorted QR unit 18,000  47,134   six lanes, norms, about 10,000 bits of jobs in flight
-rotation unit  7,000   25,930   four-lane loop of 40 micro-rotations, reciprocals
-layer units    18,000  76,937   per-parent tables, frontiers, rank and distance units
-output stage   1,500   2,390    queue of eight 81-bit entries
-tracker        4,000   10,408   four 384-bit buffers, LMS products, queue control
-ring node      2,000   2,642    registers, crossings, counters
-total          53,500  171,190
+input stage    1,500   2,657    framing, credits, 384-bit training register
+store control  1,500   1,638    bank multiplexers, 384-bit read register
+sorted QR unit 18,000  48,667   six lanes, norms, about 10,000 bits of jobs in flight
+rotation unit  7,000   18,301   four-lane loop of 40 micro-rotations, four tone entries
+layer units    18,000  79,801   per-parent tables, frontiers, rank and distance units
+output stage   1,500   2,411    queue of eight 81-bit entries
+tracker        4,000   10,501   four 384-bit buffers, LMS products, queue control
+ring node      2,000   2,646    registers, crossings, counters
+total          53,500  169,321
 ============== ======= ======== ===================================================
 
 The budget counted the arithmetic but not the state. An ASAP7 flip-flop has no enable and only an
 inverted output, so every stored bit that holds its value costs a flip-flop, an inverter and a
 multiplexer, and the design holds about 32,000 such bits. The size limit of the specification is
-150,000 cells. ``signoff/pending`` lists the excess with its figure.
+150,000 cells, buffers and ties aside, against 168,115 here. Clock gates inferred by synthesis
+replace most of the multiplexers and bring the count to 143,048 (run r08), but they are adopted only
+once the equivalence proof covers them. ``signoff/pending`` lists the excess with its figure.
 
 Floorplan
 ---------
@@ -357,5 +362,7 @@ Hold carries 8 ps. The tone inputs have 40% of the period (357 ps at 1,120 MHz),
 outputs 50% (446 ps), and the ring ports 4.5 ns each way. The riskiest paths are the frontier loop,
 the SRAM read data (218 ps clock to output before derate), the CORDIC stages of three or four
 micro-rotations a cycle, the metric squares and the 384-bit word crossing the row. LVT is the base
-flavour and SLVT stays under 20% of cells at 1,120 MHz, so the 1,160 MHz ECO has room under the 32%
-cap. The base layout keeps about 30 ps of setup slack for the same reason.
+flavour. Timing repair after scan stitching may use SLVT cells, and the flow stops if they pass 20%
+of the cells at 1,120 MHz, so the 1,160 MHz ECO has room under the 32% cap. Repair aims 30 ps beyond
+zero slack for the same reason. At detailed placement with ideal clocks (run r10), the worst setup
+slack is +65.7 ps with 10.7% SLVT.
