@@ -1,0 +1,63 @@
+Integration notes
+=================
+
+mdet is delivered as a hard block for the access-point SoC, which carries four copies, one per
+80 MHz segment. This page tells you what the block needs from the chip around it. The port behaviour
+is in :doc:`interface` and the design in :doc:`plan`.
+
+Views
+-----
+
+The hand-off holds, for each revision, the views below. This checkout builds them up to the
+placed layout: ``make place`` writes the placed DEF and netlist into ``build/flow/``. The clock
+tree, routing, GDS and the timing views of the routed block, and the 1,160 MHz revision, are not
+delivered yet (see the README).
+
+============== ==============================================================
+View           Contents
+============== ==============================================================
+GDS            the routed block with fill, streamed with the kit's layer map
+LEF            the abstract, pins on the south edge, obstructions on M1 to M7
+Liberty        timing views at SS, TT and FF, written one corner per session
+netlist        the final Verilog netlist, with scan stitched
+SPEF           parasitics at each corner
+SDC            ``flow/constraints/mdet_func.sdc`` and ``mdet_shift.sdc``
+pin order      ``flow/mdet.pins``
+ECO scripts    the scripted rounds that take the 1,120 MHz database to 1,160 MHz
+============== ==============================================================
+
+Pins and placement
+------------------
+
+Every pin sits on the south edge, in the baseband spine's order, so the four copies share one spine
+routing pattern. Place the block with its south edge toward the spine. The pins are on M5. Keep
+other routing off M1 to M7 over the block.
+
+Clocks and resets
+-----------------
+
+Drive ``clk`` from the receive chain's 1,120 MHz clock (1,160 MHz for the later stepping) and
+``ring_clk`` from the 100 MHz ring clock. The two are asynchronous inside the block. The port
+budgets assume that the spine launches tone beats at most 40% of the period after the clock edge at
+the block's register mean, and captures decisions with 50% of the period left, so the chip's clock
+tree must deliver ``clk`` to the block pin with the latency that the block's Liberty view states.
+
+Both resets may assert asynchronously. Release them while the matching clock runs, and hold each
+low for at least four cycles of its clock.
+
+Power
+-----
+
+The block has one supply, VDD, and one ground, VSS, on an M8 and M9 mesh. It expects flip-chip bumps
+about 50 um apart per rail directly above it, each with a 16 um pad on M9 straps. The grid is
+sized to keep the block's static drop under 3% per rail with that bump pattern. The drop is measured
+at sign-off on the routed block, which has not run yet. If the chip's own grid adds drop above the
+block, the 3% must be shared out between the two, since the drops add.
+
+Test
+----
+
+Sixteen scan chains run from ``scan_in`` to ``scan_out``. Chains 0 to 14 shift on ``clk`` and chain 15
+on ``ring_clk``, both at 100 MHz. Hold ``test_mode`` at 1 during shift so the reset synchronizers are
+bypassed. The chains invert data along the way, since the kit's scan flip-flops have only an inverted
+output.
