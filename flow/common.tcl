@@ -17,6 +17,18 @@ proc read_views {} {
     foreach lib [concat $cell_libs $slvt_libs $macro_libs] { read_liberty $lib }
 }
 
+# Read the views with a slow and a fast corner
+proc read_corner_views {} {
+    global tech_lef cell_lef slvt_lef macro_lefs cell_libs slvt_libs macro_libs fast_cell_libs fast_slvt_libs
+    define_corners slow fast
+    read_lef $tech_lef
+    read_lef $cell_lef
+    read_lef $slvt_lef
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach lib [concat $cell_libs $slvt_libs $macro_libs] { read_liberty -corner slow $lib }
+    foreach lib [concat $fast_cell_libs $fast_slvt_libs $macro_libs] { read_liberty -corner fast $lib }
+}
+
 # Bar the cells that no step may use, and SLVT until timing repair
 proc bar_cells {} {
     global barred_cells slvt_cells
@@ -66,10 +78,10 @@ proc read_constraints {} {
     read_sdc $::env(FLOW_SDC)
 }
 
-# Open a stage's checkpoint
-proc open_stage {name} {
+# Open a stage's checkpoint, at the slow corner or at both
+proc open_stage {name {corners slow}} {
     global layout platform
-    read_views
+    if {$corners eq "slow"} { read_views } else { read_corner_views }
     read_db $layout/$name.odb
     read_constraints
     source $platform/setRC.tcl
@@ -136,4 +148,25 @@ proc report_stage {name} {
     close $channel
     report_checks -path_delay max -group_path_count 200000 -slack_max 100 -format end > $reports/$name.ends.txt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $reports/$name.paths.txt
+}
+
+# Report setup and hold at each corner
+proc report_corners {name} {
+    global reports
+    set line "stage $name"
+    foreach corner [lmap scene [sta::scenes] { $scene name }] {
+        set scene [sta::find_scene $corner]
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+            lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        lassign $figures wns tns hold hold_tns
+        append line [format " %s_wns_ps %.1f %s_tns_ps %.1f %s_hold_ps %.1f %s_hold_tns_ps %.1f" \
+            $corner $wns $corner $tns $corner $hold $corner $hold_tns]
+    }
+    puts "flow: $line"
+    set channel [open $reports/$name.corners w]
+    puts $channel $line
+    close $channel
 }

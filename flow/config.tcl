@@ -19,6 +19,12 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
     lappend slvt_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_SS_nldm_2*.lib*]
 }
 set slvt_cells *_ASAP7_75t_SL
+set fast_cell_libs {}
+set fast_slvt_libs {}
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+    lappend fast_cell_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_FF_nldm_2*.lib*]
+    lappend fast_slvt_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_SLVT_FF_nldm_2*.lib*]
+}
 set site asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set barred_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DHL* DLL*}
@@ -70,3 +76,29 @@ set setup_repair_margin 30
 set core_chains 15
 set ring_chain 15
 set scan_strip_height 4.32
+
+# Clock tree
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+# The SRAM clock pins arrive this many ps before the register mean, so that hold into
+# their inputs needs few delay cells; the read paths from them can afford it.
+set sram_clock_lead 40
+set sram_clock_tolerance 10
+set sram_channel_buffer BUFx12_ASAP7_75t_L
+set repeater_step 60.0
+set chain_step_delay 30.0
+set cluster_span 100.0
+set sram_delay_buffer BUFx4_ASAP7_75t_L
+set tree_setup_margin 15
+set hold_repair_margin 10
+
+# Routing
+set route_adjustment 0.15
+set route_setup_margin 10
+# Detailed routing stops after this many seconds, with what violations are left, so that a
+# route that does not converge is judged rather than waited for.
+set route_time_limit 3000
+set fill_masters {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+set layer_map $platform/KLayout/asap7.lyt
+set cell_gds [list $platform/gds/asap7sc7p5t_28_L_220121a.gds $platform/gds/asap7sc7p5t_28_SL_220121a.gds]
