@@ -33,22 +33,16 @@ module mdet_rotation #(
 
   // Cycles from the word to search_valid. At most two other tones are in the rotator, so a word
   // waits at most two cycles for a free slot; the latency covers that wait so that the results
-  // keep the tones' spacing.
+  // keep the tones' spacing. Tones come at least 12 cycles apart, which lets one pending entry
+  // and one result register serve.
   localparam LATENCY = 35;
 
-  // Cycles the reciprocals take, from their start to the result
-  localparam DIVIDE = 11;
+  // Context carried with the vector: y, cfg, index, flags, order, R
+  localparam CONTEXT_WIDTH = 96 + 8 + 11 + 3 + 5 + 192;
 
-  // Tone fields (y, cfg, index, flags) and word fields (order, R) of one tone
-  localparam TONE_WIDTH = 118;
-  localparam WORD_WIDTH = 197;
-  localparam ENTRY_WIDTH = TONE_WIDTH + WORD_WIDTH;
-
-  // Delay the tone's valid to the word, the reciprocals and the result
+  // Delay the tone's valid to the word and to the result
   reg  [STORE_LATENCY+LATENCY-1:0] arrival;
   wire                             word_valid;
-  wire                             divide_start;
-  wire                             result_next;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -59,45 +53,17 @@ module mdet_rotation #(
   end
 
   assign word_valid = arrival[STORE_LATENCY-1];
-  assign divide_start = arrival[STORE_LATENCY+LATENCY-1-DIVIDE];
-  assign result_next = arrival[STORE_LATENCY+LATENCY-2];
   assign search_valid = arrival[STORE_LATENCY+LATENCY-1];
 
-  // Keep each tone in one of four entries from its arrival until the next tone's result. A tone
-  // comes at least 12 cycles after the one before, so the entry written by tone n + 4 was last
-  // shown for tone n, whose successor's result has risen by the cycle after that write.
-  reg  [1:0]               write_entry;
-  reg  [1:0]               shown_entry;
-  reg  [4*ENTRY_WIDTH-1:0] tone_store;
-  wire [1:0]               word_entry;
-  wire [1:0]               divide_entry;
-  wire [ENTRY_WIDTH-1:0]   stored [0:3];
+  // Hold the tone until a rotator slot is free
+  reg          pending;
+  reg  [117:0] pending_tone;
+  reg  [372:0] pending_word;
+  wire [372:0] word;
+  wire         start;
+  wire         slot_free;
 
-  assign word_entry = write_entry - 2'd1;
-  assign divide_entry = shown_entry + 2'd1;
-
-  genvar entry;
-  generate
-    for (entry = 0; entry < 4; entry = entry + 1) begin : entries
-      always @(posedge clk) begin
-        if (tone_valid && write_entry == entry) begin
-          tone_store[ENTRY_WIDTH*entry+WORD_WIDTH +: TONE_WIDTH] <=
-            {tone_y, tone_cfg, tone_index, tone_in_range, tone_last, tone_tracked};
-        end
-        if (word_valid && word_entry == entry) begin
-          tone_store[ENTRY_WIDTH*entry +: WORD_WIDTH] <= {read_word[372:368], read_word[191:0]};
-        end
-      end
-
-      assign stored[entry] = tone_store[ENTRY_WIDTH*entry +: ENTRY_WIDTH];
-    end
-  endgenerate
-
-  // Start the tone when the rotator has a free slot, holding it at most two cycles
-  reg  pending;
-  wire start;
-  wire slot_free;
-
+  assign word = pending ? pending_word : read_word[372:0];
   assign start = (pending | word_valid) & slot_free;
 
   always @(posedge clk) begin
@@ -110,81 +76,63 @@ module mdet_rotation #(
     end
   end
 
-  // Advance the entry pointers: writes at the tone, the shown entry a cycle before each result
-  always @(posedge clk) begin
-    if (reset) begin
-      write_entry <= 2'd0;
-      shown_entry <= 2'd3;
-    end else begin
-      if (tone_valid) begin
-        write_entry <= write_entry + 2'd1;
-      end
-      if (result_next) begin
-        shown_entry <= shown_entry + 2'd1;
-      end
-    end
-  end
-
-  // Hold y for the start in its own register; the entries keep y only for search_y
-  reg [95:0] start_y;
-
   always @(posedge clk) begin
     if (tone_valid) begin
-      start_y <= tone_y;
+      pending_tone <= {tone_y, tone_cfg, tone_index, tone_in_range, tone_last, tone_tracked};
+    end
+    if (word_valid) begin
+      pending_word <= read_word[372:0];
     end
   end
 
   // Replay the angles on y
-  wire        finish;
-  wire [95:0] finish_z;
+  wire                     pass_busy;
+  wire [2:0]               pass_level;
+  wire [CONTEXT_WIDTH-1:0] pass_context;
+  wire [95:0]              pass_z;
 
-  mdet_rotator rotator (
-    .clk         (clk),
-    .reset       (reset),
-    .word_valid  (word_valid),
-    .word_angles (read_word[367:192]),
-    .start       (start),
-    .start_y     (start_y),
-    .slot_free   (slot_free),
-    .finish      (finish),
-    .z           (finish_z)
+  mdet_rotator #(.CONTEXT_WIDTH(CONTEXT_WIDTH)) rotator (
+    .clk           (clk),
+    .reset         (reset),
+    .start         (start),
+    .start_y       (pending_tone[117:22]),
+    .start_angles  (word[367:192]),
+    .start_context ({pending_tone, word[372:368], word[191:0]}),
+    .slot_free     (slot_free),
+    .pass_busy     (pass_busy),
+    .pass_level    (pass_level),
+    .pass_context  (pass_context),
+    .z             (pass_z)
   );
 
-  // Divide while the tone passes the last levels; the result rises with search_valid
-  wire [47:0] divide_diagonal;
-
-  assign divide_diagonal = stored[divide_entry][47:0];
-
+  // Divide while the vector passes levels 7 and 8, so the result lasts until search_valid
   mdet_reciprocal reciprocal (
     .clk      (clk),
     .reset    (reset),
-    .start    (divide_start),
-    .diagonal (divide_diagonal),
+    .start    (pass_busy & (pass_level == 3'd5)),
+    .diagonal (pass_context[47:0]),
     .inverse  (search_inv)
   );
 
-  // Capture z after level 8
-  reg [95:0] result_z;
+  // Capture the result after level 8
+  reg [95:0]              result_z;
+  reg [CONTEXT_WIDTH-1:0] result_context;
 
   always @(posedge clk) begin
-    if (finish) begin
-      result_z <= finish_z;
+    if (pass_busy & (pass_level == 3'd7)) begin
+      result_z <= pass_z;
+      result_context <= pass_context;
     end
   end
 
-  // Show the entry of the latest result
-  wire [ENTRY_WIDTH-1:0] shown_fields;
-
-  assign shown_fields = stored[shown_entry];
-
   assign search_z = result_z;
-  assign search_y = shown_fields[314:219];
-  assign search_cfg = shown_fields[218:211];
-  assign search_index = shown_fields[210:200];
-  assign search_in_range = shown_fields[199];
-  assign search_last = shown_fields[198];
-  assign search_tracked = shown_fields[197];
-  assign search_order = shown_fields[196:192];
-  assign search_r = shown_fields[191:0];
+  assign search_y = result_context[314:219];
+  assign search_cfg = result_context[218:211];
+  assign search_index = result_context[210:200];
+  assign search_in_range = result_context[199];
+  assign search_last = result_context[198];
+  assign search_tracked = result_context[197];
+  assign search_order = result_context[196:192];
+  assign search_r = result_context[191:0];
 
 endmodule

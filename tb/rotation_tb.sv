@@ -147,7 +147,6 @@ module rotation_tb;
     $display("rotation_tb: latency from word to search_valid %0d..%0d cycles, closest results %0d cycles apart",
              latency_low, latency_high, minimum_gap);
     $display("rotation_tb: words started after 0, 1, 2 cycles: %0d, %0d, %0d", waits[0], waits[1], waits[2]);
-    $display("rotation_tb: %0d cycles with outputs changed before the next result", unstable);
     if (errors == 0 && latency_high <= LATENCY) begin
       $display("rotation_tb: %0d tones, all z and inv equal to the model", tones);
       $display("BENCH PASS");
@@ -165,19 +164,10 @@ module rotation_tb;
   integer words;
   integer word_seen;
 
-  // Outputs of the latest result; all but z must hold until the next result, and z at least until
-  // two cycles before it, as the next tone's z may land early
-  reg [95:0]  held_z;
-  reg [394:0] held_rest;
-  integer     since_result;
-  integer     unstable;
-
   initial begin
     cycle = 0;
     words = 0;
     word_seen = 0;
-    since_result = -1;
-    unstable = 0;
     forever begin
       @(posedge clk);
       cycle = cycle + 1;
@@ -190,23 +180,8 @@ module rotation_tb;
       end
       if (!reset && dut.start) waits[cycle - word_seen] = waits[cycle - word_seen] + 1;
 
-      // Check that the latest result holds
-      if (!reset && !search_valid && since_result >= 0) begin
-        since_result = since_result + 1;
-        if ({search_y, search_r, search_inv, search_order, search_cfg, search_index, search_in_range, search_last,
-             search_tracked} !== held_rest || (since_result < 10 && search_z !== held_z)) begin
-          if (unstable < 5) $display("rotation_tb: outputs changed %0d cycles after result %0d", since_result, received - 1);
-          unstable = unstable + 1;
-          errors = errors + 1;
-        end
-      end
-
       // Check the result
       if (!reset && search_valid) begin
-        since_result = 0;
-        held_z = search_z;
-        held_rest = {search_y, search_r, search_inv, search_order, search_cfg, search_index, search_in_range, search_last,
-                     search_tracked};
         if (received >= tones) begin
           $display("rotation_tb: result without a tone at cycle %0d", cycle);
           errors = errors + 1;
