@@ -4,42 +4,84 @@ set -euo pipefail
 
 build=${1:-build/flow}
 netlist=${2:-$build/mdet_placed.v}
+units_netlist=$build/synth/mdet_units.v
+sources=$build/synth/rtl
+budget=${EQUIVALENCE_BUDGET:-480}
+threads=${THREADS:-4}
+fault=${EQUIVALENCE_FAULT:-}
+units="mdet_input mdet_store mdet_qr mdet_search mdet_output mdet_tracker mdet_ring mdet_rotation"
+started=$(date +%s)
+
+elapsed() { echo $(( $(date +%s) - started )); }
+
+# Check the inputs
+for file in "$netlist" "$units_netlist" "$sources/mdet.v"; do
+    if [ ! -f "$file" ]; then
+        echo "equivalence: $file is missing; synthesis has to keep the unit borders and write $units_netlist"
+        exit 1
+    fi
+done
+
+# Keep the inputs one folder below the real working folder, since the checker refuses links
 mkdir -p "$build/equivalence"
 work=$(realpath "$build/equivalence")
-rm -rf "$work/reference" "$work/candidate" "$work/synthesis" "$work/hints" "$work"/*.json
+rm -rf "$work/reference" "$work/candidate" "$work/synthesis" "$work"/*.yaml "$work"/*.log "$work"/*.json
 mkdir -p "$work/reference" "$work/candidate" "$work/synthesis"
-
-# Write the word-level reference without the scan outputs
-echo "equivalence: writing the reference from ${RTL_FILES:-rtl/*.v}"
 lib_flags=()
 for lib in $LIBERTY_FILES; do lib_flags+=(--lib "$lib"); done
-gatesyn ref --top mdet "${lib_flags[@]}" --remove-port scan_out -I "$build/synth/rtl" \
-    -o "$work/reference/mdet.v" --findings "$work/reference/findings.txt" $RTL_FILES
+rtl_files=$(ls "$sources"/*.v)
 
-# Take the scan outputs off a copy of the netlist
-echo "equivalence: taking the scan outputs off $netlist"
-python3 tools/remove_port.py scan_out "$netlist" "$work/candidate/mdet.v"
+# Write the references: the top with the units as black boxes, then each unit
+echo "equivalence: writing the references from $sources"
+box_flags=()
+for unit in $units; do box_flags+=(--blackbox "$unit"); done
+gatesyn ref --top mdet "${lib_flags[@]}" "${box_flags[@]}" --remove-port scan_out -I "$sources" \
+    -o "$work/reference/mdet.v" --findings "$work/reference/mdet.findings" $rtl_files > "$work/reference.log" 2>&1
+for unit in $units; do
+    gatesyn ref --top "$unit" "${lib_flags[@]}" -I "$sources" \
+        -o "$work/reference/$unit.v" --findings "$work/reference/$unit.findings" $rtl_files >> "$work/reference.log" 2>&1
+done
+grep -h '^\(Warning\|Error\)' "$work/reference.log" | sort -u || true
 
-# Take the synthesis stages as hints, linked hard since the checker refuses symbolic links
-if [ -d "$build/synth/stages" ]; then
-    cp -al "$(realpath "$build/synth/stages")" "$work/hints" 2>/dev/null || cp -r "$build/synth/stages" "$work/hints"
+# Copy the netlists without the scan outputs, with one gate of a unit changed in both if asked
+placed=$netlist
+synthesized=$units_netlist
+if [ -n "$fault" ]; then
+    python3 tools/change_gate.py "$units_netlist" "$work/synthesis/changed.v" "$netlist" "$work/candidate/changed.v" "$fault"
+    placed=$work/candidate/changed.v
+    synthesized=$work/synthesis/changed.v
 fi
-python3 tools/remove_port.py scan_out "$build/synth/mdet.v" "$work/synthesis/mdet.v"
+python3 tools/remove_port.py scan_out "$placed" "$work/candidate/mdet.v"
+python3 tools/remove_port.py scan_out "$synthesized" "$work/synthesis/mdet.v"
+rm -f "$work/candidate/changed.v" "$work/synthesis/changed.v"
+python3 tools/cut_units.py "$work/synthesis/mdet.v" "$work/synthesis/mdet_top.v" mdet $units
 
-# Fill in a job and prove it
+# Let an x of the RTL take any value only where the RTL leaves a value open, such as a read past an end
+unknowns() {
+    if grep -q '^\(x [^C]\|undriven\|full_case\|parallel_case\)' "$work/reference/$1.findings"; then
+        echo dont_care
+    else
+        echo free
+    fi
+}
+
+# Fill in a job and prove it; only exit 0 passes
+liberty=$(printf "'%s', " $LIBERTY_FILES)
 prove() {
-    local template=$1 job=$2 what=$3
-    liberty=$(printf "'%s', " $LIBERTY_FILES)
-    sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|${EQUIVALENCE_BUDGET:-900}|" -e "s|@THREADS@|${THREADS:-4}|" \
-        "$template" > "$work/$job.yaml"
-    echo "equivalence: proving $what, at most ${EQUIVALENCE_BUDGET:-900} s"
-    set +e
-    (cd "$work" && eqcheck --config "$job.yaml" > "$job.log" 2>&1)
-    local status=$?
-    set -e
-    tail -2 "$work/$job.log"
+    local template=$1 job=$2 what=$3 unit=${4:-} clocks=${5:-} resets=${6:-} rule=${7:-on}
+    local golden_x=free
+    [ -z "$unit" ] || golden_x=$(unknowns "$unit")
+    sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+        -e "s|@UNIT@|$unit|g" -e "s|@CLOCKS@|$clocks|" -e "s|@RESETS@|$resets|" -e "s|@CONTROL_RULE@|$rule|" \
+        -e "s|@GOLDEN_X@|$golden_x|" "$template" > "$work/$job.yaml"
+    [ "$golden_x" = free ] || echo "equivalence: $unit leaves values open, which the netlist may fill: $(grep -h '^x [^C]' "$work/reference/$unit.findings" | tr '\n' ' ')"
+    echo "equivalence: proving $what ($(elapsed) s)"
+    local status=0
+    (cd "$work" && eqcheck --config "$job.yaml" > "$job.log" 2>&1) || status=$?
+    grep -h 'Verdict:' "$work/$job.log" | sed 's/^.*Verdict: /equivalence: /' | cut -c1-300 || true
     if [ $status -ne 0 ]; then
-        echo "equivalence: FAILED with exit $status, see $work/$job.log"
+        grep -h 'diagnosis:' "$work/$job.log" | sed 's/^.*diagnosis: /equivalence: /' | head -8 || true
+        echo "equivalence: FAILED with exit $status on $job after $(elapsed) s, see $work/$job.log"
         exit 1
     fi
 }
@@ -47,6 +89,14 @@ prove() {
 # Prove the placed netlist equal to the synthesized one, register by register
 prove tools/eqcheck_layout.yaml.in layout "the placed netlist against the synthesized one"
 
-# Prove the synthesized netlist equal to the RTL, guided by the stages
-prove tools/eqcheck.yaml.in synthesis "the synthesized netlist against the RTL"
-echo "equivalence: the placed netlist equals the RTL"
+# Prove the top level equal to the RTL, with the units compared at their pins
+prove tools/eqcheck_top.yaml.in top "the top level against the RTL, units as boxes"
+
+# Prove each unit equal to its RTL
+for unit in $units; do
+    case $unit in
+        mdet_ring) prove tools/eqcheck.yaml.in "$unit" "$unit against the RTL" "$unit" "clk, ring_clk" "reset: 1, ring_reset: 1" off ;;
+        *) prove tools/eqcheck.yaml.in "$unit" "$unit against the RTL" "$unit" "clk" "reset: 1" on ;;
+    esac
+done
+echo "equivalence: the placed netlist equals the RTL ($(elapsed) s)"

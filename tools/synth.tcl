@@ -41,6 +41,9 @@ read_rtl -top $top -language 1800-2017 -include $out/rtl {*}$sources
 # Group the cells by module for the unit counts
 set_keep_hierarchy -all -across
 
+# Keep the units in place with their ports, so that equivalence can be proved unit by unit
+set_keep_hierarchy -in_place mdet_input mdet_store mdet_qr mdet_rotation mdet_search mdet_output mdet_tracker mdet_ring
+
 # Keep registers by name and polarity
 set_register_policy keep
 set_keep_registers
@@ -87,6 +90,7 @@ report_self_check > $out/reports/self_check.txt
 
 # Write the netlist and its register record
 write_netlist -flat -paths -noattr $out/$top.v
+if {$top eq "mdet"} { write_netlist -noattr $out/${top}_units.v }
 write_register_record -flat $out/registers.tsv
 if {$clock_gate ne ""} {
     file delete -force $out/hints
