@@ -1,6 +1,7 @@
 # mdet implementation
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STAMPS := $(BUILD)/stamps
@@ -16,20 +17,27 @@ FUNC_SDC := flow/constraints/mdet_func.sdc
 SHIFT_SDC := flow/constraints/mdet_shift.sdc
 NETLIST := $(BUILD)/synth/mdet.v
 PINS := flow/mdet.pins
-CELL_LIBS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)))
+SYNTH_CELL_LIBS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_2*.lib*)))
+SLVT_LIBS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_SLVT_SS_nldm_2*.lib*)))
+# Synthesis maps to LVT alone; timing repair in the layout may also take SLVT cells
+CELL_LIBS = $(SYNTH_CELL_LIBS) $(SLVT_LIBS)
 MACRO_LIBS = $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
+SYNTH_EFFORT ?= medium
+SYNTH_PERIOD_MARGIN ?= 0
+SYNTH_CLOCK_GATE ?=
 LAYOUT_COMMON := flow/common.tcl flow/config.tcl $(FUNC_SDC)
 
 export PLATFORM_DIR
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
+export FLOW_ROUTE_THREADS := $(ROUTE_THREADS)
 export SYNTH_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place ci-flow check check-fails equivalence early signoff pins power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final ci-flow check check-fails equivalence early signoff pins power-sources clean FORCE
 
 all: place
 
@@ -42,8 +50,10 @@ define stage
 	else \
 		echo "make: running $(1), log in $(LOGS)/$(1).log"; \
 		rm -f $(STAMPS)/$(1); \
+		started=$$(date +%s); \
 		$(3) > $(LOGS)/$(1).log 2>&1 || { tail -40 $(LOGS)/$(1).log; echo "make: $(1) failed"; exit 1; }; \
-		grep -h '^\(synth\|floorplan\|flow\|scan\|grid\|place\):' $(LOGS)/$(1).log || true; \
+		grep -h '^\(synth\|floorplan\|flow\|scan\|grid\|place\|repair\|clock\|route\):' $(LOGS)/$(1).log || true; \
+		echo "make: $(1) took $$(( $$(date +%s) - started )) s"; \
 		echo $$hash > $(STAMPS)/$(1); \
 	fi
 endef
@@ -55,9 +65,9 @@ pins:
 # Synthesize
 synth: $(STAMPS)/synth
 $(STAMPS)/synth: FORCE
-	$(call stage,synth,$(RTL) $(HEADERS) $(FUNC_SDC) tools/synth.tcl,env SYNTH_RTL='$(RTL)' SYNTH_HEADERS='$(HEADERS)' SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS='$(CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' $(SYNTHESIS))
+	$(call stage,synth,$(RTL) $(HEADERS) $(FUNC_SDC) tools/synth.tcl,env SYNTH_RTL='$(RTL)' SYNTH_HEADERS='$(HEADERS)' SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS='$(SYNTH_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_PERIOD_MARGIN=$(SYNTH_PERIOD_MARGIN) SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' $(SYNTHESIS))
 	@mkdir -p $(BUILD)/reports
-	@python3 flow/unit_cells.py $(NETLIST) $(BUILD)/reports/units.txt $(CELL_LIBS)
+	@python3 flow/unit_cells.py $(NETLIST) $(BUILD)/reports/units.txt $(SYNTH_CELL_LIBS)
 
 # Lay out, stage by stage
 floorplan: $(STAMPS)/1_floorplan
@@ -83,6 +93,27 @@ $(STAMPS)/6_detail_place: $(STAMPS)/5_scan_stitch FORCE
 
 place: $(STAMPS)/6_detail_place
 
+# Build the clock trees and repair at both corners
+$(STAMPS)/7_clock_tree: $(STAMPS)/6_detail_place FORCE
+	$(call stage,7_clock_tree,$(LAYOUT_DIR)/6_detail_place.odb $(LAYOUT_COMMON) flow/7_clock_tree.tcl,$(LAYOUT) flow/7_clock_tree.tcl)
+
+cts: $(STAMPS)/7_clock_tree
+
+# Route globally, then in detail
+$(STAMPS)/8_global_route: $(STAMPS)/7_clock_tree FORCE
+	$(call stage,8_global_route,$(LAYOUT_DIR)/7_clock_tree.odb $(LAYOUT_COMMON) flow/8_global_route.tcl,$(LAYOUT) flow/8_global_route.tcl)
+
+$(STAMPS)/9_detail_route: $(STAMPS)/8_global_route FORCE
+	$(call stage,9_detail_route,$(LAYOUT_DIR)/8_global_route.odb $(LAYOUT_COMMON) flow/9_detail_route.tcl,$(LAYOUT) flow/9_detail_route.tcl)
+
+route: $(STAMPS)/9_detail_route
+
+# Fill, check and write the final DEF, netlist and GDS
+$(STAMPS)/10_finish: $(STAMPS)/9_detail_route FORCE
+	$(call stage,10_finish,$(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_COMMON) flow/10_finish.tcl flow/stream_gds.py,$(LAYOUT) flow/10_finish.tcl)
+
+final: $(STAMPS)/10_finish
+
 # Check the placed design against the floorplan and scan targets
 check: $(STAMPS)/6_detail_place
 	$(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check.log 2>&1 || { grep 'check:' $(LOGS)/check.log; tail -5 $(LOGS)/check.log; exit 1; }
@@ -102,11 +133,12 @@ check-fails: $(STAMPS)/6_detail_place
 
 # Prove the placed netlist equal to the RTL
 equivalence: $(STAMPS)/6_detail_place
-	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' RTL_FILES="$$(ls $(BUILD)/synth/rtl/*.v)" THREADS=$(THREADS) $(EQUIVALENCE) $(BUILD)
+	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' $(EQUIVALENCE) $(BUILD)
 
-# Run the whole sign-off on the final layout
-signoff:
-	signoff run signoff/mdet.toml
+# Run the whole sign-off on the final layout, then the project's own checks
+signoff: $(STAMPS)/10_finish
+	signoff run signoff/mdet.toml -j $(THREADS)
+	$(MAKE) xcheck-rtl xcheck-netlist scan-sim BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v
 
 # Hold the constraints and taps to the limits on the placed layout
 early: $(STAMPS)/6_detail_place
