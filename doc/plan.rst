@@ -224,13 +224,12 @@ first budget's 16 lanes of three or four micro-rotations would have given only 1
 208 that one channel takes.
 
 The rotation unit replays the record on y in the eight levels below. It has one datapath of four
-lanes that loops back on itself and takes four cycles per level. Up to three tones share the loop
-in turn. Each stage merges two or three micro-rotations into one sum, using the fact that a shifted
-sum equals the sum of the shifted terms plus the carry of the bits shifted out, and the last
-micro-rotation is folded into the gain. Each tone's fields are written once into one of four entries,
-and each angle is kept only while its levels need it. A level of four micro-rotations per cycle did
-not fit the clock in synthesis, so the replay takes 32 cycles plus three to load and deliver,
-against the 28 of the first budget.
+lanes that loops back on itself and takes four cycles per level, three micro-rotations per stage
+and the last micro-rotation with the gain. Up to three tones share the loop in turn. A level of four
+micro-rotations per cycle did not fit the clock in synthesis, so the replay takes 32 cycles plus
+three to load and deliver, against the 28 of the first budget. A version that merged two or three
+micro-rotations into one sum was smaller and faster, but the equivalence proof could not decide its
+sums, so the plain stages stay.
 
 Each layer unit keeps, per parent, one frontier entry for each open real rank, keyed by (metric,
 parent number, rank), so a pop inserts at most two entries. The least entry is then exactly the
@@ -266,28 +265,30 @@ Size
 ----
 
 The first budget, and the cells of each unit in synthesis at K = 8 before scan insertion (flow
-run r10 of ``runs/``):
+run r12 of ``runs/``, with the unit borders kept for the equivalence proof):
 
 ============== ======= ======== ===================================================
 Unit           Budget  Measured Main contents
 ============== ======= ======== ===================================================
-input stage    1,500   2,657    framing, credits, 384-bit training register
-store control  1,500   1,638    bank multiplexers, 384-bit read register
-sorted QR unit 18,000  48,667   six lanes, norms, about 10,000 bits of jobs in flight
-rotation unit  7,000   18,301   four-lane loop of 40 micro-rotations, four tone entries
-layer units    18,000  79,801   per-parent tables, frontiers, rank and distance units
-output stage   1,500   2,411    queue of eight 81-bit entries
-tracker        4,000   10,501   four 384-bit buffers, LMS products, queue control
-ring node      2,000   2,646    registers, crossings, counters
-total          53,500  169,321
+input stage    1,500   2,990    framing, credits, 384-bit training register
+store control  1,500   2,411    bank multiplexers, 384-bit read register
+sorted QR unit 18,000  53,546   six lanes, norms, about 10,000 bits of jobs in flight
+rotation unit  7,000   36,461   four-lane loop of 40 micro-rotations, tone fields
+layer units    18,000  88,131   per-parent tables, frontiers, rank and distance units
+output stage   1,500   2,910    queue of eight 81-bit entries
+tracker        4,000   10,833   four 384-bit buffers, LMS products, queue control
+ring node      2,000   2,663    registers, crossings, counters
+total          53,500  199,994
 ============== ======= ======== ===================================================
 
 The budget counted the arithmetic but not the state. An ASAP7 flip-flop has no enable and only an
 inverted output, so every stored bit that holds its value costs a flip-flop, an inverter and a
-multiplexer, and the design holds about 32,000 such bits. The size limit of the specification is
-150,000 cells, buffers and ties aside, against 168,115 here. Clock gates inferred by synthesis
-replace most of the multiplexers and bring the count to 143,048 (run r08), but they are adopted only
-once the equivalence proof covers them. ``signoff/pending`` lists the excess with its figure.
+multiplexer, and the design holds about 33,000 such bits. Keeping the unit borders, which the
+equivalence proof needs, adds about 8%, since synthesis no longer optimizes across them. The size
+limit of the specification is 150,000 cells, buffers and ties aside. Clock gates inferred by
+synthesis replace most of the multiplexers and took an earlier netlist from 170,311 to 143,048
+cells (run r08), but they are not adopted until the equivalence proof covers them.
+``signoff/pending`` lists the excess with its figure.
 
 Floorplan
 ---------
@@ -364,5 +365,5 @@ the SRAM read data (218 ps clock to output before derate), the CORDIC stages of 
 micro-rotations a cycle, the metric squares and the 384-bit word crossing the row. LVT is the base
 flavour. Timing repair after scan stitching may use SLVT cells, and the flow stops if they pass 20%
 of the cells at 1,120 MHz, so the 1,160 MHz ECO has room under the 32% cap. Repair aims 30 ps beyond
-zero slack for the same reason. At detailed placement with ideal clocks (run r10), the worst setup
-slack is +65.7 ps with 10.7% SLVT.
+zero slack for the same reason. At detailed placement with ideal clocks (run r12), the worst setup
+slack is +36.6 ps with 9.5% SLVT.
