@@ -58,7 +58,10 @@ Open, each with its figure in `signoff/pending`:
   proof covers them.
 - The whole sign-off. A whole run on r11 passed lock, design, bench, coverage, structure,
   placement, grid, antenna and equiv; its other checks had not finished when these figures were
-  taken. The present RTL has not been routed.
+  taken. The present RTL has not been through sign-off.
+- The reset crossing. On r11 the raw `ring_rst_n` reaches synchronous resets such as
+  `u_ring.byte_number` through the test-mode reset bypass as synthesis built it, which the
+  functional case analysis does not cut.
 - The SRAM clock branch. It arrives only 13 to 21 ps before the register mean at the fast corner,
   not 30 to 50 ps, and hold repair took about 9,700 delay cells (design review item DR-11).
 - The port registers of the tone and decision ports sit behind their units' clock gates, so they are
