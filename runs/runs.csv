@@ -12,3 +12,4 @@ r09-synthesis-margin,0dbea11+work,detailed placement,32.6,0.0,22.8,0.0986,,25299
 r10-repair-margin,0dbea11+work,detailed placement,65.7,0.0,23.7,0.0995,,24159
 r11-clock-tree-route,3b63d6a+work,final,38.0,0.0,3.5,0,0,24159
 r12-units-kept,3de397d,detailed placement,36.6,0.0,4.8,,,27078
+r13-route-present-rtl,2333f33,final,40.4,0.0,0.5,0,0,31666

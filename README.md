@@ -15,12 +15,12 @@ pink, and the SRAMs hatched along the north edge. `flow/picture.py` draws it fro
 
 ## Targets and results
 
-Two sets of runs give the figures. The function and placement figures come from CI's run of commit
-2333f33 (the bench, its mutants, the flow through detailed placement as run r12, the equivalence
-proof and the early sign-off checks). The routed figures come from run r11 and a whole sign-off run
-on it, made at commit 3b63d6a, whose rotation unit had merged micro-rotation sums (commit 659dea7);
-that unit was later set back to its first version so that the equivalence proof closes
-(``runs/r12-units-kept.rst``). The routed layout of the present RTL has not been built yet.
+Two sets of runs give the figures. The function and layout figures come from commit 2333f33: CI's
+run of it (the bench, its mutants, the flow through detailed placement, the equivalence proof and
+the early sign-off checks), and runs r12 (placement) and r13 (routing) in `runs/`, whose timing is
+the flow's own. The only whole sign-off run so far was made on run r11, at commit 3b63d6a, whose
+rotation unit had merged micro-rotation sums (commit 659dea7); that unit was later set back to its
+first version so that the equivalence proof closes (`runs/r12-units-kept.rst`).
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
@@ -35,9 +35,9 @@ that unit was later set back to its first version so that the equivalence proof 
 | SLVT share of cells | at most 32% (20% planned) | 9.5% | r12 | met |
 | Utilization with macros | about 54% | 58.1% | r12 | open: the outline was sized for r10's smaller netlist |
 | Outline | about 2:1 | 410.8 x 205.7 um | r12 | met |
-| Setup slack after routing, SS | at least 0 | +37.7 ps (flow's own timing) | r11 | met in the flow |
-| Hold slack after routing, FF | at least 0 | +3.5 ps (flow's own timing) | r11 | met in the flow |
-| Router violations | none | 0 | r11 | met |
+| Setup slack after routing, SS | at least 0 | +40.4 ps (flow's own timing) | r13 | met in the flow |
+| Hold slack after routing, FF | at least 0 | +0.5 ps (flow's own timing) | r13 | met in the flow |
+| Router violations | none | 0 | r13 | met |
 | Whole sign-off | SIGNOFF PASS | see below | r11 | open |
 | 1,160 MHz revision | sign-off | not started | | open |
 
@@ -58,7 +58,7 @@ Open, each with its figure in `signoff/pending`:
   proof covers them.
 - The whole sign-off. A whole run on r11 passed lock, design, bench, coverage, structure,
   placement, grid, antenna and equiv; its other checks had not finished when these figures were
-  taken. The present RTL has not been through sign-off.
+  taken. The present RTL is routed (r13) but has not been through sign-off.
 - The reset crossing. On r11 the raw `ring_rst_n` reaches synchronous resets such as
   `u_ring.byte_number` through the test-mode reset bypass as synthesis built it, which the
   functional case analysis does not cut.
