@@ -66,6 +66,7 @@ from = ["u_ring.u_config_crossing.request_data", "u_ring.u_counter_crossing.requ
 reason = "held words, loaded with the request toggle and captured only on its synchronized edge"
 
 # Supply: flip-chip bumps every 50 um per rail, fed on the M9 straps under each 16 um pad
+# The points below are written by flow/power_sources.tcl (make power-sources) for the frozen outline
 [power]
 mode = "func"
 sources.VDD = [
