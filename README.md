@@ -57,8 +57,10 @@ Open, each with its figure in `signoff/pending`:
   synthesis remove most of the hold multiplexers (run r08), but they wait until the equivalence
   proof covers them.
 - The whole sign-off. A whole run on r11 passed lock, design, bench, coverage, structure,
-  placement, grid, antenna and equiv; its other checks had not finished when these figures were
-  taken. The present RTL is routed (r13) but has not been through sign-off.
+  placement, grid, antenna, equiv, lvs and power (with a note that the SRAMs' power is an estimate),
+  and left crossings open (below). Its timing, drc, ir, gatesim, rtl and mutant checks had not
+  finished after 80 minutes, when these figures were taken. The present RTL is routed (r13) but has
+  not been through sign-off.
 - The reset crossing. On r11 the raw `ring_rst_n` reaches synchronous resets such as
   `u_ring.byte_number` through the test-mode reset bypass as synthesis built it, which the
   functional case analysis does not cut.
