@@ -52,7 +52,12 @@
       "+test=ring_reset",
       "+test=backpressure",
       "+test=noisy",
-      "+test=ring_window"
+      "+test=ring_window",
+      "+test=tracked_config",
+      "+test=tracked_symbols",
+      "+test=training_rate",
+      "+test=long_symbol",
+      "+test=reset_edge"
     ]
   },
   "spec": "doc/interface.rst",

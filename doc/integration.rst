@@ -42,8 +42,10 @@ budgets assume that the spine launches tone beats at most 40% of the period afte
 the block's register mean, and captures decisions with 50% of the period left, so the chip's clock
 tree must deliver ``clk`` to the block pin with the latency that the block's Liberty view states.
 
-Both resets may assert asynchronously. Release them while the matching clock runs, and hold each
-low for at least four cycles of its clock.
+Both resets may assert and release asynchronously, while the matching clock runs, and each must stay
+low for at least four cycles of its clock. The block samples each pin on its own clock, so a reset
+takes effect two edges after the pin falls, and a clock that stops during reset leaves the block
+unreset.
 
 Power
 -----

@@ -224,12 +224,15 @@ Resets
 
 Each clock domain has its own reset. A reset of one domain alone leaves the other running. Hold
 ``rst_n`` low for at least four cycles of a running ``clk``, and ``ring_rst_n`` for at least four
-cycles of a running ``ring_clk``. Both may assert at any time. Each reset takes effect at once and
-ends at the second rising edge of its clock after the pin rises, when its two-stage synchronizer
-releases. The cycle after that edge is the first cycle after the reset.
+cycles of a running ``ring_clk``. Both may assert at any time. Each pin passes a two-stage
+synchronizer without an asynchronous clear, so the reset asserts at the second rising edge of its
+clock after the pin falls and ends at the second rising edge after the pin rises. Until it asserts,
+the block works on and may still take beats, which the reset then loses. The cycle after the
+releasing edge is the first cycle after the reset.
 
 While the core is in reset, ``tone_ready`` and ``dec_valid`` are low, and no beat is taken in the
-cycle the reset asserts. A core reset loses every tone in flight and every decision not yet taken,
+cycle that follows the asserting edge. Every output changes only just after a rising edge of its
+clock, also when a reset asserts. A core reset loses every tone in flight and every decision not yet taken,
 clears N, the symbol count and the status counters, and stops tracker updates. After it ends,
 ``tone_ready`` can rise in the first cycle, and the block takes beats but drops them until a beat
 with ``tone_first``, so a field or

@@ -325,10 +325,12 @@ asynchronous to ``clk``. In the scan shift mode both clocks run at 100 MHz with 
 ``test_mode`` at 1, and every flip-flop but the reset synchronizers is on a chain of its own clock.
 There is no capture mode of its own.
 
-Each domain has a two-stage reset synchronizer that asserts at once and releases on its clock. Its
-flip-flops have an asynchronous clear, so they are the only registers off the scan chains. All other
-registers use a synchronous reset from it, because the ASAP7 scan flip-flops have no asynchronous
-reset. Every clock gate is enabled while its domain is in reset, so gated registers see clock edges
+Each domain has a plain two-stage reset synchronizer, without an asynchronous clear, so that its
+reset asserts and releases on the clock. An asynchronous assertion would reach the synchronous port
+outputs and the clock gate enables inside a cycle: ``tone_ready`` could fall inside the spine's setup
+window, and a gate could pass a runt pulse. Its flip-flops are the only registers off the scan chains.
+All other registers use a synchronous reset from it, because the ASAP7 scan flip-flops have no
+asynchronous reset. Every clock gate is enabled while its domain is in reset, so gated registers see clock edges
 during reset. In ``test_mode`` the synchronizer's output is replaced by the pin.
 
 The ``clk`` root enters at the middle of the south edge. The port registers hang on a balanced,

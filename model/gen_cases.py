@@ -34,6 +34,7 @@ class CaseBuilder:
         self.ring_config = model.RESET_CONFIG
         self.symbol_config = model.RESET_CONFIG
         self.unsettled = False
+        self.losing = False
 
     # channels
 
@@ -69,6 +70,8 @@ class CaseBuilder:
     # events
 
     def beat(self, data, train=0, first=0, last=0):
+        # A beat taken before a reset asserts is lost, which the model sees only for beats it drops anyway
+        assert not (self.losing and first)
         self.events.append(model.beat_event(data, train, first, last))
 
     def config(self, value):
@@ -76,21 +79,29 @@ class CaseBuilder:
         self.events.append(model.control_event(model.KIND_CONFIG, value))
 
     def idle(self, cycles):
+        if cycles >= model.DRAIN_CYCLES:
+            self.losing = False
         self.events.append(model.control_event(model.KIND_IDLE, cycles))
 
-    def core_reset(self):
+    def core_reset(self, edge_ps=0, delay=0):
+        """A core reset; with edge_ps, rst_n falls that many ps before the rising edge delay + 1 cycles after the
+        last beat, and the beats go on while it is low."""
         # The model counts a ring reset as a drained pipeline, which a short one is not
         assert not self.unsettled
-        self.events.append(model.control_event(model.KIND_CORE_RESET))
+        assert 0 <= edge_ps < 256 and 0 <= delay < 256
+        self.losing = edge_ps > 0
+        self.events.append(model.control_event(model.KIND_CORE_RESET, (delay << 8) | edge_ps))
 
-    def ring_reset(self, cycles=0):
-        """A ring reset; with cycles, the next beat comes that many cycles after ring_rst_n falls."""
+    def ring_reset(self, cycles=0, edge_ps=0):
+        """A ring reset; with cycles, the next beat comes that many cycles after ring_rst_n falls; with edge_ps,
+        ring_rst_n falls that many ps before a rising edge of ring_clk, in the middle of a passing frame."""
         if cycles:
             # The core may keep its copy until the next transfer, so only the reset value gives one outcome
             assert self.ring_config == model.RESET_CONFIG
             self.unsettled = True
+        assert 0 <= edge_ps < 256 and not (cycles and edge_ps)
         self.ring_config = model.RESET_CONFIG
-        self.events.append(model.control_event(model.KIND_RING_RESET, cycles))
+        self.events.append(model.control_event(model.KIND_RING_RESET, (edge_ps << 32) | cycles))
 
     def hold(self, cycles):
         self.events.append(model.control_event(model.KIND_HOLD, cycles))
@@ -567,6 +578,110 @@ def ring_window():
     return case
 
 
+def tracked_config():
+    case = CaseBuilder("tracked_config", 11, noise=0.5, drift=1.0)
+    case.field(1024)
+
+    # symbols 0 to 2 at the reset value, 16-QAM written during symbol 2
+    case.symbol(1024)
+    case.symbol(1024)
+    case.symbol(1024, stop=8)
+    case.config(config_value(2, 2, 1))
+    case.symbol(1024, start=8, first=False)
+
+    # symbol 3 at 16-QAM tracks tone 1,023; 4096-QAM with another step written during it
+    case.symbol(1024, stop=8)
+    case.config(config_value(6, 5, 1))
+    case.symbol(1024, start=8, first=False)
+
+    # symbols 4 to 8 at 4096-QAM refresh every tone again
+    for _ in range(5):
+        case.symbol(1024)
+    return case
+
+
+def tracked_symbols():
+    case = CaseBuilder("tracked_symbols", 15, noise=2.0, drift=4.0)
+    case.field(1024)
+    for _ in range(8):
+        case.symbol(1024)
+    return case
+
+
+def training_rate():
+    case = CaseBuilder("training_rate", 12, noise=2.0, drift=3.0)
+    case.field(1024)
+    case.symbol(1024)
+    case.symbol(1024)
+
+    # a one-tone field gives the wait for the store without a backlog
+    case.idle(model.DRAIN_CYCLES)
+    case.field(1)
+    case.symbol(8)
+    return case
+
+
+def long_symbol():
+    case = CaseBuilder("long_symbol", 13, noise=2.0, drift=3.0)
+    case.config(config_value(4, 3, 1))
+    case.field(1024)
+
+    # symbol 0 carries tone index 1,024, which selects no tone
+    case.symbol(1025)
+    for _ in range(3):
+        case.symbol(1024)
+
+    # tones 16 to 23 lie beyond the field
+    case.field(16)
+    for _ in range(5):
+        case.symbol(24)
+    return case
+
+
+def reset_edge():
+    case = CaseBuilder("reset_edge", 14, noise=2.0, drift=3.0)
+    case.field(32)
+
+    # rst_n falls just before the edge that takes the next data tone; no ordering wait holds in the first symbol
+    print("  core resets in mid-traffic", flush=True)
+    case.symbol(32, stop=20)
+    case.core_reset(edge_ps=3, delay=10)
+    case.symbol(32, start=20, first=False)
+    case.idle(model.DRAIN_CYCLES)
+
+    # rst_n falls while decisions wait at the port; a settled symbol keeps the groups that may be lost apart
+    case.field(32)
+    case.symbol(16)
+    case.idle(model.DRAIN_CYCLES)
+    case.symbol(32, stop=12)
+    case.hold(300)
+    case.core_reset(edge_ps=2, delay=20)
+    case.symbol(32, start=12, first=False)
+    case.idle(model.DRAIN_CYCLES)
+
+    # ring_rst_n falls in the middle of a passing frame
+    case.field(32)
+    case.symbol(32)
+    case.ring_reset(edge_ps=3)
+    case.symbol(32)
+
+    # rst_n falls in mid-tone of a field, so the next two columns come before the reset asserts
+    for tone in range(10):
+        case.training_tone(tone, first=tone == 0)
+    case.training_tone(10, (0, 1))
+    case.core_reset(edge_ps=4)
+    case.training_tone(10, (2, 3))
+    for tone in range(11, 32):
+        case.training_tone(tone, last=tone == 31)
+    case.idle(model.DRAIN_CYCLES)
+
+    # good field and data
+    case.field(32)
+    for _ in range(4):
+        case.symbol(32)
+    return case
+
+
 def backpressure():
     case = CaseBuilder("backpressure", 8, noise=2.0, drift=4.0)
     case.field(64)
@@ -589,7 +704,22 @@ CASES = {
     "backpressure": backpressure,
     "noisy": noisy,
     "ring_window": ring_window,
+    "tracked_config": tracked_config,
+    "tracked_symbols": tracked_symbols,
+    "training_rate": training_rate,
+    "long_symbol": long_symbol,
+    "reset_edge": reset_edge,
 }
+
+
+class GroupedBlock(model.Block):
+    """The block model, refusing a group of decisions that may be lost right after another such group, since the
+    bench could not tell where one ends."""
+
+    def core_reset(self):
+        start = len(self.decisions) - self.at_risk
+        assert not (self.at_risk and start > 0 and self.decisions[start - 1][0] == 1), "adjacent groups that may be lost"
+        super().core_reset()
 
 
 # Files
@@ -641,7 +771,7 @@ def main():
 
         # run the model and write the files
         print(f"{name}: running the model on {len(case.events)} events", flush=True)
-        block = model.Block()
+        block = GroupedBlock()
         block.run(case.events)
         write_case(Path(arguments.out) / name, case, block)
         errors, streams = stream_errors(case, block)

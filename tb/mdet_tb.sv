@@ -25,6 +25,9 @@ module mdet_tb;
   localparam int CANDIDATE_LIMIT = 64;
   localparam real RING_HALF_NS = 5.0;
   localparam real RING_PHASE_NS = 3.217;
+  localparam real EDGE_TOLERANCE_NS = 0.005;
+  localparam int TONES = 1024;
+  localparam int OTHER_NODE = 9;
 
   localparam logic [7:0] REG_CONFIG = 8'd0;
   localparam logic [7:0] REG_TONES = 8'd1;
@@ -126,6 +129,7 @@ module mdet_tb;
 
   // Run state
   real period_ns = 0.8928;
+  real low_ns = 0.4464;
   longint cycle = 0;
   longint hold_until = 0;
   int errors = 0;
@@ -165,11 +169,58 @@ module mdet_tb;
   int decision_number = 0;
   logic [80:0] phase_decisions [$];
 
+  // Reset window state
+  int window_beats = 0;
+  int window_beats_total = 0;
+  int last_window_beats = 0;
+  bit reset_goes_on = 1'b0;
+  bit last_reset_goes_on = 1'b0;
+  int core_reset_count = 0;
+  longint last_accept_cycle = 0;
+  bit window_stall = 1'b0;
+
+  // Pacing state
+  longint gap_events = 0;
+  bit field_open = 1'b0;
+  longint field_first_cycle = 0;
+  longint field_tone_cycle = 0;
+  longint field_beat_cycle = 0;
+  longint field_gaps = 0;
+  int field_tones = 0;
+  int field_misses = 0;
+  longint field_gap_max = 0;
+  longint field_held = 0;
+  bit field_waiting = 1'b0;
+  longint field_end_cycle = 0;
+  longint field_end_gaps = 0;
+  int field_end_tones = 0;
+  int fields_checked = 0;
+  longint full_field_span = -1;
+  int field_sizes [$];
+  longint field_waits [$];
+  bit symbol_open = 1'b0;
+  longint symbol_first_cycle = 0;
+  longint symbol_beat_cycle = 0;
+  longint symbol_gaps = 0;
+  int symbol_tones = 0;
+  int symbol_misses = 0;
+  longint symbol_gap_max = 0;
+  longint symbol_lead = -1;
+  longint symbol_miss_cycle = -1;
+  int symbol_miss_tone = -1;
+  int symbol_number = 0;
+  bit symbols_full = 1'b0;
+  bit previous_symbol_full = 1'b0;
+  longint previous_symbol_cycle = 0;
+  longint previous_symbol_gaps = 0;
+  int symbols_checked = 0;
+
   // Ring state
   logic [63:0] ring_items [$];
   longint ring_items_pushed = 0;
   longint ring_items_done = 0;
   bit foreign_enable = 1'b0;
+  int ring_position = -1;
   logic [31:0] ring_read_values [$];
   longint foreign_frames = 0;
   longint ring_bytes_checked = 0;
@@ -206,7 +257,6 @@ module mdet_tb;
   // Clocks
   initial begin : core_clock
     real high_ns;
-    real low_ns;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8928;
     high_ns = $floor(period_ns * 500.0) / 1000.0;
     low_ns = period_ns - high_ns;
@@ -230,6 +280,56 @@ module mdet_tb;
     forever begin
       @(negedge clk);
       dec_ready = (cycle >= hold_until);
+    end
+  end
+
+  // Follow both reset synchronizers
+  logic [1:0] core_released;
+  logic [1:0] ring_released;
+  wire core_in_reset = (test_mode === 1'b1) ? (rst_n !== 1'b1) : !core_released[1];
+  wire ring_in_reset = (test_mode === 1'b1) ? (ring_rst_n !== 1'b1) : !ring_released[1];
+
+  initial begin : synchronizers
+    core_released = 2'b11;
+    ring_released = 2'b11;
+  end
+
+  // Check that outputs change only just after their clock edge
+  realtime clk_rise;
+  realtime ring_clk_rise;
+  int edge_errors = 0;
+
+  initial begin : core_edges
+    clk_rise = -1.0;
+    forever begin
+      @(posedge clk);
+      clk_rise = $realtime;
+    end
+  end
+
+  initial begin : ring_edges
+    ring_clk_rise = -1.0;
+    forever begin
+      @(posedge ring_clk);
+      ring_clk_rise = $realtime;
+    end
+  end
+
+  initial forever begin : core_output_changes
+    @(tone_ready or dec_valid or dec_data or dec_last);
+    if (test_mode === 1'b0 && clk_rise >= 0.0 && $realtime - clk_rise > EDGE_TOLERANCE_NS) begin
+      edge_errors++;
+      report_error($sformatf("core output changed at %0.3f ns, %0.3f ns after the last rising edge of clk (tone_ready %0d dec_valid %0d rst_n %0d)",
+                             $realtime, $realtime - clk_rise, tone_ready, dec_valid, rst_n));
+    end
+  end
+
+  initial forever begin : ring_output_changes
+    @(ring_out or ring_out_frame);
+    if (test_mode === 1'b0 && ring_clk_rise >= 0.0 && $realtime - ring_clk_rise > EDGE_TOLERANCE_NS) begin
+      edge_errors++;
+      report_error($sformatf("ring output changed at %0.3f ns, %0.3f ns after the last rising edge of ring_clk (ring_rst_n %0d)",
+                             $realtime, $realtime - ring_clk_rise, ring_rst_n));
     end
   end
 
@@ -310,18 +410,23 @@ module mdet_tb;
   initial forever begin : core_monitor
     logic accepted;
     logic handed;
+    logic in_reset;
     logic [80:0] decision;
     int latency;
+    string window_note;
     @(posedge clk);
     cycle = cycle + 1;
+    in_reset = core_in_reset;
+    core_released = {core_released[0], rst_n === 1'b1};
     accepted = (tone_valid === 1'b1) && (tone_ready === 1'b1);
     handed = (dec_valid === 1'b1) && (dec_ready === 1'b1);
     decision = {dec_last, dec_data};
 
-    // Check reset behaviour
-    if (rst_n === 1'b0) begin
-      if (core_armed && tone_ready !== 1'b0) report_error("tone_ready high while rst_n is low");
-      if (core_armed && core_reset_seen && dec_valid !== 1'b0) report_error("dec_valid high while rst_n is low");
+    // Check the cycles after the asserting edge, where the direct reset of test_mode may leave dec_valid for one cycle
+    if (in_reset) begin
+      if (core_armed && tone_ready !== 1'b0) report_error("tone_ready high while the core is in reset");
+      if (core_armed && (test_mode !== 1'b1 || core_reset_seen) && dec_valid !== 1'b0)
+        report_error("dec_valid high while the core is in reset");
     end else if (core_armed) begin
       if ($isunknown(tone_ready) || $isunknown(dec_valid)) report_error("tone_ready or dec_valid unknown after reset");
       if (stall_pending && (dec_valid !== 1'b1 || decision !== stall_decision))
@@ -329,8 +434,16 @@ module mdet_tb;
                                decision_text(stall_decision), decision_text(decision)));
     end
 
+    // Count beats taken after rst_n fell and before the reset asserted
+    if (!in_reset && rst_n === 1'b0 && dec_valid === 1'b1 && dec_ready !== 1'b1) window_stall = 1'b1;
+    if (accepted && !in_reset && rst_n === 1'b0) begin
+      window_beats++;
+      window_beats_total++;
+    end
+
     // Track admissions
-    if (accepted && rst_n === 1'b1) begin
+    if (accepted) last_accept_cycle = cycle;
+    if (accepted && !in_reset) begin
       if (!tone_train) begin
         if (exact) begin
           if (accepted_since_reset - handed_since_reset >= CREDITS)
@@ -342,6 +455,7 @@ module mdet_tb;
         accepted_since_reset++;
         last_tone_start = cycle;
         tone_start_valid = 1'b1;
+        track_data_beat();
       end else begin
         training_column = tone_first ? 0 : (training_column + 1) % 4;
         if (training_column == 0) begin
@@ -350,6 +464,7 @@ module mdet_tb;
           last_tone_start = cycle;
           tone_start_valid = 1'b1;
         end
+        track_training_beat();
       end
     end
 
@@ -358,7 +473,7 @@ module mdet_tb;
       presented = 1'b1;
       rise_cycle = cycle;
     end
-    if (dec_valid === 1'b1 && dec_ready !== 1'b1 && rst_n === 1'b1) stalls_since_reset++;
+    if (dec_valid === 1'b1 && dec_ready !== 1'b1 && !in_reset) stalls_since_reset++;
     if (handed) begin
       handed_total++;
       handed_since_reset++;
@@ -382,13 +497,26 @@ module mdet_tb;
       else phase_decisions.push_back(decision);
       presented = 1'b0;
     end
-    stall_pending = (rst_n === 1'b1) && (dec_valid === 1'b1) && (dec_ready !== 1'b1);
+    stall_pending = !in_reset && (dec_valid === 1'b1) && (dec_ready !== 1'b1);
     stall_decision = decision;
 
     // Clear the bookkeeping of a core reset
-    if (rst_n === 1'b0) begin
+    if (in_reset) begin
+      if (!core_reset_seen && core_armed) begin
+        core_reset_count++;
+        last_window_beats = window_beats;
+        last_reset_goes_on = reset_goes_on;
+        window_note = "";
+        if (window_stall) window_note = ", with a decision waiting at the port";
+        if (case_active || window_beats > 0)
+          $display("mdet_tb: core reset asserted at cycle %0d, %0d beats taken after rst_n fell, the last in cycle %0d%s", cycle - 1,
+                   window_beats, last_accept_cycle, window_note);
+      end
       core_reset_seen = core_armed;
       core_armed = 1'b1;
+      window_beats = 0;
+      window_stall = 1'b0;
+      reset_goes_on = 1'b0;
       accepted_since_reset = 0;
       handed_since_reset = 0;
       stalls_since_reset = 0;
@@ -397,23 +525,159 @@ module mdet_tb;
       previous_handed_valid = 1'b0;
       tone_start_valid = 1'b0;
       stall_pending = 1'b0;
+      field_open = 1'b0;
+      field_waiting = 1'b0;
+      symbol_open = 1'b0;
+      previous_symbol_full = 1'b0;
     end else begin
       core_reset_seen = 1'b0;
     end
   end
 
+  // Measure the slots of a training field
+  task automatic track_training_beat();
+    longint span;
+    longint expected_span;
+    longint gap;
+    symbol_open = 1'b0;
+    previous_symbol_full = 1'b0;
+    field_waiting = 1'b0;
+    if (tone_first) begin
+      field_open = 1'b1;
+      field_first_cycle = cycle;
+      field_gaps = gap_events;
+      field_tones = 0;
+      field_misses = 0;
+      field_gap_max = 0;
+      field_held = 0;
+    end
+    if (!field_open) return;
+
+    // A first beat held for tracker updates goes on in the cycle before column 1
+    if (training_column == 1 && field_tones == 1 && cycle - field_beat_cycle > 1) begin
+      field_held = cycle - field_beat_cycle - 1;
+      $display("mdet_tb: first beat of the field held for %0d cycles while tracker updates finished", field_held);
+      field_first_cycle = cycle - 1;
+      field_tone_cycle = cycle - 1;
+      field_beat_cycle = cycle - 1;
+    end
+    if (training_column == 0) begin
+      if (field_tones > 0) begin
+        gap = cycle - field_tone_cycle;
+        if (gap != SLOT_CYCLES) field_misses++;
+        if (gap > field_gap_max) field_gap_max = gap;
+      end
+      field_tone_cycle = cycle;
+      field_tones++;
+    end else if (cycle - field_beat_cycle != 1) begin
+      field_misses++;
+    end
+    field_beat_cycle = cycle;
+    if (!tone_last) return;
+
+    // Close the field and check its pace
+    field_open = 1'b0;
+    span = cycle - field_first_cycle;
+    expected_span = SLOT_CYCLES * longint'(field_tones) - SLOT_CYCLES + 3;
+    if (training_column == 3 && field_tones >= 16)
+      $display("mdet_tb: training field of %0d tones taken in %0d cycles from its first to its last beat (12 x %0d + 3 = %0d), %0d beats off their slot, longest tone gap %0d",
+               field_tones, span, field_tones - 1, expected_span, field_misses, field_gap_max);
+    if (training_column == 3 && latency_checked && gap_events == field_gaps) begin
+      fields_checked++;
+      if (span != expected_span || field_misses != 0)
+        report_error($sformatf("training field of %0d tones took %0d cycles from its first to its last beat, expected %0d (%0d beats off their slot)",
+                               field_tones, span, expected_span, field_misses));
+    end
+    if (training_column == 3 && field_tones == TONES) full_field_span = span;
+    field_waiting = (training_column == 3);
+    field_end_cycle = cycle;
+    field_end_gaps = gap_events;
+    field_end_tones = field_tones;
+    symbols_full = 1'b1;
+    symbol_number = 0;
+  endtask
+
+  // Measure the slots of a data symbol
+  task automatic track_data_beat();
+    longint gap;
+    longint span;
+    bit full;
+    field_open = 1'b0;
+
+    // Time the first data tone after a field
+    if (field_waiting) begin
+      field_waiting = 1'b0;
+      if (gap_events == field_end_gaps) begin
+        $display("mdet_tb: first data tone taken %0d cycles after the last beat of the %0d-tone field", cycle - field_end_cycle,
+                 field_end_tones);
+        field_sizes.push_back(field_end_tones);
+        field_waits.push_back(cycle - field_end_cycle);
+      end
+    end
+
+    if (tone_first) begin
+      symbol_open = 1'b1;
+      symbol_first_cycle = cycle;
+      symbol_gaps = gap_events;
+      symbol_tones = 0;
+      symbol_misses = 0;
+      symbol_gap_max = 0;
+      symbol_miss_cycle = -1;
+      symbol_miss_tone = -1;
+      symbol_lead = (previous_symbol_full && previous_symbol_gaps == gap_events) ? cycle - previous_symbol_cycle : -1;
+    end else if (symbol_open) begin
+      gap = cycle - symbol_beat_cycle;
+      if (gap != SLOT_CYCLES && symbol_misses == 0) begin
+        symbol_miss_cycle = cycle;
+        symbol_miss_tone = symbol_tones;
+      end
+      if (gap != SLOT_CYCLES) symbol_misses++;
+      if (gap > symbol_gap_max) symbol_gap_max = gap;
+    end
+    if (!symbol_open) return;
+    symbol_beat_cycle = cycle;
+    symbol_tones++;
+    if (!tone_last) return;
+
+    // Close the symbol; with full-length symbols no ordering wait may hold
+    symbol_open = 1'b0;
+    span = cycle - symbol_first_cycle;
+    full = (symbol_tones >= TONES) && (gap_events == symbol_gaps);
+    if (symbol_tones >= TONES && symbol_misses > 0)
+      $display("mdet_tb: data symbol %0d: first beat off its slot at tone %0d in cycle %0d", symbol_number, symbol_miss_tone,
+               symbol_miss_cycle);
+    if (symbol_tones >= TONES)
+      $display("mdet_tb: data symbol %0d after the field: %0d tones taken in %0d cycles from first to last beat (%0.2f a tone), longest gap %0d, %0d beats off their slot, first beat %0d cycles after the previous symbol's last",
+               symbol_number, symbol_tones, span, real'(span) / real'(symbol_tones - 1), symbol_gap_max, symbol_misses, symbol_lead);
+    if (latency_checked && full && symbols_full) begin
+      symbols_checked++;
+      if (symbol_misses != 0 || (symbol_lead >= 0 && symbol_lead != SLOT_CYCLES))
+        report_error($sformatf("data symbol %0d of %0d tones: %0d beats off their 12-cycle slot (longest gap %0d, first at tone %0d in cycle %0d), first beat %0d cycles after the previous symbol",
+                               symbol_number, symbol_tones, symbol_misses, symbol_gap_max, symbol_miss_tone, symbol_miss_cycle,
+                               symbol_lead));
+    end
+    symbols_full = symbols_full && (symbol_tones >= TONES);
+    previous_symbol_full = (symbol_tones >= TONES);
+    previous_symbol_cycle = cycle;
+    previous_symbol_gaps = gap_events;
+    symbol_number++;
+  endtask
+
   // Protocol assertions
-  assert property (@(posedge clk) disable iff (!rst_n || !core_armed)
+  assert property (@(posedge clk) disable iff (core_in_reset || !core_armed)
                    (dec_valid && !dec_ready) |=> (dec_valid && $stable(dec_data) && $stable(dec_last)))
     else $error("decision not held while dec_ready was low");
 
-  assert property (@(posedge clk) disable iff (!rst_n || !core_armed) !$isunknown({tone_ready, dec_valid}))
+  assert property (@(posedge clk) disable iff (core_in_reset || !core_armed) !$isunknown({tone_ready, dec_valid}))
     else $error("tone_ready or dec_valid unknown");
 
-  assert property (@(posedge clk) disable iff (!core_armed) !rst_n |-> !tone_ready)
+  assert property (@(posedge clk) disable iff (!core_armed) core_in_reset |-> !tone_ready)
     else $error("tone_ready high during core reset");
 
-  assert property (@(posedge ring_clk) disable iff (!ring_rst_n || !ring_armed) !$isunknown({ring_out, ring_out_frame}))
+  assert property (@(posedge clk) disable iff (!core_armed || test_mode) core_in_reset |-> !dec_valid)
+    else $error("dec_valid high during core reset");
+
+  assert property (@(posedge ring_clk) disable iff (ring_in_reset || !ring_armed) !$isunknown({ring_out, ring_out_frame}))
     else $error("ring output unknown");
 
   // Ring driver
@@ -444,11 +708,13 @@ module mdet_tb;
           if (quiet > 0) quiet--;
           driven = 1'b1;
         end else if (item[63:60] == ITEM_FRAME) begin
+          ring_position = position;
           ring_in = item[8 * position +: 8];
           ring_in_frame = (position == 0);
           position++;
           if (position == int'(item[59:56])) begin
             active = 1'b0;
+            ring_position = -1;
             ring_items_done++;
           end
           driven = 1'b1;
@@ -542,7 +808,7 @@ module mdet_tb;
 
   // Ring port monitor
   initial begin : ring_monitor
-    bit previous_reset;
+    logic in_reset;
     bit previous_valid;
     bit previous_replace;
     logic [7:0] previous_byte;
@@ -551,7 +817,6 @@ module mdet_tb;
     int previous_position;
     logic [7:0] header;
     logic [31:0] value;
-    previous_reset = 1'b0;
     previous_valid = 1'b0;
     previous_replace = 1'b0;
     previous_byte = '0;
@@ -562,14 +827,15 @@ module mdet_tb;
     value = '0;
     forever begin
       @(posedge ring_clk);
+      in_reset = ring_in_reset;
+      ring_released = {ring_released[0], ring_rst_n === 1'b1};
 
-      // Check the byte taken at the previous edge
-      if (ring_armed && previous_reset) begin
-        if (ring_out !== 8'h00 || ring_out_frame !== 1'b0)
-          report_error($sformatf("ring output %02x frame %0d while ring_rst_n is low", ring_out, ring_out_frame));
-      end else if (ring_armed && previous_valid && ring_rst_n === 1'b0 && ring_out === 8'h00 && ring_out_frame === 1'b0) begin
-        // An asynchronous reset may clear the byte before this edge
+      // Check the byte taken at the previous edge; the direct reset of test_mode may clear it or leave it
+      if (ring_armed && in_reset && test_mode === 1'b1 && previous_valid && ring_out === 8'h00 && ring_out_frame === 1'b0) begin
         ring_bytes_checked++;
+      end else if (ring_armed && in_reset && !(test_mode === 1'b1 && previous_valid)) begin
+        if (ring_out !== 8'h00 || ring_out_frame !== 1'b0)
+          report_error($sformatf("ring output %02x frame %0d while the ring node is in reset", ring_out, ring_out_frame));
       end else if (ring_armed && previous_valid) begin
         ring_bytes_checked++;
         if (ring_out_frame !== previous_frame)
@@ -583,13 +849,11 @@ module mdet_tb;
       end
 
       // Take the byte of this edge
-      if (ring_rst_n === 1'b0) begin
+      if (in_reset) begin
         ring_armed = 1'b1;
-        previous_reset = 1'b1;
         previous_valid = 1'b0;
         position = 6;
       end else begin
-        previous_reset = 1'b0;
         previous_valid = ring_armed;
         if (ring_in_frame) begin
           position = 0;
@@ -644,6 +908,36 @@ module mdet_tb;
     tone_valid = 1'b0;
   endtask
 
+  // Pull rst_n low and release it a few ps before a rising edge of clk, after some cycles of traffic
+  task automatic core_reset_edge(input int edge_ps, input int delay);
+    wait_cycles(longint'(delay));
+    @(negedge clk);
+    #(low_ns - edge_ps / 1000.0);
+    rst_n = 1'b0;
+    $display("mdet_tb: rst_n fell at %0.3f ns, %0d ps before a rising edge of clk, in cycle %0d, the last beat taken in cycle %0d, dec_valid %0d dec_ready %0d",
+             $realtime, edge_ps, cycle, last_accept_cycle, dec_valid, dec_ready);
+    wait_cycles(CORE_RESET_CYCLES);
+    @(negedge clk);
+    #(low_ns - edge_ps / 1000.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Pull ring_rst_n low and release it a few ps before a rising edge of ring_clk, in the middle of a passing frame
+  task automatic ring_reset_edge(input int edge_ps);
+    ring_push(frame_item(1'b1, 4'(OTHER_NODE), 8'h21, next_random(), 6));
+    while (ring_items_done < ring_items_pushed - 1 || ring_position < 3) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(RING_HALF_NS - edge_ps / 1000.0);
+    ring_rst_n = 1'b0;
+    $display("mdet_tb: ring_rst_n fell at %0.3f ns, %0d ps before a rising edge of ring_clk, in byte 4 of a passing frame", $realtime,
+             edge_ps);
+    repeat (RING_RESET_CYCLES) @(posedge ring_clk);
+    @(negedge ring_clk);
+    #(RING_HALF_NS - edge_ps / 1000.0);
+    ring_rst_n = 1'b1;
+    repeat (RING_QUIET_CYCLES) @(posedge ring_clk);
+  endtask
+
   // Read the case files
   task automatic load_case();
     string folder;
@@ -693,6 +987,8 @@ module mdet_tb;
   task automatic run_events();
     logic [103:0] event_word;
     int waited;
+    int edge_ps;
+    int delay;
     bit previous_data;
     bit previous_training;
     bit previous_first;
@@ -705,6 +1001,7 @@ module mdet_tb;
     column = 0;
     for (int e = 0; e < stimulus_count; e++) begin
       event_word = stimulus[e];
+      if (event_word[103:100] != EVENT_BEAT) gap_events++;
       case (event_word[103:100])
         EVENT_BEAT: begin
           offer_beat(event_word[98:0], BEAT_WAIT_LIMIT, waited);
@@ -744,19 +1041,37 @@ module mdet_tb;
           previous_training = 1'b0;
         end
         EVENT_CORE_RESET: begin
-          $display("mdet_tb: core reset at cycle %0d", cycle);
-          core_reset_pulse();
-          wait_cycles(SETTLE_CYCLES);
+          edge_ps = int'(event_word[7:0]);
+          delay = int'(event_word[15:8]);
+          if (edge_ps != 0) begin
+            // Go on with the beats, which may be taken until the reset asserts and are then lost
+            $display("mdet_tb: core reset in mid-traffic at cycle %0d, rst_n falls %0d cycles later", cycle, delay);
+            reset_goes_on = 1'b1;
+            fork
+              core_reset_edge(edge_ps, delay);
+            join_none
+          end else begin
+            $display("mdet_tb: core reset at cycle %0d", cycle);
+            reset_goes_on = 1'b0;
+            core_reset_pulse();
+            wait_cycles(SETTLE_CYCLES);
+          end
           previous_data = 1'b0;
           previous_training = 1'b0;
         end
         EVENT_RING_RESET: begin
           $display("mdet_tb: ring reset at cycle %0d", cycle);
           stop_beats();
-          ring_quiesce();
+          if (event_word[39:32] == 0) ring_quiesce();
           ticket = cycle;
           expected_config = CONFIG_RESET;
-          if (event_word[31:0] != 0) begin
+          if (event_word[39:32] != 0) begin
+            // Keep the foreign frames going through the reset
+            ring_reset_edge(int'(event_word[39:32]));
+            ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after ring reset");
+            foreign_enable = 1'b1;
+            wait_cycles(SETTLE_CYCLES - (cycle - ticket));
+          end else if (event_word[31:0] != 0) begin
             // Go on with the beats while the ring is still in reset
             ring_push(reset_item(RING_RESET_CYCLES));
             while (ring_rst_n !== 1'b0) @(posedge clk);
@@ -796,9 +1111,17 @@ module mdet_tb;
   task automatic check_registers();
     logic [31:0] data;
     logic [31:0] values [8];
+    logic [31:0] wanted [8];
     bit settled;
     string names [8];
     names = '{"CONFIG", "TONES", "SYMBOLS", "FIELDS", "UPDATES", "ERRORS", "STALLS", "ID"};
+
+    // Take off the beats that the model counts as errors after the last reset but the block took before it asserted
+    for (int r = 1; r <= 5; r++) wanted[r] = counters[r - 1];
+    if (last_reset_goes_on && last_window_beats > 0) begin
+      wanted[5] = counters[4] - 32'(last_window_beats);
+      $display("mdet_tb: ERRORS expected %0d, as %0d beats were taken before the last reset asserted", wanted[5], last_window_beats);
+    end
 
     // Read the counters until they settle
     settled = 1'b0;
@@ -810,12 +1133,12 @@ module mdet_tb;
       settled = 1'b1;
       for (int r = 1; r <= 5; r++) begin
         ring_read(8'(r), values[r]);
-        if (values[r] !== counters[r - 1]) settled = 1'b0;
+        if (values[r] !== wanted[r]) settled = 1'b0;
       end
     end
     for (int r = 1; r <= 5; r++)
-      if (values[r] !== counters[r - 1])
-        report_error($sformatf("%s reads %0d, expected %0d", names[r], values[r], counters[r - 1]));
+      if (values[r] !== wanted[r])
+        report_error($sformatf("%s reads %0d, expected %0d", names[r], values[r], wanted[r]));
     if (values[1] !== 32'(handed_since_reset))
       report_error($sformatf("TONES reads %0d, but %0d decisions were handed over", values[1], handed_since_reset));
     $display("mdet_tb: counters TONES %0d SYMBOLS %0d FIELDS %0d UPDATES %0d ERRORS %0d",
@@ -882,8 +1205,10 @@ module mdet_tb;
     end
     $display("mdet_tb: first beat taken in cycle %0d after rst_n rose", waited + 1);
 
-    // Take the beat at once when the synchronizer is bypassed
+    // Take the beat at once when the synchronizer is bypassed, otherwise in the cycle after the releasing edge
     if (direct && waited != 0) report_error($sformatf("first beat after a core reset in test_mode waited %0d cycles", waited));
+    if (!direct && waited != 2)
+      report_error($sformatf("first beat after a core reset taken in cycle %0d after rst_n rose, expected 3", waited + 1));
 
     // Send columns 1 to 3 and one data tone
     for (int c = 1; c < 4; c++) begin
@@ -892,6 +1217,7 @@ module mdet_tb;
       offer_beat({1'b1, 1'b0, c == 3, column_data}, BEAT_WAIT_LIMIT, waited);
     end
     stop_beats();
+    gap_events++;
     wait_cycles(SETTLE_CYCLES);
     offer_beat({1'b0, 1'b1, 1'b1, 96'h0}, BEAT_WAIT_LIMIT, waited);
     stop_beats();
@@ -936,6 +1262,47 @@ module mdet_tb;
     ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG after the last ring reset");
     @(negedge ring_clk);
     test_mode = 1'b0;
+  endtask
+
+  // Check that the runs built for it measured what they must
+  task automatic check_pacing();
+    int shortest;
+    int longest;
+    int symbols_wanted;
+    $display("mdet_tb: %0d training fields and %0d full data symbols checked at one tone per 12-cycle slot", fields_checked,
+             symbols_checked);
+    symbols_wanted = 0;
+    if (workload) symbols_wanted = 4;
+    if (test_name == "tracked_symbols") symbols_wanted = 8;
+    if (test_name == "tracked_config") symbols_wanted = 5;
+    if (test_name == "long_symbol" || test_name == "training_rate") symbols_wanted = 2;
+    if (symbols_checked < symbols_wanted)
+      report_error($sformatf("%0d full data symbols checked for their slots, expected at least %0d", symbols_checked, symbols_wanted));
+    if (test_name == "reset_edge" && window_beats_total == 0) report_error("no beat was taken between rst_n falling and the reset asserting");
+
+    // The field is stored at the pace it is taken, so its length may not lengthen the wait of the first data tone by
+    // more than the phase of a slot
+    if (test_name != "training_rate") return;
+    if (fields_checked < 2 || field_waits.size() < 2) begin
+      report_error($sformatf("%0d fields checked and %0d first data tones timed, expected 2", fields_checked, field_waits.size()));
+      return;
+    end
+    shortest = 0;
+    longest = 0;
+    foreach (field_sizes[i]) begin
+      if (field_sizes[i] < field_sizes[shortest]) shortest = i;
+      if (field_sizes[i] > field_sizes[longest]) longest = i;
+    end
+    $display("FIGURE training_field_cycles %0d", full_field_span);
+    $display("FIGURE first_data_wait_cycles %0d", field_waits[longest]);
+    $display("mdet_tb: first data tone %0d cycles after a %0d-tone field, %0d cycles after a %0d-tone field", field_waits[longest],
+             field_sizes[longest], field_waits[shortest], field_sizes[shortest]);
+    if (field_sizes[longest] != TONES) report_error($sformatf("longest field timed has %0d tones", field_sizes[longest]));
+    $display("mdet_tb: bound for the first data tone after the %0d-tone field: %0d cycles", field_sizes[longest],
+             field_waits[shortest] + SLOT_CYCLES - 1);
+    if (field_waits[longest] > field_waits[shortest] + SLOT_CYCLES - 1)
+      report_error($sformatf("first data tone waited %0d cycles after a %0d-tone field but %0d after a %0d-tone field",
+                             field_waits[longest], field_sizes[longest], field_waits[shortest], field_sizes[shortest]));
   endtask
 
   // Run one case
@@ -1005,6 +1372,11 @@ module mdet_tb;
         report_error($sformatf("mean decision interval %0.2f cycles", interval));
       if (latency_count == 0) report_error("no latency measured in the workload");
     end
+    if (core_reset_count > 1)
+      $display("mdet_tb: %0d core resets, %0d beats taken between rst_n falling and the reset asserting", core_reset_count - 1,
+               window_beats_total);
+    $display("mdet_tb: %0d output changes away from a clock edge", edge_errors);
+    check_pacing();
     $display("FIGURE cycles %0d", cycle);
     $display("mdet_tb: %0d protocol, %0d decision and %0d latency errors", kind_errors[KIND_OTHER],
              kind_errors[KIND_DECISION], kind_errors[KIND_LATENCY]);
