@@ -8,17 +8,28 @@ module mdet_reset_sync (
 );
 
     reg [1:0] released;
+    wire      functional;
+    wire      pin_reset = !rst_n;
+    wire      held_reset = !released[1];
 
-    // Assert at once and release on the second clock edge
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            released <= 2'b00;
-        end else begin
-            released <= {released[0], 1'b1};
-        end
+    // Sample the pin like any foreign signal, so that the reset asserts and releases on a clock edge
+    always @(posedge clk) begin
+        released <= {released[0], rst_n};
     end
 
-    // Bypass the flops in test mode so the pin controls the reset
-    assign reset = test_mode ? !rst_n : !released[1];
+    // Bypass the flops in test mode with kit cells, since synthesis may add a redundant term that
+    // lets the raw pin past the flops in functional mode
+    INVx1_ASAP7_75t_L u_mode (
+        .A (test_mode),
+        .Y (functional)
+    );
+
+    AO22x1_ASAP7_75t_L u_select (
+        .A1 (test_mode),
+        .A2 (pin_reset),
+        .B1 (functional),
+        .B2 (held_reset),
+        .Y  (reset)
+    );
 
 endmodule
