@@ -154,17 +154,20 @@ module mdet_tracker (
   end
 
   // Landing buffers, reserved in order when a rebuild is requested
+  // Four keep a rebuild going every 48 cycles: each buffer is held from the request through the
+  // reverse replay and the wait for the tone's decisions until the LMS step starts.
   localparam [1:0] LANDING_FREE = 2'd0;
   localparam [1:0] LANDING_WAIT = 2'd1;
   localparam [1:0] LANDING_FULL = 2'd2;
+  localparam       LANDINGS = 4;
 
-  reg  [1:0]   landing_state [0:1];
-  reg  [383:0] landing [0:1];
-  reg  [9:0]   landing_index [0:1];
-  reg  [7:0]   landing_address [0:1];
-  reg          reserve;
-  reg          land;
-  reg          leave;
+  reg  [1:0]   landing_state [0:LANDINGS-1];
+  reg  [383:0] landing [0:LANDINGS-1];
+  reg  [9:0]   landing_index [0:LANDINGS-1];
+  reg  [7:0]   landing_address [0:LANDINGS-1];
+  reg  [1:0]   reserve;
+  reg  [1:0]   land;
+  reg  [1:0]   leave;
   reg          operands_requested;
   wire [383:0] rebuilt_rows;
   wire         start;
@@ -181,26 +184,39 @@ module mdet_tracker (
 
   always @(posedge clk) begin
     if (reset) begin
-      reserve <= 1'b0;
-      land <= 1'b0;
-      leave <= 1'b0;
-      landing_state[0] <= LANDING_FREE;
-      landing_state[1] <= LANDING_FREE;
+      reserve <= 2'd0;
+      land <= 2'd0;
+      leave <= 2'd0;
     end else begin
       if (rebuild_taken) begin
-        reserve <= !reserve;
-        landing_state[reserve] <= LANDING_WAIT;
+        reserve <= reserve + 2'd1;
       end
       if (rebuilt_valid) begin
-        land <= !land;
-        landing_state[land] <= LANDING_FULL;
+        land <= land + 2'd1;
       end
       if (start) begin
-        leave <= !leave;
-        landing_state[leave] <= LANDING_FREE;
+        leave <= leave + 2'd1;
       end
     end
   end
+
+  generate
+    for (p = 0; p < LANDINGS; p = p + 1) begin : g_landing
+      localparam [1:0] NUMBER = p;
+
+      always @(posedge clk) begin
+        if (reset) begin
+          landing_state[p] <= LANDING_FREE;
+        end else if (rebuild_taken && reserve == NUMBER) begin
+          landing_state[p] <= LANDING_WAIT;
+        end else if (rebuilt_valid && land == NUMBER) begin
+          landing_state[p] <= LANDING_FULL;
+        end else if (start && leave == NUMBER) begin
+          landing_state[p] <= LANDING_FREE;
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (rebuild_taken) begin
@@ -296,12 +312,10 @@ module mdet_tracker (
   end
 
   // Oldest update in flight: sent, in the LMS step, landing, stored word, next entry, admitted
-  wire other = !leave;
-
+  // Buffers are reserved and freed in order, so the oldest landing buffer is busy whenever any is.
   wire [9:0] oldest_index = (sent_count != 3'd0) ? sent_index[sent_head] :
                               lms_holding ? lms_update_index :
                               leaving_busy ? landing_index[leave] :
-                              (landing_state[other] != LANDING_FREE) ? landing_index[other] :
                               (word_state != WORD_EMPTY) ? word_index :
                               next_valid ? next_index : admitted_index;
 
