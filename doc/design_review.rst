@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before design work started. Each finding below was
 shown with a failing case, and the plan was changed before the RTL was written. The last column
 names the test or run that covers the fix. Where that test has not yet run or does not yet pass,
-the README and ``signoff/pending`` say so.
+the README and ``signoff/pending`` say so. A second review of the plan, after the RTL was written,
+gave DR-13 to DR-17; each was then run on the RTL as it stood, and the last column says what that
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +117,47 @@ the README and ``signoff/pending`` say so.
      - R 192 bits, record 176 bits (10 directions and a quadrant bit per angle), order 5 bits, 11
        spare.
      - ``model/error_analysis.py`` at these widths, and the word packing in the model and the RTL.
+   * - DR-13
+     - A tracker queue entry held y, the decisions and the tone index but no configuration. A
+       16-QAM symbol with refresh on, followed by a 4096-QAM symbol, would have its last tracked
+       tones updated with 4096-QAM points and the new step, and the wrong channel would stay.
+     - high
+     - Each entry keeps the tone's constellation and tracking step, and the LMS step uses them.
+       The RTL did so already.
+     - Bench run tracked_config: decisions bit-exact in the four 4096-QAM symbols after the change.
+   * - DR-14
+     - 16 lanes of three or four micro-rotations a cycle give 192 lane-cycles per slot against the
+       208 that one channel takes, and nine dependent vectoring levels take the whole 36-cycle
+       allowance, so the QR unit would fall behind over a field.
+     - high
+     - Six lanes that each take a whole operation per cycle, pipelined one micro-rotation a stage,
+       on a schedule from ``model/qr_schedule.py`` that holds several channels at once. The RTL
+       was built so.
+     - Bench run training_rate: a 1,024-tone field in 12 x 1,023 + 3 cycles, every tone in its
+       slot.
+   * - DR-15
+     - A data read of tone t waited for any update at or below t, including the updates of its own
+       symbol, so a full symbol with refresh on lost a slot every few tones.
+     - high
+     - Only updates from earlier symbols hold a data read (ordering rule 4). The RTL did so, but the
+       tracker then kept up with one update per 60 cycles against one per 48, and data tones
+       waited from the fifth full symbol on. The tracker now has four landing buffers.
+     - Bench runs tracked_symbols and tracked_config: every tone of eight and nine full symbols in
+       its slot.
+   * - DR-16
+     - The synchronizers asserted their resets at once, so a reset pin falling just before an edge
+       could drop ``tone_ready`` inside the spine's setup window, change ``dec_valid`` and
+       ``ring_out`` at the edge and cut a clock gate's enable short.
+     - high
+     - Two plain flip-flops without asynchronous clear: each reset asserts and releases on its
+       clock's edge. The RTL was changed.
+     - Bench run reset_edge and the output-edge check in every run; the old synchronizer fails
+       them.
+   * - DR-17
+     - With N = 1,024, tone 1,024 of an over-long symbol with refresh on could be queued for
+       tracking, and a 10-bit index would write its update over tone 0.
+     - medium
+     - A data tone at or above N, or before any good field, is never selected for tracking. The
+       specification and the RTL did so already.
+     - Bench run long_symbol: tone 1,024 and tones beyond a short field give zeros, UPDATES counts
+       no update for them, and later decisions are bit-exact.
