@@ -4,23 +4,30 @@ set -euo pipefail
 
 build=${1:-build/flow}
 netlist=${2:-$build/mdet_placed.v}
+scope=${EQUIVALENCE_SCOPE:-all}
+flat_netlist=$build/synth/mdet.v
 units_netlist=$build/synth/mdet_units.v
+hints=$build/synth/hints
 sources=$build/synth/rtl
 budget=${EQUIVALENCE_BUDGET:-480}
 threads=${THREADS:-4}
 fault=${EQUIVALENCE_FAULT:-}
-units="mdet_input mdet_store mdet_qr mdet_search mdet_output mdet_tracker mdet_ring mdet_rotation"
+units=${EQUIVALENCE_UNITS:-}
 started=$(date +%s)
 
 elapsed() { echo $(( $(date +%s) - started )); }
 
 # Check the inputs
-for file in "$netlist" "$units_netlist" "$sources/mdet.v"; do
+for file in "$netlist" "$flat_netlist" "$units_netlist" "$sources/mdet.v"; do
     if [ ! -f "$file" ]; then
-        echo "equivalence: $file is missing; synthesis has to keep the unit borders and write $units_netlist"
+        echo "equivalence: $file is missing"
         exit 1
     fi
 done
+case $scope in
+    layout|all) ;;
+    *) echo "equivalence: unknown scope $scope"; exit 1 ;;
+esac
 
 # Keep the inputs one folder below the real working folder, since the checker refuses links
 mkdir -p "$build/equivalence"
@@ -31,7 +38,7 @@ lib_flags=()
 for lib in $LIBERTY_FILES; do lib_flags+=(--lib "$lib"); done
 rtl_files=$(ls "$sources"/*.v)
 
-# Write the references: the top with the units as black boxes, then each unit
+# Write the references: the whole design, or the top with the kept units as black boxes and each unit
 echo "equivalence: writing the references from $sources"
 box_flags=()
 for unit in $units; do box_flags+=(--blackbox "$unit"); done
@@ -44,17 +51,26 @@ done
 grep -h '^\(Warning\|Error\)' "$work/reference.log" | sort -u || true
 
 # Copy the netlists without the scan outputs, with one gate of a unit changed in both if asked
+# With units kept the synthesized side is the hierarchical netlist, so that the units can be cut out.
 placed=$netlist
-synthesized=$units_netlist
+synthesized=$flat_netlist
+[ -z "$units" ] || synthesized=$units_netlist
 if [ -n "$fault" ]; then
-    python3 tools/change_gate.py "$units_netlist" "$work/synthesis/changed.v" "$netlist" "$work/candidate/changed.v" "$fault"
+    python3 tools/change_gate.py "$synthesized" "$work/synthesis/changed.v" "$netlist" "$work/candidate/changed.v" "$fault"
     placed=$work/candidate/changed.v
     synthesized=$work/synthesis/changed.v
 fi
 python3 tools/remove_port.py scan_out "$placed" "$work/candidate/mdet.v"
 python3 tools/remove_port.py scan_out "$synthesized" "$work/synthesis/mdet.v"
 rm -f "$work/candidate/changed.v" "$work/synthesis/changed.v"
-python3 tools/cut_units.py "$work/synthesis/mdet.v" "$work/synthesis/mdet_top.v" mdet $units
+[ -z "$units" ] || python3 tools/cut_units.py "$work/synthesis/mdet.v" "$work/synthesis/mdet_top.v" mdet $units
+
+# Give the proofs the hints that synthesis wrote beside its clock gates
+hint_list=
+if [ -d "$hints" ]; then
+    cp -r "$hints" "$work/hints"
+    hint_list="'hints'"
+fi
 
 # Let an x of the RTL take any value only where the RTL leaves a value open, such as a read past an end
 unknowns() {
@@ -71,7 +87,7 @@ prove() {
     local template=$1 job=$2 what=$3 unit=${4:-} clocks=${5:-} resets=${6:-} rule=${7:-on}
     local golden_x=free
     [ -z "$unit" ] || golden_x=$(unknowns "$unit")
-    sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" \
+    sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" -e "s|@HINTS@|$hint_list|" \
         -e "s|@UNIT@|$unit|g" -e "s|@CLOCKS@|$clocks|" -e "s|@RESETS@|$resets|" -e "s|@CONTROL_RULE@|$rule|" \
         -e "s|@GOLDEN_X@|$golden_x|" "$template" > "$work/$job.yaml"
     [ "$golden_x" = free ] || echo "equivalence: $unit leaves values open, which the netlist may fill: $(grep -h '^x [^C]' "$work/reference/$unit.findings" | tr '\n' ' ')"
@@ -88,6 +104,17 @@ prove() {
 
 # Prove the placed netlist equal to the synthesized one, register by register
 prove tools/eqcheck_layout.yaml.in layout "the placed netlist against the synthesized one"
+if [ "$scope" = layout ]; then
+    echo "equivalence: the placed netlist equals the synthesized one ($(elapsed) s); the proof against the RTL was not run"
+    exit 0
+fi
+
+# Prove the whole synthesized netlist equal to the RTL, where synthesis kept no unit borders
+if [ -z "$units" ]; then
+    prove tools/eqcheck_flat.yaml.in flat "the synthesized netlist against the RTL"
+    echo "equivalence: the placed netlist equals the RTL ($(elapsed) s)"
+    exit 0
+fi
 
 # Prove the top level equal to the RTL, with the units compared at their pins
 prove tools/eqcheck_top.yaml.in top "the top level against the RTL, units as boxes"

@@ -41,8 +41,13 @@ read_rtl -top $top -language 1800-2017 -include $out/rtl {*}$sources
 # Group the cells by module for the unit counts
 set_keep_hierarchy -all -across
 
-# Keep the units in place with their ports, so that equivalence can be proved unit by unit
-set_keep_hierarchy -in_place mdet_input mdet_store mdet_qr mdet_rotation mdet_search mdet_output mdet_tracker mdet_ring
+# Keep the listed units in place with their ports, so that equivalence can be proved unit by unit
+# Each border costs cells: with all eight kept the netlist grew by 15%.
+set units_in_place [setting SYNTH_UNITS_IN_PLACE]
+if {[llength $units_in_place]} {
+    set_keep_hierarchy -in_place {*}$units_in_place
+    puts "synth: [llength $units_in_place] units kept in place"
+}
 
 # Keep registers by name and polarity
 set_register_policy keep
@@ -66,6 +71,11 @@ if {$period_margin > 0} {
 if {$clock_gate ne ""} {
     set_clock_gating -cells $clock_gate
     puts "synth: clock gating with $clock_gate"
+    set ungated [setting SYNTH_UNGATED]
+    if {[llength $ungated]} {
+        set_clock_gating -except $ungated
+        puts "synth: no clock gates for $ungated"
+    }
 }
 
 # Keep the synchronizers as written, so that no raw reset or foreign signal passes them
@@ -73,10 +83,13 @@ set synchronizers [get_cells -hierarchical -quiet -filter "ref_name == mdet_rese
 puts "synth: [llength $synchronizers] synchronizers kept as written"
 if {[llength $synchronizers]} { set_dont_touch $synchronizers }
 
-# Keep the instantiated clock gates, even where held open
+# Keep the instantiated clock gates, even where held open, and the cells of the reset bypass
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
 puts "synth: [llength $gates] clock gates kept"
 if {[llength $gates]} { set_dont_touch $gates }
+set bypass [get_cells -hierarchical -quiet -filter "ref_name =~ *_ASAP7_75t_L && ref_name !~ ICG*"]
+puts "synth: [llength $bypass] other instantiated cells kept"
+if {[llength $bypass]} { set_dont_touch $bypass }
 
 # Build the netlist
 puts "synth: synthesizing at effort $effort"
