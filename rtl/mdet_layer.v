@@ -698,28 +698,26 @@ module mdet_layer #(
                 // Write the parent's table
                 reg [WIDTH-1:0] slot_table [0:SLOTS-1];
 
+                // Read the tables of the loader's and the frontier's second entries, by slot number
+                wire [WIDTH-1:0] loader_pick [0:SLOTS];
+                wire [WIDTH-1:0] frontier_pick [0:SLOTS];
+
+                assign loader_pick[0] = {WIDTH{1'b0}};
+                assign frontier_pick[0] = {WIDTH{1'b0}};
+
                 genvar s;
                 for (s = 0; s < SLOTS; s = s + 1) begin : slot
+                    localparam [3:0] NUMBER = s;
+
                     always @(posedge clk) begin
-                        if (valid_5 && free_slot == s) begin
+                        if (valid_5 && free_slot == NUMBER) begin
                             slot_table[s] <= table_word_5;
                         end
                     end
-                end
 
-                // Read a table by slot number
-                function [WIDTH-1:0] read_table;
-                    input [3:0] number;
-                    integer     t;
-                    begin
-                        read_table = {WIDTH{1'b0}};
-                        for (t = 0; t < SLOTS; t = t + 1) begin
-                            if (number == t[3:0]) begin
-                                read_table = slot_table[t];
-                            end
-                        end
-                    end
-                endfunction
+                    assign loader_pick[s+1] = loader_pick[s] | ({WIDTH{loader_slot[3:0] == NUMBER}} & slot_table[s]);
+                    assign frontier_pick[s+1] = frontier_pick[s] | ({WIDTH{frontier_slot[7:4] == NUMBER}} & slot_table[s]);
+                end
 
                 // Number the parents of the loading tone
                 reg [3:0] parent_count;
@@ -784,8 +782,8 @@ module mdet_layer #(
 
                 // Give the frontier the table of its next head: the loading parent's own word when it
                 // leads at the swap, else the word of the loader's or frontier's second entry
-                assign swap_table = load_first ? table_word_5 : read_table(loader_slot[3:0]);
-                assign second_table = read_table(frontier_slot[7:4]);
+                assign swap_table = load_first ? table_word_5 : loader_pick[SLOTS];
+                assign second_table = frontier_pick[SLOTS];
                 assign first_pop = 4'd0;
                 assign swap_steps = 6'd0;
             end

@@ -61,6 +61,7 @@ module mdet_tracker (
   wire [47:0] entry_decisions;
   wire [2:0]  entry_constellation;
   wire [3:0]  entry_step;
+  reg         retire;
 
   mdet_tracker_queue u_queue (
     .clk                 (clk),
@@ -92,8 +93,6 @@ module mdet_tracker (
   );
 
   // Register the write-back: it arrives late from the QR unit and the store
-  reg retire;
-
   always @(posedge clk) begin
     if (reset) begin
       retire <= 1'b0;
