@@ -23,9 +23,11 @@ SLVT_LIBS = $(sort $(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM
 CELL_LIBS = $(SYNTH_CELL_LIBS) $(SLVT_LIBS)
 MACRO_LIBS = $(foreach name,fakeram_256x128 fakeram_256x64 fakeram7_256x32,$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_PERIOD_MARGIN ?= 0
-SYNTH_CLOCK_GATE ?=
+SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
+SYNTH_UNGATED ?=
+SYNTH_UNITS_IN_PLACE ?=
 LAYOUT_COMMON := flow/common.tcl flow/config.tcl $(FUNC_SDC)
 
 export PLATFORM_DIR
@@ -37,7 +39,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place cts route final ci-flow check check-fails equivalence early signoff pins power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
 
 all: place
 
@@ -65,7 +67,7 @@ pins:
 # Synthesize
 synth: $(STAMPS)/synth
 $(STAMPS)/synth: FORCE
-	$(call stage,synth,$(RTL) $(HEADERS) $(FUNC_SDC) tools/synth.tcl,env SYNTH_RTL='$(RTL)' SYNTH_HEADERS='$(HEADERS)' SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS='$(SYNTH_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_PERIOD_MARGIN=$(SYNTH_PERIOD_MARGIN) SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' $(SYNTHESIS))
+	$(call stage,synth,$(RTL) $(HEADERS) $(FUNC_SDC) tools/synth.tcl,env SYNTH_RTL='$(RTL)' SYNTH_HEADERS='$(HEADERS)' SYNTH_OUT=$(BUILD)/synth SYNTH_SDC=$(FUNC_SDC) SYNTH_LIBS='$(SYNTH_CELL_LIBS)' SYNTH_MACRO_LIBS='$(MACRO_LIBS)' SYNTH_DONT_USE='$(DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_PERIOD_MARGIN=$(SYNTH_PERIOD_MARGIN) SYNTH_CLOCK_GATE='$(SYNTH_CLOCK_GATE)' SYNTH_UNGATED='$(SYNTH_UNGATED)' SYNTH_UNITS_IN_PLACE='$(SYNTH_UNITS_IN_PLACE)' $(SYNTHESIS))
 	@mkdir -p $(BUILD)/reports
 	@python3 flow/unit_cells.py $(NETLIST) $(BUILD)/reports/units.txt $(SYNTH_CELL_LIBS)
 
@@ -119,6 +121,21 @@ check: $(STAMPS)/6_detail_place
 	$(LAYOUT) flow/check_floorplan.tcl > $(LOGS)/check.log 2>&1 || { grep 'check:' $(LOGS)/check.log; tail -5 $(LOGS)/check.log; exit 1; }
 	@grep 'check:' $(LOGS)/check.log
 
+# Check the finished layout against the targets that the sign-off does not measure
+check-final: $(STAMPS)/10_finish
+	$(LAYOUT) flow/check_final.tcl > $(LOGS)/check_final.log 2>&1 || { grep 'check:' $(LOGS)/check_final.log; tail -5 $(LOGS)/check_final.log; exit 1; }
+	@grep 'check:' $(LOGS)/check_final.log
+
+# Show that the final check fails on a broken layout, on the broken findings
+check-final-fails: $(STAMPS)/10_finish
+	@if FLOW_CHECK_BREAK=1 $(LAYOUT) flow/check_final.tcl > $(LOGS)/check_final_fails.log 2>&1; then \
+		cat $(LOGS)/check_final_fails.log; echo "make: the final check passed a broken layout"; exit 1; \
+	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log; then \
+		grep 'check:' $(LOGS)/check_final_fails.log; echo "make: the final check failed on the broken layout, as it should"; \
+	else \
+		grep 'check:' $(LOGS)/check_final_fails.log; tail -5 $(LOGS)/check_final_fails.log; echo "make: the final check failed, but not on the broken findings"; exit 1; \
+	fi
+
 # Write the bump feed points for the drop analysis
 power-sources: $(STAMPS)/2_power_grid
 	$(LAYOUT) flow/power_sources.tcl
@@ -133,7 +150,11 @@ check-fails: $(STAMPS)/6_detail_place
 
 # Prove the placed netlist equal to the RTL
 equivalence: $(STAMPS)/6_detail_place
-	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' $(EQUIVALENCE) $(BUILD)
+	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_UNITS='$(SYNTH_UNITS_IN_PLACE)' $(EQUIVALENCE) $(BUILD)
+
+# Prove the placed netlist equal to the synthesized one alone
+equivalence-layout: $(STAMPS)/6_detail_place
+	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=layout $(EQUIVALENCE) $(BUILD)
 
 # Run the whole sign-off on the final layout, then the project's own checks
 signoff: $(STAMPS)/10_finish

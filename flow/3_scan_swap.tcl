@@ -10,11 +10,12 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 require {$scan_enable ne "NULL"} "the port scan_en has no net"
 
 # Replace each plain rising-edge flop by the scan flop of its size, under the same name
+# The reset synchronizers stay plain flops off the chains, so that shift never disturbs a reset.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size flavour]} {
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $name -> size flavour] || [string match *reset_sync.* [$inst getName]]} {
         if {[string match DFF* $name]} { lappend kept [$inst getName] }
         continue
     }

@@ -67,14 +67,17 @@ set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports {
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[15]}]
 
 # Bound the asynchronous resets
-# rst_n is held low for at least four core cycles and released through its synchronizer, so its paths, to the clear pins
-# and through the test bypass's redundant term, get two core periods.
+# Each reset pin reaches only the first stage of its synchronizer, and the test bypass that case analysis cuts. Its
+# arrival counts from its own clock's edge, so that the first stage has a setup check, and a maximum delay of two periods
+# keeps the wire short while the timing stays asynchronous.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_n]
-# The synchronizer's first stage takes the release, so the pin has no hold requirement.
+# The synchronizer's first stage takes the pin at any time, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n gets the ring ports' inside budget.
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set_max_delay 5500 -ignore_clock_latency -from [get_ports ring_rst_n]
-# The ring synchronizer's first stage takes the release, so the pin has no hold requirement.
+# The ring synchronizer's first stage takes the pin at any time, so the pin has no hold requirement.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Bound the clock domain crossings

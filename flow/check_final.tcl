@@ -1,0 +1,246 @@
+# Final layout check
+
+source [file join [file dirname [info script]] common.tcl]
+read_corner_views
+set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "10_finish"}]
+require {[file exists $layout/$stage.odb]} "$layout/$stage.odb does not exist"
+puts "check: reading $layout/$stage.odb"
+read_db $layout/$stage.odb
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set failures 0
+
+# Targets of the finished layout
+set slvt_limit 0.32
+set utilization_tolerance 0.08
+set core_skew_share 0.05
+set ring_skew_limit 300.0
+set corners {slow fast}
+
+proc micron {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# Report one finding
+proc verdict {condition message} {
+    global failures
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "check: ok      $message"
+    } else {
+        puts "check: FAILED  $message"
+        incr failures
+    }
+}
+
+# Name the fill and decap masters in both flavours
+set fillers {}
+foreach master $fill_masters { lappend fillers $master [string map {_75t_L _75t_SL} $master] }
+
+# Count the standard cells and the SLVT ones among them, taps, fill and decaps aside
+proc logic_counts {} {
+    global tap_master fillers
+    set cells 0
+    set slvt 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getName] eq $tap_master || [$master getName] in $fillers} continue
+        incr cells
+        if {[string match *_SL [$master getName]]} { incr slvt }
+    }
+    list $cells $slvt
+}
+
+# Break the design on purpose when asked, to show that the check catches it
+if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK)} {
+    lassign [logic_counts] cells slvt
+    set wanted [expr {int(0.40 * $cells)}]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {$slvt >= $wanted} break
+        set name [[$inst getMaster] getName]
+        if {![string match *_75t_L $name] || $name eq $tap_master || $name in $fillers} continue
+        set twin [[ord::get_db] findMaster [string map {_75t_L _75t_SL} $name]]
+        if {$twin eq "NULL" || ![$inst swapMaster $twin]} continue
+        incr slvt
+        incr swapped
+    }
+    puts "check: breaking the design on purpose: $swapped LVT cells swapped to SLVT, tone_valid moved east of tone_ready"
+    set box [lindex [[lindex [[$block findBTerm tone_ready] getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units + 0.48}]
+    place_pin -pin_name tone_valid -layer $pin_layer -location [list $x [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+}
+
+# Check the SLVT share
+lassign [logic_counts] cells slvt
+require {$cells > 0} "no standard cells in $stage"
+set share [expr {double($slvt) / $cells}]
+verdict {$share <= $slvt_limit} [format "SLVT %d of %d cells, %.2f%% (cap %.0f%%, plan %.0f%%)" \
+    $slvt $cells [expr {100 * $share}] [expr {100 * $slvt_limit}] [expr {100 * $slvt_cap}]]
+
+# Check the core outline
+set core [$block getCoreArea]
+set core_width [micron [$core dx]]
+set core_height [micron [$core dy]]
+set ratio [expr {$core_width / $core_height}]
+verdict {abs($ratio - $aspect) <= 0.2 * $aspect} [format "core %.1f x %.1f um, aspect %.2f (target %.1f)" $core_width $core_height $ratio $aspect]
+
+# Check the utilization, fill and decaps aside
+set cell_area 0.0
+set macro_area 0.0
+set fill_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[micron [$master getWidth]] * [micron [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getName] in $fillers} {
+        set fill_area [expr {$fill_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {$core_width * $core_height}]
+set used [expr {($cell_area + $macro_area) / $core_area}]
+verdict {abs($used - $utilization) <= $utilization_tolerance} \
+    [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2, fill %.0f um2 aside (target %.0f%%, tolerance %.0f%%)" \
+    [expr {100 * $used}] $cell_area $macro_area $core_area $fill_area [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+
+# Check the pins: south edge, signal layers, in the pin file's order
+set pins {}
+set channel [open $::env(FLOW_PINS)]
+foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && [string index $line 0] ne "#"} { lappend pins $line }
+}
+close $channel
+set placed {}
+set off_edge {}
+set wrong_layer {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend wrong_layer [$bterm getName] }
+            if {[$box yMin] != 0} { lappend off_edge [$bterm getName] }
+            lappend placed [list [$box xMin] [$bterm getName]]
+        }
+    }
+}
+require {[llength $pins] > 0 && [llength $placed] > 0} "no pins in $::env(FLOW_PINS) or in the layout"
+set order [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
+verdict {[llength $off_edge] == 0} "[llength $placed] pins on the south edge ([llength $off_edge] elsewhere)"
+verdict {[llength $wrong_layer] == 0} "signal pins on M1 to M7 ([llength $wrong_layer] elsewhere)"
+set misplaced [lsearch -all -not -exact [lmap want $pins got $order { expr {$want eq $got} }] 1]
+verdict {$order eq $pins} "pins west to east in the order of $::env(FLOW_PINS) ([llength $misplaced] out of place)"
+
+# Read the constraints with propagated clocks
+puts "check: reading $::env(FLOW_SDC)"
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set scenes [lmap scene [sta::scenes] { $scene name }]
+foreach corner $corners { require {$corner in $scenes} "no $corner corner among the scenes $scenes" }
+
+# Read the parasitics: a SPEF per corner when given, else extract the routed wires
+if {[info exists ::env(FLOW_CHECK_SPEF)] && $::env(FLOW_CHECK_SPEF) ne ""} {
+    set spefs {}
+    foreach entry $::env(FLOW_CHECK_SPEF) {
+        require {[regexp {^([^=]+)=(.+)$} $entry -> corner file]} "FLOW_CHECK_SPEF entry $entry is not CORNER=FILE"
+        require {$corner in $corners} "FLOW_CHECK_SPEF names corner $corner; the corners are $corners"
+        dict set spefs $corner $file
+    }
+    foreach corner $corners {
+        require {[dict exists $spefs $corner]} "FLOW_CHECK_SPEF has no SPEF for the $corner corner"
+        set file [dict get $spefs $corner]
+        require {[file exists $file]} "$file does not exist"
+        puts "check: reading $file for the $corner corner"
+        read_spef -corner $corner $file
+    }
+} else {
+    puts "check: extracting the routed wires"
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+}
+
+# Read a pin's rising clock arrival at a corner: midway, early and late
+# The midway arrival is the one that the port budgets and the tree's SRAM lead count from.
+proc clock_arrival {pin clock corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (-?\[\\d.\]+):(-?\[\\d.\]+)" $text -> early late]} { return "" }
+    list [expr {($early + $late) / 2.0}] $early $late
+}
+
+# Summarize a list of arrivals as minimum, mean and maximum
+proc spread {arrivals} {
+    list [tcl::mathfunc::min {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Sort the register clock pins of each clock into flip-flops and SRAMs
+set flops_of {}
+set srams_of {}
+foreach clock {clk ring_clk} {
+    set flops {}
+    set srams {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} { lappend srams $pin } else { lappend flops $pin }
+    }
+    require {[llength $flops] > 0} "no flip-flops on $clock"
+    dict set flops_of $clock $flops
+    dict set srams_of $clock $srams
+    puts "check: $clock clocks [llength $flops] flip-flops and [llength $srams] SRAMs"
+}
+require {[llength [dict get $srams_of clk]] > 0} "no SRAM clock pins on clk"
+
+# Measure the insertion delay and skew of each clock at each corner
+set core_period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
+set core_skew_limit [expr {$core_skew_share * $core_period}]
+set register_mean {}
+foreach corner $corners {
+    foreach clock {clk ring_clk} {
+        set arrivals {}
+        set earlies {}
+        set lates {}
+        set missing 0
+        foreach pin [dict get $flops_of $clock] {
+            set arrival [clock_arrival $pin $clock $corner]
+            if {$arrival eq ""} { incr missing; continue }
+            lappend arrivals [lindex $arrival 0]
+            lappend earlies [lindex $arrival 1]
+            lappend lates [lindex $arrival 2]
+        }
+        require {[llength $arrivals] > 0} "no $clock arrivals at the $corner corner"
+        lassign [spread $arrivals] least mean most
+        dict set register_mean $corner $clock $mean
+        set skew [expr {$most - $least}]
+        set limit [expr {$clock eq "clk" ? $core_skew_limit : $ring_skew_limit}]
+        puts [format "check: %s corner, %s insertion at %d flip-flops: min %.1f, mean %.1f, max %.1f ps" \
+            $corner $clock [llength $arrivals] $least $mean $most]
+        verdict {$missing == 0} "$corner corner, $clock reaches every flip-flop ($missing without an arrival)"
+        set early_skew [expr {[tcl::mathfunc::max {*}$earlies] - [tcl::mathfunc::min {*}$earlies]}]
+        set late_skew [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+        verdict {$skew <= $limit} [format "%s corner, %s skew at the flip-flops %.1f ps (limit %.1f ps; early %.1f, late %.1f)" \
+            $corner $clock $skew $limit $early_skew $late_skew]
+    }
+
+    # Check the SRAM clock pins' lead before the register mean
+    set arrivals {}
+    foreach pin [dict get $srams_of clk] {
+        set arrival [clock_arrival $pin clk $corner]
+        require {$arrival ne ""} "no clk arrival at [get_full_name $pin] at the $corner corner"
+        lappend arrivals [lindex $arrival 0]
+    }
+    lassign [spread $arrivals] least mean most
+    set register [dict get $register_mean $corner clk]
+    set lead_least [expr {$register - $most}]
+    set lead_most [expr {$register - $least}]
+    puts [format "check: %s corner, clk insertion at %d SRAM clock pins: min %.1f, mean %.1f, max %.1f ps" \
+        $corner [llength $arrivals] $least $mean $most]
+    verdict {$lead_least >= 0} [format "%s corner, SRAM clock pins %.1f to %.1f ps before the register mean of %.1f ps (plan %d to %d ps)" \
+        $corner $lead_least $lead_most $register [expr {$sram_clock_lead - $sram_clock_tolerance}] [expr {$sram_clock_lead + $sram_clock_tolerance}]]
+}
+
+if {$failures} {
+    puts "check: $failures findings FAILED"
+    exit 1
+}
+puts "check: all findings pass"
