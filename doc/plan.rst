@@ -338,7 +338,9 @@ ungated branch. The SRAM clock pins sit at the top of each macro's pin edge, abo
 logic band, so they are sinks of their own branch with a buffer at the top of each pin channel,
 balanced to arrive 30 to 50 ps before the register mean. That keeps hold into the SRAM inputs near
 the 50 ps that the SRAMs need, and the read paths can afford it. Each unit has a clock gate with a
-test enable. The ring domain has its own small tree.
+test enable. The input stage's gate is held open: its enable would come from ``tone_valid`` and have
+to reach a gate near the root of the tree within the port budget. The ring domain has its own small
+tree.
 
 mdet is one flat level, so there is no hierarchy to time flat and no IR budget to share between
 levels.

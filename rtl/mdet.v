@@ -132,7 +132,6 @@ module mdet #(
     wire        credit_return;
 
     // Unit clocks
-    wire input_busy;
     wire store_busy;
     wire input_clk;
     wire store_clk;
@@ -158,9 +157,11 @@ module mdet #(
     );
 
     // Gate the unit clocks
+    // The input stage's clock runs free: an enable from tone_valid would have to reach a gate near the
+    // root of the tree within the port budget.
     mdet_clock_gate u_input_gate (
         .clk         (clk),
-        .enable      (input_busy | core_reset),
+        .enable      (1'b1),
         .test_enable (scan_en),
         .gclk        (input_clk)
     );
@@ -247,8 +248,7 @@ module mdet #(
         .credit_return           (credit_return),
         .count_symbol            (count_symbol),
         .count_field             (count_field),
-        .count_error             (count_error),
-        .busy                    (input_busy)
+        .count_error             (count_error)
     );
 
     // Channel store

@@ -50,9 +50,7 @@ module mdet_input (
 
     output reg          count_symbol,
     output reg          count_field,
-    output reg  [1:0]   count_error,
-
-    output wire         busy
+    output reg  [1:0]   count_error
 );
 
     localparam AFTER_LAST = 2'd0;
@@ -407,9 +405,5 @@ module mdet_input (
             count_error <= go ? errors_now : 2'd0;
         end
     end
-
-    // Keep the clock running while a beat is offered, held or waited for, or work is left
-    assign busy = tone_valid || hold_full || !ready || (slot_timer != 4'd0) || train_valid || read_valid ||
-                  track_valid || (credits != 4'd0) || count_symbol || count_field || (count_error != 2'd0);
 
 endmodule

@@ -50,7 +50,6 @@ module input_tb;
     wire        count_symbol;
     wire        count_field;
     wire [1:0]  count_error;
-    wire        busy;
 
     mdet_input dut (
         .clk                     (clk),
@@ -91,8 +90,7 @@ module input_tb;
         .credit_return           (credit_return),
         .count_symbol            (count_symbol),
         .count_field             (count_field),
-        .count_error             (count_error),
-        .busy                    (busy)
+        .count_error             (count_error)
     );
 
     integer failures = 0;
@@ -181,8 +179,7 @@ module input_tb;
         .credit_return           (credit_return),
         .count_symbol            (),
         .count_field             (),
-        .count_error             (),
-        .busy                    ()
+        .count_error             ()
     );
 
     // Check that tone_ready never follows the offered beat within a cycle
