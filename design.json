@@ -54,10 +54,7 @@
       "+test=noisy",
       "+test=ring_window",
       "+test=tracked_config",
-      "+test=tracked_symbols",
-      "+test=training_rate",
-      "+test=long_symbol",
-      "+test=reset_edge"
+      "+test=long_symbol"
     ]
   },
   "spec": "doc/interface.rst",

@@ -133,8 +133,8 @@ showed.
      - Six lanes that each take a whole operation per cycle, pipelined one micro-rotation a stage,
        on a schedule from ``model/qr_schedule.py`` that holds several channels at once. The RTL
        was built so.
-     - Bench run training_rate: a 1,024-tone field in 12 x 1,023 + 3 cycles, every tone in its
-       slot.
+     - Bench run long_symbol: a 1,024-tone field in 12 x 1,023 + 3 cycles, every tone in its
+       slot; every field of the other runs is held to its slots too.
    * - DR-15
      - A data read of tone t waited for any update at or below t, including the updates of its own
        symbol, so a full symbol with refresh on lost a slot every few tones.
@@ -142,8 +142,8 @@ showed.
      - Only updates from earlier symbols hold a data read (ordering rule 4). The RTL did so, but the
        tracker then kept up with one update per 60 cycles against one per 48, and data tones
        waited from the fifth full symbol on. The tracker now has four landing buffers.
-     - Bench runs tracked_symbols and tracked_config: every tone of eight and nine full symbols in
-       its slot.
+     - Bench run tracked_config: every tone in its slot over 15 full symbols with refresh on,
+       eight of them back to back before the first CONFIG write.
    * - DR-16
      - The synchronizers asserted their resets at once, so a reset pin falling just before an edge
        could drop ``tone_ready`` inside the spine's setup window, change ``dec_valid`` and
@@ -151,8 +151,8 @@ showed.
      - high
      - Two plain flip-flops without asynchronous clear: each reset asserts and releases on its
        clock's edge. The RTL was changed.
-     - Bench run reset_edge and the output-edge check in every run; the old synchronizer fails
-       them.
+     - Bench run core_reset (resets a few ps before a clock edge) and the output-edge check in
+       every run; the old synchronizer fails them.
    * - DR-17
      - With N = 1,024, tone 1,024 of an over-long symbol with refresh on could be queued for
        tracking, and a 10-bit index would write its update over tone 0.

@@ -14,6 +14,9 @@ CHANNEL_RMS = 300.0
 CHANNEL_LIMIT = 1400
 NORM_LIMIT = 1800
 
+# An idle event with this bit set is followed by a counter check; the model reads only the cycle count
+CHECKPOINT_FLAG = 1 << 32
+
 
 def config_value(constellation, step=4, refresh=1):
     return (refresh << 8) | (step << 4) | constellation
@@ -35,6 +38,7 @@ class CaseBuilder:
         self.symbol_config = model.RESET_CONFIG
         self.unsettled = False
         self.losing = False
+        self.checkpoints = []
 
     # channels
 
@@ -102,6 +106,12 @@ class CaseBuilder:
         assert 0 <= edge_ps < 256 and not (cycles and edge_ps)
         self.ring_config = model.RESET_CONFIG
         self.events.append(model.control_event(model.KIND_RING_RESET, (edge_ps << 32) | cycles))
+
+    def checkpoint(self):
+        """A drain after which the bench reads the status counters and compares them with the model's."""
+        self.idle(model.DRAIN_CYCLES)
+        self.events[-1] |= CHECKPOINT_FLAG
+        self.checkpoints.append(len(self.events))
 
     def hold(self, cycles):
         self.events.append(model.control_event(model.KIND_HOLD, cycles))
@@ -494,10 +504,14 @@ def core_reset():
     # data without a field after the reset
     case.symbol(8)
 
-    # new field and data
+    # new field and data, then the counters since the last reset
     case.field(24)
     for _ in range(4):
         case.symbol(24)
+    case.checkpoint()
+
+    # resets a few ps before a clock edge, with beats offered through them
+    add_reset_edges(case)
     return case
 
 
@@ -579,45 +593,32 @@ def ring_window():
 
 
 def tracked_config():
-    case = CaseBuilder("tracked_config", 11, noise=0.5, drift=1.0)
+    case = CaseBuilder("tracked_config", 11, noise=2.0, drift=4.0)
     case.field(1024)
 
-    # symbols 0 to 2 at the reset value, 16-QAM written during symbol 2
+    # symbols 0 to 7 back to back, one update per 48 cycles
+    print("  eight symbols back to back", flush=True)
+    for _ in range(8):
+        case.symbol(1024)
+
+    # symbols 8 to 10 at the reset value, 16-QAM written during symbol 10
+    print("  constellation and step changes", flush=True)
+    case.noise = 0.5
+    case.drift = 1.0
     case.symbol(1024)
     case.symbol(1024)
     case.symbol(1024, stop=8)
     case.config(config_value(2, 2, 1))
     case.symbol(1024, start=8, first=False)
 
-    # symbol 3 at 16-QAM tracks tone 1,023; 4096-QAM with another step written during it
+    # symbol 11 at 16-QAM tracks tone 1,023; 4096-QAM with another step written during it
     case.symbol(1024, stop=8)
     case.config(config_value(6, 5, 1))
     case.symbol(1024, start=8, first=False)
 
-    # symbols 4 to 8 at 4096-QAM refresh every tone again
+    # symbols 12 to 16 at 4096-QAM refresh every tone again
     for _ in range(5):
         case.symbol(1024)
-    return case
-
-
-def tracked_symbols():
-    case = CaseBuilder("tracked_symbols", 15, noise=2.0, drift=4.0)
-    case.field(1024)
-    for _ in range(8):
-        case.symbol(1024)
-    return case
-
-
-def training_rate():
-    case = CaseBuilder("training_rate", 12, noise=2.0, drift=3.0)
-    case.field(1024)
-    case.symbol(1024)
-    case.symbol(1024)
-
-    # a one-tone field gives the wait for the store without a backlog
-    case.idle(model.DRAIN_CYCLES)
-    case.field(1)
-    case.symbol(8)
     return case
 
 
@@ -635,11 +636,15 @@ def long_symbol():
     case.field(16)
     for _ in range(5):
         case.symbol(24)
+
+    # a one-tone field gives the wait for the store without a backlog
+    case.idle(model.DRAIN_CYCLES)
+    case.field(1)
+    case.symbol(8)
     return case
 
 
-def reset_edge():
-    case = CaseBuilder("reset_edge", 14, noise=2.0, drift=3.0)
+def add_reset_edges(case):
     case.field(32)
 
     # rst_n falls just before the edge that takes the next data tone; no ordering wait holds in the first symbol
@@ -679,7 +684,6 @@ def reset_edge():
     case.field(32)
     for _ in range(4):
         case.symbol(32)
-    return case
 
 
 def backpressure():
@@ -705,10 +709,7 @@ CASES = {
     "noisy": noisy,
     "ring_window": ring_window,
     "tracked_config": tracked_config,
-    "tracked_symbols": tracked_symbols,
-    "training_rate": training_rate,
     "long_symbol": long_symbol,
-    "reset_edge": reset_edge,
 }
 
 
@@ -740,6 +741,16 @@ def write_case(directory, case, block):
         stream.write(HEADER)
         for value in block.expected_counters():
             stream.write(f"{value:08x}\n")
+
+    # counters at each checkpoint, five values each, from the model run up to it
+    if case.checkpoints:
+        with open(directory / "checkpoints.hex", "w") as stream:
+            stream.write(HEADER)
+            for count in case.checkpoints:
+                partial = GroupedBlock()
+                partial.run(case.events[:count])
+                for value in partial.expected_counters():
+                    stream.write(f"{value:08x}\n")
 
 
 def stream_errors(case, block):

@@ -6,6 +6,7 @@ module mdet_tb;
 
   localparam int STIMULUS_DEPTH = 32768;
   localparam int EXPECT_DEPTH = 32768;
+  localparam int CHECKPOINT_DEPTH = 16;
   localparam logic [3:0] NODE_ID = 4'd5;
   localparam longint SLOT_CYCLES = 12;
   localparam longint CREDITS = 8;
@@ -115,6 +116,7 @@ module mdet_tb;
   logic [103:0] stimulus [STIMULUS_DEPTH];
   logic [95:0] expected [EXPECT_DEPTH];
   logic [31:0] counters [8];
+  logic [31:0] checkpoint_counters [5 * CHECKPOINT_DEPTH];
   int stimulus_count = 0;
   int expect_count = 0;
   int training_beats = 0;
@@ -123,6 +125,9 @@ module mdet_tb;
   int ring_resets = 0;
   int config_writes = 0;
   int holds = 0;
+  int checkpoints = 0;
+  int checkpoints_done = 0;
+  int edge_resets = 0;
   int may_entries = 0;
   longint idle_total = 0;
   longint hold_total = 0;
@@ -172,6 +177,7 @@ module mdet_tb;
   // Reset window state
   int window_beats = 0;
   int window_beats_total = 0;
+  int edge_window_beats_total = 0;
   int last_window_beats = 0;
   bit reset_goes_on = 1'b0;
   bit last_reset_goes_on = 1'b0;
@@ -439,6 +445,7 @@ module mdet_tb;
     if (accepted && !in_reset && rst_n === 1'b0) begin
       window_beats++;
       window_beats_total++;
+      if (reset_goes_on) edge_window_beats_total++;
     end
 
     // Track admissions
@@ -955,9 +962,15 @@ module mdet_tb;
       case (stimulus[i][103:100])
         EVENT_BEAT: if (stimulus[i][98]) training_beats++; else data_beats++;
         EVENT_CONFIG: config_writes++;
-        EVENT_IDLE: idle_total += longint'(stimulus[i][31:0]);
+        EVENT_IDLE: begin
+          idle_total += longint'(stimulus[i][31:0]);
+          if (stimulus[i][32]) checkpoints++;
+        end
         EVENT_END: stimulus_count = i;
-        EVENT_CORE_RESET: core_resets++;
+        EVENT_CORE_RESET: begin
+          core_resets++;
+          if (stimulus[i][7:0] != 0) edge_resets++;
+        end
         EVENT_RING_RESET: ring_resets++;
         EVENT_HOLD: begin
           holds++;
@@ -981,6 +994,15 @@ module mdet_tb;
     if (expect_count < 0) abort_run({folder, "expect.hex has no end entry"});
     for (int i = 0; i < 5; i++)
       if (counters[i] === COUNTER_UNSET) abort_run({folder, "counters.hex has fewer than five values"});
+
+    // Read the counters expected at each checkpoint
+    if (checkpoints > CHECKPOINT_DEPTH) abort_run($sformatf("%0d checkpoints, at most %0d", checkpoints, CHECKPOINT_DEPTH));
+    if (checkpoints > 0) begin
+      for (int i = 0; i < 5 * CHECKPOINT_DEPTH; i++) checkpoint_counters[i] = COUNTER_UNSET;
+      $readmemh({folder, "checkpoints.hex"}, checkpoint_counters);
+      for (int i = 0; i < 5 * checkpoints; i++)
+        if (checkpoint_counters[i] === COUNTER_UNSET) abort_run({folder, "checkpoints.hex has too few values"});
+    end
   endtask
 
   // Drive the event list
@@ -1037,6 +1059,7 @@ module mdet_tb;
         EVENT_IDLE: begin
           stop_beats();
           wait_cycles(longint'(event_word[31:0]));
+          if (event_word[32]) check_checkpoint();
           previous_data = 1'b0;
           previous_training = 1'b0;
         end
@@ -1107,19 +1130,18 @@ module mdet_tb;
     wait_cycles(SETTLE_CYCLES);
   endtask
 
-  // Read the status registers at the end of a case
-  task automatic check_registers();
-    logic [31:0] data;
+  // Read the status counters since the last core reset and compare them
+  task automatic check_counters(input logic [31:0] expected_values [8], input string when);
     logic [31:0] values [8];
     logic [31:0] wanted [8];
     bit settled;
     string names [8];
     names = '{"CONFIG", "TONES", "SYMBOLS", "FIELDS", "UPDATES", "ERRORS", "STALLS", "ID"};
+    wanted = expected_values;
 
     // Take off the beats that the model counts as errors after the last reset but the block took before it asserted
-    for (int r = 1; r <= 5; r++) wanted[r] = counters[r - 1];
     if (last_reset_goes_on && last_window_beats > 0) begin
-      wanted[5] = counters[4] - 32'(last_window_beats);
+      wanted[5] = wanted[5] - 32'(last_window_beats);
       $display("mdet_tb: ERRORS expected %0d, as %0d beats were taken before the last reset asserted", wanted[5], last_window_beats);
     end
 
@@ -1138,11 +1160,31 @@ module mdet_tb;
     end
     for (int r = 1; r <= 5; r++)
       if (values[r] !== wanted[r])
-        report_error($sformatf("%s reads %0d, expected %0d", names[r], values[r], wanted[r]));
+        report_error($sformatf("%s reads %0d %s, expected %0d", names[r], values[r], when, wanted[r]));
     if (values[1] !== 32'(handed_since_reset))
       report_error($sformatf("TONES reads %0d, but %0d decisions were handed over", values[1], handed_since_reset));
-    $display("mdet_tb: counters TONES %0d SYMBOLS %0d FIELDS %0d UPDATES %0d ERRORS %0d",
+    $display("mdet_tb: counters %s: TONES %0d SYMBOLS %0d FIELDS %0d UPDATES %0d ERRORS %0d", when,
              values[1], values[2], values[3], values[4], values[5]);
+  endtask
+
+  // Check the counters at a checkpoint, once the pipeline and the tracker have drained
+  task automatic check_checkpoint();
+    logic [31:0] wanted [8];
+    if (checkpoints_done >= checkpoints) abort_run("more checkpoints in the stimulus than in checkpoints.hex");
+    drain();
+    for (int r = 1; r <= 5; r++) wanted[r] = checkpoint_counters[5 * checkpoints_done + r - 1];
+    check_counters(wanted, $sformatf("at checkpoint %0d", checkpoints_done + 1));
+    checkpoints_done++;
+  endtask
+
+  // Read the status registers at the end of a case
+  task automatic check_registers();
+    logic [31:0] data;
+    logic [31:0] wanted [8];
+
+    // Compare the counters with the model's
+    for (int r = 1; r <= 5; r++) wanted[r] = counters[r - 1];
+    check_counters(wanted, "at the end");
 
     // Check configuration, stalls and identity
     ring_expect(REG_CONFIG, expected_config, CONFIG_MASK, "CONFIG");
@@ -1273,16 +1315,21 @@ module mdet_tb;
              symbols_checked);
     symbols_wanted = 0;
     if (workload) symbols_wanted = 4;
-    if (test_name == "tracked_symbols") symbols_wanted = 8;
-    if (test_name == "tracked_config") symbols_wanted = 5;
-    if (test_name == "long_symbol" || test_name == "training_rate") symbols_wanted = 2;
+    if (test_name == "tracked_config") symbols_wanted = 15;
+    if (test_name == "long_symbol") symbols_wanted = 4;
     if (symbols_checked < symbols_wanted)
       report_error($sformatf("%0d full data symbols checked for their slots, expected at least %0d", symbols_checked, symbols_wanted));
-    if (test_name == "reset_edge" && window_beats_total == 0) report_error("no beat was taken between rst_n falling and the reset asserting");
+    if (checkpoints_done != checkpoints) report_error($sformatf("%0d of %0d checkpoints checked", checkpoints_done, checkpoints));
+    if (edge_resets > 0) begin
+      $display("mdet_tb: %0d core resets a few ps before an edge, %0d beats taken between rst_n falling and the reset asserting",
+               edge_resets, edge_window_beats_total);
+      if (edge_window_beats_total == 0)
+        report_error("no beat was taken between rst_n falling before an edge and the reset asserting");
+    end
 
     // The field is stored at the pace it is taken, so its length may not lengthen the wait of the first data tone by
     // more than the phase of a slot
-    if (test_name != "training_rate") return;
+    if (test_name != "long_symbol") return;
     if (fields_checked < 2 || field_waits.size() < 2) begin
       report_error($sformatf("%0d fields checked and %0d first data tones timed, expected 2", fields_checked, field_waits.size()));
       return;
