@@ -105,9 +105,10 @@ module reset_x_tb;
   // Sample the core outputs away from the clock edges
   initial forever begin
     @(negedge clk);
+    // The reset asserts at the second rising edge after the pin falls, so check from the third falling edge
     if (core_in_reset) begin
       reset_cycles++;
-      if (reset_cycles > 1 && (tone_ready !== 1'b0 || dec_valid !== 1'b0)) begin
+      if (reset_cycles > 2 && (tone_ready !== 1'b0 || dec_valid !== 1'b0)) begin
         high_in_reset++;
         if (high_in_reset <= MESSAGE_LIMIT) begin
           $display("reset_x: tone_ready %b dec_valid %b in reset cycle %0d", tone_ready, dec_valid, reset_cycles);
