@@ -156,10 +156,13 @@ equivalence: $(STAMPS)/6_detail_place
 equivalence-layout: $(STAMPS)/6_detail_place
 	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=layout $(EQUIVALENCE) $(BUILD)
 
-# Run the whole sign-off on the final layout, then the project's own checks
+# Run the whole sign-off on the final layout, then the project's own checks, and fail if any failed
 signoff: $(STAMPS)/10_finish
-	signoff run signoff/mdet.toml -j $(THREADS)
-	$(MAKE) xcheck-rtl xcheck-netlist scan-sim BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v
+	@status=0; \
+	signoff run signoff/mdet.toml -j $(THREADS) || status=1; \
+	$(MAKE) check-final check-final-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(MAKE) xcheck-rtl xcheck-fails xcheck-netlist scan-sim scan-fails BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v || status=1; \
+	exit $$status
 
 # Hold the constraints and taps to the limits on the placed layout
 early: $(STAMPS)/6_detail_place

@@ -265,30 +265,29 @@ Size
 ----
 
 The first budget, and the cells of each unit in synthesis at K = 8 before scan insertion (flow
-run r12 of ``runs/``, with the unit borders kept for the equivalence proof):
+run r16 of ``runs/``: flat synthesis at high effort, with clock gates on shared enables):
 
 ============== ======= ======== ===================================================
 Unit           Budget  Measured Main contents
 ============== ======= ======== ===================================================
-input stage    1,500   2,990    framing, credits, 384-bit training register
-store control  1,500   2,411    bank multiplexers, 384-bit read register
-sorted QR unit 18,000  53,546   six lanes, norms, about 10,000 bits of jobs in flight
-rotation unit  7,000   36,461   four-lane loop of 40 micro-rotations, tone fields
-layer units    18,000  88,131   per-parent tables, frontiers, rank and distance units
-output stage   1,500   2,910    queue of eight 81-bit entries
-tracker        4,000   10,833   four 384-bit buffers, LMS products, queue control
-ring node      2,000   2,663    registers, crossings, counters
-total          53,500  199,994
+input stage    1,500   1,628    framing, credits, 384-bit training register
+store control  1,500   1,687    bank multiplexers, 384-bit read register
+sorted QR unit 18,000  40,730   six lanes, norms, about 10,000 bits of jobs in flight
+rotation unit  7,000   26,003   four-lane loop of 40 micro-rotations, tone fields
+layer units    18,000  63,809   per-parent tables, frontiers, rank and distance units
+output stage   1,500   1,652    queue of eight 81-bit entries
+tracker        4,000   9,452    four 384-bit landing buffers, LMS products, queue control
+ring node      2,000   2,534    registers, crossings, counters
+top level              965      reset synchronizers, unit clock gates, wiring buffers
+total          53,500  148,460
 ============== ======= ======== ===================================================
 
 The budget counted the arithmetic but not the state. An ASAP7 flip-flop has no enable and only an
-inverted output, so every stored bit that holds its value costs a flip-flop, an inverter and a
-multiplexer, and the design holds about 33,000 such bits. Keeping the unit borders, which the
-equivalence proof needs, adds about 8%, since synthesis no longer optimizes across them. The size
-limit of the specification is 150,000 cells, buffers and ties aside. Clock gates inferred by
-synthesis replace most of the multiplexers and took an earlier netlist from 170,311 to 143,048
-cells (run r08), but they are not adopted until the equivalence proof covers them.
-``signoff/pending`` lists the excess with its figure.
+inverted output, so every stored bit costs a flip-flop and an inverter, and one that holds its
+value also a multiplexer; the design holds about 33,000 bits. Synthesis turns shared enables into
+clock gates, which removes most of the multiplexers (run r14). Keeping the unit borders for a
+unit-by-unit equivalence proof cost 15% more cells, so synthesis is flat. The size limit of the
+specification is 150,000 cells, buffers and ties aside; r16 holds about 146,500.
 
 Floorplan
 ---------
@@ -369,5 +368,6 @@ the SRAM read data (218 ps clock to output before derate), the CORDIC stages of 
 micro-rotations a cycle, the metric squares and the 384-bit word crossing the row. LVT is the base
 flavour. Timing repair after scan stitching may use SLVT cells, and the flow stops if they pass 20%
 of the cells at 1,120 MHz, so the 1,160 MHz ECO has room under the 32% cap. Repair aims 30 ps beyond
-zero slack for the same reason. At detailed placement with ideal clocks (run r12), the worst setup
-slack is +36.6 ps with 9.5% SLVT.
+zero slack for the same reason. At detailed placement with ideal clocks (run r16), the worst setup
+slack is +37.1 ps with 17.3% SLVT; after routing the flow's own timing gives +20.3 ps at SS and
++2.1 ps of hold, with 19.5% SLVT.

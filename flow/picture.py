@@ -63,14 +63,19 @@ def main():
     outline = layout.layer(70, 0)
     top.shapes(outline).insert(db.Box(0, 0, die[0], die[1]))
     size = int(0.5 * units)
+    drawn = 0
     for name, master, x, y in cells:
+        # Leave out fill, decap and tap cells, which would cover the units
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
+            continue
+        drawn += 1
         if master.startswith("fakeram"):
             width, height = (16720, 84000) if "x128" in master else ((8360, 42000) if "x32" in master else (16720, 42000))
             top.shapes(macro).insert(db.Box(x, y, x + width, y + height))
             continue
         layer = layers.get(name.split(".")[0], other)
         top.shapes(layer).insert(db.Box(x, y, x + size, y + size))
-    print(f"picture: {len(cells)} instances drawn")
+    print(f"picture: {drawn} of {len(cells)} instances drawn, fill and taps aside")
 
     # Render with one colour per unit
     view = lay.LayoutView()

@@ -13,3 +13,6 @@ r10-repair-margin,0dbea11+work,detailed placement,65.7,0.0,23.7,0.0995,,24159
 r11-clock-tree-route,3b63d6a+work,final,38.0,0.0,3.5,0,0,24159
 r12-units-kept,3de397d,detailed placement,36.6,0.0,4.8,,,27078
 r13-route-present-rtl,2333f33,final,40.4,0.0,0.5,0,0,31666
+r14-flat-clock-gates,ca6a3b6+work,detailed placement,7.1,0.0,1.4,0.0985,,26181
+r15-gated-route,ca6a3b6+work,final,3.0,0.0,7.7,0,0,29755
+r16-input-gate-open,279dc72,final,20.3,0.0,2.1,0,0,28433
