@@ -1,6 +1,7 @@
 # Final layout check
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] check_common.tcl]
 read_corner_views
 set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "10_finish"}]
 require {[file exists $layout/$stage.odb]} "$layout/$stage.odb does not exist"
@@ -19,16 +20,6 @@ set corners {slow fast}
 
 proc micron {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
-# Report one finding
-proc verdict {condition message} {
-    global failures
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "check: ok      $message"
-    } else {
-        puts "check: FAILED  $message"
-        incr failures
-    }
-}
 
 # Name the fill and decap masters in both flavours
 set fillers {}
@@ -103,34 +94,8 @@ verdict {abs($used - $utilization) <= $utilization_tolerance} \
     [format "utilization %.1f%%: cells %.0f um2, macros %.0f um2, core %.0f um2, fill %.0f um2 aside (target %.0f%%, tolerance %.0f%%)" \
     [expr {100 * $used}] $cell_area $macro_area $core_area $fill_area [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
 
-# Check the pins: south edge, signal layers, in the pin file's order
-set pins {}
-set channel [open $::env(FLOW_PINS)]
-foreach line [split [read $channel] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && [string index $line 0] ne "#"} { lappend pins $line }
-}
-close $channel
-set placed {}
-set off_edge {}
-set wrong_layer {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend wrong_layer [$bterm getName] }
-            if {[$box yMin] != 0} { lappend off_edge [$bterm getName] }
-            lappend placed [list [$box xMin] [$bterm getName]]
-        }
-    }
-}
-require {[llength $pins] > 0 && [llength $placed] > 0} "no pins in $::env(FLOW_PINS) or in the layout"
-set order [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
-verdict {[llength $off_edge] == 0} "[llength $placed] pins on the south edge ([llength $off_edge] elsewhere)"
-verdict {[llength $wrong_layer] == 0} "signal pins on M1 to M7 ([llength $wrong_layer] elsewhere)"
-set misplaced [lsearch -all -not -exact [lmap want $pins got $order { expr {$want eq $got} }] 1]
-verdict {$order eq $pins} "pins west to east in the order of $::env(FLOW_PINS) ([llength $misplaced] out of place)"
+# Check the pins
+check_pins $block $::env(FLOW_PINS)
 
 # Read the constraints with propagated clocks
 puts "check: reading $::env(FLOW_SDC)"

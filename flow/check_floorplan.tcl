@@ -1,6 +1,7 @@
 # Floorplan and scan check of the placed design
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] check_common.tcl]
 read_views
 set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "6_detail_place"}]
 read_db $layout/$stage.odb
@@ -10,16 +11,6 @@ set failures 0
 
 proc micron {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 
-# Report one finding
-proc verdict {condition message} {
-    global failures
-    if {[uplevel 1 [list expr $condition]]} {
-        puts "check: ok      $message"
-    } else {
-        puts "check: FAILED  $message"
-        incr failures
-    }
-}
 
 # Break the design on purpose when asked, to show that the check catches it
 if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK)} {
@@ -129,33 +120,8 @@ foreach row_object [$block getRows] {
 }
 verdict {$untapped == 0} "$short_rows rows under $row_min_width um, $untapped of them without a tap at their start"
 
-# Check the pins: south edge, signal layers, in the pin file's order
-set pins {}
-set channel [open $::env(FLOW_PINS)]
-foreach line [split [read $channel] "\n"] {
-    set line [string trim $line]
-    if {$line ne "" && [string index $line 0] ne "#"} { lappend pins $line }
-}
-close $channel
-set placed {}
-set off_edge {}
-set wrong_layer {}
-foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            set layer [[$box getTechLayer] getName]
-            if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend wrong_layer [$bterm getName] }
-            if {[$box yMin] != 0} { lappend off_edge [$bterm getName] }
-            lappend placed [list [$box xMin] [$bterm getName]]
-        }
-    }
-}
-set order [lmap entry [lsort -integer -index 0 $placed] { lindex $entry 1 }]
-verdict {[llength $off_edge] == 0} "[llength $placed] pins on the south edge ([llength $off_edge] elsewhere)"
-verdict {[llength $wrong_layer] == 0} "signal pins on M1 to M7 ([llength $wrong_layer] elsewhere)"
-set misplaced [lsearch -all -not -exact [lmap want $pins got $order { expr {$want eq $got} }] 1]
-verdict {$order eq $pins} "pins west to east in the order of $::env(FLOW_PINS) ([llength $misplaced] out of place)"
+# Check the pins
+check_pins $block $::env(FLOW_PINS)
 
 # Check the supply layers
 set supply_layers {}
