@@ -39,7 +39,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place cts route final ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final handoff ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
 
 all: place
 
@@ -115,6 +115,12 @@ $(STAMPS)/10_finish: $(STAMPS)/9_detail_route FORCE
 	$(call stage,10_finish,$(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_COMMON) flow/10_finish.tcl flow/stream_gds.py,$(LAYOUT) flow/10_finish.tcl)
 
 final: $(STAMPS)/10_finish
+
+# Write the views for chip integration
+$(STAMPS)/11_handoff: $(STAMPS)/10_finish FORCE
+	$(call stage,11_handoff,$(LAYOUT_DIR)/10_finish.odb $(BUILD)/mdet_final.gds $(LAYOUT_COMMON) flow/11_handoff.tcl flow/11_handoff_corner.tcl,$(LAYOUT) flow/11_handoff.tcl)
+
+handoff: $(STAMPS)/11_handoff
 
 # Check the placed design against the floorplan and scan targets
 check: $(STAMPS)/6_detail_place

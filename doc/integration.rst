@@ -8,23 +8,34 @@ is in :doc:`interface` and the design in :doc:`plan`.
 Views
 -----
 
-The hand-off holds, for each revision, the views below. This checkout builds them up to the
-placed layout: ``make place`` writes the placed DEF and netlist into ``build/flow/``. The clock
-tree, routing, GDS and the timing views of the routed block, and the 1,160 MHz revision, are not
-delivered yet (see the README).
+The hand-off holds, for each revision, the views below. ``make handoff`` writes them for the
+1,120 MHz block into ``build/flow/handoff/``, with a manifest of sizes and MD5 sums. The 1,160 MHz
+revision and its ECO scripts are not delivered yet (see the README).
 
 ============== ==============================================================
 View           Contents
 ============== ==============================================================
-GDS            the routed block with fill, streamed with the kit's layer map
-LEF            the abstract, pins on the south edge, obstructions on M1 to M7
-Liberty        timing views at SS, TT and FF, written one corner per session
-netlist        the final Verilog netlist, with scan stitched
-SPEF           parasitics at each corner
-SDC            ``flow/constraints/mdet_func.sdc`` and ``mdet_shift.sdc``
+GDS            ``mdet.gds``: the routed block with fill, streamed with the kit's layer map
+LEF            ``mdet.lef``: the abstract, pins on M5 at the south edge, every layer
+               that the block uses closed over it, M8 and M9 included
+Liberty        ``mdet_slow.lib``, ``mdet_typ.lib``, ``mdet_fast.lib``: timing
+               models of the functional mode, each written in a session with only
+               its corner loaded and without the port drivers, so that the fast
+               view has its own clock-to-output
+netlist        ``mdet.v``: the final Verilog netlist with scan stitched, without
+               fill, taps or supply pins
+SPEF           ``mdet_slow.spef``, ``mdet_typ.spef``, ``mdet_fast.spef``: the flow's
+               extraction; the kit has one set of rules, so they differ little
+SDC            ``mdet.sdc``, a copy of ``flow/constraints/mdet_func.sdc``; the shift
+               mode's ``flow/constraints/mdet_shift.sdc`` is in the repository
 pin order      ``flow/mdet.pins``
 ECO scripts    the scripted rounds that take the 1,120 MHz database to 1,160 MHz
 ============== ==============================================================
+
+The SDC takes its port budgets from the mean clock arrival at the registers through the helper
+``at_mean_arrival``, which it sources from the sign-off installation (``/opt/signoff/sdc.tcl``). A
+chip flow without that file needs the budgets as plain numbers. The timing models leave out the
+block's internal clock-crossing bounds, which start and end inside it.
 
 Pins and placement
 ------------------
