@@ -112,15 +112,19 @@ route: $(STAMPS)/9_detail_route
 
 # Fill, check and write the final DEF, netlist and GDS
 $(STAMPS)/10_finish: $(STAMPS)/9_detail_route FORCE
-	$(call stage,10_finish,$(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_COMMON) flow/10_finish.tcl flow/stream_gds.py,$(LAYOUT) flow/10_finish.tcl)
+	$(call stage,10_finish,$(LAYOUT_DIR)/9_detail_route.odb $(LAYOUT_COMMON) flow/10_finish.tcl flow/final_views.tcl flow/stream_gds.py,$(LAYOUT) flow/10_finish.tcl)
 
-final: $(STAMPS)/10_finish
+# Repair the last misses on the routed layout and write the final views again
+$(STAMPS)/11_eco: $(STAMPS)/10_finish FORCE
+	$(call stage,11_eco,$(LAYOUT_DIR)/10_finish.odb $(LAYOUT_COMMON) flow/11_eco.tcl flow/final_views.tcl flow/stream_gds.py,$(LAYOUT) flow/11_eco.tcl)
+
+final: $(STAMPS)/11_eco
 
 # Write the views for chip integration
-$(STAMPS)/11_handoff: $(STAMPS)/10_finish FORCE
-	$(call stage,11_handoff,$(LAYOUT_DIR)/10_finish.odb $(BUILD)/mdet_final.gds $(LAYOUT_COMMON) flow/11_handoff.tcl flow/11_handoff_corner.tcl,$(LAYOUT) flow/11_handoff.tcl)
+$(STAMPS)/12_handoff: $(STAMPS)/11_eco FORCE
+	$(call stage,12_handoff,$(LAYOUT_DIR)/11_eco.odb $(BUILD)/mdet_final.gds $(LAYOUT_COMMON) flow/12_handoff.tcl flow/12_handoff_corner.tcl,$(LAYOUT) flow/12_handoff.tcl)
 
-handoff: $(STAMPS)/11_handoff
+handoff: $(STAMPS)/12_handoff
 
 # Check the placed design against the floorplan and scan targets
 check: $(STAMPS)/6_detail_place
@@ -128,12 +132,12 @@ check: $(STAMPS)/6_detail_place
 	@grep 'check:' $(LOGS)/check.log
 
 # Check the finished layout against the targets that the sign-off does not measure
-check-final: $(STAMPS)/10_finish
+check-final: $(STAMPS)/11_eco
 	$(LAYOUT) flow/check_final.tcl > $(LOGS)/check_final.log 2>&1 || { grep 'check:' $(LOGS)/check_final.log; tail -5 $(LOGS)/check_final.log; exit 1; }
 	@grep 'check:' $(LOGS)/check_final.log
 
 # Show that the final check fails on a broken layout, on the broken findings
-check-final-fails: $(STAMPS)/10_finish
+check-final-fails: $(STAMPS)/11_eco
 	@if FLOW_CHECK_BREAK=1 $(LAYOUT) flow/check_final.tcl > $(LOGS)/check_final_fails.log 2>&1; then \
 		cat $(LOGS)/check_final_fails.log; echo "make: the final check passed a broken layout"; exit 1; \
 	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log; then \
@@ -163,7 +167,7 @@ equivalence-layout: $(STAMPS)/6_detail_place
 	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=layout $(EQUIVALENCE) $(BUILD)
 
 # Run the whole sign-off on the final layout, then the project's own checks, and fail if any failed
-signoff: $(STAMPS)/10_finish
+signoff: $(STAMPS)/11_eco
 	@status=0; \
 	signoff run signoff/mdet.toml -j $(THREADS) || status=1; \
 	$(MAKE) check-final check-final-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \

@@ -1,6 +1,7 @@
 # Fill, checks and the final views
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] final_views.tcl]
 set ::clock_tree_built 1
 open_stage 9_detail_route both
 set block [ord::get_db_block]
@@ -29,17 +30,10 @@ set violations [regexp -all -line {^violation type} [read $channel]]
 close $channel
 puts "flow: $violations routing violations after fill, $antennas antenna violations"
 
-# Write the database, the DEF and the netlist, before extraction drops the router's patches
+# Write the database and the views, before extraction drops the router's patches
+# The ECO stage writes the views again from its own database.
 save_stage 10_finish
-write_def $build/mdet_final.def
-write_verilog -remove_cells [list $tap_master {*}$fillers] $build/mdet_final.v
-puts "flow: wrote $build/mdet_final.def and $build/mdet_final.v"
-
-# Stream the GDS with the platform's layer map
-exec klayout -zz -r [file join [file dirname [info script]] stream_gds.py] \
-    -rd def=$build/mdet_final.def -rd out=$build/mdet_final.gds -rd tech=$layer_map \
-    -rd lefs=[join [concat $tech_lef $cell_lef $slvt_lef $macro_lefs] ,] -rd gds=[join $cell_gds ,] >@ stdout 2>@ stderr
-puts "flow: wrote $build/mdet_final.gds"
+write_final_views $fillers
 
 # Time the extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

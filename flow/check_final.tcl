@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] check_common.tcl]
 read_corner_views
-set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "10_finish"}]
+set stage [expr {[info exists ::env(FLOW_CHECK_STAGE)] ? $::env(FLOW_CHECK_STAGE) : "11_eco"}]
 require {[file exists $layout/$stage.odb]} "$layout/$stage.odb does not exist"
 puts "check: reading $layout/$stage.odb"
 read_db $layout/$stage.odb

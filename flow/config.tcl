@@ -92,6 +92,9 @@ set cluster_span 100.0
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set tree_setup_margin 15
 set hold_repair_margin 10
+# The sign-off's extraction reads hold a few ps below the flow's, so the routed ECO aims further.
+set eco_hold_margin 12
+set port_buffer BUFx4_ASAP7_75t_L
 
 # Routing
 set route_adjustment 0.15

@@ -5,15 +5,15 @@ set handoff $build/handoff
 set corners {slow fast typ}
 set sdc $::env(FLOW_SDC)
 set gds $build/mdet_final.gds
-require {[file exists $layout/10_finish.odb]} "$layout/10_finish.odb does not exist"
+require {[file exists $layout/11_eco.odb]} "$layout/11_eco.odb does not exist"
 require {[file exists $gds] && [file size $gds] > 0} "$gds is missing or empty"
 file delete -force $handoff
 file mkdir $handoff
 
 # Read the finished layout
 read_views
-read_db $layout/10_finish.odb
-puts "flow: read $layout/10_finish.odb"
+read_db $layout/11_eco.odb
+puts "flow: read $layout/11_eco.odb"
 
 # Write the abstract
 # Every layer that the block uses is closed over the whole block, M8 and M9 included, with the pins cut
@@ -39,14 +39,14 @@ set channel [open $sdc]
 set lines [split [read -nonewline $channel] "\n"]
 close $channel
 set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}]
-set channel [open $layout/11_handoff.sdc w]
+set channel [open $layout/12_handoff.sdc w]
 puts $channel [join $kept "\n"]
 close $channel
-puts "flow: wrote $layout/11_handoff.sdc, set_driving_cell lines left out: [expr {[llength $lines] - [llength $kept]}]"
+puts "flow: wrote $layout/12_handoff.sdc, set_driving_cell lines left out: [expr {[llength $lines] - [llength $kept]}]"
 
 # Write each corner's parasitics and timing model in a session of its own
 # With several corners loaded, the fast model takes the slow clock-to-output and hides hold misses at the top.
-set corner_script [file join [file dirname [file normalize [info script]]] 11_handoff_corner.tcl]
+set corner_script [file join [file dirname [file normalize [info script]]] 12_handoff_corner.tcl]
 foreach corner $corners {
     set started [clock seconds]
     set ::env(FLOW_HANDOFF_CORNER) $corner

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(FLOW_HANDOFF_CORNER)
 set handoff $build/handoff
-set model_sdc $layout/11_handoff.sdc
+set model_sdc $layout/12_handoff.sdc
 require {[file exists $model_sdc] && [file size $model_sdc] > 0} "no constraints for the timing models in $model_sdc"
 
 # Choose the corner's libraries
@@ -34,7 +34,7 @@ read_lef $slvt_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib $libs { read_liberty $lib }
 puts "flow: $corner corner, [llength $libs] libraries"
-read_db $layout/10_finish.odb
+read_db $layout/11_eco.odb
 
 # Read the constraints without the port drivers
 # The timing model adds an input's driving cell to every arc from it, the clock's included, so the models
@@ -52,6 +52,6 @@ puts "flow: wrote $handoff/mdet_$corner.spef"
 
 # Report the corner's slack and write its model
 # Without the port drivers the inputs switch at once, so hold at the ring inputs reads about 8 ps less than in the flow.
-report_corners 11_handoff_$corner
+report_corners 12_handoff_$corner
 write_timing_model -library_name mdet_$corner -cell_name mdet $handoff/mdet_$corner.lib
 puts "flow: wrote $handoff/mdet_$corner.lib"
