@@ -112,9 +112,14 @@ foreach bterm [$block getBTerms] {
         [$inst findITerm A] connect $net
         [$inst findITerm Y] connect $new_net
     } else {
-        $bterm connect $new_net
-        [$inst findITerm A] connect $net
-        [$inst findITerm Y] connect $new_net
+        # Move the driver to the new net, so that the port keeps its net and that net's name
+        set driver [lindex $drivers 0]
+        set pin [[$driver getMTerm] getName]
+        set source [$driver getInst]
+        $driver disconnect
+        [$source findITerm $pin] connect $new_net
+        [$inst findITerm A] connect $new_net
+        [$inst findITerm Y] connect $net
     }
     $inst setLocation {*}[port_place $bterm]
     $inst setPlacementStatus PLACED

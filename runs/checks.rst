@@ -95,3 +95,36 @@ The shift of the copy, checked against the intact netlist's table, fails on chai
     scan_shift: FAIL, 125 errors
     scan_shift: failed (simulator exit 1)
     scan-fails: the shift failed on the broken chain, as it should
+
+Checks added with the routed layout
+-----------------------------------
+
+The runs below used the layout of r16 (``build/flow`` before the ECO) and of r17 (after it).
+
+``flow/check_final.tcl`` (``make check-final``) holds the finished layout to the SLVT cap, the
+utilization and outline targets and the pin order, and measures the clock arrival at every
+flip-flop and SRAM clock pin at both corners. On r17 it passes all but one finding::
+
+    check: ok      SLVT 34624 of 179089 cells, 19.33% (cap 32%, plan 20%)
+    check: ok      utilization 55.8%: cells 28551 um2, macros 18609 um2, core 84525 um2, fill 34841 um2 aside (target 54%, tolerance 8%)
+    check: FAILED  slow corner, clk skew at the flip-flops 62.2 ps (limit 44.6 ps; early 58.8, late 65.7)
+    check: ok      fast corner, clk skew at the flip-flops 36.0 ps (limit 44.6 ps; early 34.8, late 37.8)
+    check: ok      slow corner, SRAM clock pins 9.5 to 50.2 ps before the register mean of 384.1 ps (plan 30 to 50 ps)
+    check: 1 findings FAILED
+
+``make check-final-fails`` swaps LVT cells for SLVT twins until 40% are SLVT and moves
+``tone_valid`` east of ``tone_ready``; the check then fails on both, as it should::
+
+    check: FAILED  SLVT 70996 of 177492 cells, 40.00% (cap 32%, plan 20%)
+    check: FAILED  pins west to east in the order of flow/mdet.pins (2 out of place)
+
+The four-state reset check now expects the outputs low from the third falling edge after the pin
+falls, since the reset asserts two edges after the pin. ``make xcheck-rtl``, ``xcheck-netlist``
+and ``xcheck-fails`` ended as before on the RTL and the r16 netlist. ``make scan-sim`` on the r17
+netlist: ``scan: PASS, 32926 flops on 16 chains, longest 2177`` and ``scan_shift: PASS``; ``make
+scan-fails`` failed on its broken chain, as it should.
+
+The bench's output-edge check runs in every bench run. Built with the earlier synchronizer, whose
+flip-flops had an asynchronous clear, run ``core_reset`` failed with "core output changed at
+12357.777 ns, 0.889 ns after the last rising edge of clk", and with the same finding at a reset
+2 ps before an edge; with the RTL as committed every run passes.
