@@ -33,5 +33,24 @@ Number Mutant                                           Outcome
                                                         allows
 ====== ================================================ ==================================================
 
-Survivor 94 stays listed as a weakness of the bench. The reasons for 95, 100, 105 and 110 come from
+After the tracker got four landing buffers (commit ca6a3b6) and the bench was folded to twelve runs,
+CI's mutant check at commit 66e1774 passed its bars again with one new survivor:
+
+====== ================================================ ==================================================
+Number Mutant                                           Outcome
+====== ================================================ ==================================================
+25     tracker queue, address bit 6 of the high word    not caught: the mutant folds entries 64 to 127
+       SRAM stuck at 0                                  onto 0 to 63, which shows only while more than 64
+                                                        tracked tones wait. At most every fourth tone is
+                                                        tracked, one per 48 cycles, and the tracker now
+                                                        keeps up with that (343 to 391 cycles an update,
+                                                        at most nine in flight over eight full symbols),
+                                                        and a field waits until the queue is empty; with
+                                                        two landing buffers the backlog grew past 64 and
+                                                        the mutant was caught
+====== ================================================ ==================================================
+
+The reason for 25 comes from the bench's measurement and from reading the RTL, not from a proof; a
+run that holds the tracker back long enough to queue 65 tones was not found. Survivor 94 stays
+listed as a weakness of the bench. The reasons for 95, 100, 105 and 110 come from
 reading the RTL and the netlist, not from a proof.

@@ -7,71 +7,92 @@ tone. A channel tracker refreshes a quarter of the stored channels each symbol f
 The block is built flat in ASAP7 at 1,120 MHz, with twelve 256x128 SRAMs for the channel store and
 three smaller ones for the tracker buffer.
 
-![Placed layout, cells coloured by unit](doc/mdet_placed.png)
+![Routed layout, cells coloured by unit](doc/mdet_routed.png)
 
-The picture shows the placed block of run r12: the layer units in red, the rotation unit in green,
+The picture shows the routed block of run r17: the layer units in red, the rotation unit in green,
 the output stage in purple, the sorted QR unit in orange, the tracker in cyan, the ring node in
-pink, and the SRAMs hatched along the north edge. `flow/picture.py` draws it from the placed DEF.
+pink, and the SRAMs hatched along the north edge; repair buffers without a unit are grey, and fill
+and taps are left out. `flow/picture.py` draws it from the final DEF.
 
 ## Targets and results
 
-Two sets of runs give the figures. The function and layout figures come from commit 2333f33: CI's
-run of it (the bench, its mutants, the flow through detailed placement, the equivalence proof and
-the early sign-off checks), and runs r12 (placement) and r13 (routing) in `runs/`, whose timing is
-the flow's own. The only whole sign-off run so far was made on run r11, at commit 3b63d6a, whose
-rotation unit had merged micro-rotation sums (commit 659dea7); that unit was later set back to its
-first version so that the equivalence proof closes (`runs/r12-units-kept.rst`).
+The figures come from run r17 (`runs/r17-routed-eco.rst`): commit 279dc72's RTL and flow through
+detailed routing and fill (run r16), then the routed ECO stage of commit 83f8f66. The sign-off
+figures are from one whole run of `signoff run signoff/mdet.toml -j 5 --record` on that layout,
+which was stopped after two hours, before its rtl, mutants, drc, routing and record checks ended.
+A separate run of the drc check alone on the same GDS gave the DRC figure. The RTL and bench of
+this commit are those of the run; the mutant figures are from CI at commit 66e1774, whose RTL and
+bench are the same.
 
 | Target | Limit | Measured | Source | Status |
 |---|---|---|---|---|
-| Tone interval in the workload | at most 12 cycles | 12.00 | bench, 2333f33 | met |
-| Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | bench, 2333f33 | met |
-| Bench runs on the RTL | all pass | 10 of 10 | bench, 2333f33 | met |
-| Line and branch coverage | at least 90% | passes | sign-off, r11 | met |
-| Mutants caught | 26 of 30 and 14 of 20 | 29 of 30 and 15 of 20 | CI, 2333f33 | met |
-| Placed netlist equal to the RTL | proved | ten proofs pass | CI, 2333f33 | met |
-| Synthesized cells, buffers and ties aside | at most 150,000 | about 198,000 | r12 | open |
-| Worst setup slack at detailed placement | no worse than -45 ps | +36.6 ps | r12 | met |
-| SLVT share of cells | at most 32% (20% planned) | 9.5% | r12 | met |
-| Utilization with macros | about 54% | 58.1% | r12 | open: the outline was sized for r10's smaller netlist |
-| Outline | about 2:1 | 410.8 x 205.7 um | r12 | met |
-| Setup slack after routing, SS | at least 0 | +40.4 ps (flow's own timing) | r13 | met in the flow |
-| Hold slack after routing, FF | at least 0 | +0.5 ps (flow's own timing) | r13 | met in the flow |
-| Router violations | none | 0 | r13 | met |
-| Whole sign-off | SIGNOFF PASS | see below | r11 | open |
+| Tone interval in the workload | at most 12 cycles | 12.00 | sign-off bench, r17 | met |
+| Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | sign-off bench, r17 | met |
+| Bench runs on the RTL | all pass | 12 of 12 | sign-off bench, r17 | met |
+| Line and branch coverage | at least 90% | passes | sign-off, r17 | met |
+| Mutants caught | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 | CI, 66e1774 | met |
+| Synthesized cells, buffers and ties aside | at most 150,000 | 146,485 | sign-off size, r17 | met |
+| Final netlist equal to the synthesized one | proved | proved | sign-off equiv, r17; `make equivalence-layout` | met |
+| Synthesized netlist equal to the RTL | proved | undecided after 2,400 s | `make equivalence`, r14 | open |
+| Setup slack, func, SS / TT / FF | at least 0 | +25.4 / +172.4 / +213.3 ps | sign-off slack, r17 | met |
+| Hold slack, func and shift, SS / TT / FF | at least 0 | +13.5 / +9.8 / +4.4 ps | sign-off slack, r17 | met |
+| Setup slack, shift, SS / TT / FF | at least 0 | +620 / +706 / +754 ps | sign-off slack, r17 | met |
+| Slew, capacitance, port buffers | none over | none | sign-off electrical, r17 | met |
+| Global route overflow | none | 0 | flow, r16 | met |
+| Router violations | none | 0 | flow, r17 | met |
+| DRC markers beyond a stock block's | none | none (177 of 882 windows, the check's sample) | sign-off drc, r17 | met in its own run |
+| LVS: opens, shorts, ports, wells | none | none | sign-off lvs, r17 | met |
+| Antenna violations | none | 0 (the kit has no rules; the flow's check) | flow, r17 | met |
+| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 1.07% | sign-off ir, r17 | met |
+| Power at TT, workload activity | recorded | 101.6 mW (67.2 internal, 31.9 switching, 2.5 leakage; SRAMs as estimated) | sign-off power, r17 | recorded |
+| Cells, without taps and fill | | 179,089 | `make check-final`, r17 | |
+| SLVT share of cells | at most 32% (20% planned) | 19.3% | `make check-final`, r17 | met |
+| Utilization with macros | about 54% | 55.8% | `make check-final`, r17 | met |
+| Outline | about 2:1 | 410.8 x 205.7 um | `make check-final`, r17 | met |
+| clk insertion, SS / FF | | 357 to 419 / 211 to 247 ps | `make check-final`, r17 | |
+| clk skew at the flip-flops, SS / FF | at most 44.6 ps (own bound) | 62.2 / 36.0 ps | `make check-final`, r17 | open at SS |
+| SRAM clock lead before the register mean | 30 to 50 ps (plan) | 9.5 to 50.2 ps at SS | `make check-final`, r17 | open |
+| Whole sign-off | SIGNOFF PASS | not reached: 22 checks passed, gatesim failed, 5 not finished | r17 | open |
 | 1,160 MHz revision | sign-off | not started | | open |
 
 ## What is closed and what is open
 
 Closed: the specification and plan (`doc/`), the bit-exact model with its word-width analysis, the
-full RTL at `SURVIVORS = 8`, the testbench with ten runs that all pass on the RTL, the mutant and
-coverage bars, the constraints for both modes, the flow from synthesis to a routed GDS, placed timing
-well inside its target, and a proof that the placed netlist equals the RTL. CI (`.ci/run`) runs the
-bench with its mutants, the flow through detailed placement with the floorplan and scan check, the
-equivalence proof and the early sign-off checks.
+full RTL at `SURVIVORS = 8`, the testbench with twelve runs that all pass on the RTL, the mutant and
+coverage bars, the constraints for both modes, the flow from synthesis to a routed GDS with a
+scripted ECO of the last misses, the hand-off views (`make handoff`), the size limit, and timing
+and electrical rules at every corner in both modes in the sign-off's own analysis. The design
+review items DR-13 to DR-17 were each run on the RTL (`doc/design_review.rst`): the reset
+synchronizers now assert on the clock, and the tracker got four landing buffers to keep up with
+full symbols. CI (`.ci/run`) runs the bench with its mutants, the flow through detailed placement
+with the floorplan and scan check, the proof of the placed netlist against the synthesized one,
+and the early sign-off checks.
 
 Open, each with its figure in `signoff/pending`:
 
-- The size. The synthesized netlist is about 198,000 cells against the limit of 150,000. The design
-  holds about 33,000 bits of state, and each costs three cells in ASAP7. Clock gates inferred in
-  synthesis remove most of the hold multiplexers (run r08), but they wait until the equivalence
-  proof covers them.
-- The whole sign-off. A whole run on r11 passed lock, design, bench, coverage, structure,
-  placement, grid, antenna, equiv, lvs and power (with a note that the SRAMs' power is an estimate),
-  and left crossings open (below). Its timing, drc, ir, gatesim, rtl and mutant checks had not
-  finished after 80 minutes, when these figures were taken. The present RTL is routed (r13) but has
-  not been through sign-off.
-- The reset crossing. On r11 the raw `ring_rst_n` reaches synchronous resets such as
-  `u_ring.byte_number` through the test-mode reset bypass as synthesis built it, which the
-  functional case analysis does not cut.
-- The SRAM clock branch. It arrives only 13 to 21 ps before the register mean at the fast corner,
-  not 30 to 50 ps, and hold repair took about 9,700 delay cells (design review item DR-11).
-- The port registers of the tone and decision ports sit behind their units' clock gates, so they are
-  not on an ungated branch as the plan asks.
-- The 1,160 MHz revision and its ECO scripts have not been started, so neither revision is signed
+- Gate-level simulation. The sign-off runs the bench on both netlists from three random starts
+  and from all ones; 36 of the 96 runs fail, each first at cycle 1, with a decision handed over
+  before any tone. The reset now asserts two clock edges after `rst_n` falls, and from a random
+  start the netlist can raise `dec_valid` before that; the bench takes it as a decision and its
+  expected list slips. The bench has to leave the ports alone until the reset has asserted. This
+  is a weakness of the bench found by the run, not yet mended.
+- The rest of the whole sign-off. The run of r17 was stopped before its rtl, mutants, drc, routing
+  and record checks ended. CI's mutant check passes on the same RTL and bench, the drc check passed
+  in a run of its own, and the router left no violation.
+- The proof of the synthesized netlist against the RTL. With synthesis flat (the kept unit borders
+  cost 15% and broke the size limit) the project's proof ends undecided; the final netlist is
+  proved equal to the synthesized one, and the sign-off's rtl check compares the final netlist
+  with the RTL.
+- Clock skew and the SRAM clock lead (design review item DR-11). The project's own check reads
+  62.2 ps of skew across all flip-flops at SS against its bound of 44.6 ps, and the SRAM clock
+  pins lead the register mean by 9.5 to 50.2 ps against 30 to 50. The sign-off's clock check,
+  which holds the port registers to their mean, passes, and so do setup and hold everywhere.
+- The 1,160 MHz revision and its ECO rounds have not been started, so neither revision is signed
   off.
 
-The mutants that survive are listed with their reasons in `runs/mutants.rst`.
+The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
+checks (`make check-final`, `xcheck-rtl`, `xcheck-netlist`, `scan-sim` and their failing twins) are
+recorded in `runs/checks.rst`.
 
 ## Using the repository
 
@@ -86,8 +107,8 @@ The mutants that survive are listed with their reasons in `runs/mutants.rst`.
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's synthesis, layout, simulation and equivalence tools |
 
-`make synth`, `make place`, `make check` and `make equivalence` build and check the stages in
-`build/`. A stage runs again only when the content of its inputs changes. `.ci/run` is the test
+`make synth`, `make place`, `make final`, `make handoff`, `make check`, `make check-final`,
+`make equivalence` and `make signoff` build and check the stages in `build/`. A stage runs again only when the content of its inputs changes. `.ci/run` is the test
 command that CI runs.
 
 The project needs the tools listed in `tools/README.rst`, the ASAP7 platform of
