@@ -99,7 +99,7 @@ recorded in `runs/checks.rst`.
 | Path | Contents |
 |---|---|
 | `doc/` | the plan (`plan.rst`), the interface specification (`interface.rst`), the design review, integration notes |
-| `rtl/` | the RTL, one module per file; `rtl/sim/` holds the SRAM and clock-gate simulation models |
+| `rtl/` | the RTL, one module per file; `rtl/sim/` holds the simulation models of the SRAMs and of the kit cells that the RTL instantiates |
 | `model/` | the bit-exact reference model, the vector generator, the word-width analysis and the QR schedule generator |
 | `tb/`, `tests/cases/` | the testbench, unit benches and the generated vectors |
 | `flow/` | constraints, the pin-order file and one layout script per stage |
@@ -108,8 +108,8 @@ recorded in `runs/checks.rst`.
 | `tools/` | everything specific to the team's synthesis, layout, simulation and equivalence tools |
 
 `make synth`, `make place`, `make final`, `make handoff`, `make check`, `make check-final`,
-`make equivalence` and `make signoff` build and check the stages in `build/`. A stage runs again only when the content of its inputs changes. `.ci/run` is the test
-command that CI runs.
+`make equivalence` and `make signoff` build and check the stages in `build/`. A stage runs again
+only when the content of its inputs changes. `.ci/run` is the test command that CI runs.
 
 The project needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, KLayout's Python module for the picture, and the
