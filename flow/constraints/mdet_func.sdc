@@ -3,7 +3,11 @@
 set_units -time ps -capacitance fF
 
 # Create the clocks
+# The 1,160 MHz revision gives the core period in CORE_PERIOD (ps).
 set core_period 892.8
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 set ring_period 10000.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
