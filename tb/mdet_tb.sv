@@ -424,6 +424,10 @@ module mdet_tb;
     cycle = cycle + 1;
     in_reset = core_in_reset;
     core_released = {core_released[0], rst_n === 1'b1};
+
+    // Skip the cycles before the first core reset asserts, because the block runs from its power-up state until then
+    if (!core_armed && !in_reset) continue;
+
     accepted = (tone_valid === 1'b1) && (tone_ready === 1'b1);
     handed = (dec_valid === 1'b1) && (dec_ready === 1'b1);
     decision = {dec_last, dec_data};
