@@ -13,6 +13,7 @@ budget=${EQUIVALENCE_BUDGET:-480}
 threads=${THREADS:-4}
 fault=${EQUIVALENCE_FAULT:-}
 units=${EQUIVALENCE_UNITS:-}
+frozen=${EQUIVALENCE_FROZEN:-}
 started=$(date +%s)
 
 elapsed() { echo $(( $(date +%s) - started )); }
@@ -26,12 +27,20 @@ for file in "$netlist" "$flat_netlist" "$units_netlist" "$sources/mdet.v"; do
 done
 case $scope in
     layout|all) ;;
+    eco)
+        if [ ! -f "$frozen" ]; then
+            echo "equivalence: the frozen netlist '$frozen' is missing"
+            exit 1
+        fi
+        ;;
     *) echo "equivalence: unknown scope $scope"; exit 1 ;;
 esac
 
 # Keep the inputs one folder below the real working folder, since the checker refuses links
-mkdir -p "$build/equivalence"
-work=$(realpath "$build/equivalence")
+folder=$build/equivalence
+[ "$scope" != eco ] || folder=$build/equivalence_eco
+mkdir -p "$folder"
+work=$(realpath "$folder")
 rm -rf "$work/reference" "$work/candidate" "$work/synthesis" "$work"/*.yaml "$work"/*.log "$work"/*.json
 mkdir -p "$work/reference" "$work/candidate" "$work/synthesis"
 lib_flags=()
@@ -52,10 +61,17 @@ grep -h '^\(Warning\|Error\)' "$work/reference.log" | sort -u || true
 
 # Copy the netlists without the scan outputs, with one gate of a unit changed in both if asked
 # With units kept the synthesized side is the hierarchical netlist, so that the units can be cut out.
+# An ECO round's netlist is compared with the frozen netlist of the layout it started from.
 placed=$netlist
 synthesized=$flat_netlist
 [ -z "$units" ] || synthesized=$units_netlist
-if [ -n "$fault" ]; then
+[ "$scope" != eco ] || synthesized=$frozen
+if [ -n "$fault" ] && [ "$scope" = eco ]; then
+    sed '0,/^\(\s*\)AND2\(x[0-9]*_ASAP7_75t_S\?L\)/s//\1OR2\2/' "$netlist" > "$work/candidate/changed.v"
+    ! cmp -s "$netlist" "$work/candidate/changed.v" || { echo "equivalence: no AND2 gate to change"; exit 1; }
+    echo "equivalence: one AND2 gate of $netlist changed to OR2: $(diff "$netlist" "$work/candidate/changed.v" | grep '^>' | head -1)"
+    placed=$work/candidate/changed.v
+elif [ -n "$fault" ]; then
     python3 tools/change_gate.py "$synthesized" "$work/synthesis/changed.v" "$netlist" "$work/candidate/changed.v" "$fault"
     placed=$work/candidate/changed.v
     synthesized=$work/synthesis/changed.v
@@ -101,6 +117,13 @@ prove() {
         exit 1
     fi
 }
+
+# Prove the ECO round's netlist equal to the frozen one, register by register
+if [ "$scope" = eco ]; then
+    prove tools/eqcheck_layout.yaml.in eco "$netlist against the frozen netlist $frozen"
+    echo "equivalence: $netlist equals the frozen netlist ($(elapsed) s)"
+    exit 0
+fi
 
 # Prove the placed netlist equal to the synthesized one, register by register
 prove tools/eqcheck_layout.yaml.in layout "the placed netlist against the synthesized one"
