@@ -39,7 +39,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place cts route final handoff ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
 
 all: place
 
@@ -116,7 +116,7 @@ $(STAMPS)/10_finish: $(STAMPS)/9_detail_route FORCE
 
 # Repair the last misses on the routed layout and write the final views again
 $(STAMPS)/11_eco: $(STAMPS)/10_finish FORCE
-	$(call stage,11_eco,$(LAYOUT_DIR)/10_finish.odb $(LAYOUT_COMMON) flow/11_eco.tcl flow/final_views.tcl flow/stream_gds.py,$(LAYOUT) flow/11_eco.tcl)
+	$(call stage,11_eco,$(LAYOUT_DIR)/10_finish.odb $(LAYOUT_COMMON) flow/11_eco.tcl flow/eco_common.tcl flow/final_views.tcl flow/stream_gds.py,$(LAYOUT) flow/11_eco.tcl)
 
 final: $(STAMPS)/11_eco
 
@@ -125,6 +125,23 @@ $(STAMPS)/12_handoff: $(STAMPS)/11_eco FORCE
 	$(call stage,12_handoff,$(LAYOUT_DIR)/11_eco.odb $(BUILD)/mdet_final.gds $(LAYOUT_COMMON) flow/12_handoff.tcl flow/12_handoff_corner.tcl,$(LAYOUT) flow/12_handoff.tcl)
 
 handoff: $(STAMPS)/12_handoff
+
+# 1,160 MHz revision: timing ECO rounds on the routed base layout
+ECO_PERIOD := 862.0
+ECO_BUILD := build/eco1160
+ECO_ROUND := $(ECO_BUILD)/round1
+ECO_INPUTS := $(LAYOUT_COMMON) flow/eco_common.tcl flow/final_views.tcl flow/stream_gds.py
+
+$(ECO_ROUND)/stamps/round1: private STAMPS := $(ECO_ROUND)/stamps
+$(ECO_ROUND)/stamps/round1: private LOGS := $(ECO_ROUND)/logs
+$(ECO_ROUND)/stamps/round1: $(STAMPS)/11_eco FORCE
+	$(call stage,round1,$(LAYOUT_DIR)/11_eco.odb $(ECO_INPUTS) eco/1160_round1.tcl,env FLOW_BUILD=$(ECO_ROUND) CORE_PERIOD=$(ECO_PERIOD) ECO_START=$(LAYOUT_DIR)/11_eco.odb $(LAYOUT) eco/1160_round1.tcl)
+
+eco-1160: $(ECO_ROUND)/stamps/round1
+
+# Prove the last round's netlist equal to the frozen netlist of the base layout
+equivalence-1160: $(ECO_ROUND)/stamps/round1
+	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=eco EQUIVALENCE_FROZEN=$(BUILD)/mdet_final.v $(EQUIVALENCE) $(BUILD) $(ECO_ROUND)/mdet_final.v
 
 # Check the placed design against the floorplan and scan targets
 check: $(STAMPS)/6_detail_place
@@ -166,10 +183,12 @@ equivalence: $(STAMPS)/6_detail_place
 equivalence-layout: $(STAMPS)/6_detail_place
 	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=layout $(EQUIVALENCE) $(BUILD)
 
-# Run the whole sign-off on the final layout, then the project's own checks, and fail if any failed
-signoff: $(STAMPS)/11_eco
+# Run the whole sign-off on both revisions, then the project's own checks, and fail if any failed
+signoff: $(STAMPS)/11_eco $(ECO_ROUND)/stamps/round1
 	@status=0; \
 	signoff run signoff/mdet.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mdet_1160.toml -j $(THREADS) || status=1; \
+	$(MAKE) equivalence-1160 BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) check-final check-final-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) xcheck-rtl xcheck-fails xcheck-netlist scan-sim scan-fails BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v || status=1; \
 	exit $$status

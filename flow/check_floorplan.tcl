@@ -143,7 +143,7 @@ foreach net [$block getNets] {
 verdict {$signal_on_top == 0} "$signal_on_top signal nets on M8 or M9"
 
 # Check that the sign-off feed points lie on M9 straps of their nets
-set channel [open signoff/mdet.toml]
+set channel [open signoff/mdet_design.toml]
 set settings [read $channel]
 close $channel
 foreach net {VDD VSS} {
@@ -171,7 +171,7 @@ foreach net {VDD VSS} {
             if {!$on} { incr off_strap }
         }
     }
-    verdict {$points > 0 && $off_strap == 0} "$points $net feed points in signoff/mdet.toml, $off_strap off the M9 straps"
+    verdict {$points > 0 && $off_strap == 0} "$points $net feed points in signoff/mdet_design.toml, $off_strap off the M9 straps"
 }
 
 # Trace a net back through buffers and inverters to its root

@@ -1,0 +1,186 @@
+# Routed ECO steps
+
+# Read a corner's worst slack in ps
+proc corner_slack {corner side} {
+    sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]
+}
+
+# Print the worst setup and hold slack at both corners
+proc report_slack {label} {
+    set line "flow: $label"
+    foreach corner {slow fast} {
+        append line [format ", %s setup %.1f ps hold %.1f ps" $corner [corner_slack $corner max] [corner_slack $corner min]]
+    }
+    puts $line
+}
+
+# Count the ends under a slack at either corner
+proc ends_under {side margin} {
+    with_output_to_variable text {
+        report_checks -path_delay $side -slack_max $margin -group_path_count 1000000 -endpoint_path_count 1 -format end
+    }
+    regexp -all -line {\((MET|VIOLATED)\)\s*$} $text
+}
+
+# Count the ends under a hold slack at either corner
+proc hold_ends_under {margin} {
+    ends_under min $margin
+}
+
+# Count the pins over their slew or capacitance limit
+proc electrical_misses {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    regexp -all -line {\(VIOLATED\)\s*$} $text
+}
+
+# Take out the fill and lock every cell where it stands
+proc lock_cells {} {
+    global eco_masters eco_statuses eco_origins
+    remove_fillers
+    set eco_masters {}
+    set eco_statuses {}
+    set eco_origins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set name [$inst getName]
+        dict set eco_masters $name [[$inst getMaster] getName]
+        dict set eco_statuses $name [$inst getPlacementStatus]
+        dict set eco_origins $name [$inst getOrigin]
+        $inst setPlacementStatus LOCKED
+    }
+    puts "flow: fill removed, [dict size $eco_masters] cells locked"
+}
+
+# Find the cells added and resized since lock_cells, and count the removed ones
+proc find_changes {} {
+    global eco_masters eco_added eco_resized eco_removed
+    set eco_added {}
+    set eco_resized {}
+    set now 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock]} continue
+        incr now
+        if {![dict exists $eco_masters $name]} {
+            lappend eco_added $inst
+        } elseif {[dict get $eco_masters $name] ne [[$inst getMaster] getName]} {
+            lappend eco_resized $inst
+        }
+    }
+    set eco_removed [expr {[dict size $eco_masters] + [llength $eco_added] - $now}]
+    puts "flow: [llength $eco_added] cells added, [llength $eco_resized] cells resized, $eco_removed removed"
+}
+
+# Tell whether a cell only changed its threshold voltage, which keeps its outline and pins
+proc vt_swap_only {inst} {
+    global eco_masters
+    set before [dict get $eco_masters [$inst getName]]
+    set after [[$inst getMaster] getName]
+    expr {[regsub {_75t_S?L$} $before {}] eq [regsub {_75t_S?L$} $after {}]}
+}
+
+# Place the new and resized cells, give the others their status back, and count the cells that moved
+proc place_changes {} {
+    global eco_resized eco_statuses eco_origins eco_moved
+    set block [ord::get_db_block]
+    foreach inst $eco_resized { $inst setPlacementStatus PLACED }
+    detailed_placement
+    set eco_moved 0
+    dict for {name status} $eco_statuses {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        $inst setPlacementStatus $status
+        if {[$inst getOrigin] ne [dict get $eco_origins $name]} { incr eco_moved }
+    }
+    puts "flow: $eco_moved cells of the start moved"
+}
+
+# Take the wires off a signal net; return 1 if it was one
+proc clear_wire {net} {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} { return 0 }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    return 1
+}
+
+# Route again every net on a pin of a new or changed cell
+# A threshold swap keeps the cell's pins, so its nets keep their wires.
+proc route_changes {stage} {
+    global eco_added eco_resized reports layout route_time_limit
+    set block [ord::get_db_block]
+    set changed {}
+    foreach inst [concat $eco_added $eco_resized] {
+        if {[lsearch -exact $eco_added $inst] < 0 && [vt_swap_only $inst]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} { dict set changed [$net getName] $net }
+        }
+    }
+    set rerouted 0
+    dict for {name net} $changed { incr rerouted [clear_wire $net] }
+    puts "flow: $rerouted nets to route again"
+
+    # Route the changes globally
+    set failed [catch {global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt} result]
+    require {!$failed} "global routing of the ECO left overflow ($result)"
+
+    # Route the changes in detail
+    # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did not touch; the
+    # wires of that pin's net are taken off as well and the route runs again.
+    set_thread_count $::env(FLOW_ROUTE_THREADS)
+    file delete $layout/$stage.stop
+    set tries 0
+    while {1} {
+        incr tries
+        set failed [catch {detailed_route -output_drc $reports/${stage}_route_drc.rpt -drc_report_iter_step 4 \
+            -droute_time_limit $route_time_limit -droute_stop_file $layout/$stage.stop -verbose 1} result]
+        if {!$failed} break
+        require {[string match *DRT-1231* $result] && $tries < 4} "detailed routing stopped: $result"
+        set cleared 0
+        foreach word [regexp -all -inline {[^\s,;'\"]+} $result] {
+            set word [string trimright $word .]
+            set net [$block findNet $word]
+            if {$net eq "NULL" && [regexp {^(.+)[/:]([^/:]+)$} $word -> inst_name pin_name]} {
+                set inst [$block findInst $inst_name]
+                if {$inst ne "NULL" && [set iterm [$inst findITerm $pin_name]] ne "NULL"} { set net [$iterm getNet] }
+            }
+            if {$net ne "NULL" && ![dict exists $changed [$net getName]]} {
+                dict set changed [$net getName] $net
+                incr cleared [clear_wire $net]
+            }
+        }
+        require {$cleared > 0} "detailed routing stopped on pins without access, and no net to clear was found: $result"
+        incr rerouted $cleared
+        puts "route: $cleared more nets cleared after pins without access, try [expr {$tries + 1}]"
+    }
+    set_thread_count $::env(FLOW_THREADS)
+    set violations 0
+    if {[file exists $reports/${stage}_route_drc.rpt]} {
+        set channel [open $reports/${stage}_route_drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+    }
+    puts "route: $violations violations left by the router, $rerouted nets routed again"
+    require {$violations == 0} "$violations violations left by the router; see $reports/${stage}_route_drc.rpt"
+}
+
+# Fill the rows again and check the grid, the antennas and the wires
+proc finish_changes {stage fillers} {
+    global reports
+    filler_placement $fillers
+    global_connect
+    set failed [catch {check_placement -verbose} result]
+    require {!$failed} "placement is not legal after fill: $result"
+    foreach net {VDD VSS} {
+        set failed [catch {check_power_grid -net $net} result]
+        require {!$failed} "the $net grid is not connected: $result"
+    }
+    set antennas [check_antennas -report_file $reports/${stage}_antennas.rpt]
+    require {$antennas == 0} "$antennas antenna violations; see $reports/${stage}_antennas.rpt"
+    drt::check_drc -output_file $reports/${stage}_drc.rpt
+    set channel [open $reports/${stage}_drc.rpt]
+    set drc [regexp -all -line {^violation type} [read $channel]]
+    close $channel
+    puts "flow: $drc routing violations after fill, $antennas antenna violations"
+    require {$drc == 0} "$drc routing violations; see $reports/${stage}_drc.rpt"
+}
