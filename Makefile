@@ -39,7 +39,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 handoff-1160 check-final-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
 
 all: place
 
@@ -139,6 +139,19 @@ $(ECO_ROUND)/stamps/round1: $(STAMPS)/11_eco FORCE
 
 eco-1160: $(ECO_ROUND)/stamps/round1
 
+# Write the revision's views for chip integration
+$(ECO_ROUND)/stamps/12_handoff: private STAMPS := $(ECO_ROUND)/stamps
+$(ECO_ROUND)/stamps/12_handoff: private LOGS := $(ECO_ROUND)/logs
+$(ECO_ROUND)/stamps/12_handoff: $(ECO_ROUND)/stamps/round1 FORCE
+	$(call stage,12_handoff,$(ECO_ROUND)/layout/round1.odb $(ECO_ROUND)/mdet_final.gds $(LAYOUT_COMMON) flow/12_handoff.tcl flow/12_handoff_corner.tcl,env FLOW_BUILD=$(ECO_ROUND) FLOW_HANDOFF_STAGE=round1 CORE_PERIOD=$(ECO_PERIOD) $(LAYOUT) flow/12_handoff.tcl)
+
+handoff-1160: $(ECO_ROUND)/stamps/12_handoff
+
+# Check the revision's layout against the targets that the sign-off does not measure
+check-final-1160: $(ECO_ROUND)/stamps/round1
+	env FLOW_BUILD=$(ECO_ROUND) FLOW_CHECK_STAGE=round1 CORE_PERIOD=$(ECO_PERIOD) $(LAYOUT) flow/check_final.tcl > $(ECO_ROUND)/logs/check_final.log 2>&1 || { grep 'check:' $(ECO_ROUND)/logs/check_final.log; tail -5 $(ECO_ROUND)/logs/check_final.log; exit 1; }
+	@grep 'check:' $(ECO_ROUND)/logs/check_final.log
+
 # Prove the last round's netlist equal to the frozen netlist of the base layout
 equivalence-1160: $(ECO_ROUND)/stamps/round1
 	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=eco EQUIVALENCE_FROZEN=$(BUILD)/mdet_final.v $(EQUIVALENCE) $(BUILD) $(ECO_ROUND)/mdet_final.v
@@ -188,9 +201,10 @@ signoff: $(STAMPS)/11_eco $(ECO_ROUND)/stamps/round1
 	@status=0; \
 	signoff run signoff/mdet.toml -j $(THREADS) || status=1; \
 	signoff run signoff/mdet_1160.toml -j $(THREADS) || status=1; \
-	$(MAKE) equivalence-1160 BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(MAKE) equivalence-1160 check-final-1160 BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) check-final check-final-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) xcheck-rtl xcheck-fails xcheck-netlist scan-sim scan-fails BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v || status=1; \
+	$(MAKE) scan-sim BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(ECO_ROUND)/mdet_final.v CHECKS=$(ECO_BUILD)/checks || status=1; \
 	exit $$status
 
 # Hold the constraints and taps to the limits on the placed layout

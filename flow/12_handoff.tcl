@@ -5,15 +5,16 @@ set handoff $build/handoff
 set corners {slow fast typ}
 set sdc $::env(FLOW_SDC)
 set gds $build/mdet_final.gds
-require {[file exists $layout/11_eco.odb]} "$layout/11_eco.odb does not exist"
+set stage [expr {[info exists ::env(FLOW_HANDOFF_STAGE)] ? $::env(FLOW_HANDOFF_STAGE) : "11_eco"}]
+require {[file exists $layout/$stage.odb]} "$layout/$stage.odb does not exist"
 require {[file exists $gds] && [file size $gds] > 0} "$gds is missing or empty"
 file delete -force $handoff
 file mkdir $handoff
 
 # Read the finished layout
 read_views
-read_db $layout/11_eco.odb
-puts "flow: read $layout/11_eco.odb"
+read_db $layout/$stage.odb
+puts "flow: read $layout/$stage.odb"
 
 # Write the abstract
 # Every layer that the block uses is closed over the whole block, M8 and M9 included, with the pins cut
@@ -30,7 +31,17 @@ write_verilog -remove_cells [list $tap_master {*}$fillers] $handoff/mdet.v
 puts "flow: wrote $handoff/mdet.v"
 
 # Copy the constraints and the GDS
-file copy $sdc $handoff/mdet.sdc
+# A revision's core period is written into the copy, so that it holds without the environment.
+set channel [open $sdc]
+set text [read $channel]
+close $channel
+if {[info exists ::env(CORE_PERIOD)]} {
+    require {[regsub -line {^set core_period [0-9.]+$} $text "set core_period $::env(CORE_PERIOD)" text] == 1} \
+        "no core period line in $sdc"
+}
+set channel [open $handoff/mdet.sdc w]
+puts -nonewline $channel $text
+close $channel
 file copy $gds $handoff/mdet.gds
 puts "flow: copied $sdc and $gds"
 

@@ -34,7 +34,7 @@ read_lef $slvt_lef
 foreach lef $macro_lefs { read_lef $lef }
 foreach lib $libs { read_liberty $lib }
 puts "flow: $corner corner, [llength $libs] libraries"
-read_db $layout/11_eco.odb
+read_db $layout/[expr {[info exists ::env(FLOW_HANDOFF_STAGE)] ? $::env(FLOW_HANDOFF_STAGE) : "11_eco"}].odb
 
 # Read the constraints without the port drivers
 # The timing model adds an input's driving cell to every arc from it, the clock's included, so the models
