@@ -371,3 +371,35 @@ of the cells at 1,120 MHz, so the 1,160 MHz ECO has room under the 32% cap. Repa
 zero slack for the same reason. At detailed placement with ideal clocks (run r16), the worst setup
 slack is +37.1 ps with 17.3% SLVT; after routing the flow's own timing gives +20.3 ps at SS and
 +2.1 ps of hold, with 19.5% SLVT.
+
+1,160 MHz revision
+------------------
+
+The later stepping runs ``clk`` at 1,160 MHz, 862.0 ps on the 0.1 ps grid. The RTL, the netlist's
+function, the floorplan, the macro and cell placement, the pins and the clock tree stay as they are
+in the 1,120 MHz layout. The revision is made by scripted ECO rounds on the routed database of the
+base (``eco/``). Together the rounds may add or move at most 3% of the instances, and may change
+any cell's size or threshold voltage. The tone and decision budgets keep their percentages, 345 ps
+and 431 ps, and the SLVT cap of 32% and the drop limit stay.
+
+The functional constraints take the period from the environment variable ``CORE_PERIOD`` (ps), so
+that both revisions share one SDC. ``make eco-1160`` runs the rounds on ``build/flow``'s final
+database and writes their views to ``build/eco1160/round1/``.
+
+Round 1 (``eco/1160_round1.tcl``) works in this order:
+
+#. The clock tree's buffers and gates are marked don't-touch, and every cell is locked in place.
+#. For every end short of 10 ps of setup slack at SS, the LVT cells on its worst path are swapped
+   for their SLVT twins. A twin has the same outline and pins, so the cell keeps its place and its
+   wires. This is repeated until no end is short or no LVT cell is left on the short paths.
+#. What is left is repaired with sizes that keep the footprint and with buffers in free sites.
+#. Hold is repaired at FF to 12 ps, as in the base's own ECO stage.
+#. New cells are legalized with all others locked, and only the nets on their pins and on resized
+   cells are routed again. A threshold swap keeps its nets' wires.
+
+The round stops on SLVT over 32%, on more than 3% of the start's instances added or moved, on a
+moved start cell, on a router or antenna violation, and on a setup, hold, slew or capacitance miss
+in the flow's own timing. Its netlist is proved equal to the frozen final netlist of the base
+(``make equivalence-1160``), and it is signed off with ``signoff/mdet_1160.toml``, whose frozen
+table holds the ports, the logic, the clock tree, the placement, the pins, their order and the
+outline to the base layout's DEF. The figures of each round are in the run records.
