@@ -9,8 +9,10 @@ Views
 -----
 
 The hand-off holds, for each revision, the views below. ``make handoff`` writes them for the
-1,120 MHz block into ``build/flow/handoff/``, with a manifest of sizes and MD5 sums. The 1,160 MHz
-revision and its ECO scripts are not delivered yet (see the README).
+1,120 MHz block into ``build/flow/handoff/``, and ``make handoff-1160`` for the 1,160 MHz revision
+into ``build/eco1160/round1/handoff/``, each with a manifest of sizes and MD5 sums. Both revisions
+have the same pins, outline, abstract and clock tree, so the chip's floorplan does not change
+between them.
 
 ============== ==============================================================
 View           Contents
@@ -26,10 +28,12 @@ netlist        ``mdet.v``: the final Verilog netlist with scan stitched, without
                fill, taps or supply pins
 SPEF           ``mdet_slow.spef``, ``mdet_typ.spef``, ``mdet_fast.spef``: the flow's
                extraction; the kit has one set of rules, so they differ little
-SDC            ``mdet.sdc``, a copy of ``flow/constraints/mdet_func.sdc``; the shift
-               mode's ``flow/constraints/mdet_shift.sdc`` is in the repository
+SDC            ``mdet.sdc``, a copy of ``flow/constraints/mdet_func.sdc`` with the
+               revision's core period written in; the shift mode's
+               ``flow/constraints/mdet_shift.sdc`` is in the repository
 pin order      ``flow/mdet.pins``
-ECO scripts    the scripted rounds that take the 1,120 MHz database to 1,160 MHz
+ECO scripts    ``eco/``, the scripted rounds that take the 1,120 MHz database to
+               1,160 MHz
 ============== ==============================================================
 
 The SDC takes its port budgets from the mean clock arrival at the registers through the helper

@@ -54,3 +54,7 @@ The reason for 25 comes from the bench's measurement and from reading the RTL, n
 run that holds the tracker back long enough to queue 65 tones was not found. Survivor 94 stays
 listed as a weakness of the bench. The reasons for 95, 100, 105 and 110 come from
 reading the RTL and the netlist, not from a proof.
+
+The whole sign-off run of r18 (commit 7aaabdb, whose bench skips the cycles before the first core
+reset) drew the same mutants with the same outcome: 28 of 30 and 15 of 20 caught, with survivors
+24, 25, 94, 95, 100, 105 and 110.

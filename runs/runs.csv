@@ -17,3 +17,5 @@ r14-flat-clock-gates,ca6a3b6+work,detailed placement,7.1,0.0,1.4,0.0985,,26181
 r15-gated-route,ca6a3b6+work,final,3.0,0.0,7.7,0,0,29755
 r16-input-gate-open,279dc72,final,20.3,0.0,2.1,0,0,28433
 r17-routed-eco,83f8f66,final,20.3,0.0,11.9,0,0,28551
+r18-clean-rebuild,7aaabdb,final,20.3,0.0,11.9,0,0,28551
+r19-eco1160-round1,7aaabdb,ECO round 1 at 862.0 ps,10.7,0.0,9.3,0,0,28896
