@@ -128,3 +128,24 @@ The bench's output-edge check runs in every bench run. Built with the earlier sy
 flip-flops had an asynchronous clear, run ``core_reset`` failed with "core output changed at
 12357.777 ns, 0.889 ns after the last rising edge of clk", and with the same finding at a reset
 2 ps before an edge; with the RTL as committed every run passes.
+
+Checks of the clean build and of the 1,160 MHz revision
+-------------------------------------------------------
+
+On the layout of r18, built from scratch, ``make check-final`` gives the same findings as on r17,
+to the tenth of a picosecond, with the same single failure (clk skew 62.2 ps at SS against 44.6 ps).
+
+On round 1 of the 1,160 MHz revision (r19), ``make check-final-1160`` reads the round's database with
+the period of 862.0 ps::
+
+    check: ok      SLVT 41127 of 182882 cells, 22.49% (cap 32%, plan 20%)
+    check: ok      utilization 56.2%: cells 28896 um2, macros 18609 um2, core 84525 um2, fill 34496 um2 aside (target 54%, tolerance 8%)
+    check: ok      pins west to east in the order of flow/mdet.pins (0 out of place)
+    check: FAILED  slow corner, clk skew at the flip-flops 62.2 ps (limit 43.1 ps; early 58.7, late 65.6)
+    check: ok      fast corner, clk skew at the flip-flops 36.0 ps (limit 43.1 ps; early 34.7, late 37.8)
+    check: 1 findings FAILED
+
+The round keeps the clock tree, so the skew is the base's. ``make scan-sim`` on the round's netlist
+(``STITCHED_NETLIST=build/eco1160/round1/mdet_final.v``) passes through all 16 chains, chain 14 of
+2,177 flops the longest, as in the base. ``make equivalence-1160`` and its run with one gate changed
+are in ``tools/equivalence_fails.txt``.
