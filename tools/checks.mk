@@ -7,17 +7,23 @@ FLOW_HOME ?= /opt/orfs/flow
 CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SYNTH_NETLIST ?= $(BUILD)/synth/mdet.v
 STITCHED_NETLIST ?= $(BUILD)/mdet_placed.v
+BENCH_NETLIST ?= $(BUILD)/mdet_final.v
+BENCH_RUNS ?= workload tracked_config
+BENCH_PERIOD ?= 0.8928
+BROKEN_UNIT ?= u_rotation.rotator
 CHECK_RTL ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 BROKEN_CHAIN ?= 3
 SRAM_MODELS := rtl/sim/fakeram_256x128.v rtl/sim/fakeram_256x64.v rtl/sim/fakeram7_256x32.v
 CHECK_RUN := SIM_THREADS=$(THREADS) bash tools/checks.sh run
 CHECK_MODELS := bash tools/checks.sh models
+CHECK_CHANGE := bash tools/checks.sh change
 BROKEN_OUTPUT := $(CHECKS)/broken/mdet_output.v
 BROKEN_SOURCES = $(filter-out rtl/mdet_output.v,$(CHECK_RTL)) $(BROKEN_OUTPUT)
 BROKEN_NETLIST := $(CHECKS)/broken/mdet_placed.v
+BROKEN_FINAL := $(CHECKS)/broken/mdet_final.v
 CHECKS_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
-.PHONY: xcheck-rtl xcheck-netlist xcheck-stitched xcheck-fails scan-chains scan-sim scan-fails
+.PHONY: xcheck-rtl xcheck-netlist xcheck-stitched xcheck-fails scan-chains scan-sim scan-fails bench-netlist bench-netlist-fails
 
 # Release both resets from an unknown state and require known control outputs
 xcheck-rtl:
@@ -73,6 +79,27 @@ scan-fails:
 		echo "scan-fails: the shift stopped without a verdict"; exit 1; \
 	else \
 		echo "scan-fails: the shift failed on the broken chain, as it should"; \
+	fi
+
+# Run the top-level bench on the final netlist, each case of BENCH_RUNS in its own folder
+bench-netlist:
+	$(CHECK_MODELS) $(CHECKS)/bench_netlist/models $(CELL_MODELS) $(BENCH_NETLIST)
+	@failed=; for run in $(BENCH_RUNS); do \
+		SIM_VERDICT=BENCH SIM_OPTIONS="+test=$$run +period_ns=$(BENCH_PERIOD)" $(CHECK_RUN) $$run $(CHECKS)/bench_netlist/$$run mdet_tb $(BENCH_NETLIST) $(CHECKS)/bench_netlist/models/cells_*.v $(SRAM_MODELS) tb/mdet_tb.sv || failed="$$failed $$run"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "bench-netlist: failed runs:$$failed"; exit 1; fi; \
+	echo "bench-netlist: $(words $(BENCH_RUNS)) runs passed"
+
+# Show that the workload run fails with one XOR2 gate of the rotator inverted
+bench-netlist-fails:
+	$(CHECK_CHANGE) $(BENCH_NETLIST) $(BROKEN_UNIT) $(BROKEN_FINAL)
+	$(CHECK_MODELS) $(CHECKS)/bench_fails/models $(CELL_MODELS) $(BROKEN_FINAL)
+	@if SIM_VERDICT=BENCH SIM_OPTIONS="+test=workload +period_ns=$(BENCH_PERIOD)" $(CHECK_RUN) workload $(CHECKS)/bench_fails mdet_tb $(BROKEN_FINAL) $(CHECKS)/bench_fails/models/cells_*.v $(SRAM_MODELS) tb/mdet_tb.sv; then \
+		echo "bench-netlist-fails: the bench passed a broken netlist"; exit 1; \
+	elif ! grep -q '^BENCH FAIL' $(CHECKS)/bench_fails/sim.log; then \
+		echo "bench-netlist-fails: the bench stopped without a verdict"; exit 1; \
+	else \
+		echo "bench-netlist-fails: the bench failed on the broken netlist, as it should"; \
 	fi
 
 # Leave the including Makefile's default goal as it was

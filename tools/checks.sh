@@ -5,6 +5,7 @@ set -euo pipefail
 SIMULATOR=${SIMULATOR:-poppy}
 SIM_THREADS=${SIM_THREADS:-4}
 SIM_OPTIONS=${SIM_OPTIONS:-}
+SIM_VERDICT=${SIM_VERDICT:-}
 INCLUDE_DIR=${INCLUDE_DIR:-rtl}
 
 fail() {
@@ -48,10 +49,11 @@ models() {
     done
 }
 
-# Run one bench and require its verdict line
+# Run one bench and require its verdict line, NAME: PASS or else SIM_VERDICT PASS
 run() {
     local name=$1 work=$2 top=$3
     shift 3
+    local verdict=${SIM_VERDICT:-$name:}
     mkdir -p "$work"
     local list="$work/files.f" log="$work/sim.log" file
     : > "$list"
@@ -65,14 +67,15 @@ run() {
     local status
     set +e
     $SIMULATOR sim -f "$list" --top "$top" -I "$INCLUDE_DIR" --timescale 1ns/1ps -nospecify \
-        --threads "$SIM_THREADS" $SIM_OPTIONS 2>&1 | tee "$log" | grep --line-buffered "^$name:"
+        --threads "$SIM_THREADS" --build-threads "$SIM_THREADS" $SIM_OPTIONS 2>&1 |
+        tee "$log" | grep --line-buffered -E "^($name|$top):|^$verdict (PASS|FAIL)"
     status=${PIPESTATUS[0]}
     set -e
 
-    if grep -q "^$name: FAIL" "$log"; then
+    if grep -q "^$verdict FAIL" "$log"; then
         fail "$name" "failed (simulator exit $status)"
     fi
-    if ! grep -q "^$name: PASS" "$log"; then
+    if ! grep -q "^$verdict PASS" "$log"; then
         tail -20 "$log"
         fail "$name" "no verdict line (simulator exit $status)"
     fi
@@ -80,10 +83,29 @@ run() {
     echo "$name: passed"
 }
 
+# Copy a netlist with the first XOR2 gate under an instance prefix changed to an XNOR2
+change() {
+    local netlist=$1 prefix=$2 out=$3
+    [ -s "$netlist" ] || fail change "netlist $netlist is missing or empty"
+    mkdir -p "$(dirname "$out")"
+    awk -v prefix="$prefix." '
+        !done && $1 ~ /^XOR2x[0-9a-z]+_ASAP7_75t_[A-Z]+$/ && index($2, "\\" prefix) == 1 {
+            cell = $1
+            sub(/XOR2/, "XNOR2")
+            print "change: " substr($2, 2) " changed from " cell " to " $1 > "/dev/stderr"
+            done = 1
+        }
+        { print }
+        END { exit !done }
+    ' "$netlist" > "$out" || fail change "no XOR2 gate under $prefix in $netlist"
+    ! cmp -s "$netlist" "$out" || fail change "$out is the same as $netlist"
+}
+
 command=${1:-}
 shift || true
 case "$command" in
     models) models "$@" ;;
     run) run "$@" ;;
-    *) fail checks "usage: checks.sh models OUT_DIR CELL_DIR NETLIST... | run NAME WORK_DIR TOP FILE..." ;;
+    change) change "$@" ;;
+    *) fail checks "usage: checks.sh models OUT_DIR CELL_DIR NETLIST... | run NAME WORK_DIR TOP FILE... | change NETLIST PREFIX OUT" ;;
 esac
