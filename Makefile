@@ -204,7 +204,8 @@ signoff: $(STAMPS)/11_eco $(ECO_ROUND)/stamps/round1
 	$(MAKE) equivalence-1160 check-final-1160 BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) check-final check-final-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) xcheck-rtl xcheck-fails xcheck-netlist scan-sim scan-fails BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v || status=1; \
-	$(MAKE) scan-sim BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(ECO_ROUND)/mdet_final.v CHECKS=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) bench-netlist bench-netlist-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
+	$(MAKE) scan-sim bench-netlist BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(ECO_ROUND)/mdet_final.v BENCH_NETLIST=$(ECO_ROUND)/mdet_final.v CHECKS=$(ECO_BUILD)/checks || status=1; \
 	exit $$status
 
 # Hold the constraints and taps to the limits on the placed layout
