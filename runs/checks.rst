@@ -149,3 +149,16 @@ The round keeps the clock tree, so the skew is the base's. ``make scan-sim`` on 
 (``STITCHED_NETLIST=build/eco1160/round1/mdet_final.v``) passes through all 16 chains, chain 14 of
 2,177 flops the longest, as in the base. ``make equivalence-1160`` and its run with one gate changed
 are in ``tools/equivalence_fails.txt``.
+
+Top-level bench on the final netlists
+-------------------------------------
+
+``make bench-netlist`` runs the workload and tracked_config runs of ``tb/mdet_tb.sv`` on a final
+netlist with the kit's cell models, in the four-state simulator and without cell timing. It stands
+in for the sign-off's register-by-register comparison of the rotator with the RTL, which fails on
+the check's own pairing of bit names (``runs/r18-clean-rebuild.rst``). On the final netlist of r18
+both runs pass (24 s and 56 s; tone interval 12.00, latency 76 cycles, 17,408 decisions of
+tracked_config bit-exact), and so do both on the netlist of round 1 of the 1,160 MHz revision
+(``BENCH_NETLIST=build/eco1160/round1/mdet_final.v``, 87 s in all). ``make bench-netlist-fails``
+changes the first XOR2 under ``u_rotation.rotator`` (``_15572_``) to an XNOR2 and requires the
+workload run to fail; it does, with ``BENCH FAIL workload: 4033 errors``.
