@@ -25,6 +25,10 @@ start = "build/flow/mdet_final.def"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 reason = "the revision keeps the base's function, floorplan, macro and cell placement, pins and clock tree; its rounds only change threshold voltages and sizes in place and add buffers"
 
+# Workload activity at the revision's period
+[power]
+workload = "test=workload +period_ns=0.862"
+
 # Core clock of the revision, 1,160 MHz (58 x 20 MHz) on a 0.1 ps grid
 [[goal]]
 figure = "period_ns"
