@@ -20,7 +20,7 @@ beside it; the sign-off's own process holds about 18 GB here, so only one runs a
 =============  =======  =================================================================
 Check          Verdict  Figures and notes
 =============  =======  =================================================================
-lock, size     PASS     1.4746e5 synthesized cells, buffers and ties aside
+lock, size     PASS     147,465 synthesized cells, buffers and ties aside
 design, bench  PASS     twelve runs; tone interval 12, latency 76 cycles
 structure,     PASS
 placement,
