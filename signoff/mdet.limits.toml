@@ -6,8 +6,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size is about 50,000 cells; the ceiling is twice that.
-cells = 100000
+# Planned size: 148,500 cells at SURVIVORS = 8, from the first full synthesis.
+# The early estimate of about 50,000 counted the arithmetic but not the
+# stored state (about 33,000 bits).
+cells = 148500
 
 [limits]
 ir_drop_pct = 3
@@ -77,3 +79,11 @@ max = 12.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 80
+
+# Outline at 54% utilization: 28,324 um2 of cells and 18,610 um2 of macros
+# give a core of about 86,900 um2 and a die of about 88,300 um2. The bounds
+# hold the utilization between about 52% and 57%.
+[[goal]]
+figure = "die_area_um2"
+min = 84000
+max = 92000
