@@ -39,7 +39,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 handoff-1160 check-final-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources clean FORCE
+.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 handoff-1160 check-final-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources recode-proof recode-proof-fails clean FORCE
 
 all: place
 
@@ -211,6 +211,12 @@ signoff: $(STAMPS)/11_eco $(ECO_ROUND)/stamps/round1
 # Hold the constraints and taps to the limits on the placed layout
 early: $(STAMPS)/6_detail_place
 	signoff run signoff/mdet.toml --early $(BUILD)/mdet_placed.def --out $(BUILD)/early
+
+# Prove the recoded RTL arrays equal to their older code, and show the proof fails on a broken index
+recode-proof:
+	bash tests/recode_proof.sh
+recode-proof-fails:
+	env RECODE_FAULT=1 RECODE_BUILD=build/recode_fault bash tests/recode_proof.sh
 
 # Run the flow through placement and check it, for CI
 ci-flow: place check

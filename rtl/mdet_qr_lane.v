@@ -33,10 +33,11 @@ module mdet_qr_lane #(
   reg  [STEPS-1:1]   vector_mode;
   reg  [STEPS-1:1]   inverse_mode;
   reg  [STEPS-1:1]   follow_mode;
-  reg  [2:0]         leader_lane [1:STEPS-1];
-  reg  [9:0]         directions [1:STEPS];
-  reg  signed [19:0] u_stage [1:STEPS];
-  reg  signed [19:0] v_stage [1:STEPS];
+  // Stage s of the arrays is at index s - 1
+  reg  [2:0]         leader_lane [0:STEPS-2];
+  reg  [9:0]         directions [0:STEPS-1];
+  reg  signed [19:0] u_stage [0:STEPS-1];
+  reg  signed [19:0] v_stage [0:STEPS-1];
 
   wire [7:0]         leader_quadrants;
   wire [79:0]        leader_directions;
@@ -72,14 +73,14 @@ module mdet_qr_lane #(
   );
 
   always @(posedge clk) begin
-    u_stage[1] <= u_first;
-    v_stage[1] <= v_first;
+    u_stage[0] <= u_first;
+    v_stage[0] <= v_first;
     quadrant[1] <= issue_quadrant;
-    directions[1] <= {record_in[9:1], first_used};
+    directions[0] <= {record_in[9:1], first_used};
     vector_mode[1] <= vectoring;
     inverse_mode[1] <= inverse;
     follow_mode[1] <= follow;
-    leader_lane[1] <= leader;
+    leader_lane[0] <= leader;
     rebuild[1] <= issue_rebuild;
   end
 
@@ -96,14 +97,14 @@ module mdet_qr_lane #(
       wire [9:0]         merged;
 
       // Follow the directions of the operation one stage ahead in the leader lane
-      assign direction = follow_mode[s] ? leader_directions[10*leader_lane[s] + s] : directions[s][s];
+      assign direction = follow_mode[s] ? leader_directions[10*leader_lane[s-1] + s] : directions[s-1][s];
 
       if (s == 1) begin : negate
-        assign u_start = (quadrant[1] && !inverse_mode[1]) ? -u_stage[1] : u_stage[1];
-        assign v_start = (quadrant[1] && !inverse_mode[1]) ? -v_stage[1] : v_stage[1];
+        assign u_start = (quadrant[1] && !inverse_mode[1]) ? -u_stage[0] : u_stage[0];
+        assign v_start = (quadrant[1] && !inverse_mode[1]) ? -v_stage[0] : v_stage[0];
       end else begin : plain
-        assign u_start = u_stage[s];
-        assign v_start = v_stage[s];
+        assign u_start = u_stage[s-1];
+        assign v_start = v_stage[s-1];
       end
 
       mdet_cordic_stage #(.WIDTH(20), .FIRST(s), .COUNT(1)) micro (
@@ -118,35 +119,35 @@ module mdet_qr_lane #(
       );
 
       if (s == STEPS - 1) begin : high
-        assign merged = {used, directions[s][s-1:0]};
+        assign merged = {used, directions[s-1][s-1:0]};
       end else begin : middle
-        assign merged = {directions[s][9:s+1], used, directions[s][s-1:0]};
+        assign merged = {directions[s-1][9:s+1], used, directions[s-1][s-1:0]};
       end
 
       if (s < STEPS - 1) begin : pass
         always @(posedge clk) begin
-          u_stage[s+1] <= u_next;
-          v_stage[s+1] <= v_next;
+          u_stage[s] <= u_next;
+          v_stage[s] <= v_next;
           vector_mode[s+1] <= vector_mode[s];
           inverse_mode[s+1] <= inverse_mode[s];
           follow_mode[s+1] <= follow_mode[s];
-          leader_lane[s+1] <= leader_lane[s];
+          leader_lane[s] <= leader_lane[s-1];
         end
       end else begin : last
         // Negate after the last micro-rotation of an inverse rotation
         always @(posedge clk) begin
           if (inverse_mode[s] && quadrant[s]) begin
-            u_stage[s+1] <= -u_next;
-            v_stage[s+1] <= -v_next;
+            u_stage[s] <= -u_next;
+            v_stage[s] <= -v_next;
           end else begin
-            u_stage[s+1] <= u_next;
-            v_stage[s+1] <= v_next;
+            u_stage[s] <= u_next;
+            v_stage[s] <= v_next;
           end
         end
       end
 
       always @(posedge clk) begin
-        directions[s+1] <= merged;
+        directions[s] <= merged;
         quadrant[s+1] <= quadrant[s];
         rebuild[s+1] <= rebuild[s];
       end
@@ -166,7 +167,7 @@ module mdet_qr_lane #(
   genvar k;
   generate
     for (k = 0; k < STEPS; k = k + 1) begin : ahead
-      assign ahead_directions[k] = directions[k+1][k];
+      assign ahead_directions[k] = directions[k][k];
     end
   endgenerate
 
@@ -174,17 +175,17 @@ module mdet_qr_lane #(
 
   // Compensate the gain
   mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_u (
-    .value_in  (u_stage[STEPS]),
+    .value_in  (u_stage[STEPS-1]),
     .value_out (u_out)
   );
 
   mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_v (
-    .value_in  (v_stage[STEPS]),
+    .value_in  (v_stage[STEPS-1]),
     .value_out (v_out)
   );
 
   assign result_valid = valid[STEPS];
   assign result_rebuild = rebuild[STEPS];
-  assign record_out = {quadrant[STEPS], directions[STEPS]};
+  assign record_out = {quadrant[STEPS], directions[STEPS-1]};
 
 endmodule

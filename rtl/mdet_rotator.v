@@ -40,7 +40,7 @@ module mdet_rotator #(
   reg                      entry_busy;
   reg  [2:0]               entry_level;
   reg  [17:0]              entry_value [0:7];
-  reg  [9:1]               entry_angle [0:3];
+  reg  [8:0]               entry_angle [0:3];
   reg  [3:0]               entry_negate [0:3];
   reg  [CARRIED-1:0]       entry_angles;
   reg  [CONTEXT_WIDTH-1:0] entry_context;
@@ -137,7 +137,7 @@ module mdet_rotator #(
       mdet_cordic_stage #(.WIDTH(20), .FIRST(1), .COUNT(2)) stage_first (
         .vectoring      (1'b0),
         .inverse        (1'b0),
-        .directions_in  (entry_angle[lane][2:1]),
+        .directions_in  (entry_angle[lane][1:0]),
         .u_in           (u_zero),
         .v_in           (v_zero),
         .directions_out (first_unused),
@@ -345,7 +345,7 @@ module mdet_rotator #(
       third_value[slot] <= third_result[slot];
     end
     for (slot = 0; slot < 4; slot = slot + 1) begin
-      first_direction[slot] <= entry_angle[slot][9:3];
+      first_direction[slot] <= entry_angle[slot][8:2];
       second_direction[slot] <= first_direction[slot][6:3];
       third_direction[slot] <= second_direction[slot][3];
     end
