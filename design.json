@@ -51,7 +51,7 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=backpressure",
-      "+test=noisy",
+      "+test=noisy +then=frontier_cut",
       "+test=ring_window",
       "+test=tracked_config",
       "+test=long_symbol"

@@ -353,6 +353,99 @@ def boundary_tones(seed, constellation, count):
     return tones
 
 
+# Tones whose best leaf needs the first layer-2 pop to insert its next real rank at frontier position 6.
+# Only the first pop keeps that position, so the child must leave as the eighth survivor.
+
+# Upper triangular channels that keep their column order through the sorted QR. Row 2 couples to row 3
+# by its own diagonal, so a step of one level on row 3 moves a row-2 target by whole level spacings.
+CUT_CHANNELS = {
+    2: ((700, 150, 620, 650), (0, 750, 260, 300), (0, 0, 400, 400), (0, 0, 0, 130)),
+    3: ((900, 200, 800, 850), (0, 1000, 400, 300), (0, 0, 600, 600), (0, 0, 0, 150)),
+}
+
+
+def first_pop(row, parents, z_re, z_im, word, inverse, constellation):
+    """Head parent of a layer's first pop, and the frontier position of the head's next real rank when that
+    child trails the next imaginary rank (else None)."""
+    keys = []
+    generators = []
+    for number, parent in enumerate(parents):
+        generator = model.expand_parent(row, parent, number, z_re, z_im, word, inverse, constellation)
+        generators.append(generator)
+        keys.append((parent.metric + generator.real_distances[0] + generator.imag_distances[0], number, 0))
+    keys.sort()
+    head = keys[0][1]
+    generator = generators[head]
+    if len(generator.real_ranked) < 2:
+        return head, None
+    metric = parents[head].metric
+    open_key = (metric + generator.real_distances[1] + generator.imag_distances[0], head, 1)
+    if len(generator.imag_ranked) > 1 and metric + generator.real_distances[0] + generator.imag_distances[1] <= open_key[0]:
+        return head, None
+    return head, sum(1 for key in keys[1:] if key < open_key)
+
+
+def cut_leaf(z_re, z_im, word, inverse, constellation):
+    """True when the first layer-2 pop puts its next real rank at position 6, that child leaves as the eighth
+    survivor, and the best leaf comes from it."""
+    layers = []
+    model.search(z_re, z_im, word, inverse, constellation, trace=layers)
+    head, position = first_pop(2, layers[0], z_re, z_im, word, inverse, constellation)
+    if position != 6 or len(layers[1]) < 8:
+        return False
+    eighth = layers[1][7]
+    nearest = nearest_levels(2, eighth.levels[1:], z_re, z_im, word, inverse, constellation)
+    if eighth.parent != head or eighth.levels[0][0] == nearest[0] or eighth.levels[0][1] != nearest[1]:
+        return False
+    return layers[2][layers[3][0].parent].parent == 7
+
+
+def cut_tone(constellation, levels, direction, rng):
+    """Channel and received vector whose best leaf, with the given level indices (row 0 first), needs that
+    child. Rows 0, 1 and 3 of z lie on the leaf. The real part of row 2 lies a fraction of a spacing from
+    the neighbouring level in the given direction, so that the head's nearest real level is that
+    neighbour. The fraction and a small offset of row 3, which orders the layer-1 survivors, are stepped
+    until the model's frontier holds that state. Returns None when no step does."""
+    real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
+    shift = model.axis_shift(constellation)
+    h_re = [list(row) for row in CUT_CHANNELS[constellation]]
+    h_im = [[0] * 4 for _ in range(4)]
+    word = model.unpack_word(model.pack_word(model.sorted_qr(h_re, h_im)))
+    assert word.order == [0, 1, 2, 3]
+    inverse = model.reciprocals(word)
+    x = [(model.level(n_re, real_levels), model.level(n_im, imag_levels)) for n_re, n_im in levels]
+
+    # place z on the leaf
+    exact_re = []
+    exact_im = []
+    for k in range(4):
+        sum_re = word.diagonal(k) * x[k][0]
+        sum_im = word.diagonal(k) * x[k][1]
+        for j in range(k + 1, 4):
+            sum_re += word.r_re[k][j] * x[j][0] - word.r_im[k][j] * x[j][1]
+            sum_im += word.r_re[k][j] * x[j][1] + word.r_im[k][j] * x[j][0]
+        exact_re.append(sum_re / (1 << shift))
+        exact_im.append(sum_im / (1 << shift))
+
+    # move row 2 toward the neighbour and row 3 off its level
+    spacing = 2 * word.diagonal(2) / (1 << shift)
+    for step in range(4, 20):
+        fraction = step / 40
+        for offset_re in range(-12, 13, 3):
+            for offset_im in range(-12, 13, 3):
+                z_re = [round(value) for value in exact_re]
+                z_im = [round(value) for value in exact_im]
+                z_re[2] = round(exact_re[2] + direction * (1 - fraction) * spacing)
+                z_re[3] += offset_re
+                z_im[3] += offset_im
+                if cut_leaf(z_re, z_im, word, inverse, constellation):
+                    moved = steer(word, transfer(word), list(z_re), list(z_im), z_re, z_im, rng)
+                    if moved is not None:
+                        indices = [(n_im << shift) | n_re for n_re, n_im in levels]
+                        return (h_re, h_im), (moved[0], moved[1], indices)
+    return None
+
+
 # Cases
 
 
@@ -697,6 +790,26 @@ def backpressure():
     return case
 
 
+def frontier_cut():
+    case = CaseBuilder("frontier_cut", 14)
+
+    # one field and one symbol per constellation, without tracking
+    leaves = {
+        2: (([(1, 1), (2, 1), (1, 1), (1, 2)], 1), ([(1, 1), (2, 1), (2, 2), (2, 1)], -1),
+            ([(1, 1), (2, 1), (1, 2), (1, 1)], 1), ([(1, 1), (2, 1), (2, 1), (2, 2)], -1)),
+        3: (([(3, 4), (4, 3), (3, 3), (3, 4)], 1), ([(3, 4), (4, 3), (4, 4), (4, 3)], -1),
+            ([(3, 4), (4, 3), (3, 4), (2, 5)], 1), ([(3, 4), (4, 3), (4, 2), (5, 2)], -1)),
+    }
+    for code, plan in leaves.items():
+        print(f"  cut tones at constellation {code}", flush=True)
+        tones = [cut_tone(code, levels, direction, case.random) for levels, direction in plan]
+        assert all(tone is not None for tone in tones)
+        case.exact_field([channel for channel, _ in tones])
+        case.config(config_value(code, 4, 0))
+        case.exact_symbol([samples for _, samples in tones])
+    return case
+
+
 CASES = {
     "workload": workload,
     "short_symbols": short_symbols,
@@ -710,6 +823,7 @@ CASES = {
     "ring_window": ring_window,
     "tracked_config": tracked_config,
     "long_symbol": long_symbol,
+    "frontier_cut": frontier_cut,
 }
 
 

@@ -13,10 +13,11 @@ Number Mutant                                           Outcome
 1      layer 2 frontier, ``first_key < key`` inverted   caught by the noisy run, one tone only
 19     ring-side reset value of the configuration word  caught by the ring_window run
 109    layer 3, downward candidates never valid         caught by the noisy run
-94     layer 2 frontier, ``take_second`` at position 6  visible in principle, not caught: it needs a tone
-                                                        whose eighth layer-2 survivor gives the best leaf
-                                                        through that position, and none was found in
-                                                        50,000 noisy tones
+94     layer 2 frontier, ``take_second`` at position 6  caught by the ``frontier_cut`` tones that the noisy
+                                                        run plays last, built from the model so that the
+                                                        first layer-2 pop puts the head's next real rank
+                                                        at position 6 and the best leaf comes from it
+                                                        (sign-off mutant run at the end of this record)
 95     layer 2 frontier, ``take_first`` at position 7   not visible: with eight entries and eight pops,
                                                         position 7 is never kept, so its contents reach
                                                         no output
@@ -47,14 +48,66 @@ Number Mutant                                           Outcome
                                                         at most nine in flight over eight full symbols),
                                                         and a field waits until the queue is empty; with
                                                         two landing buffers the backlog grew past 64 and
-                                                        the mutant was caught
+                                                        the mutant was caught. Every run now checks that
+                                                        the queue holds at most 64 tones, by a bound from
+                                                        the ports that runs ahead of it (at most 24 tones
+                                                        in the runs at the end of this record)
 ====== ================================================ ==================================================
 
-The reason for 25 comes from the bench's measurement and from reading the RTL, not from a proof; a
-run that holds the tracker back long enough to queue 65 tones was not found. Survivor 94 stays
-listed as a weakness of the bench. The reasons for 95, 100, 105 and 110 come from
-reading the RTL and the netlist, not from a proof.
+The reason for 25 came from the bench's measurement and from reading the RTL, not from a proof; a
+run that holds the tracker back long enough to queue 65 tones was not found. The bench now tests
+the occupancy that the reason relies on in every run, as the testbench's README describes. The
+reasons for 95, 100, 105 and 110 come from reading the RTL and the netlist, not from a proof.
 
 The whole sign-off run of r18 (commit 7aaabdb, whose bench skips the cycles before the first core
 reset) drew the same mutants with the same outcome: 28 of 30 and 15 of 20 caught, with survivors
 24, 25, 94, 95, 100, 105 and 110.
+
+Survivors 94 and 25 after the frontier_cut case and the queue check
+-------------------------------------------------------------------
+
+The bench got a directed case for 94 and an occupancy check for 25. The sign-off takes twelve bench
+runs at most, so the ``frontier_cut`` case is played after the noisy case in the same run
+(``+test=noisy +then=frontier_cut``). Its eight tones, four at 16-QAM and four at 64-QAM, are built
+by ``model/gen_cases.py`` from the frontier state that the mutant needs, and not found in noise.
+With mutant 94 written into a copy of the RTL, all eight decisions change and only that run fails:
+
+.. code-block:: text
+
+   decision 1057 mismatch at entry 1056, symbol 18 tone 0: got last 0 index 005 006 006 008 gain 57 5d 32 10,
+   expected last 0 index 005 006 005 009 gain 57 5d 32 10
+   BENCH FAIL noisy: 8 errors
+
+The mutant also drops the entry that the lost child pushes to position 7, so the eighth survivor
+becomes a child of a later pop. A model of the mutant that drops both entries gives the eight
+decisions that the RTL copy gave.
+
+The queue check bounds the tracker queue by the tracked tones taken since the last core reset less
+the largest UPDATES value read through the ring, and fails a run whose bound passes 64. The largest
+bound in the twelve runs is 24 (``tracked_config`` and ``long_symbol``). With the limit lowered to
+16 (``+queue_limit=16``), ``tracked_config`` fails:
+
+.. code-block:: text
+
+   tracker queue may hold 17 tones, more than 16 (17 tracked tones taken, UPDATES at least 0)
+   tracker queue at most 24 tones by the bound, limit 16, from 887 UPDATES samples (887 after a core reset settled)
+   BENCH FAIL tracked_config: 1522 errors
+
+The bench's count of tracked tones, which the bound needs, is compared with UPDATES wherever the
+counters are read and with every UPDATES sample. Two faults in a copy of the bench were caught: the
+tone-in-field condition left out made ``long_symbol`` fail at the end (UPDATES 1045 against 1057
+counted), and the symbol phase shifted by one made ``config_change``, ``ring_reset`` and
+``long_symbol`` fail on their samples (UPDATES 4 read with 3 tracked tones taken).
+
+``signoff run signoff/mdet.toml --only design,bench,mutants`` (signoff 1.6d, RTL at commit 1c6f852
+with this bench) passed all three checks. The mutant check caught 28 of 30 in the general draw and
+16 of 20 in the control draw, up from 15. Mutant 94 was caught by the run
+``test=noisy,then=frontier_cut``, and the survivors are 24, 25, 95, 100, 105 and 110. Coverage,
+the gate-level runs and the rest of the sign-off were not run with this bench.
+
+======== ======================= =======================
+Draw     Before (r18)            After
+======== ======================= =======================
+all      28 of 30                28 of 30
+control  15 of 20                16 of 20
+======== ======================= =======================

@@ -29,9 +29,13 @@ module mdet_tb;
   localparam real EDGE_TOLERANCE_NS = 0.005;
   localparam int TONES = 1024;
   localparam int OTHER_NODE = 9;
+  localparam int QUEUE_LIMIT = 64;
+  localparam longint SAMPLE_SETTLE_CYCLES = 1000;
+  localparam logic [31:0] SAMPLE_FILL = 32'h5a5a_5a5a;
 
   localparam logic [7:0] REG_CONFIG = 8'd0;
   localparam logic [7:0] REG_TONES = 8'd1;
+  localparam logic [7:0] REG_UPDATES = 8'd4;
   localparam logic [7:0] REG_ERRORS = 8'd5;
   localparam logic [7:0] REG_STALLS = 8'd6;
   localparam logic [7:0] REG_ID = 8'd7;
@@ -59,6 +63,11 @@ module mdet_tb;
 
   localparam logic [3:0] ITEM_FRAME = 4'd0;
   localparam logic [3:0] ITEM_RESET = 4'd1;
+
+  localparam int FRAMING_AFTER_LAST = 0;
+  localparam int FRAMING_FIELD = 1;
+  localparam int FRAMING_SYMBOL = 2;
+  localparam int FRAMING_DISCARD = 3;
 
   // Ports
   logic clk = 1'b0;
@@ -113,6 +122,7 @@ module mdet_tb;
 
   // Case data
   string test_name = "workload";
+  string then_name = "";
   logic [103:0] stimulus [STIMULUS_DEPTH];
   logic [95:0] expected [EXPECT_DEPTH];
   logic [31:0] counters [8];
@@ -220,6 +230,22 @@ module mdet_tb;
   longint previous_symbol_cycle = 0;
   longint previous_symbol_gaps = 0;
   int symbols_checked = 0;
+
+  // Tracker queue state
+  int framing = FRAMING_AFTER_LAST;
+  int framing_tone = 0;
+  int framing_column = 0;
+  int framing_count = 0;
+  int framing_symbol = 0;
+  bit framing_refresh = 1'b0;
+  longint tracked_since_reset = 0;
+  longint updates_sampled = 0;
+  longint queue_bound = 0;
+  longint queue_bound_max = 0;
+  longint core_reset_end = 0;
+  int queue_limit = QUEUE_LIMIT;
+  int samples_taken = 0;
+  int samples_used = 0;
 
   // Ring state
   logic [63:0] ring_items [$];
@@ -455,6 +481,7 @@ module mdet_tb;
     // Track admissions
     if (accepted) last_accept_cycle = cycle;
     if (accepted && !in_reset) begin
+      follow_beat(tone_train, tone_first, tone_last);
       if (!tone_train) begin
         if (exact) begin
           if (accepted_since_reset - handed_since_reset >= CREDITS)
@@ -540,6 +567,12 @@ module mdet_tb;
       field_waiting = 1'b0;
       symbol_open = 1'b0;
       previous_symbol_full = 1'b0;
+      framing = FRAMING_AFTER_LAST;
+      framing_count = 0;
+      framing_symbol = 0;
+      tracked_since_reset = 0;
+      updates_sampled = 0;
+      core_reset_end = cycle;
     end else begin
       core_reset_seen = 1'b0;
     end
@@ -672,6 +705,72 @@ module mdet_tb;
     previous_symbol_cycle = cycle;
     previous_symbol_gaps = gap_events;
     symbol_number++;
+  endtask
+
+  // Follow the framing of the input to find the data tones selected for tracking
+  task automatic follow_beat(input bit train, input bit first, input bit last);
+    bit tracked;
+    if (first) begin
+      if (framing == FRAMING_FIELD) framing_count = 0;
+      framing = train ? FRAMING_FIELD : FRAMING_SYMBOL;
+      framing_tone = 0;
+      framing_column = 0;
+      if (train) begin
+        framing_count = 0;
+        framing_symbol = 0;
+      end else begin
+        framing_refresh = expected_config[8];
+      end
+    end
+    case (framing)
+      FRAMING_DISCARD: if (last) framing = FRAMING_AFTER_LAST;
+      FRAMING_FIELD: begin
+        if (!train || (framing_column == 0 && framing_tone >= TONES) || (last && framing_column != 3)) begin
+          framing_count = 0;
+          framing = last ? FRAMING_AFTER_LAST : FRAMING_DISCARD;
+        end else if (framing_column < 3) begin
+          framing_column++;
+        end else begin
+          framing_column = 0;
+          if (framing_tone < TONES) framing_tone++;
+          if (last) begin
+            framing_count = framing_tone;
+            framing = FRAMING_AFTER_LAST;
+          end
+        end
+      end
+      FRAMING_SYMBOL: begin
+        tracked = framing_refresh && (framing_tone < framing_count) && (framing_tone % 4 == framing_symbol % 4);
+        if (framing_tone < TONES) framing_tone++;
+        if (last) begin
+          framing_symbol = (framing_symbol + 1) % 256;
+          framing = FRAMING_AFTER_LAST;
+        end
+        if (tracked) admit_tracked();
+      end
+      default: ;
+    endcase
+  endtask
+
+  // Bound the tracker queue by the tracked tones taken since the reset less the largest UPDATES sample. A
+  // sample counts the write-backs up to an older snapshot, so the bound never falls below the queue.
+  task automatic admit_tracked();
+    tracked_since_reset++;
+    queue_bound = tracked_since_reset - updates_sampled;
+    if (queue_bound > queue_bound_max) queue_bound_max = queue_bound;
+    if (queue_bound > longint'(queue_limit))
+      report_error($sformatf("tracker queue may hold %0d tones, more than %0d (%0d tracked tones taken, UPDATES at least %0d)",
+                             queue_bound, queue_limit, tracked_since_reset, updates_sampled));
+  endtask
+
+  // Take an UPDATES sample, unless the ring side may still hold a snapshot from before the last core reset
+  task automatic take_sample(input logic [31:0] value, input longint taken);
+    samples_taken++;
+    if (!core_armed || taken <= core_reset_end + SAMPLE_SETTLE_CYCLES) return;
+    samples_used++;
+    if (longint'(value) > tracked_since_reset)
+      report_error($sformatf("UPDATES reads %0d with %0d tracked tones taken since the reset", value, tracked_since_reset));
+    if (longint'(value) > updates_sampled) updates_sampled = longint'(value);
   endtask
 
   // Protocol assertions
@@ -808,6 +907,8 @@ module mdet_tb;
       choice = next_random();
       repeat (8 + int'(choice[4:0])) @(posedge ring_clk);
       if (foreign_enable && ring_items.size() == 0) begin
+        // Read UPDATES ahead of the foreign frame, so that a ring reset in mid-frame still cuts the foreign frame
+        ring_push(frame_item(1'b0, NODE_ID, REG_UPDATES, SAMPLE_FILL, 6));
         choice = next_random();
         node = choice[3:0];
         if (node == NODE_ID) node = node + 4'd1;
@@ -827,6 +928,9 @@ module mdet_tb;
     int position;
     int previous_position;
     logic [7:0] header;
+    logic [7:0] address;
+    longint address_cycle;
+    bit sample_frame;
     logic [31:0] value;
     previous_valid = 1'b0;
     previous_replace = 1'b0;
@@ -835,6 +939,9 @@ module mdet_tb;
     position = 6;
     previous_position = 6;
     header = '0;
+    address = '0;
+    address_cycle = 0;
+    sample_frame = 1'b0;
     value = '0;
     forever begin
       @(posedge ring_clk);
@@ -853,7 +960,8 @@ module mdet_tb;
           report_error($sformatf("ring frame bit %0d passed as %0d", previous_frame, ring_out_frame));
         if (previous_replace) begin
           value[8 * (previous_position - 2) +: 8] = ring_out;
-          if (previous_position == 5) ring_read_values.push_back(value);
+          if (previous_position == 5 && sample_frame) take_sample(value, address_cycle);
+          else if (previous_position == 5) ring_read_values.push_back(value);
         end else if (ring_out !== previous_byte) begin
           report_error($sformatf("ring byte %02x (frame byte %0d) passed as %02x", previous_byte, previous_position, ring_out));
         end
@@ -872,6 +980,14 @@ module mdet_tb;
         end else if (position < 6) begin
           position++;
         end
+        if (position == 1) begin
+          address = ring_in;
+          address_cycle = cycle;
+        end
+
+        // Tell the bench's own UPDATES samples by their fill bytes
+        if (position == 2)
+          sample_frame = (header[7:4] == 4'h0) && (header[3:0] == NODE_ID) && (address == REG_UPDATES) && (ring_in == SAMPLE_FILL[7:0]);
         previous_position = position;
         previous_byte = ring_in;
         previous_frame = ring_in_frame;
@@ -959,6 +1075,7 @@ module mdet_tb;
     $readmemh({folder, "stimulus.hex"}, stimulus);
     $readmemh({folder, "expect.hex"}, expected);
     $readmemh({folder, "counters.hex"}, counters);
+    if (then_name != "") append_case();
 
     // Count events
     stimulus_count = -1;
@@ -1007,6 +1124,36 @@ module mdet_tb;
       for (int i = 0; i < 5 * checkpoints; i++)
         if (checkpoint_counters[i] === COUNTER_UNSET) abort_run({folder, "checkpoints.hex has too few values"});
     end
+  endtask
+
+  // Play a second case after the first. It may not reset the core, so its counters add to the first case's.
+  task automatic append_case();
+    string folder;
+    int stimulus_end;
+    int expect_end;
+    logic [31:0] more [8];
+    folder = {"tests/cases/", then_name, "/"};
+    stimulus_end = -1;
+    for (int i = 0; i < STIMULUS_DEPTH && stimulus_end < 0; i++) if (stimulus[i][103:100] == EVENT_END) stimulus_end = i;
+    expect_end = -1;
+    for (int i = 0; i < EXPECT_DEPTH && expect_end < 0; i++) if (expected[i][95:92] == ENTRY_END) expect_end = i;
+    if (stimulus_end < 0 || expect_end < 0) abort_run($sformatf("case %s has no end before %s", test_name, then_name));
+    for (int i = 0; i < 8; i++) more[i] = COUNTER_UNSET;
+    $readmemh({folder, "stimulus.hex"}, stimulus, stimulus_end);
+    $readmemh({folder, "expect.hex"}, expected, expect_end);
+    $readmemh({folder, "counters.hex"}, more);
+    for (int i = 0; i < 5; i++) begin
+      if (more[i] === COUNTER_UNSET || counters[i] === COUNTER_UNSET) abort_run({folder, "counters.hex has fewer than five values"});
+      counters[i] = counters[i] + more[i];
+    end
+
+    // Refuse what the sum of the counters cannot describe
+    for (int i = stimulus_end; i < STIMULUS_DEPTH && stimulus[i][103:100] != EVENT_END; i++)
+      if (stimulus[i][103:100] == EVENT_CORE_RESET || (stimulus[i][103:100] == EVENT_IDLE && stimulus[i][32]))
+        abort_run($sformatf("%sstimulus.hex entry %0d resets the core or checks counters", folder, i - stimulus_end + 1));
+    for (int i = expect_end; i < EXPECT_DEPTH && expected[i][95:92] != ENTRY_END; i++)
+      if (expected[i][95:92] != ENTRY_MUST) abort_run($sformatf("%sexpect.hex entry %0d may be lost", folder, i - expect_end + 1));
+    $display("mdet_tb: case %s follows from event %0d and decision %0d", then_name, stimulus_end, expect_end);
   endtask
 
   // Drive the event list
@@ -1167,6 +1314,8 @@ module mdet_tb;
         report_error($sformatf("%s reads %0d %s, expected %0d", names[r], values[r], when, wanted[r]));
     if (values[1] !== 32'(handed_since_reset))
       report_error($sformatf("TONES reads %0d, but %0d decisions were handed over", values[1], handed_since_reset));
+    if (values[4] !== 32'(tracked_since_reset))
+      report_error($sformatf("UPDATES reads %0d, but the bench counted %0d tracked tones", values[4], tracked_since_reset));
     $display("mdet_tb: counters %s: TONES %0d SYMBOLS %0d FIELDS %0d UPDATES %0d ERRORS %0d", when,
              values[1], values[2], values[3], values[4], values[5]);
   endtask
@@ -1361,6 +1510,9 @@ module mdet_tb;
     real watchdog_ns;
     real interval;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
+    if ($value$plusargs("queue_limit=%d", queue_limit))
+      $display("mdet_tb: tracker queue limit set to %0d tones", queue_limit);
     workload = (test_name == "workload");
     load_case();
     exact = (core_resets == 0) && (may_entries == 0) && (counters[4] == 0) && (data_beats == expect_count);
@@ -1414,6 +1566,8 @@ module mdet_tb;
 
     // Report figures
     $display("mdet_tb: %0d foreign frames, %0d ring bytes checked", foreign_frames, ring_bytes_checked);
+    $display("mdet_tb: tracker queue at most %0d tones by the bound, limit %0d, from %0d UPDATES samples (%0d after a core reset settled)",
+             queue_bound_max, queue_limit, samples_taken, samples_used);
     if (exact) $display("mdet_tb: latency at most %0d cycles over %0d tones", latency_max, latency_count);
     if (workload) begin
       interval = (interval_count > 0) ? real'(interval_sum) / real'(interval_count) : 0.0;
