@@ -222,11 +222,67 @@ proc corner_mean {} {
     expr {([mean_clock_arrival clk slow] + [mean_clock_arrival clk fast]) / 2.0}
 }
 
+# Collect the register clock pins behind a net, through buffers and clock gates
+proc sinks_behind {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set output "NULL"
+            if {[string match BUF* $master]} { set output [$inst findITerm Y] }
+            if {[string match ICG* $master]} { set output [$inst findITerm GCLK] }
+            if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend nets [$output getNet]
+            } elseif {![[$inst getMaster] isBlock]} {
+                lappend found [pin_name $iterm]
+            }
+        }
+    }
+    return $found
+}
+
+# Find the clock gates on the top tree of clk, with only buffers between them and the port
+proc top_gates {} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        set top 1
+        while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set driver "NULL"
+            foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} { set top 0; break }
+            set net [[[$driver getInst] findITerm A] getNet]
+        }
+        if {$top && $net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "clk"} { lappend gates $inst }
+    }
+    return $gates
+}
+
+# Report the mean register arrival behind each large gate of the top tree
+proc report_branches {when} {
+    global branch_min_registers
+    foreach gate [top_gates] {
+        set registers [sinks_behind [[$gate findITerm GCLK] getNet]]
+        if {[llength $registers] < $branch_min_registers} continue
+        set mean [mean_arrival $registers]
+        puts [format "clock: %s, gate %s, %d registers at %.1f ps" $when [$gate getName] [llength $registers] $mean]
+    }
+}
+
+# Report the branches as the tree builder left them
+report_branches "after the tree"
+
 # Give the SRAMs of each gate their own branch, arriving the planned lead before the register mean
 set mean [corner_mean]
 set target [expr {$mean - $sram_clock_lead}]
 set index 0
 set all_starts {}
+set moved {}
 dict for {net_name pins} $sram_clocks {
     set gate_net [$block findNet $net_name]
     set gate ""
@@ -240,7 +296,8 @@ dict for {net_name pins} $sram_clocks {
     puts [format "clock: gate %s, registers at %.1f ps, SRAM pins at %.1f ps, target %.1f ps" [$gate getName] $register_mean $latest $target]
 
     # Clock the gate from an earlier net of the tree when its branch arrives too late
-    # The registers behind the gate then get buffers back to their balanced arrival.
+    # The registers behind the gate then get buffers back to their balanced arrival. They need one pad buffer
+    # in any case, so the gate moves at least a chain step's delay earlier.
     if {$latest > $target - $sram_clock_tolerance / 2.0} {
         set clock_pin [$gate findITerm CLK]
         set needed [expr {$latest - $target + $sram_clock_tolerance / 2.0}]
@@ -252,33 +309,59 @@ dict for {net_name pins} $sram_clocks {
             foreach iterm [$tap getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
             if {$driver eq "NULL"} break
             set source [[$driver getInst] findITerm A]
-            if {$source eq "NULL" || [$source getNet] eq "NULL" || [llength [[$source getNet] getBTerms]]} break
+            if {$source eq "NULL" || [$source getNet] eq "NULL"} break
             set tap [$source getNet]
             lassign [pin_place $source] tap_x tap_y
-            set chain_delay [expr {$chain_step_delay * ceil((abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / $repeater_step)}]
+            if {[llength [$tap getBTerms]]} break
+            set chain_delay [expr {$chain_step_delay * (1 + ceil((abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / $repeater_step))}]
             set tap_arrival [clock_arrival [pin_name $source] slow]
-            if {$gate_arrival - $tap_arrival - $chain_delay >= $needed} break
+            if {$gate_arrival - $tap_arrival - $chain_delay >= max($needed, $chain_step_delay)} break
         }
+
+        # Start the feed with a buffer at a tap inside the tree
+        # The chain's first wire would otherwise load the tree net, and delay the branches below it against the rest
+        # (run r20). At the clock port the load delays every branch alike, and a buffer would cost the SRAMs' lead.
         $clock_pin disconnect
-        $clock_pin connect [buffer_chain $tap "[$gate getName]_feed" $tap_x $tap_y $gate_x $gate_y]
-        set pads 0
-        set pad_pin [buffer_loads $gate_net "[$gate getName]_pad_$pads"]
+        set tap_net $tap
+        if {![llength [$tap getBTerms]]} { set tap_net [place_buffer $clock_buffer "[$gate getName]_tap" $tap $tap_x $tap_y] }
+        $clock_pin connect [buffer_chain $tap_net "[$gate getName]_feed" $tap_x $tap_y $gate_x $gate_y]
+
+        # Separate the gate's registers from its SRAM branch, to be padded back once every gate has moved
+        set pad_pin [buffer_loads $gate_net "[$gate getName]_pad_0"]
+        dict set moved [$gate getName] [list $pad_pin $registers]
         detailed_placement
         estimate_parasitics -placement
-        while {[mean_arrival $registers] < $register_mean - 3.0 && $pads < 12} {
-            incr pads
-            set pad_net [$pad_pin getNet]
-            $pad_pin disconnect
-            set output [place_buffer $clock_buffer "[$gate getName]_pad_$pads" $pad_net {*}[pin_place $pad_pin]]
-            $pad_pin connect $output
-            detailed_placement
-            estimate_parasitics -placement
-        }
-        puts [format "clock: gate %s moved to %s, %.1f ps earlier; registers back at %.1f ps behind %d pad buffers" \
-            [$gate getName] [$tap getName] [expr {$gate_arrival - [clock_arrival [pin_name $clock_pin] slow]}] [mean_arrival $registers] [expr {$pads + 1}]]
+        puts [format "clock: gate %s moved to %s, %.1f ps earlier" [$gate getName] [$tap getName] [expr {$gate_arrival - [clock_arrival [pin_name $clock_pin] slow]}]]
     }
     lappend all_starts {*}$starts
     incr index
+}
+
+# Pad the registers of the moved gates to the mean of the others, stopping within half a pad's delay of it
+set others {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] { dict set others [get_full_name $pin] 1 }
+dict for {name entry} $moved {
+    foreach pin [lindex $entry 1] { dict unset others $pin }
+}
+set others_mean [mean_arrival [dict keys $others]]
+dict for {name entry} $moved {
+    lassign $entry pad_pin registers
+    set pads 0
+    set mean [mean_arrival $registers]
+    set pad_delay $chain_step_delay
+    while {$others_mean - $mean > $pad_delay / 2.0 && $pads < 12} {
+        incr pads
+        set pad_net [$pad_pin getNet]
+        $pad_pin disconnect
+        set output [place_buffer $clock_buffer "${name}_pad_$pads" $pad_net {*}[pin_place $pad_pin]]
+        $pad_pin connect $output
+        detailed_placement
+        estimate_parasitics -placement
+        set padded [mean_arrival $registers]
+        set pad_delay [expr {max(1.0, $padded - $mean)}]
+        set mean $padded
+    }
+    puts [format "clock: gate %s, registers at %.1f ps behind %d pad buffers, the others at %.1f ps" $name $mean [expr {$pads + 1}] $others_mean]
 }
 
 # Take the register mean again, now that the gates have moved
@@ -341,6 +424,7 @@ foreach corner {slow fast} {
     lassign [sram_lead $corner] mean least most
     puts [format "clock: %s corner, register mean %.1f ps, SRAM pins %.1f to %.1f ps before it" $corner $mean $least $most]
 }
+report_branches "after repair"
 report_corners 7_clock_tree
 report_stage 7_clock_tree
 

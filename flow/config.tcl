@@ -81,6 +81,8 @@ set scan_strip_height 4.32
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 30
+# Gates of the top tree with this many registers or more are reported as branches
+set branch_min_registers 100
 # The SRAM clock pins arrive this many ps before the register mean, so that hold into
 # their inputs needs few delay cells; the read paths from them can afford it.
 set sram_clock_lead 40
