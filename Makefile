@@ -122,7 +122,7 @@ final: $(STAMPS)/11_eco
 
 # Write the views for chip integration
 $(STAMPS)/12_handoff: $(STAMPS)/11_eco FORCE
-	$(call stage,12_handoff,$(LAYOUT_DIR)/11_eco.odb $(BUILD)/mdet_final.gds $(LAYOUT_COMMON) flow/12_handoff.tcl flow/12_handoff_corner.tcl,$(LAYOUT) flow/12_handoff.tcl)
+	$(call stage,12_handoff,$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_COMMON) $(SHIFT_SDC) $(PINS) flow/12_handoff.tcl flow/12_handoff_corner.tcl flow/12_handoff_budget.tcl flow/12_handoff_check.tcl flow/handoff_common.tcl flow/final_views.tcl flow/stream_gds.py,env FLOW_SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/12_handoff.tcl)
 
 handoff: $(STAMPS)/12_handoff
 
@@ -143,7 +143,7 @@ eco-1160: $(ECO_ROUND)/stamps/round1
 $(ECO_ROUND)/stamps/12_handoff: private STAMPS := $(ECO_ROUND)/stamps
 $(ECO_ROUND)/stamps/12_handoff: private LOGS := $(ECO_ROUND)/logs
 $(ECO_ROUND)/stamps/12_handoff: $(ECO_ROUND)/stamps/round1 FORCE
-	$(call stage,12_handoff,$(ECO_ROUND)/layout/round1.odb $(ECO_ROUND)/mdet_final.gds $(LAYOUT_COMMON) flow/12_handoff.tcl flow/12_handoff_corner.tcl,env FLOW_BUILD=$(ECO_ROUND) FLOW_HANDOFF_STAGE=round1 CORE_PERIOD=$(ECO_PERIOD) $(LAYOUT) flow/12_handoff.tcl)
+	$(call stage,12_handoff,$(ECO_ROUND)/layout/round1.odb $(LAYOUT_COMMON) $(SHIFT_SDC) $(PINS) flow/12_handoff.tcl flow/12_handoff_corner.tcl flow/12_handoff_budget.tcl flow/12_handoff_check.tcl flow/handoff_common.tcl flow/final_views.tcl flow/stream_gds.py $(wildcard eco/*.tcl) flow/eco_common.tcl,env FLOW_BUILD=$(ECO_ROUND) FLOW_HANDOFF_STAGE=round1 CORE_PERIOD=$(ECO_PERIOD) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HANDOFF_SCRIPTS='$(wildcard eco/*.tcl) flow/eco_common.tcl' $(LAYOUT) flow/12_handoff.tcl)
 
 handoff-1160: $(ECO_ROUND)/stamps/12_handoff
 

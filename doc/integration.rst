@@ -1,80 +1,351 @@
 Integration notes
 =================
 
-mdet is delivered as a hard block for the access-point SoC, which carries four copies, one per
-80 MHz segment. This page tells you what the block needs from the chip around it. The port behaviour
-is in :doc:`interface` and the design in :doc:`plan`.
+mdet detects four spatial streams per OFDM tone for one 80 MHz segment, and the access-point SoC
+carries four copies of it, one per segment. Each copy is a hard block of one flat level in ASAP7,
+412.992 um wide and 207.9 um high, with its fifteen SRAMs along the north edge and all of its pins on
+the south edge. You place it from its abstract, time it from its Liberty models, feed it from the
+baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
+*mdet interface*, and the design in *mdet plan*.
+
+This page describes the layouts of runs r18 (1,120 MHz) and r19 (1,160 MHz), both built at commit
+7aaabdb, and the hand-off views that runs handoff-r18 and handoff-r19 wrote from copies of them.
+Those two runs used the hand-off scripts of a working tree at commit 4927756 before the scripts were
+committed, so their manifests mark the tree as dirty. Sign-off figures are those of the whole sign-off runs of r18
+and r19. A layout built at a later commit must be handed off again, and its manifest then names its
+own run and commit.
+
+Revisions
+---------
+
+Both revisions have the same pins, outline, abstract, scan chains and clock tree, so the chip's
+floorplan does not change between them. The 1,160 MHz revision is made from the routed 1,120 MHz
+database by a scripted timing ECO, which changes threshold voltages and sizes in place and adds
+buffers. Its ECO scripts travel with its hand-off.
+
+================================ ================================ =====================================
+Item                             1,120 MHz (r18)                  1,160 MHz (r19)
+================================ ================================ =====================================
+``clk`` period                   892.8 ps                         862.0 ps
+Final database                   ``build/flow/layout/11_eco.odb`` ``build/eco1160/round1/layout/round1.odb``
+Written by                       ``make handoff``                 ``make handoff-1160``
+Hand-off folder                  ``build/flow/handoff/``          ``build/eco1160/round1/handoff/``
+Cells, taps, fill, decaps aside  179,089                          182,882
+SLVT share of the cells          19.3%                            22.5%
+Change from the 1,120 MHz layout                                  3,793 cells added, 3,017 resized, none moved
+Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``          the same file
+================================ ================================ =====================================
 
 Views
 -----
 
-The hand-off holds, for each revision, the views below. ``make handoff`` writes them for the
-1,120 MHz block into ``build/flow/handoff/``, and ``make handoff-1160`` for the 1,160 MHz revision
-into ``build/eco1160/round1/handoff/``, each with a manifest of sizes and MD5 sums. Both revisions
-have the same pins, outline, abstract and clock tree, so the chip's floorplan does not change
-between them.
+Each hand-off is written from the revision's final database in one make stage. Set ``FLOW_RUN`` to
+name the run, which the manifest records with the commit of the checkout and whether the checkout had
+changes or untracked files. Without it the run is recorded as ``unnamed``.
 
-============== ==============================================================
-View           Contents
-============== ==============================================================
-GDS            ``mdet.gds``: the routed block with fill, streamed with the kit's layer map
-LEF            ``mdet.lef``: the abstract, pins on M5 at the south edge, every layer
-               that the block uses closed over it, M8 and M9 included
-Liberty        ``mdet_slow.lib``, ``mdet_typ.lib``, ``mdet_fast.lib``: timing
-               models of the functional mode, each written in a session with only
-               its corner loaded and without the port drivers, so that the fast
-               view has its own clock-to-output
-netlist        ``mdet.v``: the final Verilog netlist with scan stitched, without
-               fill, taps or supply pins
-SPEF           ``mdet_slow.spef``, ``mdet_typ.spef``, ``mdet_fast.spef``: the flow's
-               extraction; the kit has one set of rules, so they differ little
-SDC            ``mdet.sdc``, a copy of ``flow/constraints/mdet_func.sdc`` with the
-               revision's core period written in; the shift mode's
-               ``flow/constraints/mdet_shift.sdc`` is in the repository
-pin order      ``flow/mdet.pins``
-ECO scripts    ``eco/``, the scripted rounds that take the 1,120 MHz database to
-               1,160 MHz
-============== ==============================================================
+============================================== =============================================================
+File                                           Contents
+============================================== =============================================================
+``mdet.gds``                                   the routed block with fill, streamed from the database with the
+                                               kit's layer map
+``mdet.lef``                                   the abstract, with the pins on M5 at the south edge, VDD and VSS
+                                               on the M9 straps, and M1 to M9 closed over the whole block
+``mdet.v``                                     the netlist with the scan chains stitched, without supply pins,
+                                               fill, taps or decaps
+``mdet_pg.v``                                  the netlist of every instance, fill, taps and decaps included,
+                                               with its VDD and VSS connections
+``mdet_slow.lib``, ``_typ``, ``_fast``         timing models of the functional mode, each written in a session
+                                               with its corner alone
+``mdet_slow.spef``, ``_typ``, ``_fast``        the extracted wires at each corner
+``mdet_func_slow.sdc`` to ``mdet_shift_fast``  the constraints of each mode at each corner, which stand alone
+``mdet_timing.txt``                            clock arrivals, the hand-off's own worst slack and the results
+                                               of the stand-alone check
+``mdet.pins``                                  the pin order, west to east
+``eco/1160_round1.tcl``,                       the ECO scripts, in the 1,160 MHz hand-off only
+``flow/eco_common.tcl``
+``manifest.txt``                               size, SHA-256, run, commit, tree state and basis of every file
+============================================== =============================================================
 
-The SDC takes its port budgets from the mean clock arrival at the registers through the helper
-``at_mean_arrival``, which it sources from the sign-off installation (``/opt/signoff/sdc.tcl``). A
-chip flow without that file needs the budgets as plain numbers. The timing models leave out the
-block's internal clock-crossing bounds, which start and end inside it.
+The corners are those of the kit's cell libraries. The SRAMs have typical views only, which every
+corner takes, so every figure that rests on SRAM timing or power is an estimate. The manifest marks
+the Liberty models and ``mdet_timing.txt`` as such, and the power figures below are estimates for
+the same reason.
 
-Pins and placement
-------------------
+====== ================================= =====================
+Corner Cell libraries, LVT and SLVT      SRAM views
+====== ================================= =====================
+slow   SS, 0.63 V, 100 C                 typical
+typ    TT, 0.70 V, 25 C                  typical
+fast   FF, 0.77 V, 0 C                   typical
+====== ================================= =====================
 
-Every pin sits on the south edge, in the baseband spine's order, so the four copies share one spine
-routing pattern. Place the block with its south edge toward the spine. The pins are on M5. Keep
-other routing off M1 to M7 over the block.
+The constraints derate the SRAMs by 10% each way at every corner. The kit has one set of extraction
+rules, so the three SPEF files differ little.
 
-Clocks and resets
+The timing models are written without the port drivers, so that your own driver is timed at each
+input, and they carry the clock tree's delay from the ``clk`` and ``ring_clk`` pins. They leave out
+the bounds on the block's internal clock-domain crossings, which start and end inside it. The GDS
+holds the three SRAM masters (``fakeram_256x128`` twelve times, ``fakeram_256x64`` twice and
+``fakeram7_256x32`` once) as empty cells, because the kit has no layout for them. Your stream must
+merge the memory layouts under those names.
+
+Placing the block
 -----------------
 
-Drive ``clk`` from the receive chain's 1,120 MHz clock (1,160 MHz for the later stepping) and
-``ring_clk`` from the 100 MHz ring clock. The two are asynchronous inside the block. The port
-budgets assume that the spine launches tone beats at most 40% of the period after the clock edge at
-the block's register mean, and captures decisions with 50% of the period left, so the chip's clock
-tree must deliver ``clk`` to the block pin with the latency that the block's Liberty view states.
+Place every copy in orientation N with its south edge toward the spine. The 244 pins run west to
+east in the spine's order, as ``mdet.pins`` lists them. Each pin is a 0.024 um by 0.5 um shape on M5
+at the south edge, at a pitch of 1.68 um. The abstract closes every layer over the block, so your
+router reaches the pins from the south and routes nothing across the block.
 
-Both resets may assert and release asynchronously, while the matching clock runs, and each must stay
-low for at least four cycles of its clock. The block samples each pin on its own clock, so a reset
-takes effect two edges after the pin falls, and a clock that stops during reset leaves the block
-unreset.
+=============== ===== ===================== ==============================================================
+Group           Pins  x from the west edge  Ports, west to east
+=============== ===== ===================== ==============================================================
+tone            101   2.352 to 170.352 um   ``tone_valid``, ``tone_ready``, ``tone_data``, ``tone_train``,
+                                            ``tone_first``, ``tone_last``
+core clock      1     172.032 um            ``clk``
+core reset      1     173.712 um            ``rst_n``
+decision        83    175.392 to 313.152 um ``dec_valid``, ``dec_ready``, ``dec_data``, ``dec_last``
+ring clock      1     314.832 um            ``ring_clk``
+ring            23    316.512 to 353.472 um ``ring_rst_n``, ``ring_in``, ``ring_in_frame``, ``ring_out``,
+                                            ``ring_out_frame``, ``ring_node_id``
+test            34    355.152 to 410.592 um ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=============== ===== ===================== ==============================================================
 
-Power
------
+The drop figures below hold for one bump pattern, set from the block's origin at its south-west
+corner. VDD bumps sit at x = 25 + 50i um and y = 25 + 50j um, and VSS bumps at x = 50 + 50i um and
+y = 50 + 50j um, which gives each copy 32 VDD and 24 VSS bumps with 16 um pads. Place the copies so
+that a VDD bump of your grid sits 25 um east and 25 um north of every copy's origin, for example
+with the copies 450 um apart along the spine, and every copy then sees the pattern that was analysed.
 
-The block has one supply, VDD, and one ground, VSS, on an M8 and M9 mesh. It expects flip-chip bumps
-about 50 um apart per rail directly above it, each with a 16 um pad on M9 straps. The grid is
-sized to keep the block's static drop under 3% per rail with that bump pattern. The drop is measured
-at sign-off on the routed block, which has not run yet. If the chip's own grid adds drop above the
-block, the 3% must be shared out between the two, since the drops add.
+Clocks
+------
 
-Test
-----
+============ ========== ================== ========== ============================
+Clock        Pin        Functional mode    Scan shift Relation
+============ ========== ================== ========== ============================
+``clk``      172.032 um 1,120 or 1,160 MHz 100 MHz    asynchronous to ``ring_clk``
+``ring_clk`` 314.832 um 100 MHz            100 MHz    asynchronous to ``clk``
+============ ========== ================== ========== ============================
 
-Sixteen scan chains run from ``scan_in`` to ``scan_out``. Chains 0 to 14 shift on ``clk`` and chain 15
-on ``ring_clk``, both at 100 MHz. Hold ``test_mode`` at 1 during shift so the reset synchronizers are
-bypassed. The chains invert data along the way, since the kit's scan flip-flops have only an inverted
-output.
+The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and
+10 fF on every output. They carry 25 ps of setup uncertainty and 8 ps of hold, 5% on-chip
+variation on cells and wires, and 10% on the SRAMs. The block's own clock trees insert the delays
+below between each clock pin and its registers, measured on each layout by runs handoff-r18 and
+handoff-r19 as the mean over the rising-edge registers, SRAMs aside. The timing models carry these
+delays, so your tree balances the ``clk`` pin of each copy against your own registers with them in
+view.
+
+========= ============ ========= ========= ========
+Revision  Clock        slow      typ       fast
+========= ============ ========= ========= ========
+1,120 MHz ``clk``      384.1 ps  284.0 ps  227.4 ps
+1,160 MHz ``clk``      384.2 ps  284.2 ps  227.5 ps
+both      ``ring_clk`` 120.6 ps  88.5 ps   70.0 ps
+========= ============ ========= ========= ========
+
+The skew of ``clk`` across all flip-flops is 62.2 ps at SS in both revisions (the final layout
+check of r18 and r19), above the project's own bound of 5% of the period, while the sign-off's clock
+check, which holds the port registers to their mean, passes.
+
+Resets
+------
+
+Each clock domain has its own reset pin and its own two-stage synchronizer without an asynchronous
+clear. The reset asserts at the second rising edge of its clock after the pin falls and ends at the
+second rising edge after the pin rises. Hold ``rst_n`` low for at least four cycles of a running
+``clk``, and ``ring_rst_n`` for at least four cycles of a running ``ring_clk``. A clock that is
+stopped while its pin is low leaves its domain unreset. Both pins may assert at any time, and you can
+reset either domain while the other runs.
+
+============ ============================================== ==============================================
+Effect       ``rst_n`` alone (core)                         ``ring_rst_n`` alone (ring node)
+============ ============================================== ==============================================
+Outputs      ``tone_ready`` and ``dec_valid`` low while the ``ring_out`` and ``ring_out_frame`` low while
+             core is in reset                               the node is in reset, so the ring is broken at
+                                                            this node
+Lost         every tone in flight and every decision not    ring bytes that arrive before the first
+             yet taken                                      ``ring_clk`` cycle after the reset
+Cleared      the stored channel count N, the symbol count   CONFIG, back to 0x0000_0143, and the ring's
+             and the status counters, and tracker updates   copy of the status counters
+             stop
+Kept         CONFIG in the ring node                        the core's channels, counts and traffic
+Other domain The ring keeps forwarding frames. Reads show   The core keeps detecting. It takes the reset
+             the cleared counters from the next snapshot,   CONFIG at the next transfer, a few ring cycles
+             at most 256 core cycles later. The core uses   later, from its next symbol on, and the
+             the reset value of CONFIG until its first      counters reappear by the next snapshot.
+             transfer from the ring.
+============ ============================================== ==============================================
+
+After a ring reset alone the core therefore runs 64-QAM with a tracking step of 4 and refresh on,
+whatever was written before, so write CONFIG again and leave 2,000 core cycles before the symbol that
+needs it. After a core reset alone the block drops beats until a beat with ``tone_first``, and gives
+index 0 and gain 0 until you send a good training field.
+
+Test access
+-----------
+
+Hold ``scan_en`` and ``test_mode`` at 0 in functional use. For scan shift, set both to 1 and run both
+clocks at 100 MHz. ``test_mode`` replaces each synchronized reset by its pin, so ``rst_n`` and
+``ring_rst_n`` then act directly. Every flip-flop except the four of the reset synchronizers is on a
+chain of its own clock, 32,926 in all. The kit's scan flip-flops have only an inverted output, so a
+chain of odd length inverts. The chains are the same in both revisions (the scan check's chain trace
+on the netlists of r18 and r19).
+
+======================== ============ ========== =============
+Chains                   Clock        Flip-flops Polarity
+======================== ============ ========== =============
+0, 1, 3, 5, 7, 9, 11, 13 ``clk``      2,176 each non-inverting
+2, 4, 6, 8, 10, 12, 14   ``clk``      2,177 each inverting
+15                       ``ring_clk`` 279        inverting
+======================== ============ ========== =============
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The hand-off has shift constraints but no capture
+mode and no test patterns.
+
+Port budgets
+------------
+
+The budgets share each period between the spine and the block. An input budget is the latest time
+after the clock edge at which the spine's data reaches the pin, and the data may change from the edge
+on. An output budget is the time that the spine keeps for itself between the pin and its capturing
+edge, and the spine may ask for no hold time after that edge. Both count from the clock's arrival at the
+block's registers, not from the clock pin.
+
+================ ============ ================= ========== ================================================
+Group            Clock        Functional        Scan shift Ports
+================ ============ ================= ========== ================================================
+core inputs      ``clk``      40% of the period 4,000 ps   ``tone_valid``, ``tone_data``, ``tone_train``,
+                                                           ``tone_first``, ``tone_last``, ``dec_ready``
+core outputs     ``clk``      50% of the period 5,000 ps   ``tone_ready``, ``dec_valid``, ``dec_data``,
+                                                           ``dec_last``
+ring inputs      ``ring_clk`` 4,500 ps          4,500 ps   ``ring_in``, ``ring_in_frame``, ``ring_node_id``
+ring outputs     ``ring_clk`` 4,500 ps          4,500 ps   ``ring_out``, ``ring_out_frame``
+scan inputs      ``clk``      40% of the period 4,000 ps   ``scan_in[0]`` to ``scan_in[14]``
+scan outputs     ``clk``      50% of the period 5,000 ps   ``scan_out[0]`` to ``scan_out[14]``
+ring scan input  ``ring_clk`` 4,000 ps          4,000 ps   ``scan_in[15]``
+ring scan output ``ring_clk`` 5,000 ps          5,000 ps   ``scan_out[15]``
+================ ============ ================= ========== ================================================
+
+At 1,120 MHz the core inputs have 357.1 ps and the core outputs 446.4 ps, and at 1,160 MHz 344.8 ps
+and 431.0 ps. In the functional mode each reset pin counts from its own clock's edge and must reach
+the first stage of its synchronizer within two core periods (``rst_n``) or 5,500 ps
+(``ring_rst_n``). In scan shift the pins act directly and must reach every register within 6,000 ps
+and 5,500 ps. Neither pin has a hold requirement in either mode.
+
+The flow's own constraints count every budget from the clock arrival at the register nearest the
+registers' mean, which the sign-off installation's SDC procedures find in the layout. The hand-off
+SDCs give the same budgets as plain numbers with ``-clock``, counted from the clock pin's edge, and
+contain no ``source`` line and no environment lookup. Because the clock arrival differs by corner,
+there is one SDC for each mode and corner. Each number adds that register's arrival at the corner as
+a timer applies a reference register. The late arrival goes to a ``-max`` input budget and the early
+one to a ``-min`` input, while an output's ``-max`` budget is reduced by the early arrival and its
+``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC at the slow corner
+have ``-max 768.724`` (357.12 ps plus 411.604 ps) and ``-min 356.517``, and its decision outputs
+``-max 89.883`` and ``-min -411.604``. A bound that ignores clock latency would drop that arrival
+again, so each reset pin's paths straight to the outputs get a bound of their own that keeps the
+flow's meaning.
+
+============ ============ ========================= ========================= =========================
+Revision     Clock        slow, early to late       typ, early to late        fast, early to late
+============ ============ ========================= ========================= =========================
+1,120 MHz    ``clk``      356.5 to 411.6 ps         263.3 to 304.8 ps         212.3 to 242.5 ps
+1,160 MHz    ``clk``      356.4 to 412.1 ps         264.4 to 304.0 ps         211.8 to 243.2 ps
+both         ``ring_clk`` 111.9 to 129.5 ps         82.3 to 94.7 ps           65.3 to 74.8 ps
+============ ============ ========================= ========================= =========================
+
+Each hand-off stage loads every SDC in a fresh session with the hand-off netlist, the corner's SPEF
+and the kit's Liberty, with ``source`` and reads of the environment refused. It fails on a line that
+sources a file, reads the environment or calls the arrival procedures, on any warning or error while
+the file is read, on a wrong clock period, and on any port whose slack differs from that under the
+flow's own constraints beyond what is explained below. Each stage then breaks copies of the slow
+functional SDC, once with the ``source`` line kept, once with the period read from ``CORE_PERIOD``
+and once with a misspelled command, and requires the check to fail on each.
+
+================================================ =================== ===================
+Result of the stand-alone check                  handoff-r18         handoff-r19
+================================================ =================== ===================
+SDCs read without a finding                      6 of 6              6 of 6
+Input slack against the flow's constraints       equal (0.000 ps)    equal (0.000 ps)
+Output slack below the flow's constraints, worst 31.5 ps             31.5 ps
+Port slacks below zero                           none                none
+Broken copies failed                             3 of 3              3 of 3
+================================================ =================== ===================
+
+Outputs read a little tighter than in the flow because the plain numbers lose the clock
+reconvergence credit that a reference register earns. That credit is at most the register's spread
+from early to late arrival, which the check takes as its bound (55.1 ps at 1,120 MHz and 55.8 ps at
+1,160 MHz, at the slow corner).
+
+If you time the netlist in OpenSTA or OpenROAD, use copies of the kit's SEQ Liberty files in which the
+``CLK`` to ``GCLK`` arcs of the ``ICG`` cells have no ``when`` attribute, as the sign-off's copies
+do. With the kit's own files, the functional mode's case analysis turns those arcs off, and OpenSTA
+3.1 then left 65,894 endpoints of the 1,120 MHz netlist unconstrained at the slow corner. With the
+copies it left none, and it read ``mdet_func_slow.sdc`` without a warning.
+
+Power and supply
+----------------
+
+The block has one supply, VDD, and one ground, VSS, with M1 and M2 rails, M5, M6 and M7 straps and an
+M8 and M9 mesh of 1.6 um straps at a pitch of 8.64 um. The SRAMs join the grid through an M5 macro
+grid over their M4 pins. The abstract gives VDD and VSS as the M9 straps. The sign-off measured the
+static drop with each bump of the pattern above modelled as three feed points on each M9 strap under
+its pad, 168 for VDD and 126 for VSS. The limit of 3% per rail is the block's alone, so a drop in
+your own grid above the block must come out of the same 3%, since the two add.
+
+Power is the sign-off's at TT with the activity of the bench's workload run at each revision's
+period. Of it, 40.5 mW are the SRAMs' estimated figures.
+
+================================ ======================= =========================
+Figure                           1,120 MHz (r18)         1,160 MHz (r19)
+================================ ======================= =========================
+Power of one copy at TT          142.1 mW                146.8 mW
+of it, the cells                 101.6 mW                106.3 mW
+Four copies                      568 mW                  587 mW
+Static drop, VDD and VSS         1.43%, 1.07%            1.47%, 1.11%
+================================ ======================= =========================
+
+The r19 figures of power and drop come from a run of those two checks alone, after the whole run of
+r19 had given power the workload at the base period.
+
+Results
+-------
+
+================================== ================================ ================================
+Check (sign-off unless named)      1,120 MHz (r18)                  1,160 MHz (r19)
+================================== ================================ ================================
+Setup, functional, SS / TT / FF    +25.4 / +172.4 / +213.3 ps       +15.4 / +158.1 / +197.4 ps
+Hold, both modes, SS / TT / FF     +13.5 / +9.8 / +4.4 ps           +13.6 / +9.2 / +5.3 ps
+Setup, shift, SS / TT / FF         +620 / +706 / +754 ps            +620 / +706 / +754 ps
+Slew, capacitance, port buffers    none over                        none over
+Router and antenna violations      0, 0                             0, 0
+DRC beyond a stock block's         none                             none
+LVS: opens, shorts, ports, wells   none                             none
+Bench runs on both netlists        96 of 96                         96 of 96
+Equivalence                        final netlist equal to the       also equal to the frozen
+                                   synthesized one                  1,120 MHz netlist
+Whole sign-off verdict             SIGNOFF FAIL                     SIGNOFF FAIL
+================================== ================================ ================================
+
+What is open
+------------
+
+Neither revision is signed off. The items below stand for the layouts of r18 and r19 at commit
+7aaabdb.
+
+- The sign-off's register check of the final netlist against the RTL fails on 208 rotator registers,
+  because it renumbers the bits of the array ``entry_angle``, which start at 1, from 0 and pairs them
+  one bit apart. Gate-level
+  simulation of every bench run and the equivalence proofs stand in for it. Commit 1c6f852 renumbers
+  the arrays from 0. The layouts described here were built before it.
+- The r18 verdict failed on rows of the open-items list left from an earlier run, and r19 first ran
+  power at the base period. A whole run of either revision with the present configuration has not
+  been made.
+- The ``clk`` skew of 62.2 ps at SS, and SRAM clock pins 9.5 to 50.2 ps ahead of the register mean
+  against the planned 30 to 50 ps (item DR-11 of the design review).
+- The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
+  the GDS.
+- The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the
+  Liberty copies described under Port budgets, and was tried on the slow functional SDC of the
+  1,120 MHz hand-off only.
+- The hand-off holds no capture-mode constraints and no test patterns, and ``mdet_pg.v`` has not
+  been through an LVS run of its own.
