@@ -2,6 +2,7 @@
 
 THREADS ?= 4
 ROUTE_THREADS ?= 8
+SIGNOFF_JOBS ?= 5
 BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STAMPS := $(BUILD)/stamps
@@ -170,7 +171,7 @@ check-final: $(STAMPS)/11_eco
 check-final-fails: $(STAMPS)/11_eco
 	@if FLOW_CHECK_BREAK=1 $(LAYOUT) flow/check_final.tcl > $(LOGS)/check_final_fails.log 2>&1; then \
 		cat $(LOGS)/check_final_fails.log; echo "make: the final check passed a broken layout"; exit 1; \
-	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log; then \
+	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log && grep -q 'FAILED  SRAM clock pins' $(LOGS)/check_final_fails.log; then \
 		grep 'check:' $(LOGS)/check_final_fails.log; echo "make: the final check failed on the broken layout, as it should"; \
 	else \
 		grep 'check:' $(LOGS)/check_final_fails.log; tail -5 $(LOGS)/check_final_fails.log; echo "make: the final check failed, but not on the broken findings"; exit 1; \
@@ -199,8 +200,9 @@ equivalence-layout: $(STAMPS)/6_detail_place
 # Run the whole sign-off on both revisions, then the project's own checks, and fail if any failed
 signoff: $(STAMPS)/11_eco $(ECO_ROUND)/stamps/round1
 	@status=0; \
-	signoff run signoff/mdet.toml -j $(THREADS) || status=1; \
-	signoff run signoff/mdet_1160.toml -j $(THREADS) || status=1; \
+	signoff run signoff/mdet.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/mdet_1160.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) recode-proof recode-proof-fails || status=1; \
 	$(MAKE) equivalence-1160 check-final-1160 BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) check-final check-final-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) xcheck-rtl xcheck-fails xcheck-netlist scan-sim scan-fails BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v || status=1; \

@@ -53,7 +53,16 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK)} {
         incr slvt
         incr swapped
     }
-    puts "check: breaking the design on purpose: $swapped LVT cells swapped to SLVT, tone_valid moved east of tone_ready"
+    set sram ""
+    set leaf ""
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {$sram eq "" && [$master isBlock]} { set sram $inst }
+        if {$leaf eq "" && [string match SDFH* [$master getName]] && [string match u_search.* [$inst getName]]} { set leaf [[$inst findITerm CLK] getNet] }
+    }
+    [$sram findITerm clk] disconnect
+    [$sram findITerm clk] connect $leaf
+    puts "check: breaking the design on purpose: $swapped LVT cells swapped to SLVT, tone_valid moved east of tone_ready, [$sram getName] clocked from a register leaf"
     set box [lindex [[lindex [[$block findBTerm tone_ready] getBPins] 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units + 0.48}]
     place_pin -pin_name tone_valid -layer $pin_layer -location [list $x [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
@@ -160,6 +169,7 @@ require {[llength [dict get $srams_of clk]] > 0} "no SRAM clock pins on clk"
 set core_period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
 set core_skew_limit [expr {$core_skew_share * $core_period}]
 set register_mean {}
+set sram_lead {}
 foreach corner $corners {
     foreach clock {clk ring_clk} {
         set arrivals {}
@@ -193,6 +203,7 @@ foreach corner $corners {
         set arrival [clock_arrival $pin clk $corner]
         require {$arrival ne ""} "no clk arrival at [get_full_name $pin] at the $corner corner"
         lappend arrivals [lindex $arrival 0]
+        dict set sram_lead [get_full_name $pin] $corner [expr {[dict get $register_mean $corner clk] - [lindex $arrival 0]}]
     }
     lassign [spread $arrivals] least mean most
     set register [dict get $register_mean $corner clk]
@@ -203,6 +214,16 @@ foreach corner $corners {
     verdict {$lead_least >= 0} [format "%s corner, SRAM clock pins %.1f to %.1f ps before the register mean of %.1f ps (plan %d to %d ps)" \
         $corner $lead_least $lead_most $register [expr {$sram_clock_lead - $sram_clock_tolerance}] [expr {$sram_clock_lead + $sram_clock_tolerance}]]
 }
+
+# Check the SRAM clock pins' lead at the middle of the corners against the plan's window
+# The tree aims each SRAM branch at the planned lead midway between the corners, as the port budgets count from
+# the midway arrival. The lead shrinks with the corner's delays, so the window holds for the midway figure.
+set leads [lmap {pin corners} $sram_lead { expr {([dict get $corners slow] + [dict get $corners fast]) / 2.0} }]
+lassign [spread $leads] least mean most
+set lead_low [expr {$sram_clock_lead - $sram_clock_tolerance}]
+set lead_high [expr {$sram_clock_lead + $sram_clock_tolerance}]
+verdict {$least >= $lead_low && $most <= $lead_high} [format "SRAM clock pins %.1f to %.1f ps before the register mean, midway between the corners (plan %d to %d ps)" \
+    $least $most $lead_low $lead_high]
 
 if {$failures} {
     puts "check: $failures findings FAILED"
