@@ -258,6 +258,10 @@ output register                           1      1       1
 total (requirement 80, target 76)         76     81      86
 ========================================= ====== ======= =======
 
+The bench's sustained workload, run on the RTL with ``SURVIVORS`` set to 10 and to 12 and the model's
+expectations made at the same K (run r20, outside CI), takes one tone every 12 cycles at all three
+counts, so throughput holds across the range. Its latencies are the table's 81 and 86 cycles.
+
 Only K = 8 meets the requirement. K = 8 is also the size nearest the planned cell count (see
 "Size"), so ``SURVIVORS`` is 8, with survivor counts 8, 8, 4 and 1.
 
@@ -336,7 +340,21 @@ The ``clk`` root enters at the middle of the south edge. The port registers hang
 ungated branch. The SRAM clock pins sit at the top of each macro's pin edge, about 84 um from the
 logic band, so they are sinks of their own branch with a buffer at the top of each pin channel,
 balanced to arrive 30 to 50 ps before the register mean. That keeps hold into the SRAM inputs near
-the 50 ps that the SRAMs need, and the read paths can afford it. Each unit has a clock gate with a
+the 50 ps that the SRAMs need, and the read paths can afford it. The lead is taken midway between
+the slow and the fast corner, the same midway arrival that the port budgets count from. It shrinks
+with the corner's delays, to about 65% at FF, and the fifteen pins spread over about 15 ps, so no
+tree holds a 20 ps window at both corners at once. In run r20 the pins lead by 33.1 to 48.7 ps
+midway, 40.4 to 60.9 ps at SS and 23.9 to 36.9 ps at FF.
+
+The tree builder balances the tree behind each clock gate. Where an SRAM branch has to start earlier,
+its unit gate is clocked from a net nearer the root, through a buffer at the tap so that the tap
+net's other branches keep their arrival, and the gate's registers are padded back to the mean of the
+other branches. The project's own final check bounds the skew at the flip-flops to 5% of the period
+at each corner (44.6 ps). Run r20 reads 55.1 ps at SS and 33.3 ps at FF. With the placement's wire
+estimates the branches' mean arrivals lie within 11 ps of each other after the tree's repair, the
+store's 389 registers aside, but the extracted wires spread them over 26 ps again (the search and
+rotation units early, the tracker late), and the spread inside each branch reaches 34 ps. Every path
+is timed with propagated clocks, so this skew is already in the sign-off's slack. Each unit has a clock gate with a
 test enable. The input stage's gate is held open: its enable would come from ``tone_valid`` and have
 to reach a gate near the root of the tree within the port budget. The ring domain has its own small
 tree.
