@@ -162,3 +162,28 @@ tracked_config bit-exact), and so do both on the netlist of round 1 of the 1,160
 (``BENCH_NETLIST=build/eco1160/round1/mdet_final.v``, 87 s in all). ``make bench-netlist-fails``
 changes the first XOR2 under ``u_rotation.rotator`` (``_15572_``) to an XNOR2 and requires the
 workload run to fail; it does, with ``BENCH FAIL workload: 4033 errors``.
+
+Checks on r20 and r21
+---------------------
+
+The layout of r20 (recoded RTL arrays, new SRAM gate feeds, commit 8186fb1) and round 1 of the
+1,160 MHz revision on it (r21) went through every check of this page again. ``make check-final``
+now also judges the SRAM clock lead midway between the corners against the plan's 30 to 50 ps::
+
+    check: FAILED  slow corner, clk skew at the flip-flops 55.1 ps (limit 44.6 ps; early 54.6, late 57.0)
+    check: ok      fast corner, clk skew at the flip-flops 33.3 ps (limit 44.6 ps; early 32.6, late 33.9)
+    check: ok      SRAM clock pins 33.1 to 48.7 ps before the register mean, midway between the corners (plan 30 to 50 ps)
+    check: 1 findings FAILED
+
+``make check-final-fails`` now also clocks the first SRAM from a register leaf of the search unit,
+and the check fails on all three broken findings, as it should::
+
+    check: FAILED  SLVT 73564 of 183912 cells, 40.00% (cap 32%, plan 20%)
+    check: FAILED  pins west to east in the order of flow/mdet.pins (2 out of place)
+    check: FAILED  SRAM clock pins -1.2 to 46.8 ps before the register mean, midway between the corners (plan 30 to 50 ps)
+
+``make check-final-1160`` on r21 gives the base's findings against 5% of 862.0 ps (skew 55.1 ps
+against 43.1 ps, SLVT 19.34%). ``make xcheck-rtl``, ``xcheck-netlist``, ``scan-sim`` (16 chains,
+32,926 flops, chain 14 of 2,177 the longest) and ``bench-netlist`` pass on the final netlist of r20,
+``scan-sim`` and ``bench-netlist`` on that of r21, and ``xcheck-fails``, ``scan-fails`` and
+``bench-netlist-fails`` fail on their broken inputs, as they should.

@@ -19,3 +19,5 @@ r16-input-gate-open,279dc72,final,20.3,0.0,2.1,0,0,28433
 r17-routed-eco,83f8f66,final,20.3,0.0,11.9,0,0,28551
 r18-clean-rebuild,7aaabdb,final,20.3,0.0,11.9,0,0,28551
 r19-eco1160-round1,7aaabdb,ECO round 1 at 862.0 ps,10.7,0.0,9.3,0,0,28896
+r20-recoded-arrays-tree,8186fb1,final,17.8,0.0,12.0,0,0,30029
+r21-eco1160-round1,8186fb1,ECO round 1 at 862.0 ps,10.0,0.0,12.0,0,0,30029
