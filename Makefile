@@ -171,7 +171,7 @@ check-final: $(STAMPS)/11_eco
 check-final-fails: $(STAMPS)/11_eco
 	@if FLOW_CHECK_BREAK=1 $(LAYOUT) flow/check_final.tcl > $(LOGS)/check_final_fails.log 2>&1; then \
 		cat $(LOGS)/check_final_fails.log; echo "make: the final check passed a broken layout"; exit 1; \
-	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log && grep -q 'FAILED  SRAM clock pins' $(LOGS)/check_final_fails.log; then \
+	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log && grep -q 'FAILED  SRAM clock pins' $(LOGS)/check_final_fails.log && grep -q 'FAILED  .* clk skew against' $(LOGS)/check_final_fails.log; then \
 		grep 'check:' $(LOGS)/check_final_fails.log; echo "make: the final check failed on the broken layout, as it should"; \
 	else \
 		grep 'check:' $(LOGS)/check_final_fails.log; tail -5 $(LOGS)/check_final_fails.log; echo "make: the final check failed, but not on the broken findings"; exit 1; \

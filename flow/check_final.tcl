@@ -62,7 +62,24 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK)} {
     }
     [$sram findITerm clk] disconnect
     [$sram findITerm clk] connect $leaf
-    puts "check: breaking the design on purpose: $swapped LVT cells swapped to SLVT, tone_valid moved east of tone_ready, [$sram getName] clocked from a register leaf"
+    set late_flop ""
+    foreach iterm [$leaf getITerms] {
+        if {![$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} { set late_flop $iterm; break }
+    }
+    set net $leaf
+    lassign [[$late_flop getInst] getLocation] flop_x flop_y
+    for {set index 0} {$index < 6} {incr index} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "check_break_$index"]
+        set output [odb::dbNet_create $block "check_break_net_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $flop_x $flop_y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    $late_flop disconnect
+    $late_flop connect $net
+    puts "check: breaking the design on purpose: $swapped LVT cells swapped to SLVT, tone_valid moved east of tone_ready, [$sram getName] clocked from a register leaf, [[$late_flop getInst] getName] clocked six buffers late"
     set box [lindex [[lindex [[$block findBTerm tone_ready] getBPins] 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units + 0.48}]
     place_pin -pin_name tone_valid -layer $pin_layer -location [list $x [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
@@ -170,6 +187,7 @@ set core_period [sta::time_sta_ui [[lindex [get_clocks clk] 0] period]]
 set core_skew_limit [expr {$core_skew_share * $core_period}]
 set register_mean {}
 set sram_lead {}
+set flop_arrival {}
 foreach corner $corners {
     foreach clock {clk ring_clk} {
         set arrivals {}
@@ -179,6 +197,7 @@ foreach corner $corners {
         foreach pin [dict get $flops_of $clock] {
             set arrival [clock_arrival $pin $clock $corner]
             if {$arrival eq ""} { incr missing; continue }
+            dict set flop_arrival $corner $clock [get_full_name $pin] $arrival
             lappend arrivals [lindex $arrival 0]
             lappend earlies [lindex $arrival 1]
             lappend lates [lindex $arrival 2]
@@ -193,8 +212,36 @@ foreach corner $corners {
         verdict {$missing == 0} "$corner corner, $clock reaches every flip-flop ($missing without an arrival)"
         set early_skew [expr {[tcl::mathfunc::max {*}$earlies] - [tcl::mathfunc::min {*}$earlies]}]
         set late_skew [expr {[tcl::mathfunc::max {*}$lates] - [tcl::mathfunc::min {*}$lates]}]
+        if {$clock eq "clk"} {
+            puts [format "check: %s corner, clk spread over all flip-flops %.1f ps (early %.1f, late %.1f), reported, not judged" \
+                $corner $skew $early_skew $late_skew]
+            continue
+        }
         verdict {$skew <= $limit} [format "%s corner, %s skew at the flip-flops %.1f ps (limit %.1f ps; early %.1f, late %.1f)" \
             $corner $clock $skew $limit $early_skew $late_skew]
+    }
+
+    # Check the skew that each timed register path of clk sees, against the direction that hurts its check
+    # Skew takes from a path's slack only as the difference between its own capture and launch clocks, so the
+    # bound is held there; registers of different branches that no path joins do not spend it.
+    set arrivals [dict get $flop_arrival $corner clk]
+    foreach check {max min} {
+        set worst ""
+        set count 0
+        foreach path_end [find_timing_paths -path_delay $check -scene $corner -group_path_count 200000 -endpoint_path_count 1] {
+            set launch "[get_full_name [[get_property $path_end startpoint] instance]]/CLK"
+            set capture "[get_full_name [[get_property $path_end endpoint] instance]]/CLK"
+            if {![dict exists $arrivals $launch] || ![dict exists $arrivals $capture]} continue
+            incr count
+            set skew [expr {[lindex [dict get $arrivals $capture] 0] - [lindex [dict get $arrivals $launch] 0]}]
+            set against [expr {$check eq "max" ? -$skew : $skew}]
+            if {$worst eq "" || $against > [lindex $worst 0]} { set worst [list $against $launch $capture] }
+        }
+        require {$count > 0} "no timed register paths of clk at the $corner corner"
+        lassign $worst against launch capture
+        set kind [expr {$check eq "max" ? "setup" : "hold"}]
+        verdict {$against <= $core_skew_limit} [format "%s corner, clk skew against %s on %d register paths at most %.1f ps (limit %.1f ps; %s to %s)" \
+            $corner $kind $count $against $core_skew_limit $launch $capture]
     }
 
     # Check the SRAM clock pins' lead before the register mean

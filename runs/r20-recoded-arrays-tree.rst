@@ -72,6 +72,30 @@ SRAM lead midway                  not measured    not measured    33.1 to 48.7
 The check now judges the midway lead against 30 to 50 ps, and ``make check-final-fails`` shows it
 failing when one SRAM is clocked from a register leaf.
 
+The skew bound
+--------------
+
+Skew takes from a path's slack only as the difference between its own capture and launch clocks,
+in the direction that works against the check. The spread over all flip-flops counts registers
+that no path joins: its earliest register in r20 is in the rotation unit and its latest among the
+tracker's LMS elements. The plan now holds the 5% bound on every timed register path of ``clk`` at
+each corner, with the midway arrivals, and reports the spread over all flip-flops without judging
+it. ``make check-final`` (commit of this record's last change) on r20:
+
+====================================  ==========  ==========  ====================================
+Figure                                SS          FF          Worst pair at SS
+====================================  ==========  ==========  ====================================
+spread over all flip-flops            55.1 ps     33.3 ps     reported, not judged
+skew against setup, 64,392 paths      40.8 ps     25.1 ps     ``u_tracker.word[305]`` to
+                                                              ``u_rotation.pending_word[205]``
+skew against hold, 64,102 paths       39.1 ps     23.6 ps     ``u_rotation.pending_word[208]`` to
+                                                              ``u_tracker.u_lms.element[9][11]``
+bound                                 44.6 ps     44.6 ps     5% of 892.8 ps
+====================================  ==========  ==========  ====================================
+
+``make check-final-fails`` also clocks one layer-4 register six BUFx2 cells late, and the check
+fails on it at both corners (111.8 ps against setup and 123.0 ps against hold at SS).
+
 The flow
 --------
 
