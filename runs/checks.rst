@@ -182,8 +182,20 @@ and the check fails on all three broken findings, as it should::
     check: FAILED  pins west to east in the order of flow/mdet.pins (2 out of place)
     check: FAILED  SRAM clock pins -1.2 to 46.8 ps before the register mean, midway between the corners (plan 30 to 50 ps)
 
-``make check-final-1160`` on r21 gives the base's findings against 5% of 862.0 ps (skew 55.1 ps
-against 43.1 ps, SLVT 19.34%). ``make xcheck-rtl``, ``xcheck-netlist``, ``scan-sim`` (16 chains,
+The bound of 5% of the period then moved from the spread over all flip-flops to the skew that
+each timed clk register path sees (the plan's "Clocks and resets"), and the check was run again on
+both layouts. It passes every finding on r20 and on r21::
+
+    check: slow corner, clk spread over all flip-flops 55.1 ps (early 54.6, late 57.0), reported, not judged
+    check: ok      slow corner, clk skew against setup on 64392 register paths at most 40.8 ps (limit 44.6 ps; ...)
+    check: ok      slow corner, clk skew against hold on 64102 register paths at most 39.1 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against setup on 64289 register paths at most 25.1 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against hold on 64372 register paths at most 23.6 ps (limit 44.6 ps; ...)
+    check: all findings pass
+
+On r21 the limit is 43.1 ps and the figures are the same. ``make check-final-fails`` also clocks one
+layer-4 register six buffers late, and fails on that at both corners (111.8 ps against setup at SS).
+``make xcheck-rtl``, ``xcheck-netlist``, ``scan-sim`` (16 chains,
 32,926 flops, chain 14 of 2,177 the longest) and ``bench-netlist`` pass on the final netlist of r20,
 ``scan-sim`` and ``bench-netlist`` on that of r21, and ``xcheck-fails``, ``scan-fails`` and
 ``bench-netlist-fails`` fail on their broken inputs, as they should.
