@@ -8,12 +8,14 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
-This page describes the layouts of runs r18 (1,120 MHz) and r19 (1,160 MHz), both built at commit
-7aaabdb, and the hand-off views that runs handoff-r18 and handoff-r19 wrote from copies of them.
-Those two runs used the hand-off scripts of a working tree at commit 4927756 before the scripts were
-committed, so their manifests mark the tree as dirty. Sign-off figures are those of the whole sign-off runs of r18
-and r19. A layout built at a later commit must be handed off again, and its manifest then names its
-own run and commit.
+This page describes the layouts of runs r20 (1,120 MHz) and r21 (1,160 MHz), both built at commit
+8186fb1, and the hand-off views written from them by ``make handoff`` with ``FLOW_RUN=r20`` and
+``make handoff-1160`` with ``FLOW_RUN=r21``. The hand-offs were written later, in a checkout at
+commit 4c9dd6b that held uncommitted files at the time, so both manifests name that commit and mark
+the tree as dirty. The sign-off figures of the 1,120 MHz revision are those of the whole sign-off run
+of r20. The whole sign-off run of r21 had not finished when this page was written, so the 1,160 MHz
+revision is described here by the project's own checks and its hand-off alone. A layout built at a
+later commit must be handed off again, and its manifest then names its own run and commit.
 
 Revisions
 ---------
@@ -24,15 +26,17 @@ database by a scripted timing ECO, which changes threshold voltages and sizes in
 buffers. Its ECO scripts travel with its hand-off.
 
 ================================ ================================ =====================================
-Item                             1,120 MHz (r18)                  1,160 MHz (r19)
+Item                             1,120 MHz (r20)                  1,160 MHz (r21)
 ================================ ================================ =====================================
 ``clk`` period                   892.8 ps                         862.0 ps
 Final database                   ``build/flow/layout/11_eco.odb`` ``build/eco1160/round1/layout/round1.odb``
 Written by                       ``make handoff``                 ``make handoff-1160``
 Hand-off folder                  ``build/flow/handoff/``          ``build/eco1160/round1/handoff/``
-Cells, taps, fill, decaps aside  179,089                          182,882
-SLVT share of the cells          19.3%                            22.5%
-Change from the 1,120 MHz layout                                  3,793 cells added, 3,017 resized, none moved
+Cells, taps, fill, decaps aside  183,912                          183,920
+SLVT share of the cells          19.2% (35,222)                   19.3% (35,574)
+Utilization of the core          57.5%                            57.5%
+Change from the 1,120 MHz layout                                  8 hold buffers added, 352 cells
+                                                                  swapped to SLVT, none moved
 Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``          the same file
 ================================ ================================ =====================================
 
@@ -130,22 +134,37 @@ Clock        Pin        Functional mode    Scan shift Relation
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and
 10 fF on every output. They carry 25 ps of setup uncertainty and 8 ps of hold, 5% on-chip
 variation on cells and wires, and 10% on the SRAMs. The block's own clock trees insert the delays
-below between each clock pin and its registers, measured on each layout by runs handoff-r18 and
-handoff-r19 as the mean over the rising-edge registers, SRAMs aside. The timing models carry these
-delays, so your tree balances the ``clk`` pin of each copy against your own registers with them in
-view.
+below between each clock pin and its registers, measured by the hand-offs of r20 and r21 as the
+mean over the rising-edge registers, SRAMs aside. The two revisions share the tree, and their means
+agree within 0.001 ps. The timing models carry these delays, so your tree balances the ``clk`` pin
+of each copy against your own registers with them in view.
 
 ========= ============ ========= ========= ========
 Revision  Clock        slow      typ       fast
 ========= ============ ========= ========= ========
-1,120 MHz ``clk``      384.1 ps  284.0 ps  227.4 ps
-1,160 MHz ``clk``      384.2 ps  284.2 ps  227.5 ps
-both      ``ring_clk`` 120.6 ps  88.5 ps   70.0 ps
+both      ``clk``      426.5 ps  315.2 ps  252.6 ps
+both      ``ring_clk`` 140.4 ps  103.4 ps  82.2 ps
 ========= ============ ========= ========= ========
 
-The skew of ``clk`` across all flip-flops is 62.2 ps at SS in both revisions (the final layout
-check of r18 and r19), above the project's own bound of 5% of the period, while the sign-off's clock
-check, which holds the port registers to their mean, passes.
+Skew costs a path only the difference between its own launch and capture clocks, so the project
+holds its bound of 5% of the period (44.6 ps at 1,120 MHz and 43.1 ps at 1,160 MHz) on every timed
+register path of ``clk`` at each corner. The final layout check of r20 and r21 passes it in both
+revisions:
+
+==================================== ========== ========== ==============================================
+Figure (final layout check)          SS         FF         Judged against
+==================================== ========== ========== ==============================================
+Skew against setup, worst path       40.8 ps    25.1 ps    44.6 ps (r20), 43.1 ps (r21)
+Skew against hold, worst path        39.1 ps    23.6 ps    44.6 ps (r20), 43.1 ps (r21)
+Spread over all flip-flops           55.1 ps    33.3 ps    reported only
+SRAM clock pins ahead of the mean    40.4 to    23.9 to    30 to 50 ps, taken midway between the
+                                     60.9 ps    36.9 ps    corners, where the lead is 33.1 to 48.7 ps
+==================================== ========== ========== ==============================================
+
+The spread over all flip-flops is larger than the skew any path sees, because its earliest registers
+(the rotation unit's) and its latest (the tracker's LMS elements) share no path. The sign-off's clock
+check of r20, which holds the port registers to their mean, passes with 16.0 ps at SS against
+44.6 ps.
 
 Resets
 ------
@@ -189,7 +208,7 @@ clocks at 100 MHz. ``test_mode`` replaces each synchronized reset by its pin, so
 ``ring_rst_n`` then act directly. Every flip-flop except the four of the reset synchronizers is on a
 chain of its own clock, 32,926 in all. The kit's scan flip-flops have only an inverted output, so a
 chain of odd length inverts. The chains are the same in both revisions (the scan check's chain trace
-on the netlists of r18 and r19).
+on the final netlists of r20 and r21).
 
 ======================== ============ ========== =============
 Chains                   Clock        Flip-flops Polarity
@@ -240,17 +259,17 @@ there is one SDC for each mode and corner. Each number adds that register's arri
 a timer applies a reference register. The late arrival goes to a ``-max`` input budget and the early
 one to a ``-min`` input, while an output's ``-max`` budget is reduced by the early arrival and its
 ``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC at the slow corner
-have ``-max 768.724`` (357.12 ps plus 411.604 ps) and ``-min 356.517``, and its decision outputs
-``-max 89.883`` and ``-min -411.604``. A bound that ignores clock latency would drop that arrival
-again, so each reset pin's paths straight to the outputs get a bound of their own that keeps the
-flow's meaning.
+have ``-max 816.276`` (357.12 ps plus 459.156 ps) and ``-min 393.808``, and its decision outputs
+``-max 52.592`` (446.4 ps less 393.808 ps) and ``-min -459.156``. A bound that ignores clock latency
+would drop that arrival again, so each reset pin's paths straight to the outputs get a bound of
+their own that keeps the flow's meaning.
 
 ============ ============ ========================= ========================= =========================
 Revision     Clock        slow, early to late       typ, early to late        fast, early to late
 ============ ============ ========================= ========================= =========================
-1,120 MHz    ``clk``      356.5 to 411.6 ps         263.3 to 304.8 ps         212.3 to 242.5 ps
-1,160 MHz    ``clk``      356.4 to 412.1 ps         264.4 to 304.0 ps         211.8 to 243.2 ps
-both         ``ring_clk`` 111.9 to 129.5 ps         82.3 to 94.7 ps           65.3 to 74.8 ps
+1,120 MHz    ``clk``      393.8 to 459.2 ps         294.0 to 336.4 ps         235.7 to 269.4 ps
+1,160 MHz    ``clk``      397.2 to 455.8 ps         294.0 to 336.4 ps         234.7 to 270.4 ps
+both         ``ring_clk`` 130.7 to 150.0 ps         96.3 to 110.4 ps          76.7 to 87.6 ps
 ============ ============ ========================= ========================= =========================
 
 Each hand-off stage loads every SDC in a fresh session with the hand-off netlist, the corner's SPEF
@@ -262,25 +281,29 @@ functional SDC, once with the ``source`` line kept, once with the period read fr
 and once with a misspelled command, and requires the check to fail on each.
 
 ================================================ =================== ===================
-Result of the stand-alone check                  handoff-r18         handoff-r19
+Result of the stand-alone check                  1,120 MHz (r20)     1,160 MHz (r21)
 ================================================ =================== ===================
 SDCs read without a finding                      6 of 6              6 of 6
 Input slack against the flow's constraints       equal (0.000 ps)    equal (0.000 ps)
-Output slack below the flow's constraints, worst 31.5 ps             31.5 ps
+Output slack below the flow's constraints, worst 59.4 ps             49.5 ps
 Port slacks below zero                           none                none
 Broken copies failed                             3 of 3              3 of 3
 ================================================ =================== ===================
 
-Outputs read a little tighter than in the flow because the plain numbers lose the clock
-reconvergence credit that a reference register earns. That credit is at most the register's spread
-from early to late arrival, which the check takes as its bound (55.1 ps at 1,120 MHz and 55.8 ps at
-1,160 MHz, at the slow corner).
+The reference register is picked again for each layout, so at the slow and fast corners the two
+revisions count from different registers. Outputs read a little tighter than in the flow because
+the plain numbers lose the clock reconvergence credit that a reference register earns. That credit
+is at most the register's spread from early to late arrival, which the check takes as its bound
+(65.3 ps at 1,120 MHz and 58.6 ps at 1,160 MHz, at the slow corner). The worst outputs are
+``dec_data[7]`` in r20 and ``scan_out[8]`` in r21, both at the slow corner.
 
 If you time the netlist in OpenSTA or OpenROAD, use copies of the kit's SEQ Liberty files in which the
 ``CLK`` to ``GCLK`` arcs of the ``ICG`` cells have no ``when`` attribute, as the sign-off's copies
 do. With the kit's own files, the functional mode's case analysis turns those arcs off, and OpenSTA
-3.1 then left 65,894 endpoints of the 1,120 MHz netlist unconstrained at the slow corner. With the
-copies it left none, and it read ``mdet_func_slow.sdc`` without a warning.
+3.1 then left 65,894 endpoints of the 1,120 MHz netlist of run r18, an earlier layout, unconstrained
+at the slow corner. With the copies it left none, and it read that hand-off's
+``mdet_func_slow.sdc`` without a warning. The trial has not been repeated on the hand-offs of r20
+and r21.
 
 Power and supply
 ----------------
@@ -292,60 +315,75 @@ static drop with each bump of the pattern above modelled as three feed points on
 its pad, 168 for VDD and 126 for VSS. The limit of 3% per rail is the block's alone, so a drop in
 your own grid above the block must come out of the same 3%, since the two add.
 
-Power is the sign-off's at TT with the activity of the bench's workload run at each revision's
-period. Of it, 40.5 mW are the SRAMs' estimated figures.
+Power is the sign-off's at TT with the activity of the bench's workload run at the revision's
+period. The SRAMs' share is an estimate. It is the 17.4 mW that their typical Liberty views give in
+r20, with the 40.5 mW of the requirements' estimates added on top by the sign-off.
 
 ================================ ======================= =========================
-Figure                           1,120 MHz (r18)         1,160 MHz (r19)
+Figure                           1,120 MHz (r20)         1,160 MHz (r21)
 ================================ ======================= =========================
-Power of one copy at TT          142.1 mW                146.8 mW
-of it, the cells                 101.6 mW                106.3 mW
-Four copies                      568 mW                  587 mW
-Static drop, VDD and VSS         1.43%, 1.07%            1.47%, 1.11%
+Power of one copy at TT          149.4 mW                not available
+of it, the cells                 91.5 mW                 not available
+of it, the SRAMs                 57.9 mW                 not available
+Four copies                      597 mW                  not available
+Static drop, VDD and VSS         1.44%, 1.08%            not available
 ================================ ======================= =========================
 
-The r19 figures of power and drop come from a run of those two checks alone, after the whole run of
-r19 had given power the workload at the base period.
+The whole sign-off run of r21 had not finished when this page was written, so the power and drop of
+the 1,160 MHz revision at its own period are not known yet.
 
 Results
 -------
 
-================================== ================================ ================================
-Check (sign-off unless named)      1,120 MHz (r18)                  1,160 MHz (r19)
-================================== ================================ ================================
-Setup, functional, SS / TT / FF    +25.4 / +172.4 / +213.3 ps       +15.4 / +158.1 / +197.4 ps
-Hold, both modes, SS / TT / FF     +13.5 / +9.8 / +4.4 ps           +13.6 / +9.2 / +5.3 ps
-Setup, shift, SS / TT / FF         +620 / +706 / +754 ps            +620 / +706 / +754 ps
-Slew, capacitance, port buffers    none over                        none over
-Router and antenna violations      0, 0                             0, 0
-DRC beyond a stock block's         none                             none
-LVS: opens, shorts, ports, wells   none                             none
-Bench runs on both netlists        96 of 96                         96 of 96
-Equivalence                        final netlist equal to the       also equal to the frozen
-                                   synthesized one                  1,120 MHz netlist
-Whole sign-off verdict             SIGNOFF FAIL                     SIGNOFF FAIL
-================================== ================================ ================================
+The sign-off figures of the 1,120 MHz revision come from the whole sign-off run of r20. The whole
+sign-off run of r21 had not finished when this page was written, so the 1,160 MHz column gives only
+the project's own checks and the hand-off's timing.
+
+====================================== ================================ ================================
+Check (sign-off unless named)          1,120 MHz (r20)                  1,160 MHz (r21)
+====================================== ================================ ================================
+Setup, functional, SS / TT / FF        +11.9 / +160.5 / +230.8 ps       not available
+Hold, both modes, SS / TT / FF         +19.7 / +14.7 / +7.9 ps          not available
+Setup, shift, SS / TT / FF             +645 / +741 / +795 ps            not available
+Hand-off setup, slow / typ / fast      +9.4 / +156.3 / +228.7 ps        +4.9 / +137.8 / +207.8 ps
+Hand-off hold, slow / typ / fast       +19.6 / +14.4 / +12.0 ps         +19.6 / +14.4 / +12.0 ps
+Slew, capacitance, port buffers        none over                        not available
+Router and antenna violations (router) 0, 0                             0, 0
+DRC beyond a stock block's             none                             not available
+LVS: opens, shorts, ports, wells       none                             not available
+Bench runs on both netlists            96 of 96                         not available
+Own bench on the final netlist         workload and tracked_config pass workload and tracked_config pass
+Own scan shift on the final netlist    16 of 16 chains                  16 of 16 chains
+Own final layout check                 every finding passes             every finding passes
+Equivalence                            final netlist equal to the       equal to the frozen final
+                                       synthesized one                  netlist of r20 (own proof)
+Registers against the RTL              equal, 6,341 of 100,844 points   not available
+                                       by random simulation only
+Whole sign-off verdict                 SIGNOFF PASS                     not finished
+====================================== ================================ ================================
+
+The hand-off rows are the worst slack of the functional mode under the flow's own constraints, with
+the wires that each hand-off extracted, as ``mdet_timing.txt`` gives them.
 
 What is open
 ------------
 
-Neither revision is signed off. The items below stand for the layouts of r18 and r19 at commit
-7aaabdb.
+The 1,120 MHz layout of r20 is signed off, and the 1,160 MHz layout of r21 is not yet. The items
+below stand for both layouts at commit 8186fb1.
 
-- The sign-off's register check of the final netlist against the RTL fails on 208 rotator registers,
-  because it renumbers the bits of the array ``entry_angle``, which start at 1, from 0 and pairs them
-  one bit apart. Gate-level
-  simulation of every bench run and the equivalence proofs stand in for it. Commit 1c6f852 renumbers
-  the arrays from 0. The layouts described here were built before it.
-- The r18 verdict failed on rows of the open-items list left from an earlier run, and r19 first ran
-  power at the base period. A whole run of either revision with the present configuration has not
-  been made.
-- The ``clk`` skew of 62.2 ps at SS, and SRAM clock pins 9.5 to 50.2 ps ahead of the register mean
-  against the planned 30 to 50 ps (item DR-11 of the design review).
+- The whole sign-off run of r21 had not finished when this page was written. Its timing, power,
+  drop, DRC, LVS and gate-level results are therefore not known, and the hand-off's own timing
+  gives it only +4.9 ps of setup at the slow corner.
+- The hand-offs were written in a checkout with uncommitted files, so their manifests mark the tree
+  as dirty. No hand-off has been written from a clean checkout.
+- The sign-off run of r20 was made without the release bars, under which nothing may be open. The
+  open-items list still holds the proof of the synthesized netlist against the whole RTL, which ends
+  undecided, and the register check against the RTL rests on random simulation for 6,341 of its
+  points.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the
   Liberty copies described under Port budgets, and was tried on the slow functional SDC of the
-  1,120 MHz hand-off only.
+  1,120 MHz hand-off of r18 only.
 - The hand-off holds no capture-mode constraints and no test patterns, and ``mdet_pg.v`` has not
   been through an LVS run of its own.
