@@ -113,3 +113,36 @@ Router violations, antennas     0, 0
 The cell area grew by 5% against r18 with the same number of synthesized cells. The first build of
 this run, with the old feeds, had 29,827 um2 already, so the growth came with the recoded RTL's
 build and not with the tree change. Its cause was not looked into.
+
+Whole sign-off
+--------------
+
+One whole run, ``signoff run signoff/mdet.toml -j 5 --record``, on this layout with the open-items
+list of commit 6951340, took 1 hour 57 minutes and ended ``SIGNOFF PASS mdet: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``.
+
+=============  =======  =================================================================
+Check          Verdict  Figures and notes
+=============  =======  =================================================================
+lock, size     PASS     147,465 synthesized cells, buffers and ties aside (at most 222,750)
+design, bench  PASS     twelve runs; tone interval 12, latency 76 cycles
+coverage       PASS     lines 99.6%, branches 98.4%
+mutants        PASS     28 of 30 and 16 of 20 caught; 94 caught by the frontier_cut case
+equiv          PASS     32,932 registers proved equal to the synthesized netlist
+rtl            PASS     7 of 7; 26,626 of 32,967 registers' next states proved, the other
+                        6,341 by 64 random runs of 20,000 cycles with no difference
+gatesim        PASS     all 96 runs on both netlists, three random starts and all ones
+slack          PASS     setup func SS +11.9, TT +160.5, FF +230.8 ps; shift +645, +741,
+                        +795 ps; hold +19.7, +14.7, +7.9 ps in both modes
+clocks         PASS     port skew 16.0 ps, clock slew 22.2 ps
+power          PASS     149.4 mW at TT on the workload, of it 57.9 mW the SRAMs'
+ir             PASS     VDD 1.44%, VSS 1.08%
+routing, drc,  PASS     no router violation; no DRC marker beyond the rules that stock
+lvs                     blocks break (170,550 such markers); no open, short or unlabelled port
+goals          PASS     tone interval, latency, die area 85,861 um2 (84,000 to 92,000)
+=============  =======  =================================================================
+
+The worst setup path at SS runs from the input ``dec_ready`` to ``u_output.count[2]``; the flow's
+own timing read +17.8 ps on it, the sign-off +11.9 ps. In r18 the sign-off read 5 ps more than the
+flow; here it reads 6 ps less, so the 1,160 MHz round's margin of 10 ps in the flow's timing is the
+one to watch in its own sign-off run.
