@@ -118,7 +118,7 @@ Whole sign-off
 --------------
 
 One whole run, ``signoff run signoff/mdet.toml -j 5 --record``, on this layout with the open-items
-list of commit 6951340, took 1 hour 57 minutes and ended ``SIGNOFF PASS mdet: 28 passed; not
+list of commit 6951340, took about 1 hour 55 minutes and ended ``SIGNOFF PASS mdet: 28 passed; not
 applicable: frozen, antenna, rebuilt, levels, faults, record``.
 
 =============  =======  =================================================================
