@@ -1,10 +1,11 @@
 #!/bin/bash
-# Equivalence of the placed netlist and the RTL
+# Equivalence of the placed or final netlist and the RTL
 set -euo pipefail
 
 build=${1:-build/flow}
-netlist=${2:-$build/mdet_placed.v}
 scope=${EQUIVALENCE_SCOPE:-all}
+netlist=${2:-$build/mdet_placed.v}
+[ "$scope" != rtl ] || netlist=${2:-$build/mdet_final.v}
 flat_netlist=$build/synth/mdet.v
 units_netlist=$build/synth/mdet_units.v
 hints=$build/synth/hints
@@ -16,6 +17,19 @@ units=${EQUIVALENCE_UNITS:-}
 frozen=${EQUIVALENCE_FROZEN:-}
 started=$(date +%s)
 
+# Groups of registers for the rtl scope, by instance path; all else belongs to the group top
+# The search unit goes in smaller groups: whole, it stayed open after 1,500 s on four threads, and its
+# layer 2 child block after 900 s on one, while each part below proves in under 30 s.
+child="u_search.layer[2].u_layer.child"
+groups=${EQUIVALENCE_GROUPS:-u_input u_store u_qr u_rotation u_output u_tracker u_ring u_search
+    u_search.layer[1] u_search.layer[2] u_search.layer[3] u_search.layer[4]
+    u_search.layer[2].u_layer.inner.multiple u_search.layer[2].u_layer.inner.u_frontier
+    u_search.layer[2].u_layer.u_real u_search.layer[2].u_layer.u_imag
+    $child $child.centre_re_1 $child.centre_im_1 $child.target_re_1 $child.target_im_1
+    u_search.layer[3].u_layer.inner.multiple u_search.layer[3].u_layer.inner.u_frontier}
+groups=$(printf '%s' "$groups" | tr -s '[:space:]' ' ')
+[ "$scope" != rtl ] || units=
+
 elapsed() { echo $(( $(date +%s) - started )); }
 
 # Check the inputs
@@ -26,7 +40,7 @@ for file in "$netlist" "$flat_netlist" "$units_netlist" "$sources/mdet.v"; do
     fi
 done
 case $scope in
-    layout|all) ;;
+    layout|all|rtl) ;;
     eco)
         if [ ! -f "$frozen" ]; then
             echo "equivalence: the frozen netlist '$frozen' is missing"
@@ -41,7 +55,8 @@ folder=$build/equivalence
 [ "$scope" != eco ] || folder=$build/equivalence_eco
 mkdir -p "$folder"
 work=$(realpath "$folder")
-rm -rf "$work/reference" "$work/candidate" "$work/synthesis" "$work"/*.yaml "$work"/*.log "$work"/*.json
+rm -rf "$work/reference" "$work/candidate" "$work/synthesis" "$work/cut_reference" "$work/cut_synthesis" "$work/hints"
+rm -f "$work"/*.yaml "$work"/*.log "$work"/*.json
 mkdir -p "$work/reference" "$work/candidate" "$work/synthesis"
 lib_flags=()
 for lib in $LIBERTY_FILES; do lib_flags+=(--lib "$lib"); done
@@ -72,6 +87,10 @@ if [ -n "$fault" ] && [ "$scope" = eco ]; then
     echo "equivalence: one AND2 gate of $netlist changed to OR2: $(diff "$netlist" "$work/candidate/changed.v" | grep '^>' | head -1)"
     placed=$work/candidate/changed.v
 elif [ -n "$fault" ]; then
+    # In the rtl scope a fault that names no group changes a gate of the rotation unit.
+    if [ "$scope" = rtl ] && ! [[ " $groups " == *" $fault "* ]]; then
+        fault=u_rotation
+    fi
     python3 tools/change_gate.py "$synthesized" "$work/synthesis/changed.v" "$netlist" "$work/candidate/changed.v" "$fault"
     placed=$work/candidate/changed.v
     synthesized=$work/synthesis/changed.v
@@ -83,7 +102,7 @@ rm -f "$work/candidate/changed.v" "$work/synthesis/changed.v"
 
 # Give the proofs the hints that synthesis wrote beside its clock gates
 hint_list=
-if [ -d "$hints" ]; then
+if [ -d "$hints" ] && [ "$scope" != rtl ]; then
     cp -r "$hints" "$work/hints"
     hint_list="'hints'"
 fi
@@ -99,20 +118,31 @@ unknowns() {
 
 # Fill in a job and prove it; only exit 0 passes
 liberty=$(printf "'%s', " $LIBERTY_FILES)
-prove() {
-    local template=$1 job=$2 what=$3 unit=${4:-} clocks=${5:-} resets=${6:-} rule=${7:-on}
+write_job() {
+    local template=$1 job=$2 unit=${3:-} clocks=${4:-} resets=${5:-} rule=${6:-on} job_threads=${7:-$threads}
     local golden_x=free
     [ -z "$unit" ] || golden_x=$(unknowns "$unit")
-    sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$threads|" -e "s|@HINTS@|$hint_list|" \
-        -e "s|@UNIT@|$unit|g" -e "s|@CLOCKS@|$clocks|" -e "s|@RESETS@|$resets|" -e "s|@CONTROL_RULE@|$rule|" \
+    sed -e "s|@LIBERTY@|${liberty%, }|" -e "s|@BUDGET@|$budget|" -e "s|@THREADS@|$job_threads|" -e "s|@HINTS@|$hint_list|" \
+        -e "s|@UNIT@|$unit|g" -e "s|@GROUP@|$job|g" -e "s|@CLOCKS@|$clocks|" -e "s|@RESETS@|$resets|" -e "s|@CONTROL_RULE@|$rule|" \
         -e "s|@GOLDEN_X@|$golden_x|" "$template" > "$work/$job.yaml"
     [ "$golden_x" = free ] || echo "equivalence: $unit leaves values open, which the netlist may fill: $(grep -h '^x [^C]' "$work/reference/$unit.findings" | tr '\n' ' ')"
+}
+run_job() {
+    local job=$1 label=${2:-} status=0
+    (cd "$work" && eqcheck --config "$job.yaml" > "$job.log" 2>&1) || status=$?
+    grep -h 'Verdict:' "$work/$job.log" | sed "s/^.*Verdict: /equivalence: $label/" | cut -c1-300 || true
+    if [ $status -ne 0 ]; then
+        grep -h 'diagnosis:' "$work/$job.log" | sed "s/^.*diagnosis: /equivalence: $label/" | head -8 || true
+    fi
+    return $status
+}
+prove() {
+    local template=$1 job=$2 what=$3
+    write_job "$template" "$job" "${@:4}"
     echo "equivalence: proving $what ($(elapsed) s)"
     local status=0
-    (cd "$work" && eqcheck --config "$job.yaml" > "$job.log" 2>&1) || status=$?
-    grep -h 'Verdict:' "$work/$job.log" | sed 's/^.*Verdict: /equivalence: /' | cut -c1-300 || true
+    run_job "$job" || status=$?
     if [ $status -ne 0 ]; then
-        grep -h 'diagnosis:' "$work/$job.log" | sed 's/^.*diagnosis: /equivalence: /' | head -8 || true
         echo "equivalence: FAILED with exit $status on $job after $(elapsed) s, see $work/$job.log"
         exit 1
     fi
@@ -125,10 +155,50 @@ if [ "$scope" = eco ]; then
     exit 0
 fi
 
-# Prove the placed netlist equal to the synthesized one, register by register
-prove tools/eqcheck_layout.yaml.in layout "the placed netlist against the synthesized one"
+# Prove the placed or final netlist equal to the synthesized one, register by register
+prove tools/eqcheck_layout.yaml.in layout "$netlist against the synthesized netlist"
 if [ "$scope" = layout ]; then
     echo "equivalence: the placed netlist equals the synthesized one ($(elapsed) s); the proof against the RTL was not run"
+    exit 0
+fi
+
+# Prove the synthesized netlist equal to the RTL group by group, cut at the registers
+# Each proof compares the registers of one group, and the top's also the outputs, with the registers of
+# all other groups and their macros as common inputs. Together they compare every flip-flop once.
+if [ "$scope" = rtl ]; then
+    echo "equivalence: cutting both designs at the registers of: top $groups ($(elapsed) s)"
+    mkdir -p "$work/cut_reference" "$work/cut_synthesis"
+    python3 tools/cut_registers.py --jobs "$threads" --groups "$groups" "$work/reference/mdet.v" "$work/synthesis/mdet.v" \
+        "$work/cut_reference" "$work/cut_synthesis"
+
+    # Prove the groups side by side on one thread each, the changed group first
+    # A failed proof stops further starts; the proofs already running are let finish.
+    order=" top $groups "
+    [ -z "$fault" ] || order="$fault ${order/" $fault "/ }"
+    declare -A running=()
+    failed=
+    reap() {
+        local pid status=0
+        wait -n -p pid "${!running[@]}" || status=$?
+        [ $status -eq 0 ] || failed="$failed ${running[$pid]} (exit $status)"
+        unset "running[$pid]"
+    }
+    read -ra order_list <<< "$order"
+    for group in "${order_list[@]}"; do
+        while [ ${#running[@]} -ge "$threads" ]; do reap; done
+        [ -z "$failed" ] || break
+        name=$(echo "$group" | sed 's/[^A-Za-z0-9]\+/_/g; s/^_//; s/_$//')
+        write_job tools/eqcheck_cut.yaml.in "$name" "" "" "" on 1
+        echo "equivalence: proving the registers of $group against the RTL ($(elapsed) s)"
+        run_job "$name" "$group: " &
+        running[$!]=$group
+    done
+    while [ ${#running[@]} -gt 0 ]; do reap; done
+    if [ -n "$failed" ]; then
+        echo "equivalence: FAILED on$failed after $(elapsed) s, see the logs in $work"
+        exit 1
+    fi
+    echo "equivalence: $netlist equals the RTL ($(elapsed) s)"
     exit 0
 fi
 
