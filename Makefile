@@ -40,7 +40,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 handoff-1160 check-final-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources recode-proof recode-proof-fails clean FORCE
+.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 equivalence-rtl equivalence-rtl-placed equivalence-rtl-fails handoff-1160 check-final-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources recode-proof recode-proof-fails clean FORCE
 
 all: place
 
@@ -193,6 +193,19 @@ check-fails: $(STAMPS)/6_detail_place
 equivalence: $(STAMPS)/6_detail_place
 	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_UNITS='$(SYNTH_UNITS_IN_PLACE)' $(EQUIVALENCE) $(BUILD)
 
+# Prove the final netlist equal to the RTL, cut at the registers into one proof per group
+equivalence-rtl: $(STAMPS)/11_eco
+	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=rtl $(EQUIVALENCE) $(BUILD) $(BUILD)/mdet_final.v
+
+# Prove the placed netlist equal to the RTL the same way, for CI, whose flow ends at placement
+equivalence-rtl-placed: $(STAMPS)/6_detail_place
+	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=rtl $(EQUIVALENCE) $(BUILD) $(BUILD)/mdet_placed.v
+
+# Show that the proof fails on a final netlist with one gate of the rotation unit changed
+equivalence-rtl-fails: $(STAMPS)/11_eco
+	@! $(MAKE) --no-print-directory equivalence-rtl BUILD=$(BUILD) THREADS=$(THREADS) EQUIVALENCE_FAULT=1 > $(LOGS)/equivalence_rtl_fails.log 2>&1 || { tail -5 $(LOGS)/equivalence_rtl_fails.log; echo "equivalence-rtl-fails: the changed gate went unseen"; exit 1; }
+	@grep 'FAILED on u_rotation (exit 1)' $(LOGS)/equivalence_rtl_fails.log
+
 # Prove the placed netlist equal to the synthesized one alone
 equivalence-layout: $(STAMPS)/6_detail_place
 	env LIBERTY_FILES='$(CELL_LIBS) $(MACRO_LIBS)' THREADS=$(THREADS) EQUIVALENCE_FAULT='$(EQUIVALENCE_FAULT)' EQUIVALENCE_SCOPE=layout $(EQUIVALENCE) $(BUILD)
@@ -203,6 +216,7 @@ signoff: $(STAMPS)/11_eco $(ECO_ROUND)/stamps/round1
 	signoff run signoff/mdet.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/mdet_1160.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) recode-proof recode-proof-fails || status=1; \
+	$(MAKE) equivalence-rtl equivalence-rtl-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) equivalence-1160 check-final-1160 BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) check-final check-final-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) xcheck-rtl xcheck-fails xcheck-netlist scan-sim scan-fails BUILD=$(BUILD) THREADS=$(THREADS) STITCHED_NETLIST=$(BUILD)/mdet_final.v || status=1; \
