@@ -38,7 +38,7 @@ whole run of `signoff run signoff/mdet.toml -j 5 --record` on r20 with the open-
 | Final netlist equal to the synthesized one | proved | proved | run going | sign-off equiv |
 | Round netlist equal to the frozen netlist | proved | | proved, 11 s | `make equivalence-1160` |
 | Recoded RTL arrays equal to the older code | proved | proved (3,824 and 8,974 points) | same RTL | `make recode-proof` |
-| Synthesized netlist equal to the RTL, own proof | proved | undecided after 2,400 s (r14) | frozen netlist | `make equivalence` |
+| Final netlist equal to the RTL, own proof | proved | proved, 24 proofs cut at the registers, 138 s | through the frozen netlist | `make equivalence-rtl` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | sign-off goal |
 | Setup slack, func, SS / TT / FF | at least 0 | +11.9 / +160.5 / +230.8 ps | run going | sign-off slack |
@@ -78,17 +78,22 @@ Closed with this work:
   the period is now held on the skew each timed register path sees, which passes at both corners;
   the spread over all flip-flops (55.1 ps at SS, 62.2 ps in r18) is reported, since its extremes
   share no path (the plan's "Clocks and resets").
+- The project's own proof of the flow's last netlist against the RTL (`make equivalence-rtl`). One
+  proof of the whole design does not finish, so the final netlist is proved equal to the synthesized
+  one, and that one equal to the RTL in 24 proofs cut at the registers that synthesis kept under
+  their RTL names, with the bits it removed as free inputs (`runs/equivalence.rst`). It takes 138 s
+  on r20, and fails on one changed rotation gate (`make equivalence-rtl-fails`).
 - Mutant 94 is caught by a directed case built from the model, and every bench run checks the
   tracker queue occupancy that survivor 25's reason rests on (`runs/mutants.rst`).
 - CI (`.ci/run`) runs the coverage check beside the bench, the mutants and the design checks, the
   flow through detailed placement with the floorplan and scan check, the proof of the placed netlist
-  against the synthesized one, and the early sign-off checks (703 s on a clean clone of b205ae6).
+  against the RTL, and the early sign-off checks (703 s on a clean clone of b205ae6, before the proof against the RTL joined it; 158 s more on r20's placed netlist).
 - The hand-off views of both revisions (`make handoff`, `make handoff-1160`), with stand-alone
   SDCs per mode and corner, written for r20 and r21 (`doc/integration.rst`).
 
 Open, each in `signoff/pending`:
 
-- The project's own proof of the synthesized netlist against the RTL (`equivalence-rtl-proof`): undecided in r14 with 42,297 points open. The sign-off's rtl check, which compares the final netlist with the RTL, passes.
+- Nothing: `signoff/pending` is empty.
 
 Noticed and not changed: the cell area of r20 is 5% above r18's for the same synthesized netlist,
 and the power 149.4 mW against 142.1 mW; the growth came with the recoded RTL's build and was not
