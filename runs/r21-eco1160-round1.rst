@@ -57,3 +57,37 @@ proof fails. ``make check-final-1160`` passes every finding: SLVT (19.34%), the 
 spread over all flip-flops is the base's 55.1 ps. The scan shift passes through all
 16 chains of the round's netlist, and the workload and tracked_config runs of the bench pass on it
 (``make scan-sim bench-netlist`` on it).
+
+Whole sign-off
+--------------
+
+One whole run, ``signoff run signoff/mdet_1160.toml -j 5 --record``, started after the run of r20
+had ended, took about 1 hour 45 minutes and ended ``SIGNOFF PASS mdet_1160: 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record``.
+
+=============  =======  =================================================================
+Check          Verdict  Figures and notes
+=============  =======  =================================================================
+frozen         PASS     no change to ports, logic, clock tree, placement, pins, pin order or
+                        outline against the base DEF of r20
+goals          PASS     tone interval 12, latency 76 cycles, die area 85,861 um2, core period
+                        at most 0.862 ns
+sdc            PASS     period, input and output delays hold at the three corners: the tone
+                        inputs 40% and the decision outputs 50% of 862.0 ps (344.8 and
+                        431.0 ps)
+slack          PASS     setup func SS +10.7, TT +143.5, FF +212.3 ps; shift +645, +741,
+                        +795 ps; hold +19.7, +14.7, +7.9 ps in both modes
+clocks         PASS     port skew 16.0 ps at SS, clock slew 22.2 ps
+rtl            PASS     7 of 7, as on r20
+equiv          PASS     final netlist against the synthesized one, scan_en held at 0
+gatesim        PASS     all 96 runs on both netlists, three random starts and all ones
+mutants        PASS     28 of 30 and 16 of 20 caught
+coverage       PASS     lines 99.6%, branches 98.4%
+power          PASS     153.3 mW at TT on the workload at 0.862 ns, of it 58.5 mW the SRAMs'
+ir             PASS     VDD 1.47%, VSS 1.12% (limit 3%)
+routing, drc,  PASS     no router violation; no DRC marker beyond the rules that stock
+lvs                     blocks break; no open, short or unlabelled port
+=============  =======  =================================================================
+
+The worst setup path at SS runs from the input ``tone_first`` to ``u_input.credits[1]``, at
++10.7 ps. The SLVT share stays at 19.34% (``make check-final-1160``), under the cap of 32%.

@@ -22,37 +22,37 @@ Two revisions are built from one checkout. The 1,120 MHz block comes from `make 
 r20 and r21 (`runs/`), both built from scratch with the layout scripts of commit 8186fb1, from one
 whole run of `signoff run signoff/mdet.toml -j 5 --record` on r20 with the open-items list of commit
 6951340, and from one whole run of `signoff run signoff/mdet_1160.toml -j 5 --record` on r21
-(started after the r20 run ended; its figures follow when it ends).
+with the open-items list of commit 951ad0a, started after the r20 run ended.
 
 | Target | Limit | 1,120 MHz (r20) | 1,160 MHz (r21) | Source |
 |---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | run going | sign-off |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | SIGNOFF PASS (29 passed, 5 not applicable) | sign-off |
 | Tone interval in the workload | at most 12 cycles | 12.00 | same RTL | sign-off bench |
 | Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | same RTL | sign-off bench |
 | Bench runs on the RTL | all pass | 12 of 12 | same RTL | sign-off bench |
-| Bench runs on both netlists, random starts | all pass | 96 of 96 | run going | sign-off gatesim |
+| Bench runs on both netlists, random starts | all pass | 96 of 96 | 96 of 96 | sign-off gatesim |
 | Line and branch coverage | at least 90% | 99.6%, 98.4% | same RTL | sign-off coverage |
 | Mutants caught | 85% and 70% | 28 of 30 and 16 of 20 | same RTL | sign-off mutants |
 | Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 147,465 | frozen | sign-off size |
-| Final netlist against the RTL, register by register | passes | passes; 6,341 of 32,967 registers' next states by 64 random runs of 20,000 cycles, the rest proved | run going | sign-off rtl |
-| Final netlist equal to the synthesized one | proved | proved | run going | sign-off equiv |
+| Final netlist against the RTL, register by register | passes | passes; 6,341 of 32,967 registers' next states by 64 random runs of 20,000 cycles, the rest proved | the same | sign-off rtl |
+| Final netlist equal to the synthesized one | proved | proved | proved | sign-off equiv |
 | Round netlist equal to the frozen netlist | proved | | proved, 11 s | `make equivalence-1160` |
 | Recoded RTL arrays equal to the older code | proved | proved (3,824 and 8,974 points) | same RTL | `make recode-proof` |
 | Final netlist equal to the RTL, own proof | proved | proved, 24 proofs cut at the registers, 138 s | through the frozen netlist | `make equivalence-rtl` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | sign-off goal |
-| Setup slack, func, SS / TT / FF | at least 0 | +11.9 / +160.5 / +230.8 ps | run going | sign-off slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +19.7 / +14.7 / +7.9 ps | run going | sign-off slack |
-| Setup slack, shift, SS / TT / FF | at least 0 | +645 / +741 / +795 ps | run going | sign-off slack |
-| Slew, capacitance, port buffers | none over | none | run going | sign-off electrical |
-| Frozen ports, logic, tree, placement, pins, outline | unchanged | | run going | sign-off frozen |
+| Setup slack, func, SS / TT / FF | at least 0 | +11.9 / +160.5 / +230.8 ps | +10.7 / +143.5 / +212.3 ps | sign-off slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +19.7 / +14.7 / +7.9 ps | +19.7 / +14.7 / +7.9 ps | sign-off slack |
+| Setup slack, shift, SS / TT / FF | at least 0 | +645 / +741 / +795 ps | +645 / +741 / +795 ps | sign-off slack |
+| Slew, capacitance, port buffers | none over | none | none | sign-off electrical |
+| Frozen ports, logic, tree, placement, pins, outline | unchanged | | unchanged (0 changes each) | sign-off frozen |
 | Instances added or moved by the ECO | at most 3% | | 8 added, 352 swapped to SLVT in place, 0 moved (0.004% of 191,679) | round log, sign-off frozen |
-| Router violations | none | 0 | run going | sign-off routing |
-| DRC markers beyond a stock block's | none | none | run going | sign-off drc |
-| LVS: opens, shorts, ports, wells | none | none | run going | sign-off lvs |
-| Static IR drop per rail | at most 3% | VDD 1.44%, VSS 1.08% | run going | sign-off ir |
-| Power at TT, workload activity | recorded | 149.4 mW, of it 57.9 mW SRAMs (estimates) | run going | sign-off power |
-| SLVT share of cells | at most 32% (20% planned at 1,120 MHz) | 19.15% | 19.34% | `make check-final`, `check-final-1160` |
+| Router violations | none | 0 | 0 | sign-off routing |
+| DRC markers beyond a stock block's | none | none | none | sign-off drc |
+| LVS: opens, shorts, ports, wells | none | none | none | sign-off lvs |
+| Static IR drop per rail | at most 3% | VDD 1.44%, VSS 1.08% | VDD 1.47%, VSS 1.12% | sign-off ir |
+| Power at TT, workload activity | recorded | 149.4 mW, of it 57.9 mW SRAMs (estimates) | 153.3 mW at 0.862 ns, of it 58.5 mW SRAMs (estimates) | sign-off power |
+| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 183,912; 19.15% | 183,920; 19.34% | `make check-final`, `check-final-1160` |
 | Utilization with macros | about 54% | 57.5% | 57.5% | `make check-final`, `check-final-1160` |
 | Outline | about 2:1 | 410.8 x 205.7 um core | frozen | `make check-final` |
 | clk skew on timed register paths, SS / FF | at most 5% of the period | 40.8 / 25.1 ps against setup, 39.1 / 23.6 ps against hold | the same, against 43.1 ps | `make check-final`, `check-final-1160` |
@@ -61,10 +61,15 @@ whole run of `signoff run signoff/mdet.toml -j 5 --record` on r20 with the open-
 
 ## What is closed and what is open
 
-The 1,120 MHz revision is signed off: the whole sign-off run of r20 ended `SIGNOFF PASS mdet`, and
-the project's own scripts pass on it (`make check-final` and `check-final-fails`, `xcheck-rtl`,
-`xcheck-netlist`, `scan-sim`, `bench-netlist` and their failing twins, `make recode-proof` and its
-twin). The whole sign-off run of r21 (1,160 MHz) was still going when this README was written, so that revision is not yet signed off; its flow figures, its proof against the frozen netlist and the project's own checks on it pass.
+Both revisions pass the sign-off. The whole sign-off run of r20 ended `SIGNOFF PASS mdet`, and that
+of r21 `SIGNOFF PASS mdet_1160`, with no change to the frozen ports, logic, clock tree, placement,
+pins or outline. The project's own scripts pass on both builds: `make check-final` and
+`check-final-fails`, `xcheck-rtl`, `xcheck-netlist`, `scan-sim` and `bench-netlist` with their
+failing twins, `make recode-proof`, `equivalence-rtl` and `equivalence-1160` with their twins, and
+`make check-final-1160`, `scan-sim` and `bench-netlist` on the 1,160 MHz netlist. These were run one
+by one on the build of r20 and r21; the closing run that the requirements name, one `make signoff`
+from a clean checkout, and the release bars (`signoff run --release`) have not been run, so there
+is no release 1.0 yet.
 
 Closed with this work:
 
@@ -87,20 +92,21 @@ Closed with this work:
   tracker queue occupancy that survivor 25's reason rests on (`runs/mutants.rst`).
 - CI (`.ci/run`) runs the coverage check beside the bench, the mutants and the design checks, the
   flow through detailed placement with the floorplan and scan check, the proof of the placed netlist
-  against the RTL, and the early sign-off checks (703 s on a clean clone of b205ae6, before the proof against the RTL joined it; 158 s more on r20's placed netlist).
+  against the RTL, and the early sign-off checks (CI_FIGURE).
 - The hand-off views of both revisions (`make handoff`, `make handoff-1160`), with stand-alone
   SDCs per mode and corner, written for r20 and r21 (`doc/integration.rst`).
 
-Open, each in `signoff/pending`:
-
-- Nothing: `signoff/pending` is empty.
+Open: nothing is listed in `signoff/pending`. Still to do for release 1.0: `make signoff` from a
+clean checkout, the release bars of both configurations, and the hand-off views written again from
+that checkout, since the manifests of r20's and r21's views name commit 4c9dd6b with uncommitted
+files in the tree.
 
 Noticed and not changed: the cell area of r20 is 5% above r18's for the same synthesized netlist,
-and the power 149.4 mW against 142.1 mW; the growth came with the recoded RTL's build and was not
-looked into. The sign-off counts 57.9 mW for the SRAMs, their typical Liberty views (17.4 mW) and the
-requirements' 40.5 mW estimates together. The release bars (`signoff run --release`) were not run,
-and `make signoff` was not run as one command from a clean checkout: its parts were run one by one on
-the build of r20 and r21, which `make` rebuilds from the committed files.
+and its power 149.4 mW against 142.1 mW; the growth came with the recoded RTL's build and was not
+looked into. The sign-off counts 57.9 mW for the SRAMs, their typical Liberty views (17.4 mW) and
+the requirements' 40.5 mW estimates together. `flow/7_clock_tree.tcl` walks the clock nets twice in
+near copies (registers behind a gate through buffers, and through buffers and gates), and the bench
+repeats a few short blocks; neither was factored, to keep the signed-off build as it is.
 
 The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
 checks are recorded in `runs/checks.rst`.
