@@ -12,10 +12,9 @@ This page describes the layouts of runs r20 (1,120 MHz) and r21 (1,160 MHz), bot
 8186fb1, and the hand-off views written from them by ``make handoff`` with ``FLOW_RUN=r20`` and
 ``make handoff-1160`` with ``FLOW_RUN=r21``. The hand-offs were written later, in a checkout at
 commit 4c9dd6b that held uncommitted files at the time, so both manifests name that commit and mark
-the tree as dirty. The sign-off figures of the 1,120 MHz revision are those of the whole sign-off run
-of r20. The whole sign-off run of r21 had not finished when this page was written, so the 1,160 MHz
-revision is described here by the project's own checks and its hand-off alone. A layout built at a
-later commit must be handed off again, and its manifest then names its own run and commit.
+the tree as dirty. The sign-off figures are those of the whole sign-off runs of r20 and r21, both
+``SIGNOFF PASS``. A layout built at a later commit must be handed off again, and its manifest then
+names its own run and commit.
 
 Revisions
 ---------
@@ -322,44 +321,39 @@ r20, with the 40.5 mW of the requirements' estimates added on top by the sign-of
 ================================ ======================= =========================
 Figure                           1,120 MHz (r20)         1,160 MHz (r21)
 ================================ ======================= =========================
-Power of one copy at TT          149.4 mW                not available
-of it, the cells                 91.5 mW                 not available
-of it, the SRAMs                 57.9 mW                 not available
-Four copies                      597 mW                  not available
-Static drop, VDD and VSS         1.44%, 1.08%            not available
+Power of one copy at TT          149.4 mW                153.3 mW
+of it, the cells                 91.5 mW                 94.8 mW
+of it, the SRAMs                 57.9 mW                 58.5 mW
+Four copies                      597 mW                  613 mW
+Static drop, VDD and VSS         1.44%, 1.08%            1.47%, 1.12%
 ================================ ======================= =========================
-
-The whole sign-off run of r21 had not finished when this page was written, so the power and drop of
-the 1,160 MHz revision at its own period are not known yet.
 
 Results
 -------
 
-The sign-off figures of the 1,120 MHz revision come from the whole sign-off run of r20. The whole
-sign-off run of r21 had not finished when this page was written, so the 1,160 MHz column gives only
-the project's own checks and the hand-off's timing.
+The sign-off figures come from the whole sign-off runs of r20 and r21.
 
 ====================================== ================================ ================================
 Check (sign-off unless named)          1,120 MHz (r20)                  1,160 MHz (r21)
 ====================================== ================================ ================================
-Setup, functional, SS / TT / FF        +11.9 / +160.5 / +230.8 ps       not available
-Hold, both modes, SS / TT / FF         +19.7 / +14.7 / +7.9 ps          not available
-Setup, shift, SS / TT / FF             +645 / +741 / +795 ps            not available
+Setup, functional, SS / TT / FF        +11.9 / +160.5 / +230.8 ps       +10.7 / +143.5 / +212.3 ps
+Hold, both modes, SS / TT / FF         +19.7 / +14.7 / +7.9 ps          +19.7 / +14.7 / +7.9 ps
+Setup, shift, SS / TT / FF             +645 / +741 / +795 ps            +645 / +741 / +795 ps
 Hand-off setup, slow / typ / fast      +9.4 / +156.3 / +228.7 ps        +4.9 / +137.8 / +207.8 ps
 Hand-off hold, slow / typ / fast       +19.6 / +14.4 / +12.0 ps         +19.6 / +14.4 / +12.0 ps
-Slew, capacitance, port buffers        none over                        not available
+Slew, capacitance, port buffers        none over                        none over
 Router and antenna violations (router) 0, 0                             0, 0
-DRC beyond a stock block's             none                             not available
-LVS: opens, shorts, ports, wells       none                             not available
-Bench runs on both netlists            96 of 96                         not available
+DRC beyond a stock block's             none                             none
+LVS: opens, shorts, ports, wells       none                             none
+Bench runs on both netlists            96 of 96                         96 of 96
 Own bench on the final netlist         workload and tracked_config pass workload and tracked_config pass
 Own scan shift on the final netlist    16 of 16 chains                  16 of 16 chains
 Own final layout check                 every finding passes             every finding passes
 Equivalence                            final netlist equal to the       equal to the frozen final
                                        synthesized one                  netlist of r20 (own proof)
-Registers against the RTL              equal, 6,341 of 100,844 points   not available
+Registers against the RTL              equal, 6,341 of 100,844 points   the same
                                        by random simulation only
-Whole sign-off verdict                 SIGNOFF PASS                     not finished
+Whole sign-off verdict                 SIGNOFF PASS                     SIGNOFF PASS
 ====================================== ================================ ================================
 
 The hand-off rows are the worst slack of the functional mode under the flow's own constraints, with
@@ -368,18 +362,17 @@ the wires that each hand-off extracted, as ``mdet_timing.txt`` gives them.
 What is open
 ------------
 
-The 1,120 MHz layout of r20 is signed off, and the 1,160 MHz layout of r21 is not yet. The items
-below stand for both layouts at commit 8186fb1.
+Both layouts pass the sign-off command, and the project's own checks pass on both. The items below
+stand for both layouts at commit 8186fb1.
 
-- The whole sign-off run of r21 had not finished when this page was written. Its timing, power,
-  drop, DRC, LVS and gate-level results are therefore not known, and the hand-off's own timing
-  gives it only +4.9 ps of setup at the slow corner.
+- The closing ``make signoff`` from a clean checkout and the release bars have not been run, so
+  there is no release 1.0 yet. The hand-off's own timing gives the 1,160 MHz revision +4.9 ps of
+  setup at the slow corner, against +10.7 ps in its sign-off.
 - The hand-offs were written in a checkout with uncommitted files, so their manifests mark the tree
   as dirty. No hand-off has been written from a clean checkout.
-- The sign-off run of r20 was made without the release bars, under which nothing may be open. The
-  open-items list still holds the proof of the synthesized netlist against the whole RTL, which ends
-  undecided, and the register check against the RTL rests on random simulation for 6,341 of its
-  points.
+- The sign-off's register check against the RTL rests on random simulation for 6,341 of its
+  100,844 points. The project's own proof (``make equivalence-rtl``) proves the final netlist
+  against the RTL through the synthesized one, cut at the registers.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the
