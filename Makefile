@@ -3,6 +3,8 @@
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 SIGNOFF_JOBS ?= 5
+# Flags of the two whole sign-off runs in 'make signoff'; the release run adds --release
+SIGNOFF_FLAGS ?= --record
 BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 STAMPS := $(BUILD)/stamps
@@ -213,8 +215,8 @@ equivalence-layout: $(STAMPS)/6_detail_place
 # Run the whole sign-off on both revisions, then the project's own checks, and fail if any failed
 signoff: $(STAMPS)/11_eco $(ECO_ROUND)/stamps/round1
 	@status=0; \
-	signoff run signoff/mdet.toml -j $(SIGNOFF_JOBS) --record || status=1; \
-	signoff run signoff/mdet_1160.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/mdet.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mdet_1160.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) recode-proof recode-proof-fails || status=1; \
 	$(MAKE) equivalence-rtl equivalence-rtl-fails BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
 	$(MAKE) equivalence-1160 check-final-1160 BUILD=$(BUILD) THREADS=$(THREADS) || status=1; \
