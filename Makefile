@@ -3,7 +3,8 @@
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 SIGNOFF_JOBS ?= 5
-# Flags of the two whole sign-off runs in 'make signoff'; the release run adds --release
+# Flags of the two whole sign-off runs in 'make signoff'. The release run gives --release alone,
+# since a release compares its figures with runs/signoff.csv and may not write it
 SIGNOFF_FLAGS ?= --record
 BUILD ?= build/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7

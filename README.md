@@ -129,8 +129,9 @@ checks are recorded in `runs/checks.rst`.
 `make equivalence`, `make recode-proof` and `make signoff` build and check the stages of the 1,120 MHz block in
 `build/flow`. `make eco-1160`, `make handoff-1160`, `make check-final-1160` and `make
 equivalence-1160` do the same for the 1,160 MHz revision in `build/eco1160`, and `make signoff`
-signs off both. `make signoff SIGNOFF_FLAGS='--record --release'` is the release run: the same
-whole runs with the release bars, where an open item fails. A stage runs again only when the content of its inputs changes. `.ci/run` is the
+signs off both. `make signoff SIGNOFF_FLAGS=--release` is the release run: the same whole
+runs with the release bars, where an open item fails and the figures are compared with
+`runs/signoff.csv` instead of written to it. A stage runs again only when the content of its inputs changes. `.ci/run` is the
 test command that CI runs.
 
 The project needs the tools listed in `tools/README.rst`, the ASAP7 platform of
