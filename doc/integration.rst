@@ -8,13 +8,16 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
-This page describes the layouts of runs r20 (1,120 MHz) and r21 (1,160 MHz), both built at commit
-8186fb1, and the hand-off views written from them by ``make handoff`` with ``FLOW_RUN=r20`` and
-``make handoff-1160`` with ``FLOW_RUN=r21``. The hand-offs were written later, in a checkout at
-commit 4c9dd6b that held uncommitted files at the time, so both manifests name that commit and mark
-the tree as dirty. The sign-off figures are those of the whole sign-off runs of r20 and r21, both
-``SIGNOFF PASS``. A layout built at a later commit must be handed off again, and its manifest then
-names its own run and commit.
+This page describes release 1.0 of both revisions, commit 8681172. Run r22-release rebuilt them from
+a clean checkout of that commit, with the same synthesized netlist and final layouts, byte for byte,
+as runs r20 (1,120 MHz) and r21 (1,160 MHz) built at commit 8186fb1. The hand-off views were written
+from r22-release by ``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN=r22-release``, and
+both manifests name commit 8681172 and a clean tree. Every view but the GDS is byte for byte the one
+written earlier from r20 and r21, and the GDS files differ only in their header dates, so the
+figures below that name the hand-offs of r20 and r21 hold for these views. The sign-off figures are
+those of the whole sign-off runs of r20 and r21, both ``SIGNOFF PASS``, which the release runs of
+r22-release gave again (``SIGNOFF PASS`` with the release bars). A layout built at a later commit
+must be handed off again, and its manifest then names its own run and commit.
 
 Revisions
 ---------
@@ -331,7 +334,8 @@ Static drop, VDD and VSS         1.44%, 1.08%            1.47%, 1.12%
 Results
 -------
 
-The sign-off figures come from the whole sign-off runs of r20 and r21.
+The sign-off figures come from the whole sign-off runs of r20 and r21, and the release runs of
+r22-release gave them again.
 
 ====================================== ================================ ================================
 Check (sign-off unless named)          1,120 MHz (r20)                  1,160 MHz (r21)
@@ -362,14 +366,11 @@ the wires that each hand-off extracted, as ``mdet_timing.txt`` gives them.
 What is open
 ------------
 
-Both layouts pass the sign-off command, and the project's own checks pass on both. The items below
-stand for both layouts at commit 8186fb1.
+Both layouts pass the sign-off command with the release bars, and the project's own checks pass on
+both. Nothing is open in the sign-off. The items below stand for both layouts of release 1.0.
 
-- The closing ``make signoff`` from a clean checkout and the release bars have not been run, so
-  there is no release 1.0 yet. The hand-off's own timing gives the 1,160 MHz revision +4.9 ps of
-  setup at the slow corner, against +10.7 ps in its sign-off.
-- The hand-offs were written in a checkout with uncommitted files, so their manifests mark the tree
-  as dirty. No hand-off has been written from a clean checkout.
+- The hand-off's own timing gives the 1,160 MHz revision +4.9 ps of setup at the slow corner,
+  against +10.7 ps in its sign-off.
 - The sign-off's register check against the RTL rests on random simulation for 6,341 of its
   100,844 points. The project's own proof (``make equivalence-rtl``) proves the final netlist
   against the RTL through the synthesized one, cut at the registers.

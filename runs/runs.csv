@@ -21,3 +21,6 @@ r18-clean-rebuild,7aaabdb,final,20.3,0.0,11.9,0,0,28551
 r19-eco1160-round1,7aaabdb,ECO round 1 at 862.0 ps,10.7,0.0,9.3,0,0,28896
 r20-recoded-arrays-tree,8186fb1,final,17.8,0.0,12.0,0,0,30029
 r21-eco1160-round1,8186fb1,ECO round 1 at 862.0 ps,10.0,0.0,12.0,0,0,30029
+r22-release,8681172,final,17.8,0.0,12.0,0,0,30029
+r22-release,8681172,ECO round 1 at 862.0 ps,10.0,0.0,12.0,0,0,30029
+r23-r18-tree-probe,7aaabdb,clock tree,17.6,0.0,9.5,,,28150

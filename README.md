@@ -14,6 +14,16 @@ the output stage in purple, the sorted QR unit in orange, the tracker in cyan, t
 and the SRAMs hatched along the north edge; repair buffers without a unit are grey, and fill and taps
 are left out. `flow/picture.py` draws it from the final DEF.
 
+## Release 1.0
+
+Release 1.0 is commit 8681172. Run r22-release rebuilt both revisions from a clean checkout of it
+with an empty build folder, wrote their hand-off views, and ran `make signoff
+SIGNOFF_FLAGS=--release`: `SIGNOFF PASS mdet` and `SIGNOFF PASS mdet_1160` with the release bars,
+where an open item fails and the main figures are compared with `runs/signoff.csv`, and every
+project script of `make signoff` passed (`runs/r22-release.rst`). The rebuilt synthesized netlist
+and final layouts are byte for byte those of r20 and r21, and the release runs gave the figures in
+the table below again.
+
 ## Targets and results
 
 Two revisions are built from one checkout. The 1,120 MHz block comes from `make final`; the
@@ -22,11 +32,14 @@ Two revisions are built from one checkout. The 1,120 MHz block comes from `make 
 r20 and r21 (`runs/`), both built from scratch with the layout scripts of commit 8186fb1, from one
 whole run of `signoff run signoff/mdet.toml -j 5 --record` on r20 with the open-items list of commit
 6951340, and from one whole run of `signoff run signoff/mdet_1160.toml -j 5 --record` on r21
-with the open-items list of commit 951ad0a, started after the r20 run ended.
+with the open-items list of commit 951ad0a, started after the r20 run ended. The release runs of
+r22-release at commit 8681172 gave the same figures: all of the 1,120 MHz report's 103 figures but
+the RTL simulation's run time, and all of the 1,160 MHz report's 108 figures but the same.
 
 | Target | Limit | 1,120 MHz (r20) | 1,160 MHz (r21) | Source |
 |---|---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | SIGNOFF PASS (29 passed, 5 not applicable) | sign-off |
+| Release run, r22-release at 8681172 | SIGNOFF PASS with `--release` | SIGNOFF PASS (29 passed, record 20 of 20) | SIGNOFF PASS (30 passed, record 20 of 20) | sign-off `--release` |
 | Tone interval in the workload | at most 12 cycles | 12.00 | same RTL | sign-off bench |
 | Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | same RTL | sign-off bench |
 | Bench runs on the RTL | all pass | 12 of 12 | same RTL | sign-off bench |
@@ -36,9 +49,9 @@ with the open-items list of commit 951ad0a, started after the r20 run ended.
 | Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 147,465 | frozen | sign-off size |
 | Final netlist against the RTL, register by register | passes | passes; 6,341 of 32,967 registers' next states by 64 random runs of 20,000 cycles, the rest proved | the same | sign-off rtl |
 | Final netlist equal to the synthesized one | proved | proved | proved | sign-off equiv |
-| Round netlist equal to the frozen netlist | proved | | proved, 11 s | `make equivalence-1160` |
+| Round netlist equal to the frozen netlist | proved | | proved, 11 s (9 s in r22-release) | `make equivalence-1160` |
 | Recoded RTL arrays equal to the older code | proved | proved (3,824 and 8,974 points) | same RTL | `make recode-proof` |
-| Final netlist equal to the RTL, own proof | proved | proved, 24 proofs cut at the registers, 138 s | through the frozen netlist | `make equivalence-rtl` |
+| Final netlist equal to the RTL, own proof | proved | proved, 24 proofs cut at the registers, 138 s (148 s in r22-release) | through the frozen netlist | `make equivalence-rtl` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | sign-off goal |
 | Setup slack, func, SS / TT / FF | at least 0 | +11.9 / +160.5 / +230.8 ps | +10.7 / +143.5 / +212.3 ps | sign-off slack |
@@ -61,15 +74,13 @@ with the open-items list of commit 951ad0a, started after the r20 run ended.
 
 ## What is closed and what is open
 
-Both revisions pass the sign-off. The whole sign-off run of r20 ended `SIGNOFF PASS mdet`, and that
-of r21 `SIGNOFF PASS mdet_1160`, with no change to the frozen ports, logic, clock tree, placement,
-pins or outline. The project's own scripts pass on both builds: `make check-final` and
-`check-final-fails`, `xcheck-rtl`, `xcheck-netlist`, `scan-sim` and `bench-netlist` with their
-failing twins, `make recode-proof`, `equivalence-rtl` and `equivalence-1160` with their twins, and
-`make check-final-1160`, `scan-sim` and `bench-netlist` on the 1,160 MHz netlist. These were run one
-by one on the build of r20 and r21; the closing run that the requirements name, one `make signoff`
-from a clean checkout, and the release bars (`signoff run --release`) have not been run, so there
-is no release 1.0 yet.
+Both revisions are signed off and released as 1.0. The closing run from a clean checkout, r22-release
+at commit 8681172, ended `SIGNOFF PASS mdet` and `SIGNOFF PASS mdet_1160` with the release bars,
+with no change to the frozen ports, logic, clock tree, placement, pins or outline of the 1,160 MHz
+revision. In the same `make signoff`, the project's own scripts passed on both builds: `make
+check-final` and `check-final-fails`, `xcheck-rtl`, `xcheck-netlist`, `scan-sim` and `bench-netlist`
+with their failing twins, `make recode-proof`, `equivalence-rtl` and `equivalence-1160` with their
+twins, and `make check-final-1160`, `scan-sim` and `bench-netlist` on the 1,160 MHz netlist.
 
 Closed with this work:
 
@@ -94,16 +105,16 @@ Closed with this work:
   flow through detailed placement with the floorplan and scan check, the proof of the placed netlist
   against the RTL, and the early sign-off checks (529 s on a clean clone of debc130).
 - The hand-off views of both revisions (`make handoff`, `make handoff-1160`), with stand-alone
-  SDCs per mode and corner, written for r20 and r21 (`doc/integration.rst`).
+  SDCs per mode and corner, written from the clean checkout of r22-release; their manifests name
+  commit 8681172 and a clean tree (`doc/integration.rst`).
 
-Open: nothing is listed in `signoff/pending`. Still to do for release 1.0: `make signoff` from a
-clean checkout, the release bars of both configurations, and the hand-off views written again from
-that checkout, since the manifests of r20's and r21's views name commit 4c9dd6b with uncommitted
-files in the tree.
+Open: nothing is listed in `signoff/pending`, and nothing is left for release 1.0.
 
 Noticed and not changed: the cell area of r20 is 5% above r18's for the same synthesized netlist,
-and its power 149.4 mW against 142.1 mW; the growth came with the recoded RTL's build and was not
-looked into. The sign-off counts 57.9 mW for the SRAMs, their typical Liberty views (17.4 mW) and
+and its power 149.4 mW against 142.1 mW. Run r23 rebuilt r18's scripts to the clock tree and found
+the growth in the hold repair after the tree: 18,882 hold buffers against 13,381, most of them on
+the scan paths (`runs/r23-r18-tree-probe.rst`). Which part of the new tree sets the extra hold
+misses was not traced, and the frozen tree was kept. The sign-off counts 57.9 mW for the SRAMs, their typical Liberty views (17.4 mW) and
 the requirements' 40.5 mW estimates together. `flow/7_clock_tree.tcl` walks the clock nets twice in
 near copies (registers behind a gate through buffers, and through buffers and gates), and the bench
 repeats a few short blocks; neither was factored, to keep the signed-off build as it is.
@@ -129,10 +140,10 @@ checks are recorded in `runs/checks.rst`.
 `make equivalence`, `make recode-proof` and `make signoff` build and check the stages of the 1,120 MHz block in
 `build/flow`. `make eco-1160`, `make handoff-1160`, `make check-final-1160` and `make
 equivalence-1160` do the same for the 1,160 MHz revision in `build/eco1160`, and `make signoff`
-signs off both. `make signoff SIGNOFF_FLAGS=--release` is the release run: the same whole
-runs with the release bars, where an open item fails and the figures are compared with
-`runs/signoff.csv` instead of written to it. A stage runs again only when the content of its inputs changes. `.ci/run` is the
-test command that CI runs.
+signs off both. `make signoff SIGNOFF_FLAGS=--release` is the release run: the same whole runs with
+the release bars, where an open item fails and the figures are compared with `runs/signoff.csv`
+instead of written to it. A stage runs again only when the content of its inputs changes. `.ci/run`
+is the test command that CI runs.
 
 The project needs the tools listed in `tools/README.rst`, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, KLayout's Python module for the picture, and the
