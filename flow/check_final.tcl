@@ -258,7 +258,8 @@ foreach corner $corners {
     set lead_most [expr {$register - $least}]
     puts [format "check: %s corner, clk insertion at %d SRAM clock pins: min %.1f, mean %.1f, max %.1f ps" \
         $corner [llength $arrivals] $least $mean $most]
-    verdict {$lead_least >= 0} [format "%s corner, SRAM clock pins %.1f to %.1f ps before the register mean of %.1f ps (plan %d to %d ps)" \
+    # At one corner the pins must lead at all; the plan's window is judged midway between the corners below
+    verdict {$lead_least >= 0} [format "%s corner, SRAM clock pins %.1f to %.1f ps before the register mean of %.1f ps (at least 0 here; the plan's %d to %d ps holds midway)" \
         $corner $lead_least $lead_most $register [expr {$sram_clock_lead - $sram_clock_tolerance}] [expr {$sram_clock_lead + $sram_clock_tolerance}]]
 }
 

@@ -199,3 +199,18 @@ layer-4 register six buffers late, and fails on that at both corners (111.8 ps a
 32,926 flops, chain 14 of 2,177 the longest) and ``bench-netlist`` pass on the final netlist of r20,
 ``scan-sim`` and ``bench-netlist`` on that of r21, and ``xcheck-fails``, ``scan-fails`` and
 ``bench-netlist-fails`` fail on their broken inputs, as they should.
+
+The per-corner SRAM lead line
+-----------------------------
+
+At one corner ``make check-final`` judges only that every SRAM clock pin leads the register mean;
+the plan's window of 30 to 50 ps is judged on the midway figure. The per-corner line printed the
+window as "(plan 30 to 50 ps)" beside an ``ok`` for 40.4 to 60.9 ps at SS, which read as a pass
+of the window. After release 1.0 the line says what it judges; the verdicts are unchanged. Run on
+the r20 build, after the change::
+
+    check: ok      slow corner, SRAM clock pins 40.4 to 60.9 ps before the register mean of 426.5 ps (at least 0 here; the plan's 30 to 50 ps holds midway)
+    check: ok      SRAM clock pins 33.1 to 48.7 ps before the register mean, midway between the corners (plan 30 to 50 ps)
+    check: all findings pass
+
+``make check-final-fails`` still fails 9 findings on the broken layout, the midway lead among them.
