@@ -103,7 +103,7 @@ Closed with this work:
   tracker queue occupancy that survivor 25's reason rests on (`runs/mutants.rst`).
 - CI (`.ci/run`) runs the coverage check beside the bench, the mutants and the design checks, the
   flow through detailed placement with the floorplan and scan check, the proof of the placed netlist
-  against the RTL, and the early sign-off checks (529 s on a clean clone of debc130).
+  against the RTL, and the early sign-off checks (528 s on a clean clone of 64b8334).
 - The hand-off views of both revisions (`make handoff`, `make handoff-1160`), with stand-alone
   SDCs per mode and corner, written from the clean checkout of r22-release; their manifests name
   commit 8681172 and a clean tree (`doc/integration.rst`).
