@@ -32,7 +32,7 @@ SYNTH_PERIOD_MARGIN ?= 0
 SYNTH_CLOCK_GATE ?= ICGx1_ASAP7_75t_L
 SYNTH_UNGATED ?=
 SYNTH_UNITS_IN_PLACE ?=
-LAYOUT_COMMON := flow/common.tcl flow/config.tcl $(FUNC_SDC)
+LAYOUT_COMMON := flow/common.tcl flow/config.tcl tools/layout_options.tcl $(FUNC_SDC)
 
 export PLATFORM_DIR
 export FLOW_BUILD := $(BUILD)
@@ -43,7 +43,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC := $(FUNC_SDC)
 export FLOW_PINS := $(PINS)
 
-.PHONY: all synth floorplan place cts route final handoff eco-1160 equivalence-1160 equivalence-rtl equivalence-rtl-placed equivalence-rtl-fails handoff-1160 check-final-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources recode-proof recode-proof-fails clean FORCE
+.PHONY: all synth floorplan place tree cts clock-paths route final handoff eco-1160 equivalence-1160 equivalence-rtl equivalence-rtl-placed equivalence-rtl-fails handoff-1160 check-final-1160 ci-flow check check-fails check-final check-final-fails equivalence equivalence-layout early signoff pins power-sources recode-proof recode-proof-fails clean FORCE
 
 all: place
 
@@ -91,7 +91,7 @@ $(STAMPS)/4_global_place: $(STAMPS)/3_scan_swap FORCE
 	@python3 flow/unit_paths.py $(BUILD)/reports/4_global_place.ends.txt $(BUILD)/reports/4_global_place.units.txt > /dev/null
 
 $(STAMPS)/5_scan_stitch: $(STAMPS)/4_global_place FORCE
-	$(call stage,5_scan_stitch,$(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_COMMON) flow/5_scan_stitch.tcl,$(LAYOUT) flow/5_scan_stitch.tcl)
+	$(call stage,5_scan_stitch,$(LAYOUT_DIR)/4_global_place.odb $(LAYOUT_COMMON) flow/scan_common.tcl flow/5_scan_stitch.tcl,$(LAYOUT) flow/5_scan_stitch.tcl)
 
 $(STAMPS)/6_detail_place: $(STAMPS)/5_scan_stitch FORCE
 	$(call stage,6_detail_place,$(LAYOUT_DIR)/5_scan_stitch.odb $(LAYOUT_COMMON) flow/6_detail_place.tcl,$(LAYOUT) flow/6_detail_place.tcl)
@@ -99,10 +99,14 @@ $(STAMPS)/6_detail_place: $(STAMPS)/5_scan_stitch FORCE
 
 place: $(STAMPS)/6_detail_place
 
-# Build the clock trees and repair at both corners
-$(STAMPS)/7_clock_tree: $(STAMPS)/6_detail_place FORCE
-	$(call stage,7_clock_tree,$(LAYOUT_DIR)/6_detail_place.odb $(LAYOUT_COMMON) flow/7_clock_tree.tcl,$(LAYOUT) flow/7_clock_tree.tcl)
+# Build the clock trees, then repair at both corners
+$(STAMPS)/7_tree: $(STAMPS)/6_detail_place FORCE
+	$(call stage,7_tree,$(LAYOUT_DIR)/6_detail_place.odb $(LAYOUT_COMMON) flow/clock_common.tcl flow/7_tree.tcl,$(LAYOUT) flow/7_tree.tcl)
 
+$(STAMPS)/7_clock_tree: $(STAMPS)/7_tree FORCE
+	$(call stage,7_clock_tree,$(LAYOUT_DIR)/7_tree.odb $(LAYOUT_DIR)/scan_chains.tsv $(LAYOUT_COMMON) flow/clock_common.tcl flow/scan_common.tcl flow/scan_restitch.tcl flow/7_clock_tree.tcl,$(LAYOUT) flow/7_clock_tree.tcl)
+
+tree: $(STAMPS)/7_tree
 cts: $(STAMPS)/7_clock_tree
 
 # Route globally, then in detail
@@ -124,9 +128,15 @@ $(STAMPS)/11_eco: $(STAMPS)/10_finish FORCE
 
 final: $(STAMPS)/11_eco
 
+# Measure the clock paths, scan hops and hold misses of a saved stage
+CLOCK_PATHS_STAGE ?= 7_tree
+clock-paths: $(STAMPS)/$(CLOCK_PATHS_STAGE)
+	env STAGE=$(CLOCK_PATHS_STAGE) OUT=$(BUILD)/reports/clock_paths_$(CLOCK_PATHS_STAGE) $(LAYOUT) flow/report_clock_paths.tcl
+	python3 flow/clock_paths.py $(BUILD)/reports/clock_paths_$(CLOCK_PATHS_STAGE)
+
 # Write the views for chip integration
 $(STAMPS)/12_handoff: $(STAMPS)/11_eco FORCE
-	$(call stage,12_handoff,$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_COMMON) $(SHIFT_SDC) $(PINS) flow/12_handoff.tcl flow/12_handoff_corner.tcl flow/12_handoff_budget.tcl flow/12_handoff_check.tcl flow/handoff_common.tcl flow/final_views.tcl flow/stream_gds.py,env FLOW_SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/12_handoff.tcl)
+	$(call stage,12_handoff,$(LAYOUT_DIR)/11_eco.odb $(LAYOUT_COMMON) $(SHIFT_SDC) $(PINS) flow/12_handoff.tcl flow/12_handoff_corner.tcl flow/12_handoff_budget.tcl flow/12_handoff_check.tcl flow/handoff_common.tcl flow/final_views.tcl flow/stream_gds.py flow/scan_chains.py,env FLOW_SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) flow/12_handoff.tcl)
 
 handoff: $(STAMPS)/12_handoff
 
@@ -147,13 +157,13 @@ eco-1160: $(ECO_ROUND)/stamps/round1
 $(ECO_ROUND)/stamps/12_handoff: private STAMPS := $(ECO_ROUND)/stamps
 $(ECO_ROUND)/stamps/12_handoff: private LOGS := $(ECO_ROUND)/logs
 $(ECO_ROUND)/stamps/12_handoff: $(ECO_ROUND)/stamps/round1 FORCE
-	$(call stage,12_handoff,$(ECO_ROUND)/layout/round1.odb $(LAYOUT_COMMON) $(SHIFT_SDC) $(PINS) flow/12_handoff.tcl flow/12_handoff_corner.tcl flow/12_handoff_budget.tcl flow/12_handoff_check.tcl flow/handoff_common.tcl flow/final_views.tcl flow/stream_gds.py $(wildcard eco/*.tcl) flow/eco_common.tcl,env FLOW_BUILD=$(ECO_ROUND) FLOW_HANDOFF_STAGE=round1 CORE_PERIOD=$(ECO_PERIOD) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HANDOFF_SCRIPTS='$(wildcard eco/*.tcl) flow/eco_common.tcl' $(LAYOUT) flow/12_handoff.tcl)
+	$(call stage,12_handoff,$(ECO_ROUND)/layout/round1.odb $(LAYOUT_COMMON) $(SHIFT_SDC) $(PINS) flow/12_handoff.tcl flow/12_handoff_corner.tcl flow/12_handoff_budget.tcl flow/12_handoff_check.tcl flow/handoff_common.tcl flow/final_views.tcl flow/stream_gds.py flow/scan_chains.py $(wildcard eco/*.tcl) flow/eco_common.tcl,env FLOW_BUILD=$(ECO_ROUND) FLOW_HANDOFF_STAGE=round1 CORE_PERIOD=$(ECO_PERIOD) FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_HANDOFF_SCRIPTS='$(wildcard eco/*.tcl) flow/eco_common.tcl' $(LAYOUT) flow/12_handoff.tcl)
 
 handoff-1160: $(ECO_ROUND)/stamps/12_handoff
 
 # Check the revision's layout against the targets that the sign-off does not measure
 check-final-1160: $(ECO_ROUND)/stamps/round1
-	env FLOW_BUILD=$(ECO_ROUND) FLOW_CHECK_STAGE=round1 CORE_PERIOD=$(ECO_PERIOD) $(LAYOUT) flow/check_final.tcl > $(ECO_ROUND)/logs/check_final.log 2>&1 || { grep 'check:' $(ECO_ROUND)/logs/check_final.log; tail -5 $(ECO_ROUND)/logs/check_final.log; exit 1; }
+	env FLOW_BUILD=$(ECO_ROUND) FLOW_CHECK_STAGE=round1 FLOW_SCAN_RECORD=$(LAYOUT_DIR)/scan_chains_tree.tsv CORE_PERIOD=$(ECO_PERIOD) $(LAYOUT) flow/check_final.tcl > $(ECO_ROUND)/logs/check_final.log 2>&1 || { grep 'check:' $(ECO_ROUND)/logs/check_final.log; tail -5 $(ECO_ROUND)/logs/check_final.log; exit 1; }
 	@grep 'check:' $(ECO_ROUND)/logs/check_final.log
 
 # Prove the last round's netlist equal to the frozen netlist of the base layout
@@ -174,7 +184,7 @@ check-final: $(STAMPS)/11_eco
 check-final-fails: $(STAMPS)/11_eco
 	@if FLOW_CHECK_BREAK=1 $(LAYOUT) flow/check_final.tcl > $(LOGS)/check_final_fails.log 2>&1; then \
 		cat $(LOGS)/check_final_fails.log; echo "make: the final check passed a broken layout"; exit 1; \
-	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log && grep -q 'FAILED  SRAM clock pins' $(LOGS)/check_final_fails.log && grep -q 'FAILED  .* clk skew against' $(LOGS)/check_final_fails.log; then \
+	elif grep -q 'FAILED  SLVT' $(LOGS)/check_final_fails.log && grep -q 'FAILED  pins west to east' $(LOGS)/check_final_fails.log && grep -q 'FAILED  SRAM clock pins' $(LOGS)/check_final_fails.log && grep -q 'FAILED  .* clk skew against' $(LOGS)/check_final_fails.log && grep -q 'FAILED  chains on their clocks' $(LOGS)/check_final_fails.log; then \
 		grep 'check:' $(LOGS)/check_final_fails.log; echo "make: the final check failed on the broken layout, as it should"; \
 	else \
 		grep 'check:' $(LOGS)/check_final_fails.log; tail -5 $(LOGS)/check_final_fails.log; echo "make: the final check failed, but not on the broken findings"; exit 1; \

@@ -89,16 +89,15 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 report_slack "after $swaps threshold swaps on the old wires"
 if {[corner_slack slow max] < $setup_margin} {
-    set_opt_config -area_per_period 30
+    set_opt_config {*}$eco_area_price
     repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning \
-        -skip_buffer_removal -skip_remap -skip_last_gasp -skip_cell_moves -skip_placing_again
+        -skip_buffer_removal {*}$eco_setup_options
 }
 bar_cells
 report_slack "after setup repair on the old wires"
 
 # Repair hold at the fast corner
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -match_cell_footprint -skip_cell_moves \
-    -skip_placing_again
+repair_hold $eco_hold_margin -match_cell_footprint {*}$eco_hold_options
 report_slack "after hold repair on the old wires"
 lassign [cell_counts] cells slvt
 puts [format "repair: %d of %d cells SLVT (%.1f%%, cap 32%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]

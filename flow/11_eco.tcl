@@ -96,11 +96,10 @@ puts "flow: $port_buffers ports given a buffer"
 # Hold repair pads only the ends under the margin; by default it also pads ends that meet it, thousands of cells here.
 # Setup repair may only size and buffer, so that pins change nets only on new and resized cells; it aims 2 ps
 # past the clock, as the wires to come are short.
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+repair_hold $eco_hold_margin {*}$eco_hold_options
 if {[corner_slack slow max] < 0 || [corner_slack fast max] < 0} {
     free_slvt
-    repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_remap \
-        -skip_last_gasp -skip_cell_moves -skip_placing_again
+    repair_timing -setup -setup_margin 2 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal {*}$eco_setup_options
     bar_cells
 }
 report_slack "after repair on the old wires"

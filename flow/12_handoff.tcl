@@ -201,8 +201,13 @@ puts $channel [join {mode corner input_gap_ps output_gap_ps output_worst} "\t"]
 foreach check $checks { puts $channel [join $check "\t"] }
 close $channel
 
+# Trace the scan chains of the netlist into the chain list
+set traced [exec python3 $flow_dir/scan_chains.py $handoff/mdet.v --flops $handoff/mdet_scan_chains.tsv 2>@1]
+puts [lindex [split $traced "\n"] end]
+require {[regexp {scan: PASS} $traced]} "the scan chains of $handoff/mdet.v do not trace"
+
 # Check that every view is there
-set views {mdet.gds mdet.lef mdet.v mdet_pg.v}
+set views {mdet.gds mdet.lef mdet.v mdet_pg.v mdet_scan_chains.tsv}
 foreach corner $handoff_corners { lappend views mdet_$corner.lib mdet_$corner.spef }
 foreach mode $handoff_modes {
     foreach corner $handoff_corners { lappend views mdet_${mode}_$corner.sdc }

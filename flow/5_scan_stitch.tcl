@@ -1,40 +1,13 @@
 # Scan stitching by location
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan_common.tcl]
 open_stage 4_global_place
 set block [ord::get_db_block]
 set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layers
 set_max_fanout $max_fanout [current_design]
-
-# Trace a clock net back through gates and buffers to its port
-set clock_of_net {}
-proc clock_source {net} {
-    global clock_of_net
-    set seen {}
-    set source ""
-    while {$net ne "NULL" && [llength $seen] < 64} {
-        set name [$net getName]
-        if {[dict exists $clock_of_net $name]} { set source [dict get $clock_of_net $name]; break }
-        lappend seen $name
-        set bterms [$net getBTerms]
-        if {[llength $bterms]} { set source [[lindex $bterms 0] getName]; break }
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            foreach pin {CLK A} {
-                set input [$inst findITerm $pin]
-                if {$input ne "NULL"} { set next [$input getNet]; break }
-            }
-            break
-        }
-        set net $next
-    }
-    foreach name $seen { dict set clock_of_net $name $source }
-    return $source
-}
 
 # Collect the scan flops by clock
 set flops {}
@@ -50,18 +23,8 @@ foreach inst [$block getInsts] {
     dict set domain [$inst getName] $source
 }
 
-# Mark the first stages of synchronizers: flops fed straight from the other clock's flops
-set first_stage {}
-foreach entry $flops {
-    lassign $entry inst source
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set driver [[$iterm getInst] getName]
-        if {[dict exists $domain $driver] && [dict get $domain $driver] ne $source} { dict set first_stage [$inst getName] 1 }
-    }
-}
+# Mark the first stages of synchronizers
+set first_stage [first_stages $flops $domain]
 
 # Order flops in strips down a column, turning at each strip, so that the chain ends near the pins
 proc snake {entries strip_height} {
@@ -90,40 +53,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 lappend chains [snake $ring $scan_strip_height]
 
 # Move a synchronizer's first stage away from the end of its chain
-set chains [lmap chain $chains {
-    set end [expr {[llength $chain] - 1}]
-    for {set index $end} {$index > 0 && [dict exists $first_stage [[lindex $chain $index 0] getName]]} {incr index -1} {}
-    if {$index != $end} { set chain [concat [lrange $chain 0 $index-1] [lrange $chain $index+1 end] [list [lindex $chain $index]]] }
-    set chain
-}]
-
-# Give a pin an output net
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[string tolower $pin]"]
-        $iterm connect $net
-    }
-    return $net
-}
-
-# Remove what drove a port before it was rewired, back to the first cell with other loads
-proc remove_dangling {net} {
-    while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-        set loads 0
-        set driver "NULL"
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
-        }
-        if {$loads || $driver eq "NULL"} return
-        set inputs [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? [$iterm getNet] : "NULL"} }]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net [lindex [lsearch -all -inline -not -exact $inputs NULL] 0]
-        if {$net eq ""} return
-    }
-}
+set chains [first_stage_inside $chains $first_stage]
 
 # Stitch each chain from its scan input to its scan output
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]

@@ -24,8 +24,8 @@ report_stage 8_routed
 free_slvt
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_repair_margin
+repair_timing -setup -setup_margin $route_setup_margin {*}$route_setup_options
+repair_hold $hold_repair_margin
 detailed_placement
 set failed [catch {check_placement -verbose} result]
 require {!$failed} "placement is not legal: $result"

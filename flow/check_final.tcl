@@ -79,7 +79,9 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK)} {
     }
     $late_flop disconnect
     $late_flop connect $net
-    puts "check: breaking the design on purpose: $swapped LVT cells swapped to SLVT, tone_valid moved east of tone_ready, [$sram getName] clocked from a register leaf, [[$late_flop getInst] getName] clocked six buffers late"
+    set cut_flop [[$late_flop getInst] findITerm SI]
+    $cut_flop disconnect
+    puts "check: breaking the design on purpose: $swapped LVT cells swapped to SLVT, tone_valid moved east of tone_ready, [$sram getName] clocked from a register leaf, [[$late_flop getInst] getName] clocked six buffers late and off its chain"
     set box [lindex [[lindex [[$block findBTerm tone_ready] getBPins] 0] getBoxes] 0]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units + 0.48}]
     place_pin -pin_name tone_valid -layer $pin_layer -location [list $x [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
@@ -272,6 +274,11 @@ set lead_low [expr {$sram_clock_lead - $sram_clock_tolerance}]
 set lead_high [expr {$sram_clock_lead + $sram_clock_tolerance}]
 verdict {$least >= $lead_low && $most <= $lead_high} [format "SRAM clock pins %.1f to %.1f ps before the register mean, midway between the corners (plan %d to %d ps)" \
     $least $most $lead_low $lead_high]
+
+# Check the scan chains against the record of the last stitch
+set record [expr {[info exists ::env(FLOW_SCAN_RECORD)] ? $::env(FLOW_SCAN_RECORD) : ($scan_restitch ? "$layout/scan_chains_tree.tsv" : "$layout/scan_chains.tsv")}]
+require {[file exists $record]} "no scan chain record $record"
+check_chains $block $record
 
 if {$failures} {
     puts "check: $failures findings FAILED"

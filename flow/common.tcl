@@ -1,6 +1,11 @@
 # Shared set-up for the layout stages
 
 source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] .. tools layout_options.tcl]
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+    source $::env(FLOW_TRIAL)
+    puts "flow: trial settings from $::env(FLOW_TRIAL)"
+}
 set build $::env(FLOW_BUILD)
 set layout $build/layout
 set reports $build/reports
@@ -40,6 +45,14 @@ proc free_slvt {} {
     global barred_cells slvt_cells
     unset_dont_use $slvt_cells
     set_dont_use $barred_cells
+}
+
+# Repair hold, with the hold cells freed for it alone
+proc repair_hold {margin args} {
+    global hold_cells
+    if {[llength $hold_cells]} { unset_dont_use $hold_cells }
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {[llength $hold_cells]} { set_dont_use $hold_cells }
 }
 
 # Count the standard cells and the SLVT ones among them, taps aside

@@ -76,6 +76,8 @@ set setup_repair_margin 30
 set core_chains 15
 set ring_chain 15
 set scan_strip_height 4.32
+# Stitch the chains again along the clock trees once they stand
+set scan_restitch 1
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
@@ -93,7 +95,12 @@ set chain_step_delay 30.0
 set cluster_span 100.0
 set sram_delay_buffer BUFx4_ASAP7_75t_L
 set tree_setup_margin 15
+# Hold repair after the tree aims past the shift that routing brings to most ends; the repair after global
+# routing, and the routed ECO, take the rest (plan, Timing margins).
+set tree_hold_margin 4
 set hold_repair_margin 10
+# Hold repair may take the kit's delay cells, which the barred list holds for every other step
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # The sign-off's extraction reads hold a few ps below the flow's, so the routed ECO aims further.
 set eco_hold_margin 12
 set port_buffer BUFx4_ASAP7_75t_L

@@ -20,7 +20,7 @@ model = ["rtl/sim/fakeram7_256x32.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flops are swapped for scan flops after the floorplan and stitched by location after global placement"
+reason = "the flops are swapped for scan flops after the floorplan, stitched by location after global placement and stitched again along the clock trees"
 
 # Resets
 [[crossing]]
