@@ -99,6 +99,18 @@ report_slack "after setup repair on the old wires"
 # Repair hold at the fast corner
 repair_hold $eco_hold_margin -match_cell_footprint {*}$eco_hold_options
 report_slack "after hold repair on the old wires"
+
+# Repair the slew of the test pins' nets with a margin
+# The functional constraints hold scan_en and test_mode constant, so the repairs above leave their nets alone. The
+# base layout's ECO repaired them to the limit, and the swaps on the scan enable's loads then took two pins 0.3 ps
+# past it once the changes were routed (run r28), which the old wires did not show. The pins are freed for the
+# repair and held again after it.
+set test_pins [get_ports {scan_en test_mode}]
+unset_case_analysis $test_pins
+puts "flow: [electrical_misses] pins over their slew or capacitance limit with the test pins free"
+set test_slew_margin 2
+repair_design -slew_margin $test_slew_margin -match_cell_footprint
+set_case_analysis 0 $test_pins
 lassign [cell_counts] cells slvt
 puts [format "repair: %d of %d cells SLVT (%.1f%%, cap 32%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 require {$slvt <= 0.32 * $cells} "SLVT cells exceed 32% of the cells"

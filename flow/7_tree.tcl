@@ -21,7 +21,7 @@ foreach inst [$block getInsts] {
 puts "clock: [llength [concat {*}[dict values $sram_clocks]]] SRAM clock pins taken off [dict size $sram_clocks] clock nets"
 
 # Build the trees of both clocks
-clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer {*}$tree_builder_options
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffers {*}$tree_builder_options
 set_propagated_clock [all_clocks]
 
 # Count the port budgets from the mean arrival of the registers
@@ -81,6 +81,24 @@ proc buffer_loads {net name} {
     set output [place_buffer $clock_buffer $name $net $x $y]
     foreach load $loads { $load connect $output }
     return [[[ord::get_db_block] findInst $name] findITerm A]
+}
+
+# Size a buffer down through a list of cells to bring a measure nearest an aim, and return the cell kept
+# The list runs from the strongest cell, so the search stops once the measure passes the aim.
+proc trim_buffer {inst cells measure aim} {
+    set start [uplevel 1 $measure]
+    set best [list [expr {abs($start - $aim)}] [[$inst getMaster] getName]]
+    foreach cell $cells {
+        $inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set value [uplevel 1 $measure]
+        if {abs($value - $aim) < [lindex $best 0]} { set best [list [expr {abs($value - $aim)}] $cell] }
+        if {($value - $aim) * ($start - $aim) <= 0} break
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    detailed_placement
+    estimate_parasitics -placement
+    return [lindex $best 1]
 }
 
 # Group a gate's SRAM clock pins by pin channel, facing pins together
@@ -165,6 +183,12 @@ proc latest_arrival {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins { expr {([clock_arrival $pin slow] + [clock_arrival $pin fast]) / 2.0} }]
 }
 
+# Lead of a cluster's middle pin before a mean, the mean of the slow and fast corners
+proc middle_lead {pins mean} {
+    set arrivals [lmap pin $pins { expr {([clock_arrival $pin slow] + [clock_arrival $pin fast]) / 2.0} }]
+    expr {$mean - ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}
+}
+
 # Register mean arrival, the mean of the slow and fast corners
 proc corner_mean {} {
     expr {([mean_clock_arrival clk slow] + [mean_clock_arrival clk fast]) / 2.0}
@@ -183,7 +207,7 @@ dict for {net_name pins} $sram_clocks {
     set gate_net [$block findNet $net_name]
     set gate ""
     foreach iterm [$gate_net getITerms] { if {[$iterm isOutputSignal]} { set gate [$iterm getInst] } }
-    set registers [sinks_behind $gate_net 0]
+    set registers [sinks_behind $gate_net]
     set register_mean [mean_arrival $registers]
     set starts [sram_branch $gate_net $index $pins]
     detailed_placement
@@ -233,52 +257,87 @@ dict for {net_name pins} $sram_clocks {
     incr index
 }
 
-# Pad the registers of the moved gates to the mean of the others, stopping within half a pad's delay of it
+# Pad the registers of the moved gates to the mean of the others, taking back a pad that passes it by more than it
+# was short, then size the last pad down for the remainder
+# The registers are counted behind the unit's own gates, and taken out of the others by the timer's names, since
+# the layout database escapes brackets in names and the timer does not. Counting the gates' clock pins as registers,
+# and leaving the moved registers among the others, left the store's registers 28 ps behind the others on a tree of
+# BUFx8 and BUFx12 cells, and 55.1 ps of skew against setup to the rotation unit after routing (runs r25 and r28).
 set others {}
 foreach pin [all_registers -clock [get_clocks clk] -clock_pins] { dict set others [get_full_name $pin] 1 }
 dict for {name entry} $moved {
-    foreach pin [lindex $entry 1] { dict unset others $pin }
+    foreach pin [lindex $entry 1] { dict unset others [get_full_name [get_pins $pin]] }
 }
 set others_mean [mean_arrival [dict keys $others]]
 dict for {name entry} $moved {
     lassign $entry pad_pin registers
     set pads 0
     set mean [mean_arrival $registers]
-    set pad_delay $chain_step_delay
-    while {$others_mean - $mean > $pad_delay / 2.0 && $pads < 12} {
+    while {$mean < $others_mean && $pads < 12} {
         incr pads
         set pad_net [$pad_pin getNet]
         $pad_pin disconnect
-        set output [place_buffer $clock_buffer "${name}_pad_$pads" $pad_net {*}[pin_place $pad_pin]]
+        set output [place_buffer $pad_cell "${name}_pad_$pads" $pad_net {*}[pin_place $pad_pin]]
         $pad_pin connect $output
         detailed_placement
         estimate_parasitics -placement
         set padded [mean_arrival $registers]
-        set pad_delay [expr {max(1.0, $padded - $mean)}]
+        if {$padded - $others_mean > $others_mean - $mean} {
+            $pad_pin disconnect
+            odb::dbInst_destroy [$block findInst "${name}_pad_$pads"]
+            odb::dbNet_destroy $output
+            $pad_pin connect $pad_net
+            incr pads -1
+            estimate_parasitics -placement
+            break
+        }
         set mean $padded
     }
-    puts [format "clock: gate %s, registers at %.1f ps behind %d pad buffers, the others at %.1f ps" $name $mean [expr {$pads + 1}] $others_mean]
+    set last $pad_cell
+    if {$pads > 0 && $mean < $others_mean} {
+        set last [trim_buffer [$block findInst "${name}_pad_$pads"] $trim_buffers {mean_arrival $registers} $others_mean]
+        set mean [mean_arrival $registers]
+    }
+    puts [format "clock: gate %s, registers at %.1f ps behind %d pad buffers, the last a %s, the others at %.1f ps" \
+        $name $mean [expr {$pads + 1}] $last $others_mean]
 }
 
 # Take the register mean again, now that the gates have moved
 set mean [corner_mean]
-set target [expr {$mean - $sram_clock_lead}]
 
-# Delay each cluster at the start of its chain until its latest pin meets the lead
+# Delay each cluster at the start of its chain while its middle pin arrives earlier than the planned lead, then size
+# the chain's first buffer down for the remainder
+# A delay buffer moves a cluster by 10 to 20 ps. Stopping at the first one under the window's top left the latest
+# pins of a cluster 0.5 ps inside the window's foot (run r26), so the buffer that passes the lead is taken back.
 set number 0
 foreach start $all_starts {
     lassign $start pin pins
+    set first [$pin getInst]
     set delays 0
-    while {[set lead [expr {$mean - [latest_arrival $pins]}]] > $sram_clock_lead + $sram_clock_tolerance / 2.0 && $delays < 16} {
+    set lead [middle_lead $pins $mean]
+    while {$lead > $sram_clock_lead && $delays < 16} {
         set net [$pin getNet]
         $pin disconnect
         set output [place_buffer $sram_delay_buffer "sram_clock_delay_${number}_$delays" $net {*}[pin_place $pin]]
         $pin connect $output
-        incr delays
         detailed_placement
         estimate_parasitics -placement
+        set delayed [middle_lead $pins $mean]
+        if {$delayed < $sram_clock_lead} {
+            $pin disconnect
+            odb::dbInst_destroy [$block findInst "sram_clock_delay_${number}_$delays"]
+            odb::dbNet_destroy $output
+            $pin connect $net
+            estimate_parasitics -placement
+            break
+        }
+        set lead $delayed
+        incr delays
     }
-    puts [format "clock: SRAM cluster %d with %d delay buffers, %d pins, latest %.1f ps before the mean" $number $delays [llength $pins] $lead]
+    set cell [[$first getMaster] getName]
+    if {$lead > $sram_clock_lead} { set cell [trim_buffer $first $trim_buffers {middle_lead $pins $mean} $sram_clock_lead] }
+    puts [format "clock: SRAM cluster %d with %d delay buffers and a %s at the chain's start, %d pins, middle %.1f ps before the mean" \
+        $number $delays $cell [llength $pins] [middle_lead $pins $mean]]
     incr number
 }
 

@@ -81,6 +81,9 @@ set scan_restitch 1
 
 # Clock tree
 set clock_buffer BUFx12_ASAP7_75t_L
+# The tree builder may also take BUFx8 cells, which cut the tree's power by a third (run r25)
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set pad_cell $clock_buffer
 set clock_wire_layer M5
 set clock_max_skew 30
 # Gates of the top tree with this many registers or more are reported as branches
@@ -94,6 +97,9 @@ set repeater_step 60.0
 set chain_step_delay 30.0
 set cluster_span 100.0
 set sram_delay_buffer BUFx4_ASAP7_75t_L
+# The last pad of a moved gate and the first buffer of each SRAM chain may be sized down by one of these, weakest
+# last, to land nearer their aim than a whole buffer can
+set trim_buffers {BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L}
 set tree_setup_margin 15
 # Hold repair after the tree aims past the shift that routing brings to most ends; the repair after global
 # routing, and the routed ECO, take the rest (plan, Timing margins).
