@@ -302,7 +302,9 @@ partition would cut the 384-bit word and share the single pin edge.
 The macros take 12 x 1,404.5 + 2 x 702.2 + 351.1 = 18,610 um2. About 53,500 cells at 0.12 um2 each
 plus 15% for scan, the tree and repair give about 7,400 um2 of cells. At 54% utilization the core is
 about 48,200 um2, which at 2:1 is about 310 by 155 um. The outline is recomputed from the first
-synthesis and set in the floorplan script.
+synthesis and set in the floorplan script. The layout grows the logic by 24% where 15% was planned
+(22,863 um2 after synthesis, 27,167 um2 in run r28, 30,029 um2 in release 1.0), so the frozen
+outline ends at 54.2% utilization.
 
 The channel store is one row of twelve upright ``fakeram_256x128`` along the north edge. A macro has
 all its pins on its left edge, so the macros stand in facing pairs, the west one mirrored, with a pin
@@ -343,13 +345,21 @@ balanced to arrive 30 to 50 ps before the register mean. That keeps hold into th
 the 50 ps that the SRAMs need, and the read paths can afford it. The lead is taken midway between
 the slow and the fast corner, the same midway arrival that the port budgets count from. It shrinks
 with the corner's delays, to about 65% at FF, and the fifteen pins spread over about 15 ps, so no
-tree holds a 20 ps window at both corners at once. In run r20 the pins lead by 33.1 to 48.7 ps
-midway, 40.4 to 60.9 ps at SS and 23.9 to 36.9 ps at FF.
+tree holds a 20 ps window at both corners at once. Each pin channel's cluster is therefore aimed
+at 40 ps midway, by the middle of its pins: delay buffers are added at the start of its chain while
+it leads by more, one that takes it past 40 ps is taken out again, and the first buffer is then
+sized down for the remainder. In run r28 the pins lead by 37.9 to 47.1 ps midway.
 
 The tree builder balances the tree behind each clock gate. Where an SRAM branch has to start earlier,
 its unit gate is clocked from a net nearer the root, through a buffer at the tap so that the tap
 net's other branches keep their arrival, and the gate's registers are padded back to the mean of the
-other branches.
+other branches. The pads are added while the gate's registers arrive before that mean, and the last
+one is sized down for the remainder. The registers are counted through the unit's own clock gates,
+whose clock pins arrive about 30 ps before their registers, and the moved ones are left out of the
+mean they are padded to. Counted at the gates, the store's registers ended 28 ps after the others on
+a tree of BUFx8 and BUFx12 cells (run r28). The tracker's and the store's gates are clocked so from the ``clk`` port itself, so
+their 3,750 registers share no clock path with the other units. A path between them and another unit
+sees the whole latency unshared, about 490 ps at FF, with the 5% derate on each side (run r24).
 
 Skew takes from a path's slack only as the difference between the path's own capture and launch
 clocks, in the direction that works against its check: capture early for setup, late for hold. The
@@ -370,6 +380,22 @@ tree.
 mdet is one flat level, so there is no hierarchy to time flat and no IR budget to share between
 levels.
 
+Scan chains
+-----------
+
+The flip-flops are swapped for scan flip-flops after the floorplan and stitched by place after
+global placement, so that placement sees the scan wires. Once the trees stand, the clock tree stage
+stitches the chains again in the order of the trees. It walks each clock's tree depth first from
+the clock pin and takes the nearest flip-flop or branch each time, so consecutive flip-flops share a
+leaf net or the nearest clock gate. The order of ``clk`` is cut into 15 chains of equal count, and
+each chain takes the scan ports nearest its centre along the south edge and runs from its end nearer
+``scan_in``. The ring domain keeps a chain of its own, and no chain ends on the first stage of a
+synchronizer. The stitch by place joined flip-flops of different unit branches in 1,887 hops. Their
+two clock paths then split at the root, and the shift mode's hold sees the unshared latency with its
+derate. Before the restitch 2,919 scan inputs missed hold at FF, and after it 7 do (run r24 and the
+release 1.1 build). The stage writes the chain order to ``scan_chains_tree.tsv`` beside the layout,
+and the final layout check follows every chain through the netlist from it.
+
 Power
 -----
 
@@ -384,6 +410,15 @@ one source point per bump overstates the drop of a thin M9 (design review item D
 mesh is sized for the band's density at 1,160 MHz before the floorplan is frozen, since the ECO
 cannot change the grid.
 
+The clock tree draws more than a quarter of the cells' power. In a build of the 1.1 flow (run r25)
+the tree builder's 2,211 BUFx12 cells draw 28.9 mW and the clock gates 5.4 mW at TT on the workload,
+against 29.1 mW for the flip-flops and 24.3 mW for the rest of the logic. The 6,942 hold buffers
+draw 0.25 mW, because their nets switch only with the data. A tree of BUFx8 and BUFx12 cells cut
+the clock network's power by a third in that run, but broke the skew bound on the store's padded
+branch. The padding had counted the wrong registers, and once it counted the right ones the tree of
+BUFx8 and BUFx12 cells kept the bound (run r28). The tree builder now takes both cells, and the clock
+network draws 20.7 mW after the tree at SS with placement wires, against 33.5 mW for BUFx12 alone.
+
 Timing
 ------
 
@@ -397,6 +432,31 @@ of the cells at 1,120 MHz, so the 1,160 MHz ECO has room under the 32% cap. Repa
 zero slack for the same reason. At detailed placement with ideal clocks (run r16), the worst setup
 slack is +37.1 ps with 17.3% SLVT; after routing the flow's own timing gives +20.3 ps at SS and
 +2.1 ps of hold, with 19.5% SLVT.
+
+Timing margins
+--------------
+
+Hold carries 8 ps of uncertainty in both modes, and the sign-off needs zero slack on top of it. On
+the routed layout of release 1.0 the flow's own timing read +12.0 ps of hold at FF and the sign-off
++7.9 ps, so the sign-off's extraction reads hold about 4 ps below the flow's. The routed ECO repairs
+hold on the extracted wires to 12 ps past the requirement, which covers those 4 ps twice over.
+
+The earlier repairs need only keep that ECO small. From the clock tree stage's placement estimates to
+the routed wires, the hold slack of an end moved by a median of +0.35 ps in release 1.0. 5% of the
+ends lost more than 4.1 ps, and 1% more than 7.7 ps (run r24). The clock tree stage therefore aims
+4 ps past the requirement, and the repair after global routing, whose wire estimates are close to
+the routed ones, aims 10 ps. The routed ECO then takes the ends that routing left under 12 ps, about
+1,150 in release 1.0.
+
+Hold repair may use the kit's delay cells HB1xp67 to HB4xp67, which the barred list keeps from every
+other step, as the stock platform bars every xp cell. Their pins have the shape and place of
+BUFx2's. HB4xp67 delays about 30 ps at FF on the area of a BUFx4, against 12 ps for a BUFx2, and the
+routed layouts of run r25 took them without a router violation. In release 1.0, 6,880 of the 18,882
+hold buffers drove another hold buffer.
+
+Setup repair after global routing changes only the cells on failing paths. In release 1.0 it sized
+every cell there, 33,524 in all, took 21,576 of them to another threshold voltage, and so broke hold
+at 579 ends that the clock tree stage had met. Their repair took 3,916 hold buffers.
 
 1,160 MHz revision
 ------------------

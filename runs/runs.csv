@@ -24,3 +24,9 @@ r21-eco1160-round1,8186fb1,ECO round 1 at 862.0 ps,10.0,0.0,12.0,0,0,30029
 r22-release,8681172,final,17.8,0.0,12.0,0,0,30029
 r22-release,8681172,ECO round 1 at 862.0 ps,10.0,0.0,12.0,0,0,30029
 r23-r18-tree-probe,7aaabdb,clock tree,17.6,0.0,9.5,,,28150
+r24-tree-hold-causes,c514c1e,clock tree before repair,-8.1,-40.0,-43.5,,,
+r25-restitch-trials,c514c1e,global route,19.7,0.0,10.0,0,,28401
+r26-release-1.1-build,c514c1e,final,19.1,0.0,12.0,0,0,28446
+r27-eco1160-round1,c514c1e,ECO round 1 at 862.0 ps,7.0,0.0,11.9,0,0,28448
+r28-light-tree-trials,f32d2e1,final,24.8,0.0,11.9,0,0,27167
+r29-eco1160-round1,f32d2e1,ECO round 1 at 862.0 ps,9.7,0.0,12.0,0,0,27168
