@@ -214,3 +214,62 @@ the r20 build, after the change::
     check: all findings pass
 
 ``make check-final-fails`` still fails 9 findings on the broken layout, the midway lead among them.
+
+Checks on r26 and r27
+---------------------
+
+The 1.1 layouts, r26 (commit c514c1e, the chains stitched again along the trees) and round 1 of the
+1,160 MHz revision on it (r27), were rebuilt from scratch at that commit and went through the
+project's checks of ``make signoff`` again, run one after another beside the whole sign-off of r26.
+``make check-final`` and ``make check-final-1160`` pass every finding, the new chain finding among
+them, which follows each chain from ``scan_chains_tree.tsv`` through the netlist::
+
+    check: ok      slow corner, clk skew against setup on 64391 register paths at most 32.6 ps (limit 44.6 ps; ...)
+    check: ok      slow corner, clk skew against hold on 64102 register paths at most 30.0 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against setup on 64311 register paths at most 17.1 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against hold on 64347 register paths at most 17.8 ps (limit 44.6 ps; ...)
+    check: ok      SRAM clock pins 31.6 to 47.5 ps before the register mean, midway between the corners (plan 30 to 50 ps)
+    check: ok      chains on their clocks and connected from scan_in to scan_out (0 faults)
+    check: ok      core chains of 2176 to 2177 flops
+    check: all findings pass
+
+On r27 the limit is 43.1 ps and the figures are the same. ``make check-final-fails`` now also
+disconnects one scan input, and the check fails 10 findings on the broken layout, among them::
+
+    check: FAILED  chains on their clocks and connected from scan_in to scan_out (1 faults)
+
+``make xcheck-rtl``, ``xcheck-netlist``, ``scan-sim`` (16 of 16 chains, 2,176 or 2,177 flops on
+each ``clk`` chain and 279 on the ring's, 0 errors) and ``bench-netlist`` (workload and
+tracked_config) pass on the final netlist of r26, ``scan-sim`` and ``bench-netlist`` on that of r27,
+and ``xcheck-fails``, ``scan-fails`` (one scan input tied low: 135 errors, all on chain 3) and
+``bench-netlist-fails`` (4,033 errors) fail on their broken inputs, as they should. ``make
+equivalence-1160`` proves the round's netlist equal to the frozen base netlist, ``make
+equivalence-rtl`` proves the final netlist of r26 equal to the RTL (248 s) and
+``equivalence-rtl-fails`` fails on its changed gate, and ``make recode-proof`` passes and its
+failing twin fails.
+
+Checks on r28 and r29
+---------------------
+
+The layouts with the tree of BUFx8 and BUFx12 cells, r28 (commit f32d2e1) and round 1 of the
+1,160 MHz revision on it (r29), went through the same checks. ``make check-final`` and ``make
+check-final-1160`` pass every finding::
+
+    check: ok      SLVT 26853 of 165333 cells, 16.24% (cap 32%, plan 20%)
+    check: ok      utilization 54.2%: cells 27167 um2, macros 18609 um2, core 84525 um2, fill 36225 um2 aside (target 54%, tolerance 8%)
+    check: ok      slow corner, clk skew against setup on 64392 register paths at most 32.9 ps (limit 44.6 ps; ...)
+    check: ok      slow corner, clk skew against hold on 64102 register paths at most 26.6 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against setup on 64302 register paths at most 18.1 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against hold on 64382 register paths at most 20.1 ps (limit 44.6 ps; ...)
+    check: ok      SRAM clock pins 37.9 to 47.1 ps before the register mean, midway between the corners (plan 30 to 50 ps)
+    check: ok      chains on their clocks and connected from scan_in to scan_out (0 faults)
+    check: all findings pass
+
+On r29 the limit is 43.1 ps, SLVT is 16.83% and the other figures are the same. ``make
+check-final-fails`` fails 10 findings on its broken layout, the chain finding among them.
+``make xcheck-rtl``, ``xcheck-netlist``, ``scan-sim`` (16 of 16 chains, 0 errors) and
+``bench-netlist`` (workload and tracked_config) pass on the final netlist of r28, ``scan-sim`` and
+``bench-netlist`` on that of r29, and ``xcheck-fails``, ``scan-fails`` (135 errors, all on the
+broken chain 3) and ``bench-netlist-fails`` (4,033 errors) fail on their broken inputs. ``make
+equivalence-1160`` proves r29's netlist equal to the frozen base netlist (14 s) and ``make
+equivalence-rtl`` proves r28's final netlist equal to the RTL (257 s).
