@@ -8,16 +8,13 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
-This page describes release 1.0 of both revisions, commit 8681172. Run r22-release rebuilt them from
-a clean checkout of that commit, with the same synthesized netlist and final layouts, byte for byte,
-as runs r20 (1,120 MHz) and r21 (1,160 MHz) built at commit 8186fb1. The hand-off views were written
-from r22-release by ``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN=r22-release``, and
-both manifests name commit 8681172 and a clean tree. Every view but the GDS is byte for byte the one
-written earlier from r20 and r21, and the GDS files differ only in their header dates, so the
-figures below that name the hand-offs of r20 and r21 hold for these views. The sign-off figures are
-those of the whole sign-off runs of r20 and r21, both ``SIGNOFF PASS``, which the release runs of
-r22-release gave again (``SIGNOFF PASS`` with the release bars). A layout built at a later commit
-must be handed off again, and its manifest then names its own run and commit.
+This page describes the 1.1 layouts of both revisions, runs r28 (1,120 MHz) and r29 (1,160 MHz),
+built with the layout scripts of commit f32d2e1 from the synthesized netlist of release 1.0. Their
+hand-off views were written by ``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN`` r28 and
+r29. Release 1.1 is made by one release run from a clean checkout, which writes the hand-offs again
+and names its commit in their manifests. The figures of release 1.0 (commit 8681172, runs r20, r21
+and r22-release) stand beside them where they differ. A layout built at a later commit must be
+handed off again, and its manifest then names its own run and commit.
 
 Revisions
 ---------
@@ -28,19 +25,44 @@ database by a scripted timing ECO, which changes threshold voltages and sizes in
 buffers. Its ECO scripts travel with its hand-off.
 
 ================================ ================================ =====================================
-Item                             1,120 MHz (r20)                  1,160 MHz (r21)
+Item                             1,120 MHz (r28)                  1,160 MHz (r29)
 ================================ ================================ =====================================
 ``clk`` period                   892.8 ps                         862.0 ps
 Final database                   ``build/flow/layout/11_eco.odb`` ``build/eco1160/round1/layout/round1.odb``
 Written by                       ``make handoff``                 ``make handoff-1160``
 Hand-off folder                  ``build/flow/handoff/``          ``build/eco1160/round1/handoff/``
-Cells, taps, fill, decaps aside  183,912                          183,920
-SLVT share of the cells          19.2% (35,222)                   19.3% (35,574)
-Utilization of the core          57.5%                            57.5%
-Change from the 1,120 MHz layout                                  8 hold buffers added, 352 cells
-                                                                  swapped to SLVT, none moved
-Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``          the same file
+Cells, taps, fill, decaps aside  165,333 (183,912 in 1.0)         165,346 (183,920 in 1.0)
+SLVT share of the cells          16.2% (19.2% in 1.0)             16.8% (19.3% in 1.0)
+Utilization of the core          54.2% (57.5% in 1.0)             54.2% (57.5% in 1.0)
+Change from the 1,120 MHz layout                                  13 cells added, 972 cells swapped
+                                                                  to SLVT, none moved
+Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``, as 1.0  the same file
 ================================ ================================ =====================================
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 changes the layout, not the design. The RTL, the synthesized netlist, the pins, the
+outline, the floorplan and the macro placement are those of release 1.0. The clock tree is built
+again of BUFx8 and BUFx12 cells, which draw about a third less power than 1.0's BUFx12 tree, and its
+insertion delay at the registers is 27 ps shorter at SS. The clock tree stage stitches the scan
+chains again along the trees and repairs hold with fewer, slower buffers, so the netlist holds
+18,197 fewer hold buffers. The tables below give the new figures.
+
+=================================== ===========================================================
+Redo from the 1.1 hand-off          Why
+=================================== ===========================================================
+scan chain order and lengths        the chains were stitched again; ``mdet_scan_chains.tsv``
+                                    lists every flip-flop by chain and position
+timing models, SPEF and netlists    new tree, cells and wires; the port slacks differ by a few ps
+the SDCs of each mode and corner    the clock arrivals moved and the reference registers with
+                                    them (tables under Clocks and Port budgets)
+power and IR figures                new cells; see Power and supply
+GDS                                 new cells and wires
+=================================== ===========================================================
+
+The abstract (``mdet.lef``, byte for byte 1.0's), the pin order file, the outline, the pin places,
+the clocks and their frequencies, the bump pattern and the interface stay as they were.
 
 Views
 -----
@@ -67,6 +89,8 @@ File                                           Contents
 ``mdet_timing.txt``                            clock arrivals, the hand-off's own worst slack and the results
                                                of the stand-alone check
 ``mdet.pins``                                  the pin order, west to east
+``mdet_scan_chains.tsv``                       chain, position and flip-flop of every scan chain member,
+                                               traced from ``mdet.v``
 ``eco/1160_round1.tcl``,                       the ECO scripts, in the 1,160 MHz hand-off only
 ``flow/eco_common.tcl``
 ``manifest.txt``                               size, SHA-256, run, commit, tree state and basis of every file
@@ -136,37 +160,37 @@ Clock        Pin        Functional mode    Scan shift Relation
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and
 10 fF on every output. They carry 25 ps of setup uncertainty and 8 ps of hold, 5% on-chip
 variation on cells and wires, and 10% on the SRAMs. The block's own clock trees insert the delays
-below between each clock pin and its registers, measured by the hand-offs of r20 and r21 as the
+below between each clock pin and its registers, measured by the hand-offs of r28 and r29 as the
 mean over the rising-edge registers, SRAMs aside. The two revisions share the tree, and their means
-agree within 0.001 ps. The timing models carry these delays, so your tree balances the ``clk`` pin
-of each copy against your own registers with them in view.
+agree within 0.002 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for ``clk``, so your tree must
+be balanced again for 1.1. The timing models carry these delays, so your tree balances the ``clk``
+pin of each copy against your own registers with them in view.
 
 ========= ============ ========= ========= ========
 Revision  Clock        slow      typ       fast
 ========= ============ ========= ========= ========
-both      ``clk``      426.5 ps  315.2 ps  252.6 ps
-both      ``ring_clk`` 140.4 ps  103.4 ps  82.2 ps
+both      ``clk``      399.7 ps  294.4 ps  235.1 ps
+both      ``ring_clk`` 141.7 ps  103.9 ps  82.3 ps
 ========= ============ ========= ========= ========
 
 Skew costs a path only the difference between its own launch and capture clocks, so the project
 holds its bound of 5% of the period (44.6 ps at 1,120 MHz and 43.1 ps at 1,160 MHz) on every timed
-register path of ``clk`` at each corner. The final layout check of r20 and r21 passes it in both
+register path of ``clk`` at each corner. The final layout check of r28 and r29 passes it in both
 revisions:
 
 ==================================== ========== ========== ==============================================
 Figure (final layout check)          SS         FF         Judged against
 ==================================== ========== ========== ==============================================
-Skew against setup, worst path       40.8 ps    25.1 ps    44.6 ps (r20), 43.1 ps (r21)
-Skew against hold, worst path        39.1 ps    23.6 ps    44.6 ps (r20), 43.1 ps (r21)
-Spread over all flip-flops           55.1 ps    33.3 ps    reported only
-SRAM clock pins ahead of the mean    40.4 to    23.9 to    30 to 50 ps, taken midway between the
-                                     60.9 ps    36.9 ps    corners, where the lead is 33.1 to 48.7 ps
+Skew against setup, worst path       32.9 ps    18.1 ps    44.6 ps (r28), 43.1 ps (r29)
+Skew against hold, worst path        26.6 ps    20.1 ps    44.6 ps (r28), 43.1 ps (r29)
+Spread over all flip-flops           49.7 ps    30.7 ps    reported only
+SRAM clock pins ahead of the mean    50.2 to    25.5 to    30 to 50 ps, taken midway between the
+                                     59.5 ps    34.8 ps    corners, where the lead is 37.9 to 47.1 ps
 ==================================== ========== ========== ==============================================
 
-The spread over all flip-flops is larger than the skew any path sees, because its earliest registers
-(the rotation unit's) and its latest (the tracker's LMS elements) share no path. The sign-off's clock
-check of r20, which holds the port registers to their mean, passes with 16.0 ps at SS against
-44.6 ps.
+The spread over all flip-flops is larger than the skew any path sees, because its earliest and latest
+registers share no path. The sign-off's clock check of r28, which holds the port registers to their
+mean, passes.
 
 Resets
 ------
@@ -210,13 +234,14 @@ clocks at 100 MHz. ``test_mode`` replaces each synchronized reset by its pin, so
 ``ring_rst_n`` then act directly. Every flip-flop except the four of the reset synchronizers is on a
 chain of its own clock, 32,926 in all. The kit's scan flip-flops have only an inverted output, so a
 chain of odd length inverts. The chains are the same in both revisions (the scan check's chain trace
-on the final netlists of r20 and r21).
+on the final netlists of r28 and r29), and ``mdet_scan_chains.tsv`` lists their members in order.
+Release 1.1 stitched them again along the clock trees, so their order and polarity differ from 1.0's.
 
 ======================== ============ ========== =============
 Chains                   Clock        Flip-flops Polarity
 ======================== ============ ========== =============
-0, 1, 3, 5, 7, 9, 11, 13 ``clk``      2,176 each non-inverting
-2, 4, 6, 8, 10, 12, 14   ``clk``      2,177 each inverting
+0, 2, 3, 9, 10, 12, 13   ``clk``      2,177 each inverting
+1, 4, 5, 6, 7, 8, 11, 14 ``clk``      2,176 each non-inverting
 15                       ``ring_clk`` 279        inverting
 ======================== ============ ========== =============
 
@@ -261,17 +286,17 @@ there is one SDC for each mode and corner. Each number adds that register's arri
 a timer applies a reference register. The late arrival goes to a ``-max`` input budget and the early
 one to a ``-min`` input, while an output's ``-max`` budget is reduced by the early arrival and its
 ``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC at the slow corner
-have ``-max 816.276`` (357.12 ps plus 459.156 ps) and ``-min 393.808``, and its decision outputs
-``-max 52.592`` (446.4 ps less 393.808 ps) and ``-min -459.156``. A bound that ignores clock latency
+have ``-max 783.546`` (357.12 ps plus 426.426 ps) and ``-min 372.960``, and its decision outputs
+``-max 73.440`` (446.4 ps less 372.960 ps) and ``-min -426.426``. A bound that ignores clock latency
 would drop that arrival again, so each reset pin's paths straight to the outputs get a bound of
 their own that keeps the flow's meaning.
 
 ============ ============ ========================= ========================= =========================
 Revision     Clock        slow, early to late       typ, early to late        fast, early to late
 ============ ============ ========================= ========================= =========================
-1,120 MHz    ``clk``      393.8 to 459.2 ps         294.0 to 336.4 ps         235.7 to 269.4 ps
-1,160 MHz    ``clk``      397.2 to 455.8 ps         294.0 to 336.4 ps         234.7 to 270.4 ps
-both         ``ring_clk`` 130.7 to 150.0 ps         96.3 to 110.4 ps          76.7 to 87.6 ps
+1,120 MHz    ``clk``      373.0 to 426.4 ps         273.5 to 315.3 ps         218.8 to 251.4 ps
+1,160 MHz    ``clk``      372.2 to 427.2 ps         273.6 to 315.2 ps         218.5 to 251.7 ps
+both         ``ring_clk`` 132.2 to 151.2 ps         97.1 to 110.8 ps          77.0 to 87.6 ps
 ============ ============ ========================= ========================= =========================
 
 Each hand-off stage loads every SDC in a fresh session with the hand-off netlist, the corner's SPEF
@@ -283,11 +308,11 @@ functional SDC, once with the ``source`` line kept, once with the period read fr
 and once with a misspelled command, and requires the check to fail on each.
 
 ================================================ =================== ===================
-Result of the stand-alone check                  1,120 MHz (r20)     1,160 MHz (r21)
+Result of the stand-alone check                  1,120 MHz (r28)     1,160 MHz (r29)
 ================================================ =================== ===================
 SDCs read without a finding                      6 of 6              6 of 6
 Input slack against the flow's constraints       equal (0.000 ps)    equal (0.000 ps)
-Output slack below the flow's constraints, worst 59.4 ps             49.5 ps
+Output slack below the flow's constraints, worst 35.9 ps             46.1 ps
 Port slacks below zero                           none                none
 Broken copies failed                             3 of 3              3 of 3
 ================================================ =================== ===================
@@ -296,16 +321,16 @@ The reference register is picked again for each layout, so at the slow and fast 
 revisions count from different registers. Outputs read a little tighter than in the flow because
 the plain numbers lose the clock reconvergence credit that a reference register earns. That credit
 is at most the register's spread from early to late arrival, which the check takes as its bound
-(65.3 ps at 1,120 MHz and 58.6 ps at 1,160 MHz, at the slow corner). The worst outputs are
-``dec_data[7]`` in r20 and ``scan_out[8]`` in r21, both at the slow corner.
+(53.5 ps at 1,120 MHz and 54.9 ps at 1,160 MHz, at the slow corner). The worst outputs are
+``scan_out[6]`` in r28 and ``scan_out[10]`` in r29, both at the slow corner.
 
 If you time the netlist in OpenSTA or OpenROAD, use copies of the kit's SEQ Liberty files in which the
 ``CLK`` to ``GCLK`` arcs of the ``ICG`` cells have no ``when`` attribute, as the sign-off's copies
 do. With the kit's own files, the functional mode's case analysis turns those arcs off, and OpenSTA
 3.1 then left 65,894 endpoints of the 1,120 MHz netlist of run r18, an earlier layout, unconstrained
 at the slow corner. With the copies it left none, and it read that hand-off's
-``mdet_func_slow.sdc`` without a warning. The trial has not been repeated on the hand-offs of r20
-and r21.
+``mdet_func_slow.sdc`` without a warning. The trial has not been repeated on the hand-offs of r20 and
+r21, or on a later one.
 
 Power and supply
 ----------------
@@ -318,62 +343,73 @@ its pad, 168 for VDD and 126 for VSS. The limit of 3% per rail is the block's al
 your own grid above the block must come out of the same 3%, since the two add.
 
 Power is the sign-off's at TT with the activity of the bench's workload run at the revision's
-period. The SRAMs' share is an estimate. It is the 17.4 mW that their typical Liberty views give in
-r20, with the 40.5 mW of the requirements' estimates added on top by the sign-off.
+period. The SRAMs' share is an estimate. It is the 17.4 mW that their typical Liberty views give,
+with the 40.5 mW of the requirements' estimates added on top by the sign-off. The 1,160 MHz figures
+are release 1.0's, since r29 has not been signed off yet.
 
 ================================ ======================= =========================
-Figure                           1,120 MHz (r20)         1,160 MHz (r21)
+Figure                           1,120 MHz (r28)         1,160 MHz (1.0, r21)
 ================================ ======================= =========================
-Power of one copy at TT          149.4 mW                153.3 mW
-of it, the cells                 91.5 mW                 94.8 mW
+Power of one copy at TT          134.7 mW                153.3 mW
+of it, the cells                 76.7 mW                94.8 mW
 of it, the SRAMs                 57.9 mW                 58.5 mW
-Four copies                      597 mW                  613 mW
-Static drop, VDD and VSS         1.44%, 1.08%            1.47%, 1.12%
+Four copies                      539 mW                 613 mW
+Static drop, VDD and VSS         1.43%, 0.94%                 1.47%, 1.12%
 ================================ ======================= =========================
 
 Results
 -------
 
-The sign-off figures come from the whole sign-off runs of r20 and r21, and the release runs of
-r22-release gave them again.
+The sign-off figures of the 1,120 MHz layout come from the whole sign-off run of r28. The 1,160 MHz
+layout r29 has not been through the sign-off yet; its column gives the flow's and the project's own
+checks.
 
 ====================================== ================================ ================================
-Check (sign-off unless named)          1,120 MHz (r20)                  1,160 MHz (r21)
+Check (sign-off unless named)          1,120 MHz (r28)                  1,160 MHz (r29)
 ====================================== ================================ ================================
-Setup, functional, SS / TT / FF        +11.9 / +160.5 / +230.8 ps       +10.7 / +143.5 / +212.3 ps
-Hold, both modes, SS / TT / FF         +19.7 / +14.7 / +7.9 ps          +19.7 / +14.7 / +7.9 ps
-Setup, shift, SS / TT / FF             +645 / +741 / +795 ps            +645 / +741 / +795 ps
-Hand-off setup, slow / typ / fast      +9.4 / +156.3 / +228.7 ps        +4.9 / +137.8 / +207.8 ps
-Hand-off hold, slow / typ / fast       +19.6 / +14.4 / +12.0 ps         +19.6 / +14.4 / +12.0 ps
-Slew, capacitance, port buffers        none over                        none over
+Setup, functional, SS / TT / FF        +29.5 / +173.9 / +240.7 ps                         not run
+Hold, both modes, SS / TT / FF         +20.4 / +17.1 / +8.1 ps                          not run
+Setup, shift, SS / TT / FF             +655 / +749 / +800 ps                         not run
+Flow's own setup at SS, hold at FF     +24.8 ps, +11.9 ps               +9.7 ps, +12.0 ps
+Hand-off setup, slow / typ / fast      +24.8 / +159.9 / +213.5 ps       +9.7 / +144.5 / +197.8 ps
+Hand-off hold, slow / typ / fast       +20.2 / +14.1 / +10.4 ps         +19.4 / +14.1 / +10.1 ps
+Slew, capacitance, port buffers        none over                            none over (flow's own count)
 Router and antenna violations (router) 0, 0                             0, 0
-DRC beyond a stock block's             none                             none
-LVS: opens, shorts, ports, wells       none                             none
-Bench runs on both netlists            96 of 96                         96 of 96
+DRC beyond a stock block's             none                           not run
+LVS: opens, shorts, ports, wells       none                           not run
+Bench runs on both netlists            pass (24 of 24 items)                            not run
 Own bench on the final netlist         workload and tracked_config pass workload and tracked_config pass
 Own scan shift on the final netlist    16 of 16 chains                  16 of 16 chains
 Own final layout check                 every finding passes             every finding passes
-Equivalence                            final netlist equal to the       equal to the frozen final
-                                       synthesized one                  netlist of r20 (own proof)
-Registers against the RTL              equal, 6,341 of 100,844 points   the same
-                                       by random simulation only
-Whole sign-off verdict                 SIGNOFF PASS                     SIGNOFF PASS
+Equivalence                            final netlist equal to the synthesized one                            equal to the frozen final
+                                                                        netlist of r28 (own proof)
+Whole sign-off verdict                 SIGNOFF PASS (28 passed, 6 not applicable)                       not run
 ====================================== ================================ ================================
 
 The hand-off rows are the worst slack of the functional mode under the flow's own constraints, with
-the wires that each hand-off extracted, as ``mdet_timing.txt`` gives them.
+the wires that each hand-off extracted, as ``mdet_timing.txt`` gives them. They differ from the
+sign-off's because the two extract the wires differently, not because of the views. The hand-off's
+SPEF comes from the layout tool's extraction with the kit's rules, which reads 9.8% more wire
+capacitance over the nets of r28 than the sign-off's (239.6 pF against 218.3 pF at the slow
+corner). Timed by the layout tool with the sign-off's SPEF in place of its own, r28 reads +29.4 ps
+of setup at the slow corner and +8.1 ps of hold at the fast one, against the sign-off's +29.5 ps and
++8.1 ps (the record of run r28, and within 0.5 ps on r26). The views are therefore
+pessimistic for setup and about 2 to 4 ps optimistic for hold. At the ports, the fast SPEF gives up
+to 5.1 ps more hold than the sign-off's wires (``dec_data[76]``, 90.7 ps left), and with the
+sign-off's wires no port of r28 has less than 10.6 ps of hold (``tone_data[89]``). Leave 6 ps of
+hold margin at the block's ports in your own timing at the fast corner. The layout tool also times
+a gate's inputs that carry one signal as switching together, where OpenROAD's timer takes them one
+by one. On r26 and r27 that changed no worst slack, and moved only the ring inputs' setup, which
+has 4.9 ns left.
 
 What is open
 ------------
 
-Both layouts pass the sign-off command with the release bars, and the project's own checks pass on
-both. Nothing is open in the sign-off. The items below stand for both layouts of release 1.0.
+- The 1,160 MHz layout r29 has not been through the whole sign-off yet, and the release run will write the hand-offs of both revisions again from a clean checkout.
 
-- The hand-off's own timing gives the 1,160 MHz revision +4.9 ps of setup at the slow corner,
-  against +10.7 ps in its sign-off.
-- The sign-off's register check against the RTL rests on random simulation for 6,341 of its
-  100,844 points. The project's own proof (``make equivalence-rtl``) proves the final netlist
-  against the RTL through the synthesized one, cut at the registers.
+- The sign-off's register check against the RTL rests on random simulation for part of its points.
+  The project's own proof (``make equivalence-rtl``) proves the final netlist against the RTL
+  through the synthesized one, cut at the registers.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the

@@ -210,3 +210,30 @@ What failed or went unchecked
   TT is scaled from r25, not measured.
 - The pad search compares slow-corner arrivals only, as before. The store's registers end 6.5 ps
   after the others' mean, since a pad can only be sized down to add delay.
+
+Sign-off and hand-offs of r28 and r29
+-------------------------------------
+
+r28 and r29 were rebuilt at commit f32d2e1 into the main build folder (the stages' stamps matched the
+trial build, so no stage ran again), and ``make handoff`` and ``make handoff-1160`` wrote their
+hand-offs with ``FLOW_RUN`` r28 and r29. The abstract is byte for byte release 1.0's, the stand-alone
+check reads all 12 SDCs without a finding and fails its three broken copies, and the worst output
+reads 35.9 ps (r28) and 46.1 ps (r29) below the flow's constraints, inside the reference registers'
+spread of 53.5 and 54.9 ps. The clk register mean at SS is 399.7 ps in both, 28.0 ps below r26's.
+
+The whole sign-off of r28, ``signoff run signoff/mdet.toml -j 6 --record`` at commit f32d2e1, ended
+``SIGNOFF PASS mdet`` (28 passed, 6 not applicable) after 2 hours 20 minutes and wrote its figures to
+``runs/signoff.csv``. It read +29.5, +173.9 and +240.7 ps of setup in the functional mode at SS, TT
+and FF, +20.4, +17.1 and +8.1 ps of hold, 134.66 mW at TT on the workload (76.7 mW for the cells and
+57.9 mW for the SRAMs' views and estimates), 1.43% of static drop on VDD and 0.94% on VSS, and no DRC
+marker beyond a stock block's on the 177 windows that it ran.
+
+The layout tool timed r28 once more with the sign-off's SPEF in place of the hand-off's, as for r26:
++29.4 ps of setup at the slow corner and +8.1 ps of hold at the fast one, against the hand-off's
++24.8 and +10.4 ps and the sign-off's +29.5 and +8.1 ps. The hand-off's extraction reads 239.6 pF of
+wire capacitance against the sign-off's 218.3 pF (9.8% more). At the ports the hand-off's fast SPEF
+gives at most 5.1 ps more hold (``dec_data[76]``), and the least port hold with the sign-off's wires
+is 10.6 ps (``tone_data[89]``).
+
+The whole sign-off of r29 (``signoff run signoff/mdet_1160.toml``) was not run, since one whole run
+takes about two hours on this machine and r28's ran first.

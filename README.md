@@ -9,115 +9,144 @@ three smaller ones for the tracker buffer.
 
 ![Routed layout, cells coloured by unit](doc/mdet_routed.png)
 
-The picture shows the routed block of run r20: the layer units in red, the rotation unit in green,
+The picture shows the routed block of run r28: the layer units in red, the rotation unit in green,
 the output stage in purple, the sorted QR unit in orange, the tracker in cyan, the ring node in pink,
 and the SRAMs hatched along the north edge; repair buffers without a unit are grey, and fill and taps
 are left out. `flow/picture.py` draws it from the final DEF.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 8681172. Run r22-release rebuilt both revisions from a clean checkout of it
-with an empty build folder, wrote their hand-off views, and ran `make signoff
-SIGNOFF_FLAGS=--release`: `SIGNOFF PASS mdet` and `SIGNOFF PASS mdet_1160` with the release bars,
-where an open item fails and the main figures are compared with `runs/signoff.csv`, and every
-project script of `make signoff` passed (`runs/r22-release.rst`). The rebuilt synthesized netlist
-and final layouts are byte for byte those of r20 and r21, and the release runs gave the figures in
-the table below again.
+**Release 1.1** recovers the area and power that release 1.0's clock tree and hold repair spent. The
+clock tree stage stitches the scan chains again along the trees, hold repair may use the kit's delay
+cells, the tree stage aims hold 4 ps past the requirement, and setup repair after global routing
+changes only the failing paths (the plan's Scan chains and Timing margins, runs r24 and r25). The
+tree is built of BUFx8 and BUFx12 cells, and the registers behind the gates that the tree stage
+moves are now counted right when they are padded, which kept the skew bound that the lighter tree
+had broken (run r28). The RTL, the synthesized netlist, the pins, the outline, the floorplan and the
+macro placement are those of release 1.0. The layouts are runs r28 (1,120 MHz) and r29 (1,160 MHz),
+built with the layout scripts of commit f32d2e1 (`runs/r28-light-tree-trials.rst`). The whole
+sign-off of r28, `signoff run signoff/mdet.toml -j 6 --record` at commit f32d2e1, ended `SIGNOFF
+PASS mdet` (28 passed, 6 not applicable) and wrote its figures to `runs/signoff.csv`. The whole
+sign-off of r29 has not been run yet, so that file still holds release 1.0's figures for the 1,160
+MHz revision. Release 1.1 itself is made by `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout with an empty build folder, which has not been run yet. The first 1.1 layouts, r26 and r27
+(commit c514c1e, BUFx12 tree), are recorded in `runs/r26-release-1.1-build.rst`.
+
+**Release 1.0** is commit 8681172, signed off with the release bars in run r22-release
+(`runs/r22-release.rst`). To rebuild and sign it off, clone the repository, `git checkout 8681172`,
+link or create an empty `build/`, and run `make final eco-1160` and `make signoff
+SIGNOFF_FLAGS=--release`. That commit's `runs/signoff.csv` holds 1.0's record, against which the
+release run compares its figures. Its figures stand beside 1.1's below.
+
+| Figure, 1,120 MHz | 1.0 (r20) | 1.1 (r28) | Change |
+|---|---|---|---|
+| Hold buffers in the final layout | 24,173 | 5,976 | -18,197 |
+| of them driving another hold buffer | 9,104 | 1,576 | -7,528 |
+| of them driving scan inputs | 10,941 | 1,010 | -9,931 |
+| Cells, taps and fill aside | 183,912 | 165,333 | -10.1% |
+| Cell area | 30,029 um2 | 27,167 um2 | -9.5% |
+| Utilization with macros | 57.5% | 54.2% | -3.3 points |
+| SLVT share | 19.15% | 16.24% | -2.91 points |
+| clk insertion at the registers, SS mean | 426.5 ps | 399.7 ps | -26.8 ps |
+| Setup at SS, sign-off | +11.9 ps | +29.5 ps | +17.6 ps |
+| Power at TT, workload | 149.4 mW | 134.7 mW | -9.8% |
+
+The scan-input row sums the units' rows of 50 sinks or more in `flow/report_hold_buffers.tcl`.
 
 ## Targets and results
 
 Two revisions are built from one checkout. The 1,120 MHz block comes from `make final`; the
 1,160 MHz revision is made from its routed database by the scripted ECO rounds in `eco/`
-(`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The figures come from runs
-r20 and r21 (`runs/`), both built from scratch with the layout scripts of commit 8186fb1, from one
-whole run of `signoff run signoff/mdet.toml -j 5 --record` on r20 with the open-items list of commit
-6951340, and from one whole run of `signoff run signoff/mdet_1160.toml -j 5 --record` on r21
-with the open-items list of commit 951ad0a, started after the r20 run ended. The release runs of
-r22-release at commit 8681172 gave the same figures: all of the 1,120 MHz report's 103 figures but
-the RTL simulation's run time, and all of the 1,160 MHz report's 108 figures but the same.
+(`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The 1.1 figures come from
+runs r28 and r29 at commit f32d2e1 and from the whole sign-off runs named in the first row; the 1.0
+figures from runs r20 and r21 and their whole `--record` runs, which r22-release gave again.
 
-| Target | Limit | 1,120 MHz (r20) | 1,160 MHz (r21) | Source |
-|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | SIGNOFF PASS (29 passed, 5 not applicable) | sign-off |
-| Release run, r22-release at 8681172 | SIGNOFF PASS with `--release` | SIGNOFF PASS (29 passed, record 20 of 20) | SIGNOFF PASS (30 passed, record 20 of 20) | sign-off `--release` |
-| Tone interval in the workload | at most 12 cycles | 12.00 | same RTL | sign-off bench |
-| Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | same RTL | sign-off bench |
-| Bench runs on the RTL | all pass | 12 of 12 | same RTL | sign-off bench |
-| Bench runs on both netlists, random starts | all pass | 96 of 96 | 96 of 96 | sign-off gatesim |
-| Line and branch coverage | at least 90% | 99.6%, 98.4% | same RTL | sign-off coverage |
-| Mutants caught | 85% and 70% | 28 of 30 and 16 of 20 | same RTL | sign-off mutants |
-| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 147,465 | frozen | sign-off size |
-| Final netlist against the RTL, register by register | passes | passes; 6,341 of 32,967 registers' next states by 64 random runs of 20,000 cycles, the rest proved | the same | sign-off rtl |
-| Final netlist equal to the synthesized one | proved | proved | proved | sign-off equiv |
-| Round netlist equal to the frozen netlist | proved | | proved, 11 s (9 s in r22-release) | `make equivalence-1160` |
-| Recoded RTL arrays equal to the older code | proved | proved (3,824 and 8,974 points) | same RTL | `make recode-proof` |
-| Final netlist equal to the RTL, own proof | proved | proved, 24 proofs cut at the registers, 138 s (148 s in r22-release) | through the frozen netlist | `make equivalence-rtl` |
-| Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | sign-off sdc, goal |
-| Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | sign-off goal |
-| Setup slack, func, SS / TT / FF | at least 0 | +11.9 / +160.5 / +230.8 ps | +10.7 / +143.5 / +212.3 ps | sign-off slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +19.7 / +14.7 / +7.9 ps | +19.7 / +14.7 / +7.9 ps | sign-off slack |
-| Setup slack, shift, SS / TT / FF | at least 0 | +645 / +741 / +795 ps | +645 / +741 / +795 ps | sign-off slack |
-| Slew, capacitance, port buffers | none over | none | none | sign-off electrical |
-| Frozen ports, logic, tree, placement, pins, outline | unchanged | | unchanged (0 changes each) | sign-off frozen |
-| Instances added or moved by the ECO | at most 3% | | 8 added, 352 swapped to SLVT in place, 0 moved (0.004% of 191,679) | round log, sign-off frozen |
-| Router violations | none | 0 | 0 | sign-off routing |
-| DRC markers beyond a stock block's | none | none | none | sign-off drc |
-| LVS: opens, shorts, ports, wells | none | none | none | sign-off lvs |
-| Static IR drop per rail | at most 3% | VDD 1.44%, VSS 1.08% | VDD 1.47%, VSS 1.12% | sign-off ir |
-| Power at TT, workload activity | recorded | 149.4 mW, of it 57.9 mW SRAMs (estimates) | 153.3 mW at 0.862 ns, of it 58.5 mW SRAMs (estimates) | sign-off power |
-| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 183,912; 19.15% | 183,920; 19.34% | `make check-final`, `check-final-1160` |
-| Utilization with macros | about 54% | 57.5% | 57.5% | `make check-final`, `check-final-1160` |
-| Outline | about 2:1 | 410.8 x 205.7 um core | frozen | `make check-final` |
-| clk skew on timed register paths, SS / FF | at most 5% of the period | 40.8 / 25.1 ps against setup, 39.1 / 23.6 ps against hold | the same, against 43.1 ps | `make check-final`, `check-final-1160` |
-| clk spread over all flip-flops, SS / FF | reported | 55.1 / 33.3 ps | the same | `make check-final` |
-| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | 33.1 to 48.7 ps | the same | `make check-final` |
+| Target | Limit | 1,120 MHz (r28) | 1,160 MHz (r29) | Release 1.0 (r20, r21) | Source |
+|---|---|---|---|---|---|
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | not run | SIGNOFF PASS, both | sign-off |
+| Release run | SIGNOFF PASS with `--release` | not run | not run | SIGNOFF PASS, both (r22-release) | sign-off `--release` |
+| Tone interval in the workload | at most 12 cycles | passes, same RTL as 1.0 (12.00) | same RTL | 12.00 | sign-off bench |
+| Latency, beat to decisions | at most 80 cycles (76 planned) | passes, same RTL as 1.0 (76) | same RTL | 76 | sign-off bench |
+| Bench runs on the RTL | all pass | passes (16 of 16 items) | same RTL | 12 of 12 | sign-off bench |
+| Bench runs on both netlists, random starts | all pass | passes (24 of 24 items) | not run | 96 of 96 | sign-off gatesim |
+| Line and branch coverage | at least 90% | passes, same RTL as 1.0 | same RTL | 99.6%, 98.4% | sign-off coverage |
+| Mutants caught | 85% and 70% | 28 of 30 and 16 of 20 | same RTL | 28 of 30 and 16 of 20 | sign-off mutants |
+| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | passes, same netlist as 1.0 (147,465) | frozen | 147,465 | sign-off size |
+| Final netlist equal to the synthesized one | proved | proved | not run | proved | sign-off equiv |
+| Final netlist against the RTL, register by register | passes | passes; 6,334 of 100,844 points by 20,000 random cycles, the rest proved | not run | passes | sign-off rtl |
+| Final netlist equal to the RTL, own proof | proved | proved, 257 s | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
+| Round netlist equal to the frozen netlist | proved | | proved, 14 s | proved, 11 s | `make equivalence-1160` |
+| Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | the same | sign-off sdc, goal |
+| Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | 85,861 um2 | sign-off goal |
+| Setup slack, func, SS / TT / FF | at least 0 | +29.5 / +173.9 / +240.7 ps | not run (flow: +9.7 ps at SS) | +11.9 / +160.5 / +230.8 and +10.7 / +143.5 / +212.3 ps | sign-off slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +20.4 / +17.1 / +8.1 ps | not run (flow: +12.0 ps at FF) | +19.7 / +14.7 / +7.9 ps, both | sign-off slack |
+| Setup slack, shift, SS / TT / FF | at least 0 | +655 / +749 / +800 ps | not run | +645 / +741 / +795 ps, both | sign-off slack |
+| Slew, capacitance, port buffers | none over | none | not run (flow: none) | none | sign-off electrical |
+| Frozen ports, logic, tree, placement, pins, outline | unchanged | | not run | unchanged | sign-off frozen |
+| Instances added or moved by the ECO | at most 3% | | 13 added, 972 swapped to SLVT in place, 0 moved (0.01% of 173,100) | 8 added, 352 swapped, 0 moved (0.004%) | round log, sign-off frozen |
+| Router violations | none | 0 | not run (router: 0) | 0 | sign-off routing |
+| DRC markers beyond a stock block's | none | none | not run | none | sign-off drc |
+| LVS: opens, shorts, ports, wells | none | none | not run | none | sign-off lvs |
+| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 0.94% | not run | VDD 1.44%, VSS 1.08% at 1,120 MHz | sign-off ir |
+| Power at TT, workload activity | at most 142.1 mW (this release's target) | 134.7 mW, of it 57.9 mW SRAMs (estimates) | not run | 149.4 and 153.3 mW | sign-off power |
+| Cell area | at most 28,551 um2 (this release's target) | 27,167 um2 | 27,168 um2 | 30,029 um2 | `make check-final`, `check-final-1160` |
+| Hold buffers in the final layout | counted | 5,976 | | 24,173 | `flow/report_hold_buffers.tcl` |
+| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 165,333; 16.24% | 165,346; 16.83% | 183,912; 19.15% | `make check-final`, `check-final-1160` |
+| Utilization with macros | about 54% | 54.2% | 54.2% | 57.5% | `make check-final`, `check-final-1160` |
+| Outline | about 2:1 | 410.8 x 205.7 um core | frozen | the same | `make check-final` |
+| clk skew on timed register paths, SS / FF | at most 5% of the period | 32.9 / 18.1 ps against setup, 26.6 / 20.1 ps against hold | the same, against 43.1 ps | 40.8 / 25.1 and 39.1 / 23.6 ps | `make check-final`, `check-final-1160` |
+| clk spread over all flip-flops, SS / FF | reported | 49.7 / 30.7 ps | the same | 55.1 / 33.3 ps | `make check-final` |
+| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | 37.9 to 47.1 ps | the same | 33.1 to 48.7 ps | `make check-final` |
 
 ## What is closed and what is open
 
-Both revisions are signed off and released as 1.0. The closing run from a clean checkout, r22-release
-at commit 8681172, ended `SIGNOFF PASS mdet` and `SIGNOFF PASS mdet_1160` with the release bars,
-with no change to the frozen ports, logic, clock tree, placement, pins or outline of the 1,160 MHz
-revision. In the same `make signoff`, the project's own scripts passed on both builds: `make
-check-final` and `check-final-fails`, `xcheck-rtl`, `xcheck-netlist`, `scan-sim` and `bench-netlist`
-with their failing twins, `make recode-proof`, `equivalence-rtl` and `equivalence-1160` with their
-twins, and `make check-final-1160`, `scan-sim` and `bench-netlist` on the 1,160 MHz netlist.
+Release 1.0 stays signed off and released (commit 8681172, run r22-release). Release 1.1 is not
+released yet. Its 1,120 MHz layout r28 ends SIGNOFF PASS in a whole sign-off with `--record`. The 1,160 MHz layout r29 passes the flow's checks and the project's own, but its whole sign-off has not been run. The release run from a clean checkout with an empty build
+folder, which makes release 1.1 and writes its hand-offs, has not been run.
 
 Closed with this work:
 
-- The sign-off's rtl check. It paired the rotator's array `entry_angle`, whose words counted from
-  bit 1, one bit off. Every RTL array now counts its words and indices from 0, proved equal to the
-  older code (`make recode-proof`), and the check passes 7 of 7 on r20.
-- The clock tree (design review item DR-11). A moved SRAM gate's feed now starts with a buffer at
-  its tap, so the tree net it taps keeps its other branches' arrival, and the gate's registers are
-  padded to the mean of the other branches. The SRAM clock pins lead the register mean by 33.1 to
-  48.7 ps midway between the corners (9.5 ps at worst in r18). The project's skew bound of 5% of
-  the period is now held on the skew each timed register path sees, which passes at both corners;
-  the spread over all flip-flops (55.1 ps at SS, 62.2 ps in r18) is reported, since its extremes
-  share no path (the plan's "Clocks and resets").
-- The project's own proof of the flow's last netlist against the RTL (`make equivalence-rtl`). One
-  proof of the whole design does not finish, so the final netlist is proved equal to the synthesized
-  one, and that one equal to the RTL in 24 proofs cut at the registers that synthesis kept under
-  their RTL names, with the bits it removed as free inputs (`runs/equivalence.rst`). It takes 138 s
-  on r20, and fails on one changed rotation gate (`make equivalence-rtl-fails`).
-- Mutant 94 is caught by a directed case built from the model, and every bench run checks the
-  tracker queue occupancy that survivor 25's reason rests on (`runs/mutants.rst`).
-- CI (`.ci/run`) runs the coverage check beside the bench, the mutants and the design checks, the
-  flow through detailed placement with the floorplan and scan check, the proof of the placed netlist
-  against the RTL, and the early sign-off checks (528 s on a clean clone of 64b8334).
-- The hand-off views of both revisions (`make handoff`, `make handoff-1160`), with stand-alone
-  SDCs per mode and corner, written from the clean checkout of r22-release; their manifests name
-  commit 8681172 and a clean tree (`doc/integration.rst`).
+- The cause of release 1.0's hold repair was measured on its clock tree stage (run r24). The chains,
+  stitched by place before the tree, joined flip-flops of different unit branches in 1,887 hops,
+  whose clock paths part at the root, and the shift mode's hold at FF sees that unshared latency
+  with its 5% derate. The barred list kept the kit's delay cells from hold repair, so the repair
+  stacked buffers, and the tree stage aimed 10 ps past the requirement where 4 ps serve (the plan's
+  Timing margins).
+- The fix (runs r25 and r28): the clock tree stage stitches the chains again along the trees, with
+  16 chains of 2,176 or 2,177 core flip-flops and the ring domain's 279 on the same scan ports, hold
+  repair may use HB1xp67 to HB4xp67, the tree stage aims 4 ps past the requirement, and setup repair
+  after global routing changes only failing paths. Hold buffers in the final layout fall from
+  24,173 to 5,976, of them 1,010 on scan inputs against 10,941.
+- The clock tree. Its BUFx12 cells drew more power than the hold buffers saved (run r25). A tree of
+  BUFx8 and BUFx12 cells had broken the skew bound because the padding behind the moved store and
+  tracker gates counted the units' clock gates as registers and left the moved registers in the mean
+  it padded to. Counted right, with the last pad and the SRAM clusters' first buffers sized for the
+  remainder, the lighter tree passes every finding of the final layout check (run r28).
+- Cell area 27,167 um2 against the job's bound of 28,551 um2 (r18's) and release 1.0's 30,029 um2,
+  and utilization 54.2% against the requirements' 54%.
+- Power at TT on the workload: 134.7 mW for r28 against the job's bound of 142.1 mW (r18's) and release 1.0's 149.4 mW, with 76.7 mW for the cells and 57.9 mW for the SRAMs' estimates. The lighter tree saves 13.1 mW of the cells' power against r26's BUFx12 tree (147.7 mW), where the hold repair's fewer buffers had saved only 1.7 mW against 1.0.
+- Setup at SS after the base's last stage: +24.8 ps in the flow, +29.5 ps in the sign-off. The
+  1,160 MHz round reached +9.7 ps with 972 swaps to SLVT and 13 added cells (0.01%), and now repairs
+  the test pins' nets with a slew margin, since its first run on r28 left two scan enable pins
+  0.3 ps over their limit.
+- The scan chain description in the hand-off (`mdet_scan_chains.tsv`) and the final layout check's
+  chain finding, which follows every chain from the stitch record and fails on a broken one.
+- The hand-off's own timing against the sign-off's is explained in the integration notes (Results).
+  The difference is the extraction, not the views: timed with the sign-off's wires, the layout
+  tool came within 0.1 ps of the sign-off on r28 and within 0.5 ps on r26.
 
-Open: nothing is listed in `signoff/pending`, and nothing is left for release 1.0.
+Open:
 
-Noticed and not changed: the cell area of r20 is 5% above r18's for the same synthesized netlist,
-and its power 149.4 mW against 142.1 mW. Run r23 rebuilt r18's scripts to the clock tree and found
-the growth in the hold repair after the tree: 18,882 hold buffers against 13,381, most of them on
-the scan paths (`runs/r23-r18-tree-probe.rst`). Which part of the new tree sets the extra hold
-misses was not traced, and the frozen tree was kept. The sign-off counts 57.9 mW for the SRAMs, their typical Liberty views (17.4 mW) and
-the requirements' 40.5 mW estimates together. `flow/7_clock_tree.tcl` walks the clock nets twice in
-near copies (registers behind a gate through buffers, and through buffers and gates), and the bench
-repeats a few short blocks; neither was factored, to keep the signed-off build as it is.
+- The whole sign-off of r29 with `--record`. Until it runs, `runs/signoff.csv` holds r28's figures for the 1,120 MHz block and release 1.0's for the 1,160 MHz revision. A whole run took 2 hours 20 minutes on this machine, most of it in drc.
+- The release run of 1.1, and with it the hand-offs written from a clean checkout.
+
+Noticed and not changed: the hand-off's extraction reads 9.8% more wire capacitance than the
+sign-off's, so the hand-off's fast-corner views read port hold up to 5.1 ps higher than the
+sign-off's wires give (r28); the integration notes give the margin to keep. A copy of the
+store's and tracker's gates for their SRAMs gave a cleaner tree (trial t2 of run r28), but the
+equivalence proof gives no answer on copied clock gates, so the flow pads instead. The SRAMs' timing
+and power are typical estimates at every corner. `flow/7_clock_tree.tcl`'s two near-copy clock walks
+(now in `flow/clock_common.tcl`) and the bench's repeated short blocks were not factored.
 
 The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
 checks are recorded in `runs/checks.rst`.
@@ -136,7 +165,7 @@ checks are recorded in `runs/checks.rst`.
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything specific to the team's synthesis, layout, simulation and equivalence tools |
 
-`make synth`, `make place`, `make final`, `make handoff`, `make check`, `make check-final`,
+`make synth`, `make place`, `make tree`, `make cts`, `make final`, `make handoff`, `make check`, `make check-final`, `make clock-paths`,
 `make equivalence`, `make recode-proof` and `make signoff` build and check the stages of the 1,120 MHz block in
 `build/flow`. `make eco-1160`, `make handoff-1160`, `make check-final-1160` and `make
 equivalence-1160` do the same for the 1,160 MHz revision in `build/eco1160`, and `make signoff`
