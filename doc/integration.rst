@@ -351,10 +351,10 @@ are release 1.0's, since r29 has not been signed off yet.
 Figure                           1,120 MHz (r28)         1,160 MHz (1.0, r21)
 ================================ ======================= =========================
 Power of one copy at TT          134.7 mW                153.3 mW
-of it, the cells                 76.7 mW                94.8 mW
+of it, the cells                 76.7 mW                 94.8 mW
 of it, the SRAMs                 57.9 mW                 58.5 mW
-Four copies                      539 mW                 613 mW
-Static drop, VDD and VSS         1.43%, 0.94%                 1.47%, 1.12%
+Four copies                      539 mW                  613 mW
+Static drop, VDD and VSS         1.43%, 0.94%            1.47%, 1.12%
 ================================ ======================= =========================
 
 Results
@@ -367,23 +367,23 @@ checks.
 ====================================== ================================ ================================
 Check (sign-off unless named)          1,120 MHz (r28)                  1,160 MHz (r29)
 ====================================== ================================ ================================
-Setup, functional, SS / TT / FF        +29.5 / +173.9 / +240.7 ps                         not run
-Hold, both modes, SS / TT / FF         +20.4 / +17.1 / +8.1 ps                          not run
-Setup, shift, SS / TT / FF             +655 / +749 / +800 ps                         not run
+Setup, functional, SS / TT / FF        +29.5 / +173.9 / +240.7 ps       not run
+Hold, both modes, SS / TT / FF         +20.4 / +17.1 / +8.1 ps          not run
+Setup, shift, SS / TT / FF             +655 / +749 / +800 ps            not run
 Flow's own setup at SS, hold at FF     +24.8 ps, +11.9 ps               +9.7 ps, +12.0 ps
 Hand-off setup, slow / typ / fast      +24.8 / +159.9 / +213.5 ps       +9.7 / +144.5 / +197.8 ps
 Hand-off hold, slow / typ / fast       +20.2 / +14.1 / +10.4 ps         +19.4 / +14.1 / +10.1 ps
-Slew, capacitance, port buffers        none over                            none over (flow's own count)
+Slew, capacitance, port buffers        none over                        none over (flow's own count)
 Router and antenna violations (router) 0, 0                             0, 0
-DRC beyond a stock block's             none                           not run
-LVS: opens, shorts, ports, wells       none                           not run
-Bench runs on both netlists            pass (24 of 24 items)                            not run
+DRC beyond a stock block's             none                             not run
+LVS: opens, shorts, ports, wells       none                             not run
+Bench runs on both netlists            pass (24 of 24 items)            not run
 Own bench on the final netlist         workload and tracked_config pass workload and tracked_config pass
 Own scan shift on the final netlist    16 of 16 chains                  16 of 16 chains
 Own final layout check                 every finding passes             every finding passes
-Equivalence                            final netlist equal to the synthesized one                            equal to the frozen final
-                                                                        netlist of r28 (own proof)
-Whole sign-off verdict                 SIGNOFF PASS (28 passed, 6 not applicable)                       not run
+Equivalence                            final netlist equal to the       equal to the frozen final
+                                       synthesized one                  netlist of r28 (own proof)
+Whole sign-off verdict                 SIGNOFF PASS, 28 passed          not run
 ====================================== ================================ ================================
 
 The hand-off rows are the worst slack of the functional mode under the flow's own constraints, with

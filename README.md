@@ -101,8 +101,10 @@ figures from runs r20 and r21 and their whole `--record` runs, which r22-release
 ## What is closed and what is open
 
 Release 1.0 stays signed off and released (commit 8681172, run r22-release). Release 1.1 is not
-released yet. Its 1,120 MHz layout r28 ends SIGNOFF PASS in a whole sign-off with `--record`. The 1,160 MHz layout r29 passes the flow's checks and the project's own, but its whole sign-off has not been run. The release run from a clean checkout with an empty build
-folder, which makes release 1.1 and writes its hand-offs, has not been run.
+released yet. Its 1,120 MHz layout r28 ends SIGNOFF PASS in a whole sign-off with `--record`. The
+1,160 MHz layout r29 passes the flow's checks and the project's own, but its whole sign-off has not
+been run. The release run from a clean checkout with an empty build folder, which makes release 1.1
+and writes its hand-offs, has not been run.
 
 Closed with this work:
 
@@ -137,7 +139,9 @@ Closed with this work:
 
 Open:
 
-- The whole sign-off of r29 with `--record`. Until it runs, `runs/signoff.csv` holds r28's figures for the 1,120 MHz block and release 1.0's for the 1,160 MHz revision. A whole run took 2 hours 20 minutes on this machine, most of it in drc.
+- The whole sign-off of r29 with `--record`. Until it runs, `runs/signoff.csv` holds r28's figures
+  for the 1,120 MHz block and release 1.0's for the 1,160 MHz revision. A whole run took 2 hours 20
+  minutes on this machine, most of it in drc.
 - The release run of 1.1, and with it the hand-offs written from a clean checkout.
 
 Noticed and not changed: the hand-off's extraction reads 9.8% more wire capacitance than the
