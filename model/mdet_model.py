@@ -58,6 +58,10 @@ def clamp(value, low, high):
     return max(low, min(high, value))
 
 
+def round_shift(value, bits):
+    return (value + (1 << (bits - 1))) >> bits
+
+
 def signed(value, bits):
     value &= (1 << bits) - 1
     if value >> (bits - 1):
@@ -69,7 +73,8 @@ def signed(value, bits):
 
 
 def compensate(value):
-    return saturate((value >> 1) + (value >> 3) - (value >> 6) - (value >> 9), 18)
+    scaled = (value << 2) + value - (value >> 3) - (value >> 6) - (value >> 9) + (value >> 11) + (value >> 13)
+    return saturate((scaled + 3) >> 3, 18)
 
 
 def cordic_vector(x, y):
@@ -173,10 +178,10 @@ def sorted_qr(h_re, h_im):
     r_re = [[0] * 4 for _ in range(4)]
     r_im = [[0] * 4 for _ in range(4)]
     for k in range(4):
-        r_re[k][k] = saturate(a_re[k][k] >> 4, 12)
+        r_re[k][k] = saturate(round_shift(a_re[k][k], 4), 12)
         for j in range(k + 1, 4):
-            r_re[k][j] = saturate(a_re[k][j] >> 4, 12)
-            r_im[k][j] = saturate(a_im[k][j] >> 4, 12)
+            r_re[k][j] = saturate(round_shift(a_re[k][j], 4), 12)
+            r_im[k][j] = saturate(round_shift(a_im[k][j], 4), 12)
     return ChannelWord(r_re, r_im, angles, order)
 
 
@@ -238,8 +243,8 @@ def replay(word, y_re, y_im):
         else:
             u_re[row], u_re[lower] = cordic_rotate(u_re[row], u_re[lower], angle)
             u_im[row], u_im[lower] = cordic_rotate(u_im[row], u_im[lower], angle)
-    z_re = [saturate(v >> 4, 12) for v in u_re]
-    z_im = [saturate(v >> 4, 12) for v in u_im]
+    z_re = [saturate(round_shift(v, 4), 12) for v in u_re]
+    z_im = [saturate(round_shift(v, 4), 12) for v in u_im]
     return z_re, z_im
 
 
@@ -437,8 +442,8 @@ def rebuild(word):
     h_im = [[0] * 4 for _ in range(4)]
     for r in range(4):
         for k in range(4):
-            h_re[r][word.order[k]] = saturate(b_re[r][k] >> 4, 12)
-            h_im[r][word.order[k]] = saturate(b_im[r][k] >> 4, 12)
+            h_re[r][word.order[k]] = saturate(round_shift(b_re[r][k], 4), 12)
+            h_im[r][word.order[k]] = saturate(round_shift(b_im[r][k], 4), 12)
     return h_re, h_im
 
 
@@ -463,8 +468,8 @@ def lms_update(h_re, h_im, y_re, y_im, indices, constellation, step):
         error_im = y_im[r] - (sum_im >> shift)
         for s in range(4):
             x_re, x_im = x[s]
-            correction_re = (error_re * x_re + error_im * x_im) >> (shift + step)
-            correction_im = (error_im * x_re - error_re * x_im) >> (shift + step)
+            correction_re = round_shift(error_re * x_re + error_im * x_im, shift + step)
+            correction_im = round_shift(error_im * x_re - error_re * x_im, shift + step)
             new_re[r][s] = saturate(h_re[r][s] + correction_re, 12)
             new_im[r][s] = saturate(h_im[r][s] + correction_im, 12)
     return new_re, new_im
