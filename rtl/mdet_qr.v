@@ -297,6 +297,11 @@ module mdet_qr (
   wire [LANES-1:0]    lane_rebuild;
   wire [18*LANES-1:0] lane_u;
   wire [18*LANES-1:0] lane_v;
+  // Only the top 14 bits of a rounding output are taken, and v only where a lane rounds it
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [18*LANES-1:0] lane_u_final;
+  wire [18*LANES-1:0] lane_v_final;
+  /* verilator lint_on UNUSEDSIGNAL */
   wire [12*LANES-1:0] lane_u_rounded;
   wire [12*ROUNDED_V_LANES-1:0] lane_v_rounded;
   wire [11*LANES-1:0] lane_record;
@@ -594,19 +599,21 @@ module mdet_qr (
         .result_rebuild   (lane_rebuild[l]),
         .record_out       (lane_record[11*l +: 11]),
         .u_out            (lane_u[18*l +: 18]),
-        .v_out            (lane_v[18*l +: 18])
+        .v_out            (lane_v[18*l +: 18]),
+        .u_final          (lane_u_final[18*l +: 18]),
+        .v_final          (lane_v_final[18*l +: 18])
       );
 
       // Round results to 12 bits for R and the rebuilt channel
       wire signed [13:0] u_scaled;
 
-      assign u_scaled = lane_u[18*l+4 +: 14];
+      assign u_scaled = lane_u_final[18*l+4 +: 14];
       assign lane_u_rounded[12*l +: 12] = (u_scaled > 14'sd2047) ? 12'h7FF : (u_scaled < -14'sd2048) ? 12'h800 : u_scaled[11:0];
 
       if (LANE_ROUNDS_V[l]) begin : round_v
         wire signed [13:0] v_scaled;
 
-        assign v_scaled = lane_v[18*l+4 +: 14];
+        assign v_scaled = lane_v_final[18*l+4 +: 14];
         assign lane_v_rounded[12*ROUNDED_V_SLOT[3*l +: 3] +: 12] = (v_scaled > 14'sd2047) ? 12'h7FF :
                                                              (v_scaled < -14'sd2048) ? 12'h800 : v_scaled[11:0];
       end

@@ -22,7 +22,9 @@ module mdet_qr_lane #(
   output wire                result_rebuild,
   output wire [10:0]         record_out,
   output wire signed [17:0]  u_out,
-  output wire signed [17:0]  v_out
+  output wire signed [17:0]  v_out,
+  output wire signed [17:0]  u_final,
+  output wire signed [17:0]  v_final
 );
 
   localparam STEPS = 10;
@@ -176,12 +178,28 @@ module mdet_qr_lane #(
   // Compensate the gain
   mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_u (
     .value_in  (u_stage[STEPS-1]),
+    .finish    (1'b0),
     .value_out (u_out)
   );
 
   mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_v (
     .value_in  (v_stage[STEPS-1]),
+    .finish    (1'b0),
     .value_out (v_out)
+  );
+
+  // Compensate again with the rounding offset of the 12-bit results
+  // A second sum beside the first keeps the increment off the path to the result registers.
+  mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) final_u (
+    .value_in  (u_stage[STEPS-1]),
+    .finish    (1'b1),
+    .value_out (u_final)
+  );
+
+  mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) final_v (
+    .value_in  (v_stage[STEPS-1]),
+    .finish    (1'b1),
+    .value_out (v_final)
   );
 
   assign result_valid = valid[STEPS];

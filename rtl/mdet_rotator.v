@@ -33,6 +33,12 @@ module mdet_rotator #(
   // Lane activity, bit 8 * lane + level
   localparam [31:0] ACTIVE = 32'b00000111_00011111_11111111_01011111;
 
+  // Last rotation of a row in a lane's u or v slot, bit 8 * lane + level
+  // These results take the rounding offset of z in the gain sum, since the rows pass unchanged from
+  // there to level 8 and are cut to 12 bits without another adder.
+  localparam [31:0] FINISH_U = 32'b00000100_00010100_11000000_01010000;
+  localparam [31:0] FINISH_V = 32'b00000000_00000000_10000000_00000000;
+
   // Carried angles a4 to a15
   localparam CARRIED = 132;
 
@@ -192,11 +198,13 @@ module mdet_rotator #(
 
       mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_u (
         .value_in  (u_fourth),
+        .finish    (FINISH_U[8*lane + third_level]),
         .value_out (u_gain)
       );
 
       mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_v (
         .value_in  (v_fourth),
+        .finish    (FINISH_V[8*lane + third_level]),
         .value_out (v_gain)
       );
 
@@ -390,7 +398,7 @@ module mdet_rotator #(
   assign pass_level = third_level;
   assign pass_context = third_context;
 
-  // Round the last level's results, in the level 8 layout
+  // Cut the last level's results to 12 bits, in the level 8 layout
   function [11:0] round_z;
     input [13:0] value;
     begin
