@@ -59,7 +59,8 @@ Arithmetic
 
 This section fixes every bit. ``model/mdet_model.py`` implements it in functions of the same names,
 and the RTL must agree with it exactly. ``>>>`` is an arithmetic shift right, which rounds toward
-minus infinity, and sat(x, n) clips x to the n-bit two's complement range.
+minus infinity, and sat(x, n) clips x to the n-bit two's complement range. rnd(x, n) is
+``(x + 2^(n-1)) >>> n``, a shift that rounds to nearest with ties upward.
 
 CORDIC
 ~~~~~~
@@ -76,9 +77,29 @@ Rotation of (u, v) by a record applies the negation when q is set, then the ten 
 recorded directions. Inverse rotation runs the ten steps with every direction reversed, and then the
 negation when q is set.
 
-Every vectoring, rotation and inverse rotation ends with the gain compensation
-``comp(w) = (w >>> 1) + (w >>> 3) - (w >>> 6) - (w >>> 9)`` on each output, which scales by 0.6074
-against the CORDIC gain of 1.6468, and then sat(., 18). The sums inside are exact.
+Every vectoring, rotation and inverse rotation ends with the gain compensation on each output,
+
+``comp(w) = sat((4w + w - (w >>> 3) - (w >>> 6) - (w >>> 9) + (w >>> 11) + (w >>> 13) + 3) >>> 3, 18)``,
+
+which scales by C = 0.6072540 against the inverse 0.6072533 of the ten-step gain 1.6467592. The sums
+inside are exact.
+
+The stored channel passes about ten of these operations per element in each tracker round trip
+(sorted QR, then the reverse replay of the next update), so a relative error e of C comes back as
+about 10e per round trip. The LMS correction pulls a stored element towards the true one by about
+E|x|^2 / 2^(2S + step) per update, which is 0.04 at step 4 for every constellation from 16-QAM up.
+The stored gain therefore settles about 10e / 0.04 = 250e away from the truth, and drifts by
+1,000e over 100 refreshes before the correction catches it. C is the seven-term canonical
+signed-digit form of the inverse gain to 2^-16, with e = +1.2e-6, so the stored gain settles within
+0.03% and moves less than 0.12% in 100 refreshes. The shorter forms give e = -2.4e-5 with six terms
+(0.6% settled, which is most of the 1.6% that puts an outer 4096-QAM point over a decision
+boundary) and +2.8e-4 with four. Seven terms are also the point where C x 2^17, the largest output,
+is off by less than half an LSB, so a longer form would only move ties.
+
+The three fraction bits and the offset 3 keep the mean error of the output at -0.01 LSB, because
+the five truncated terms average +0.43 of a fraction LSB. A constant bias per operation is as
+harmful as a gain error, since the LMS integrates it the same way. Without fraction bits the bias is
+-0.2 LSB, and that alone held the stored gain 0.8% high in the model.
 
 Sorted QR
 ~~~~~~~~~
@@ -110,8 +131,10 @@ rotations of (Re A[p][j], Re A[i][j]) and of (Im A[p][j], Im A[i][j]) for every 
 outputs of a vectoring are taken as (x, 0). Rotations on disjoint rows commute, so any hardware
 order that keeps each element's own sequence gives the same bits.
 
-R is then ``R[k][k] = sat(Re A[k][k] >>> 4, 12)``, which is never negative, and
-``R[k][j] = sat(A[k][j] >>> 4, 12)`` for each part when j is above k.
+R is then ``R[k][k] = sat(rnd(Re A[k][k], 4), 12)``, which is never negative, and
+``R[k][j] = sat(rnd(A[k][j], 4), 12)`` for each part when j is above k. The rounding offset of 8
+is added inside the gain sum of the operation that writes the element, as 64 more in the offset, so
+it needs no adder of its own.
 
 Channel word
 ~~~~~~~~~~~~
@@ -138,7 +161,9 @@ Replay on y
 
 The rotation unit sets ``Y[i] = y_i << 4`` and applies the 16 angles in order. A phase of row i
 rotates (Re Y[i], Im Y[i]). Givens (p, i) rotates (Re Y[p], Re Y[i]) and (Im Y[p], Im Y[i]). That is
-22 rotations. Then ``z_i = sat(Y[i] >>> 4, 12)`` for each part. Since rotations on disjoint rows
+22 rotations. Then ``z_i = sat(rnd(Y[i], 4), 12)`` for each part, rounded as R is, so that z and
+R x lev stay on the same scale. The rotation unit adds the offset in the gain sum of each row's last
+rotation and carries the row unchanged to level 8. Since rotations on disjoint rows
 commute, the replay runs in eight levels, each as early as its rows allow.
 
 ===== ================ ==========================
@@ -200,13 +225,21 @@ Tracker
 
 The tracker rebuilds the tone's channel by running the 16 angles backwards on R. It starts from
 ``B = R << 4``, zero below the diagonal, and for a from 15 down to 0 applies the inverse rotation of
-angle a to the rows that the angle touched, in every column. Then ``Hs[r][k] = sat(B[r][k] >>> 4, 12)``
+angle a to the rows that the angle touched, in every column. Then ``Hs[r][k] = sat(rnd(B[r][k], 4), 12)``
 and ``H[r][perm[k]] = Hs[r][k]``.
 
 With the decided levels x_s of each stream and the tone's tracking step, the LMS correction is
 ``e_r = y_r - ((sum over s of H[r][s] x_s) >>> S)`` and
-``H'[r][s] = sat(H[r][s] + ((e_r conj(x_s)) >>> (S + step)), 12)``. The QR unit then runs the
-sorted QR of H' and writes the new word.
+``H'[r][s] = sat(H[r][s] + rnd(e_r conj(x_s), S + step), 12)``. The QR unit then runs the
+sorted QR of H' and writes the new word. The error e_r keeps the floor, because the received
+samples are ``(H x lev) >>> S`` (see :doc:`interface`) and e_r is then exactly zero for the true
+channel. The rounding bit of the correction enters as the carry of the sum with H[r][s].
+
+Every result that is written back to the store is rounded to nearest. With floors in the 12-bit
+results and the correction, each round trip moved every element by about -1.5 LSB, and with the
+old four-term C by +0.28%, and the stored channels of a static channel drifted until decisions
+went wrong after about 20 refreshes at 64-QAM and 10 at 256-QAM. ``model/tracker_drift.py`` runs
+that case for the old arithmetic and the present one.
 
 Units
 -----
