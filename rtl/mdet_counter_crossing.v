@@ -18,7 +18,7 @@ module mdet_counter_crossing (
     reg          acknowledge;
     wire         request_ring;
 
-    // Mark a snapshot due every 256 core cycles
+    // Count 256 core cycles between snapshots
     always @(posedge clk) begin
         if (reset) begin
             snapshot_timer <= 8'd0;
@@ -27,12 +27,12 @@ module mdet_counter_crossing (
         end
     end
 
-    wire snapshot_send = snapshot_due && (acknowledge_core == request);
+    // Keep a snapshot due on every timer wrap and through a core reset
+    wire idle = (acknowledge_core == request);
+    wire snapshot_send = snapshot_due && idle;
 
     always @(posedge clk) begin
-        if (reset) begin
-            snapshot_due <= 1'b0;
-        end else if (snapshot_timer == 8'd255) begin
+        if (reset || (snapshot_timer == 8'd255)) begin
             snapshot_due <= 1'b1;
         end else if (snapshot_send) begin
             snapshot_due <= 1'b0;
@@ -40,13 +40,15 @@ module mdet_counter_crossing (
     end
 
     // Load the snapshot and toggle the request
+    // A core reset must not clear the request or the word, since the ring side may be capturing it, so
+    // the reset sends zeros through the handshake instead. Taking the request from the acknowledge
+    // rather than from its own value also brings it out of power-up known.
     always @(posedge clk) begin
-        if (reset) begin
-            request <= 1'b0;
-            request_data <= 192'd0;
-        end else if (snapshot_send) begin
-            request <= !request;
-            request_data <= counters_in;
+        if (snapshot_due) begin
+            request <= !acknowledge_core;
+        end
+        if (snapshot_send) begin
+            request_data <= reset ? 192'd0 : counters_in;
         end
     end
 
@@ -68,9 +70,10 @@ module mdet_counter_crossing (
         end
     end
 
+    // Keep the acknowledge through a core reset, which would otherwise lose a transfer in flight
     mdet_sync u_acknowledge_sync (
         .clk      (clk),
-        .reset    (reset),
+        .reset    (1'b0),
         .data_in  (acknowledge),
         .data_out (acknowledge_core)
     );
