@@ -20,13 +20,14 @@ module mdet_config_crossing (
     wire      request_core;
 
     // Send the whole register again as soon as the last transfer is acknowledged
+    // A ring reset must not load the word by itself, since the core may be capturing it, so the reset
+    // value goes through the handshake like any other.
+    wire idle = (acknowledge_ring == request);
+
     always @(posedge ring_clk) begin
-        if (ring_reset) begin
-            request <= 1'b0;
-            request_data <= RESET_CONFIG;
-        end else if (acknowledge_ring == request) begin
-            request <= !request;
-            request_data <= config_in;
+        request <= !acknowledge_ring;
+        if (idle) begin
+            request_data <= ring_reset ? RESET_CONFIG : config_in;
         end
     end
 
@@ -38,13 +39,15 @@ module mdet_config_crossing (
     );
 
     // Capture the data only on a synchronized request edge
+    // The first edge after a core reset may be one that the ring side saw acknowledged before the reset,
+    // so the ring side can be loading a new word under it. CONFIG turns valid only from the second edge.
     always @(posedge clk) begin
         if (reset) begin
             acknowledge <= 1'b0;
             config_valid <= 1'b0;
         end else if (request_core != acknowledge) begin
             acknowledge <= request_core;
-            config_valid <= 1'b1;
+            config_valid <= config_valid || acknowledge;
         end
     end
 
@@ -54,9 +57,10 @@ module mdet_config_crossing (
         end
     end
 
+    // Keep the acknowledge through a ring reset, which would otherwise lose a transfer in flight
     mdet_sync u_acknowledge_sync (
         .clk      (ring_clk),
-        .reset    (ring_reset),
+        .reset    (1'b0),
         .data_in  (acknowledge),
         .data_out (acknowledge_ring)
     );
