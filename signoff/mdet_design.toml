@@ -27,7 +27,7 @@ reason = "the flops are swapped for scan flops after the floorplan, stitched by 
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
-reason = "each reset asserts at once and is released through its two-flop synchronizer"
+reason = "each pin is sampled by two flip-flops of its own clock without an asynchronous clear, so the reset asserts and releases at the second rising edge after the pin changes"
 
 [[crossing]]
 scheme = "other"
@@ -50,7 +50,7 @@ reason = "toggle request and acknowledge of the two handshakes, each through a t
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.u_config_crossing.request_data", "u_ring.u_counter_crossing.request_data"]
-reason = "held words, loaded with the request toggle and captured only on its synchronized edge"
+reason = "held words that change only together with a toggle of their request, once the other side has acknowledged the previous toggle, and never at a reset. The other side takes them only on the toggle's edge out of its two-flop synchronizer"
 
 # Supply: flip-chip bumps every 50 um per rail, fed on the M9 straps under each 16 um pad
 # The points below are written by flow/power_sources.tcl (make power-sources) for the frozen outline
