@@ -17,6 +17,9 @@ NORM_LIMIT = 1800
 # An idle event with this bit set is followed by a counter check; the model reads only the cycle count
 CHECKPOINT_FLAG = 1 << 32
 
+# Core reset held this long, with the counters read over the ring throughout
+LONG_RESET_CYCLES = 2000
+
 
 def config_value(constellation, step=4, refresh=1):
     return (refresh << 8) | (step << 4) | constellation
@@ -39,6 +42,7 @@ class CaseBuilder:
         self.unsettled = False
         self.losing = False
         self.checkpoints = []
+        self.check_levels = False
 
     # channels
 
@@ -82,19 +86,20 @@ class CaseBuilder:
         self.ring_config = value
         self.events.append(model.control_event(model.KIND_CONFIG, value))
 
-    def idle(self, cycles):
-        if cycles >= model.DRAIN_CYCLES:
+    def idle(self, cycles, settled=False):
+        if cycles >= model.DRAIN_CYCLES or settled:
             self.losing = False
-        self.events.append(model.control_event(model.KIND_IDLE, cycles))
+        self.events.append(model.control_event(model.KIND_IDLE, cycles) | (model.SETTLED_FLAG if settled else 0))
 
-    def core_reset(self, edge_ps=0, delay=0):
+    def core_reset(self, edge_ps=0, delay=0, hold=0):
         """A core reset; with edge_ps, rst_n falls that many ps before the rising edge delay + 1 cycles after the
-        last beat, and the beats go on while it is low."""
+        last beat, and the beats go on while it is low. With hold, rst_n stays low that many cycles and the bench
+        reads the counters until well after the release."""
         # The model counts a ring reset as a drained pipeline, which a short one is not
         assert not self.unsettled
-        assert 0 <= edge_ps < 256 and 0 <= delay < 256
+        assert 0 <= edge_ps < 256 and 0 <= delay < 256 and 0 <= hold < 65536
         self.losing = edge_ps > 0
-        self.events.append(model.control_event(model.KIND_CORE_RESET, (delay << 8) | edge_ps))
+        self.events.append(model.control_event(model.KIND_CORE_RESET, (hold << 16) | (delay << 8) | edge_ps))
 
     def ring_reset(self, cycles=0, edge_ps=0):
         """A ring reset; with cycles, the next beat comes that many cycles after ring_rst_n falls; with edge_ps,
@@ -605,6 +610,9 @@ def core_reset():
 
     # resets a few ps before a clock edge, with beats offered through them
     add_reset_edges(case)
+
+    # counters read while the core is in reset and after short resets
+    add_snapshot_resets(case)
     return case
 
 
@@ -779,6 +787,70 @@ def add_reset_edges(case):
         case.symbol(32)
 
 
+def add_snapshot_resets(case):
+    # long resets after a few tones, at phases of the 256-cycle snapshot period set by the idle gap
+    print("  long core resets with counter reads", flush=True)
+    for n in range(9):
+        case.field(8)
+        case.symbol(8)
+        case.symbol(8)
+        case.idle(300 + 33 * n, settled=True)
+        case.core_reset(hold=LONG_RESET_CYCLES)
+
+    # short resets in mid-symbol, with counter reads after the release
+    print("  short core resets in mid-traffic", flush=True)
+    for hold in (4, 8, 12):
+        case.field(8)
+        case.symbol(8)
+        case.idle(model.DRAIN_CYCLES)
+        case.symbol(8, stop=4)
+        case.core_reset(edge_ps=3, delay=5, hold=hold)
+        case.symbol(8, start=4, first=False)
+        case.idle(model.DRAIN_CYCLES)
+
+    # good field and data, for the counters at the end
+    case.field(32)
+    for _ in range(4):
+        case.symbol(32)
+
+
+def static_channel_truth(case, tones):
+    """Well-conditioned channels: strong diagonal, weak coupling, every element at a random phase."""
+    for tone in range(tones):
+        h = [[None] * 4 for _ in range(4)]
+        for r in range(4):
+            for c in range(4):
+                magnitude = case.random.uniform(800.0, 1000.0) if r == c else case.random.uniform(0.0, 120.0)
+                phase = case.random.uniform(0.0, 2.0 * math.pi)
+                h[r][c] = magnitude * complex(math.cos(phase), math.sin(phase))
+        case.truth[tone] = h
+
+
+def static_channel():
+    case = CaseBuilder("static_channel", 15, noise=0.0, estimate_noise=0.0)
+    case.check_levels = True
+
+    # one field, then noiseless symbols at the reset value that refresh every tone once in four
+    static_channel_truth(case, 32)
+    case.field(32, fresh=False)
+    for _ in range(180):
+        case.symbol(32)
+    return case
+
+
+def static_channel_256():
+    case = CaseBuilder("static_channel_256", 16, noise=0.0, estimate_noise=0.0)
+    case.check_levels = True
+
+    # 256-QAM at step 4, written ahead of its own field
+    case.config(config_value(4, 4, 1))
+    static_channel_truth(case, 32)
+    case.field(32, fresh=False)
+    for _ in range(64):
+        case.symbol(32)
+    return case
+
+
 def backpressure():
     case = CaseBuilder("backpressure", 8, noise=2.0, drift=4.0)
     case.field(64)
@@ -824,6 +896,8 @@ CASES = {
     "tracked_config": tracked_config,
     "long_symbol": long_symbol,
     "frontier_cut": frontier_cut,
+    "static_channel": static_channel,
+    "static_channel_256": static_channel_256,
 }
 
 
@@ -856,6 +930,15 @@ def write_case(directory, case, block):
         for value in block.expected_counters():
             stream.write(f"{value:08x}\n")
 
+    # levels sent on each decided tone, for the cases that must decide every tone as sent
+    if case.check_levels:
+        with open(directory / "levels.hex", "w") as stream:
+            stream.write(HEADER)
+            for (kind, last, data), event in zip(block.decisions, block.decision_events):
+                indices, _ = case.sent[event]
+                word = sum(index << (12 * s) for s, index in enumerate(indices))
+                stream.write(f"{(1 << 48) | word:013x}\n")
+
     # counters at each checkpoint, five values each, from the model run up to it
     if case.checkpoints:
         with open(directory / "checkpoints.hex", "w") as stream:
@@ -882,6 +965,20 @@ def stream_errors(case, block):
     return errors, streams
 
 
+def wrong_tones(case, block):
+    """Tones decided other than sent, with the first and last symbol that has one."""
+    wrong = 0
+    symbols = []
+    symbol = 0
+    for (kind, last, data), event in zip(block.decisions, block.decision_events):
+        indices, _ = case.sent[event]
+        if any(((data >> (12 * s)) & 0xFFF) != indices[s] for s in range(4)):
+            wrong += 1
+            symbols.append(symbol)
+        symbol += last
+    return wrong, symbols
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the bench vectors of every case")
     parser.add_argument("cases", nargs="*", default=list(CASES), help="case names (default: all)")
@@ -903,6 +1000,10 @@ def main():
         lost = sum(1 for entry in block.decisions if entry[0] == 1)
         print(f"{name}: {len(block.decisions)} decisions ({lost} may be lost), counters {block.expected_counters()},"
               f" stream errors {errors} of {streams}", flush=True)
+        if case.check_levels:
+            wrong, symbols = wrong_tones(case, block)
+            where = f", in symbols {symbols[0]} to {symbols[-1]}" if symbols else ""
+            print(f"{name}: the model decides {wrong} of {len(block.decisions)} tones other than sent{where}", flush=True)
     return 0
 
 

@@ -515,6 +515,9 @@ KIND_HOLD = 6
 # A gap of this many clk cycles without beats drains the pipeline
 DRAIN_CYCLES = 2000
 
+# A shorter gap with this bit set drains it too, since dec_ready stays high through it
+SETTLED_FLAG = 1 << 33
+
 # Framing states of the input
 AFTER_LAST = "after_last"
 IN_FIELD = "field"
@@ -590,7 +593,7 @@ class Block:
                 self.ring_config = event & 0x1FF
                 self.drain()
             elif kind == KIND_IDLE:
-                if (event & 0xFFFFFFFF) >= DRAIN_CYCLES:
+                if (event & 0xFFFFFFFF) >= DRAIN_CYCLES or event & SETTLED_FLAG:
                     self.drain()
             elif kind == KIND_HOLD:
                 self.holding = True
