@@ -44,8 +44,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=short_symbols",
-      "+test=constellations",
+      "+test=short_symbols +then=static_channel",
+      "+test=constellations +then=static_channel_256",
       "+test=config_change",
       "+test=malformed",
       "+test=core_reset",

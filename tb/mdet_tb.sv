@@ -32,6 +32,10 @@ module mdet_tb;
   localparam int QUEUE_LIMIT = 64;
   localparam longint SAMPLE_SETTLE_CYCLES = 1000;
   localparam logic [31:0] SAMPLE_FILL = 32'h5a5a_5a5a;
+  localparam logic [31:0] PROBE_FILL = 32'ha5a5_a5a5;
+  localparam longint PROBE_AFTER_CYCLES = 1000;
+  localparam real SNAPSHOT_CYCLES = 256.0;
+  localparam real CROSSING_RING_CYCLES = 3.0;
 
   localparam logic [7:0] REG_CONFIG = 8'd0;
   localparam logic [7:0] REG_TONES = 8'd1;
@@ -59,7 +63,8 @@ module mdet_tb;
   localparam int KIND_OTHER = 0;
   localparam int KIND_DECISION = 1;
   localparam int KIND_LATENCY = 2;
-  localparam string KIND_NAMES [3] = '{"protocol", "decision", "latency"};
+  localparam int KIND_LEVEL = 3;
+  localparam string KIND_NAMES [4] = '{"protocol", "decision", "latency", "sent level"};
 
   localparam logic [3:0] ITEM_FRAME = 4'd0;
   localparam logic [3:0] ITEM_RESET = 4'd1;
@@ -127,6 +132,8 @@ module mdet_tb;
   logic [95:0] expected [EXPECT_DEPTH];
   logic [31:0] counters [8];
   logic [31:0] checkpoint_counters [5 * CHECKPOINT_DEPTH];
+  logic [48:0] sent_levels [EXPECT_DEPTH];
+  int sent_symbols [EXPECT_DEPTH];
   int stimulus_count = 0;
   int expect_count = 0;
   int training_beats = 0;
@@ -141,6 +148,7 @@ module mdet_tb;
   int may_entries = 0;
   longint idle_total = 0;
   longint hold_total = 0;
+  longint reset_hold_total = 0;
 
   // Run state
   real period_ns = 0.8928;
@@ -148,7 +156,7 @@ module mdet_tb;
   longint cycle = 0;
   longint hold_until = 0;
   int errors = 0;
-  int kind_errors [3] = '{0, 0, 0};
+  int kind_errors [4] = '{0, 0, 0, 0};
   bit exact = 1'b0;
   bit latency_checked = 1'b0;
   bit workload = 1'b0;
@@ -183,6 +191,12 @@ module mdet_tb;
   int candidates [$];
   int decision_number = 0;
   logic [80:0] phase_decisions [$];
+  bit levels_given = 1'b0;
+  int level_tones = 0;
+  int level_misses = 0;
+  int level_unaligned = 0;
+  int level_first_symbol = -1;
+  int level_last_symbol = -1;
 
   // Reset window state
   int window_beats = 0;
@@ -239,6 +253,11 @@ module mdet_tb;
   int framing_symbol = 0;
   bit framing_refresh = 1'b0;
   longint tracked_since_reset = 0;
+  longint beats_since_reset = 0;
+  longint lasts_since_reset = 0;
+  realtime core_assert_ns = -1.0;
+  longint snapshot_reads = 0;
+  longint probes_done = 0;
   longint updates_sampled = 0;
   longint queue_bound = 0;
   longint queue_bound_max = 0;
@@ -406,6 +425,7 @@ module mdet_tb;
     int p;
     int q;
     decision_number++;
+    check_sent_levels(decision);
     foreach (candidates[i]) begin
       p = candidates[i];
       if (entry_matches(p, decision)) add_candidate(next, p + 1);
@@ -428,6 +448,28 @@ module mdet_tb;
     end
     if (next.size() > CANDIDATE_LIMIT) abort_run("decision list too ambiguous to follow");
     candidates = next;
+  endtask
+
+  // Compare the level indices with those sent, where the case gives them and the place in the list is certain
+  task automatic check_sent_levels(input logic [80:0] decision);
+    int p;
+    int wrong;
+    if (candidates.size() != 1 || entry_kind(candidates[0]) != ENTRY_MUST) begin
+      level_unaligned++;
+      return;
+    end
+    p = candidates[0];
+    if (!sent_levels[p][48]) return;
+    level_tones++;
+    wrong = 0;
+    for (int s = 0; s < 4; s++) if (decision[12 * s +: 12] !== sent_levels[p][12 * s +: 12]) wrong++;
+    if (wrong == 0) return;
+    level_misses++;
+    if (level_first_symbol < 0) level_first_symbol = sent_symbols[p];
+    level_last_symbol = sent_symbols[p];
+    report_kind(KIND_LEVEL, $sformatf("decision %0d (symbol %0d of its case, %s) has %0d streams off the levels sent: got %s, sent %03x %03x %03x %03x",
+                                      decision_number, sent_symbols[p], entry_place(p), wrong, decision_text(decision),
+                                      sent_levels[p][11:0], sent_levels[p][23:12], sent_levels[p][35:24], sent_levels[p][47:36]));
   endtask
 
   task automatic check_decisions_complete();
@@ -481,6 +523,8 @@ module mdet_tb;
     // Track admissions
     if (accepted) last_accept_cycle = cycle;
     if (accepted && !in_reset) begin
+      beats_since_reset++;
+      if (tone_last) lasts_since_reset++;
       follow_beat(tone_train, tone_first, tone_last);
       if (!tone_train) begin
         if (exact) begin
@@ -540,6 +584,7 @@ module mdet_tb;
 
     // Clear the bookkeeping of a core reset
     if (in_reset) begin
+      if (!core_reset_seen) core_assert_ns = $realtime - period_ns;
       if (!core_reset_seen && core_armed) begin
         core_reset_count++;
         last_window_beats = window_beats;
@@ -571,6 +616,8 @@ module mdet_tb;
       framing_count = 0;
       framing_symbol = 0;
       tracked_since_reset = 0;
+      beats_since_reset = 0;
+      lasts_since_reset = 0;
       updates_sampled = 0;
       core_reset_end = cycle;
     end else begin
@@ -773,6 +820,57 @@ module mdet_tb;
     if (longint'(value) > updates_sampled) updates_sampled = longint'(value);
   endtask
 
+  // Largest value that a counter may show from counts made since the last core reset; -1 for other registers
+  function automatic longint counter_bound(input logic [7:0] register);
+    case (register)
+      8'd1: return handed_since_reset;
+      8'd2, 8'd3: return lasts_since_reset;
+      8'd4: return tracked_since_reset;
+      8'd5: return beats_since_reset;
+      8'd6: return stalls_since_reset;
+      default: return -1;
+    endcase
+  endfunction
+
+  // A counter read whose address byte came 256 core cycles and the crossing after a core reset asserted may show
+  // only counts made since that reset
+  task automatic check_snapshot(input logic [7:0] register, input logic [31:0] value, input bit due, input longint bound,
+                                input realtime age_ns);
+    string names [8];
+    names = '{"CONFIG", "TONES", "SYMBOLS", "FIELDS", "UPDATES", "ERRORS", "STALLS", "ID"};
+    if (!due || bound < 0) return;
+    snapshot_reads++;
+    if ($isunknown(value) || longint'(value) > bound)
+      report_error($sformatf("%s reads %0d %0.0f core cycles after a core reset asserted, with %0d counted since",
+                             names[register[2:0]], value, age_ns / period_ns, bound));
+  endtask
+
+  // Read the status counters in turn over the ring until the given cycle
+  task automatic probe_counters(input longint stop_cycle);
+    while (cycle < stop_cycle) begin
+      for (int r = 1; r <= 6 && cycle < stop_cycle; r++) begin
+        ring_push(frame_item(1'b0, NODE_ID, 8'(r), PROBE_FILL, 6));
+        ring_wait(ring_items_pushed);
+      end
+    end
+  endtask
+
+  // Hold rst_n low for many cycles with the ring running, and read the counters through it and after it
+  task automatic core_reset_long(input longint hold);
+    longint release_cycle;
+    @(negedge clk);
+    tone_valid = 1'b0;
+    rst_n = 1'b0;
+    release_cycle = cycle + hold;
+    fork
+      probe_counters(release_cycle + PROBE_AFTER_CYCLES);
+    join_none
+    wait_cycles(hold);
+    @(negedge clk);
+    rst_n = 1'b1;
+    $display("mdet_tb: rst_n low for %0d cycles until cycle %0d, counters read %0d times so far", hold, cycle, probes_done);
+  endtask
+
   // Protocol assertions
   assert property (@(posedge clk) disable iff (core_in_reset || !core_armed)
                    (dec_valid && !dec_ready) |=> (dec_valid && $stable(dec_data) && $stable(dec_last)))
@@ -931,6 +1029,11 @@ module mdet_tb;
     logic [7:0] address;
     longint address_cycle;
     bit sample_frame;
+    bit probe_frame;
+    realtime address_ns;
+    bit snapshot_due;
+    longint snapshot_bound;
+    realtime snapshot_age_ns;
     logic [31:0] value;
     previous_valid = 1'b0;
     previous_replace = 1'b0;
@@ -942,6 +1045,11 @@ module mdet_tb;
     address = '0;
     address_cycle = 0;
     sample_frame = 1'b0;
+    probe_frame = 1'b0;
+    address_ns = 0.0;
+    snapshot_due = 1'b0;
+    snapshot_bound = 0;
+    snapshot_age_ns = 0.0;
     value = '0;
     forever begin
       @(posedge ring_clk);
@@ -960,7 +1068,9 @@ module mdet_tb;
           report_error($sformatf("ring frame bit %0d passed as %0d", previous_frame, ring_out_frame));
         if (previous_replace) begin
           value[8 * (previous_position - 2) +: 8] = ring_out;
+          if (previous_position == 5) check_snapshot(address, value, snapshot_due, snapshot_bound, snapshot_age_ns);
           if (previous_position == 5 && sample_frame) take_sample(value, address_cycle);
+          else if (previous_position == 5 && probe_frame) probes_done++;
           else if (previous_position == 5) ring_read_values.push_back(value);
         end else if (ring_out !== previous_byte) begin
           report_error($sformatf("ring byte %02x (frame byte %0d) passed as %02x", previous_byte, previous_position, ring_out));
@@ -983,11 +1093,21 @@ module mdet_tb;
         if (position == 1) begin
           address = ring_in;
           address_cycle = cycle;
+          address_ns = $realtime;
         end
 
         // Tell the bench's own UPDATES samples by their fill bytes
         if (position == 2)
           sample_frame = (header[7:4] == 4'h0) && (header[3:0] == NODE_ID) && (address == REG_UPDATES) && (ring_in == SAMPLE_FILL[7:0]);
+        if (position == 2) begin
+          probe_frame = (header[7:4] == 4'h0) && (header[3:0] == NODE_ID) && (ring_in == PROBE_FILL[7:0]);
+
+          // Bound the read by the counts of this edge, by which the block has taken the value
+          snapshot_age_ns = address_ns - core_assert_ns;
+          snapshot_due = core_armed && core_assert_ns >= 0.0
+                         && snapshot_age_ns >= SNAPSHOT_CYCLES * period_ns + CROSSING_RING_CYCLES * 2.0 * RING_HALF_NS;
+          snapshot_bound = counter_bound(address);
+        end
         previous_position = position;
         previous_byte = ring_in;
         previous_frame = ring_in_frame;
@@ -1036,17 +1156,18 @@ module mdet_tb;
   endtask
 
   // Pull rst_n low and release it a few ps before a rising edge of clk, after some cycles of traffic
-  task automatic core_reset_edge(input int edge_ps, input int delay);
+  task automatic core_reset_edge(input int edge_ps, input int delay, input longint hold);
     wait_cycles(longint'(delay));
     @(negedge clk);
     #(low_ns - edge_ps / 1000.0);
     rst_n = 1'b0;
     $display("mdet_tb: rst_n fell at %0.3f ns, %0d ps before a rising edge of clk, in cycle %0d, the last beat taken in cycle %0d, dec_valid %0d dec_ready %0d",
              $realtime, edge_ps, cycle, last_accept_cycle, dec_valid, dec_ready);
-    wait_cycles(CORE_RESET_CYCLES);
+    wait_cycles(hold == 0 ? CORE_RESET_CYCLES : hold);
     @(negedge clk);
     #(low_ns - edge_ps / 1000.0);
     rst_n = 1'b1;
+    if (hold != 0) probe_counters(cycle + PROBE_AFTER_CYCLES);
   endtask
 
   // Pull ring_rst_n low and release it a few ps before a rising edge of ring_clk, in the middle of a passing frame
@@ -1075,6 +1196,8 @@ module mdet_tb;
     $readmemh({folder, "stimulus.hex"}, stimulus);
     $readmemh({folder, "expect.hex"}, expected);
     $readmemh({folder, "counters.hex"}, counters);
+    for (int i = 0; i < EXPECT_DEPTH; i++) sent_levels[i] = '0;
+    load_levels(folder, 0);
     if (then_name != "") append_case();
 
     // Count events
@@ -1091,6 +1214,7 @@ module mdet_tb;
         EVENT_CORE_RESET: begin
           core_resets++;
           if (stimulus[i][7:0] != 0) edge_resets++;
+          reset_hold_total += longint'(stimulus[i][31:16]);
         end
         EVENT_RING_RESET: ring_resets++;
         EVENT_HOLD: begin
@@ -1126,6 +1250,23 @@ module mdet_tb;
     end
   endtask
 
+  // Read the levels sent on each decided tone, where the case gives them, and number their symbols
+  task automatic load_levels(input string folder, input int start);
+    int file;
+    int symbol;
+    file = $fopen({folder, "levels.hex"}, "r");
+    if (file == 0) return;
+    $fclose(file);
+    $readmemh({folder, "levels.hex"}, sent_levels, start);
+    levels_given = 1'b1;
+    symbol = 0;
+    for (int i = start; i < EXPECT_DEPTH && expected[i][95:92] != ENTRY_END; i++) begin
+      sent_symbols[i] = symbol;
+      if (expected[i][80]) symbol++;
+    end
+    $display("mdet_tb: %slevels.hex gives the levels sent from decision %0d on", folder, start);
+  endtask
+
   // Play a second case after the first. It may not reset the core, so its counters add to the first case's.
   task automatic append_case();
     string folder;
@@ -1142,6 +1283,7 @@ module mdet_tb;
     $readmemh({folder, "stimulus.hex"}, stimulus, stimulus_end);
     $readmemh({folder, "expect.hex"}, expected, expect_end);
     $readmemh({folder, "counters.hex"}, more);
+    load_levels(folder, expect_end);
     for (int i = 0; i < 5; i++) begin
       if (more[i] === COUNTER_UNSET || counters[i] === COUNTER_UNSET) abort_run({folder, "counters.hex has fewer than five values"});
       counters[i] = counters[i] + more[i];
@@ -1167,6 +1309,7 @@ module mdet_tb;
     bit previous_first;
     int column;
     longint hold;
+    longint reset_hold;
     longint ticket;
     previous_data = 1'b0;
     previous_training = 1'b0;
@@ -1217,13 +1360,19 @@ module mdet_tb;
         EVENT_CORE_RESET: begin
           edge_ps = int'(event_word[7:0]);
           delay = int'(event_word[15:8]);
+          reset_hold = longint'(event_word[31:16]);
           if (edge_ps != 0) begin
             // Go on with the beats, which may be taken until the reset asserts and are then lost
             $display("mdet_tb: core reset in mid-traffic at cycle %0d, rst_n falls %0d cycles later", cycle, delay);
             reset_goes_on = 1'b1;
             fork
-              core_reset_edge(edge_ps, delay);
+              core_reset_edge(edge_ps, delay, reset_hold);
             join_none
+          end else if (reset_hold != 0) begin
+            $display("mdet_tb: core reset held %0d cycles at cycle %0d", reset_hold, cycle);
+            reset_goes_on = 1'b0;
+            core_reset_long(reset_hold);
+            wait_cycles(SETTLE_CYCLES);
           end else begin
             $display("mdet_tb: core reset at cycle %0d", cycle);
             reset_goes_on = 1'b0;
@@ -1525,6 +1674,7 @@ module mdet_tb;
 
     // Start the watchdog
     watchdog_ns = period_ns * (40000.0 + 16.0 * (training_beats + data_beats) + real'(idle_total) + real'(hold_total)
+                               + 2.0 * real'(reset_hold_total)
                                + 4000.0 * (config_writes + core_resets + ring_resets) + 20000.0);
     fork
       begin
@@ -1581,10 +1731,19 @@ module mdet_tb;
       $display("mdet_tb: %0d core resets, %0d beats taken between rst_n falling and the reset asserting", core_reset_count - 1,
                window_beats_total);
     $display("mdet_tb: %0d output changes away from a clock edge", edge_errors);
+    $display("mdet_tb: %0d counter reads checked against the counts since a core reset, %0d reads around held resets",
+             snapshot_reads, probes_done);
+    if (reset_hold_total > 0 && snapshot_reads == 0) report_error("no counter read came late enough after a core reset to be checked");
+    if (levels_given)
+      $display("mdet_tb: %0d of %0d tones decided as sent, %0d decisions left unchecked while lost groups left their place open",
+               level_tones - level_misses, level_tones, level_unaligned);
+    if (level_misses > 0)
+      $display("mdet_tb: tones decided other than sent from symbol %0d to symbol %0d of their case", level_first_symbol,
+               level_last_symbol);
     check_pacing();
     $display("FIGURE cycles %0d", cycle);
-    $display("mdet_tb: %0d protocol, %0d decision and %0d latency errors", kind_errors[KIND_OTHER],
-             kind_errors[KIND_DECISION], kind_errors[KIND_LATENCY]);
+    $display("mdet_tb: %0d protocol, %0d decision, %0d latency and %0d sent-level errors", kind_errors[KIND_OTHER],
+             kind_errors[KIND_DECISION], kind_errors[KIND_LATENCY], kind_errors[KIND_LEVEL]);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %s: %0d errors", test_name, errors);
     $finish;
