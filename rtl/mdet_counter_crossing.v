@@ -16,6 +16,7 @@ module mdet_counter_crossing (
     reg  [191:0] request_data;
     wire         acknowledge_core;
     reg          acknowledge;
+    reg          primed;
     wire         request_ring;
 
     // Count 256 core cycles between snapshots
@@ -60,13 +61,19 @@ module mdet_counter_crossing (
     );
 
     // Capture the snapshot only on a synchronized request edge
+    // The first edge after a ring reset is acknowledged but not captured, because at power-up its word
+    // may never have been loaded. Every later word was loaded with its own toggle.
     always @(posedge ring_clk) begin
         if (ring_reset) begin
             acknowledge <= 1'b0;
+            primed <= 1'b0;
             counters_out <= 192'd0;
         end else if (request_ring != acknowledge) begin
             acknowledge <= request_ring;
-            counters_out <= request_data;
+            primed <= 1'b1;
+            if (primed) begin
+                counters_out <= request_data;
+            end
         end
     end
 
