@@ -53,26 +53,30 @@ module mdet_counter_crossing (
         end
     end
 
+    // Keep the request synchronizer running through a ring reset, so that a request pending at the
+    // release is seen in the first cycle after it
     mdet_sync u_request_sync (
         .clk      (ring_clk),
-        .reset    (ring_reset),
+        .reset    (1'b0),
         .data_in  (request),
         .data_out (request_ring)
     );
 
     // Capture the snapshot only on a synchronized request edge
-    // The first edge after a ring reset is acknowledged but not captured, because at power-up its word
-    // may never have been loaded. Every later word was loaded with its own toggle.
+    // A request pending in the first cycle after a ring reset is acknowledged without capture, because
+    // at power-up its word may never have been loaded. Every later word was loaded with its own toggle.
     always @(posedge ring_clk) begin
         if (ring_reset) begin
             acknowledge <= 1'b0;
             primed <= 1'b0;
             counters_out <= 192'd0;
-        end else if (request_ring != acknowledge) begin
-            acknowledge <= request_ring;
+        end else begin
             primed <= 1'b1;
-            if (primed) begin
-                counters_out <= request_data;
+            if (request_ring != acknowledge) begin
+                acknowledge <= request_ring;
+                if (primed) begin
+                    counters_out <= request_data;
+                end
             end
         end
     end
