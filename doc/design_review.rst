@@ -66,7 +66,7 @@ showed.
        parity of the write count.
      - high
      - A free-running configuration handshake that always sends the whole register set. The core
-       copy is valid only after the first transfer since its reset, and a ring reset returns the
+       copy is valid only from the second transfer since its reset, and a ring reset returns the
        core to the ring's reset values.
      - Bench run ring_reset, with odd and even write counts before each reset, checking decisions
        and ring reads.

@@ -215,10 +215,11 @@ Cleared      the stored channel count N, the symbol count   CONFIG, back to 0x00
              stop
 Kept         CONFIG in the ring node                        the core's channels, counts and traffic
 Other domain The ring keeps forwarding frames. Reads show   The core keeps detecting. It takes the reset
-             the cleared counters from the next snapshot,   CONFIG at the next transfer, a few ring cycles
-             at most 256 core cycles later. The core uses   later, from its next symbol on, and the
-             the reset value of CONFIG until its first      counters reappear by the next snapshot.
-             transfer from the ring.
+             the cleared counters from at most 4 core       CONFIG at the next transfer, a few ring cycles
+             cycles plus 8 ring cycles after the reset      later, from its next symbol on, and the
+             asserts, and through the reset. The core uses  counters reappear by the next snapshot after
+             the reset value of CONFIG until its second     the release, at most 256 core cycles plus the
+             transfer from the ring.                        crossing later.
 ============ ============================================== ==============================================
 
 After a ring reset alone the core therefore runs 64-QAM with a tracking step of 4 and refresh on,

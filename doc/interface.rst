@@ -74,8 +74,9 @@ A training field is rejected at the first beat that breaks it:
 * the first beat of tone 1,024, the 1,025th tone.
 
 A rejected field counts one protocol error and leaves N at 0. Its remaining beats are dropped
-without further errors, up to and including the next beat with ``tone_last``. Words of its tones
-that were already stored stay in the channel store but are never used, because N is 0.
+without further errors, up to and including the next beat with ``tone_last``. When the rejecting
+beat itself carries ``tone_last``, the drop ends with it. Words of its tones that were already
+stored stay in the channel store but are never used, because N is 0.
 
 Beats that arrive after a ``tone_last`` and before the next ``tone_first`` are taken, dropped and
 counted as one protocol error each. The block is in this state after a core reset too. Within a
@@ -114,7 +115,9 @@ Throughput, admission and latency
 ---------------------------------
 
 The block takes at most one data tone, or the four beats of one training tone, per 12-cycle slot.
-The slot starts at the tone's first beat. Training beats of one tone are taken back to back. After a
+The slot starts at the tone's first beat. Training beats of one tone that you offer back to back are
+taken back to back. You may leave gaps between them. After a tone whose last beat came late, the
+block may hold the next tone's last beat until the sorted QR unit has taken the late tone. After a
 tone is complete, ``tone_ready`` stays low for the rest of its slot. You can therefore hold
 ``tone_valid`` high and the block paces itself at one tone every 12 cycles, 93 M tones per second.
 
@@ -132,7 +135,8 @@ Configuration and tracking
 The configuration register CONFIG sets the constellation, the tracking step and the refresh
 enable. The core copies it when it takes a data beat with ``tone_first``. Every tone carries its own
 copy, so a change written during a symbol takes effect exactly from the first tone of the next
-symbol.
+symbol. A data ``tone_first`` that waits in the hold copies CONFIG when it goes on, so a write
+during the wait can apply to its symbol.
 
 The block refreshes its stored channels from its own decisions. The data symbol count n is eight
 bits wide. It is set to 0 at the first beat of every training field and by a core reset, and counts
@@ -160,7 +164,8 @@ These rules fix the outcome wherever two requests can meet on one tone word or o
 4. Data tone t of symbol n waits while an update selected in an earlier symbol is in flight and the
    oldest such update has a tone index at or below t, or while updates from two or more earlier
    symbols are in flight. The channel used for tone t is therefore the one after every update of
-   tone t from earlier symbols. With full-length symbols this wait never holds.
+   tone t from earlier symbols. A symbol cut short by a ``tone_first`` counts as an earlier
+   symbol. With full-length symbols this wait never holds.
 5. A data tone selected for tracking waits while the tracker queue holds 256 tones.
 
 An update is in flight from the cycle its data tone is taken until its new word is stored.
@@ -209,15 +214,19 @@ Address Name      Access Reset         Contents
 7       ID        r      0x6D64_6574   block identifier
 ======= ========= ====== ============= ==========================================
 
-Reads of other addresses return 0, and writes to read-only registers are ignored. The status
+Bits 31 to 9 of CONFIG read as 0, and bit 3 reads back as written and has no effect. Reads of
+other addresses return 0, and writes to read-only registers are ignored. The status
 counters are 32 bits wide, wrap, count in the core clock and are cleared by a core reset. The core
 publishes them to the ring side every 256 core cycles, so a read returns a value at most 256 core
-cycles old plus the crossing time, and a read never waits on the core.
+cycles old plus the crossing time of at most four ``ring_clk`` cycles, and a read never waits on the
+core. A core reset publishes the cleared counts at once and goes on publishing them while it lasts,
+so reads show 0 from at most 4 ``clk`` cycles plus 8 ``ring_clk`` cycles after the reset asserts.
 
 CONFIG reaches the core by a free-running handshake that sends the whole register again as soon as
 the previous transfer is acknowledged. A write is therefore in use in the core within about ten
 ring cycles. You should leave 2,000 core cycles between a CONFIG write and the first beat of the
-symbol that must use it.
+symbol that must use it. While ``ring_clk`` is stopped, the core goes on detecting with the CONFIG
+it holds, and the ring node goes on when the clock runs again.
 
 Resets
 ------
@@ -237,7 +246,7 @@ clears N, the symbol count and the status counters, and stops tracker updates. A
 ``tone_ready`` can rise in the first cycle, and the block takes beats but drops them until a beat
 with ``tone_first``, so a field or
 symbol cut by the reset is lost whole. Until you send a good training field, every data tone gives
-index 0 and gain 0. The core's copy of CONFIG is invalid until the first transfer from the ring
+index 0 and gain 0. The core's copy of CONFIG is invalid until the second transfer from the ring
 after the reset, a few ring cycles later. Until then the core uses the reset value of CONFIG.
 
 While the ring node is in reset, ``ring_out`` and ``ring_out_frame`` are low, so the ring is broken at

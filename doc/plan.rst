@@ -74,8 +74,8 @@ micro-rotations for i from 0 to 9. When y is zero or positive, d[i] is 1 and the
 ``x, y = x - (y >>> i), y + (x >>> i)``. Both lines use the old x and y.
 
 Rotation of (u, v) by a record applies the negation when q is set, then the ten steps with the
-recorded directions. Inverse rotation runs the ten steps with every direction reversed, and then the
-negation when q is set.
+recorded directions. Inverse rotation runs the ten steps for i from 0 to 9 with every direction
+reversed, and then the negation when q is set.
 
 Every vectoring, rotation and inverse rotation ends with the gain compensation on each output,
 
@@ -208,8 +208,9 @@ parent's metric plus ``d_re[a] + d_im[b]``, 19 bits at most. A parent hands out 
 a time. It keeps a next imaginary rank for each real rank, all starting at 0. Real rank a is open when
 a is 0 or rank a - 1 has handed out at least one child. The next child is, among the open ranks with
 children left, the one with the least ``d_re[a] + d_im[next b]``, ties to the lower a. This is the
-Schnorr-Euchner order over the 4 x 4 neighbourhood of the centre, and it is exact because the
-distance is a sum of two sorted sequences.
+Schnorr-Euchner order over the 4 x 4 neighbourhood of the centre wherever each axis's distances rise
+with rank. Because the ranks come from the quantized centre cf, two ranks can be out of distance
+order near a midpoint, and a parent then hands out its children slightly out of metric order.
 
 A layer's parents are the previous layer's survivors, numbered in the order they left it. The first
 layer has one parent, the root, with metric 0. The frontier starts with the first child of every
