@@ -58,7 +58,7 @@ module mdet_config_crossing (
     end
 
     // Keep the acknowledge through a ring reset, which would otherwise lose a transfer in flight
-    mdet_sync u_acknowledge_sync (
+    mdet_sync #(.CLEARED(0)) u_acknowledge_sync (
         .clk      (ring_clk),
         .reset    (1'b0),
         .data_in  (acknowledge),

@@ -55,7 +55,7 @@ module mdet_counter_crossing (
 
     // Keep the request synchronizer running through a ring reset, so that a request pending at the
     // release is seen in the first cycle after it
-    mdet_sync u_request_sync (
+    mdet_sync #(.CLEARED(0)) u_request_sync (
         .clk      (ring_clk),
         .reset    (1'b0),
         .data_in  (request),
@@ -82,7 +82,7 @@ module mdet_counter_crossing (
     end
 
     // Keep the acknowledge through a core reset, which would otherwise lose a transfer in flight
-    mdet_sync u_acknowledge_sync (
+    mdet_sync #(.CLEARED(0)) u_acknowledge_sync (
         .clk      (clk),
         .reset    (1'b0),
         .data_in  (acknowledge),

@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module mdet_sync #(
-    parameter WIDTH = 1
+    parameter WIDTH = 1,
+    parameter CLEARED = 1
 ) (
     input  wire             clk,
     input  wire             reset,
@@ -12,14 +13,23 @@ module mdet_sync #(
     reg [WIDTH-1:0] stage;
 
     // Resample the asynchronous input twice
-    always @(posedge clk) begin
-        if (reset) begin
-            stage <= {WIDTH{1'b0}};
-            data_out <= {WIDTH{1'b0}};
-        end else begin
-            stage <= data_in;
-            data_out <= stage;
+    generate
+        if (CLEARED) begin : cleared
+            always @(posedge clk) begin
+                if (reset) begin
+                    stage <= {WIDTH{1'b0}};
+                    data_out <= {WIDTH{1'b0}};
+                end else begin
+                    stage <= data_in;
+                    data_out <= stage;
+                end
+            end
+        end else begin : free
+            always @(posedge clk) begin
+                stage <= data_in;
+                data_out <= stage;
+            end
         end
-    end
+    endgenerate
 
 endmodule
