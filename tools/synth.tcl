@@ -79,7 +79,7 @@ if {$clock_gate ne ""} {
 }
 
 # Keep the synchronizers as written, so that no raw reset or foreign signal passes them
-set synchronizers [get_cells -hierarchical -quiet -filter "ref_name == mdet_reset_sync || ref_name == mdet_sync"]
+set synchronizers [get_cells -hierarchical -quiet -filter "ref_name == mdet_reset_sync || ref_name =~ mdet_sync*"]
 puts "synth: [llength $synchronizers] synchronizers kept as written"
 if {[llength $synchronizers]} { set_dont_touch $synchronizers }
 
