@@ -613,6 +613,13 @@ def core_reset():
 
     # counters read while the core is in reset and after short resets
     add_snapshot_resets(case)
+
+    # write CONFIG after the long resets and use it, since each long reset empties the handshake
+    case.config(config_value(2, 4, 1))
+    case.idle(model.DRAIN_CYCLES)
+    case.field(16)
+    case.symbol(16)
+    case.symbol(16)
     return case
 
 
