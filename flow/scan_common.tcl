@@ -28,17 +28,31 @@ proc clock_source {net} {
     return $source
 }
 
-# Find the first stages of synchronizers: flops fed straight from the other clock's flops
+# Tell buffers and inverters, which pass one signal on
+proc passes_one {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# Find the first stages of synchronizers: flops fed from the other clock's flops through buffers and inverters
+# alone, since the flops' inverted outputs and the repairs put such cells between the two stages.
 proc first_stages {flops domain} {
     set first_stage {}
     foreach entry $flops {
         lassign $entry inst source
         set net [[$inst findITerm D] getNet]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} continue
-            set driver [[$iterm getInst] getName]
-            if {[dict exists $domain $driver] && [dict get $domain $driver] ne $source} { dict set first_stage [$inst getName] 1 }
+        for {set step 0} {$net ne "NULL" && $step < 16} {incr step} {
+            set driver "NULL"
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+            }
+            if {$driver eq "NULL"} break
+            set name [$driver getName]
+            if {[dict exists $domain $name]} {
+                if {[dict get $domain $name] ne $source} { dict set first_stage [$inst getName] 1 }
+                break
+            }
+            if {![passes_one $driver]} break
+            set net [[$driver findITerm A] getNet]
         }
     }
     return $first_stage

@@ -240,7 +240,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
 }
 close $record
 
-# Remove the buffers that drove only scan inputs, back to the first cell with other loads
+# Remove the buffers and inverters that drove only scan inputs, back to the first cell with other loads
 set removed 0
 foreach name [dict keys $old_nets] {
     set net [$block findNet $name]
@@ -250,7 +250,7 @@ foreach name [dict keys $old_nets] {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
         }
-        if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} break
+        if {$loads || $driver eq "NULL" || ![passes_one $driver]} break
         set input [[$driver findITerm A] getNet]
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
@@ -258,4 +258,14 @@ foreach name [dict keys $old_nets] {
         set net $input
     }
 }
-puts "scan: [dict size $chains] chains restitched along the clock trees, $removed buffers left without loads removed"
+puts "scan: [dict size $chains] chains restitched along the clock trees, $removed buffers and inverters left without loads removed"
+
+# Check that no net left behind carries a scan port's name
+# The sign-off reads such a net from the DEF as a second driver of the port.
+foreach chain [dict keys $chains] {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    foreach name [list "scan_out\[$chain\]" "scan_out\\\[$chain\\\]"] {
+        set net [$block findNet $name]
+        require {$net eq "NULL" || $net eq [$port getNet]} "net $name is left behind beside the port's net [[$port getNet] getName]"
+    }
+}
