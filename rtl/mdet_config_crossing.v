@@ -18,6 +18,8 @@ module mdet_config_crossing (
     wire      acknowledge_ring;
     reg       acknowledge;
     wire      request_core;
+    reg [5:0] settle_count;
+    wire      settling = (settle_count != 6'd63);
 
     // Send the whole register again as soon as the last transfer is acknowledged
     // A ring reset must not load the word by itself, since the core may be capturing it, so the reset
@@ -31,9 +33,20 @@ module mdet_config_crossing (
         end
     end
 
+    // Hold the core side as in reset for 63 core cycles after a core reset
+    // The ring side's request follows the cleared acknowledge only after up to four ring cycles, and until
+    // then a four-state simulation would take an unknown request into the acknowledge for good.
+    always @(posedge clk) begin
+        if (reset) begin
+            settle_count <= 6'd0;
+        end else if (settling) begin
+            settle_count <= settle_count + 6'd1;
+        end
+    end
+
     mdet_sync u_request_sync (
         .clk      (clk),
-        .reset    (reset),
+        .reset    (reset || settling),
         .data_in  (request),
         .data_out (request_core)
     );
@@ -42,7 +55,7 @@ module mdet_config_crossing (
     // The first edge after a core reset may be one that the ring side saw acknowledged before the reset,
     // so the ring side can be loading a new word under it. CONFIG turns valid only from the second edge.
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset || settling) begin
             acknowledge <= 1'b0;
             config_valid <= 1'b0;
         end else if (request_core != acknowledge) begin

@@ -40,14 +40,13 @@ module mdet_counter_crossing (
         end
     end
 
-    // Load the snapshot and toggle the request
+    // Toggle the request as soon as the last one is acknowledged, and load a snapshot with a toggle when due
     // A core reset must not clear the request or the word, since the ring side may be capturing it, so
     // the reset sends zeros through the handshake instead. Taking the request from the acknowledge
-    // rather than from its own value also brings it out of power-up known.
+    // rather than from its own value brings it out of power-up known once the ring reset has cleared
+    // the acknowledge, also in a four-state simulation.
     always @(posedge clk) begin
-        if (snapshot_due) begin
-            request <= !acknowledge_core;
-        end
+        request <= !acknowledge_core;
         if (snapshot_send) begin
             request_data <= reset ? 192'd0 : counters_in;
         end
