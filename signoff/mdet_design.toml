@@ -45,7 +45,8 @@ reason = "held by case analysis in each mode and static while it runs"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.u_config_crossing.request", "u_ring.u_config_crossing.acknowledge", "u_ring.u_counter_crossing.request", "u_ring.u_counter_crossing.acknowledge"]
-reason = "toggle request and acknowledge of the two handshakes, each through a two-flop synchronizer"
+reason = "toggle request and acknowledge of the two handshakes, each through a two-flop synchronizer. The settle count clears the core's synchronizer of the configuration request for 63 core cycles after a core reset, as the reset does"
+gated_by = ["u_ring.u_config_crossing.settle_count*"]
 
 [[crossing]]
 scheme = "qualified"
