@@ -273,3 +273,37 @@ check-final-fails`` fails 10 findings on its broken layout, the chain finding am
 broken chain 3) and ``bench-netlist-fails`` (4,033 errors) fail on their broken inputs. ``make
 equivalence-1160`` proves r29's netlist equal to the frozen base netlist (14 s) and ``make
 equivalence-rtl`` proves r28's final netlist equal to the RTL (257 s).
+
+Checks on r30 and r31
+---------------------
+
+The layouts of the mended RTL, r30 and its 1,160 MHz round r31 (RTL and scripts of commit
+699dee6), went through the same checks. ``make check-final`` and ``make check-final-1160`` pass
+every finding but the SRAM clock lead, which misses the plan's window by 0.6 ps on both::
+
+    check: ok      SLVT 32871 of 169281 cells, 19.42% (cap 32%, plan 20%)
+    check: ok      utilization 54.9%: cells 27813 um2, macros 18609 um2, core 84525 um2, fill 35579 um2 aside (target 54%, tolerance 8%)
+    check: ok      slow corner, clk skew against setup on 64427 register paths at most 26.3 ps (limit 44.6 ps; ...)
+    check: ok      slow corner, clk skew against hold on 64113 register paths at most 35.4 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against setup on 64274 register paths at most 19.1 ps (limit 44.6 ps; ...)
+    check: ok      fast corner, clk skew against hold on 64438 register paths at most 22.1 ps (limit 44.6 ps; ...)
+    check: FAILED  SRAM clock pins 29.4 to 42.6 ps before the register mean, midway between the corners (plan 30 to 50 ps)
+    check: ok      chains on their clocks and connected from scan_in to scan_out (0 faults)
+    check: 1 findings FAILED
+
+On r31 the limit is 43.1 ps, SLVT is 19.44% and the other figures are the same. ``make
+check-final-fails`` fails 10 findings on its broken layout. ``make xcheck-rtl``, ``xcheck-netlist``,
+``scan-sim`` (16 of 16 chains, 0 errors; chain 15 now 280 flip-flops) and ``bench-netlist``
+(workload and tracked_config, four-state, from unknown state) pass on the netlists of r30, and
+``scan-sim`` and ``bench-netlist`` on that of r31. ``xcheck-fails`` (1,998 bad samples),
+``scan-fails`` (135 errors, all on the broken chain 3) and ``bench-netlist-fails`` (3,985 errors)
+fail on their broken inputs.
+
+The second layout of the mended netlist, whose crossings did not yet settle in a four-state
+simulation, failed ``bench-netlist`` on r31's netlist with 40,189 errors, the core's outputs unknown
+from the first cycle after the bench's core reset. The third build's synthesized netlist passed the
+workload run before it was laid out.
+
+The scan restitch's new check that no net with a scan port's name is left beside the port's net was
+seen to fail once: a copy of ``flow/scan_restitch.tcl`` that removes only buffers, run on r30's
+tree stage, stopped with ``net scan_out[1] is left behind beside the port's net scan_out_1_tree``.

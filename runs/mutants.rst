@@ -111,3 +111,27 @@ Draw     Before (r18)            After
 all      28 of 30                28 of 30
 control  15 of 20                16 of 20
 ======== ======================= =======================
+
+Survivors on the mended RTL
+---------------------------
+
+The whole sign-off of r30 (commit 699dee6 with the settings of commit 47472f3) drew its mutants from
+the mended RTL and caught 28 of 30 in the general draw and 16 of 20 in the control draw, with two
+and one proved equivalent. The survivors are 23, 25, 95, 100, 105 and 110. Mutant 23 is the counter
+crossing's reset value of the acknowledge, the same mutant as 24 above under its new number: with
+the acknowledge reset to 1, the first request after a ring reset is taken or skipped in the other
+order, and the counters still reappear within the bounds that the specification gives. The others
+are those above.
+
+An earlier mutant run on the mended RTL, before the power-up mend (commit 3bc65ba), left a new
+survivor: the core's synchronized configuration request inverted. Inverted, the handshake loop has
+an even number of inversions and stalls once its flip-flops agree, which a long core reset makes
+them do. The bench's random start states kept a pattern circulating, so no run saw the stall. The
+core-reset case now ends with a CONFIG write after its long resets and a field and symbols that use
+it. A copy of the RTL with that mutant, run on that case with random start states, decided the
+symbols at the old constellation::
+
+    mdet_tb: error at cycle 100893: decision 692 mismatch at entry 723, symbol 40 tone 0: got last 0 index 031 014 02f 029 gain 37 32 33 33, expected last 0 index 00c 006 00b 008 gain 37 32 33 33
+
+and the whole sign-off of r30 caught it as mutant 24, in the run ``test=ring_window`` (on the RTL with
+the power-up mend, whose core side also waits 63 cycles after each core reset).

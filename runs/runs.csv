@@ -30,3 +30,5 @@ r26-release-1.1-build,c514c1e,final,19.1,0.0,12.0,0,0,28446
 r27-eco1160-round1,c514c1e,ECO round 1 at 862.0 ps,7.0,0.0,11.9,0,0,28448
 r28-light-tree-trials,f32d2e1,final,24.8,0.0,11.9,0,0,27167
 r29-eco1160-round1,f32d2e1,ECO round 1 at 862.0 ps,9.7,0.0,12.0,0,0,27168
+r30-mended-rtl,699dee6,final,23.3,0.0,11.2,0,0,27813
+r31-eco1160-round1,699dee6,ECO round 1 at 862.0 ps,11.8,0.0,12.0,0,0,27814
