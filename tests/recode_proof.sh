@@ -1,31 +1,32 @@
 #!/bin/bash
 # Recoded arrays proof
 #
-# Proves the rotator and the QR lane equal to their code before the arrays were recoded to count from 0.
+# Proves the rotator and the QR lane of the recoding commit equal to their code before it, each read with the
+# other RTL files of its own commit, since the tracker's rounding changed both modules later.
 # Registers pair by name: the QR lane's stage arrays moved down one index, so the older design's names are
 # shifted to match before the pairing. With RECODE_FAULT=1 one stage index is broken in a copy of the new
 # code, and the proof must fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 base=${RECODE_BASE:-b11436b}
+recoded=${RECODE_COMMIT:-1c6f852}
 work=${RECODE_BUILD:-build/recode_proof}
 fault=${RECODE_FAULT:-0}
 rm -rf "$work"
 mkdir -p "$work/old" "$work/new"
 
-# Take both versions of the two files
-for file in mdet_rotator.v mdet_qr_lane.v; do
-    git show "$base:rtl/$file" > "$work/old/$file"
-    cp "rtl/$file" "$work/new/$file"
-done
+# Take the RTL of both commits
+git archive "$base" rtl | tar -x -C "$work/old"
+git archive "$recoded" rtl | tar -x -C "$work/new"
 if [ "$fault" = 1 ]; then
-    sed -i 's/assign ahead_directions\[k\] = directions\[k\]\[k\];/assign ahead_directions[k] = directions[k][k+1];/' "$work/new/mdet_qr_lane.v"
-    sed -i 's/first_direction\[slot\] <= entry_angle\[slot\]\[8:2\];/first_direction[slot] <= entry_angle[slot][7:1];/' "$work/new/mdet_rotator.v"
-    cmp -s "$work/new/mdet_qr_lane.v" rtl/mdet_qr_lane.v && { echo "recode: the fault was not applied to the QR lane"; exit 1; }
-    cmp -s "$work/new/mdet_rotator.v" rtl/mdet_rotator.v && { echo "recode: the fault was not applied to the rotator"; exit 1; }
+    cp "$work/new/rtl/mdet_qr_lane.v" "$work/qr_lane_kept.v"
+    cp "$work/new/rtl/mdet_rotator.v" "$work/rotator_kept.v"
+    sed -i 's/assign ahead_directions\[k\] = directions\[k\]\[k\];/assign ahead_directions[k] = directions[k][k+1];/' "$work/new/rtl/mdet_qr_lane.v"
+    sed -i 's/first_direction\[slot\] <= entry_angle\[slot\]\[8:2\];/first_direction[slot] <= entry_angle[slot][7:1];/' "$work/new/rtl/mdet_rotator.v"
+    cmp -s "$work/new/rtl/mdet_qr_lane.v" "$work/qr_lane_kept.v" && { echo "recode: the fault was not applied to the QR lane"; exit 1; }
+    cmp -s "$work/new/rtl/mdet_rotator.v" "$work/rotator_kept.v" && { echo "recode: the fault was not applied to the rotator"; exit 1; }
     echo "recode: one index broken in each new module, the proof must fail"
 fi
-others=$(ls rtl/*.v | grep -v -e mdet_qr_lane.v -e mdet_rotator.v | tr '\n' ' ')
 
 # Prove each module
 failed=0
@@ -41,12 +42,12 @@ for top in mdet_qr_lane mdet_rotator; do
         done
     fi
     cat > "$work/$top.ys" <<EOF
-read_verilog -sv -I rtl $work/old/mdet_qr_lane.v $work/old/mdet_rotator.v $others
+read_verilog -sv -I $work/old/rtl $work/old/rtl/*.v
 hierarchy -top $top
 proc; flatten; memory -nomap; memory_map; opt_clean
 rename $top gold
 design -stash gold_design
-read_verilog -sv -I rtl $work/new/mdet_qr_lane.v $work/new/mdet_rotator.v $others
+read_verilog -sv -I $work/new/rtl $work/new/rtl/*.v
 hierarchy -top $top
 proc; flatten; memory -nomap; memory_map; opt_clean
 rename $top gate
@@ -62,7 +63,7 @@ equiv_simple -seq 3
 equiv_induct -seq 3
 equiv_status -assert
 EOF
-    echo "recode: proving $top against $base"
+    echo "recode: proving $top of $recoded against $base"
     if yosys -p "script $work/$top.ys" > "$work/$top.log" 2>&1; then
         grep -A1 "Found [0-9]* \$equiv cells" "$work/$top.log" | tail -2 | sed 's/^ */recode: /'
         echo "recode: $top proved equal"
