@@ -307,3 +307,13 @@ workload run before it was laid out.
 The scan restitch's new check that no net with a scan port's name is left beside the port's net was
 seen to fail once: a copy of ``flow/scan_restitch.tcl`` that removes only buffers, run on r30's
 tree stage, stopped with ``net scan_out[1] is left behind beside the port's net scan_out_1_tree``.
+
+``make equivalence-1160`` proves r31's netlist equal to the frozen base netlist (9 s). ``make
+equivalence-rtl`` on r30 proves every unit but the tracker: with the default budget of 480 s on two
+threads, beside a whole sign-off, the rotation unit and the tracker stayed undecided (exit 2);
+with ``EQUIVALENCE_BUDGET=1200`` on four threads the rotation unit proved and the tracker stayed
+undecided after 1,117 s, as the record of run r30 explains. So the own proof is not passed on r30.
+``make equivalence-rtl-fails`` failed on its changed gate in the rotation unit (exit 1), as it
+should. ``make recode-proof`` now proves the QR lane and the rotator of the recoding commit 1c6f852
+against b11436b (3,824 and 8,974 equivalence points), and ``recode-proof-fails`` fails on its
+broken index.

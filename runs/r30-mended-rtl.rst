@@ -122,3 +122,50 @@ the plan's 30 to 50 ps; at the slow corner they lead by 37.3 to 54.0 ps and at t
 second build missed the same window by 2.1 ps. The miss is listed, and the layouts were not built
 again for it. The skew against setup is 26.3 ps at SS and 19.1 ps at FF against the bound of
 44.6 ps (43.1 ps at 1,160 MHz), and each chain holds 2,177 or 2,178 core flip-flops.
+
+Sign-off
+--------
+
+The whole sign-off of r30, ``signoff run signoff/mdet.toml -j 8 --record`` (signoff 1.6d) with the
+settings of commit 47472f3, ran from 23:48 to 00:53 and ended ``SIGNOFF PASS mdet: 28 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``, and wrote its figures to
+``runs/signoff.csv``. Two earlier whole runs were stopped: the first layout's at its crossing and
+structure failures (above), and the third layout's first run when its crossing check failed on the
+settle count, which clears the configuration request's synchronizer and was then listed under
+``gated_by`` in the sign-off settings with its reason.
+
+=============  =======  =================================================================
+Check          Verdict  Figures and notes
+=============  =======  =================================================================
+slack          PASS     setup func SS +35.2, TT +188.8, FF +242.3 ps; hold SS +10.1, TT
+                        +12.6, FF +5.7 ps in both modes; shift setup +659, +750, +799 ps
+clocks         PASS     port skew 26.1 ps at SS against 44.6 ps; clock slew 28.6 ps
+power          PASS     141.8 mW at TT on the workload, of it 57.9 mW the SRAMs'
+ir             PASS     VDD 1.43%, VSS 0.96% (limit 3%)
+routing        PASS     no violation; wire length 1,376,730 um
+drc, lvs       PASS     no marker beyond the rules that stock blocks break; no open, short
+                        or unlabelled port
+bench          PASS     12 runs, 16 items; tone interval 12, latency 76 cycles
+gatesim        PASS     24 of 24 items on both netlists from four start states
+coverage       PASS     lines 99.3%, branches 97.8%
+mutants        PASS     28 of 30 and 16 of 20 (``runs/mutants.rst``)
+rtl            PASS     7,164 of 100,901 compare points rest on 20,000 random cycles
+size           PASS     152,107 cells, buffers and ties aside
+=============  =======  =================================================================
+
+Power rose from r28's 134.7 mW to 141.8 mW, of which the cells draw 83.9 mW against 76.7 mW. The
+new netlist holds 3,948 more placed cells, its SLVT share rose from 16.2% to 19.4%, and the rounding
+logic toggles with every CORDIC result. The release 1.1 bound of 142.1 mW still holds, by 0.3 mW.
+
+The project's own proof of the final netlist against the RTL (``make equivalence-rtl``) proves every
+unit but the tracker, which stays undecided (exit 2) with a budget of 480 s and of 1,200 s. The
+tool finds no relation between the registers of its LMS unit, and synthesis warns why::
+
+    Warning: [SV-276] build/flow/synth/rtl/mdet_lms.v:285: this read of sum_re can pass the end of [22:0]: simulation gives x there, the netlist any value, another synthesis another one
+
+The rounding bit is read as ``sum_re[sum_shift - 1]``, which leaves the 23-bit word for a shift of
+0 or of 24 and more. The tracker never uses such a shift (S + step is 1 to 21), so the bench, the
+model and the sign-off's register check agree, but the proof, which does not know the reachable
+shifts, sees two designs that differ there. The select was not changed in this run, and the own
+proof is listed as open. The rotation unit proved in 1,200 s on four threads, after it had stayed
+undecided in 480 s on two with a sign-off running beside it.
