@@ -8,11 +8,11 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
-This page describes the 1.1 layouts of both revisions, runs r28 (1,120 MHz) and r29 (1,160 MHz),
-built with the layout scripts of commit f32d2e1 from the synthesized netlist of release 1.0. Their
-hand-off views were written by ``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN`` r28 and
-r29. Release 1.1 is made by one release run from a clean checkout, which writes the hand-offs again
-and names its commit in their manifests. The figures of release 1.0 (commit 8681172, runs r20, r21
+This page describes the 1.2 layouts of both revisions, runs r30 (1,120 MHz) and r31 (1,160 MHz),
+built from the RTL and layout scripts of commit 699dee6. Their hand-off views were written by
+``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN`` r30 and r31. Release 1.2 is made by
+one release run from a clean checkout, which writes the hand-offs again and names its commit in
+their manifests. The figures of release 1.0 (commit 8681172, runs r20, r21
 and r22-release) stand beside them where they differ. A layout built at a later commit must be
 handed off again, and its manifest then names its own run and commit.
 
@@ -25,16 +25,16 @@ database by a scripted timing ECO, which changes threshold voltages and sizes in
 buffers. Its ECO scripts travel with its hand-off.
 
 ================================ ================================ =====================================
-Item                             1,120 MHz (r28)                  1,160 MHz (r29)
+Item                             1,120 MHz (r30)                  1,160 MHz (r31)
 ================================ ================================ =====================================
 ``clk`` period                   892.8 ps                         862.0 ps
 Final database                   ``build/flow/layout/11_eco.odb`` ``build/eco1160/round1/layout/round1.odb``
 Written by                       ``make handoff``                 ``make handoff-1160``
 Hand-off folder                  ``build/flow/handoff/``          ``build/eco1160/round1/handoff/``
-Cells, taps, fill, decaps aside  165,333 (183,912 in 1.0)         165,346 (183,920 in 1.0)
-SLVT share of the cells          16.2% (19.2% in 1.0)             16.8% (19.3% in 1.0)
-Utilization of the core          54.2% (57.5% in 1.0)             54.2% (57.5% in 1.0)
-Change from the 1,120 MHz layout                                  13 cells added, 972 cells swapped
+Cells, taps, fill, decaps aside  169,281 (183,912 in 1.0)         169,285 (183,920 in 1.0)
+SLVT share of the cells          19.4% (19.2% in 1.0)             19.4% (19.3% in 1.0)
+Utilization of the core          54.9% (57.5% in 1.0)             54.9% (57.5% in 1.0)
+Change from the 1,120 MHz layout                                  4 cells added, 36 cells swapped
                                                                   to SLVT, none moved
 Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``, as 1.0  the same file
 ================================ ================================ =====================================
@@ -42,27 +42,32 @@ Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``, as 1.0  the same file
 Changes from release 1.0
 ------------------------
 
-Release 1.1 changes the layout, not the design. The RTL, the synthesized netlist, the pins, the
-outline, the floorplan and the macro placement are those of release 1.0. The clock tree is built
-again of BUFx8 and BUFx12 cells, which draw about a third less power than 1.0's BUFx12 tree, and its
-insertion delay at the registers is 27 ps shorter at SS. The clock tree stage stitches the scan
-chains again along the trees and repairs hold with fewer, slower buffers, so the netlist holds
-18,197 fewer hold buffers. The tables below give the new figures.
+Release 1.2 changes the design as well as the layout. Its RTL mends the tracker's arithmetic, which
+made a static channel drift under refresh, and the two clock-domain crossings, which a reset could
+leave with an old or torn word. So the decisions of tracked tones differ from 1.0's bit for bit, and
+the netlist is synthesized again. The pins, the outline, the floorplan and the macro placement are
+those of release 1.0. The clock tree is built of BUFx8 and BUFx12 cells, which draw about a third
+less power than 1.0's BUFx12 tree, the scan chains are stitched along the trees, and the netlist
+holds 19,005 fewer hold buffers than 1.0's.
 
 =================================== ===========================================================
-Redo from the 1.1 hand-off          Why
+Redo from the 1.2 hand-off          Why
 =================================== ===========================================================
-scan chain order and lengths        the chains were stitched again; ``mdet_scan_chains.tsv``
-                                    lists every flip-flop by chain and position
-timing models, SPEF and netlists    new tree, cells and wires; the port slacks differ by a few ps
+netlists, timing models and SPEF    new synthesis, tree, cells and wires
+scan chain order and lengths        new netlist and chains; ``mdet_scan_chains.tsv`` lists every
+                                    flip-flop by chain and position
 the SDCs of each mode and corner    the clock arrivals moved and the reference registers with
                                     them (tables under Clocks and Port budgets)
 power and IR figures                new cells; see Power and supply
 GDS                                 new cells and wires
+a reference model of the detector   the tracker's results round where they floored (*mdet plan*,
+                                    Arithmetic)
+reset sequences that read the ring  CONFIG turns valid at the second transfer after a core reset,
+                                    and the counters read 0 soon after it asserts (Resets)
 =================================== ===========================================================
 
 The abstract (``mdet.lef``, byte for byte 1.0's), the pin order file, the outline, the pin places,
-the clocks and their frequencies, the bump pattern and the interface stay as they were.
+the clocks and their frequencies, the bump pattern and the interface's ports stay as they were.
 
 Views
 -----
@@ -160,37 +165,37 @@ Clock        Pin        Functional mode    Scan shift Relation
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and
 10 fF on every output. They carry 25 ps of setup uncertainty and 8 ps of hold, 5% on-chip
 variation on cells and wires, and 10% on the SRAMs. The block's own clock trees insert the delays
-below between each clock pin and its registers, measured by the hand-offs of r28 and r29 as the
+below between each clock pin and its registers, measured by the hand-offs of r30 and r31 as the
 mean over the rising-edge registers, SRAMs aside. The two revisions share the tree, and their means
-agree within 0.002 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for ``clk``, so your tree must
-be balanced again for 1.1. The timing models carry these delays, so your tree balances the ``clk``
+agree within 0.01 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for ``clk``, so your tree must
+be balanced again for 1.2. The timing models carry these delays, so your tree balances the ``clk``
 pin of each copy against your own registers with them in view.
 
 ========= ============ ========= ========= ========
 Revision  Clock        slow      typ       fast
 ========= ============ ========= ========= ========
-both      ``clk``      399.7 ps  294.4 ps  235.1 ps
-both      ``ring_clk`` 141.7 ps  103.9 ps  82.3 ps
+both      ``clk``      408.9 ps  300.2 ps  238.0 ps
+both      ``ring_clk`` 140.2 ps  103.0 ps  81.6 ps
 ========= ============ ========= ========= ========
 
 Skew costs a path only the difference between its own launch and capture clocks, so the project
 holds its bound of 5% of the period (44.6 ps at 1,120 MHz and 43.1 ps at 1,160 MHz) on every timed
-register path of ``clk`` at each corner. The final layout check of r28 and r29 passes it in both
-revisions:
+register path of ``clk`` at each corner. The final layout check of r30 and r31 passes it in both
+revisions, and misses the plan's window for the SRAM clock lead by 0.6 ps:
 
 ==================================== ========== ========== ==============================================
 Figure (final layout check)          SS         FF         Judged against
 ==================================== ========== ========== ==============================================
-Skew against setup, worst path       32.9 ps    18.1 ps    44.6 ps (r28), 43.1 ps (r29)
-Skew against hold, worst path        26.6 ps    20.1 ps    44.6 ps (r28), 43.1 ps (r29)
-Spread over all flip-flops           49.7 ps    30.7 ps    reported only
-SRAM clock pins ahead of the mean    50.2 to    25.5 to    30 to 50 ps, taken midway between the
-                                     59.5 ps    34.8 ps    corners, where the lead is 37.9 to 47.1 ps
+Skew against setup, worst path       26.3 ps    19.1 ps    44.6 ps (r30), 43.1 ps (r31)
+Skew against hold, worst path        35.4 ps    22.1 ps    44.6 ps (r30), 43.1 ps (r31)
+Spread over all flip-flops           54.0 ps    34.8 ps    reported only
+SRAM clock pins ahead of the mean    37.3 to    20.9 to    30 to 50 ps, taken midway between the
+                                     54.0 ps    31.2 ps    corners, where the lead is 29.4 to 42.6 ps
 ==================================== ========== ========== ==============================================
 
 The spread over all flip-flops is larger than the skew any path sees, because its earliest and latest
-registers share no path. The sign-off's clock check of r28, which holds the port registers to their
-mean, passes.
+registers share no path. The sign-off's clock checks of r30 and r31, which hold the port registers
+to their mean, pass.
 
 Resets
 ------
@@ -233,17 +238,17 @@ Test access
 Hold ``scan_en`` and ``test_mode`` at 0 in functional use. For scan shift, set both to 1 and run both
 clocks at 100 MHz. ``test_mode`` replaces each synchronized reset by its pin, so ``rst_n`` and
 ``ring_rst_n`` then act directly. Every flip-flop except the four of the reset synchronizers is on a
-chain of its own clock, 32,926 in all. The kit's scan flip-flops have only an inverted output, so a
+chain of its own clock, 32,945 in all. The kit's scan flip-flops have only an inverted output, so a
 chain of odd length inverts. The chains are the same in both revisions (the scan check's chain trace
-on the final netlists of r28 and r29), and ``mdet_scan_chains.tsv`` lists their members in order.
-Release 1.1 stitched them again along the clock trees, so their order and polarity differ from 1.0's.
+on the final netlists of r30 and r31), and ``mdet_scan_chains.tsv`` lists their members in order.
+Release 1.2 has a new netlist, so their order, lengths and polarity differ from 1.0's.
 
 ======================== ============ ========== =============
 Chains                   Clock        Flip-flops Polarity
 ======================== ============ ========== =============
-0, 2, 3, 9, 10, 12, 13   ``clk``      2,177 each inverting
-1, 4, 5, 6, 7, 8, 11, 14 ``clk``      2,176 each non-inverting
-15                       ``ring_clk`` 279        inverting
+2, 3, 9, 10, 12          ``clk``      2,177 each inverting
+0, 1, 4 to 8, 11, 13, 14 ``clk``      2,178 each non-inverting
+15                       ``ring_clk`` 280        non-inverting
 ======================== ============ ========== =============
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The hand-off has shift constraints but no capture
@@ -287,17 +292,17 @@ there is one SDC for each mode and corner. Each number adds that register's arri
 a timer applies a reference register. The late arrival goes to a ``-max`` input budget and the early
 one to a ``-min`` input, while an output's ``-max`` budget is reduced by the early arrival and its
 ``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC at the slow corner
-have ``-max 783.546`` (357.12 ps plus 426.426 ps) and ``-min 372.960``, and its decision outputs
-``-max 73.440`` (446.4 ps less 372.960 ps) and ``-min -426.426``. A bound that ignores clock latency
+have ``-max 794.084`` (357.12 ps plus 436.964 ps) and ``-min 380.832``, and its decision outputs
+``-max 65.568`` (446.4 ps less 380.832 ps) and ``-min -436.964``. A bound that ignores clock latency
 would drop that arrival again, so each reset pin's paths straight to the outputs get a bound of
 their own that keeps the flow's meaning.
 
 ============ ============ ========================= ========================= =========================
 Revision     Clock        slow, early to late       typ, early to late        fast, early to late
 ============ ============ ========================= ========================= =========================
-1,120 MHz    ``clk``      373.0 to 426.4 ps         273.5 to 315.3 ps         218.8 to 251.4 ps
-1,160 MHz    ``clk``      372.2 to 427.2 ps         273.6 to 315.2 ps         218.5 to 251.7 ps
-both         ``ring_clk`` 132.2 to 151.2 ps         97.1 to 110.8 ps          77.0 to 87.6 ps
+1,120 MHz    ``clk``      380.8 to 437.0 ps         277.4 to 322.9 ps         222.0 to 254.1 ps
+1,160 MHz    ``clk``      380.9 to 436.9 ps         279.2 to 321.2 ps         220.6 to 255.5 ps
+both         ``ring_clk`` 130.8 to 149.5 ps         96.3 to 109.9 ps          76.5 to 86.8 ps
 ============ ============ ========================= ========================= =========================
 
 Each hand-off stage loads every SDC in a fresh session with the hand-off netlist, the corner's SPEF
@@ -309,11 +314,11 @@ functional SDC, once with the ``source`` line kept, once with the period read fr
 and once with a misspelled command, and requires the check to fail on each.
 
 ================================================ =================== ===================
-Result of the stand-alone check                  1,120 MHz (r28)     1,160 MHz (r29)
+Result of the stand-alone check                  1,120 MHz (r30)     1,160 MHz (r31)
 ================================================ =================== ===================
 SDCs read without a finding                      6 of 6              6 of 6
 Input slack against the flow's constraints       equal (0.000 ps)    equal (0.000 ps)
-Output slack below the flow's constraints, worst 35.9 ps             46.1 ps
+Output slack below the flow's constraints, worst 36.4 ps             36.4 ps
 Port slacks below zero                           none                none
 Broken copies failed                             3 of 3              3 of 3
 ================================================ =================== ===================
@@ -322,8 +327,8 @@ The reference register is picked again for each layout, so at the slow and fast 
 revisions count from different registers. Outputs read a little tighter than in the flow because
 the plain numbers lose the clock reconvergence credit that a reference register earns. That credit
 is at most the register's spread from early to late arrival, which the check takes as its bound
-(53.5 ps at 1,120 MHz and 54.9 ps at 1,160 MHz, at the slow corner). The worst outputs are
-``scan_out[6]`` in r28 and ``scan_out[10]`` in r29, both at the slow corner.
+(56.1 ps at 1,120 MHz and 56.0 ps at 1,160 MHz, at the slow corner). The worst output is
+``scan_out[9]`` at the slow corner in both revisions.
 
 If you time the netlist in OpenSTA or OpenROAD, use copies of the kit's SEQ Liberty files in which the
 ``CLK`` to ``GCLK`` arcs of the ``ICG`` cells have no ``when`` attribute, as the sign-off's copies
@@ -345,72 +350,73 @@ your own grid above the block must come out of the same 3%, since the two add.
 
 Power is the sign-off's at TT with the activity of the bench's workload run at the revision's
 period. The SRAMs' share is an estimate. It is the 17.4 mW that their typical Liberty views give,
-with the 40.5 mW of the requirements' estimates added on top by the sign-off. The 1,160 MHz figures
-are release 1.0's, since r29 has not been signed off yet.
+with the 40.5 mW of the requirements' estimates added on top by the sign-off.
 
 ================================ ======================= =========================
-Figure                           1,120 MHz (r28)         1,160 MHz (1.0, r21)
+Figure                           1,120 MHz (r30)         1,160 MHz (r31)
 ================================ ======================= =========================
-Power of one copy at TT          134.7 mW                153.3 mW
-of it, the cells                 76.7 mW                 94.8 mW
+Power of one copy at TT          141.8 mW                145.5 mW
+of it, the cells                 83.9 mW                 87.0 mW
 of it, the SRAMs                 57.9 mW                 58.5 mW
-Four copies                      539 mW                  613 mW
-Static drop, VDD and VSS         1.43%, 0.94%            1.47%, 1.12%
+Four copies                      567 mW                  582 mW
+Static drop, VDD and VSS         1.43%, 0.96%            1.47%, 0.99%
 ================================ ======================= =========================
 
 Results
 -------
 
-The sign-off figures of the 1,120 MHz layout come from the whole sign-off run of r28. The 1,160 MHz
-layout r29 has not been through the sign-off yet; its column gives the flow's and the project's own
-checks.
+The sign-off figures come from the whole sign-off runs of r30 and r31, the others from the flow and
+the project's own checks on the same layouts.
 
 ====================================== ================================ ================================
-Check (sign-off unless named)          1,120 MHz (r28)                  1,160 MHz (r29)
+Check (sign-off unless named)          1,120 MHz (r30)                  1,160 MHz (r31)
 ====================================== ================================ ================================
-Setup, functional, SS / TT / FF        +29.5 / +173.9 / +240.7 ps       not run
-Hold, both modes, SS / TT / FF         +20.4 / +17.1 / +8.1 ps          not run
-Setup, shift, SS / TT / FF             +655 / +749 / +800 ps            not run
-Flow's own setup at SS, hold at FF     +24.8 ps, +11.9 ps               +9.7 ps, +12.0 ps
-Hand-off setup, slow / typ / fast      +24.8 / +159.9 / +213.5 ps       +9.7 / +144.5 / +197.8 ps
-Hand-off hold, slow / typ / fast       +20.2 / +14.1 / +10.4 ps         +19.4 / +14.1 / +10.1 ps
-Slew, capacitance, port buffers        none over                        none over (flow's own count)
+Setup, functional, SS / TT / FF        +35.2 / +188.8 / +242.3 ps       +21.5 / +167.7 / +227.0 ps
+Hold, both modes, SS / TT / FF         +10.1 / +12.6 / +5.7 ps          +12.4 / +10.0 / +5.7 ps
+Setup, shift, SS / TT / FF             +659 / +750 / +799 ps            +659 / +750 / +799 ps
+Flow's own setup at SS, hold at FF     +23.3 ps, +11.2 ps               +11.8 ps, +12.0 ps
+Hand-off setup, slow / typ / fast      +23.3 / +174.0 / +226.0 ps       +11.8 / +160.5 / +209.3 ps
+Hand-off hold, slow / typ / fast       +9.3 / +7.3 / +8.6 ps            +9.4 / +9.1 / +7.2 ps
+Slew, capacitance, port buffers        none over                        none over
 Router and antenna violations (router) 0, 0                             0, 0
-DRC beyond a stock block's             none                             not run
-LVS: opens, shorts, ports, wells       none                             not run
-Bench runs on both netlists            pass (24 of 24 items)            not run
+DRC beyond a stock block's             none                             none
+LVS: opens, shorts, ports, wells       none                             none
+Bench runs on both netlists            pass (24 of 24 items)            pass (24 of 24 items)
 Own bench on the final netlist         workload and tracked_config pass workload and tracked_config pass
 Own scan shift on the final netlist    16 of 16 chains                  16 of 16 chains
-Own final layout check                 every finding passes             every finding passes
+Own final layout check                 every finding but the SRAM lead  every finding but the SRAM lead
 Equivalence                            final netlist equal to the       equal to the frozen final
-                                       synthesized one                  netlist of r28 (own proof)
-Whole sign-off verdict                 SIGNOFF PASS, 28 passed          not run
+                                       synthesized one                  netlist of r30 (own proof)
+Whole sign-off verdict                 SIGNOFF PASS, 28 passed          SIGNOFF PASS, 29 passed
 ====================================== ================================ ================================
 
 The hand-off rows are the worst slack of the functional mode under the flow's own constraints, with
 the wires that each hand-off extracted, as ``mdet_timing.txt`` gives them. They differ from the
-sign-off's because the two extract the wires differently, not because of the views. The hand-off's
-SPEF comes from the layout tool's extraction with the kit's rules, which reads 9.8% more wire
-capacitance over the nets of r28 than the sign-off's (239.6 pF against 218.3 pF at the slow
-corner). Timed by the layout tool with the sign-off's SPEF in place of its own, r28 reads +29.4 ps
-of setup at the slow corner and +8.1 ps of hold at the fast one, against the sign-off's +29.5 ps and
-+8.1 ps (the record of run r28, and within 0.5 ps on r26). The views are therefore
-pessimistic for setup and about 2 to 4 ps optimistic for hold. At the ports, the fast SPEF gives up
-to 5.1 ps more hold than the sign-off's wires (``dec_data[76]``, 90.7 ps left), and with the
-sign-off's wires no port of r28 has less than 10.6 ps of hold (``tone_data[89]``). Leave 6 ps of
-hold margin at the block's ports in your own timing at the fast corner. The layout tool also times
-a gate's inputs that carry one signal as switching together, where OpenROAD's timer takes them one
-by one. On r26 and r27 that changed no worst slack, and moved only the ring inputs' setup, which
-has 4.9 ns left.
+sign-off's because the two extract the wires differently, not because of the views. On r28 the
+hand-off's SPEF, from the layout tool's extraction with the kit's rules, read 9.8% more wire
+capacitance than the sign-off's (239.6 pF against 218.3 pF at the slow corner), and the layout
+tool, timing r28 with the sign-off's SPEF in place of its own, came within 0.1 ps of the sign-off's
+setup at the slow corner and its hold at the fast one. On the same layout the fast SPEF gave up to
+5.1 ps more hold at the ports than the sign-off's wires, and with the sign-off's wires no port had
+less than 10.6 ps of hold. That comparison was not repeated on r30 and r31. Leave 6 ps of hold
+margin at the block's ports in your own timing at the fast corner. The layout tool also times a
+gate's inputs that carry one signal as switching together, where OpenROAD's timer takes them one by
+one. On r26 and r27 that changed no worst slack, and moved only the ring inputs' setup, which has
+4.9 ns left.
 
 What is open
 ------------
 
-- The 1,160 MHz layout r29 has not been through the whole sign-off yet, and the release run will write the hand-offs of both revisions again from a clean checkout.
-
-- The sign-off's register check against the RTL rests on random simulation for part of its points.
-  The project's own proof (``make equivalence-rtl``) proves the final netlist against the RTL
-  through the synthesized one, cut at the registers.
+- Release 1.2 is made by one release run from a clean checkout, which will write the hand-offs of
+  both revisions again. The hand-offs of r30 and r31 were written from a checkout with changes, and
+  their manifests say so.
+- The SRAM clock pins lead the register mean by 29.4 to 42.6 ps midway between the corners, 0.6 ps
+  short of the plan's 30 to 50 ps. The sign-off's setup and hold, which include the SRAMs' pins,
+  pass.
+- The project's own proof of the final netlist against the RTL leaves the tracker undecided,
+  because the LMS unit reads its rounding bit with a select that can leave its word for shifts that
+  the tracker never uses. The sign-off's register check against the RTL passes, with part of its
+  points on random simulation.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the

@@ -169,3 +169,11 @@ model and the sign-off's register check agree, but the proof, which does not kno
 shifts, sees two designs that differ there. The select was not changed in this run, and the own
 proof is listed as open. The rotation unit proved in 1,200 s on four threads, after it had stayed
 undecided in 480 s on two with a sign-off running beside it.
+
+The whole sign-off of r31, ``signoff run signoff/mdet_1160.toml -j 8 --record``, started when r30's
+had ended, ran from 00:53 to 02:05 and ended ``SIGNOFF PASS mdet_1160: 29 passed; not applicable:
+antenna, rebuilt, levels, faults, record``. It held setup at SS, TT and FF to +21.5, +167.7 and
++227.0 ps and hold to +12.4, +10.0 and +5.7 ps, found no change in ports, logic, clock tree,
+placement, pins, pin order or outline against the base, and read 145.5 mW at TT (58.5 mW the
+SRAMs'), a static drop of 1.47% on VDD and 0.99% on VSS, no router or DRC violation beyond a stock
+block's and no LVS finding. Its mutant draw equals r30's, and its gate-level runs passed 24 of 24.

@@ -9,148 +9,167 @@ three smaller ones for the tracker buffer.
 
 ![Routed layout, cells coloured by unit](doc/mdet_routed.png)
 
-The picture shows the routed block of run r28: the layer units in red, the rotation unit in green,
+The picture shows the routed block of run r30: the layer units in red, the rotation unit in green,
 the output stage in purple, the sorted QR unit in orange, the tracker in cyan, the ring node in pink,
 and the SRAMs hatched along the north edge; repair buffers without a unit are grey, and fill and taps
 are left out. `flow/picture.py` draws it from the final DEF.
 
 ## Releases
 
-**Release 1.1** recovers the area and power that release 1.0's clock tree and hold repair spent. The
-clock tree stage stitches the scan chains again along the trees, hold repair may use the kit's delay
-cells, the tree stage aims hold 4 ps past the requirement, and setup repair after global routing
-changes only the failing paths (the plan's Scan chains and Timing margins, runs r24 and r25). The
-tree is built of BUFx8 and BUFx12 cells, and the registers behind the gates that the tree stage
-moves are now counted right when they are padded, which kept the skew bound that the lighter tree
-had broken (run r28). The RTL, the synthesized netlist, the pins, the outline, the floorplan and the
-macro placement are those of release 1.0. The layouts are runs r28 (1,120 MHz) and r29 (1,160 MHz),
-built with the layout scripts of commit f32d2e1 (`runs/r28-light-tree-trials.rst`). The whole
-sign-off of r28, `signoff run signoff/mdet.toml -j 6 --record` at commit f32d2e1, ended `SIGNOFF
-PASS mdet` (28 passed, 6 not applicable) and wrote its figures to `runs/signoff.csv`. The whole
-sign-off of r29 has not been run yet, so that file still holds release 1.0's figures for the 1,160
-MHz revision. Release 1.1 itself is made by `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout with an empty build folder, which has not been run yet. The first 1.1 layouts, r26 and r27
-(commit c514c1e, BUFx12 tree), are recorded in `runs/r26-release-1.1-build.rst`.
+**Release 1.2** mends three faults in the RTL of releases 1.0 and 1.1, and is built again from
+synthesis (runs r30 and r31, `runs/r30-mended-rtl.rst`):
+
+- With refresh on, the tracker made a correct, static channel drift until the detector decided
+  wrongly (at the reset CONFIG, from about the 20th refresh of a tone). Its round trip now rounds
+  where it floored and compensates the CORDIC gain with a constant within 1.2e-6 of the inverse
+  gain, so the stored channels stay within 0.03% of the true ones (the plan's Arithmetic section).
+- A core reset could leave the ring side with the counters from before the reset, or with a word
+  torn between old counts and zeros. The counter crossing now sends cleared counts through its
+  handshake during a core reset, and no reset changes a held word without its toggle, in either
+  crossing.
+- The sign-off settings gave the reset crossing a reason that did not describe the synchronizers.
+
+The layouts are r30 (1,120 MHz) and r31 (1,160 MHz), built at commit 699dee6 with the layout scripts
+of 1.1 and a mended scan stitching. The whole sign-off of each, `signoff run signoff/mdet.toml -j 8
+--record` and `signoff run signoff/mdet_1160.toml -j 8 --record` with the settings of commit
+47472f3, ended `SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote
+their figures to `runs/signoff.csv`. Release 1.2 itself is made by `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, which has not been run
+yet.
+
+**Release 1.1** was not released. Its layouts r28 and r29 (commit f32d2e1) carry the RTL of 1.0
+with the faults above, and release 1.2 replaces them; their records stay in `runs/`.
 
 **Release 1.0** is commit 8681172, signed off with the release bars in run r22-release
-(`runs/r22-release.rst`). To rebuild and sign it off, clone the repository, `git checkout 8681172`,
-link or create an empty `build/`, and run `make final eco-1160` and `make signoff
-SIGNOFF_FLAGS=--release`. That commit's `runs/signoff.csv` holds 1.0's record, against which the
-release run compares its figures. Its figures stand beside 1.1's below.
+(`runs/r22-release.rst`). It has the RTL faults that 1.2 mends. To rebuild and sign it off, clone
+the repository, `git checkout 8681172`, link or create an empty `build/`, and run `make final
+eco-1160` and `make signoff SIGNOFF_FLAGS=--release`. That commit's `runs/signoff.csv` holds 1.0's
+record, against which the release run compares its figures.
 
-| Figure, 1,120 MHz | 1.0 (r20) | 1.1 (r28) | Change |
+| Figure, 1,120 MHz | 1.0 (r20) | 1.2 (r30) | Change |
 |---|---|---|---|
-| Hold buffers in the final layout | 24,173 | 5,976 | -18,197 |
-| of them driving another hold buffer | 9,104 | 1,576 | -7,528 |
-| of them driving scan inputs | 10,941 | 1,010 | -9,931 |
-| Cells, taps and fill aside | 183,912 | 165,333 | -10.1% |
-| Cell area | 30,029 um2 | 27,167 um2 | -9.5% |
-| Utilization with macros | 57.5% | 54.2% | -3.3 points |
-| SLVT share | 19.15% | 16.24% | -2.91 points |
-| clk insertion at the registers, SS mean | 426.5 ps | 399.7 ps | -26.8 ps |
-| Setup at SS, sign-off | +11.9 ps | +29.5 ps | +17.6 ps |
-| Power at TT, workload | 149.4 mW | 134.7 mW | -9.8% |
-
-The scan-input row sums the units' rows of 50 sinks or more in `flow/report_hold_buffers.tcl`.
+| Synthesized cells, buffers and ties aside | 147,465 | 152,107 | +3.1% |
+| Hold buffers in the final layout | 24,173 | 5,168 | -19,005 |
+| Cells, taps and fill aside | 183,912 | 169,281 | -8.0% |
+| Cell area | 30,029 um2 | 27,813 um2 | -7.4% |
+| Utilization with macros | 57.5% | 54.9% | -2.6 points |
+| SLVT share | 19.15% | 19.42% | +0.27 points |
+| Setup at SS, sign-off | +11.9 ps | +35.2 ps | +23.3 ps |
+| Power at TT, workload | 149.4 mW | 141.8 mW | -5.1% |
 
 ## Targets and results
 
 Two revisions are built from one checkout. The 1,120 MHz block comes from `make final`; the
 1,160 MHz revision is made from its routed database by the scripted ECO rounds in `eco/`
-(`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The 1.1 figures come from
-runs r28 and r29 at commit f32d2e1 and from the whole sign-off runs named in the first row; the 1.0
-figures from runs r20 and r21 and their whole `--record` runs, which r22-release gave again.
+(`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The 1.2 figures come from
+runs r30 and r31 at commit 699dee6 and from the whole sign-off runs named in the first row; the
+1.0 figures from runs r20 and r21 and their whole `--record` runs, which r22-release gave again.
 
-| Target | Limit | 1,120 MHz (r28) | 1,160 MHz (r29) | Release 1.0 (r20, r21) | Source |
+| Target | Limit | 1,120 MHz (r30) | 1,160 MHz (r31) | Release 1.0 (r20, r21) | Source |
 |---|---|---|---|---|---|
-| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | not run | SIGNOFF PASS, both | sign-off |
+| Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | SIGNOFF PASS (29 passed, 5 not applicable) | SIGNOFF PASS, both | sign-off |
 | Release run | SIGNOFF PASS with `--release` | not run | not run | SIGNOFF PASS, both (r22-release) | sign-off `--release` |
-| Tone interval in the workload | at most 12 cycles | passes, same RTL as 1.0 (12.00) | same RTL | 12.00 | sign-off bench |
-| Latency, beat to decisions | at most 80 cycles (76 planned) | passes, same RTL as 1.0 (76) | same RTL | 76 | sign-off bench |
-| Bench runs on the RTL | all pass | passes (16 of 16 items) | same RTL | 12 of 12 | sign-off bench |
-| Bench runs on both netlists, random starts | all pass | passes (24 of 24 items) | not run | 96 of 96 | sign-off gatesim |
-| Line and branch coverage | at least 90% | passes, same RTL as 1.0 | same RTL | 99.6%, 98.4% | sign-off coverage |
+| Tone interval in the workload | at most 12 cycles | 12.00 | same RTL | 12.00 | sign-off bench |
+| Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | same RTL | 76 | sign-off bench |
+| Exit criterion 3: the workload at the planned survivor count of 10 | 12 cycles and at most 80 cycles at K = 10 | **missed**: built at K = 8 (survivor counts 8, 8, 4, 1), which gives 12 and 76 cycles; K = 10 gives 12 and 81 cycles, K = 12 gives 12 and 86 (plan, Latency). Only K = 8 meets 80 cycles, and it is the count nearest the planned cell count | same RTL | the same miss | plan, Latency; sign-off bench at K = 8 |
+| Static channel under refresh, noise-free | every tone decided as sent | 5,760 of 5,760 (64-QAM, 180 symbols) and 2,048 of 2,048 (256-QAM, step 4, 64 symbols) | same RTL | fails: 155 and 57 tones decided wrongly | sign-off bench |
+| Counter reads after a core reset | cleared within 256 core cycles plus the crossing | every read passes (nine 2,000-cycle resets, three short ones) | same RTL | fails: 71 reads kept the counts from before the reset | sign-off bench |
+| Bench runs on the RTL | all pass | 12 of 12 (16 of 16 items) | same RTL | 12 of 12 | sign-off bench |
+| Bench runs on both netlists, random starts | all pass | 24 of 24 items | 24 of 24 items | 96 of 96 | sign-off gatesim |
+| Own bench on the final netlist, four-state from unknown | all pass | workload and tracked_config pass | workload and tracked_config pass | pass | `make bench-netlist` |
+| Line and branch coverage | at least 90% | 99.3%, 97.8% | same RTL | 99.6%, 98.4% | sign-off coverage |
 | Mutants caught | 85% and 70% | 28 of 30 and 16 of 20 | same RTL | 28 of 30 and 16 of 20 | sign-off mutants |
-| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | passes, same netlist as 1.0 (147,465) | frozen | 147,465 | sign-off size |
-| Final netlist equal to the synthesized one | proved | proved | not run | proved | sign-off equiv |
-| Final netlist against the RTL, register by register | passes | passes; 6,334 of 100,844 points by 20,000 random cycles, the rest proved | not run | passes | sign-off rtl |
-| Final netlist equal to the RTL, own proof | proved | proved, 257 s | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
-| Round netlist equal to the frozen netlist | proved | | proved, 14 s | proved, 11 s | `make equivalence-1160` |
+| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 152,107 | frozen | 147,465 | sign-off size |
+| Final netlist equal to the synthesized one | proved | proved | proved | proved | sign-off equiv |
+| Final netlist against the RTL, register by register | passes | passes; 7,164 of 100,901 points by 20,000 random cycles, the rest proved | passes, the same split | passes | sign-off rtl |
+| Final netlist equal to the RTL, own proof | proved | **not proved**: every unit but the tracker proved; the tracker stays undecided (exit 2), see Open | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
+| Round netlist equal to the frozen netlist | proved | | proved, 9 s | proved, 11 s | `make equivalence-1160` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | the same | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | 85,861 um2 | sign-off goal |
-| Setup slack, func, SS / TT / FF | at least 0 | +29.5 / +173.9 / +240.7 ps | not run (flow: +9.7 ps at SS) | +11.9 / +160.5 / +230.8 and +10.7 / +143.5 / +212.3 ps | sign-off slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +20.4 / +17.1 / +8.1 ps | not run (flow: +12.0 ps at FF) | +19.7 / +14.7 / +7.9 ps, both | sign-off slack |
-| Setup slack, shift, SS / TT / FF | at least 0 | +655 / +749 / +800 ps | not run | +645 / +741 / +795 ps, both | sign-off slack |
-| Slew, capacitance, port buffers | none over | none | not run (flow: none) | none | sign-off electrical |
-| Frozen ports, logic, tree, placement, pins, outline | unchanged | | not run | unchanged | sign-off frozen |
-| Instances added or moved by the ECO | at most 3% | | 13 added, 972 swapped to SLVT in place, 0 moved (0.01% of 173,100) | 8 added, 352 swapped, 0 moved (0.004%) | round log, sign-off frozen |
-| Router violations | none | 0 | not run (router: 0) | 0 | sign-off routing |
-| DRC markers beyond a stock block's | none | none | not run | none | sign-off drc |
-| LVS: opens, shorts, ports, wells | none | none | not run | none | sign-off lvs |
-| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 0.94% | not run | VDD 1.44%, VSS 1.08% at 1,120 MHz | sign-off ir |
-| Power at TT, workload activity | at most 142.1 mW (this release's target) | 134.7 mW, of it 57.9 mW SRAMs (estimates) | not run | 149.4 and 153.3 mW | sign-off power |
-| Cell area | at most 28,551 um2 (this release's target) | 27,167 um2 | 27,168 um2 | 30,029 um2 | `make check-final`, `check-final-1160` |
-| Hold buffers in the final layout | counted | 5,976 | | 24,173 | `flow/report_hold_buffers.tcl` |
-| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 165,333; 16.24% | 165,346; 16.83% | 183,912; 19.15% | `make check-final`, `check-final-1160` |
-| Utilization with macros | about 54% | 54.2% | 54.2% | 57.5% | `make check-final`, `check-final-1160` |
+| Setup slack, func, SS / TT / FF | at least 0 | +35.2 / +188.8 / +242.3 ps | +21.5 / +167.7 / +227.0 ps | +11.9 / +160.5 / +230.8 and +10.7 / +143.5 / +212.3 ps | sign-off slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +10.1 / +12.6 / +5.7 ps | +12.4 / +10.0 / +5.7 ps | +19.7 / +14.7 / +7.9 ps, both | sign-off slack |
+| Setup slack, shift, SS / TT / FF | at least 0 | +659 / +750 / +799 ps | +659 / +750 / +799 ps | +645 / +741 / +795 ps, both | sign-off slack |
+| Slew, capacitance, port buffers | none over | none | none | none | sign-off electrical |
+| Frozen ports, logic, tree, placement, pins, outline | unchanged | | unchanged (7 of 7) | unchanged | sign-off frozen |
+| Instances added or moved by the ECO | at most 3% | | 4 added, 36 swapped to SLVT in place, 0 moved (0.00% of 177,048) | 8 added, 352 swapped, 0 moved (0.004%) | round log, sign-off frozen |
+| Router violations | none | 0 | 0 | 0 | sign-off routing |
+| DRC markers beyond a stock block's | none | none | none | none | sign-off drc |
+| LVS: opens, shorts, ports, wells | none | none | none | none | sign-off lvs |
+| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 0.96% | VDD 1.47%, VSS 0.99% | VDD 1.44%, VSS 1.08% at 1,120 MHz | sign-off ir |
+| Power at TT, workload activity | at most 142.1 mW at 1,120 MHz (release 1.1's target) | 141.8 mW, of it 57.9 mW SRAMs (estimates) | 145.5 mW, of it 58.5 mW SRAMs (no bound at 1,160 MHz) | 149.4 and 153.3 mW | sign-off power |
+| Cell area | at most 28,551 um2 (release 1.1's target) | 27,813 um2 | 27,814 um2 | 30,029 um2 | `make check-final`, `check-final-1160` |
+| Hold buffers in the final layout | counted | 5,168 | | 24,173 | `flow/report_hold_buffers.tcl` |
+| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 169,281; 19.42% | 169,285; 19.44% | 183,912; 19.15% | `make check-final`, `check-final-1160` |
+| Utilization with macros | about 54% | 54.9% | 54.9% | 57.5% | `make check-final`, `check-final-1160` |
 | Outline | about 2:1 | 410.8 x 205.7 um core | frozen | the same | `make check-final` |
-| clk skew on timed register paths, SS / FF | at most 5% of the period | 32.9 / 18.1 ps against setup, 26.6 / 20.1 ps against hold | the same, against 43.1 ps | 40.8 / 25.1 and 39.1 / 23.6 ps | `make check-final`, `check-final-1160` |
-| clk spread over all flip-flops, SS / FF | reported | 49.7 / 30.7 ps | the same | 55.1 / 33.3 ps | `make check-final` |
-| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | 37.9 to 47.1 ps | the same | 33.1 to 48.7 ps | `make check-final` |
+| clk skew on timed register paths, SS / FF | at most 5% of the period | 26.3 / 19.1 ps against setup, 35.4 / 22.1 ps against hold | the same, against 43.1 ps | 40.8 / 25.1 and 39.1 / 23.6 ps | `make check-final`, `check-final-1160` |
+| clk spread over all flip-flops, SS / FF | reported | 54.0 / 34.8 ps | the same | 55.1 / 33.3 ps | `make check-final` |
+| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | **missed**: 29.4 to 42.6 ps | the same | 33.1 to 48.7 ps | `make check-final` |
 
 ## What is closed and what is open
 
-Release 1.0 stays signed off and released (commit 8681172, run r22-release). Release 1.1 is not
-released yet. Its 1,120 MHz layout r28 ends SIGNOFF PASS in a whole sign-off with `--record`. The
-1,160 MHz layout r29 passes the flow's checks and the project's own, but its whole sign-off has not
-been run. The release run from a clean checkout with an empty build folder, which makes release 1.1
-and writes its hand-offs, has not been run.
+Release 1.0 stays signed off and released (commit 8681172, run r22-release), with the RTL faults
+that 1.2 mends. Release 1.1 was not released. Release 1.2's layouts are r30 and r31. Both end
+SIGNOFF PASS in a whole sign-off with `--record`, and every target of the sign-off holds. The
+release run from a clean checkout with an empty build folder, which makes release 1.2 and writes its
+hand-offs, has not been run.
 
 Closed with this work:
 
-- The cause of release 1.0's hold repair was measured on its clock tree stage (run r24). The chains,
-  stitched by place before the tree, joined flip-flops of different unit branches in 1,887 hops,
-  whose clock paths part at the root, and the shift mode's hold at FF sees that unshared latency
-  with its 5% derate. The barred list kept the kit's delay cells from hold repair, so the repair
-  stacked buffers, and the tree stage aimed 10 ps past the requirement where 4 ps serve (the plan's
-  Timing margins).
-- The fix (runs r25 and r28): the clock tree stage stitches the chains again along the trees, with
-  16 chains of 2,176 or 2,177 core flip-flops and the ring domain's 279 on the same scan ports, hold
-  repair may use HB1xp67 to HB4xp67, the tree stage aims 4 ps past the requirement, and setup repair
-  after global routing changes only failing paths. Hold buffers in the final layout fall from
-  24,173 to 5,976, of them 1,010 on scan inputs against 10,941.
-- The clock tree. Its BUFx12 cells drew more power than the hold buffers saved (run r25). A tree of
-  BUFx8 and BUFx12 cells had broken the skew bound because the padding behind the moved store and
-  tracker gates counted the units' clock gates as registers and left the moved registers in the mean
-  it padded to. Counted right, with the last pad and the SRAM clusters' first buffers sized for the
-  remainder, the lighter tree passes every finding of the final layout check (run r28).
-- Cell area 27,167 um2 against the job's bound of 28,551 um2 (r18's) and release 1.0's 30,029 um2,
-  and utilization 54.2% against the requirements' 54%.
-- Power at TT on the workload: 134.7 mW for r28 against the job's bound of 142.1 mW (r18's) and release 1.0's 149.4 mW, with 76.7 mW for the cells and 57.9 mW for the SRAMs' estimates. The lighter tree saves 13.1 mW of the cells' power against r26's BUFx12 tree (147.7 mW), where the hold repair's fewer buffers had saved only 1.7 mW against 1.0.
-- Setup at SS after the base's last stage: +24.8 ps in the flow, +29.5 ps in the sign-off. The
-  1,160 MHz round reached +9.7 ps with 972 swaps to SLVT and 13 added cells (0.01%), and now repairs
-  the test pins' nets with a slew margin, since its first run on r28 left two scan enable pins
-  0.3 ps over their limit.
-- The scan chain description in the hand-off (`mdet_scan_chains.tsv`) and the final layout check's
-  chain finding, which follows every chain from the stitch record and fails on a broken one.
-- The hand-off's own timing against the sign-off's is explained in the integration notes (Results).
-  The difference is the extraction, not the views: timed with the sign-off's wires, the layout
-  tool came within 0.1 ps of the sign-off on r28 and within 0.5 ps on r26.
+- The tracker no longer walks a static channel away. Its round trip rounds where it floored, and
+  the gain compensation is sized in the plan from the residual error per operation. The bench's
+  static-channel cases, 180 symbols at the reset CONFIG and 64 symbols at 256-QAM with step 4,
+  check every decision against the levels sent. They failed on the old RTL (155 and 57 tones
+  wrong) and pass now.
+- A core reset no longer leaves the ring side with old or torn counters. Reads show 0 from at most
+  4 core cycles plus 8 ring cycles after the reset asserts, and no reset changes a held word of
+  either crossing without its toggle. The core-reset case holds nine 2,000-cycle resets at
+  different phases of the snapshot period with counter reads through them, which failed 71 reads
+  on the old RTL and pass now, and ends with a CONFIG write that a stalled handshake would lose.
+- Both crossings come out of power-up known in a four-state simulation of the netlist, which the
+  first mend did not (runs/r30-mended-rtl.rst).
+- The reset crossing's written reason describes the synchronizers as they are.
+- The interface specification and the plan state the nine points that a reader had to guess or
+  was told wrongly: the drop after a rejecting beat with `tone_last`, CONFIG's unused bits, a held
+  `tone_first` and CONFIG, a cut symbol under ordering rule 4, gaps between training beats, a
+  stopped ring clock, the crossing time, the inverse rotation's step order and where the search
+  order is exact.
+- The scan stitching finds a synchronizer's first stage through inverters and buffers, and removes
+  the inverters that drove old chain ends, which the sign-off's crossing and structure checks had
+  failed on the first layout of the mended netlist.
 
 Open:
 
-- The whole sign-off of r29 with `--record`. Until it runs, `runs/signoff.csv` holds r28's figures
-  for the 1,120 MHz block and release 1.0's for the 1,160 MHz revision. A whole run took 2 hours 20
-  minutes on this machine, most of it in drc.
-- The release run of 1.1, and with it the hand-offs written from a clean checkout.
+- Exit criterion 3 asks for the workload's figures at the planned survivor count of 10. The block
+  is built at 8, the only count that meets 80 cycles of latency (81 at 10, 86 at 12; the plan's
+  Latency section), so the criterion is missed, as the table above says.
+- The SRAM clock lead midway between the corners is 29.4 to 42.6 ps on both layouts, 0.6 ps short
+  of the plan's 30 to 50 ps, so `make check-final` and `make check-final-1160` fail that one finding.
+  The tree stage aims each cluster at 40 ps with placement wires, and routing took about 6 ps of it
+  back; a trim after routing would hold the window. The sign-off's timing, which covers the SRAMs'
+  setup and hold, is not affected by the plan's window.
+- The project's own proof of the final netlist against the RTL (`make equivalence-rtl`) leaves the
+  tracker undecided (exit 2), while every other unit proves. The LMS unit reads its rounding bit as
+  `sum_re[sum_shift - 1]`, which leaves the word for shifts that the tracker never uses (0, and 24
+  or more), so the proof sees the designs differ there; synthesis warns of the same select. The
+  sign-off's register check against the RTL passes. Mending the select changes the RTL, so it needs
+  both layouts and both whole sign-offs again.
+- The release run of 1.2, and with it the hand-offs written from a clean checkout. The hand-offs
+  of r30 and r31 were written from a checkout with changes, and their manifests say so.
 
-Noticed and not changed: the hand-off's extraction reads 9.8% more wire capacitance than the
-sign-off's, so the hand-off's fast-corner views read port hold up to 5.1 ps higher than the
-sign-off's wires give (r28); the integration notes give the margin to keep. A copy of the
-store's and tracker's gates for their SRAMs gave a cleaner tree (trial t2 of run r28), but the
-equivalence proof gives no answer on copied clock gates, so the flow pads instead. The SRAMs' timing
-and power are typical estimates at every corner. `flow/7_clock_tree.tcl`'s two near-copy clock walks
-(now in `flow/clock_common.tcl`) and the bench's repeated short blocks were not factored.
+Noticed and not changed: the hand-off's extraction read 9.8% more wire capacitance than the
+sign-off's on r28, so the hand-off's fast-corner views read port hold up to 5.1 ps higher than the
+sign-off's wires gave there; that comparison was not repeated on r30. At 4096-QAM and step 4, a
+longer model trial of 100 refreshes still decided 68 tones wrongly on one of two channel sets, with
+the exact inverse gain as well, so the residue is not the compensation constant; the bench does not
+cover 4096-QAM tracking. A copy of the store's and tracker's gates for their SRAMs gave a cleaner
+tree (trial t2 of run r28), but the equivalence proof gives no answer on copied clock gates, so the
+flow pads instead. The SRAMs' timing and power are typical estimates at every corner.
+`flow/7_clock_tree.tcl`'s two near-copy clock walks (now in `flow/clock_common.tcl`) and the bench's
+repeated short blocks were not factored. Synthesis draws its cells anew on any change of the text,
+by up to 300 ps in its estimate (run r30), and the flow does not guard against a poor draw beyond
+the SLVT bound at the scan stitch. The unit benches print BENCH FAIL but exit 0, and no make
+target runs them; they are run by hand as `tb/README.rst` says.
 
 The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
 checks are recorded in `runs/checks.rst`.
