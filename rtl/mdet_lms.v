@@ -279,11 +279,14 @@ module mdet_lms (
   end
 
   // Corrected element, saturated to 12 bits
-  // The correction rounds to nearest: the bit below the shift goes in as the carry of the sum.
-  wire signed [22:0] delta_re = sum_re >>> sum_shift;
-  wire signed [22:0] delta_im = sum_im >>> sum_shift;
-  wire               half_re = sum_re[sum_shift - 5'd1];
-  wire               half_im = sum_im[sum_shift - 5'd1];
+  // The correction rounds to nearest: the bit below the shift goes in as the carry of the sum. It is
+  // taken from a shift of the doubled sum, which stays inside the word for every shift value.
+  wire signed [23:0] halved_re = $signed({sum_re, 1'b0}) >>> sum_shift;
+  wire signed [23:0] halved_im = $signed({sum_im, 1'b0}) >>> sum_shift;
+  wire signed [22:0] delta_re = halved_re[23:1];
+  wire signed [22:0] delta_im = halved_im[23:1];
+  wire               half_re = halved_re[0];
+  wire               half_im = halved_im[0];
   wire signed [23:0] corrected_re = {{12{head_re[11]}}, head_re} + {delta_re[22], delta_re} + {23'd0, half_re};
   wire signed [23:0] corrected_im = {{12{head_im[11]}}, head_im} + {delta_im[22], delta_im} + {23'd0, half_im};
   wire [11:0]        saturated_re;
