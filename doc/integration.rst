@@ -413,10 +413,12 @@ What is open
 - The SRAM clock pins lead the register mean by 29.4 to 42.6 ps midway between the corners, 0.6 ps
   short of the plan's 30 to 50 ps. The sign-off's setup and hold, which include the SRAMs' pins,
   pass.
-- The project's own proof of the final netlist against the RTL leaves the tracker undecided,
-  because the LMS unit reads its rounding bit with a select that can leave its word for shifts that
-  the tracker never uses. The sign-off's register check against the RTL passes, with part of its
-  points on random simulation.
+- The project's own proof of the final netlists against the RTL leaves the tracker undecided,
+  because the LMS unit of r30 and r31 reads its rounding bit with a select that can leave its word
+  for shifts that the tracker never uses. The sign-off's register check against the RTL passes, with
+  part of its points on random simulation. The repository's RTL now takes that bit from a shift
+  that stays inside the word, with the same bits for every shift in use, and its layouts are still
+  to be built and signed off.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the

@@ -317,3 +317,9 @@ undecided after 1,117 s, as the record of run r30 explains. So the own proof is 
 should. ``make recode-proof`` now proves the QR lane and the rotator of the recoding commit 1c6f852
 against b11436b (3,824 and 8,974 equivalence points), and ``recode-proof-fails`` fails on its
 broken index.
+
+After the sign-off, the LMS unit's rounding select was mended (commit 0a99d16; the record of run r30
+has the cause). ``make equivalence-rtl-placed`` on a scratch placement of that RTL proved every
+unit against the RTL in 1,013 s with a budget of 1,500 s, the tracker included; with 480 s the
+rotation unit stayed undecided. ``make check`` passed on that placement. Its layouts were not
+built further.

@@ -177,3 +177,18 @@ antenna, rebuilt, levels, faults, record``. It held setup at SS, TT and FF to +2
 placement, pins, pin order or outline against the base, and read 145.5 mW at TT (58.5 mW the
 SRAMs'), a static drop of 1.47% on VDD and 0.99% on VSS, no router or DRC violation beyond a stock
 block's and no LVS finding. Its mutant draw equals r30's, and its gate-level runs passed 24 of 24.
+
+The rounding select after the sign-off
+--------------------------------------
+
+CI on a clean clone of commit 96ce7a4 failed its proof of the placed netlist against the RTL: the
+tracker stayed undecided as on r30, and the rotation unit ran out of its 480 s budget beside CI's
+other checks. The LMS unit now takes the rounding bit from ``$signed({sum_re, 1'b0}) >>> sum_shift``,
+whose upper bits are the correction and whose lowest bit is the rounding bit, for every value of the
+shift (commit 0a99d16). A first version without the ``$signed`` shifted the doubled sum as an
+unsigned word and failed the bench's ``long_symbol`` run with 1,576 errors; the signed one passes
+all twelve runs. Synthesis no longer warns of the select. On the placed netlist of that RTL (a
+scratch build, whose synthesis estimate was 187 ps late and whose placement ended at -32.4 ps), ``make
+equivalence-rtl-placed`` proved every unit, the tracker included, with a budget of 1,500 s
+(1,013 s); with 480 s the rotation unit stayed undecided again. The proof's default budget is now
+1,500 s. The layouts of this RTL were not built, and r30 and r31 remain those of commit 699dee6.

@@ -33,9 +33,12 @@ The layouts are r30 (1,120 MHz) and r31 (1,160 MHz), built at commit 699dee6 wit
 of 1.1 and a mended scan stitching. The whole sign-off of each, `signoff run signoff/mdet.toml -j 8
 --record` and `signoff run signoff/mdet_1160.toml -j 8 --record` with the settings of commit
 47472f3, ended `SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote
-their figures to `runs/signoff.csv`. Release 1.2 itself is made by `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, which has not been run
-yet.
+their figures to `runs/signoff.csv`. Since those runs, the LMS unit takes its rounding bit from a
+shift of the doubled sum instead of a bit select that could leave the word (commit 0a99d16). It
+gives the same bits for every shift that the tracker uses, and the bench passes on it, but its
+layouts have not been built or signed off, so the sign-off figures below are those of commit
+699dee6. Release 1.2 itself is made by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
+with an empty build folder, which has not been run yet.
 
 **Release 1.1** was not released. Its layouts r28 and r29 (commit f32d2e1) carry the RTL of 1.0
 with the faults above, and release 1.2 replaces them; their records stay in `runs/`.
@@ -82,7 +85,7 @@ runs r30 and r31 at commit 699dee6 and from the whole sign-off runs named in the
 | Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 152,107 | frozen | 147,465 | sign-off size |
 | Final netlist equal to the synthesized one | proved | proved | proved | proved | sign-off equiv |
 | Final netlist against the RTL, register by register | passes | passes; 7,164 of 100,901 points by 20,000 random cycles, the rest proved | passes, the same split | passes | sign-off rtl |
-| Final netlist equal to the RTL, own proof | proved | **not proved**: every unit but the tracker proved; the tracker stays undecided (exit 2), see Open | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
+| Final netlist equal to the RTL, own proof | proved | **not proved**: every unit but the tracker proved; the tracker stays undecided (exit 2), see Open. With the select of commit 0a99d16, the placed netlist proves in full (1,013 s) | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
 | Round netlist equal to the frozen netlist | proved | | proved, 9 s | proved, 11 s | `make equivalence-1160` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | the same | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | 85,861 um2 | sign-off goal |
@@ -109,10 +112,10 @@ runs r30 and r31 at commit 699dee6 and from the whole sign-off runs named in the
 ## What is closed and what is open
 
 Release 1.0 stays signed off and released (commit 8681172, run r22-release), with the RTL faults
-that 1.2 mends. Release 1.1 was not released. Release 1.2's layouts are r30 and r31. Both end
-SIGNOFF PASS in a whole sign-off with `--record`, and every target of the sign-off holds. The
-release run from a clean checkout with an empty build folder, which makes release 1.2 and writes its
-hand-offs, has not been run.
+that 1.2 mends. Release 1.1 was not released. Release 1.2's layouts are r30 and r31, of commit
+699dee6. Both end SIGNOFF PASS in a whole sign-off with `--record`, and every target of the sign-off
+holds. The release run from a clean checkout with an empty build folder, which makes release 1.2 and
+writes its hand-offs, has not been run.
 
 Closed with this work:
 
@@ -148,12 +151,13 @@ Open:
   The tree stage aims each cluster at 40 ps with placement wires, and routing took about 6 ps of it
   back; a trim after routing would hold the window. The sign-off's timing, which covers the SRAMs'
   setup and hold, is not affected by the plan's window.
-- The project's own proof of the final netlist against the RTL (`make equivalence-rtl`) leaves the
-  tracker undecided (exit 2), while every other unit proves. The LMS unit reads its rounding bit as
+- The project's own proof of r30's final netlist against the RTL (`make equivalence-rtl`) leaves the
+  tracker undecided (exit 2), while every other unit proves. The LMS unit read its rounding bit as
   `sum_re[sum_shift - 1]`, which leaves the word for shifts that the tracker never uses (0, and 24
-  or more), so the proof sees the designs differ there; synthesis warns of the same select. The
-  sign-off's register check against the RTL passes. Mending the select changes the RTL, so it needs
-  both layouts and both whole sign-offs again.
+  or more), so the proof saw the designs differ there, and synthesis warned of the select. Commit
+  0a99d16 takes the bit from a shift of the doubled sum instead. Its bench passes and its placed
+  netlist proves in full, tracker included, but its layouts and both whole sign-offs are still to
+  be run, and the release must be made from them.
 - The release run of 1.2, and with it the hand-offs written from a clean checkout. The hand-offs
   of r30 and r31 were written from a checkout with changes, and their manifests say so.
 
