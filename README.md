@@ -157,7 +157,9 @@ Open:
   or more), so the proof saw the designs differ there, and synthesis warned of the select. Commit
   0a99d16 takes the bit from a shift of the doubled sum instead. Its bench passes and its placed
   netlist proves in full, tracker included, but its layouts and both whole sign-offs are still to
-  be run, and the release must be made from them.
+  be run, and the release must be made from them. Its synthesis drew a poorer netlist than 699dee6's
+  (an estimate 187 ps late against 128 ps), and a scratch placement of it ended at -32.4 ps before
+  the clock tree, so judge it at the tree stage before routing.
 - The release run of 1.2, and with it the hand-offs written from a clean checkout. The hand-offs
   of r30 and r31 were written from a checkout with changes, and their manifests say so.
 
