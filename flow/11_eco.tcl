@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] final_views.tcl]
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] clock_common.tcl]
 set started [clock seconds]
 if {[info exists ::env(FLOW_ECO_HOLD_MARGIN)]} { set eco_hold_margin $::env(FLOW_ECO_HOLD_MARGIN) }
 set ::clock_tree_built 1
@@ -23,12 +24,15 @@ puts "flow: [hold_ends_under $eco_hold_margin] ends under the ECO hold margin of
 
 # Take out the fill and lock the cells where they stand
 lock_cells
+global_route -start_incremental
+
+# Hold the SRAM clock lead in the plan's window on the routed wires
+puts "flow: [trim_sram_leads] SRAM clock cluster starts sized again"
 
 # Buffer the test pins' nets for slew
 # The functional constraints hold scan_en and test_mode constant, and the timer then gives their nets no slew, so
 # repair would leave them alone; the scan enable reaches the test enable of every inferred clock gate, whose
 # slew limit the sign-off holds it to. The pins are freed for the repair and held again after it.
-global_route -start_incremental
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 puts "flow: [electrical_misses] pins over their slew or capacitance limit with the test pins free"

@@ -92,6 +92,8 @@ set branch_min_registers 100
 # their inputs needs few delay cells; the read paths from them can afford it.
 set sram_clock_lead 40
 set sram_clock_tolerance 10
+# The routed ECO sizes a cluster's first buffer again when a pin lies outside the window less this margin, in ps
+set sram_lead_margin 1
 set sram_channel_buffer BUFx12_ASAP7_75t_L
 set repeater_step 60.0
 set chain_step_delay 30.0

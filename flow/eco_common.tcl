@@ -184,3 +184,81 @@ proc finish_changes {stage fillers} {
     puts "flow: $drc routing violations after fill, $antennas antenna violations"
     require {$drc == 0} "$drc routing violations; see $reports/${stage}_drc.rpt"
 }
+
+# Midway lead of SRAM clock pins before the register mean: the least and the most, in ps
+# Each pin's lead is the mean of its slow and fast leads, as the plan's window is taken midway between the corners.
+proc sram_midway_leads {pins means} {
+    set leads {}
+    foreach pin $pins {
+        set total 0.0
+        foreach corner {slow fast} {
+            set arrival [clock_arrival $pin $corner]
+            require {$arrival ne ""} "no clk arrival at $pin at the $corner corner"
+            set total [expr {$total + [dict get $means $corner] - $arrival}]
+        }
+        lappend leads [expr {$total / 2.0}]
+    }
+    list [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]
+}
+
+# The SRAM clock pins behind a net, through buffers
+proc sram_pins_behind {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isBlock]} {
+                lappend found [pin_name $iterm]
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
+                if {[$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+            }
+        }
+    }
+    return $found
+}
+
+# Size the first buffer of each SRAM clock cluster again on the routed wires
+# The tree stage aims each cluster's middle pin at the planned lead with placement wires, and the routed clock took
+# about 6 ps of it back, which left a pin 0.6 ps short of the window's foot (run r30). A cluster with a pin outside
+# the window, less a margin for the ECO's own wires, gets the size of its first buffer that leaves its pins furthest
+# inside. Returns the number of buffers sized.
+proc trim_sram_leads {} {
+    global sram_clock_lead sram_clock_tolerance sram_lead_margin clock_buffers trim_buffers
+    set block [ord::get_db_block]
+    set low [expr {$sram_clock_lead - $sram_clock_tolerance + $sram_lead_margin}]
+    set high [expr {$sram_clock_lead + $sram_clock_tolerance - $sram_lead_margin}]
+    set means [dict create slow [mean_clock_arrival clk slow] fast [mean_clock_arrival clk fast]]
+    set cells [lsort -unique [concat $clock_buffers $trim_buffers]]
+    set clusters 0
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sram_clock_\d+_\d+_1$} [$inst getName]]} continue
+        incr clusters
+        set pins [sram_pins_behind [[$inst findITerm Y] getNet]]
+        require {[llength $pins] > 0} "SRAM clock cluster start [$inst getName] reaches no SRAM"
+        lassign [sram_midway_leads $pins $means] least most
+        set start [[$inst getMaster] getName]
+        if {$least >= $low && $most <= $high} {
+            puts [format "clock: SRAM cluster of %s, %d pins %.1f to %.1f ps before the mean, kept" [$inst getName] [llength $pins] $least $most]
+            continue
+        }
+        set best [list [expr {min($least - $low, $high - $most)}] $start]
+        foreach cell $cells {
+            $inst swapMaster [[ord::get_db] findMaster $cell]
+            lassign [sram_midway_leads $pins $means] trial_least trial_most
+            set margin [expr {min($trial_least - $low, $high - $trial_most)}]
+            if {$margin > [lindex $best 0]} { set best [list $margin $cell] }
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+        lassign [sram_midway_leads $pins $means] after_least after_most
+        puts [format "clock: SRAM cluster of %s, %d pins %.1f to %.1f ps before the mean with a %s, %.1f to %.1f ps with a %s" \
+            [$inst getName] [llength $pins] $least $most $start $after_least $after_most [lindex $best 1]]
+        if {[lindex $best 1] ne $start} { incr sized }
+    }
+    require {$clusters > 0} "no SRAM clock cluster starts named sram_clock_*_*_1"
+    return $sized
+}
