@@ -26,7 +26,11 @@ puts "flow: [hold_ends_under $eco_hold_margin] ends under the ECO hold margin of
 lock_cells
 global_route -start_incremental
 
-# Hold the SRAM clock lead in the plan's window on the routed wires
+# Bring the moved gates' registers to the others' mean, then hold the SRAM clock lead in the plan's window, on the
+# routed wires
+set eco_joined_nets {}
+set pads_removed [unpad_moved_gates]
+puts "flow: $pads_removed pads taken out of the moved gates' chains"
 puts "flow: [trim_sram_leads] SRAM clock cluster starts sized again"
 
 # Buffer the test pins' nets for slew
@@ -113,7 +117,7 @@ require {$slvt <= $slvt_cap * $cells} "SLVT cells exceed [expr {100 * $slvt_cap}
 
 # Place the new and resized cells
 find_changes
-require {$eco_removed == 0} "repair removed $eco_removed cells"
+require {$eco_removed == $pads_removed} "repair removed [expr {$eco_removed - $pads_removed}] cells"
 place_changes
 
 # Route the changes and fill the rows again

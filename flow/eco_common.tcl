@@ -103,12 +103,15 @@ proc clear_wire {net} {
     return 1
 }
 
-# Route again every net on a pin of a new or changed cell
+# Route again every net on a pin of a new or changed cell, and every net that took the loads of a removed pad
 # A threshold swap keeps the cell's pins, so its nets keep their wires.
 proc route_changes {stage} {
-    global eco_added eco_resized reports layout route_time_limit
+    global eco_added eco_resized eco_joined_nets reports layout route_time_limit
     set block [ord::get_db_block]
     set changed {}
+    if {[info exists eco_joined_nets]} {
+        foreach net $eco_joined_nets { dict set changed [$net getName] $net }
+    }
     foreach inst [concat $eco_added $eco_resized] {
         if {[lsearch -exact $eco_added $inst] < 0 && [vt_swap_only $inst]} continue
         foreach iterm [$inst getITerms] {
@@ -261,4 +264,69 @@ proc trim_sram_leads {} {
     }
     require {$clusters > 0} "no SRAM clock cluster starts named sram_clock_*_*_1"
     return $sized
+}
+
+# Take a buffer out: its loads move to its input net, which is returned
+proc remove_pad {inst} {
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$output_net getITerms] { if {![$iterm isOutputSignal]} { lappend loads $iterm } }
+    foreach load $loads {
+        set pin [[$load getMTerm] getName]
+        set load_inst [$load getInst]
+        $load disconnect
+        [$load_inst findITerm $pin] connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    return $input_net
+}
+
+# Take pads out of the chains of the moved clock gates on the routed wires
+# The tree stage pads the registers behind each gate that it clocks earlier for the SRAMs back to the mean of the
+# other registers, with placement wires. A pad's delay is the cell's own, which extraction keeps, while the other
+# branches' wire delay shrinks: on the first build of commit 0a99d16 the store's registers arrived 17.8 ps after
+# the others at SS, and paths from them to the rotation unit broke the plan's skew bound. Pads beyond the first, which
+# parts the registers from the SRAM branch, are taken out, the one next to the first each time, while that brings
+# the registers nearer the others' mean at SS. Returns the number of pads taken out.
+proc unpad_moved_gates {} {
+    global eco_joined_nets
+    set block [ord::get_db_block]
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(.+)_pad_0$} [$inst getName] -> gate] && [$block findInst $gate] ne "NULL"} { lappend gates $gate }
+    }
+    require {[llength $gates] > 0} "no moved clock gate with a pad named GATE_pad_0"
+    set registers_of {}
+    set others {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins] { dict set others [get_full_name $pin] 1 }
+    foreach gate $gates {
+        set registers [sinks_behind [[[$block findInst "${gate}_pad_0"] findITerm Y] getNet]]
+        require {[llength $registers] > 0} "no registers behind ${gate}_pad_0"
+        dict set registers_of $gate $registers
+        foreach pin $registers { dict unset others [get_full_name [get_pins $pin]] }
+    }
+    set others_mean [mean_arrival [dict keys $others]]
+    set removed 0
+    foreach gate $gates {
+        set registers [dict get $registers_of $gate]
+        set first [[$block findInst "${gate}_pad_0"] findITerm A]
+        while {1} {
+            set late [expr {[mean_arrival $registers] - $others_mean}]
+            set driver "NULL"
+            foreach iterm [[$first getNet] getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+            set pad [$driver getInst]
+            if {![regexp {_pad_\d+$} [$pad getName]]} break
+            set delay [expr {[clock_arrival [pin_name $first] slow] - [clock_arrival [pin_name [$pad findITerm A]] slow]}]
+            if {$late <= $delay / 2.0} break
+            set name [$pad getName]
+            lappend eco_joined_nets [remove_pad $pad]
+            incr removed
+            puts [format "clock: gate %s, registers %.1f ps after the others' mean of %.1f ps at SS, %s of %.1f ps taken out" \
+                $gate $late $others_mean $name $delay]
+        }
+        puts [format "clock: gate %s, registers %.1f ps after the others' mean of %.1f ps at SS" $gate $late $others_mean]
+    }
+    return $removed
 }
