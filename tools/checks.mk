@@ -90,17 +90,23 @@ bench-netlist:
 	if [ -n "$$failed" ]; then echo "bench-netlist: failed runs:$$failed"; exit 1; fi; \
 	echo "bench-netlist: $(words $(BENCH_RUNS)) runs passed"
 
-# Show that the workload run fails with one XOR2 gate of the rotator inverted
+# Show that bench-netlist fails with one XOR2 gate of the rotator inverted: each run of BENCH_RUNS goes on the
+# broken netlist, every run must end with a verdict, and at least one must fail
 bench-netlist-fails:
 	$(CHECK_CHANGE) $(BENCH_NETLIST) $(BROKEN_UNIT) $(BROKEN_FINAL)
 	$(CHECK_MODELS) $(CHECKS)/bench_fails/models $(CELL_MODELS) $(BROKEN_FINAL)
-	@if SIM_VERDICT=BENCH SIM_OPTIONS="+test=workload +period_ns=$(BENCH_PERIOD)" $(CHECK_RUN) workload $(CHECKS)/bench_fails mdet_tb $(BROKEN_FINAL) $(CHECKS)/bench_fails/models/cells_*.v $(SRAM_MODELS) tb/mdet_tb.sv; then \
-		echo "bench-netlist-fails: the bench passed a broken netlist"; exit 1; \
-	elif ! grep -q '^BENCH FAIL' $(CHECKS)/bench_fails/sim.log; then \
-		echo "bench-netlist-fails: the bench stopped without a verdict"; exit 1; \
-	else \
-		echo "bench-netlist-fails: the bench failed on the broken netlist, as it should"; \
-	fi
+	@failed=; passed=; for run in $(BENCH_RUNS); do \
+		if SIM_VERDICT=BENCH SIM_OPTIONS="+test=$$run +period_ns=$(BENCH_PERIOD)" $(CHECK_RUN) $$run $(CHECKS)/bench_fails/$$run mdet_tb $(BROKEN_FINAL) $(CHECKS)/bench_fails/models/cells_*.v $(SRAM_MODELS) tb/mdet_tb.sv; then \
+			passed="$$passed $$run"; \
+		elif grep -q '^BENCH FAIL' $(CHECKS)/bench_fails/$$run/sim.log; then \
+			failed="$$failed $$run"; \
+		else \
+			echo "bench-netlist-fails: the $$run run stopped without a verdict"; exit 1; \
+		fi; \
+	done; \
+	echo "bench-netlist-fails: runs failed on the broken netlist:$${failed:- none}; runs passed:$${passed:- none}"; \
+	if [ -z "$$failed" ]; then echo "bench-netlist-fails: the bench passed a broken netlist"; exit 1; fi; \
+	echo "bench-netlist-fails: the bench failed on the broken netlist, as it should"
 
 # Leave the including Makefile's default goal as it was
 .DEFAULT_GOAL := $(CHECKS_DEFAULT_GOAL)
