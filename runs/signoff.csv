@@ -4,19 +4,19 @@ mdet,bench_first_data_wait_cycles,130
 mdet,bench_latency_cycles,76
 mdet,bench_tone_interval_cycles,12
 mdet,bench_training_field_cycles,12279
-mdet,cell_area_um2,27586.8
+mdet,cell_area_um2,27365.1
 mdet,core_area_um2,84524.6
 mdet,die_area_um2,85861
 mdet,excepted_endpoints,3594
 mdet,exceptions,20
-mdet,hold_slack_ns,0.005672
+mdet,hold_slack_ns,0.005606
 mdet,max_delays_ns,24.1784
 mdet,period_ns,0.8928
-mdet,power_mw,141.822
-mdet,setup_slack_ns,0.035233
-mdet,synth_cells,153037
+mdet,power_mw,138.542
+mdet,setup_slack_ns,0.030407
+mdet,synth_cells,153457
 mdet,timed_endpoints,141578
-mdet,wire_length_um,1.37673e+06
+mdet,wire_length_um,1.37771e+06
 mdet_1160,bench_cycles,71235
 mdet_1160,bench_first_data_wait_cycles,130
 mdet_1160,bench_latency_cycles,76
