@@ -8,9 +8,9 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
-This page describes the 1.2 layouts of both revisions, runs r30 (1,120 MHz) and r31 (1,160 MHz),
-built from the RTL and layout scripts of commit 699dee6. Their hand-off views were written by
-``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN`` r30 and r31. Release 1.2 is made by
+This page describes the 1.2 layouts of both revisions, runs r32 (1,120 MHz) and r33 (1,160 MHz),
+built from the RTL of commit 0a99d16 and the layout scripts of commit 66e8bc9. Their hand-off views
+were written by ``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN`` r32 and r33. Release 1.2 is made by
 one release run from a clean checkout, which writes the hand-offs again and names its commit in
 their manifests. The figures of release 1.0 (commit 8681172, runs r20, r21
 and r22-release) stand beside them where they differ. A layout built at a later commit must be
@@ -25,17 +25,17 @@ database by a scripted timing ECO, which changes threshold voltages and sizes in
 buffers. Its ECO scripts travel with its hand-off.
 
 ================================ ================================ =====================================
-Item                             1,120 MHz (r30)                  1,160 MHz (r31)
+Item                             1,120 MHz (r32)                  1,160 MHz (r33)
 ================================ ================================ =====================================
 ``clk`` period                   892.8 ps                         862.0 ps
 Final database                   ``build/flow/layout/11_eco.odb`` ``build/eco1160/round1/layout/round1.odb``
 Written by                       ``make handoff``                 ``make handoff-1160``
 Hand-off folder                  ``build/flow/handoff/``          ``build/eco1160/round1/handoff/``
-Cells, taps, fill, decaps aside  169,281 (183,912 in 1.0)         169,285 (183,920 in 1.0)
-SLVT share of the cells          19.4% (19.2% in 1.0)             19.4% (19.3% in 1.0)
-Utilization of the core          54.9% (57.5% in 1.0)             54.9% (57.5% in 1.0)
-Change from the 1,120 MHz layout                                  4 cells added, 36 cells swapped
-                                                                  to SLVT, none moved
+Cells, taps, fill, decaps aside  169,894 (183,912 in 1.0)         169,942 (183,920 in 1.0)
+SLVT share of the cells          13.1% (19.2% in 1.0)             14.5% (19.3% in 1.0)
+Utilization of the core          54.7% (57.5% in 1.0)             54.7% (57.5% in 1.0)
+Change from the 1,120 MHz layout                                  48 cells added, 2,265 cells
+                                                                  swapped to SLVT, none moved
 Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``, as 1.0  the same file
 ================================ ================================ =====================================
 
@@ -48,7 +48,7 @@ leave with an old or torn word. So the decisions of tracked tones differ from 1.
 the netlist is synthesized again. The pins, the outline, the floorplan and the macro placement are
 those of release 1.0. The clock tree is built of BUFx8 and BUFx12 cells, which draw about a third
 less power than 1.0's BUFx12 tree, the scan chains are stitched along the trees, and the netlist
-holds 19,005 fewer hold buffers than 1.0's.
+holds 17,940 fewer hold buffers than 1.0's.
 
 =================================== ===========================================================
 Redo from the 1.2 hand-off          Why
@@ -165,7 +165,7 @@ Clock        Pin        Functional mode    Scan shift Relation
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and
 10 fF on every output. They carry 25 ps of setup uncertainty and 8 ps of hold, 5% on-chip
 variation on cells and wires, and 10% on the SRAMs. The block's own clock trees insert the delays
-below between each clock pin and its registers, measured by the hand-offs of r30 and r31 as the
+below between each clock pin and its registers, measured by the hand-offs of r32 and r33 as the
 mean over the rising-edge registers, SRAMs aside. The two revisions share the tree, and their means
 agree within 0.01 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for ``clk``, so your tree must
 be balanced again for 1.2. The timing models carry these delays, so your tree balances the ``clk``
@@ -174,27 +174,27 @@ pin of each copy against your own registers with them in view.
 ========= ============ ========= ========= ========
 Revision  Clock        slow      typ       fast
 ========= ============ ========= ========= ========
-both      ``clk``      408.9 ps  300.2 ps  238.0 ps
-both      ``ring_clk`` 140.2 ps  103.0 ps  81.6 ps
+both      ``clk``      410.2 ps  301.0 ps  239.7 ps
+both      ``ring_clk`` 123.7 ps  90.4 ps   71.3 ps
 ========= ============ ========= ========= ========
 
 Skew costs a path only the difference between its own launch and capture clocks, so the project
 holds its bound of 5% of the period (44.6 ps at 1,120 MHz and 43.1 ps at 1,160 MHz) on every timed
-register path of ``clk`` at each corner. The final layout check of r30 and r31 passes it in both
-revisions, and misses the plan's window for the SRAM clock lead by 0.6 ps:
+register path of ``clk`` at each corner. The final layout check of r32 and r33 passes it in both
+revisions, and holds the SRAM clock lead in the plan's window:
 
 ==================================== ========== ========== ==============================================
 Figure (final layout check)          SS         FF         Judged against
 ==================================== ========== ========== ==============================================
-Skew against setup, worst path       26.3 ps    19.1 ps    44.6 ps (r30), 43.1 ps (r31)
-Skew against hold, worst path        35.4 ps    22.1 ps    44.6 ps (r30), 43.1 ps (r31)
-Spread over all flip-flops           54.0 ps    34.8 ps    reported only
-SRAM clock pins ahead of the mean    37.3 to    20.9 to    30 to 50 ps, taken midway between the
-                                     54.0 ps    31.2 ps    corners, where the lead is 29.4 to 42.6 ps
+Skew against setup, worst path       36.1 ps    19.0 ps    44.6 ps (r32), 43.1 ps (r33)
+Skew against hold, worst path        32.4 ps    14.9 ps    44.6 ps (r32), 43.1 ps (r33)
+Spread over all flip-flops           50.1 ps    27.3 ps    reported only
+SRAM clock pins ahead of the mean    40.7 to    21.4 to    30 to 50 ps, taken midway between the
+                                     54.0 ps    29.5 ps    corners, where the lead is 31.1 to 41.6 ps
 ==================================== ========== ========== ==============================================
 
 The spread over all flip-flops is larger than the skew any path sees, because its earliest and latest
-registers share no path. The sign-off's clock checks of r30 and r31, which hold the port registers
+registers share no path. The sign-off's clock checks of r32 and r33, which hold the port registers
 to their mean, pass.
 
 Resets
@@ -240,14 +240,14 @@ clocks at 100 MHz. ``test_mode`` replaces each synchronized reset by its pin, so
 ``ring_rst_n`` then act directly. Every flip-flop except the four of the reset synchronizers is on a
 chain of its own clock, 32,945 in all. The kit's scan flip-flops have only an inverted output, so a
 chain of odd length inverts. The chains are the same in both revisions (the scan check's chain trace
-on the final netlists of r30 and r31), and ``mdet_scan_chains.tsv`` lists their members in order.
+on the final netlists of r32 and r33), and ``mdet_scan_chains.tsv`` lists their members in order.
 Release 1.2 has a new netlist, so their order, lengths and polarity differ from 1.0's.
 
 ======================== ============ ========== =============
 Chains                   Clock        Flip-flops Polarity
 ======================== ============ ========== =============
-2, 3, 9, 10, 12          ``clk``      2,177 each inverting
-0, 1, 4 to 8, 11, 13, 14 ``clk``      2,178 each non-inverting
+1, 2, 6, 7, 14           ``clk``      2,177 each inverting
+0, 3 to 5, 8 to 13       ``clk``      2,178 each non-inverting
 15                       ``ring_clk`` 280        non-inverting
 ======================== ============ ========== =============
 
@@ -292,17 +292,17 @@ there is one SDC for each mode and corner. Each number adds that register's arri
 a timer applies a reference register. The late arrival goes to a ``-max`` input budget and the early
 one to a ``-min`` input, while an output's ``-max`` budget is reduced by the early arrival and its
 ``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC at the slow corner
-have ``-max 794.084`` (357.12 ps plus 436.964 ps) and ``-min 380.832``, and its decision outputs
-``-max 65.568`` (446.4 ps less 380.832 ps) and ``-min -436.964``. A bound that ignores clock latency
+have ``-max 795.072`` (357.12 ps plus 437.952 ps) and ``-min 382.520``, and its decision outputs
+``-max 63.880`` (446.4 ps less 382.520 ps) and ``-min -437.952``. A bound that ignores clock latency
 would drop that arrival again, so each reset pin's paths straight to the outputs get a bound of
 their own that keeps the flow's meaning.
 
 ============ ============ ========================= ========================= =========================
 Revision     Clock        slow, early to late       typ, early to late        fast, early to late
 ============ ============ ========================= ========================= =========================
-1,120 MHz    ``clk``      380.8 to 437.0 ps         277.4 to 322.9 ps         222.0 to 254.1 ps
-1,160 MHz    ``clk``      380.9 to 436.9 ps         279.2 to 321.2 ps         220.6 to 255.5 ps
-both         ``ring_clk`` 130.8 to 149.5 ps         96.3 to 109.9 ps          76.5 to 86.8 ps
+1,120 MHz    ``clk``      382.5 to 438.0 ps         281.2 to 320.7 ps         223.3 to 256.1 ps
+1,160 MHz    ``clk``      382.5 to 437.9 ps         281.2 to 320.7 ps         224.4 to 255.0 ps
+both         ``ring_clk`` 114.7 to 132.7 ps         84.1 to 96.7 ps           66.3 to 76.3 ps
 ============ ============ ========================= ========================= =========================
 
 Each hand-off stage loads every SDC in a fresh session with the hand-off netlist, the corner's SPEF
@@ -314,11 +314,11 @@ functional SDC, once with the ``source`` line kept, once with the period read fr
 and once with a misspelled command, and requires the check to fail on each.
 
 ================================================ =================== ===================
-Result of the stand-alone check                  1,120 MHz (r30)     1,160 MHz (r31)
+Result of the stand-alone check                  1,120 MHz (r32)     1,160 MHz (r33)
 ================================================ =================== ===================
 SDCs read without a finding                      6 of 6              6 of 6
 Input slack against the flow's constraints       equal (0.000 ps)    equal (0.000 ps)
-Output slack below the flow's constraints, worst 36.4 ps             36.4 ps
+Output slack below the flow's constraints, worst 29.9 ps             29.9 ps
 Port slacks below zero                           none                none
 Broken copies failed                             3 of 3              3 of 3
 ================================================ =================== ===================
@@ -327,8 +327,8 @@ The reference register is picked again for each layout, so at the slow and fast 
 revisions count from different registers. Outputs read a little tighter than in the flow because
 the plain numbers lose the clock reconvergence credit that a reference register earns. That credit
 is at most the register's spread from early to late arrival, which the check takes as its bound
-(56.1 ps at 1,120 MHz and 56.0 ps at 1,160 MHz, at the slow corner). The worst output is
-``scan_out[9]`` at the slow corner in both revisions.
+(55.4 ps in both revisions at the slow corner). The worst output is ``scan_out[3]`` at the slow
+corner at 1,120 MHz and ``scan_out[2]`` there at 1,160 MHz.
 
 If you time the netlist in OpenSTA or OpenROAD, use copies of the kit's SEQ Liberty files in which the
 ``CLK`` to ``GCLK`` arcs of the ``ICG`` cells have no ``when`` attribute, as the sign-off's copies
@@ -353,30 +353,30 @@ period. The SRAMs' share is an estimate. It is the 17.4 mW that their typical Li
 with the 40.5 mW of the requirements' estimates added on top by the sign-off.
 
 ================================ ======================= =========================
-Figure                           1,120 MHz (r30)         1,160 MHz (r31)
+Figure                           1,120 MHz (r32)         1,160 MHz (r33)
 ================================ ======================= =========================
-Power of one copy at TT          141.8 mW                145.5 mW
-of it, the cells                 83.9 mW                 87.0 mW
+Power of one copy at TT          138.5 mW                142.2 mW
+of it, the cells                 80.6 mW                 83.8 mW
 of it, the SRAMs                 57.9 mW                 58.5 mW
-Four copies                      567 mW                  582 mW
-Static drop, VDD and VSS         1.43%, 0.96%            1.47%, 0.99%
+Four copies                      554 mW                  569 mW
+Static drop, VDD and VSS         1.45%, 0.94%            1.48%, 0.97%
 ================================ ======================= =========================
 
 Results
 -------
 
-The sign-off figures come from the whole sign-off runs of r30 and r31, the others from the flow and
+The sign-off figures come from the whole sign-off runs of r32 and r33, the others from the flow and
 the project's own checks on the same layouts.
 
 ====================================== ================================ ================================
-Check (sign-off unless named)          1,120 MHz (r30)                  1,160 MHz (r31)
+Check (sign-off unless named)          1,120 MHz (r32)                  1,160 MHz (r33)
 ====================================== ================================ ================================
-Setup, functional, SS / TT / FF        +35.2 / +188.8 / +242.3 ps       +21.5 / +167.7 / +227.0 ps
-Hold, both modes, SS / TT / FF         +10.1 / +12.6 / +5.7 ps          +12.4 / +10.0 / +5.7 ps
-Setup, shift, SS / TT / FF             +659 / +750 / +799 ps            +659 / +750 / +799 ps
-Flow's own setup at SS, hold at FF     +23.3 ps, +11.2 ps               +11.8 ps, +12.0 ps
-Hand-off setup, slow / typ / fast      +23.3 / +174.0 / +226.0 ps       +11.8 / +160.5 / +209.3 ps
-Hand-off hold, slow / typ / fast       +9.3 / +7.3 / +8.6 ps            +9.4 / +9.1 / +7.2 ps
+Setup, functional, SS / TT / FF        +30.4 / +193.5 / +228.3 ps       +16.7 / +177.0 / +212.5 ps
+Hold, both modes, SS / TT / FF         +8.2 / +9.3 / +5.6 ps            +14.9 / +16.5 / +6.9 ps
+Setup, shift, SS / TT / FF             +633 / +729 / +779 ps            +633 / +729 / +779 ps
+Flow's own setup at SS, hold at FF     +20.5 ps, +12.0 ps               +10.1 ps, +12.0 ps
+Hand-off setup, slow / typ / fast      +20.5 / +166.2 / +214.5 ps       +10.1 / +150.8 / +190.1 ps
+Hand-off hold, slow / typ / fast       +10.3 / +11.7 / +6.5 ps          +16.4 / +17.2 / +12.0 ps
 Slew, capacitance, port buffers        none over                        none over
 Router and antenna violations (router) 0, 0                             0, 0
 DRC beyond a stock block's             none                             none
@@ -384,9 +384,9 @@ LVS: opens, shorts, ports, wells       none                             none
 Bench runs on both netlists            pass (24 of 24 items)            pass (24 of 24 items)
 Own bench on the final netlist         workload and tracked_config pass workload and tracked_config pass
 Own scan shift on the final netlist    16 of 16 chains                  16 of 16 chains
-Own final layout check                 every finding but the SRAM lead  every finding but the SRAM lead
+Own final layout check                 every finding passes             every finding passes
 Equivalence                            final netlist equal to the       equal to the frozen final
-                                       synthesized one                  netlist of r30 (own proof)
+                                       synthesized one                  netlist of r32 (own proof)
 Whole sign-off verdict                 SIGNOFF PASS, 28 passed          SIGNOFF PASS, 29 passed
 ====================================== ================================ ================================
 
@@ -398,7 +398,7 @@ capacitance than the sign-off's (239.6 pF against 218.3 pF at the slow corner), 
 tool, timing r28 with the sign-off's SPEF in place of its own, came within 0.1 ps of the sign-off's
 setup at the slow corner and its hold at the fast one. On the same layout the fast SPEF gave up to
 5.1 ps more hold at the ports than the sign-off's wires, and with the sign-off's wires no port had
-less than 10.6 ps of hold. That comparison was not repeated on r30 and r31. Leave 6 ps of hold
+less than 10.6 ps of hold. That comparison was not repeated on r30 to r33. Leave 6 ps of hold
 margin at the block's ports in your own timing at the fast corner. The layout tool also times a
 gate's inputs that carry one signal as switching together, where OpenROAD's timer takes them one by
 one. On r26 and r27 that changed no worst slack, and moved only the ring inputs' setup, which has
@@ -408,17 +408,8 @@ What is open
 ------------
 
 - Release 1.2 is made by one release run from a clean checkout, which will write the hand-offs of
-  both revisions again. The hand-offs of r30 and r31 were written from a checkout with changes, and
-  their manifests say so.
-- The SRAM clock pins lead the register mean by 29.4 to 42.6 ps midway between the corners, 0.6 ps
-  short of the plan's 30 to 50 ps. The sign-off's setup and hold, which include the SRAMs' pins,
-  pass.
-- The project's own proof of the final netlists against the RTL leaves the tracker undecided,
-  because the LMS unit of r30 and r31 reads its rounding bit with a select that can leave its word
-  for shifts that the tracker never uses. The sign-off's register check against the RTL passes, with
-  part of its points on random simulation. The repository's RTL now takes that bit from a shift
-  that stays inside the word, with the same bits for every shift in use, and its layouts are still
-  to be built and signed off.
+  both revisions again. The hand-offs of r32 and r33 were written from a checkout with uncommitted
+  changes, and their manifests say so.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the

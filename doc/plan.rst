@@ -382,7 +382,9 @@ with the corner's delays, to about 65% at FF, and the fifteen pins spread over a
 tree holds a 20 ps window at both corners at once. Each pin channel's cluster is therefore aimed
 at 40 ps midway, by the middle of its pins: delay buffers are added at the start of its chain while
 it leads by more, one that takes it past 40 ps is taken out again, and the first buffer is then
-sized down for the remainder. In run r28 the pins lead by 37.9 to 47.1 ps midway.
+sized down for the remainder. Routing takes a few ps of that lead back (about 6 ps in run r30), so
+the routed ECO sizes a cluster's first buffer again on the extracted wires where one of its pins
+lies outside the window less 1 ps. In run r32 the pins lead by 31.1 to 41.6 ps midway.
 
 The tree builder balances the tree behind each clock gate. Where an SRAM branch has to start earlier,
 its unit gate is clocked from a net nearer the root, through a buffer at the tap so that the tap
@@ -394,6 +396,12 @@ mean they are padded to. Counted at the gates, the store's registers ended 28 ps
 a tree of BUFx8 and BUFx12 cells (run r28). The tracker's and the store's gates are clocked so from the ``clk`` port itself, so
 their 3,750 registers share no clock path with the other units. A path between them and another unit
 sees the whole latency unshared, about 490 ps at FF, with the 5% derate on each side (run r24).
+A pad's delay is the cell's own and survives extraction, while the other branches' wire delay
+shrinks with it, so the routed ECO takes pads beyond the first out of a moved gate's chain while
+that brings its registers nearer the others' mean at SS. In run r32 the store's registers had ended
+19.9 ps after that mean on the routed wires, and paths from them to the rotation unit saw 47.2 ps of
+skew against setup; with one pad out of each chain they ended 2.7 ps and the tracker's 8.6 ps
+before it, and the worst path saw 36.1 ps.
 
 Skew takes from a path's slack only as the difference between the path's own capture and launch
 clocks, in the direction that works against its check: capture early for setup, late for hold. The

@@ -323,3 +323,33 @@ has the cause). ``make equivalence-rtl-placed`` on a scratch placement of that R
 unit against the RTL in 1,013 s with a budget of 1,500 s, the tracker included; with 480 s the
 rotation unit stayed undecided. ``make check`` passed on that placement. Its layouts were not
 built further.
+
+Checks on r32 and r33
+---------------------
+
+The layouts of the mended rounding select, r32 and its 1,160 MHz round r33 (RTL of commit 0a99d16,
+layout scripts of commit 66e8bc9), went through the same checks. ``make check-final`` and ``make
+check-final-1160`` pass every finding on both; the figures are in the record of run r32. ``make
+check-final-fails`` fails 10 findings on its broken layout. ``make xcheck-rtl``, ``xcheck-netlist``
+(on the synthesized netlist), ``xcheck-stitched`` (on the final netlists of r32 and r33),
+``scan-sim`` (16 of 16 chains, 0 errors) and ``bench-netlist`` (workload and tracked_config,
+four-state, from unknown state) pass on the netlists of r32 and r33. ``xcheck-fails`` (1,998 bad
+samples) and ``scan-fails`` (124 errors, all on the broken chain 3) fail on their broken inputs. A
+first run of ``xcheck-netlist`` was given r32's final netlist in place of the synthesized one and
+failed on ``scan_out`` (unknown in all 2,000 cycles), as the stitched netlist's scan outputs show the
+last register of each chain; that netlist is ``xcheck-stitched``'s.
+
+``make bench-netlist-fails`` passed the broken netlist at first: the first XOR2 of the rotator in
+r32's netlist, inverted, left the workload run without an error. The same broken netlist failed
+tracked_config (1,299 decision errors), constellations (15), noisy (282), long_symbol (12),
+config_change (13), short_symbols (2) and frontier_cut (1), and passed static_channel and
+static_channel_256. The twin ran only the workload run, while ``bench-netlist`` runs both of its
+runs, so the twin now runs every run of ``BENCH_RUNS`` on the broken netlist and requires one to
+fail with a verdict; it then failed as it should, on tracked_config. The workload run alone missing
+an observable fault of the rotator is a weakness of that run, and is listed.
+
+``make equivalence-1160`` proves r33's netlist equal to the frozen base netlist (45 s).
+``make equivalence-rtl`` proves r32's final netlist equal to the RTL in every group, tracker included,
+in 2,218 s on four threads with ``EQUIVALENCE_BUDGET=5400`` (two runs with 1,500 s left the rotation
+unit and one search group undecided, exit 2). ``make equivalence-rtl-fails`` failed on its changed
+gate in the rotation unit (605 s), as it should.

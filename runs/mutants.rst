@@ -135,3 +135,7 @@ symbols at the old constellation::
 
 and the whole sign-off of r30 caught it as mutant 24, in the run ``test=ring_window`` (on the RTL with
 the power-up mend, whose core side also waits 63 cycles after each core reset).
+
+The whole sign-off of r32 (RTL of commit 0a99d16) drew the same mutants and caught 28 of 30 and 16
+of 20, with the same survivors, 23, 25, 95, 100, 105 and 110.
+The sign-off of r33 drew and caught the same.

@@ -22,16 +22,16 @@ mdet_1160,bench_first_data_wait_cycles,130
 mdet_1160,bench_latency_cycles,76
 mdet_1160,bench_tone_interval_cycles,12
 mdet_1160,bench_training_field_cycles,12279
-mdet_1160,cell_area_um2,27587.1
+mdet_1160,cell_area_um2,27367.9
 mdet_1160,core_area_um2,84524.6
 mdet_1160,die_area_um2,85861
 mdet_1160,excepted_endpoints,3594
 mdet_1160,exceptions,20
-mdet_1160,hold_slack_ns,0.005672
+mdet_1160,hold_slack_ns,0.00693
 mdet_1160,max_delays_ns,24.086
 mdet_1160,period_ns,0.862
-mdet_1160,power_mw,145.453
-mdet_1160,setup_slack_ns,0.021469
-mdet_1160,synth_cells,153037
+mdet_1160,power_mw,142.241
+mdet_1160,setup_slack_ns,0.016748
+mdet_1160,synth_cells,153457
 mdet_1160,timed_endpoints,141578
-mdet_1160,wire_length_um,1.37674e+06
+mdet_1160,wire_length_um,1.37772e+06

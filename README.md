@@ -9,7 +9,7 @@ three smaller ones for the tracker buffer.
 
 ![Routed layout, cells coloured by unit](doc/mdet_routed.png)
 
-The picture shows the routed block of run r30: the layer units in red, the rotation unit in green,
+The picture shows the routed block of run r32: the layer units in red, the rotation unit in green,
 the output stage in purple, the sorted QR unit in orange, the tracker in cyan, the ring node in pink,
 and the SRAMs hatched along the north edge; repair buffers without a unit are grey, and fill and taps
 are left out. `flow/picture.py` draws it from the final DEF.
@@ -17,7 +17,7 @@ are left out. `flow/picture.py` draws it from the final DEF.
 ## Releases
 
 **Release 1.2** mends three faults in the RTL of releases 1.0 and 1.1, and is built again from
-synthesis (runs r30 and r31, `runs/r30-mended-rtl.rst`):
+synthesis (runs r30 to r33, `runs/r30-mended-rtl.rst` and `runs/r32-rounding-select.rst`):
 
 - With refresh on, the tracker made a correct, static channel drift until the detector decided
   wrongly (at the reset CONFIG, from about the 20th refresh of a tone). Its round trip now rounds
@@ -29,16 +29,15 @@ synthesis (runs r30 and r31, `runs/r30-mended-rtl.rst`):
   crossing.
 - The sign-off settings gave the reset crossing a reason that did not describe the synchronizers.
 
-The layouts are r30 (1,120 MHz) and r31 (1,160 MHz), built at commit 699dee6 with the layout scripts
-of 1.1 and a mended scan stitching. The whole sign-off of each, `signoff run signoff/mdet.toml -j 8
---record` and `signoff run signoff/mdet_1160.toml -j 8 --record` with the settings of commit
-47472f3, ended `SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote
-their figures to `runs/signoff.csv`. Since those runs, the LMS unit takes its rounding bit from a
-shift of the doubled sum instead of a bit select that could leave the word (commit 0a99d16). It
-gives the same bits for every shift that the tracker uses, and the bench passes on it, but its
-layouts have not been built or signed off, so the sign-off figures below are those of commit
-699dee6. Release 1.2 itself is made by `make signoff SIGNOFF_FLAGS=--release` from a clean checkout
-with an empty build folder, which has not been run yet.
+The layouts are r32 (1,120 MHz) and r33 (1,160 MHz), built from the RTL of commit 0a99d16 with the
+layout scripts of commit 66e8bc9. The whole sign-off of each, `signoff run signoff/mdet.toml -j 8
+--record` and `signoff run signoff/mdet_1160.toml -j 8 --record`, ended `SIGNOFF PASS mdet` (28
+passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote their figures to `runs/signoff.csv`. The earlier
+layouts r30 and r31 (commit 699dee6) also ended SIGNOFF PASS; their LMS unit read its rounding bit
+with a select that could leave the word for shifts the tracker never uses, which commit 0a99d16
+mends with the same bits for every shift in use. Release 1.2 itself is made by `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, which has not been run
+yet.
 
 **Release 1.1** was not released. Its layouts r28 and r29 (commit f32d2e1) carry the RTL of 1.0
 with the faults above, and release 1.2 replaces them; their records stay in `runs/`.
@@ -49,26 +48,27 @@ the repository, `git checkout 8681172`, link or create an empty `build/`, and ru
 eco-1160` and `make signoff SIGNOFF_FLAGS=--release`. That commit's `runs/signoff.csv` holds 1.0's
 record, against which the release run compares its figures.
 
-| Figure, 1,120 MHz | 1.0 (r20) | 1.2 (r30) | Change |
+| Figure, 1,120 MHz | 1.0 (r20) | 1.2 (r32) | Change |
 |---|---|---|---|
-| Synthesized cells, buffers and ties aside | 147,465 | 152,107 | +3.1% |
-| Hold buffers in the final layout | 24,173 | 5,168 | -19,005 |
-| Cells, taps and fill aside | 183,912 | 169,281 | -8.0% |
-| Cell area | 30,029 um2 | 27,813 um2 | -7.4% |
-| Utilization with macros | 57.5% | 54.9% | -2.6 points |
-| SLVT share | 19.15% | 19.42% | +0.27 points |
-| Setup at SS, sign-off | +11.9 ps | +35.2 ps | +23.3 ps |
-| Power at TT, workload | 149.4 mW | 141.8 mW | -5.1% |
+| Synthesized cells, buffers and ties aside | 147,465 | 152,490 | +3.4% |
+| Hold buffers in the final layout | 24,173 | 6,233 | -17,940 |
+| Cells, taps and fill aside | 183,912 | 169,894 | -7.6% |
+| Cell area | 30,029 um2 | 27,592 um2 | -8.1% |
+| Utilization with macros | 57.5% | 54.7% | -2.8 points |
+| SLVT share | 19.15% | 13.14% | -6.01 points |
+| Setup at SS, sign-off | +11.9 ps | +30.4 ps | +18.5 ps |
+| Power at TT, workload | 149.4 mW | 138.5 mW | -7.3% |
 
 ## Targets and results
 
 Two revisions are built from one checkout. The 1,120 MHz block comes from `make final`; the
 1,160 MHz revision is made from its routed database by the scripted ECO rounds in `eco/`
 (`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The 1.2 figures come from
-runs r30 and r31 at commit 699dee6 and from the whole sign-off runs named in the first row; the
+runs r32 and r33 (RTL of commit 0a99d16, layout scripts of commit 66e8bc9) and from the whole
+sign-off runs named in the first row; the
 1.0 figures from runs r20 and r21 and their whole `--record` runs, which r22-release gave again.
 
-| Target | Limit | 1,120 MHz (r30) | 1,160 MHz (r31) | Release 1.0 (r20, r21) | Source |
+| Target | Limit | 1,120 MHz (r32) | 1,160 MHz (r33) | Release 1.0 (r20, r21) | Source |
 |---|---|---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | SIGNOFF PASS (29 passed, 5 not applicable) | SIGNOFF PASS, both | sign-off |
 | Release run | SIGNOFF PASS with `--release` | not run | not run | SIGNOFF PASS, both (r22-release) | sign-off `--release` |
@@ -82,40 +82,38 @@ runs r30 and r31 at commit 699dee6 and from the whole sign-off runs named in the
 | Own bench on the final netlist, four-state from unknown | all pass | workload and tracked_config pass | workload and tracked_config pass | pass | `make bench-netlist` |
 | Line and branch coverage | at least 90% | 99.3%, 97.8% | same RTL | 99.6%, 98.4% | sign-off coverage |
 | Mutants caught | 85% and 70% | 28 of 30 and 16 of 20 | same RTL | 28 of 30 and 16 of 20 | sign-off mutants |
-| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 152,107 | frozen | 147,465 | sign-off size |
+| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 152,490 | frozen | 147,465 | sign-off size |
 | Final netlist equal to the synthesized one | proved | proved | proved | proved | sign-off equiv |
-| Final netlist against the RTL, register by register | passes | passes; 7,164 of 100,901 points by 20,000 random cycles, the rest proved | passes, the same split | passes | sign-off rtl |
-| Final netlist equal to the RTL, own proof | proved | **not proved**: every unit but the tracker proved; the tracker stays undecided (exit 2), see Open. With the select of commit 0a99d16, the placed netlist proves in full (1,013 s) | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
-| Round netlist equal to the frozen netlist | proved | | proved, 9 s | proved, 11 s | `make equivalence-1160` |
+| Final netlist against the RTL, register by register | passes | passes; 32,732 of 100,901 points by 20,000 random cycles, the rest proved | passes; 7,167 of 100,901 points by 20,000 random cycles, the rest proved | passes | sign-off rtl |
+| Final netlist equal to the RTL, own proof | proved | proved, 2,218 s on four threads with a budget of 5,400 s a job (with 1,500 s the rotation unit and one search group stayed undecided, twice) | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
+| Round netlist equal to the frozen netlist | proved | | proved, 45 s | proved, 11 s | `make equivalence-1160` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | the same | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | 85,861 um2 | sign-off goal |
-| Setup slack, func, SS / TT / FF | at least 0 | +35.2 / +188.8 / +242.3 ps | +21.5 / +167.7 / +227.0 ps | +11.9 / +160.5 / +230.8 and +10.7 / +143.5 / +212.3 ps | sign-off slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +10.1 / +12.6 / +5.7 ps | +12.4 / +10.0 / +5.7 ps | +19.7 / +14.7 / +7.9 ps, both | sign-off slack |
-| Setup slack, shift, SS / TT / FF | at least 0 | +659 / +750 / +799 ps | +659 / +750 / +799 ps | +645 / +741 / +795 ps, both | sign-off slack |
+| Setup slack, func, SS / TT / FF | at least 0 | +30.4 / +193.5 / +228.3 ps | +16.7 / +177.0 / +212.5 ps | +11.9 / +160.5 / +230.8 and +10.7 / +143.5 / +212.3 ps | sign-off slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +8.2 / +9.3 / +5.6 ps | +14.9 / +16.5 / +6.9 ps | +19.7 / +14.7 / +7.9 ps, both | sign-off slack |
+| Setup slack, shift, SS / TT / FF | at least 0 | +633 / +729 / +779 ps | +633 / +729 / +779 ps | +645 / +741 / +795 ps, both | sign-off slack |
 | Slew, capacitance, port buffers | none over | none | none | none | sign-off electrical |
 | Frozen ports, logic, tree, placement, pins, outline | unchanged | | unchanged (7 of 7) | unchanged | sign-off frozen |
-| Instances added or moved by the ECO | at most 3% | | 4 added, 36 swapped to SLVT in place, 0 moved (0.00% of 177,048) | 8 added, 352 swapped, 0 moved (0.004%) | round log, sign-off frozen |
+| Instances added or moved by the ECO | at most 3% | | 48 added, 2,265 swapped to SLVT in place, 0 moved (0.03% of 177,661) | 8 added, 352 swapped, 0 moved (0.004%) | round log, sign-off frozen |
 | Router violations | none | 0 | 0 | 0 | sign-off routing |
 | DRC markers beyond a stock block's | none | none | none | none | sign-off drc |
 | LVS: opens, shorts, ports, wells | none | none | none | none | sign-off lvs |
-| Static IR drop per rail | at most 3% | VDD 1.43%, VSS 0.96% | VDD 1.47%, VSS 0.99% | VDD 1.44%, VSS 1.08% at 1,120 MHz | sign-off ir |
-| Power at TT, workload activity | at most 142.1 mW at 1,120 MHz (release 1.1's target) | 141.8 mW, of it 57.9 mW SRAMs (estimates) | 145.5 mW, of it 58.5 mW SRAMs (no bound at 1,160 MHz) | 149.4 and 153.3 mW | sign-off power |
-| Cell area | at most 28,551 um2 (release 1.1's target) | 27,813 um2 | 27,814 um2 | 30,029 um2 | `make check-final`, `check-final-1160` |
-| Hold buffers in the final layout | counted | 5,168 | | 24,173 | `flow/report_hold_buffers.tcl` |
-| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 169,281; 19.42% | 169,285; 19.44% | 183,912; 19.15% | `make check-final`, `check-final-1160` |
-| Utilization with macros | about 54% | 54.9% | 54.9% | 57.5% | `make check-final`, `check-final-1160` |
+| Static IR drop per rail | at most 3% | VDD 1.45%, VSS 0.94% | VDD 1.48%, VSS 0.97% | VDD 1.44%, VSS 1.08% at 1,120 MHz | sign-off ir |
+| Power at TT, workload activity | at most 142.1 mW at 1,120 MHz (release 1.1's target) | 138.5 mW, of it 57.9 mW SRAMs (estimates) | 142.2 mW, of it 58.5 mW SRAMs (no bound at 1,160 MHz) | 149.4 and 153.3 mW | sign-off power |
+| Cell area | at most 28,551 um2 (release 1.1's target) | 27,592 um2 | 27,594 um2 | 30,029 um2 | `make check-final`, `check-final-1160` |
+| Hold buffers in the final layout | counted | 6,233 | 6,279 | 24,173 | `flow/report_hold_buffers.tcl` |
+| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 169,894; 13.14% | 169,942; 14.47% | 183,912; 19.15% | `make check-final`, `check-final-1160` |
+| Utilization with macros | about 54% | 54.7% | 54.7% | 57.5% | `make check-final`, `check-final-1160` |
 | Outline | about 2:1 | 410.8 x 205.7 um core | frozen | the same | `make check-final` |
-| clk skew on timed register paths, SS / FF | at most 5% of the period | 26.3 / 19.1 ps against setup, 35.4 / 22.1 ps against hold | the same, against 43.1 ps | 40.8 / 25.1 and 39.1 / 23.6 ps | `make check-final`, `check-final-1160` |
-| clk spread over all flip-flops, SS / FF | reported | 54.0 / 34.8 ps | the same | 55.1 / 33.3 ps | `make check-final` |
-| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | **missed**: 29.4 to 42.6 ps | the same | 33.1 to 48.7 ps | `make check-final` |
+| clk skew on timed register paths, SS / FF | at most 5% of the period | 36.1 / 19.0 ps against setup, 32.4 / 14.9 ps against hold | the same, against 43.1 ps | 40.8 / 25.1 and 39.1 / 23.6 ps | `make check-final`, `check-final-1160` |
+| clk spread over all flip-flops, SS / FF | reported | 50.1 / 27.3 ps | the same | 55.1 / 33.3 ps | `make check-final` |
+| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | 31.1 to 41.6 ps | the same | 33.1 to 48.7 ps | `make check-final` |
 
 ## What is closed and what is open
 
 Release 1.0 stays signed off and released (commit 8681172, run r22-release), with the RTL faults
-that 1.2 mends. Release 1.1 was not released. Release 1.2's layouts are r30 and r31, of commit
-699dee6. Both end SIGNOFF PASS in a whole sign-off with `--record`, and every target of the sign-off
-holds. The release run from a clean checkout with an empty build folder, which makes release 1.2 and
-writes its hand-offs, has not been run.
+that 1.2 mends. Release 1.1 was not released. Release 1.2's layouts are r32 and r33, of the RTL of
+commit 0a99d16 and the layout scripts of commit 66e8bc9. Both end SIGNOFF PASS in a whole sign-off with `--record`, and every target of the sign-off holds. The release run from a clean checkout with an empty build folder, which makes release 1.2 and writes its hand-offs, has not been run.
 
 Closed with this work:
 
@@ -140,42 +138,44 @@ Closed with this work:
 - The scan stitching finds a synchronizer's first stage through inverters and buffers, and removes
   the inverters that drove old chain ends, which the sign-off's crossing and structure checks had
   failed on the first layout of the mended netlist.
+- The LMS unit takes its rounding bit from a shift that stays inside the word, and the layouts of
+  that RTL are built and signed off (r32 and r33). The project's own proof of r32's final netlist
+  against the RTL passes in full, tracker included (`make equivalence-rtl`, 2,218 s).
+- The SRAM clock lead holds the plan's window of 30 to 50 ps midway between the corners (31.1 to
+  41.6 ps), and the store's registers no longer arrive late enough to break the skew bound on their
+  paths to the rotation unit (36.1 ps at SS against 44.6 ps). The routed ECO takes a pad out of each
+  moved clock gate's chain while that brings its registers nearer the others' mean, and sizes an
+  SRAM cluster's first buffer again where a pin leaves the window, both on the routed wires.
+  `make check-final` and `make check-final-1160` pass every finding.
+- `make bench-netlist-fails` runs every run of the bench on its broken netlist: the workload run
+  alone had passed r32's netlist with an inverted XOR2 in the rotator, which tracked_config caught.
 
 Open:
 
 - Exit criterion 3 asks for the workload's figures at the planned survivor count of 10. The block
   is built at 8, the only count that meets 80 cycles of latency (81 at 10, 86 at 12; the plan's
   Latency section), so the criterion is missed, as the table above says.
-- The SRAM clock lead midway between the corners is 29.4 to 42.6 ps on both layouts, 0.6 ps short
-  of the plan's 30 to 50 ps, so `make check-final` and `make check-final-1160` fail that one finding.
-  The tree stage aims each cluster at 40 ps with placement wires, and routing took about 6 ps of it
-  back; a trim after routing would hold the window. The sign-off's timing, which covers the SRAMs'
-  setup and hold, is not affected by the plan's window.
-- The project's own proof of r30's final netlist against the RTL (`make equivalence-rtl`) leaves the
-  tracker undecided (exit 2), while every other unit proves. The LMS unit read its rounding bit as
-  `sum_re[sum_shift - 1]`, which leaves the word for shifts that the tracker never uses (0, and 24
-  or more), so the proof saw the designs differ there, and synthesis warned of the select. Commit
-  0a99d16 takes the bit from a shift of the doubled sum instead. Its bench passes and its placed
-  netlist proves in full, tracker included, but its layouts and both whole sign-offs are still to
-  be run, and the release must be made from them. Its synthesis drew a poorer netlist than 699dee6's
-  (an estimate 187 ps late against 128 ps), and a scratch placement of it ended at -32.4 ps before
-  the clock tree, so judge it at the tree stage before routing.
 - The release run of 1.2, and with it the hand-offs written from a clean checkout. The hand-offs
-  of r30 and r31 were written from a checkout with changes, and their manifests say so.
+  of r32 and r33 were written from a checkout with uncommitted changes to documents and to the
+  bench-netlist twin, and their manifests say so (dirty).
 
 Noticed and not changed: the hand-off's extraction read 9.8% more wire capacitance than the
 sign-off's on r28, so the hand-off's fast-corner views read port hold up to 5.1 ps higher than the
-sign-off's wires gave there; that comparison was not repeated on r30. At 4096-QAM and step 4, a
+sign-off's wires gave there; that comparison was not repeated on r30 or r32. At 4096-QAM and step 4, a
 longer model trial of 100 refreshes still decided 68 tones wrongly on one of two channel sets, with
 the exact inverse gain as well, so the residue is not the compensation constant; the bench does not
 cover 4096-QAM tracking. A copy of the store's and tracker's gates for their SRAMs gave a cleaner
 tree (trial t2 of run r28), but the equivalence proof gives no answer on copied clock gates, so the
 flow pads instead. The SRAMs' timing and power are typical estimates at every corner.
 `flow/7_clock_tree.tcl`'s two near-copy clock walks (now in `flow/clock_common.tcl`) and the bench's
-repeated short blocks were not factored. Synthesis draws its cells anew on any change of the text,
+repeated short blocks were not factored, nor the routed ECO's walk to the SRAM clock pins, which repeats the register walk of `flow/clock_common.tcl`, since that file is an input of the tree stage and a change would build the layouts again. Synthesis draws its cells anew on any change of the text,
 by up to 300 ps in its estimate (run r30), and the flow does not guard against a poor draw beyond
-the SLVT bound at the scan stitch. The unit benches print BENCH FAIL but exit 0, and no make
-target runs them; they are run by hand as `tb/README.rst` says.
+the SLVT bound at the scan stitch; r32's netlist placed at -32.4 ps against r30's +42.3 ps and still
+closed. The unit benches print BENCH FAIL but exit 0, and no make target runs them; they are run by
+hand as `tb/README.rst` says. The bench's workload run alone does not see an inverted XOR2 in the
+rotator of r32's netlist, which six other runs see (`runs/checks.rst`); no run was added for it. The
+sign-off's register check of r32 rests 32,732 of its 100,901 compare points on random cycles, against
+7,164 on r30.
 
 The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
 checks are recorded in `runs/checks.rst`.
