@@ -19,9 +19,14 @@ started=$(date +%s)
 
 # Groups of registers for the rtl scope, by instance path; all else belongs to the group top
 # The search unit goes in smaller groups: whole, it stayed open after 1,500 s on four threads, and its
-# layer 2 child block after 900 s on one, while each part below proves in under 30 s.
+# layer 2 child block after 900 s on one, while each part below proves in under 30 s. The rotation
+# unit whole was still open after 800 s on one thread, while its rotator, its reciprocal and each of the
+# rotator's eight entry words prove in under 40 s.
 child="u_search.layer[2].u_layer.child"
+entry="u_rotation.rotator.entry_value"
 groups=${EQUIVALENCE_GROUPS:-u_input u_store u_qr u_rotation u_output u_tracker u_ring u_search
+    u_rotation.rotator u_rotation.reciprocal $entry[0] $entry[1] $entry[2] $entry[3]
+    $entry[4] $entry[5] $entry[6] $entry[7]
     u_search.layer[1] u_search.layer[2] u_search.layer[3] u_search.layer[4]
     u_search.layer[2].u_layer.inner.multiple u_search.layer[2].u_layer.inner.u_frontier
     u_search.layer[2].u_layer.u_real u_search.layer[2].u_layer.u_imag
@@ -171,10 +176,19 @@ if [ "$scope" = rtl ]; then
     python3 tools/cut_registers.py --jobs "$threads" --groups "$groups" "$work/reference/mdet.v" "$work/synthesis/mdet.v" \
         "$work/cut_reference" "$work/cut_synthesis"
 
-    # Prove the groups side by side on one thread each, the changed group first
+    # Prove the groups side by side on one thread each, the changed unit's groups first
     # A failed proof stops further starts; the proofs already running are let finish.
-    order=" top $groups "
-    [ -z "$fault" ] || order="$fault ${order/" $fault "/ }"
+    read -ra order_list <<< "top $groups"
+    if [ -n "$fault" ]; then
+        first=() rest=()
+        for group in "${order_list[@]}"; do
+            case $group in
+                "$fault"|"$fault".*|"$fault"\[*) first+=("$group") ;;
+                *) rest+=("$group") ;;
+            esac
+        done
+        order_list=("${first[@]}" "${rest[@]}")
+    fi
     declare -A running=()
     failed=
     reap() {
@@ -183,7 +197,6 @@ if [ "$scope" = rtl ]; then
         [ $status -eq 0 ] || failed="$failed ${running[$pid]} (exit $status)"
         unset "running[$pid]"
     }
-    read -ra order_list <<< "$order"
     for group in "${order_list[@]}"; do
         while [ ${#running[@]} -ge "$threads" ]; do reap; done
         [ -z "$failed" ] || break
