@@ -217,7 +217,7 @@ equivalence-rtl-placed: $(STAMPS)/6_detail_place
 # Show that the proof fails on a final netlist with one gate of the rotation unit changed
 equivalence-rtl-fails: $(STAMPS)/11_eco
 	@! $(MAKE) --no-print-directory equivalence-rtl BUILD=$(BUILD) THREADS=$(THREADS) EQUIVALENCE_FAULT=1 > $(LOGS)/equivalence_rtl_fails.log 2>&1 || { tail -5 $(LOGS)/equivalence_rtl_fails.log; echo "equivalence-rtl-fails: the changed gate went unseen"; exit 1; }
-	@grep 'FAILED on u_rotation (exit 1)' $(LOGS)/equivalence_rtl_fails.log
+	@grep 'FAILED on.* u_rotation[^ ]* (exit 1)' $(LOGS)/equivalence_rtl_fails.log
 
 # Prove the placed netlist equal to the synthesized one alone
 equivalence-layout: $(STAMPS)/6_detail_place
