@@ -353,3 +353,22 @@ an observable fault of the rotator is a weakness of that run, and is listed.
 in 2,218 s on four threads with ``EQUIVALENCE_BUDGET=5400`` (two runs with 1,500 s left the rotation
 unit and one search group undecided, exit 2). ``make equivalence-rtl-fails`` failed on its changed
 gate in the rotation unit (605 s), as it should.
+
+CI's proof of the placed netlist
+--------------------------------
+
+A CI run on the commits of r32 and r33 failed after 5,992 s: the group proof of
+``u_search.layer[2].u_layer.child.centre_im_1`` in ``make equivalence-rtl-placed`` ended open
+(exit 2) after its 5,400 s budget, with 15 points undecided. That run also had the bench, coverage
+and mutant run beside it on all cores. The same group on the same synthesized netlist (synthesis
+gives the same netlist byte for byte on a second run) proved in 10 to 13 s in ten runs on an idle
+machine, one of them with 24 busy processes beside it (21 s) and one with an empty ``HOME``. So
+the cause of the open result was not found. In those runs the rotation unit, one group, was still
+open after 800 s, and it is now proved in eleven parts (``runs/equivalence.rst``). CI's bench,
+coverage and mutant run now takes eight cores, so that it, the flow and the four proofs fit the
+machine's fifteen.
+
+``.ci/run`` on a clean clone with an empty ``HOME`` then passed twice, in 448 s and 458 s, the proof
+of the placed netlist taking 257 s and 273 s, with at most 16 GB in use. ``make
+equivalence-rtl EQUIVALENCE_FAULT=1`` on the synthesized netlist failed on
+``u_rotation.rotator.entry_value[0]`` (exit 1) after 88 s, as it should.

@@ -85,11 +85,16 @@ on every paired register in every cycle, by induction, and so on every output. A
 group whose registers it reaches first. Because the same names serve as outputs in one proof and as
 inputs in all others, a wrong pairing makes a proof fail rather than pass.
 
-The groups are given by instance path. The default is the seven other units, the search unit's own
-registers, its four layers, and in layers 2 and 3 the blocks that proved slowly together:
-``inner.multiple``, ``inner.u_frontier``, and in layer 2 also ``u_real``, ``u_imag``, ``child`` and
-the four sum registers of ``child``. That is 24 proofs, each on one thread and four at a time. You can
-give other groups in ``EQUIVALENCE_GROUPS``.
+The groups are given by instance path. The default is the seven other units, the rotation unit in
+eleven parts (its rotator, its reciprocal, each of the rotator's eight entry words ``entry_value[0]``
+to ``entry_value[7]``, and the rest), the search unit's own registers, its four layers, and in layers
+2 and 3 the blocks that proved slowly together: ``inner.multiple``, ``inner.u_frontier``, and in
+layer 2 also ``u_real``, ``u_imag``, ``child`` and the four sum registers of ``child``. That is 34
+proofs, each on one thread and four at a time. You can give other groups in ``EQUIVALENCE_GROUPS``.
+
+The rotation unit was one group until the RTL of commit 0a99d16. On its synthesized netlist that
+group was still open after 800 s on one thread, when it was stopped. Split as above, each part
+proved in 12 to 36 s.
 
 Runs
 ----
@@ -134,11 +139,10 @@ after 143 s. The same run on r18 failed on ``u_rotation`` after 133 s.
 What CI calls
 -------------
 
-CI builds through placement, so its last netlist is ``mdet_placed.v``, and it runs only the proof of
-the placed netlist against the synthesized one, in about ten seconds. The rtl scope on the placed
-netlist takes about two and a half minutes on four threads, so CI stays well within its 20 minutes
-if it runs that instead. Only exit 0 passes; an open proof fails the step like an unequal one. Each
-proof has a budget of ``EQUIVALENCE_BUDGET`` seconds (480 by default).
+CI builds through placement, so its last netlist is ``mdet_placed.v``, and it runs the rtl scope on
+it (``make equivalence-rtl-placed``): the placed netlist against the synthesized one, then the 34
+group proofs. Only exit 0 passes; an open proof fails the step like an unequal one. Each proof has a
+budget of ``EQUIVALENCE_BUDGET`` seconds (5,400 by default).
 
 Weaknesses
 ----------
