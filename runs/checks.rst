@@ -361,9 +361,9 @@ A CI run on the commits of r32 and r33 failed after 5,992 s: the group proof of
 ``u_search.layer[2].u_layer.child.centre_im_1`` in ``make equivalence-rtl-placed`` ended open
 (exit 2) after its 5,400 s budget, with 15 points undecided. That run also had the bench, coverage
 and mutant run beside it on all cores. The same group on the same synthesized netlist (synthesis
-gives the same netlist byte for byte on a second run) proved in 10 to 13 s in ten runs on an idle
-machine, one of them with 24 busy processes beside it (21 s) and one with an empty ``HOME``. So
-the cause of the open result was not found. In those runs the rotation unit, one group, was still
+gives the same netlist byte for byte on a second run) proved in every one of twelve runs here: alone
+(11 s), six side by side (12 to 13 s each), beside 24 busy processes (21 s), with an empty ``HOME``
+(10 s), and within the whole proofs below. The cause of the open result was not found. In those runs the rotation unit, one group, was still
 open after 800 s, and it is now proved in eleven parts (``runs/equivalence.rst``). CI's bench,
 coverage and mutant run now takes eight cores, so that it, the flow and the four proofs fit the
 machine's fifteen.
