@@ -372,3 +372,7 @@ machine's fifteen.
 of the placed netlist taking 257 s and 273 s, with at most 16 GB in use. ``make
 equivalence-rtl EQUIVALENCE_FAULT=1`` on the synthesized netlist failed on
 ``u_rotation.rotator.entry_value[0]`` (exit 1) after 88 s, as it should.
+
+With the eleven rotation groups, ``make equivalence-rtl`` proves r32's final netlist equal to the
+RTL in 272 s on four threads, and ``make equivalence-rtl-fails`` fails on
+``u_rotation.rotator.entry_value[0]`` (exit 1) after 93 s, as it should.

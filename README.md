@@ -85,7 +85,7 @@ sign-off runs named in the first row; the
 | Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 152,490 | frozen | 147,465 | sign-off size |
 | Final netlist equal to the synthesized one | proved | proved | proved | proved | sign-off equiv |
 | Final netlist against the RTL, register by register | passes | passes; 32,732 of 100,901 points by 20,000 random cycles, the rest proved | passes; 7,167 of 100,901 points by 20,000 random cycles, the rest proved | passes | sign-off rtl |
-| Final netlist equal to the RTL, own proof | proved | proved, 2,218 s on four threads with a budget of 5,400 s a job (with 1,500 s the rotation unit and one search group stayed undecided, twice) | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
+| Final netlist equal to the RTL, own proof | proved | proved, 272 s on four threads, with the rotation unit in eleven groups (equivalence script of commit 60d2733) | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
 | Round netlist equal to the frozen netlist | proved | | proved, 45 s | proved, 11 s | `make equivalence-1160` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | the same | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | 85,861 um2 | sign-off goal |
@@ -140,7 +140,13 @@ Closed with this work:
   failed on the first layout of the mended netlist.
 - The LMS unit takes its rounding bit from a shift that stays inside the word, and the layouts of
   that RTL are built and signed off (r32 and r33). The project's own proof of r32's final netlist
-  against the RTL passes in full, tracker included (`make equivalence-rtl`, 2,218 s).
+  against the RTL passes in full, tracker included (`make equivalence-rtl`, 272 s).
+- CI's proof of the placed netlist against the RTL had ended open on one search group after its
+  5,400 s budget. The rotation unit, which stayed open longest on this machine, is now proved in
+  eleven groups, and CI's bench and mutant run beside the flow takes eight cores, so that all of CI
+  fits the machine. `.ci/run` on a clean clone with an empty `HOME` passed twice, in under 8
+  minutes. Why that one group stayed open in CI was not found: it proved in 10 to 21 s in every
+  run here (`runs/checks.rst`).
 - The SRAM clock lead holds the plan's window of 30 to 50 ps midway between the corners (31.1 to
   41.6 ps), and the store's registers no longer arrive late enough to break the skew bound on their
   paths to the rotation unit (36.1 ps at SS against 44.6 ps). The routed ECO takes a pad out of each
