@@ -34,3 +34,5 @@ r30-mended-rtl,699dee6,final,23.3,0.0,11.2,0,0,27813
 r31-eco1160-round1,699dee6,ECO round 1 at 862.0 ps,11.8,0.0,12.0,0,0,27814
 r32-rounding-select,66e8bc9,final,20.5,0.0,12.0,0,0,27592
 r33-eco1160-round1,66e8bc9,ECO round 1 at 862.0 ps,10.1,0.0,12.0,0,0,27594
+r34-release,48068da,final,20.5,0.0,12.0,0,0,27592
+r34-release,48068da,ECO round 1 at 862.0 ps,10.1,0.0,12.0,0,0,27594

@@ -35,9 +35,15 @@ layout scripts of commit 66e8bc9. The whole sign-off of each, `signoff run signo
 passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote their figures to `runs/signoff.csv`. The earlier
 layouts r30 and r31 (commit 699dee6) also ended SIGNOFF PASS; their LMS unit read its rounding bit
 with a select that could leave the word for shifts the tracker never uses, which commit 0a99d16
-mends with the same bits for every shift in use. Release 1.2 itself is made by `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout with an empty build folder, which has not been run
-yet.
+mends with the same bits for every shift in use.
+
+Release 1.2 is commit 48068da, signed off with the release bars in run r34-release
+(`runs/r34-release.rst`). From a clean clone of that commit with an empty build folder, `make final
+eco-1160`, `make handoff handoff-1160 FLOW_RUN=r34-release` and `make signoff
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` rebuilt the layouts of r32 and r33 byte for byte, wrote
+clean hand-offs, ended `SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed)
+with the record check passing all 20 of its figures, and passed the project's own scripts. Later commits change
+only this README and the run records.
 
 **Release 1.1** was not released. Its layouts r28 and r29 (commit f32d2e1) carry the RTL of 1.0
 with the faults above, and release 1.2 replaces them; their records stay in `runs/`.
@@ -65,13 +71,13 @@ Two revisions are built from one checkout. The 1,120 MHz block comes from `make 
 1,160 MHz revision is made from its routed database by the scripted ECO rounds in `eco/`
 (`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The 1.2 figures come from
 runs r32 and r33 (RTL of commit 0a99d16, layout scripts of commit 66e8bc9) and from the whole
-sign-off runs named in the first row; the
+sign-off runs named in the first row, which the release run r34-release gave again; the
 1.0 figures from runs r20 and r21 and their whole `--record` runs, which r22-release gave again.
 
 | Target | Limit | 1,120 MHz (r32) | 1,160 MHz (r33) | Release 1.0 (r20, r21) | Source |
 |---|---|---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | SIGNOFF PASS (29 passed, 5 not applicable) | SIGNOFF PASS, both | sign-off |
-| Release run | SIGNOFF PASS with `--release` | not run | not run | SIGNOFF PASS, both (r22-release) | sign-off `--release` |
+| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS (r34-release, commit 48068da) | SIGNOFF PASS (r34-release) | SIGNOFF PASS, both (r22-release) | sign-off `--release` |
 | Tone interval in the workload | at most 12 cycles | 12.00 | same RTL | 12.00 | sign-off bench |
 | Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | same RTL | 76 | sign-off bench |
 | Exit criterion 3: the workload at the planned survivor count of 10 | 12 cycles and at most 80 cycles at K = 10 | **missed**: built at K = 8 (survivor counts 8, 8, 4, 1), which gives 12 and 76 cycles; K = 10 gives 12 and 81 cycles, K = 12 gives 12 and 86 (plan, Latency). Only K = 8 meets 80 cycles, and it is the count nearest the planned cell count | same RTL | the same miss | plan, Latency; sign-off bench at K = 8 |
@@ -113,7 +119,10 @@ sign-off runs named in the first row; the
 
 Release 1.0 stays signed off and released (commit 8681172, run r22-release), with the RTL faults
 that 1.2 mends. Release 1.1 was not released. Release 1.2's layouts are r32 and r33, of the RTL of
-commit 0a99d16 and the layout scripts of commit 66e8bc9. Both end SIGNOFF PASS in a whole sign-off with `--record`, and every target of the sign-off holds. The release run from a clean checkout with an empty build folder, which makes release 1.2 and writes its hand-offs, has not been run.
+commit 0a99d16 and the layout scripts of commit 66e8bc9. Both end SIGNOFF PASS in a whole sign-off
+with `--record`, and again with the release bars in the release run r34-release from a clean
+checkout of commit 48068da, which also wrote the hand-offs (manifests clean). Every target of the
+sign-off holds.
 
 Closed with this work:
 
@@ -161,9 +170,6 @@ Open:
 - Exit criterion 3 asks for the workload's figures at the planned survivor count of 10. The block
   is built at 8, the only count that meets 80 cycles of latency (81 at 10, 86 at 12; the plan's
   Latency section), so the criterion is missed, as the table above says.
-- The release run of 1.2, and with it the hand-offs written from a clean checkout. The hand-offs
-  of r32 and r33 were written from a checkout with uncommitted changes to documents and to the
-  bench-netlist twin, and their manifests say so (dirty).
 
 Noticed and not changed: the hand-off's extraction read 9.8% more wire capacitance than the
 sign-off's on r28, so the hand-off's fast-corner views read port hold up to 5.1 ps higher than the
@@ -180,8 +186,10 @@ the SLVT bound at the scan stitch; r32's netlist placed at -32.4 ps against r30'
 closed. The unit benches print BENCH FAIL but exit 0, and no make target runs them; they are run by
 hand as `tb/README.rst` says. The bench's workload run alone does not see an inverted XOR2 in the
 rotator of r32's netlist, which six other runs see (`runs/checks.rst`); no run was added for it. The
-sign-off's register check of r32 rests 32,732 of its 100,901 compare points on random cycles, against
-7,164 on r30.
+sign-off's register check of r32 rests 32,732 of its 100,901 compare points on random cycles in the
+recorded run and 7,258 in the release run of the same netlist, against 7,164 on r30; the share is
+the sign-off's own choice. Why CI's proof of one search group ended open after 5,400 s, when it
+proves in seconds here, was not found.
 
 The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
 checks are recorded in `runs/checks.rst`.
