@@ -10,7 +10,7 @@ baseband spine and supply it from flip-chip bumps directly above it. What the po
 
 This page describes the 1.2 layouts of both revisions, runs r32 (1,120 MHz) and r33 (1,160 MHz),
 built from the RTL of commit 0a99d16 and the layout scripts of commit 66e8bc9. Release 1.2 is
-commit 48068da. Its release run, r34-release, rebuilt both layouts byte for byte from a clean
+commit 48068da. Its release run, r34-release, rebuilt both layouts with their flow figures from a clean
 checkout, and ``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN=r34-release`` wrote the
 hand-off views, whose manifests name that commit and a clean tree. The figures of release 1.0 (commit 8681172, runs r20, r21
 and r22-release) stand beside them where they differ. A layout built at a later commit must be

@@ -16,7 +16,8 @@ The layouts
 -----------
 
 The synthesized netlist and the final netlist and DEF of both revisions are byte for byte those of
-a second build of the same commit in another folder. The flow's figures are those of r32 and r33:
+a second build of the same scripts in another folder the same day; the files of r32 and r33
+themselves were no longer on the machine. The flow's figures are those of r32 and r33:
 
 ============================================  ==========================  =============================
 Figure (flow's timing)                        1,120 MHz                   1,160 MHz round

@@ -40,7 +40,7 @@ mends with the same bits for every shift in use.
 Release 1.2 is commit 48068da, signed off with the release bars in run r34-release
 (`runs/r34-release.rst`). From a clean clone of that commit with an empty build folder, `make final
 eco-1160`, `make handoff handoff-1160 FLOW_RUN=r34-release` and `make signoff
-SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` rebuilt the layouts of r32 and r33 byte for byte, wrote
+SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` rebuilt the layouts of r32 and r33 with their flow figures, wrote
 clean hand-offs, ended `SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed)
 with the record check passing all 20 of its figures, and passed the project's own scripts. Later commits change
 only this README and the run records.
