@@ -96,4 +96,4 @@ SS / TT / FF at 1,120 MHz, and +10.1 / +150.8 / +190.1 ps and +16.4 / +17.2 / +1
 1,160 MHz. The stand-alone check of each SDC finds no input gap and at most 29.9 ps of output gap
 against the flow's constraints.
 
-Commits after 48068da change only the README and the run records.
+Commits after 48068da change only the documents and the run records.

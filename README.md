@@ -43,7 +43,7 @@ eco-1160`, `make handoff handoff-1160 FLOW_RUN=r34-release` and `make signoff
 SIGNOFF_FLAGS=--release SIGNOFF_JOBS=8` rebuilt the layouts of r32 and r33 with their flow figures, wrote
 clean hand-offs, ended `SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed)
 with the record check passing all 20 of its figures, and passed the project's own scripts. Later commits change
-only this README and the run records.
+only the documents and the run records.
 
 **Release 1.1** was not released. Its layouts r28 and r29 (commit f32d2e1) carry the RTL of 1.0
 with the faults above, and release 1.2 replaces them; their records stay in `runs/`.
