@@ -218,8 +218,8 @@ Bits 31 to 9 of CONFIG read as 0, and bit 3 reads back as written and has no eff
 other addresses return 0, and writes to read-only registers are ignored. The status
 counters are 32 bits wide, wrap, count in the core clock and are cleared by a core reset. The core
 publishes them to the ring side every 256 core cycles, so a read returns a value at most 256 core
-cycles old plus the crossing time of at most four ``ring_clk`` cycles, and a read never waits on the
-core. A core reset publishes the cleared counts at once and goes on publishing them while it lasts,
+cycles plus 4 ``clk`` cycles and 8 ``ring_clk`` cycles old, and a read never waits on the core. A
+core reset publishes the cleared counts at once and goes on publishing them while it lasts,
 so reads show 0 from at most 4 ``clk`` cycles plus 8 ``ring_clk`` cycles after the reset asserts.
 
 CONFIG reaches the core by a free-running handshake that sends the whole register again as soon as
