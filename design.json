@@ -50,7 +50,7 @@
       "+test=malformed",
       "+test=core_reset",
       "+test=ring_reset",
-      "+test=backpressure",
+      "+test=backpressure +then=static_channel_4096",
       "+test=noisy +then=frontier_cut",
       "+test=ring_window",
       "+test=tracked_config",

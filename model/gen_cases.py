@@ -858,6 +858,20 @@ def static_channel_256():
     return case
 
 
+def static_channel_4096():
+    case = CaseBuilder("static_channel_4096", 21, noise=0.0, estimate_noise=0.0)
+    case.check_levels = True
+
+    # 4096-QAM at step 4, written 2,000 cycles ahead of the field
+    case.config(config_value(6, 4, 1))
+    case.idle(2000)
+    static_channel_truth(case, 64)
+    case.field(64, fresh=False)
+    for _ in range(200):
+        case.symbol(64)
+    return case
+
+
 def backpressure():
     case = CaseBuilder("backpressure", 8, noise=2.0, drift=4.0)
     case.field(64)
@@ -905,6 +919,7 @@ CASES = {
     "frontier_cut": frontier_cut,
     "static_channel": static_channel,
     "static_channel_256": static_channel_256,
+    "static_channel_4096": static_channel_4096,
 }
 
 

@@ -12,6 +12,14 @@ RECIPROCAL_LIMIT = (1 << 20) - 1
 RESET_CONFIG = 0x143
 CORDIC_STEPS = 10
 
+# Fraction bits: QR unit and tracker (20-bit values), rotation unit (18-bit values), rebuilt channel
+QR_FRACTION = 6
+REPLAY_FRACTION = 4
+CHANNEL_FRACTION = 2
+
+# Norm margin per rank of the stored order, for the sort of a tracker update
+ORDER_MARGIN = 128
+
 # Levels per axis (real, imaginary) per constellation code, code 7 taken as 6
 CONSTELLATION_LEVELS = {
     0: (2, 1),
@@ -72,12 +80,16 @@ def signed(value, bits):
 # CORDIC
 
 
-def compensate(value):
+def value_width(fraction):
+    return 14 + fraction
+
+
+def compensate(value, fraction):
     scaled = (value << 2) + value - (value >> 3) - (value >> 6) - (value >> 9) + (value >> 11) + (value >> 13)
-    return saturate((scaled + 3) >> 3, 18)
+    return saturate((scaled + 3) >> 3, value_width(fraction))
 
 
-def cordic_vector(x, y):
+def cordic_vector(x, y, fraction):
     """Vectoring; returns x, y and the 11-bit angle record (q << 10 | d)."""
     quadrant = 1 if x < 0 else 0
     if quadrant:
@@ -89,10 +101,10 @@ def cordic_vector(x, y):
             x, y = x + (y >> i), y - (x >> i)
         else:
             x, y = x - (y >> i), y + (x >> i)
-    return compensate(x), compensate(y), (quadrant << 10) | directions
+    return compensate(x, fraction), compensate(y, fraction), (quadrant << 10) | directions
 
 
-def cordic_rotate(u, v, angle):
+def cordic_rotate(u, v, angle, fraction):
     if angle >> 10:
         u, v = -u, -v
     for i in range(CORDIC_STEPS):
@@ -100,10 +112,10 @@ def cordic_rotate(u, v, angle):
             u, v = u + (v >> i), v - (u >> i)
         else:
             u, v = u - (v >> i), v + (u >> i)
-    return compensate(u), compensate(v)
+    return compensate(u, fraction), compensate(v, fraction)
 
 
-def cordic_inverse(u, v, angle):
+def cordic_inverse(u, v, angle, fraction):
     for i in range(CORDIC_STEPS):
         if (angle >> i) & 1:
             u, v = u - (v >> i), v + (u >> i)
@@ -111,7 +123,7 @@ def cordic_inverse(u, v, angle):
             u, v = u + (v >> i), v - (u >> i)
     if angle >> 10:
         u, v = -u, -v
-    return compensate(u), compensate(v)
+    return compensate(u, fraction), compensate(v, fraction)
 
 
 # Sorted QR
@@ -134,37 +146,41 @@ def column_norms(h_re, h_im):
     return [sum((h_re[r][c] >> 4) ** 2 + (h_im[r][c] >> 4) ** 2 for r in range(4)) for c in range(4)]
 
 
-def column_order(norms):
+def column_order(norms, previous=None):
+    if previous is not None:
+        norms = [norms[c] + ORDER_MARGIN * previous.index(c) for c in range(4)]
     return sorted(range(4), key=lambda c: (norms[c], c))
 
 
 def rotate_phase(a_re, a_im, row, column):
-    x, _, angle = cordic_vector(a_re[row][column], a_im[row][column])
+    x, _, angle = cordic_vector(a_re[row][column], a_im[row][column], QR_FRACTION)
     a_re[row][column] = x
     a_im[row][column] = 0
     for j in range(column + 1, 4):
-        a_re[row][j], a_im[row][j] = cordic_rotate(a_re[row][j], a_im[row][j], angle)
+        a_re[row][j], a_im[row][j] = cordic_rotate(a_re[row][j], a_im[row][j], angle, QR_FRACTION)
     return angle
 
 
 def rotate_givens(a_re, a_im, upper, lower, column):
-    x, _, angle = cordic_vector(a_re[upper][column], a_re[lower][column])
+    x, _, angle = cordic_vector(a_re[upper][column], a_re[lower][column], QR_FRACTION)
     a_re[upper][column] = x
     a_re[lower][column] = 0
     a_im[lower][column] = 0
     for j in range(column + 1, 4):
-        a_re[upper][j], a_re[lower][j] = cordic_rotate(a_re[upper][j], a_re[lower][j], angle)
-        a_im[upper][j], a_im[lower][j] = cordic_rotate(a_im[upper][j], a_im[lower][j], angle)
+        a_re[upper][j], a_re[lower][j] = cordic_rotate(a_re[upper][j], a_re[lower][j], angle, QR_FRACTION)
+        a_im[upper][j], a_im[lower][j] = cordic_rotate(a_im[upper][j], a_im[lower][j], angle, QR_FRACTION)
     return angle
 
 
-def sorted_qr(h_re, h_im):
-    """Sorted QR of a 4x4 complex 12-bit channel h[row][column]."""
-    order = column_order(column_norms(h_re, h_im))
+def sorted_qr(h_re, h_im, fraction=0, previous=None):
+    """Sorted QR of a 4x4 complex channel h[row][column] with 12 integer bits and the given fraction bits. A
+    tracker update passes the stored order as previous."""
+    order = column_order(column_norms([[v >> fraction for v in row] for row in h_re],
+                                      [[v >> fraction for v in row] for row in h_im]), previous)
 
     # scale the sorted columns into the internal width
-    a_re = [[h_re[r][order[k]] << 4 for k in range(4)] for r in range(4)]
-    a_im = [[h_im[r][order[k]] << 4 for k in range(4)] for r in range(4)]
+    a_re = [[h_re[r][order[k]] << (QR_FRACTION - fraction) for k in range(4)] for r in range(4)]
+    a_im = [[h_im[r][order[k]] << (QR_FRACTION - fraction) for k in range(4)] for r in range(4)]
 
     # run the angle schedule
     angles = []
@@ -178,10 +194,10 @@ def sorted_qr(h_re, h_im):
     r_re = [[0] * 4 for _ in range(4)]
     r_im = [[0] * 4 for _ in range(4)]
     for k in range(4):
-        r_re[k][k] = saturate(round_shift(a_re[k][k], 4), 12)
+        r_re[k][k] = saturate(round_shift(a_re[k][k], QR_FRACTION), 12)
         for j in range(k + 1, 4):
-            r_re[k][j] = saturate(round_shift(a_re[k][j], 4), 12)
-            r_im[k][j] = saturate(round_shift(a_im[k][j], 4), 12)
+            r_re[k][j] = saturate(round_shift(a_re[k][j], QR_FRACTION), 12)
+            r_im[k][j] = saturate(round_shift(a_im[k][j], QR_FRACTION), 12)
     return ChannelWord(r_re, r_im, angles, order)
 
 
@@ -235,16 +251,16 @@ def unpack_word(value):
 
 def replay(word, y_re, y_im):
     """Apply the recorded angles to y; returns z (12-bit complex, per row)."""
-    u_re = [v << 4 for v in y_re]
-    u_im = [v << 4 for v in y_im]
+    u_re = [v << REPLAY_FRACTION for v in y_re]
+    u_im = [v << REPLAY_FRACTION for v in y_im]
     for (column, row, lower), angle in zip(SCHEDULE, word.angles):
         if lower is None:
-            u_re[row], u_im[row] = cordic_rotate(u_re[row], u_im[row], angle)
+            u_re[row], u_im[row] = cordic_rotate(u_re[row], u_im[row], angle, REPLAY_FRACTION)
         else:
-            u_re[row], u_re[lower] = cordic_rotate(u_re[row], u_re[lower], angle)
-            u_im[row], u_im[lower] = cordic_rotate(u_im[row], u_im[lower], angle)
-    z_re = [saturate(round_shift(v, 4), 12) for v in u_re]
-    z_im = [saturate(round_shift(v, 4), 12) for v in u_im]
+            u_re[row], u_re[lower] = cordic_rotate(u_re[row], u_re[lower], angle, REPLAY_FRACTION)
+            u_im[row], u_im[lower] = cordic_rotate(u_im[row], u_im[lower], angle, REPLAY_FRACTION)
+    z_re = [saturate(round_shift(v, REPLAY_FRACTION), 12) for v in u_re]
+    z_im = [saturate(round_shift(v, REPLAY_FRACTION), 12) for v in u_im]
     return z_re, z_im
 
 
@@ -426,24 +442,24 @@ def detect(word_value, y_re, y_im, constellation, survivors=SURVIVORS, trace=Non
 
 
 def rebuild(word):
-    """Reverse replay on R; returns H[row][stream] as 12-bit parts."""
-    b_re = [[word.r_re[r][k] << 4 for k in range(4)] for r in range(4)]
-    b_im = [[word.r_im[r][k] << 4 for k in range(4)] for r in range(4)]
+    """Reverse replay on R; returns H[row][stream] as 14-bit parts with CHANNEL_FRACTION fraction bits."""
+    b_re = [[word.r_re[r][k] << QR_FRACTION for k in range(4)] for r in range(4)]
+    b_im = [[word.r_im[r][k] << QR_FRACTION for k in range(4)] for r in range(4)]
     for a in range(15, -1, -1):
         column, row, lower = SCHEDULE[a]
         angle = word.angles[a]
         for j in range(4):
             if lower is None:
-                b_re[row][j], b_im[row][j] = cordic_inverse(b_re[row][j], b_im[row][j], angle)
+                b_re[row][j], b_im[row][j] = cordic_inverse(b_re[row][j], b_im[row][j], angle, QR_FRACTION)
             else:
-                b_re[row][j], b_re[lower][j] = cordic_inverse(b_re[row][j], b_re[lower][j], angle)
-                b_im[row][j], b_im[lower][j] = cordic_inverse(b_im[row][j], b_im[lower][j], angle)
+                b_re[row][j], b_re[lower][j] = cordic_inverse(b_re[row][j], b_re[lower][j], angle, QR_FRACTION)
+                b_im[row][j], b_im[lower][j] = cordic_inverse(b_im[row][j], b_im[lower][j], angle, QR_FRACTION)
     h_re = [[0] * 4 for _ in range(4)]
     h_im = [[0] * 4 for _ in range(4)]
     for r in range(4):
         for k in range(4):
-            h_re[r][word.order[k]] = saturate(round_shift(b_re[r][k], 4), 12)
-            h_im[r][word.order[k]] = saturate(round_shift(b_im[r][k], 4), 12)
+            h_re[r][word.order[k]] = saturate(round_shift(b_re[r][k], QR_FRACTION - CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
+            h_im[r][word.order[k]] = saturate(round_shift(b_im[r][k], QR_FRACTION - CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
     return h_re, h_im
 
 
@@ -456,7 +472,7 @@ def index_levels(index, constellation):
 
 
 def lms_update(h_re, h_im, y_re, y_im, indices, constellation, step):
-    """One LMS step on H from the decided levels."""
+    """One LMS step on H (CHANNEL_FRACTION fraction bits) from the decided levels."""
     shift = axis_shift(constellation)
     x = [index_levels(indices[s], constellation) for s in range(4)]
     new_re = [[0] * 4 for _ in range(4)]
@@ -464,22 +480,23 @@ def lms_update(h_re, h_im, y_re, y_im, indices, constellation, step):
     for r in range(4):
         sum_re = sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4))
         sum_im = sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4))
-        error_re = y_re[r] - (sum_re >> shift)
-        error_im = y_im[r] - (sum_im >> shift)
+        error_re = y_re[r] - (sum_re >> (shift + CHANNEL_FRACTION))
+        error_im = y_im[r] - (sum_im >> (shift + CHANNEL_FRACTION))
         for s in range(4):
             x_re, x_im = x[s]
             correction_re = round_shift(error_re * x_re + error_im * x_im, shift + step)
             correction_im = round_shift(error_im * x_re - error_re * x_im, shift + step)
-            new_re[r][s] = saturate(h_re[r][s] + correction_re, 12)
-            new_im[r][s] = saturate(h_im[r][s] + correction_im, 12)
+            new_re[r][s] = saturate(h_re[r][s] + (correction_re << CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
+            new_im[r][s] = saturate(h_im[r][s] + (correction_im << CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
     return new_re, new_im
 
 
 def track(word_value, y_re, y_im, indices, constellation, step, trace=None):
     """Rebuild, LMS and re-QR of one tracked tone; returns the new word."""
-    h_re, h_im = rebuild(unpack_word(word_value))
+    word = unpack_word(word_value)
+    h_re, h_im = rebuild(word)
     new_re, new_im = lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
-    new_word = pack_word(sorted_qr(new_re, new_im))
+    new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word.order))
     if trace is not None:
         trace.update(h_re=h_re, h_im=h_im, new_re=new_re, new_im=new_im, word=new_word)
     return new_word

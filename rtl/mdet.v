@@ -93,11 +93,12 @@ module mdet #(
     wire         rebuild_ready;
     wire [383:0] rebuild_word;
     wire         rebuilt_valid;
-    wire [383:0] rebuilt_h;
+    wire [447:0] rebuilt_h;
     wire         update_valid;
     wire         update_ready;
     wire [9:0]   update_index;
-    wire [383:0] update_h;
+    wire [447:0] update_h;
+    wire [4:0]   update_order;
     wire         update_written;
 
     // Search input
@@ -293,6 +294,7 @@ module mdet #(
         .update_ready   (update_ready),
         .update_index   (update_index),
         .update_h       (update_h),
+        .update_order   (update_order),
         .update_written (update_written)
     );
 
@@ -401,6 +403,7 @@ module mdet #(
         .update_ready            (update_ready),
         .update_index            (update_index),
         .update_h                (update_h),
+        .update_order            (update_order),
         .decision_valid          (decision_valid),
         .decision_index          (decision_index),
         .decision_data           (decision_data),

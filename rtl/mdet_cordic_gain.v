@@ -5,7 +5,7 @@ module mdet_cordic_gain #(
   parameter OUT_WIDTH = 18
 ) (
   input  wire signed [WIDTH-1:0]     value_in,
-  input  wire                        finish,
+  input  wire [2:0]                  finish,
   output wire signed [OUT_WIDTH-1:0] value_out
 );
 
@@ -20,9 +20,9 @@ module mdet_cordic_gain #(
   assign extended = {{3{value_in[WIDTH-1]}}, value_in};
 
   // Scale by 0.6072540, the inverse of the ten-step gain, with three fraction bits. The offset of 3
-  // rounds to nearest, as the truncated terms average +0.43; a finishing result takes 8 more output
-  // LSBs so that its top bits round where they are cut to 12 bits.
-  assign offset = {{(WIDTH-4){1'b0}}, finish, 6'd3};
+  // rounds to nearest, as the truncated terms average +0.43. A finishing result takes finish times 8
+  // more output LSBs, so that its top bits round where they are cut.
+  assign offset = {{(WIDTH-6){1'b0}}, finish, 6'd3};
   assign sum = (extended <<< 2) + extended - (extended >>> 3) - (extended >>> 6) - (extended >>> 9)
              + (extended >>> 11) + (extended >>> 13) + offset;
   assign scaled = sum >>> 3;

@@ -12,15 +12,17 @@ module mdet_lms (
   output wire         load_free,
 
   input  wire         start,
-  input  wire [383:0] start_h,
+  input  wire [447:0] start_h,
   input  wire [9:0]   start_index,
+  input  wire [4:0]   start_order,
   output wire         start_ready,
 
   output reg          holding,
   output wire         update_valid,
   input  wire         update_ready,
   output reg  [9:0]   update_index,
-  output wire [383:0] update_h
+  output reg  [4:0]   update_order,
+  output wire [447:0] update_h
 );
 
   genvar p;
@@ -77,14 +79,15 @@ module mdet_lms (
     end
   end
 
-  // Channel buffer, element 4r+s at position 4r+s while at rest
-  reg  [23:0] element [0:15];
+  // Channel buffer, element 4r+s at position 4r+s while at rest, 14-bit parts with two fraction bits
+  reg  [27:0] element [0:15];
   wire        rotate;
-  wire [23:0] written;
+  wire [27:0] written;
 
   always @(posedge clk) begin
     if (start) begin
       update_index <= start_index;
+      update_order <= start_order;
     end
   end
 
@@ -92,7 +95,7 @@ module mdet_lms (
     for (p = 0; p < 15; p = p + 1) begin : g_element
       always @(posedge clk) begin
         if (start) begin
-          element[p] <= start_h[24*p +: 24];
+          element[p] <= start_h[28*p +: 28];
         end else if (rotate) begin
           element[p] <= element[p+1];
         end
@@ -102,7 +105,7 @@ module mdet_lms (
 
   always @(posedge clk) begin
     if (start) begin
-      element[15] <= start_h[24*15 +: 24];
+      element[15] <= start_h[28*15 +: 28];
     end else if (rotate) begin
       element[15] <= written;
     end
@@ -110,7 +113,7 @@ module mdet_lms (
 
   generate
     for (p = 0; p < 16; p = p + 1) begin : g_update
-      assign update_h[96*(p%4) + 24*(p/4) +: 24] = element[p];
+      assign update_h[112*(p%4) + 28*(p/4) +: 28] = element[p];
     end
   endgenerate
 
@@ -157,8 +160,8 @@ module mdet_lms (
   reg  signed [6:0]  operand_level_re;
   reg  signed [6:0]  operand_level_im;
 
-  wire [11:0] head_re = element[0][11:0];
-  wire [11:0] head_im = element[0][23:12];
+  wire [13:0] head_re = element[0][13:0];
+  wire [13:0] head_im = element[0][27:14];
 
   always @(posedge clk) begin
     if (reset) begin
@@ -181,8 +184,8 @@ module mdet_lms (
       operand_re <= error_re[row];
       operand_im <= error_im[row];
     end else begin
-      operand_re <= {{4{head_re[11]}}, head_re};
-      operand_im <= {{4{head_im[11]}}, head_im};
+      operand_re <= {{2{head_re[13]}}, head_re};
+      operand_im <= {{2{head_im[13]}}, head_im};
     end
   end
 
@@ -262,9 +265,11 @@ module mdet_lms (
   end
 
   // Error of a finished row; it fits 16 bits, the upper bits are sign copies
+  // The row sum carries the two fraction bits of the channel, so it drops them with the level scale.
   /* verilator lint_off UNUSEDSIGNAL */
-  wire signed [22:0] scaled_re = sum_re >>> shift;
-  wire signed [22:0] scaled_im = sum_im >>> shift;
+  wire [3:0]         error_shift = {1'b0, shift} + 4'd2;
+  wire signed [22:0] scaled_re = sum_re >>> error_shift;
+  wire signed [22:0] scaled_im = sum_im >>> error_shift;
   wire [11:0]        y_re = y[24*sum_row +: 12];
   wire [11:0]        y_im = y[24*sum_row + 12 +: 12];
   wire signed [22:0] difference_re = {{11{y_re[11]}}, y_re} - scaled_re;
@@ -278,22 +283,23 @@ module mdet_lms (
     end
   end
 
-  // Corrected element, saturated to 12 bits
+  // Corrected element, saturated to 14 bits
   // The correction rounds to nearest: the bit below the shift goes in as the carry of the sum. It is
-  // taken from a shift of the doubled sum, which stays inside the word for every shift value.
+  // taken from a shift of the doubled sum, which stays inside the word for every shift value. The
+  // correction is in whole LSBs, above the two fraction bits of the element.
   wire signed [23:0] halved_re = $signed({sum_re, 1'b0}) >>> sum_shift;
   wire signed [23:0] halved_im = $signed({sum_im, 1'b0}) >>> sum_shift;
   wire signed [22:0] delta_re = halved_re[23:1];
   wire signed [22:0] delta_im = halved_im[23:1];
   wire               half_re = halved_re[0];
   wire               half_im = halved_im[0];
-  wire signed [23:0] corrected_re = {{12{head_re[11]}}, head_re} + {delta_re[22], delta_re} + {23'd0, half_re};
-  wire signed [23:0] corrected_im = {{12{head_im[11]}}, head_im} + {delta_im[22], delta_im} + {23'd0, half_im};
-  wire [11:0]        saturated_re;
-  wire [11:0]        saturated_im;
+  wire signed [25:0] corrected_re = {{12{head_re[13]}}, head_re} + {delta_re[22], delta_re, 2'b00} + {23'd0, half_re, 2'b00};
+  wire signed [25:0] corrected_im = {{12{head_im[13]}}, head_im} + {delta_im[22], delta_im, 2'b00} + {23'd0, half_im, 2'b00};
+  wire [13:0]        saturated_re;
+  wire [13:0]        saturated_im;
 
-  assign saturated_re = (corrected_re > 24'sd2047) ? 12'h7ff : (corrected_re < -24'sd2048) ? 12'h800 : corrected_re[11:0];
-  assign saturated_im = (corrected_im > 24'sd2047) ? 12'h7ff : (corrected_im < -24'sd2048) ? 12'h800 : corrected_im[11:0];
+  assign saturated_re = (corrected_re > 26'sd8191) ? 14'h1fff : (corrected_re < -26'sd8192) ? 14'h2000 : corrected_re[13:0];
+  assign saturated_im = (corrected_im > 26'sd8191) ? 14'h1fff : (corrected_im < -26'sd8192) ? 14'h2000 : corrected_im[13:0];
 
   wire writing = sum_valid && sum_correcting;
 

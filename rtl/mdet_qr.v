@@ -13,13 +13,14 @@ module mdet_qr (
   input  wire         update_valid,
   output wire         update_ready,
   input  wire [9:0]   update_index,
-  input  wire [383:0] update_h,
+  input  wire [447:0] update_h,
+  input  wire [4:0]   update_order,
 
   input  wire         rebuild_valid,
   output wire         rebuild_ready,
   input  wire [383:0] rebuild_word,
   output wire         rebuilt_valid,
-  output reg  [383:0] rebuilt_h,
+  output reg  [447:0] rebuilt_h,
 
   output reg          write_valid,
   input  wire         write_ready,
@@ -56,6 +57,22 @@ module mdet_qr (
     input integer p;
     begin
       element = (r * 4 + c) * 2 + p;
+    end
+  endfunction
+
+  // Saturate a rounded result to 12 bits of R, held sign-extended in 14
+  function [13:0] saturate_r;
+    input signed [15:0] value;
+    begin
+      saturate_r = (value > 16'sd2047) ? 14'h07FF : (value < -16'sd2048) ? 14'h3800 : value[13:0];
+    end
+  endfunction
+
+  // Saturate a rounded result to a 14-bit channel part
+  function [13:0] saturate_channel;
+    input signed [15:0] value;
+    begin
+      saturate_channel = (value > 16'sd8191) ? 14'h1FFF : (value < -16'sd8192) ? 14'h2000 : value[13:0];
     end
   endfunction
 
@@ -106,7 +123,8 @@ module mdet_qr (
   reg          buffer_valid;
   reg  [1:0]   buffer_kind;
   reg  [9:0]   buffer_index;
-  reg  [383:0] buffer_data;
+  reg  [447:0] buffer_data;
+  reg  [4:0]   buffer_order;
 
   wire         order_ready;
   wire [7:0]   order;
@@ -182,55 +200,75 @@ module mdet_qr (
     end
   end
 
+  // Hold a channel as 14-bit parts with two fraction bits, and a word in its own layout
+  wire [447:0] train_parts;
+
+  generate
+    for (i = 0; i < 32; i = i + 1) begin : train_part
+      assign train_parts[14*i +: 14] = {train_h[12*i +: 12], 2'b00};
+    end
+  endgenerate
+
   always @(posedge clk) begin
     if (take_train) begin
       buffer_kind <= TRAINING;
       buffer_index <= train_index;
-      buffer_data <= train_h;
+      buffer_data <= train_parts;
     end else if (take_update) begin
       buffer_kind <= UPDATE;
       buffer_index <= update_index;
       buffer_data <= update_h;
+      buffer_order <= update_order;
     end else if (take_rebuild) begin
       buffer_kind <= REBUILD;
-      buffer_data <= rebuild_word;
+      buffer_data <= {64'd0, rebuild_word};
     end
   end
 
   // Column norms and order of a channel
+  // An update ranks the columns against the stored order, so that the rebuild error of a static
+  // channel cannot swap two columns of nearly equal norm on every refresh.
   wire [255:0] buffer_top;
+  wire [7:0]   stored_order;
 
   generate
     for (i = 0; i < 32; i = i + 1) begin : top_bits
-      assign buffer_top[8*i +: 8] = buffer_data[12*i+4 +: 8];
+      assign buffer_top[8*i +: 8] = buffer_data[14*i+6 +: 8];
     end
   endgenerate
+
+  mdet_order_decode stored_decode (
+    .code   (buffer_order),
+    .stream (stored_order)
+  );
 
   mdet_qr_norms ordering (
     .clk        (clk),
     .reset      (reset),
     .start      (take_train || take_update),
     .h_top      (buffer_top),
+    .keep       (buffer_kind == UPDATE),
+    .previous   (stored_order),
     .ready      (order_ready),
     .order      (order),
     .order_code (order_code)
   );
 
   // Initial elements: the sorted channel, or R of a stored word
-  wire [18*ELEMENTS-1:0] load_bus;
-  wire [95:0]            sorted_column [0:3];
+  wire [20*ELEMENTS-1:0] load_bus;
+  wire [111:0]           sorted_column [0:3];
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : sorted
-      assign sorted_column[k] = buffer_data[96*order[2*k +: 2] +: 96];
+      assign sorted_column[k] = buffer_data[112*order[2*k +: 2] +: 112];
     end
 
     for (k = 0; k < 4; k = k + 1) begin : load_row
       for (e = 0; e < 4; e = e + 1) begin : load_column
         wire [11:0] r_re;
         wire [11:0] r_im;
-        wire [11:0] part_re;
-        wire [11:0] part_im;
+        wire [19:0] part_re;
+        wire [19:0] part_im;
 
         if (e == k) begin : diagonal
           assign r_re = buffer_data[12*k +: 12];
@@ -244,11 +282,14 @@ module mdet_qr (
           assign r_im = 12'd0;
         end
 
-        assign part_re = buffer_kind == REBUILD ? r_re : sorted_column[e][24*k +: 12];
-        assign part_im = buffer_kind == REBUILD ? r_im : sorted_column[e][24*k+12 +: 12];
+        // R enters with six fraction bits below it, a channel part with four below its own two
+        assign part_re = buffer_kind == REBUILD ? {{2{r_re[11]}}, r_re, 6'd0} :
+                                                  {{2{sorted_column[e][28*k+13]}}, sorted_column[e][28*k +: 14], 4'd0};
+        assign part_im = buffer_kind == REBUILD ? {{2{r_im[11]}}, r_im, 6'd0} :
+                                                  {{2{sorted_column[e][28*k+27]}}, sorted_column[e][28*k+14 +: 14], 4'd0};
 
-        assign load_bus[18*element(k, e, 0) +: 18] = {{2{part_re[11]}}, part_re, 4'd0};
-        assign load_bus[18*element(k, e, 1) +: 18] = {{2{part_im[11]}}, part_im, 4'd0};
+        assign load_bus[20*element(k, e, 0) +: 20] = part_re;
+        assign load_bus[20*element(k, e, 1) +: 20] = part_im;
       end
     end
   endgenerate
@@ -295,20 +336,20 @@ module mdet_qr (
   // Lane results
   wire [LANES-1:0]    lane_valid;
   wire [LANES-1:0]    lane_rebuild;
-  wire [18*LANES-1:0] lane_u;
-  wire [18*LANES-1:0] lane_v;
-  // Only the top 14 bits of a rounding output are taken, and v only where a lane rounds it
+  wire [20*LANES-1:0] lane_u;
+  wire [20*LANES-1:0] lane_v;
+  // Only the top 16 bits of a rounding output are taken, and v only where a lane rounds it
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [18*LANES-1:0] lane_u_final;
-  wire [18*LANES-1:0] lane_v_final;
+  wire [20*LANES-1:0] lane_u_final;
+  wire [20*LANES-1:0] lane_v_final;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire [12*LANES-1:0] lane_u_rounded;
-  wire [12*ROUNDED_V_LANES-1:0] lane_v_rounded;
+  wire [14*LANES-1:0] lane_u_rounded;
+  wire [14*ROUNDED_V_LANES-1:0] lane_v_rounded;
   wire [11*LANES-1:0] lane_record;
 
   // State of every age
-  wire [18*ELEMENT_SLOTS-1:0] element_bus;
-  wire [12*RESULT_SLOTS-1:0]  result_bus;
+  wire [20*ELEMENT_SLOTS-1:0] element_bus;
+  wire [14*RESULT_SLOTS-1:0]  result_bus;
   wire [11*RECORD_SLOTS-1:0]  record_bus;
 
   // Jobs of the next cycle
@@ -365,14 +406,14 @@ module mdet_qr (
           localparam COUNT = WRITER_COUNT[3*ENTRY +: 3];
           localparam SLOT_HERE = ELEMENT_SLOT[10*ENTRY +: 10];
 
-          wire [COUNT:0]      hits;
-          wire [18*COUNT+17:0] terms;
-          wire [17:0]         shifted;
-          reg  [17:0]         landed;
-          reg  [17:0]         value;
+          wire [COUNT:0]       hits;
+          wire [20*COUNT+19:0] terms;
+          wire [19:0]          shifted;
+          reg  [19:0]          landed;
+          reg  [19:0]          value;
 
           assign hits[0] = 1'b0;
-          assign terms[17:0] = 18'd0;
+          assign terms[19:0] = 20'd0;
 
           for (i = 0; i < COUNT; i = i + 1) begin : writer
             localparam integer OP = {25'd0, WRITER_OPS[7*(4*ENTRY+i) +: 7]};
@@ -380,23 +421,23 @@ module mdet_qr (
 
             assign hits[i+1] = land_hit[OP];
             if (OP_U[5*OP +: 5] == e) begin : through_u
-              assign terms[18*(i+1) +: 18] = {18{land_hit[OP]}} & lane_u[18*LANE +: 18];
+              assign terms[20*(i+1) +: 20] = {20{land_hit[OP]}} & lane_u[20*LANE +: 20];
             end else begin : through_v
-              assign terms[18*(i+1) +: 18] = {18{land_hit[OP]}} & lane_v[18*LANE +: 18];
+              assign terms[20*(i+1) +: 20] = {20{land_hit[OP]}} & lane_v[20*LANE +: 20];
             end
           end
 
           always @* begin
-            landed = 18'd0;
+            landed = 20'd0;
             for (j = 0; j <= COUNT; j = j + 1) begin
-              landed = landed | terms[18*j +: 18];
+              landed = landed | terms[20*j +: 20];
             end
           end
 
           if (k == 0) begin : first
-            assign shifted = load_bus[18*e +: 18];
+            assign shifted = load_bus[20*e +: 20];
           end else begin : later
-            assign shifted = element_bus[18*ELEMENT_SLOT[10*(ENTRY-ELEMENTS) +: 10] +: 18];
+            assign shifted = element_bus[20*ELEMENT_SLOT[10*(ENTRY-ELEMENTS) +: 10] +: 20];
           end
 
           always @(posedge clk) begin
@@ -407,7 +448,7 @@ module mdet_qr (
             end
           end
 
-          assign element_bus[18*SLOT_HERE +: 18] = value;
+          assign element_bus[20*SLOT_HERE +: 20] = value;
         end
 
         if (RESULT_HELD[ENTRY]) begin : final_value
@@ -415,12 +456,12 @@ module mdet_qr (
           localparam SLOT_HERE = RESULT_SLOT[10*ENTRY +: 10];
 
           wire [COUNT:0]       hits;
-          wire [12*COUNT+11:0] terms;
-          reg  [11:0]          landed;
-          reg  [11:0]          result;
+          wire [14*COUNT+13:0] terms;
+          reg  [13:0]          landed;
+          reg  [13:0]          result;
 
           assign hits[0] = 1'b0;
-          assign terms[11:0] = 12'd0;
+          assign terms[13:0] = 14'd0;
 
           for (i = 0; i < COUNT; i = i + 1) begin : writer
             localparam integer OP = {25'd0, FINAL_OPS[7*(4*ENTRY+i) +: 7]};
@@ -428,16 +469,16 @@ module mdet_qr (
 
             assign hits[i+1] = land_hit[OP];
             if (OP_U[5*OP +: 5] == e) begin : through_u
-              assign terms[12*(i+1) +: 12] = {12{land_hit[OP]}} & lane_u_rounded[12*LANE +: 12];
+              assign terms[14*(i+1) +: 14] = {14{land_hit[OP]}} & lane_u_rounded[14*LANE +: 14];
             end else begin : through_v
-              assign terms[12*(i+1) +: 12] = {12{land_hit[OP]}} & lane_v_rounded[12*ROUNDED_V_SLOT[3*LANE +: 3] +: 12];
+              assign terms[14*(i+1) +: 14] = {14{land_hit[OP]}} & lane_v_rounded[14*ROUNDED_V_SLOT[3*LANE +: 3] +: 14];
             end
           end
 
           always @* begin
-            landed = 12'd0;
+            landed = 14'd0;
             for (j = 0; j <= COUNT; j = j + 1) begin
-              landed = landed | terms[12*j +: 12];
+              landed = landed | terms[14*j +: 14];
             end
           end
 
@@ -452,12 +493,12 @@ module mdet_qr (
               if (|hits) begin
                 result <= landed;
               end else if (boundary) begin
-                result <= result_bus[12*RESULT_SLOT[10*(ENTRY-ELEMENTS) +: 10] +: 12];
+                result <= result_bus[14*RESULT_SLOT[10*(ENTRY-ELEMENTS) +: 10] +: 14];
               end
             end
           end
 
-          assign result_bus[12*SLOT_HERE +: 12] = result;
+          assign result_bus[14*SLOT_HERE +: 14] = result;
         end
       end
 
@@ -536,12 +577,12 @@ module mdet_qr (
       wire [COUNT-1:0]    follow_takes;
       wire [3*COUNT-1:0]  leader_terms;
       wire [11*COUNT-1:0] record_terms;
-      wire [18*COUNT-1:0] u_terms;
-      wire [18*COUNT-1:0] v_terms;
+      wire [20*COUNT-1:0] u_terms;
+      wire [20*COUNT-1:0] v_terms;
       reg  [10:0]         record;
       reg  [2:0]          leader;
-      reg  [17:0]         u;
-      reg  [17:0]         v;
+      reg  [19:0]         u;
+      reg  [19:0]         v;
 
       for (i = 0; i < COUNT; i = i + 1) begin : candidate
         localparam integer OP = {25'd0, LANE_OPS[7*(LANE_WIDTH*l+i) +: 7]};
@@ -562,20 +603,20 @@ module mdet_qr (
         end else begin : read_record
           assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & record_bus[11*RECORD_SLOT[8*RECORD +: 8] +: 11];
         end
-        assign u_terms[18*i +: 18] = {18{issue_hit[OP]}} & element_bus[18*U_SLOT +: 18];
-        assign v_terms[18*i +: 18] = {18{issue_hit[OP]}} & element_bus[18*V_SLOT +: 18];
+        assign u_terms[20*i +: 20] = {20{issue_hit[OP]}} & element_bus[20*U_SLOT +: 20];
+        assign v_terms[20*i +: 20] = {20{issue_hit[OP]}} & element_bus[20*V_SLOT +: 20];
       end
 
       always @* begin
         record = 11'd0;
         leader = 3'd0;
-        u = 18'd0;
-        v = 18'd0;
+        u = 20'd0;
+        v = 20'd0;
         for (j = 0; j < COUNT; j = j + 1) begin
           record = record | record_terms[11*j +: 11];
           leader = leader | leader_terms[3*j +: 3];
-          u = u | u_terms[18*j +: 18];
-          v = v | v_terms[18*j +: 18];
+          u = u | u_terms[20*j +: 20];
+          v = v | v_terms[20*j +: 20];
         end
       end
 
@@ -598,24 +639,24 @@ module mdet_qr (
         .result_valid     (lane_valid[l]),
         .result_rebuild   (lane_rebuild[l]),
         .record_out       (lane_record[11*l +: 11]),
-        .u_out            (lane_u[18*l +: 18]),
-        .v_out            (lane_v[18*l +: 18]),
-        .u_final          (lane_u_final[18*l +: 18]),
-        .v_final          (lane_v_final[18*l +: 18])
+        .u_out            (lane_u[20*l +: 20]),
+        .v_out            (lane_v[20*l +: 20]),
+        .u_final          (lane_u_final[20*l +: 20]),
+        .v_final          (lane_v_final[20*l +: 20])
       );
 
-      // Round results to 12 bits for R and the rebuilt channel
-      wire signed [13:0] u_scaled;
+      // Round results to 12 bits for R and to 14 bits, two of them fraction, for the rebuilt channel
+      wire signed [15:0] u_scaled;
 
-      assign u_scaled = lane_u_final[18*l+4 +: 14];
-      assign lane_u_rounded[12*l +: 12] = (u_scaled > 14'sd2047) ? 12'h7FF : (u_scaled < -14'sd2048) ? 12'h800 : u_scaled[11:0];
+      assign u_scaled = lane_rebuild[l] ? lane_u_final[20*l+4 +: 16] : {{2{lane_u_final[20*l+19]}}, lane_u_final[20*l+6 +: 14]};
+      assign lane_u_rounded[14*l +: 14] = lane_rebuild[l] ? saturate_channel(u_scaled) : saturate_r(u_scaled);
 
       if (LANE_ROUNDS_V[l]) begin : round_v
-        wire signed [13:0] v_scaled;
+        wire signed [15:0] v_scaled;
 
-        assign v_scaled = lane_v_final[18*l+4 +: 14];
-        assign lane_v_rounded[12*ROUNDED_V_SLOT[3*l +: 3] +: 12] = (v_scaled > 14'sd2047) ? 12'h7FF :
-                                                             (v_scaled < -14'sd2048) ? 12'h800 : v_scaled[11:0];
+        assign v_scaled = lane_rebuild[l] ? lane_v_final[20*l+4 +: 16] : {{2{lane_v_final[20*l+19]}}, lane_v_final[20*l+6 +: 14]};
+        assign lane_v_rounded[14*ROUNDED_V_SLOT[3*l +: 3] +: 14] = lane_rebuild[l] ? saturate_channel(v_scaled) :
+                                                                                       saturate_r(v_scaled);
       end
     end
   endgenerate
@@ -625,15 +666,15 @@ module mdet_qr (
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : word_diagonal
-      assign forward_word[12*k +: 12] = result_bus[12*RESULT_SLOT[10*(FORWARD_AGE*ELEMENTS + element(k, k, 0)) +: 10] +: 12];
+      assign forward_word[12*k +: 12] = result_bus[14*RESULT_SLOT[10*(FORWARD_AGE*ELEMENTS + element(k, k, 0)) +: 10] +: 12];
     end
 
     for (i = 0; i < 6; i = i + 1) begin : word_upper
       localparam ROW = (i < 3) ? 0 : (i < 5) ? 1 : 2;
       localparam COLUMN = (i < 3) ? i + 1 : (i < 5) ? i - 1 : 3;
 
-      assign forward_word[48 + 24*i +: 12] = result_bus[12*RESULT_SLOT[10*(FORWARD_AGE*ELEMENTS + element(ROW, COLUMN, 0)) +: 10] +: 12];
-      assign forward_word[60 + 24*i +: 12] = result_bus[12*RESULT_SLOT[10*(FORWARD_AGE*ELEMENTS + element(ROW, COLUMN, 1)) +: 10] +: 12];
+      assign forward_word[48 + 24*i +: 12] = result_bus[14*RESULT_SLOT[10*(FORWARD_AGE*ELEMENTS + element(ROW, COLUMN, 0)) +: 10] +: 12];
+      assign forward_word[60 + 24*i +: 12] = result_bus[14*RESULT_SLOT[10*(FORWARD_AGE*ELEMENTS + element(ROW, COLUMN, 1)) +: 10] +: 12];
     end
 
     for (a = 0; a < ANGLES; a = a + 1) begin : word_angle
@@ -676,13 +717,13 @@ module mdet_qr (
   );
   assign rebuilt_valid = job_valid[REBUILD_AGE] && job_rebuild[REBUILD_AGE] && phase == REBUILD_PHASE[3:0];
 
-  wire [95:0] rebuilt_column [0:3];
+  wire [111:0] rebuilt_column [0:3];
 
   generate
     for (k = 0; k < 4; k = k + 1) begin : rebuilt_sorted
       for (i = 0; i < 4; i = i + 1) begin : row
-        assign rebuilt_column[k][24*i +: 12] = result_bus[12*RESULT_SLOT[10*(REBUILD_AGE*ELEMENTS + element(i, k, 0)) +: 10] +: 12];
-        assign rebuilt_column[k][24*i+12 +: 12] = result_bus[12*RESULT_SLOT[10*(REBUILD_AGE*ELEMENTS + element(i, k, 1)) +: 10] +: 12];
+        assign rebuilt_column[k][28*i +: 14] = result_bus[14*RESULT_SLOT[10*(REBUILD_AGE*ELEMENTS + element(i, k, 0)) +: 10] +: 14];
+        assign rebuilt_column[k][28*i+14 +: 14] = result_bus[14*RESULT_SLOT[10*(REBUILD_AGE*ELEMENTS + element(i, k, 1)) +: 10] +: 14];
       end
     end
   endgenerate
@@ -692,11 +733,11 @@ module mdet_qr (
   integer column;
 
   always @* begin
-    rebuilt_h = 384'd0;
+    rebuilt_h = 448'd0;
     for (stream = 0; stream < 4; stream = stream + 1) begin
       for (column = 0; column < 4; column = column + 1) begin
         if (rebuilt_order[2*column +: 2] == stream[1:0]) begin
-          rebuilt_h[96*stream +: 96] = rebuilt_column[column];
+          rebuilt_h[112*stream +: 112] = rebuilt_column[column];
         end
       end
     end

@@ -12,8 +12,8 @@ module mdet_qr_lane #(
   input  wire                follow,
   input  wire [2:0]          leader,
   input  wire [10:0]         record_in,
-  input  wire signed [17:0]  u_in,
-  input  wire signed [17:0]  v_in,
+  input  wire signed [19:0]  u_in,
+  input  wire signed [19:0]  v_in,
   input  wire [10*LANES-1:0] lane_directions,
   input  wire [LANES-1:0]    lane_quadrants,
   output wire [9:0]          ahead_directions,
@@ -21,10 +21,10 @@ module mdet_qr_lane #(
   output wire                result_valid,
   output wire                result_rebuild,
   output wire [10:0]         record_out,
-  output wire signed [17:0]  u_out,
-  output wire signed [17:0]  v_out,
-  output wire signed [17:0]  u_final,
-  output wire signed [17:0]  v_final
+  output wire signed [19:0]  u_out,
+  output wire signed [19:0]  v_out,
+  output wire signed [19:0]  u_final,
+  output wire signed [19:0]  v_final
 );
 
   localparam STEPS = 10;
@@ -38,8 +38,8 @@ module mdet_qr_lane #(
   // Stage s of the arrays is at index s - 1
   reg  [2:0]         leader_lane [0:STEPS-2];
   reg  [9:0]         directions [0:STEPS-1];
-  reg  signed [19:0] u_stage [0:STEPS-1];
-  reg  signed [19:0] v_stage [0:STEPS-1];
+  reg  signed [21:0] u_stage [0:STEPS-1];
+  reg  signed [21:0] v_stage [0:STEPS-1];
 
   wire [7:0]         leader_quadrants;
   wire [79:0]        leader_directions;
@@ -47,8 +47,8 @@ module mdet_qr_lane #(
   wire               v_not_positive;
   wire               first_direction;
   wire               first_used;
-  wire signed [19:0] u_first;
-  wire signed [19:0] v_first;
+  wire signed [21:0] u_first;
+  wire signed [21:0] v_first;
 
   // Widen the leader buses to eight lanes, so that no lane number reads past their ends
   assign leader_quadrants = {{(8-LANES){1'b0}}, lane_quadrants};
@@ -57,18 +57,18 @@ module mdet_qr_lane #(
   // Take the quadrant and the first direction
   // Negate after micro-rotation 0, which commutes with the negate as it has no shift. A vectoring
   // then takes its first direction from the sign of the negated v.
-  assign issue_quadrant = vectoring ? u_in[17] : follow ? leader_quadrants[leader] : record_in[10];
-  assign v_not_positive = v_in[17] | (v_in == 18'd0);
-  assign first_direction = vectoring ? (issue_quadrant ? v_not_positive : !v_in[17]) :
+  assign issue_quadrant = vectoring ? u_in[19] : follow ? leader_quadrants[leader] : record_in[10];
+  assign v_not_positive = v_in[19] | (v_in == 20'd0);
+  assign first_direction = vectoring ? (issue_quadrant ? v_not_positive : !v_in[19]) :
                            follow    ? leader_directions[10*leader] :
                                        record_in[0];
 
-  mdet_cordic_stage #(.WIDTH(20), .FIRST(0), .COUNT(1)) micro_first (
+  mdet_cordic_stage #(.WIDTH(22), .FIRST(0), .COUNT(1)) micro_first (
     .vectoring      (1'b0),
     .inverse        (inverse),
     .directions_in  (first_direction),
-    .u_in           ({{2{u_in[17]}}, u_in}),
-    .v_in           ({{2{v_in[17]}}, v_in}),
+    .u_in           ({{2{u_in[19]}}, u_in}),
+    .v_in           ({{2{v_in[19]}}, v_in}),
     .directions_out (first_used),
     .u_out          (u_first),
     .v_out          (v_first)
@@ -92,10 +92,10 @@ module mdet_qr_lane #(
     for (s = 1; s < STEPS; s = s + 1) begin : stage
       wire               direction;
       wire               used;
-      wire signed [19:0] u_start;
-      wire signed [19:0] v_start;
-      wire signed [19:0] u_next;
-      wire signed [19:0] v_next;
+      wire signed [21:0] u_start;
+      wire signed [21:0] v_start;
+      wire signed [21:0] u_next;
+      wire signed [21:0] v_next;
       wire [9:0]         merged;
 
       // Follow the directions of the operation one stage ahead in the leader lane
@@ -109,7 +109,7 @@ module mdet_qr_lane #(
         assign v_start = v_stage[s-1];
       end
 
-      mdet_cordic_stage #(.WIDTH(20), .FIRST(s), .COUNT(1)) micro (
+      mdet_cordic_stage #(.WIDTH(22), .FIRST(s), .COUNT(1)) micro (
         .vectoring      (vector_mode[s]),
         .inverse        (inverse_mode[s]),
         .directions_in  (direction),
@@ -176,29 +176,32 @@ module mdet_qr_lane #(
   assign ahead_quadrant = quadrant[1];
 
   // Compensate the gain
-  mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_u (
+  mdet_cordic_gain #(.WIDTH(22), .OUT_WIDTH(20)) gain_u (
     .value_in  (u_stage[STEPS-1]),
-    .finish    (1'b0),
+    .finish    (3'd0),
     .value_out (u_out)
   );
 
-  mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_v (
+  mdet_cordic_gain #(.WIDTH(22), .OUT_WIDTH(20)) gain_v (
     .value_in  (v_stage[STEPS-1]),
-    .finish    (1'b0),
+    .finish    (3'd0),
     .value_out (v_out)
   );
 
-  // Compensate again with the rounding offset of the 12-bit results
-  // A second sum beside the first keeps the increment off the path to the result registers.
-  mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) final_u (
+  // Compensate again with the rounding offset of the results
+  // A second sum beside the first keeps the increment off the path to the result registers. R drops
+  // six fraction bits and the rebuilt channel four.
+  wire [2:0] finish_offset = rebuild[STEPS] ? 3'd1 : 3'd4;
+
+  mdet_cordic_gain #(.WIDTH(22), .OUT_WIDTH(20)) final_u (
     .value_in  (u_stage[STEPS-1]),
-    .finish    (1'b1),
+    .finish    (finish_offset),
     .value_out (u_final)
   );
 
-  mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) final_v (
+  mdet_cordic_gain #(.WIDTH(22), .OUT_WIDTH(20)) final_v (
     .value_in  (v_stage[STEPS-1]),
-    .finish    (1'b1),
+    .finish    (finish_offset),
     .value_out (v_final)
   );
 

@@ -5,6 +5,8 @@ module mdet_qr_norms (
   input  wire         reset,
   input  wire         start,
   input  wire [255:0] h_top,
+  input  wire         keep,
+  input  wire [7:0]   previous,
   output reg          ready,
   output reg  [7:0]   order,
   output reg  [4:0]   order_code
@@ -15,16 +17,18 @@ module mdet_qr_norms (
   reg  [1:0]  square_column;
   reg         square_valid;
   reg  [14:0] squares [0:7];
-  reg  [17:0] norms [0:3];
+  reg  [18:0] norms [0:3];
   reg         compare_valid;
   reg  [5:0]  later;
 
   wire [63:0] column;
   wire [15:0] product [0:7];
   wire [17:0] column_sum;
+  reg  [1:0]  stored_rank;
 
   integer s;
   integer c;
+  integer place;
 
   // Pick one column per cycle
   assign column = h_top[64*step[1:0] +: 64];
@@ -50,9 +54,19 @@ module mdet_qr_norms (
   assign column_sum = ({3'd0, squares[0]} + {3'd0, squares[1]}) + ({3'd0, squares[2]} + {3'd0, squares[3]}) +
                       (({3'd0, squares[4]} + {3'd0, squares[5]}) + ({3'd0, squares[6]} + {3'd0, squares[7]}));
 
+  // Add 128 per rank that the column held in the stored order, when an update keeps it
+  always @* begin
+    stored_rank = 2'd0;
+    for (place = 0; place < 4; place = place + 1) begin
+      if (previous[2*place +: 2] == square_column) begin
+        stored_rank = place[1:0];
+      end
+    end
+  end
+
   always @(posedge clk) begin
     if (square_valid) begin
-      norms[square_column] <= column_sum;
+      norms[square_column] <= {1'b0, column_sum} + ({17'd0, keep ? stored_rank : 2'd0} << 7);
     end
   end
 

@@ -198,13 +198,13 @@ module mdet_rotator #(
 
       mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_u (
         .value_in  (u_fourth),
-        .finish    (FINISH_U[8*lane + third_level]),
+        .finish    ({2'b00, FINISH_U[8*lane + third_level]}),
         .value_out (u_gain)
       );
 
       mdet_cordic_gain #(.WIDTH(20), .OUT_WIDTH(18)) gain_v (
         .value_in  (v_fourth),
-        .finish    (FINISH_V[8*lane + third_level]),
+        .finish    ({2'b00, FINISH_V[8*lane + third_level]}),
         .value_out (v_gain)
       );
 

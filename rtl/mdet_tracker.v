@@ -33,12 +33,13 @@ module mdet_tracker (
   input  wire         rebuild_ready,
   output wire [383:0] rebuild_word,
   input  wire         rebuilt_valid,
-  input  wire [383:0] rebuilt_h,
+  input  wire [447:0] rebuilt_h,
 
   output wire         update_valid,
   input  wire         update_ready,
   output wire [9:0]   update_index,
-  output wire [383:0] update_h,
+  output wire [447:0] update_h,
+  output wire [4:0]   update_order,
   input  wire         update_written
 );
 
@@ -161,14 +162,15 @@ module mdet_tracker (
   localparam       LANDINGS = 4;
 
   reg  [1:0]   landing_state [0:LANDINGS-1];
-  reg  [383:0] landing [0:LANDINGS-1];
+  reg  [447:0] landing [0:LANDINGS-1];
   reg  [9:0]   landing_index [0:LANDINGS-1];
+  reg  [4:0]   landing_order [0:LANDINGS-1];
   reg  [7:0]   landing_address [0:LANDINGS-1];
   reg  [1:0]   reserve;
   reg  [1:0]   land;
   reg  [1:0]   leave;
   reg          operands_requested;
-  wire [383:0] rebuilt_rows;
+  wire [447:0] rebuilt_rows;
   wire         start;
   wire         start_ready;
   wire         load_free;
@@ -177,7 +179,7 @@ module mdet_tracker (
 
   generate
     for (p = 0; p < 16; p = p + 1) begin : g_rows
-      assign rebuilt_rows[24*p +: 24] = rebuilt_h[96*(p%4) + 24*(p/4) +: 24];
+      assign rebuilt_rows[28*p +: 28] = rebuilt_h[112*(p%4) + 28*(p/4) +: 28];
     end
   endgenerate
 
@@ -220,6 +222,7 @@ module mdet_tracker (
   always @(posedge clk) begin
     if (rebuild_taken) begin
       landing_index[reserve] <= word_index;
+      landing_order[reserve] <= word[372:368];
       landing_address[reserve] <= word_address;
     end
     if (rebuilt_valid) begin
@@ -269,11 +272,13 @@ module mdet_tracker (
     .start              (start),
     .start_h            (landing[leave]),
     .start_index        (landing_index[leave]),
+    .start_order        (landing_order[leave]),
     .start_ready        (start_ready),
     .holding            (lms_holding),
     .update_valid       (lms_update_valid),
     .update_ready       (lms_update_ready),
     .update_index       (lms_update_index),
+    .update_order       (update_order),
     .update_h           (update_h)
   );
 
