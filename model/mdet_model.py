@@ -18,7 +18,7 @@ REPLAY_FRACTION = 4
 CHANNEL_FRACTION = 2
 
 # Norm margin per rank of the stored order, for the sort of a tracker update
-ORDER_MARGIN = 128
+ORDER_MARGIN = 256
 
 # Levels per axis (real, imaginary) per constellation code, code 7 taken as 6
 CONSTELLATION_LEVELS = {

@@ -54,7 +54,7 @@ module mdet_qr_norms (
   assign column_sum = ({3'd0, squares[0]} + {3'd0, squares[1]}) + ({3'd0, squares[2]} + {3'd0, squares[3]}) +
                       (({3'd0, squares[4]} + {3'd0, squares[5]}) + ({3'd0, squares[6]} + {3'd0, squares[7]}));
 
-  // Add 128 per rank that the column held in the stored order, when an update keeps it
+  // Add 256 per rank that the column held in the stored order, when an update keeps it
   always @* begin
     stored_rank = 2'd0;
     for (place = 0; place < 4; place = place + 1) begin
@@ -66,7 +66,7 @@ module mdet_qr_norms (
 
   always @(posedge clk) begin
     if (square_valid) begin
-      norms[square_column] <= {1'b0, column_sum} + ({17'd0, keep ? stored_rank : 2'd0} << 7);
+      norms[square_column] <= {1'b0, column_sum} + ({17'd0, keep ? stored_rank : 2'd0} << 8);
     end
   end
 
