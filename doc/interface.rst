@@ -145,7 +145,9 @@ enabled in its configuration, t is below N, and t modulo 4 equals n modulo 4.
 So a run of four full symbols refreshes every stored tone once. After
 the tone's decisions, the tracker rebuilds its channel, applies an LMS correction with step
 2^-step and the decided symbols, computes a new sorted QR and writes it back. Updates already
-selected finish when you disable refresh.
+selected finish when you disable refresh. With steps 2 to 15, the refresh keeps the stored channel
+of a static channel in place at every constellation when the decisions are right. Step 1 can walk
+it away at 4096-QAM, and step 0 at 16-QAM and above.
 
 Ordering
 --------

@@ -65,8 +65,10 @@ minus infinity, and sat(x, n) clips x to the n-bit two's complement range. rnd(x
 CORDIC
 ~~~~~~
 
-Values inside the QR unit, the rotation unit and the tracker are 18 bits wide. A 12-bit sample v
-enters as ``v << 4``. An angle is recorded as a quadrant bit q and ten direction bits d[9:0].
+Values inside the QR unit, which also runs the tracker's reverse replay, are 20 bits wide with six
+fraction bits (W = 20, F = 6). Values inside the rotation unit are 18 bits wide with four (W = 18,
+F = 4). A 12-bit sample v enters the QR unit as ``v << 6`` and the rotation unit as ``v << 4``. An
+angle is recorded as a quadrant bit q and ten direction bits d[9:0].
 
 Vectoring of (x, y) first negates both when x is negative and sets q. It then runs ten
 micro-rotations for i from 0 to 9. When y is zero or positive, d[i] is 1 and the step is
@@ -79,34 +81,64 @@ reversed, and then the negation when q is set.
 
 Every vectoring, rotation and inverse rotation ends with the gain compensation on each output,
 
-``comp(w) = sat((4w + w - (w >>> 3) - (w >>> 6) - (w >>> 9) + (w >>> 11) + (w >>> 13) + 3) >>> 3, 18)``,
+``comp(w) = sat((4w + w - (w >>> 3) - (w >>> 6) - (w >>> 9) + (w >>> 11) + (w >>> 13) + 3) >>> 3, W)``,
 
 which scales by C = 0.6072540 against the inverse 0.6072533 of the ten-step gain 1.6467592. The sums
 inside are exact.
 
-The stored channel passes about ten of these operations per element in each tracker round trip
-(sorted QR, then the reverse replay of the next update), so a relative error e of C comes back as
-about 10e per round trip. The LMS correction pulls a stored element towards the true one by about
-E|x|^2 / 2^(2S + step) per update, which is 0.04 at step 4 for every constellation from 16-QAM up.
-The stored gain therefore settles about 10e / 0.04 = 250e away from the truth, and drifts by
-1,000e over 100 refreshes before the correction catches it. C is the seven-term canonical
-signed-digit form of the inverse gain to 2^-16, with e = +1.2e-6, so the stored gain settles within
-0.03% and moves less than 0.12% in 100 refreshes. The shorter forms give e = -2.4e-5 with six terms
-(0.6% settled, which is most of the 1.6% that puts an outer 4096-QAM point over a decision
-boundary) and +2.8e-4 with four. Seven terms are also the point where C x 2^17, the largest output,
-is off by less than half an LSB, so a longer form would only move ties.
+C is the seven-term canonical signed-digit form of the inverse gain to 2^-16, so its relative error
+is +1.2e-6, and C x 2^19, the largest output, is off by less than half an LSB. The three fraction
+bits and the offset 3 keep the mean error of the output at -0.01 LSB, because the five truncated
+terms average +0.43 of a fraction LSB.
 
-The three fraction bits and the offset 3 keep the mean error of the output at -0.01 LSB, because
-the five truncated terms average +0.43 of a fraction LSB. A constant bias per operation is as
-harmful as a gain error, since the LMS integrates it the same way. Without fraction bits the bias is
--0.2 LSB, and that alone held the stored gain 0.8% high in the model.
+Round trip of a refresh
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A refresh takes the stored R through the reverse replay and a new sorted QR. When the decisions are
+right and the channel is static, the LMS correction is small, and for an element less than about
+12 LSB off it rounds to zero at step 4. The round trip itself must then give back the word it
+started from. Otherwise an element can move by one LSB of R in the same direction on every refresh,
+and at 4096-QAM, where neighbouring levels lie 25 to 31 LSB apart in y, the decisions go wrong
+within a few tens of refreshes. R comes back unchanged when three conditions hold.
+
+* The new QR re-derives each part of R within half an LSB before it rounds. The deviation has two
+  independent parts. The floors of the micro-rotations and the truncation in comp add about 0.65
+  internal LSB rms per operation (measured below), and an element of R passes about 14 operations
+  in the reverse replay and the new QR, which gives 0.15 LSB of R rms with F = 4 and 0.038 LSB with
+  F = 6. The rounding of the rebuilt channel to the tracker's width adds a uniform error of up to
+  half an LSB of that width per part, which the QR spreads over a part of R with unit weights, so
+  it adds 0.29 LSB rms with whole LSBs and 0.072 LSB rms with two fraction bits. With F = 6 and
+  two fraction bits the deviation is 0.082 LSB rms, so half an LSB lies more than six standard
+  deviations out.
+* The new QR takes the same angle records. A rebuilt element lies on its recorded angle within the
+  deviation above, so a vectoring repeats its directions except where one of its decisions falls
+  within that distance of the element's angle. On a small element (a few hundred internal LSB)
+  that can happen on every round trip.
+* The new QR takes the same column order. Between a channel and the rebuild of its word, the coarse
+  norms of two columns move apart by up to 233 over 3,000 channels, so an update adds 256 per rank
+  that a column held in the stored order (see Sorted QR).
+
+``model/tracker_drift.py`` measures all three on 2,000 channels with diagonal magnitudes of 800 to
+1,000 and other elements of at most 120 at random phases. With the present widths, no part of R
+deviates by half an LSB or more (largest 0.31 LSB), and every tone of the tracking runs at CONFIG
+0x143, 0x144 and 0x146 is decided as sent, with the stored channels within 2.5 LSB of the true
+ones. Without a correction, 1,999 channels stop moving within ten round trips. In the other one,
+the phase of a 48-LSB element in row 3 alternates between two records whose inputs differ by one
+internal LSB, and R[2][3] moves by one LSB every two round trips. With the LMS at step 4 that
+channel stays within 10 LSB of the true one over 200 refreshes at 4096-QAM, 256-QAM and 64-QAM,
+and every tone is decided as sent, but the round trip alone does not hold it.
 
 Sorted QR
 ~~~~~~~~~
 
-The column norms are ``norm[c] = sum over r of (Re h[r][c] >>> 4)^2 + (Im h[r][c] >>> 4)^2``. The
-column order perm lists the four columns by ascending norm, ties to the lower column. The working
-matrix is ``A[r][k] = h[r][perm[k]] << 4``.
+The input of a training tone is the 12-bit channel h. The input of a tracker update is the
+corrected channel H' of 14-bit parts with two fraction bits (see Tracker), taken here as
+``h = H' >>> 2`` for the norms. The column norms are
+``norm[c] = sum over r of (Re h[r][c] >>> 4)^2 + (Im h[r][c] >>> 4)^2``. For a tracker update,
+256 is added to the norm of each column for every rank it held in the stored order: 0 for the
+stored perm[0], 768 for the stored perm[3]. The column order perm lists the four columns by
+ascending norm, ties to the lower column. The working matrix is ``A[r][k] = h[r][perm[k]] << 6``
+for a training tone and ``A[r][k] = H'[r][perm[k]] << 4`` for an update.
 
 The QR uses a fixed schedule of 16 angles, numbered a0 to a15 in this order.
 
@@ -131,9 +163,9 @@ rotations of (Re A[p][j], Re A[i][j]) and of (Im A[p][j], Im A[i][j]) for every 
 outputs of a vectoring are taken as (x, 0). Rotations on disjoint rows commute, so any hardware
 order that keeps each element's own sequence gives the same bits.
 
-R is then ``R[k][k] = sat(rnd(Re A[k][k], 4), 12)``, which is never negative, and
-``R[k][j] = sat(rnd(A[k][j], 4), 12)`` for each part when j is above k. The rounding offset of 8
-is added inside the gain sum of the operation that writes the element, as 64 more in the offset, so
+R is then ``R[k][k] = sat(rnd(Re A[k][k], 6), 12)``, which is never negative, and
+``R[k][j] = sat(rnd(A[k][j], 6), 12)`` for each part when j is above k. The rounding offset of 32
+is added inside the gain sum of the operation that writes the element, as 256 more in the offset, so
 it needs no adder of its own.
 
 Channel word
@@ -225,22 +257,23 @@ Tracker
 ~~~~~~~
 
 The tracker rebuilds the tone's channel by running the 16 angles backwards on R. It starts from
-``B = R << 4``, zero below the diagonal, and for a from 15 down to 0 applies the inverse rotation of
-angle a to the rows that the angle touched, in every column. Then ``Hs[r][k] = sat(rnd(B[r][k], 4), 12)``
-and ``H[r][perm[k]] = Hs[r][k]``.
+``B = R << 6``, zero below the diagonal, and for a from 15 down to 0 applies the inverse rotation of
+angle a to the rows that the angle touched, in every column. Then ``Hs[r][k] = sat(rnd(B[r][k], 4), 14)``
+and ``H[r][perm[k]] = Hs[r][k]``, 14-bit parts with two fraction bits. The rounding offset of 8 is
+added inside the gain sum of the last inverse rotation of the element, as 64 more in the offset.
 
 With the decided levels x_s of each stream and the tone's tracking step, the LMS correction is
-``e_r = y_r - ((sum over s of H[r][s] x_s) >>> S)`` and
-``H'[r][s] = sat(H[r][s] + rnd(e_r conj(x_s), S + step), 12)``. The QR unit then runs the
-sorted QR of H' and writes the new word. The error e_r keeps the floor, because the received
-samples are ``(H x lev) >>> S`` (see :doc:`interface`) and e_r is then exactly zero for the true
-channel. The rounding bit of the correction enters as the carry of the sum with H[r][s].
+``e_r = y_r - ((sum over s of H[r][s] x_s) >>> (S + 2))`` and
+``H'[r][s] = sat(H[r][s] + (rnd(e_r conj(x_s), S + step) << 2), 14)``. The QR unit then runs the
+sorted QR of H' with the stored order and writes the new word. The error e_r keeps the floor,
+because the received samples are ``(H x lev) >>> S`` (see :doc:`interface`) and e_r is then exactly
+zero for the true channel. The correction is in whole LSBs, and its rounding bit enters as the carry
+of the sum with H[r][s].
 
-Every result that is written back to the store is rounded to nearest. With floors in the 12-bit
-results and the correction, each round trip moved every element by about -1.5 LSB, and with the
-old four-term C by +0.28%, and the stored channels of a static channel drifted until decisions
-went wrong after about 20 refreshes at 64-QAM and 10 at 256-QAM. ``model/tracker_drift.py`` runs
-that case for the old arithmetic and the present one.
+The update of row r scales its error by about ``1 - (sum over s of |x_s|^2) / 2^(2S + step)``. From
+step 2 up the factor stays between -1 and 1 for every set of levels at every constellation, so an
+update never makes the error of a row larger. At step 1 the outer 4096-QAM points give up to -2.9,
+and at step 0 every constellation from 16-QAM up exceeds -1 (see :doc:`interface`).
 
 Units
 -----
@@ -314,7 +347,7 @@ sorted QR unit 18,000  40,730   six lanes, norms, about 10,000 bits of jobs in f
 rotation unit  7,000   26,003   four-lane loop of 40 micro-rotations, tone fields
 layer units    18,000  63,809   per-parent tables, frontiers, rank and distance units
 output stage   1,500   1,652    queue of eight 81-bit entries
-tracker        4,000   9,452    four 384-bit landing buffers, LMS products, queue control
+tracker        4,000   9,452    four 448-bit landing buffers, LMS products, queue control
 ring node      2,000   2,534    registers, crossings, counters
 top level              965      reset synchronizers, unit clock gates, wiring buffers
 total          53,500  148,460

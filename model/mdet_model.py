@@ -67,6 +67,8 @@ def clamp(value, low, high):
 
 
 def round_shift(value, bits):
+    if bits == 0:
+        return value
     return (value + (1 << (bits - 1))) >> bits
 
 
