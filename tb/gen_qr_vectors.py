@@ -9,6 +9,15 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "model"))
 import mdet_model as model  # noqa: E402
 
+CHANNEL_BITS = 12 + model.CHANNEL_FRACTION
+TRAINING_BITS = 12
+
+# Least number of updates whose kept order differs from a fresh sort
+KEPT_ORDERS = 16
+
+# Updates whose ranked norms tie exactly
+TIED_UPDATES = 16
+
 
 def random_channel(rng):
     """A 4x4 complex 12-bit channel as h[row][column] parts."""
@@ -22,20 +31,140 @@ def random_channel(rng):
     return h_re, h_im
 
 
-def pack_channel(h_re, h_im):
+def pack_channel(h_re, h_im, bits):
+    """Stream s at [8*bits*s +: 8*bits], row r at [2*bits*r +: 2*bits], imaginary part above the real."""
+    mask = (1 << bits) - 1
     value = 0
-    for c in range(4):
-        column = [h_re[r][c] for r in range(4)], [h_im[r][c] for r in range(4)]
-        value |= model.join_samples(*column) << (96 * c)
+    for s in range(4):
+        for r in range(4):
+            value |= (h_re[r][s] & mask) << (8 * bits * s + 2 * bits * r)
+            value |= (h_im[r][s] & mask) << (8 * bits * s + 2 * bits * r + bits)
     return value
+
+
+def random_levels(rng, constellation):
+    real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
+    shift = model.axis_shift(constellation)
+    return [(rng.randrange(imag_levels) << shift) | rng.randrange(real_levels) for _ in range(4)]
+
+
+def received(h_re, h_im, indices, constellation):
+    """y = (H * x) >>> S of a 12-bit channel, saturated to 12 bits."""
+    shift = model.axis_shift(constellation)
+    x = [model.index_levels(index, constellation) for index in indices]
+    y_re = []
+    y_im = []
+    for r in range(4):
+        sum_re = sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4))
+        sum_im = sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4))
+        y_re.append(model.saturate(sum_re >> shift, 12))
+        y_im.append(model.saturate(sum_im >> shift, 12))
+    return y_re, y_im
+
+
+def tracked_update(rng):
+    """A stored word from a random channel, refreshed by the tracker from a random y and decisions."""
+    h_re, h_im = random_channel(rng)
+    stored = model.pack_word(model.sorted_qr(h_re, h_im))
+    constellation = rng.randrange(8)
+    step = rng.randrange(16)
+    indices = random_levels(rng, constellation)
+    y_re = [rng.randint(-2048, 2047) for _ in range(4)]
+    y_im = [rng.randint(-2048, 2047) for _ in range(4)]
+    trace = {}
+    word = model.track(stored, y_re, y_im, indices, constellation, step, trace)
+    return model.unpack_word(stored).order, trace["new_re"], trace["new_im"], word
+
+
+def drift_update(rng):
+    """A channel with two columns of equal norm, trained, then refreshed from a slightly moved copy."""
+    amplitude = rng.choice((300, 700, 1200))
+    h_re = [[rng.randint(-amplitude, amplitude) for _ in range(4)] for _ in range(4)]
+    h_im = [[rng.randint(-amplitude, amplitude) for _ in range(4)] for _ in range(4)]
+
+    # copy one column into another with its rows turned
+    first, second = rng.sample(range(4), 2)
+    turn = rng.randrange(1, 4)
+    for r in range(4):
+        h_re[r][second] = h_re[(r + turn) % 4][first]
+        h_im[r][second] = h_im[(r + turn) % 4][first]
+    stored = model.pack_word(model.sorted_qr(h_re, h_im))
+
+    # send the symbol through a channel moved by a few LSBs
+    drift = rng.choice((2, 6, 16))
+    moved_re = [[model.saturate(v + rng.randint(-drift, drift), 12) for v in row] for row in h_re]
+    moved_im = [[model.saturate(v + rng.randint(-drift, drift), 12) for v in row] for row in h_im]
+    constellation = rng.choice((2, 3, 4, 6))
+    step = rng.randrange(3)
+    indices = random_levels(rng, constellation)
+    y_re, y_im = received(moved_re, moved_im, indices, constellation)
+    trace = {}
+    word = model.track(stored, y_re, y_im, indices, constellation, step, trace)
+    return model.unpack_word(stored).order, trace["new_re"], trace["new_im"], word
+
+
+def random_update(rng):
+    """A 14-bit channel with edge values and any stored order."""
+    scale = rng.choice((8191, 4000, 1500, 600, 160))
+    edges = (-8192, 8191, -1, 0)
+
+    def part():
+        return rng.choice(edges) if rng.random() < 0.05 else rng.randint(-scale - 1, scale)
+
+    h_re = [[part() for _ in range(4)] for _ in range(4)]
+    h_im = [[part() for _ in range(4)] for _ in range(4)]
+    previous = model.order_from_code(rng.randrange(24))
+    word = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, previous))
+    return previous, h_re, h_im, word
+
+
+def tied_update(rng):
+    """A column copied into another with one part raised, so that their ranked norms tie exactly."""
+    scale = rng.choice((600, 1500, 4000))
+    h_re = [[rng.randint(-scale, scale) for _ in range(4)] for _ in range(4)]
+    h_im = [[rng.randint(-scale, scale) for _ in range(4)] for _ in range(4)]
+    first, second = rng.sample(range(4), 2)
+    for r in range(4):
+        h_re[r][second] = h_re[r][first]
+        h_im[r][second] = h_im[r][first]
+
+    # raise one coarse part from q to q + 2, which adds 4q + 4, one margin, to the column norm
+    low = model.ORDER_MARGIN // 4 - 1
+    row = rng.randrange(4)
+    coarse = 1 << (model.CHANNEL_FRACTION + 4)
+    h_re[row][first] = low * coarse + rng.randrange(coarse)
+    h_re[row][second] = (low + 2) * coarse + rng.randrange(coarse)
+
+    # store the raised column one rank below the other
+    rest = [c for c in range(4) if c not in (first, second)]
+    rng.shuffle(rest)
+    place = rng.randrange(3)
+    previous = rest[:place] + [second, first] + rest[place:]
+    word = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, previous))
+    return previous, h_re, h_im, word
+
+
+def fresh_order(h_re, h_im):
+    fraction = model.CHANNEL_FRACTION
+    return model.column_order(model.column_norms([[v >> fraction for v in row] for row in h_re],
+                                                 [[v >> fraction for v in row] for row in h_im]))
+
+
+def random_word(rng):
+    """A word with random R, angles and order, which can drive the rebuilt channel to its limits."""
+    value = rng.getrandbits(368)
+    for k in range(4):
+        diagonal = rng.choice((2047, -2048, rng.randint(-2048, 2047)))
+        value = (value & ~(0xFFF << (12 * k))) | ((diagonal & 0xFFF) << (12 * k))
+    return value | (rng.randrange(24) << 368)
 
 
 def main():
     parser = argparse.ArgumentParser(description="write QR unit bench vectors")
     parser.add_argument("--out", default="build/qr/vectors", help="output folder")
     parser.add_argument("--train", type=int, default=300, help="training channels")
-    parser.add_argument("--updates", type=int, default=120, help="tracker updates")
-    parser.add_argument("--rebuilds", type=int, default=120, help="rebuild requests")
+    parser.add_argument("--updates", type=int, default=240, help="tracker updates")
+    parser.add_argument("--rebuilds", type=int, default=160, help="rebuild requests")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
@@ -43,27 +172,67 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # Write training and update channels with their words
-    for name, count in (("train", arguments.train), ("update", arguments.updates)):
-        with open(out / f"{name}.hex", "w") as file:
-            for n in range(count):
-                h_re, h_im = random_channel(rng)
-                word = model.pack_word(model.sorted_qr(h_re, h_im))
-                index = rng.randrange(1024) if name == "update" else n % 1024
-                file.write(f"{(index << 768) | (pack_channel(h_re, h_im) << 384) | word:0195x}\n")
-        print(f"gen_qr_vectors: {count} {name} channels")
+    # Write training channels with their words
+    with open(out / "train.hex", "w") as file:
+        for n in range(arguments.train):
+            h_re, h_im = random_channel(rng)
+            word = model.pack_word(model.sorted_qr(h_re, h_im))
+            file.write(f"{((n % 1024) << 768) | (pack_channel(h_re, h_im, TRAINING_BITS) << 384) | word:0195x}\n")
+    print(f"gen_qr_vectors: {arguments.train} training channels")
+
+    # Draw updates: a third refreshed at random, a third drifted, a third random with any order
+    kinds = (("refreshed", tracked_update), ("drifted", drift_update), ("random", random_update),
+             ("tied", tied_update))
+    updates = []
+    for n in range(arguments.updates):
+        name, draw = kinds[n % 3]
+        updates.append((name, draw(rng)))
+
+    # Add updates whose ranked norms tie, which the lower column index must win
+    for _ in range(TIED_UPDATES):
+        updates.append(("tied", tied_update(rng)))
+
+    # Add drifted updates until enough keep an order that a fresh sort would change
+    def kept(update):
+        previous, h_re, h_im, word = update
+        return model.unpack_word(word).order != fresh_order(h_re, h_im)
+
+    while sum(kept(update) for _, update in updates) < KEPT_ORDERS:
+        update = drift_update(rng)
+        if kept(update):
+            updates.append(("drifted", update))
+
+    # Count how the stored order decided each kind of update
+    for name, _ in kinds:
+        chosen = [update for kind, update in updates if kind == name]
+        kept_count = sum(kept(update) for update in chosen)
+        moved = sum(model.unpack_word(update[3]).order != update[0] for update in chosen)
+        print(f"gen_qr_vectors: {len(chosen)} {name} updates, {kept_count} keep an order that a fresh sort "
+              f"would change, {moved} leave the stored order")
+
+    # Write the updates with the stored order code
+    with open(out / "update.hex", "w") as file:
+        for _, (previous, h_re, h_im, word) in updates:
+            index = rng.randrange(1024)
+            code = model.order_code(previous)
+            value = (index << 840) | (code << 832) | (pack_channel(h_re, h_im, CHANNEL_BITS) << 384) | word
+            file.write(f"{value:0213x}\n")
 
     # Write stored words with the channel the reverse replay gives
     with open(out / "rebuild.hex", "w") as file:
         for n in range(arguments.rebuilds):
-            h_re, h_im = random_channel(rng)
-            word = model.pack_word(model.sorted_qr(h_re, h_im))
+            if n % 4 == 3:
+                word = random_word(rng)
+            elif n % 4 == 2:
+                word = tracked_update(rng)[3]
+            else:
+                word = model.pack_word(model.sorted_qr(*random_channel(rng)))
             rebuilt_re, rebuilt_im = model.rebuild(model.unpack_word(word))
-            file.write(f"{(word << 384) | pack_channel(rebuilt_re, rebuilt_im):0192x}\n")
+            file.write(f"{(word << 448) | pack_channel(rebuilt_re, rebuilt_im, CHANNEL_BITS):0208x}\n")
     print(f"gen_qr_vectors: {arguments.rebuilds} rebuild words")
 
     with open(out / "counts.hex", "w") as file:
-        file.write(f"{arguments.train:04x}\n{arguments.updates:04x}\n{arguments.rebuilds:04x}\n")
+        file.write(f"{arguments.train:04x}\n{len(updates):04x}\n{arguments.rebuilds:04x}\n")
     print(f"gen_qr_vectors: wrote {out}")
 
 

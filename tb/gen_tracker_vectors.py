@@ -11,6 +11,7 @@ import mdet_model as model  # noqa: E402
 
 RATE_TONES = 64
 FILL_TONES = 256
+CHANNEL_BITS = 12 + model.CHANNEL_FRACTION
 
 
 def random_sample(rng, amplitude):
@@ -18,7 +19,7 @@ def random_sample(rng, amplitude):
 
 
 def channel(rng):
-    """H[row][stream] from a rebuilt QR word, or random parts with edge values."""
+    """H[row][stream] as 14-bit parts, from a rebuilt QR word, or random parts with edge values."""
     if rng.random() < 0.5:
         amplitude = rng.choice((64, 512, 2048))
         h_re = [[random_sample(rng, amplitude) for _ in range(4)] for _ in range(4)]
@@ -26,9 +27,10 @@ def channel(rng):
         word = model.pack_word(model.sorted_qr(h_re, h_im))
         h_re, h_im = model.rebuild(model.unpack_word(word))
         return word, h_re, h_im
-    edges = (-2048, 2047, -1, 0)
-    h_re = [[rng.choice(edges) if rng.random() < 0.1 else random_sample(rng, 2048) for _ in range(4)] for _ in range(4)]
-    h_im = [[rng.choice(edges) if rng.random() < 0.1 else random_sample(rng, 2048) for _ in range(4)] for _ in range(4)]
+    limit = 1 << (CHANNEL_BITS - 1)
+    edges = (-limit, limit - 1, -1, 0)
+    h_re = [[rng.choice(edges) if rng.random() < 0.1 else random_sample(rng, limit) for _ in range(4)] for _ in range(4)]
+    h_im = [[rng.choice(edges) if rng.random() < 0.1 else random_sample(rng, limit) for _ in range(4)] for _ in range(4)]
     return rng.getrandbits(384), h_re, h_im
 
 
@@ -51,11 +53,13 @@ def decisions(rng, constellation):
 
 
 def pack_matrix(h_re, h_im):
+    """Stream s at [112*s +: 112], row r at [28*r +: 28], imaginary part above the real."""
+    mask = (1 << CHANNEL_BITS) - 1
     value = 0
     for r in range(4):
         for s in range(4):
-            value |= (h_re[r][s] & 0xFFF) << (96 * s + 24 * r)
-            value |= (h_im[r][s] & 0xFFF) << (96 * s + 24 * r + 12)
+            value |= (h_re[r][s] & mask) << (8 * CHANNEL_BITS * s + 2 * CHANNEL_BITS * r)
+            value |= (h_im[r][s] & mask) << (8 * CHANNEL_BITS * s + 2 * CHANNEL_BITS * r + CHANNEL_BITS)
     return value
 
 
@@ -68,7 +72,7 @@ def tone_line(rng, index, cfg, symbol):
     new_re, new_im = model.lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
     data = sum((value & 0xFFF) << (12 * s) for s, value in enumerate(indices))
     return (f"{index:03x}{cfg:02x}{symbol:02x}{model.join_samples(y_re, y_im):024x}{data:012x}"
-            f"{word:096x}{pack_matrix(h_re, h_im):096x}{pack_matrix(new_re, new_im):096x}")
+            f"{word:096x}{pack_matrix(h_re, h_im):0112x}{pack_matrix(new_re, new_im):0112x}")
 
 
 def symbol_tones(symbol, count, rng, dense):

@@ -21,13 +21,14 @@ module qr_tb;
   logic         update_valid = 1'b0;
   logic         update_ready;
   logic [9:0]   update_index = '0;
-  logic [383:0] update_h = '0;
+  logic [447:0] update_h = '0;
+  logic [4:0]   update_order = '0;
 
   logic         rebuild_valid = 1'b0;
   logic         rebuild_ready;
   logic [383:0] rebuild_word = '0;
   logic         rebuilt_valid;
-  logic [383:0] rebuilt_h;
+  logic [447:0] rebuilt_h;
 
   logic         write_valid;
   logic         write_ready = 1'b1;
@@ -36,9 +37,11 @@ module qr_tb;
   logic         write_tracker;
   logic         update_written;
 
+  // Training: index, 12-bit channel, word; update: index, stored order, 14-bit channel, word;
+  // rebuild: word, 14-bit channel
   logic [779:0] train_vectors [0:MAX_VECTORS-1];
-  logic [779:0] update_vectors [0:MAX_VECTORS-1];
-  logic [767:0] rebuild_vectors [0:MAX_VECTORS-1];
+  logic [851:0] update_vectors [0:MAX_VECTORS-1];
+  logic [831:0] rebuild_vectors [0:MAX_VECTORS-1];
   logic [15:0]  counts [0:2];
 
   int train_count;
@@ -77,6 +80,7 @@ module qr_tb;
     .update_ready   (update_ready),
     .update_index   (update_index),
     .update_h       (update_h),
+    .update_order   (update_order),
     .rebuild_valid  (rebuild_valid),
     .rebuild_ready  (rebuild_ready),
     .rebuild_word   (rebuild_word),
@@ -173,8 +177,9 @@ module qr_tb;
       next_offer = next_offer + TRACKER_GAP + ($urandom % spread);
       while (cycle < next_offer) @(negedge clk);
       update_valid = 1'b1;
-      update_index = update_vectors[n][777:768];
-      update_h = update_vectors[n][767:384];
+      update_index = update_vectors[n][849:840];
+      update_order = update_vectors[n][836:832];
+      update_h = update_vectors[n][831:384];
       #0.2;
       while (!update_ready) begin
         @(negedge clk);
@@ -196,7 +201,7 @@ module qr_tb;
       next_offer = next_offer + TRACKER_GAP + ($urandom % spread);
       while (cycle < next_offer) @(negedge clk);
       rebuild_valid = 1'b1;
-      rebuild_word = rebuild_vectors[n][767:384];
+      rebuild_word = rebuild_vectors[n][831:448];
       #0.2;
       while (!rebuild_ready) begin
         @(negedge clk);
@@ -232,11 +237,11 @@ module qr_tb;
         if (updated >= update_count) begin
           errors <= errors + 1;
           $display("qr_tb: cycle %0d, unexpected update write", cycle);
-        end else if (write_index != update_vectors[updated][777:768] || write_word != update_vectors[updated][383:0]) begin
+        end else if (write_index != update_vectors[updated][849:840] || write_word != update_vectors[updated][383:0]) begin
           errors <= errors + 1;
           if (errors < 8) begin
             $display("qr_tb: cycle %0d, update %0d index %0d word %h", cycle, updated, write_index, write_word);
-            $display("qr_tb:   expected index %0d word %h", update_vectors[updated][777:768], update_vectors[updated][383:0]);
+            $display("qr_tb:   expected index %0d word %h", update_vectors[updated][849:840], update_vectors[updated][383:0]);
           end
         end
         if (updated < update_count && cycle - update_cycle[updated] > update_latency_most) begin
@@ -269,11 +274,11 @@ module qr_tb;
       if (rebuilt >= rebuild_count) begin
         errors <= errors + 1;
         $display("qr_tb: cycle %0d, unexpected rebuilt channel", cycle);
-      end else if (rebuilt_h != rebuild_vectors[rebuilt][383:0]) begin
+      end else if (rebuilt_h != rebuild_vectors[rebuilt][447:0]) begin
         errors <= errors + 1;
         if (errors < 8) begin
           $display("qr_tb: cycle %0d, rebuild %0d gave %h", cycle, rebuilt, rebuilt_h);
-          $display("qr_tb:   expected %h", rebuild_vectors[rebuilt][383:0]);
+          $display("qr_tb:   expected %h", rebuild_vectors[rebuilt][447:0]);
         end
       end
       if (rebuilt < rebuild_count && cycle - rebuild_cycle[rebuilt] > rebuild_latency_most) begin
@@ -298,7 +303,7 @@ module qr_tb;
   initial trace = $test$plusargs("trace");
   always @(posedge clk) begin
     if (trace && train_valid && train_ready) $display("qr_tb: cycle %0d phase %0d train %0d", cycle, dut.phase, train_index);
-    if (trace && update_valid && update_ready) $display("qr_tb: cycle %0d phase %0d update %0d", cycle, dut.phase, update_index);
+    if (trace && update_valid && update_ready) $display("qr_tb: cycle %0d phase %0d update %0d order %0d", cycle, dut.phase, update_index, update_order);
     if (trace && write_valid && write_ready) $display("qr_tb: cycle %0d write %0d tracker %0d", cycle, write_index, write_tracker);
     if (trace && dut.boundary && dut.buffer_leaving) $display("qr_tb: cycle %0d start kind %0d index %0d", cycle, dut.buffer_kind, dut.buffer_index);
   end

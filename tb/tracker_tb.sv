@@ -40,11 +40,12 @@ module tracker_tb;
   wire         rebuild_ready;
   wire [383:0] rebuild_word;
   reg          rebuilt_valid = 1'b0;
-  reg  [383:0] rebuilt_h = 384'd0;
+  reg  [447:0] rebuilt_h = 448'd0;
   wire         update_valid;
   wire         update_ready;
   wire [9:0]   update_index;
-  wire [383:0] update_h;
+  wire [447:0] update_h;
+  wire [4:0]   update_order;
   reg          update_written = 1'b0;
 
   mdet_tracker dut (
@@ -78,46 +79,52 @@ module tracker_tb;
     .update_ready            (update_ready),
     .update_index            (update_index),
     .update_h                (update_h),
+    .update_order            (update_order),
     .update_written          (update_written)
   );
 
-  // Vectors: index, cfg, symbol, y, decisions, stored word, H, H'
-  reg [1323:0] tones [0:MAX_TONES-1];
+  // Vectors: index, cfg, symbol, y, decisions, stored word, H, H'; H and H' in 14-bit parts
+  reg [1451:0] tones [0:MAX_TONES-1];
   reg [31:0]   counts [0:2];
   integer      total;
   integer      rate_tones;
   integer      fill_tones;
 
   function automatic [9:0] tone_index(input integer k);
-    tone_index = tones[k][1321:1312];
+    tone_index = tones[k][1449:1440];
   endfunction
 
   function automatic [7:0] tone_cfg(input integer k);
-    tone_cfg = tones[k][1311:1304];
+    tone_cfg = tones[k][1439:1432];
   endfunction
 
   function automatic [7:0] tone_symbol(input integer k);
-    tone_symbol = tones[k][1303:1296];
+    tone_symbol = tones[k][1431:1424];
   endfunction
 
   function automatic [95:0] tone_y(input integer k);
-    tone_y = tones[k][1295:1200];
+    tone_y = tones[k][1423:1328];
   endfunction
 
   function automatic [47:0] tone_decisions(input integer k);
-    tone_decisions = tones[k][1199:1152];
+    tone_decisions = tones[k][1327:1280];
   endfunction
 
   function automatic [383:0] tone_word(input integer k);
-    tone_word = tones[k][1151:768];
+    tone_word = tones[k][1279:896];
   endfunction
 
-  function automatic [383:0] tone_h(input integer k);
-    tone_h = tones[k][767:384];
+  function automatic [447:0] tone_h(input integer k);
+    tone_h = tones[k][895:448];
   endfunction
 
-  function automatic [383:0] tone_new_h(input integer k);
-    tone_new_h = tones[k][383:0];
+  function automatic [447:0] tone_new_h(input integer k);
+    tone_new_h = tones[k][447:0];
+  endfunction
+
+  // Column order code of the stored word, which the update carries to the QR unit
+  function automatic [4:0] tone_order(input integer k);
+    tone_order = tones[k][1268:1264];
   endfunction
 
   // Bench state
@@ -213,6 +220,9 @@ module tracker_tb;
         if (update_h !== tone_new_h(updates)) begin
           fail($sformatf("update %0d (index %0d): H' %h, expected %h", updates, update_index, update_h, tone_new_h(updates)));
         end
+        if (update_order !== tone_order(updates)) begin
+          fail($sformatf("update %0d (index %0d): order %0d, expected %0d", updates, update_index, update_order, tone_order(updates)));
+        end
         update_cycle[updates] = cycle;
         written_due[updates] = (mode == RANDOM) ? cycle + 10 + ($urandom % 90) : cycle + 80;
         if (written_due[updates] <= last_written) begin
@@ -238,7 +248,7 @@ module tracker_tb;
     track_read_word_valid = words < reads && word_due[words] == cycle;
     track_read_word = track_read_word_valid ? tone_word(words) : {12{32'hdead_beef}};
     rebuilt_valid = landed < rebuilds && rebuilt_due[landed] == cycle;
-    rebuilt_h = rebuilt_valid ? tone_h(landed) : {12{32'hdead_beef}};
+    rebuilt_h = rebuilt_valid ? tone_h(landed) : {14{32'hdead_beef}};
     update_written = written < updates && written_due[written] == cycle;
   end
 
