@@ -21,9 +21,11 @@ started=$(date +%s)
 # The search unit goes in smaller groups: whole, it stayed open after 1,500 s on four threads, and its
 # layer 2 child block after 900 s on one, while each part below proves in under 30 s. The rotation
 # unit whole was still open after 800 s on one thread, while its rotator, its reciprocal and each of the
-# rotator's eight entry words prove in under 40 s.
+# rotator's eight entry words prove in under 40 s. The QR unit of 20-bit lanes took 1,316 s whole on
+# one thread, while each lane, the norms and each age of its job state prove in 14 to 370 s.
 child="u_search.layer[2].u_layer.child"
 entry="u_rotation.rotator.entry_value"
+lane="u_qr.lane"
 groups=${EQUIVALENCE_GROUPS:-u_input u_store u_qr u_rotation u_output u_tracker u_ring u_search
     u_rotation.rotator u_rotation.reciprocal $entry[0] $entry[1] $entry[2] $entry[3]
     $entry[4] $entry[5] $entry[6] $entry[7]
@@ -31,7 +33,10 @@ groups=${EQUIVALENCE_GROUPS:-u_input u_store u_qr u_rotation u_output u_tracker 
     u_search.layer[2].u_layer.inner.multiple u_search.layer[2].u_layer.inner.u_frontier
     u_search.layer[2].u_layer.u_real u_search.layer[2].u_layer.u_imag
     $child $child.centre_re_1 $child.centre_im_1 $child.target_re_1 $child.target_im_1
-    u_search.layer[3].u_layer.inner.multiple u_search.layer[3].u_layer.inner.u_frontier}
+    u_search.layer[3].u_layer.inner.multiple u_search.layer[3].u_layer.inner.u_frontier
+    $lane[0].cordic $lane[1].cordic $lane[2].cordic $lane[3].cordic $lane[4].cordic $lane[5].cordic
+    u_qr.ordering u_qr.age[0] u_qr.age[1] u_qr.age[2] u_qr.age[3] u_qr.age[4] u_qr.age[5] u_qr.age[6]
+    u_qr.age[7] u_qr.age[8]}
 groups=$(printf '%s' "$groups" | tr -s '[:space:]' ' ')
 [ "$scope" != rtl ] || units=
 
