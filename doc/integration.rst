@@ -8,62 +8,72 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
-This page describes the 1.2 layouts of both revisions, runs r32 (1,120 MHz) and r33 (1,160 MHz),
-built from the RTL of commit 0a99d16 and the layout scripts of commit 66e8bc9. Release 1.2 is
-commit 48068da. Its release run, r34-release, rebuilt both layouts with their flow figures from a clean
-checkout, and ``make handoff`` and ``make handoff-1160`` with ``FLOW_RUN=r34-release`` wrote the
-hand-off views, whose manifests name that commit and a clean tree. The figures of release 1.0 (commit 8681172, runs r20, r21
-and r22-release) stand beside them where they differ. A layout built at a later commit must be
-handed off again, and its manifest then names its own run and commit.
+This page describes the layouts of release 1.3, runs r35 (1,120 MHz) and r36 (1,160 MHz), built
+from the RTL of commit d8ec982 and the layout scripts of commit 66e8bc9. ``make handoff`` with
+``FLOW_RUN=r35`` wrote the 1,120 MHz hand-off, whose manifest names that run and the commit of its
+checkout. ``make handoff-1160`` wrote the 1,160 MHz views of r36, but they failed the stage's
+stand-alone check of their constraints (Port budgets). So r36 is not delivered as a clean hand-off.
+The figures of release 1.0 (commit 8681172, runs r20, r21 and r22-release) stand beside those of r35
+and r36 where they differ. A layout built at a later commit must be handed off again, and its
+manifest then names its own run and commit.
 
 Revisions
 ---------
 
-Both revisions have the same pins, outline, abstract, scan chains and clock tree, so the chip's
+Both revisions have the same pins, outline, abstract, scan chains and clock tree cells, so the chip's
 floorplan does not change between them. The 1,160 MHz revision is made from the routed 1,120 MHz
 database by a scripted timing ECO, which changes threshold voltages and sizes in place and adds
-buffers. Its ECO scripts travel with its hand-off.
+buffers. A clean 1,160 MHz hand-off carries its ECO scripts.
 
 ================================ ================================ =====================================
-Item                             1,120 MHz (r32)                  1,160 MHz (r33)
+Item                             1,120 MHz (r35)                  1,160 MHz (r36)
 ================================ ================================ =====================================
 ``clk`` period                   892.8 ps                         862.0 ps
 Final database                   ``build/flow/layout/11_eco.odb`` ``build/eco1160/round1/layout/round1.odb``
 Written by                       ``make handoff``                 ``make handoff-1160``
 Hand-off folder                  ``build/flow/handoff/``          ``build/eco1160/round1/handoff/``
-Cells, taps, fill, decaps aside  169,894 (183,912 in 1.0)         169,942 (183,920 in 1.0)
-SLVT share of the cells          13.1% (19.2% in 1.0)             14.5% (19.3% in 1.0)
-Utilization of the core          54.7% (57.5% in 1.0)             54.7% (57.5% in 1.0)
-Change from the 1,120 MHz layout                                  48 cells added, 2,265 cells
+Cells, taps, fill, decaps aside  177,027 (183,912 in 1.0)         181,213 (183,920 in 1.0)
+SLVT share of the cells          14.2% (19.2% in 1.0)             16.3% (19.3% in 1.0)
+Utilization of the core          56.1% (57.5% in 1.0)             56.6% (57.5% in 1.0)
+Change from the 1,120 MHz layout                                  4,186 cells added, 449 cells
                                                                   swapped to SLVT, none moved
 Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``, as 1.0  the same file
 ================================ ================================ =====================================
 
-Changes from release 1.0
-------------------------
+The cell counts, SLVT shares and utilizations are those of the final layout check of each run, and
+the change is the one that the ECO round of r36 reports.
 
-Release 1.2 changes the design as well as the layout. Its RTL mends the tracker's arithmetic, which
-made a static channel drift under refresh, and the two clock-domain crossings, which a reset could
-leave with an old or torn word. So the decisions of tracked tones differ from 1.0's bit for bit, and
-the netlist is synthesized again. The pins, the outline, the floorplan and the macro placement are
-those of release 1.0. The clock tree is built of BUFx8 and BUFx12 cells, which draw about a third
-less power than 1.0's BUFx12 tree, the scan chains are stitched along the trees, and the netlist
-holds 17,940 fewer hold buffers than 1.0's.
+Changes from earlier releases
+-----------------------------
+
+Release 1.3 changes the tracker's arithmetic again. At 4096-QAM with refresh on, the tracker of
+release 1.2 still walked some static channels away until tones were decided wrongly. The QR unit now
+computes with six fraction bits instead of four, the rebuilt channel keeps two fraction bits (14-bit
+parts) through the tracker's LMS, and a tracker update keeps the stored column order unless another
+order wins by 256 per rank in the column norms. So the decisions of tracked tones differ from 1.2's,
+and the netlist is synthesized again. The pins, the outline, the floorplan, the macro placement and
+the layout scripts are those of release 1.2.
+
+Release 1.2 mended the tracker's arithmetic, which made a static channel drift under refresh, and the
+two clock-domain crossings, which a reset could leave with an old or torn word. Its clock tree is
+built of BUFx8 and BUFx12 cells, where 1.0's used BUFx12 cells alone, and its scan chains are
+stitched along the trees. Release 1.3 keeps both.
 
 =================================== ===========================================================
-Redo from the 1.2 hand-off          Why
+Redo from an earlier hand-off       Why
 =================================== ===========================================================
-netlists, timing models and SPEF    new synthesis, tree, cells and wires
-scan chain order and lengths        new netlist and chains; ``mdet_scan_chains.tsv`` lists every
-                                    flip-flop by chain and position
+netlists, timing models and SPEF    new synthesis, cells and wires
+scan chain order and lengths        new netlist and chains, whose members ``mdet_scan_chains.tsv``
+                                    lists by chain and position
 the SDCs of each mode and corner    the clock arrivals moved and the reference registers with
                                     them (tables under Clocks and Port budgets)
-power and IR figures                new cells; see Power and supply
+power and IR figures                new cells (Power and supply)
 GDS                                 new cells and wires
-a reference model of the detector   the tracker's results round where they floored (*mdet plan*,
-                                    Arithmetic)
-reset sequences that read the ring  CONFIG turns valid at the second transfer after a core reset,
-                                    and the counters read 0 soon after it asserts (Resets)
+a reference model of the detector   the tracker's arithmetic changed in 1.2 and again in 1.3
+                                    (*mdet plan*, Arithmetic)
+reset sequences that read the ring  changed in 1.2. CONFIG turns valid at the second transfer
+                                    after a core reset, and the counters read 0 soon after it
+                                    asserts (Resets)
 =================================== ===========================================================
 
 The abstract (``mdet.lef``, byte for byte 1.0's), the pin order file, the outline, the pin places,
@@ -74,32 +84,35 @@ Views
 
 Each hand-off is written from the revision's final database in one make stage. Set ``FLOW_RUN`` to
 name the run, which the manifest records with the commit of the checkout and whether the checkout had
-changes or untracked files. Without it the run is recorded as ``unnamed``.
+changes or untracked files. Without it the run is recorded as ``unnamed``. The stage writes the
+manifest last, once every check has passed, so a folder without a manifest is no clean hand-off.
+The 1,160 MHz stage of r36 stopped at its stand-alone check (Port budgets). Its folder holds the GDS,
+the abstract, the netlists, the timing models, the SPEF files and the six SDCs, but no
+``mdet_timing.txt``, ``mdet.pins``, ``mdet_scan_chains.tsv``, ECO scripts or manifest.
 
-============================================== =============================================================
-File                                           Contents
-============================================== =============================================================
-``mdet.gds``                                   the routed block with fill, streamed from the database with the
-                                               kit's layer map
-``mdet.lef``                                   the abstract, with the pins on M5 at the south edge, VDD and VSS
-                                               on the M9 straps, and M1 to M9 closed over the whole block
-``mdet.v``                                     the netlist with the scan chains stitched, without supply pins,
-                                               fill, taps or decaps
-``mdet_pg.v``                                  the netlist of every instance, fill, taps and decaps included,
-                                               with its VDD and VSS connections
-``mdet_slow.lib``, ``_typ``, ``_fast``         timing models of the functional mode, each written in a session
-                                               with its corner alone
-``mdet_slow.spef``, ``_typ``, ``_fast``        the extracted wires at each corner
-``mdet_func_slow.sdc`` to ``mdet_shift_fast``  the constraints of each mode at each corner, which stand alone
-``mdet_timing.txt``                            clock arrivals, the hand-off's own worst slack and the results
-                                               of the stand-alone check
-``mdet.pins``                                  the pin order, west to east
-``mdet_scan_chains.tsv``                       chain, position and flip-flop of every scan chain member,
-                                               traced from ``mdet.v``
-``eco/1160_round1.tcl``,                       the ECO scripts, in the 1,160 MHz hand-off only
-``flow/eco_common.tcl``
-``manifest.txt``                               size, SHA-256, run, commit, tree state and basis of every file
-============================================== =============================================================
+================================================ =============================================================
+File                                             Contents
+================================================ =============================================================
+``mdet.gds``                                     the routed block with fill, streamed from the database with the
+                                                 kit's layer map
+``mdet.lef``                                     the abstract, with the pins on M5 at the south edge, VDD and VSS
+                                                 on the M9 straps, and M1 to M9 closed over the whole block
+``mdet.v``                                       the netlist with the scan chains stitched, without supply pins,
+                                                 fill, taps or decaps
+``mdet_pg.v``                                    the netlist of every instance, fill, taps and decaps included,
+                                                 with its VDD and VSS connections
+``mdet_slow.lib``, ``_typ``, ``_fast``           timing models of the functional mode, each written in a session
+                                                 with its corner alone
+``mdet_slow.spef``, ``_typ``, ``_fast``          the extracted wires at each corner
+``mdet_func_slow.sdc`` to ``mdet_shift_fast``    the constraints of each mode at each corner, which stand alone
+``mdet_timing.txt``                              clock arrivals, the hand-off's own worst slack and the results
+                                                 of the stand-alone check
+``mdet.pins``                                    the pin order, west to east
+``mdet_scan_chains.tsv``                         chain, position and flip-flop of every scan chain member,
+                                                 traced from ``mdet.v``
+``eco/1160_round1.tcl``, ``flow/eco_common.tcl`` the ECO scripts, in the 1,160 MHz hand-off only
+``manifest.txt``                                 size, SHA-256, run, commit, tree state and basis of every file
+================================================ =============================================================
 
 The corners are those of the kit's cell libraries. The SRAMs have typical views only, which every
 corner takes, so every figure that rests on SRAM timing or power is an estimate. The manifest marks
@@ -165,37 +178,39 @@ Clock        Pin        Functional mode    Scan shift Relation
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and
 10 fF on every output. They carry 25 ps of setup uncertainty and 8 ps of hold, 5% on-chip
 variation on cells and wires, and 10% on the SRAMs. The block's own clock trees insert the delays
-below between each clock pin and its registers, measured by the hand-offs of r32 and r33 as the
-mean over the rising-edge registers, SRAMs aside. The two revisions share the tree, and their means
-agree within 0.01 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for ``clk``, so your tree must
-be balanced again for 1.2. The timing models carry these delays, so your tree balances the ``clk``
-pin of each copy against your own registers with them in view.
+below between each clock pin and its registers, measured by the hand-off stages of r35 and r36 as the
+mean over the rising-edge registers, SRAMs aside. The ECO of r36 keeps the tree's cells, and the
+means of the two revisions agree within 0.2 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for
+``clk``, and release 1.2 (r32) gave 410.2, 301.0 and 239.7 ps, so your tree must be balanced again
+for 1.3. The timing models carry these delays, so your tree balances the ``clk`` pin of each copy
+against your own registers with them in view.
 
 ========= ============ ========= ========= ========
 Revision  Clock        slow      typ       fast
 ========= ============ ========= ========= ========
-both      ``clk``      410.2 ps  301.0 ps  239.7 ps
-both      ``ring_clk`` 123.7 ps  90.4 ps   71.3 ps
+r35       ``clk``      418.7 ps  308.1 ps  245.0 ps
+r36       ``clk``      418.9 ps  308.2 ps  245.1 ps
+both      ``ring_clk`` 145.8 ps  106.9 ps  84.6 ps
 ========= ============ ========= ========= ========
 
 Skew costs a path only the difference between its own launch and capture clocks, so the project
 holds its bound of 5% of the period (44.6 ps at 1,120 MHz and 43.1 ps at 1,160 MHz) on every timed
-register path of ``clk`` at each corner. The final layout check of r32 and r33 passes it in both
-revisions, and holds the SRAM clock lead in the plan's window:
+register path of ``clk`` at each corner. The final layout checks of r35 and r36 pass it, and hold the
+SRAM clock lead in the plan's window:
 
-==================================== ========== ========== ==============================================
-Figure (final layout check)          SS         FF         Judged against
-==================================== ========== ========== ==============================================
-Skew against setup, worst path       36.1 ps    19.0 ps    44.6 ps (r32), 43.1 ps (r33)
-Skew against hold, worst path        32.4 ps    14.9 ps    44.6 ps (r32), 43.1 ps (r33)
-Spread over all flip-flops           50.1 ps    27.3 ps    reported only
-SRAM clock pins ahead of the mean    40.7 to    21.4 to    30 to 50 ps, taken midway between the
-                                     54.0 ps    29.5 ps    corners, where the lead is 31.1 to 41.6 ps
-==================================== ========== ========== ==============================================
+==================================== ================ ================ ==============================================
+Figure (final layout check)          SS, r35 / r36    FF, r35 / r36    Judged against
+==================================== ================ ================ ==============================================
+Skew against setup, worst path       35.4 / 36.5 ps   22.6 / 23.1 ps   44.6 ps (r35), 43.1 ps (r36)
+Skew against hold, worst path        29.8 / 29.9 ps   17.9 / 17.7 ps   44.6 ps (r35), 43.1 ps (r36)
+Spread over all flip-flops           67.1 / 67.8 ps   35.6 / 35.9 ps   reported only
+SRAM clock pins ahead of the mean    40.2 to 51.2 /   23.1 to 29.1 /   30 to 50 ps, taken midway between the
+                                     40.4 to 51.3 ps  23.3 to 29.1 ps  corners, where the lead is 31.7 to 40.1 ps
+                                                                       (r35) and 31.8 to 40.2 ps (r36)
+==================================== ================ ================ ==============================================
 
 The spread over all flip-flops is larger than the skew any path sees, because its earliest and latest
-registers share no path. The sign-off's clock checks of r32 and r33, which hold the port registers
-to their mean, pass.
+registers share no path.
 
 Resets
 ------
@@ -238,18 +253,20 @@ Test access
 Hold ``scan_en`` and ``test_mode`` at 0 in functional use. For scan shift, set both to 1 and run both
 clocks at 100 MHz. ``test_mode`` replaces each synchronized reset by its pin, so ``rst_n`` and
 ``ring_rst_n`` then act directly. Every flip-flop except the four of the reset synchronizers is on a
-chain of its own clock, 32,945 in all. The kit's scan flip-flops have only an inverted output, so a
-chain of odd length inverts. The chains are the same in both revisions (the scan check's chain trace
-on the final netlists of r32 and r33), and ``mdet_scan_chains.tsv`` lists their members in order.
-Release 1.2 has a new netlist, so their order, lengths and polarity differ from 1.0's.
+chain of its own clock, 34,175 in all. The kit's scan flip-flops have only an inverted output, so a
+chain of odd length inverts. The hand-off of r35 traced the chains from its netlist, and
+``mdet_scan_chains.tsv`` lists their members in order. The 1,160 MHz stage of r36 stopped before its
+trace. The final layout check of r36 finds 16 chains with 34,175 flip-flops and core chains of 2,259
+to 2,260, as in r35. Release 1.3 has a new netlist, so the order, lengths and polarity of the chains
+differ from those of 1.2 and 1.0.
 
-======================== ============ ========== =============
-Chains                   Clock        Flip-flops Polarity
-======================== ============ ========== =============
-1, 2, 6, 7, 14           ``clk``      2,177 each inverting
-0, 3 to 5, 8 to 13       ``clk``      2,178 each non-inverting
-15                       ``ring_clk`` 280        non-inverting
-======================== ============ ========== =============
+============================ ============ ========== =============
+Chains                       Clock        Flip-flops Polarity
+============================ ============ ========== =============
+3, 5, 8, 10, 14              ``clk``      2,259 each inverting
+0 to 2, 4, 6, 7, 9, 11 to 13 ``clk``      2,260 each non-inverting
+15                           ``ring_clk`` 280        non-inverting
+============================ ============ ========== =============
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The hand-off has shift constraints but no capture
 mode and no test patterns.
@@ -291,44 +308,59 @@ contain no ``source`` line and no environment lookup. Because the clock arrival 
 there is one SDC for each mode and corner. Each number adds that register's arrival at the corner as
 a timer applies a reference register. The late arrival goes to a ``-max`` input budget and the early
 one to a ``-min`` input, while an output's ``-max`` budget is reduced by the early arrival and its
-``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC at the slow corner
-have ``-max 795.072`` (357.12 ps plus 437.952 ps) and ``-min 382.520``, and its decision outputs
-``-max 63.880`` (446.4 ps less 382.520 ps) and ``-min -437.952``. A bound that ignores clock latency
-would drop that arrival again, so each reset pin's paths straight to the outputs get a bound of
-their own that keeps the flow's meaning.
+``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC of r35 at the slow
+corner have ``-max 805.272`` (357.12 ps plus 448.152 ps) and ``-min 389.244``, and its decision
+outputs ``-max 57.156`` (446.4 ps less 389.244 ps) and ``-min -448.152``. A bound that ignores clock
+latency would drop that arrival again, so each reset pin's paths straight to the outputs get a bound
+of their own that keeps the flow's meaning.
 
 ============ ============ ========================= ========================= =========================
 Revision     Clock        slow, early to late       typ, early to late        fast, early to late
 ============ ============ ========================= ========================= =========================
-1,120 MHz    ``clk``      382.5 to 438.0 ps         281.2 to 320.7 ps         223.3 to 256.1 ps
-1,160 MHz    ``clk``      382.5 to 437.9 ps         281.2 to 320.7 ps         224.4 to 255.0 ps
-both         ``ring_clk`` 114.7 to 132.7 ps         84.1 to 96.7 ps           66.3 to 76.3 ps
+r35          ``clk``      389.2 to 448.2 ps         286.9 to 329.2 ps         228.2 to 261.8 ps
+r36          ``clk``      389.4 to 448.4 ps         287.3 to 329.1 ps         228.6 to 261.6 ps
+both         ``ring_clk`` 136.0 to 155.5 ps         100.0 to 113.9 ps         79.2 to 90.0 ps
 ============ ============ ========================= ========================= =========================
 
-Each hand-off stage loads every SDC in a fresh session with the hand-off netlist, the corner's SPEF
+Each hand-off stage loads each SDC in a fresh session with the hand-off netlist, the corner's SPEF
 and the kit's Liberty, with ``source`` and reads of the environment refused. It fails on a line that
 sources a file, reads the environment or calls the arrival procedures, on any warning or error while
 the file is read, on a wrong clock period, and on any port whose slack differs from that under the
-flow's own constraints beyond what is explained below. Each stage then breaks copies of the slow
-functional SDC, once with the ``source`` line kept, once with the period read from ``CORE_PERIOD``
-and once with a misspelled command, and requires the check to fail on each.
+flow's own constraints beyond what is explained below, or whose slack is negative. The stage stops
+at the first SDC that fails. Once all six pass, it breaks copies of the slow functional SDC, once with
+the ``source`` line kept, once with the period read from ``CORE_PERIOD`` and once with a misspelled
+command, and requires the check to fail on each.
 
-================================================ =================== ===================
-Result of the stand-alone check                  1,120 MHz (r32)     1,160 MHz (r33)
-================================================ =================== ===================
-SDCs read without a finding                      6 of 6              6 of 6
-Input slack against the flow's constraints       equal (0.000 ps)    equal (0.000 ps)
-Output slack below the flow's constraints, worst 29.9 ps             29.9 ps
-Port slacks below zero                           none                none
-Broken copies failed                             3 of 3              3 of 3
-================================================ =================== ===================
+================================================ ===================== ======================
+Result of the stand-alone check                  1,120 MHz (r35)       1,160 MHz (r36)
+================================================ ===================== ======================
+SDCs checked                                     6 of 6                1 of 6, the slow
+                                                                       functional SDC
+SDCs that pass                                   6 of 6                none
+Input slack against the flow's constraints       equal (0.000 ps)      equal (0.000 ps)
+Output slack below the flow's constraints, worst 37.7 ps (typ),        36.5 ps (slow)
+                                                 36.4 ps (slow)
+Port slacks below zero                           none                  2, ``clk`` and
+                                                                       ``dec_valid`` at
+                                                                       -2.7 ps of setup
+Broken copies failed                             3 of 3                not tried
+Stage result                                     passed                failed
+================================================ ===================== ======================
 
-The reference register is picked again for each layout, so at the slow and fast corners the two
-revisions count from different registers. Outputs read a little tighter than in the flow because
-the plain numbers lose the clock reconvergence credit that a reference register earns. That credit
-is at most the register's spread from early to late arrival, which the check takes as its bound
-(55.4 ps in both revisions at the slow corner). The worst output is ``scan_out[3]`` at the slow
-corner at 1,120 MHz and ``scan_out[2]`` there at 1,160 MHz.
+The reference register is picked again for each layout, so the two revisions count ``clk`` from
+different registers at every corner. Outputs read a little tighter than in the flow because the plain
+numbers lose the clock reconvergence credit that a reference register earns. That credit is at most
+the register's spread from early to late arrival, which the check takes as its bound (58.9 ps for r35
+and 59.1 ps for r36 at the slow corner). At the slow corner the worst output is ``scan_out[7]`` in
+both revisions, its setup in r35 and its hold in r36. In r35 the worst over all six SDCs is the hold
+of ``scan_out[6]`` at the typical corner, 37.7 ps against a bound of 42.3 ps.
+
+The 1,160 MHz views of r36 failed this check, and they are not delivered as a clean hand-off. In
+``mdet_func_slow.sdc`` the ``clk`` and ``dec_valid`` ports have -2.7 ps of setup slack. Under the
+flow's own constraints in the same stage ``dec_valid`` has 11.3 ps, and the worst path of ``clk``
+has 9.4 ps. The gap stays within the bound, but a timer of the stand-alone SDC gets no clock
+reconvergence credit at the port, so the slack falls below zero. The stage stopped there. It did not
+check the other five SDCs or the broken copies.
 
 If you time the netlist in OpenSTA or OpenROAD, use copies of the kit's SEQ Liberty files in which the
 ``CLK`` to ``GCLK`` arcs of the ``ICG`` cells have no ``when`` attribute, as the sign-off's copies
@@ -349,11 +381,12 @@ its pad, 168 for VDD and 126 for VSS. The limit of 3% per rail is the block's al
 your own grid above the block must come out of the same 3%, since the two add.
 
 Power is the sign-off's at TT with the activity of the bench's workload run at the revision's
-period. The SRAMs' share is an estimate. It is the 17.4 mW that their typical Liberty views give,
-with the 40.5 mW of the requirements' estimates added on top by the sign-off.
+period. The figures below are those of r32 and r33, the layouts of release 1.2, and were not measured
+again on r35 and r36. The SRAMs' share is an estimate. In r32 it is the 17.4 mW that their typical
+Liberty views give, with the 40.5 mW of the requirements' estimates added on top by the sign-off.
 
 ================================ ======================= =========================
-Figure                           1,120 MHz (r32)         1,160 MHz (r33)
+Figure (not measured on r35/36)  1,120 MHz (r32)         1,160 MHz (r33)
 ================================ ======================= =========================
 Power of one copy at TT          138.5 mW                142.2 mW
 of it, the cells                 80.6 mW                 83.8 mW
@@ -365,51 +398,46 @@ Static drop, VDD and VSS         1.45%, 0.94%            1.48%, 0.97%
 Results
 -------
 
-The sign-off figures come from the whole sign-off runs of r32 and r33, the others from the flow and
-the project's own checks on the same layouts.
+The figures below come from the flow, the project's own final layout check and the hand-off stages
+of r35 and r36. This page gives no sign-off figures for r35 and r36.
 
 ====================================== ================================ ================================
-Check (sign-off unless named)          1,120 MHz (r32)                  1,160 MHz (r33)
+Check                                  1,120 MHz (r35)                  1,160 MHz (r36)
 ====================================== ================================ ================================
-Setup, functional, SS / TT / FF        +30.4 / +193.5 / +228.3 ps       +16.7 / +177.0 / +212.5 ps
-Hold, both modes, SS / TT / FF         +8.2 / +9.3 / +5.6 ps            +14.9 / +16.5 / +6.9 ps
-Setup, shift, SS / TT / FF             +633 / +729 / +779 ps            +633 / +729 / +779 ps
-Flow's own setup at SS, hold at FF     +20.5 ps, +12.0 ps               +10.1 ps, +12.0 ps
-Hand-off setup, slow / typ / fast      +20.5 / +166.2 / +214.5 ps       +10.1 / +150.8 / +190.1 ps
-Hand-off hold, slow / typ / fast       +10.3 / +11.7 / +6.5 ps          +16.4 / +17.2 / +12.0 ps
-Slew, capacitance, port buffers        none over                        none over
+Flow's own setup at SS, hold at FF     +19.9 ps, +10.0 ps               +9.5 ps, +12.0 ps
+Hand-off setup, slow / typ / fast      +19.9 / +123.1 / +185.2 ps       +9.4 / +111.9 / +178.6 ps
+Hand-off hold, slow / typ / fast       +11.9 / +10.0 / +4.6 ps          +11.9 / +10.3 / +5.0 ps
+Slew, capacitance (flow)               none over                        none over
 Router and antenna violations (router) 0, 0                             0, 0
-DRC beyond a stock block's             none                             none
-LVS: opens, shorts, ports, wells       none                             none
-Bench runs on both netlists            pass (24 of 24 items)            pass (24 of 24 items)
-Own bench on the final netlist         workload and tracked_config pass workload and tracked_config pass
-Own scan shift on the final netlist    16 of 16 chains                  16 of 16 chains
 Own final layout check                 every finding passes             every finding passes
-Equivalence                            final netlist equal to the       equal to the frozen final
-                                       synthesized one                  netlist of r32 (own proof)
-Whole sign-off verdict                 SIGNOFF PASS, 28 passed          SIGNOFF PASS, 29 passed
+Stand-alone check of the SDCs          passed, 6 of 6                   failed on the slow functional
+                                                                        SDC, not a clean hand-off
 ====================================== ================================ ================================
 
 The hand-off rows are the worst slack of the functional mode under the flow's own constraints, with
-the wires that each hand-off extracted, as ``mdet_timing.txt`` gives them. They differ from the
-sign-off's because the two extract the wires differently, not because of the views. On r28 the
-hand-off's SPEF, from the layout tool's extraction with the kit's rules, read 9.8% more wire
-capacitance than the sign-off's (239.6 pF against 218.3 pF at the slow corner), and the layout
-tool, timing r28 with the sign-off's SPEF in place of its own, came within 0.1 ps of the sign-off's
-setup at the slow corner and its hold at the fast one. On the same layout the fast SPEF gave up to
-5.1 ps more hold at the ports than the sign-off's wires, and with the sign-off's wires no port had
-less than 10.6 ps of hold. That comparison was not repeated on r30 to r33. Leave 6 ps of hold
-margin at the block's ports in your own timing at the fast corner. The layout tool also times a
-gate's inputs that carry one signal as switching together, where OpenROAD's timer takes them one by
-one. On r26 and r27 that changed no worst slack, and moved only the ring inputs' setup, which has
-4.9 ns left.
+the wires that each hand-off extracted, as the hand-off stage reports them. For r35,
+``mdet_timing.txt`` gives them too. A sign-off's figures differ from them because the two extract
+the wires differently, not because of the views. On r28 the hand-off's SPEF, from the layout tool's
+extraction with the kit's rules, read 9.8% more wire capacitance than the sign-off's (239.6 pF
+against 218.3 pF at the slow corner), and the layout tool, timing r28 with the sign-off's SPEF in
+place of its own, came within 0.1 ps of the sign-off's setup at the slow corner and its hold at the
+fast one. On the same layout the fast SPEF gave up to 5.1 ps more hold at the ports than the
+sign-off's wires, and with the sign-off's wires no port had less than 10.6 ps of hold. That
+comparison has not been repeated on a later layout. Leave 6 ps of hold margin at the block's ports
+in your own timing at the fast corner. The layout tool also times a gate's inputs that carry one
+signal as switching together, where OpenROAD's timer takes them one by one. On r26 and r27 that
+changed no worst slack, and moved only the ring inputs' setup, which has 4.9 ns left.
 
 What is open
 ------------
 
-- Release 1.2 is made by one release run from a clean checkout, which will write the hand-offs of
-  both revisions again. The hand-offs of r32 and r33 were written from a checkout with uncommitted
-  changes, and their manifests say so.
+- The 1,160 MHz hand-off of r36 failed its stand-alone check (Port budgets), so it is not a clean
+  hand-off. Its stage did not check the other five SDCs or the broken copies, and wrote no timing
+  summary, pin order, chain list, ECO scripts or manifest.
+- Release 1.3 is made by one release run from a clean checkout, which writes the hand-offs of both
+  revisions again. That run has not been made.
+- The figures of the whole sign-off of r35 and r36 are not on this page, and the power and drop
+  figures are those of r32 and r33.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the

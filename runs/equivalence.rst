@@ -85,16 +85,21 @@ on every paired register in every cycle, by induction, and so on every output. A
 group whose registers it reaches first. Because the same names serve as outputs in one proof and as
 inputs in all others, a wrong pairing makes a proof fail rather than pass.
 
-The groups are given by instance path. The default is the seven other units, the rotation unit in
-eleven parts (its rotator, its reciprocal, each of the rotator's eight entry words ``entry_value[0]``
-to ``entry_value[7]``, and the rest), the search unit's own registers, its four layers, and in layers
-2 and 3 the blocks that proved slowly together: ``inner.multiple``, ``inner.u_frontier``, and in
-layer 2 also ``u_real``, ``u_imag``, ``child`` and the four sum registers of ``child``. That is 34
-proofs, each on one thread and four at a time. You can give other groups in ``EQUIVALENCE_GROUPS``.
+The groups are given by instance path. The default is the top level, the five other units, the QR
+unit in seventeen parts (each of its six lanes ``lane[0].cordic`` to ``lane[5].cordic``, its norms
+``ordering``, each of the nine ages ``age[0]`` to ``age[8]`` of its job state, and the rest), the
+rotation unit in eleven parts (its rotator, its reciprocal, each of the rotator's eight entry words
+``entry_value[0]`` to ``entry_value[7]``, and the rest), the search unit's own registers, its four
+layers, and in layers 2 and 3 the blocks that proved slowly together: ``inner.multiple``,
+``inner.u_frontier``, and in layer 2 also ``u_real``, ``u_imag``, ``child`` and the four sum
+registers of ``child``. That is 50 proofs, each on one thread and four at a time. You can give other
+groups in ``EQUIVALENCE_GROUPS``.
 
 The rotation unit was one group until the RTL of commit 0a99d16. On its synthesized netlist that
 group was still open after 800 s on one thread, when it was stopped. Split as above, each part
-proved in 12 to 36 s.
+proved in 12 to 36 s. The QR unit was one group until its lanes became 20 bits wide (run r35). On
+r35's placed netlist that group took 1,316 s on one thread, and the whole proof 1,377 s on four;
+split as above, its parts took 14 to 370 s and the whole proof 717 s on five threads.
 
 Runs
 ----
@@ -140,7 +145,7 @@ What CI calls
 -------------
 
 CI builds through placement, so its last netlist is ``mdet_placed.v``, and it runs the rtl scope on
-it (``make equivalence-rtl-placed``): the placed netlist against the synthesized one, then the 34
+it (``make equivalence-rtl-placed``): the placed netlist against the synthesized one, then the 50
 group proofs. Only exit 0 passes; an open proof fails the step like an unequal one. Each proof has a
 budget of ``EQUIVALENCE_BUDGET`` seconds (5,400 by default).
 
