@@ -36,3 +36,5 @@ r32-rounding-select,66e8bc9,final,20.5,0.0,12.0,0,0,27592
 r33-eco1160-round1,66e8bc9,ECO round 1 at 862.0 ps,10.1,0.0,12.0,0,0,27594
 r34-release,48068da,final,20.5,0.0,12.0,0,0,27592
 r34-release,48068da,ECO round 1 at 862.0 ps,10.1,0.0,12.0,0,0,27594
+r35-tracker-round-trip,d8ec982,final,19.9,0.0,10.0,0,0,28806
+r36-eco1160-round1,d8ec982,ECO round 1 at 862.0 ps,9.5,0.0,12.0,0,0,29240

@@ -9,20 +9,40 @@ three smaller ones for the tracker buffer.
 
 ![Routed layout, cells coloured by unit](doc/mdet_routed.png)
 
-The picture shows the routed block of run r32: the layer units in red, the rotation unit in green,
+The picture shows the routed block of run r35: the layer units in red, the rotation unit in green,
 the output stage in purple, the sorted QR unit in orange, the tracker in cyan, the ring node in pink,
 and the SRAMs hatched along the north edge; repair buffers without a unit are grey, and fill and taps
 are left out. `flow/picture.py` draws it from the final DEF.
 
 ## Releases
 
+**Release 1.3** mends the tracker at 4096-QAM and is built again from synthesis (runs r35 and r36,
+`runs/r35-tracker-round-trip.rst`):
+
+- With refresh on at 4096-QAM and step 4, the tracker of release 1.2 still walked some static,
+  noise-free channels away until tones were decided wrongly (112 of 12,800 tones in the bench's
+  4096-QAM case). The round trip of a refresh now gives back the word it started from: the QR unit
+  computes with six fraction bits instead of four, the rebuilt channel keeps two fraction bits
+  through the LMS, and a tracker update keeps the stored column order unless another order wins by
+  256 per rank in the column norms (the plan's Arithmetic section, "Round trip of a refresh").
+- The interface specification states which tracking steps keep a static channel in place (2 to
+  15), and the age of a counter read that holds for the crossing as built (256 core cycles plus 4
+  `clk` and 8 `ring_clk` cycles).
+
+The layouts are r35 (1,120 MHz) and r36 (1,160 MHz), built from the RTL of commit d8ec982 with the
+layout scripts of commit 66e8bc9, which the mend did not need to change; no ECO script or patch
+became unneeded. The whole sign-off of each with `--record` (`make signoff`, run r35-signoff) ended
+`SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote their figures to `runs/signoff.csv`. Release
+1.3 has not been run with the release bars.
+
 **Release 1.2** mends three faults in the RTL of releases 1.0 and 1.1, and is built again from
 synthesis (runs r30 to r33, `runs/r30-mended-rtl.rst` and `runs/r32-rounding-select.rst`):
 
 - With refresh on, the tracker made a correct, static channel drift until the detector decided
-  wrongly (at the reset CONFIG, from about the 20th refresh of a tone). Its round trip now rounds
-  where it floored and compensates the CORDIC gain with a constant within 1.2e-6 of the inverse
-  gain, so the stored channels stay within 0.03% of the true ones (the plan's Arithmetic section).
+  wrongly (at the reset CONFIG, from about the 20th refresh of a tone). Its round trip rounds where
+  it had floored and compensates the CORDIC gain with a constant within 1.2e-6 of the inverse gain,
+  which held 64-QAM and 256-QAM. At 4096-QAM it still walked some channels away, which release 1.3
+  mends.
 - A core reset could leave the ring side with the counters from before the reset, or with a word
   torn between old counts and zeros. The counter crossing now sends cleared counts through its
   handshake during a core reset, and no reset changes a held word without its toggle, in either
@@ -54,142 +74,142 @@ the repository, `git checkout 8681172`, link or create an empty `build/`, and ru
 eco-1160` and `make signoff SIGNOFF_FLAGS=--release`. That commit's `runs/signoff.csv` holds 1.0's
 record, against which the release run compares its figures.
 
-| Figure, 1,120 MHz | 1.0 (r20) | 1.2 (r32) | Change |
+| Figure, 1,120 MHz | 1.2 (r32) | 1.3 (r35) | Change |
 |---|---|---|---|
-| Synthesized cells, buffers and ties aside | 147,465 | 152,490 | +3.4% |
-| Hold buffers in the final layout | 24,173 | 6,233 | -17,940 |
-| Cells, taps and fill aside | 183,912 | 169,894 | -7.6% |
-| Cell area | 30,029 um2 | 27,592 um2 | -8.1% |
-| Utilization with macros | 57.5% | 54.7% | -2.8 points |
-| SLVT share | 19.15% | 13.14% | -6.01 points |
-| Setup at SS, sign-off | +11.9 ps | +30.4 ps | +18.5 ps |
-| Power at TT, workload | 149.4 mW | 138.5 mW | -7.3% |
+| Synthesized cells, buffers and ties aside | 152,490 | 159,624 | +4.7% |
+| Hold buffers in the final layout | 6,233 | 5,390 | -843 |
+| Cells, taps and fill aside | 169,894 | 177,027 | +4.2% |
+| Cell area | 27,592 um2 | 28,806 um2 | +4.4% |
+| Utilization with macros | 54.7% | 56.1% | +1.4 points |
+| SLVT share | 13.14% | 14.17% | +1.03 points |
+| Setup at SS, sign-off | +30.4 ps | +34.2 ps | +3.8 ps |
+| Power at TT, workload | 138.5 mW | 142.0 mW | +2.5% |
 
 ## Targets and results
 
 Two revisions are built from one checkout. The 1,120 MHz block comes from `make final`; the
 1,160 MHz revision is made from its routed database by the scripted ECO rounds in `eco/`
-(`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The 1.2 figures come from
-runs r32 and r33 (RTL of commit 0a99d16, layout scripts of commit 66e8bc9) and from the whole
-sign-off runs named in the first row, which the release run r34-release gave again; the
-1.0 figures from runs r20 and r21 and their whole `--record` runs, which r22-release gave again.
+(`make eco-1160`), with the RTL, placement, pins and clock tree frozen. The 1.3 figures come from
+runs r35 and r36 (RTL of commit d8ec982, layout scripts of commit 66e8bc9) and from the whole
+sign-off runs of `make signoff` (run r35-signoff, `runs/r35-tracker-round-trip.rst`); the 1.2
+figures from runs r32 and r33 and their whole `--record` runs, which the release run r34-release
+gave again.
 
-| Target | Limit | 1,120 MHz (r32) | 1,160 MHz (r33) | Release 1.0 (r20, r21) | Source |
+| Target | Limit | 1,120 MHz (r35) | 1,160 MHz (r36) | Release 1.2 (r32, r33) | Source |
 |---|---|---|---|---|---|
 | Whole sign-off | SIGNOFF PASS | SIGNOFF PASS (28 passed, 6 not applicable) | SIGNOFF PASS (29 passed, 5 not applicable) | SIGNOFF PASS, both | sign-off |
-| Release run | SIGNOFF PASS with `--release` | SIGNOFF PASS (r34-release, commit 48068da) | SIGNOFF PASS (r34-release) | SIGNOFF PASS, both (r22-release) | sign-off `--release` |
+| Release run | SIGNOFF PASS with `--release` | not run for 1.3 | not run for 1.3 | SIGNOFF PASS, both (r34-release, commit 48068da) | sign-off `--release` |
 | Tone interval in the workload | at most 12 cycles | 12.00 | same RTL | 12.00 | sign-off bench |
 | Latency, beat to decisions | at most 80 cycles (76 planned) | 76 | same RTL | 76 | sign-off bench |
 | Exit criterion 3: the workload at the planned survivor count of 10 | 12 cycles and at most 80 cycles at K = 10 | **missed**: built at K = 8 (survivor counts 8, 8, 4, 1), which gives 12 and 76 cycles; K = 10 gives 12 and 81 cycles, K = 12 gives 12 and 86 (plan, Latency). Only K = 8 meets 80 cycles, and it is the count nearest the planned cell count | same RTL | the same miss | plan, Latency; sign-off bench at K = 8 |
-| Static channel under refresh, noise-free | every tone decided as sent | 5,760 of 5,760 (64-QAM, 180 symbols) and 2,048 of 2,048 (256-QAM, step 4, 64 symbols) | same RTL | fails: 155 and 57 tones decided wrongly | sign-off bench |
-| Counter reads after a core reset | cleared within 256 core cycles plus the crossing | every read passes (nine 2,000-cycle resets, three short ones) | same RTL | fails: 71 reads kept the counts from before the reset | sign-off bench |
+| Static channel under refresh, noise-free | every tone decided as sent | 5,760 of 5,760 (64-QAM, 180 symbols), 2,048 of 2,048 (256-QAM, step 4, 64 symbols) and 12,800 of 12,800 (4096-QAM, step 4, 200 symbols) | same RTL | the first two pass; 4096-QAM fails: 112 tones decided wrongly | sign-off bench |
+| Counter reads after a core reset | cleared within 4 `clk` and 8 `ring_clk` cycles | every read passes (nine 2,000-cycle resets, three short ones) | same RTL | passes | sign-off bench |
 | Bench runs on the RTL | all pass | 12 of 12 (16 of 16 items) | same RTL | 12 of 12 | sign-off bench |
-| Bench runs on both netlists, random starts | all pass | 24 of 24 items | 24 of 24 items | 96 of 96 | sign-off gatesim |
-| Own bench on the final netlist, four-state from unknown | all pass | workload and tracked_config pass | workload and tracked_config pass | pass | `make bench-netlist` |
-| Line and branch coverage | at least 90% | 99.3%, 97.8% | same RTL | 99.6%, 98.4% | sign-off coverage |
+| Bench runs on both netlists, random starts | all pass | 24 of 24 items | 24 of 24 items | 24 of 24, both | sign-off gatesim |
+| Own bench on the final netlist, four-state from unknown | all pass | not yet run (below) | not yet run (below) | workload and tracked_config pass | `make bench-netlist` |
+| Line and branch coverage | at least 90% | 99.4%, 98.3% | same RTL | 99.3%, 97.8% | sign-off coverage |
 | Mutants caught | 85% and 70% | 28 of 30 and 16 of 20 | same RTL | 28 of 30 and 16 of 20 | sign-off mutants |
-| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 152,490 | frozen | 147,465 | sign-off size |
+| Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 159,624 | frozen | 152,490 | sign-off size |
 | Final netlist equal to the synthesized one | proved | proved | proved | proved | sign-off equiv |
-| Final netlist against the RTL, register by register | passes | passes; 32,732 of 100,901 points by 20,000 random cycles, the rest proved | passes; 7,167 of 100,901 points by 20,000 random cycles, the rest proved | passes | sign-off rtl |
-| Final netlist equal to the RTL, own proof | proved | proved, 272 s on four threads, with the rotation unit in eleven groups (equivalence script of commit 60d2733) | through the frozen netlist | proved, 138 s | `make equivalence-rtl` |
-| Round netlist equal to the frozen netlist | proved | | proved, 45 s | proved, 11 s | `make equivalence-1160` |
+| Final netlist against the RTL, register by register | passes | passes; 7,406 of 34,216 registers by random cycles, the rest proved | passes; 7,378 of 34,216 registers by random cycles, the rest proved | passes | sign-off rtl |
+| Final netlist equal to the RTL, own proof | proved | not yet run (below) | through the frozen netlist | proved, 272 s | `make equivalence-rtl` |
+| Placed netlist equal to the RTL, own proof (CI's step) | proved | proved, 717 s on five threads with the QR unit in seventeen groups | | proved | `make equivalence-rtl-placed` |
+| Round netlist equal to the frozen netlist | proved | | not yet run (below) | proved, 45 s | `make equivalence-1160` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | the same | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | 85,861 um2 | sign-off goal |
-| Setup slack, func, SS / TT / FF | at least 0 | +30.4 / +193.5 / +228.3 ps | +16.7 / +177.0 / +212.5 ps | +11.9 / +160.5 / +230.8 and +10.7 / +143.5 / +212.3 ps | sign-off slack |
-| Hold slack, both modes, SS / TT / FF | at least 0 | +8.2 / +9.3 / +5.6 ps | +14.9 / +16.5 / +6.9 ps | +19.7 / +14.7 / +7.9 ps, both | sign-off slack |
-| Setup slack, shift, SS / TT / FF | at least 0 | +633 / +729 / +779 ps | +633 / +729 / +779 ps | +645 / +741 / +795 ps, both | sign-off slack |
+| Setup slack, func, SS / TT / FF | at least 0 | +34.2 / +188.4 / +252.7 ps | +15.3 / +171.1 / +233.2 ps | +30.4 / +193.5 / +228.3 and +16.7 / +177.0 / +212.5 ps | sign-off slack |
+| Hold slack, both modes, SS / TT / FF | at least 0 | +11.2 / +7.2 / +2.4 ps | +10.9 / +8.5 / +1.6 ps | +8.2 / +9.3 / +5.6 and +14.9 / +16.5 / +6.9 ps | sign-off slack |
+| Setup slack, shift, SS / TT / FF | at least 0 | +507 / +637 / +712 ps | +506 / +636 / +712 ps | +633 / +729 / +779 ps, both | sign-off slack |
 | Slew, capacitance, port buffers | none over | none | none | none | sign-off electrical |
 | Frozen ports, logic, tree, placement, pins, outline | unchanged | | unchanged (7 of 7) | unchanged | sign-off frozen |
-| Instances added or moved by the ECO | at most 3% | | 48 added, 2,265 swapped to SLVT in place, 0 moved (0.03% of 177,661) | 8 added, 352 swapped, 0 moved (0.004%) | round log, sign-off frozen |
+| Instances added or moved by the ECO | at most 3% | | 4,186 added, 449 resized or swapped to SLVT in place, 0 moved (2.27% of the 184,794 cells of the start) | 48 added, 2,265 swapped, 0 moved (0.03%) | round log, sign-off frozen |
 | Router violations | none | 0 | 0 | 0 | sign-off routing |
 | DRC markers beyond a stock block's | none | none | none | none | sign-off drc |
 | LVS: opens, shorts, ports, wells | none | none | none | none | sign-off lvs |
-| Static IR drop per rail | at most 3% | VDD 1.45%, VSS 0.94% | VDD 1.48%, VSS 0.97% | VDD 1.44%, VSS 1.08% at 1,120 MHz | sign-off ir |
-| Power at TT, workload activity | at most 142.1 mW at 1,120 MHz (release 1.1's target) | 138.5 mW, of it 57.9 mW SRAMs (estimates) | 142.2 mW, of it 58.5 mW SRAMs (no bound at 1,160 MHz) | 149.4 and 153.3 mW | sign-off power |
-| Cell area | at most 28,551 um2 (release 1.1's target) | 27,592 um2 | 27,594 um2 | 30,029 um2 | `make check-final`, `check-final-1160` |
-| Hold buffers in the final layout | counted | 6,233 | 6,279 | 24,173 | `flow/report_hold_buffers.tcl` |
-| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 169,894; 13.14% | 169,942; 14.47% | 183,912; 19.15% | `make check-final`, `check-final-1160` |
-| Utilization with macros | about 54% | 54.7% | 54.7% | 57.5% | `make check-final`, `check-final-1160` |
+| Static IR drop per rail | at most 3% | VDD 1.46%, VSS 0.96% | VDD 1.49%, VSS 1.01% | VDD 1.45%, VSS 0.94% and VDD 1.48%, VSS 0.97% | sign-off ir |
+| Power at TT, workload activity | at most 142.1 mW at 1,120 MHz (release 1.1's target) | 142.0 mW, of it 57.9 mW SRAMs (estimates) | 147.1 mW, of it 58.5 mW SRAMs (no bound at 1,160 MHz) | 138.5 and 142.2 mW | sign-off power |
+| Cell area | at most 28,551 um2 (release 1.1's target) | **28,806 um2, 0.9% over** | 29,240 um2 | 27,592 and 27,594 um2 | `make check-final`, `check-final-1160` |
+| Hold buffers in the final layout | counted | 5,390 | 5,429 | 6,233 and 6,279 | `flow/report_hold_buffers.tcl` |
+| Placed cells, taps and fill aside; SLVT share | at most 32% SLVT (20% planned at 1,120 MHz) | 177,027; 14.17% | 181,213; 16.33% | 169,894; 13.14% and 169,942; 14.47% | `make check-final`, `check-final-1160` |
+| Utilization with macros | about 54% | 56.1% | 56.6% | 54.7% | `make check-final`, `check-final-1160` |
 | Outline | about 2:1 | 410.8 x 205.7 um core | frozen | the same | `make check-final` |
-| clk skew on timed register paths, SS / FF | at most 5% of the period | 36.1 / 19.0 ps against setup, 32.4 / 14.9 ps against hold | the same, against 43.1 ps | 40.8 / 25.1 and 39.1 / 23.6 ps | `make check-final`, `check-final-1160` |
-| clk spread over all flip-flops, SS / FF | reported | 50.1 / 27.3 ps | the same | 55.1 / 33.3 ps | `make check-final` |
-| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | 31.1 to 41.6 ps | the same | 33.1 to 48.7 ps | `make check-final` |
+| clk skew on timed register paths, SS / FF | at most 5% of the period | 35.4 / 22.6 ps against setup, 29.8 / 17.9 ps against hold | 35.4 / 23.1 ps against setup, 29.8 / 17.7 ps against hold (limit 43.1 ps) | 36.1 / 19.0 and 32.4 / 14.9 ps | `make check-final`, `check-final-1160` |
+| clk spread over all flip-flops, SS / FF | reported | 67.1 / 35.6 ps | 67.8 / 35.9 ps | 50.1 / 27.3 ps | `make check-final` |
+| SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | 31.7 to 40.1 ps | 31.8 to 40.2 ps | 31.1 to 41.6 ps | `make check-final` |
+| Hand-off views | written, every check passes | written, checks pass (run r35) | **written, stand-alone SDC check fails** (dec_valid 2.7 ps short) | clean, both (r34-release) | `make handoff`, `handoff-1160` |
 
 ## What is closed and what is open
 
 Release 1.0 stays signed off and released (commit 8681172, run r22-release), with the RTL faults
-that 1.2 mends. Release 1.1 was not released. Release 1.2's layouts are r32 and r33, of the RTL of
-commit 0a99d16 and the layout scripts of commit 66e8bc9. Both end SIGNOFF PASS in a whole sign-off
-with `--record`, and again with the release bars in the release run r34-release from a clean
-checkout of commit 48068da, which also wrote the hand-offs (manifests clean). Every target of the
-sign-off holds.
+that 1.2 mends. Release 1.1 was not released. Release 1.2 (commit 48068da, layouts r32 and r33) is
+signed off with the release bars in run r34-release, and has the 4096-QAM tracker fault that 1.3
+mends. Release 1.3's layouts are r35 and r36, of the RTL of commit d8ec982 and the layout scripts
+of commit 66e8bc9, and their whole sign-off with `--record` (run r35-signoff) ended
+`SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed).
 
 Closed with this work:
 
-- The tracker no longer walks a static channel away. Its round trip rounds where it floored, and
-  the gain compensation is sized in the plan from the residual error per operation. The bench's
-  static-channel cases, 180 symbols at the reset CONFIG and 64 symbols at 256-QAM with step 4,
-  check every decision against the levels sent. They failed on the old RTL (155 and 57 tones
-  wrong) and pass now.
-- A core reset no longer leaves the ring side with old or torn counters. Reads show 0 from at most
-  4 core cycles plus 8 ring cycles after the reset asserts, and no reset changes a held word of
-  either crossing without its toggle. The core-reset case holds nine 2,000-cycle resets at
-  different phases of the snapshot period with counter reads through them, which failed 71 reads
-  on the old RTL and pass now, and ends with a CONFIG write that a stalled handshake would lose.
-- Both crossings come out of power-up known in a four-state simulation of the netlist, which the
-  first mend did not (runs/r30-mended-rtl.rst).
-- The reset crossing's written reason describes the synchronizers as they are.
-- The interface specification and the plan state the nine points that a reader had to guess or
-  was told wrongly: the drop after a rejecting beat with `tone_last`, CONFIG's unused bits, a held
-  `tone_first` and CONFIG, a cut symbol under ordering rule 4, gaps between training beats, a
-  stopped ring clock, the crossing time, the inverse rotation's step order and where the search
-  order is exact.
-- The scan stitching finds a synchronizer's first stage through inverters and buffers, and removes
-  the inverters that drove old chain ends, which the sign-off's crossing and structure checks had
-  failed on the first layout of the mended netlist.
-- The LMS unit takes its rounding bit from a shift that stays inside the word, and the layouts of
-  that RTL are built and signed off (r32 and r33). The project's own proof of r32's final netlist
-  against the RTL passes in full, tracker included (`make equivalence-rtl`, 272 s).
-- CI's proof of the placed netlist against the RTL had ended open on one search group after its
-  5,400 s budget. The rotation unit, which stayed open longest on this machine, is now proved in
-  eleven groups, and CI's bench and mutant run beside the flow takes eight cores, so that all of CI
-  fits the machine. `.ci/run` on a clean clone with an empty `HOME` passed twice, in under 8
-  minutes. Why that one group stayed open in CI was not found: it proved in 10 to 21 s in every
-  run here (`runs/checks.rst`).
-- The SRAM clock lead holds the plan's window of 30 to 50 ps midway between the corners (31.1 to
-  41.6 ps), and the store's registers no longer arrive late enough to break the skew bound on their
-  paths to the rotation unit (36.1 ps at SS against 44.6 ps). The routed ECO takes a pad out of each
-  moved clock gate's chain while that brings its registers nearer the others' mean, and sizes an
-  SRAM cluster's first buffer again where a pin leaves the window, both on the routed wires.
-  `make check-final` and `make check-final-1160` pass every finding.
-- `make bench-netlist-fails` runs every run of the bench on its broken netlist: the workload run
-  alone had passed r32's netlist with an inverted XOR2 in the rotator, which tracked_config caught.
+- The tracker keeps a static channel in place at 4096-QAM. The bench's new case
+  `static_channel_4096` (64 well-conditioned tones, CONFIG 0x146, 200 noise-free symbols, 50
+  refreshes of each tone) decides all 12,800 tones as sent, where the RTL of release 1.2 decided
+  112 wrongly from symbol 53 on. The 64-QAM and 256-QAM static-channel cases still pass. The
+  widths are sized in the plan from the rms deviation of a round trip (0.082 LSB of R, so half an
+  LSB is more than six standard deviations out), and `model/tracker_drift.py` measures it: on
+  2,000 model channels no part of R comes back half an LSB or more off (release 1.2: 658 parts),
+  and in tracking runs at CONFIG 0x143, 0x144 and 0x146 every tone is decided as sent with the
+  stored channels within 2.5 LSB of the true ones (release 1.2: 42 tones wrong and parts up to 25
+  LSB off).
+- The unit benches of the QR unit and the tracker take the 14-bit channel and the stored order,
+  and their vectors include updates in which the kept order differs from a fresh sort.
+- The own proof of the netlists against the RTL proves the QR unit in seventeen groups, since its
+  20-bit lanes took 1,316 s as one group (`runs/equivalence.rst`).
+- The interface specification gives the age of a counter read that holds for the crossing as
+  built, 256 core cycles plus 4 `clk` and 8 `ring_clk` cycles, with every synchronizer missing its
+  first edge.
 
 Open:
 
+- In one model channel of 2,000, the phase of a 48-LSB element alternates between two angle records
+  on every round trip, and without a correction the channel walks by one LSB every two round trips
+  (14 LSB after 30). With the LMS at step 4 it stayed within 10 LSB and every tone was decided as
+  sent over 200 refreshes at 4096-QAM, 256-QAM and 64-QAM, but nothing in the round trip bounds it,
+  and `model/tracker_drift.py` fails on it. Ten-direction angle records leave this case; the plan's
+  "Round trip of a refresh" says so.
+- The 1,160 MHz hand-off's own stand-alone check of its slow functional SDC finds `dec_valid` (and
+  the `clk` port that launches it) 2.7 ps short, since a timer of the views gets no clock
+  reconvergence credit at the port, which the flow's slack of 11.3 ps in that session did not
+  cover. `make handoff-1160` therefore fails, and the 1,160 MHz views are not delivered. The
+  1,120 MHz hand-off passes its checks.
+- Release 1.3 has not been run with the release bars from a clean clone.
+- The cell area is 28,806 um2 at 1,120 MHz, 0.9% over the 28,551 um2 that release 1.1 aimed at,
+  from the wider QR lanes and element slots and the tracker's 448-bit landing buffers.
 - Exit criterion 3 asks for the workload's figures at the planned survivor count of 10. The block
   is built at 8, the only count that meets 80 cycles of latency (81 at 10, 86 at 12; the plan's
   Latency section), so the criterion is missed, as the table above says.
 
 Noticed and not changed: the hand-off's extraction read 9.8% more wire capacitance than the
 sign-off's on r28, so the hand-off's fast-corner views read port hold up to 5.1 ps higher than the
-sign-off's wires gave there; that comparison was not repeated on r30 or r32. At 4096-QAM and step 4, a
-longer model trial of 100 refreshes still decided 68 tones wrongly on one of two channel sets, with
-the exact inverse gain as well, so the residue is not the compensation constant; the bench does not
-cover 4096-QAM tracking. A copy of the store's and tracker's gates for their SRAMs gave a cleaner
-tree (trial t2 of run r28), but the equivalence proof gives no answer on copied clock gates, so the
-flow pads instead. The SRAMs' timing and power are typical estimates at every corner.
-`flow/7_clock_tree.tcl`'s two near-copy clock walks (now in `flow/clock_common.tcl`) and the bench's
-repeated short blocks were not factored, nor the routed ECO's walk to the SRAM clock pins, which repeats the register walk of `flow/clock_common.tcl`, since that file is an input of the tree stage and a change would build the layouts again. Synthesis draws its cells anew on any change of the text,
-by up to 300 ps in its estimate (run r30), and the flow does not guard against a poor draw beyond
-the SLVT bound at the scan stitch; r32's netlist placed at -32.4 ps against r30's +42.3 ps and still
-closed. The unit benches print BENCH FAIL but exit 0, and no make target runs them; they are run by
-hand as `tb/README.rst` says. The bench's workload run alone does not see an inverted XOR2 in the
-rotator of r32's netlist, which six other runs see (`runs/checks.rst`); no run was added for it. The
-sign-off's register check of r32 rests 32,732 of its 100,901 compare points on random cycles in the
-recorded run and 7,258 in the release run of the same netlist, against 7,164 on r30; the share is
-the sign-off's own choice. Why CI's proof of one search group ended open after 5,400 s, when it
-proves in seconds here, was not found.
+sign-off's wires gave there; that comparison was not repeated on r30, r32 or r35. Tracking steps 0
+and 1 do not hold a static channel at the top constellations (step 1 at 4096-QAM, step 0 from
+16-QAM up), as the interface now states; the block does not refuse them. A copy of the store's and
+tracker's gates for their SRAMs gave a cleaner tree (trial t2 of run r28), but the equivalence
+proof gives no answer on copied clock gates, so the flow pads instead. The SRAMs' timing and power
+are typical estimates at every corner. `flow/7_clock_tree.tcl`'s two near-copy clock walks (now in
+`flow/clock_common.tcl`) and the bench's repeated short blocks were not factored, nor the routed
+ECO's walk to the SRAM clock pins, which repeats the register walk of `flow/clock_common.tcl`,
+since that file is an input of the tree stage and a change would build the layouts again.
+Synthesis draws its cells anew on any change of the text, by up to 300 ps in its estimate (run
+r30), and the flow does not guard against a poor draw beyond the SLVT bound at the scan stitch. The
+unit benches print BENCH FAIL but exit 0, and no make target runs them; they are run by hand as
+`tb/README.rst` says. The bench's workload run alone does not see an inverted XOR2 in the rotator
+of r32's netlist, which six other runs see (`runs/checks.rst`); no run was added for it. The
+sign-off's register check rests a varying share of its compare points on random cycles (32,732
+of 100,901 in r32's recorded run, 7,258 in the release run of the same netlist); the share is the
+sign-off's own choice. Why CI's proof of one search group ended open after 5,400 s, when it proves
+in seconds here, was not found. The 1,160 MHz round added 4,186 cells to r35 (2.27% of the cells
+of the start, limit 3%), where the round on r32 added 48; the cause was not examined. The LMS
+accumulator of the tracker is 23 bits, 1.6% above the
+worst sum of 14-bit parts, so a wider channel would need a wider one.
 
 The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
 checks are recorded in `runs/checks.rst`.
