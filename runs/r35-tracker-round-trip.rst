@@ -156,6 +156,6 @@ The 1,160 MHz hand-off (``make handoff-1160 FLOW_RUN=r35``) failed its stand-alo
 ``mdet_func_slow.sdc``: ``dec_valid`` and the ``clk`` port that launches it read -2.7 ps, since a
 timer of the views gets no clock reconvergence credit at the port, and the flow's slack of
 ``dec_valid`` in that session was 11.3 ps. The sign-off's own output slack of that path at SS is
-+80.9 ps at 1,120 MHz. A trial that swapped the paths to the outputs under 30 ps in the round found
++65.1 ps at 1,160 MHz. A trial that swapped the paths to the outputs under 30 ps in the round found
 none under the round's own timing, so it changed nothing and was not kept. The 1,120 MHz hand-off
 passed its checks.

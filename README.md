@@ -209,7 +209,9 @@ sign-off's own choice. Why CI's proof of one search group ended open after 5,400
 in seconds here, was not found. The 1,160 MHz round added 4,186 cells to r35 (2.27% of the cells
 of the start, limit 3%), where the round on r32 added 48; the cause was not examined. The LMS
 accumulator of the tracker is 23 bits, 1.6% above the
-worst sum of 14-bit parts, so a wider channel would need a wider one.
+worst sum of 14-bit parts, so a wider channel would need a wider one. The QR unit's two saturation functions share their shape, and the QR
+vector generator's received vector repeats the search generator's (`duplicates`); they were left
+as they are.
 
 The mutants that survive are listed with their reasons in `runs/mutants.rst`. The project's own
 checks are recorded in `runs/checks.rst`.
