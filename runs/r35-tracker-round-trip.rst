@@ -159,3 +159,29 @@ timer of the views gets no clock reconvergence credit at the port, and the flow'
 +65.1 ps at 1,160 MHz. A trial that swapped the paths to the outputs under 30 ps in the round found
 none under the round's own timing, so it changed nothing and was not kept. The 1,120 MHz hand-off
 passed its checks.
+
+The project's scripts that ``make signoff`` runs after the two sign-offs all passed, and the whole
+command exited 0:
+
+=====================================================  ==============================================
+Script                                                 Result
+=====================================================  ==============================================
+``recode-proof``, ``recode-proof-fails``               proved; the broken copy fails
+``equivalence-rtl``                                    r35's final netlist equals the RTL, 875 s on
+                                                       four threads
+``equivalence-rtl-fails``                              fails on ``u_rotation.rotator.entry_value[0]``
+                                                       after 134 s, as it should
+``equivalence-1160``                                   r36's netlist equals the frozen one, 7 s
+``check-final``, ``check-final-1160``                  all findings pass; the broken twin fails
+``xcheck-rtl``, ``xcheck-netlist``, ``scan-sim``       pass, and each twin fails
+``bench-netlist``, both revisions                      workload and tracked_config pass
+``bench-netlist-fails``                                both runs fail on the broken netlist (4,095
+                                                       decision errors in the workload)
+=====================================================  ==============================================
+
+The ``equivalence-1160`` step ran the round again, since its script had been edited for the trial
+above and put back; the new round's netlist and DEF are byte-identical to those that the sign-off
+of r36 read.
+
+CI's steps (``.ci/run``) on a clean clone of commit 8df16bb with an empty ``HOME`` passed in
+1,096 s, of which the equivalence proof of the placed netlist took most.

@@ -32,8 +32,9 @@ are left out. `flow/picture.py` draws it from the final DEF.
 The layouts are r35 (1,120 MHz) and r36 (1,160 MHz), built from the RTL of commit d8ec982 with the
 layout scripts of commit 66e8bc9, which the mend did not need to change; no ECO script or patch
 became unneeded. The whole sign-off of each with `--record` (`make signoff`, run r35-signoff) ended
-`SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote their figures to `runs/signoff.csv`. Release
-1.3 has not been run with the release bars.
+`SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS mdet_1160` (29 passed), and wrote their figures to
+`runs/signoff.csv`. The project's own scripts that `make signoff` runs after them all passed, and
+each failing twin failed as it should. Release 1.3 has not been run with the release bars.
 
 **Release 1.2** mends three faults in the RTL of releases 1.0 and 1.1, and is built again from
 synthesis (runs r30 to r33, `runs/r30-mended-rtl.rst` and `runs/r32-rounding-select.rst`):
@@ -106,15 +107,15 @@ gave again.
 | Counter reads after a core reset | cleared within 4 `clk` and 8 `ring_clk` cycles | every read passes (nine 2,000-cycle resets, three short ones) | same RTL | passes | sign-off bench |
 | Bench runs on the RTL | all pass | 12 of 12 (16 of 16 items) | same RTL | 12 of 12 | sign-off bench |
 | Bench runs on both netlists, random starts | all pass | 24 of 24 items | 24 of 24 items | 24 of 24, both | sign-off gatesim |
-| Own bench on the final netlist, four-state from unknown | all pass | not yet run (below) | not yet run (below) | workload and tracked_config pass | `make bench-netlist` |
+| Own bench on the final netlist, four-state from unknown | all pass | workload and tracked_config pass; the broken twin fails both | workload and tracked_config pass | workload and tracked_config pass | `make bench-netlist` |
 | Line and branch coverage | at least 90% | 99.4%, 98.3% | same RTL | 99.3%, 97.8% | sign-off coverage |
 | Mutants caught | 85% and 70% | 28 of 30 and 16 of 20 | same RTL | 28 of 30 and 16 of 20 | sign-off mutants |
 | Synthesized cells, buffers and ties aside | at most 222,750 (148,500 planned) | 159,624 | frozen | 152,490 | sign-off size |
 | Final netlist equal to the synthesized one | proved | proved | proved | proved | sign-off equiv |
 | Final netlist against the RTL, register by register | passes | passes; 7,406 of 34,216 registers by random cycles, the rest proved | passes; 7,378 of 34,216 registers by random cycles, the rest proved | passes | sign-off rtl |
-| Final netlist equal to the RTL, own proof | proved | not yet run (below) | through the frozen netlist | proved, 272 s | `make equivalence-rtl` |
+| Final netlist equal to the RTL, own proof | proved | proved, 875 s on four threads with the QR unit in seventeen groups; the changed-gate twin fails on `u_rotation.rotator.entry_value[0]` after 134 s | through the frozen netlist | proved, 272 s | `make equivalence-rtl` |
 | Placed netlist equal to the RTL, own proof (CI's step) | proved | proved, 717 s on five threads with the QR unit in seventeen groups | | proved | `make equivalence-rtl-placed` |
-| Round netlist equal to the frozen netlist | proved | | not yet run (below) | proved, 45 s | `make equivalence-1160` |
+| Round netlist equal to the frozen netlist | proved | | proved, 7 s | proved, 45 s | `make equivalence-1160` |
 | Core period | 892.8 / 862.0 ps | 892.8 ps | 862.0 ps | the same | sign-off sdc, goal |
 | Die area | 84,000 to 92,000 um2 | 85,861 um2 | frozen | 85,861 um2 | sign-off goal |
 | Setup slack, func, SS / TT / FF | at least 0 | +34.2 / +188.4 / +252.7 ps | +15.3 / +171.1 / +233.2 ps | +30.4 / +193.5 / +228.3 and +16.7 / +177.0 / +212.5 ps | sign-off slack |
