@@ -172,7 +172,8 @@ Script                                                 Result
 ``equivalence-rtl-fails``                              fails on ``u_rotation.rotator.entry_value[0]``
                                                        after 134 s, as it should
 ``equivalence-1160``                                   r36's netlist equals the frozen one, 7 s
-``check-final``, ``check-final-1160``                  all findings pass; the broken twin fails
+``check-final``, ``check-final-1160``                  all findings pass; ``check-final-fails`` fails
+                                                       on its broken layout
 ``xcheck-rtl``, ``xcheck-netlist``, ``scan-sim``       pass, and each twin fails
 ``bench-netlist``, both revisions                      workload and tracked_config pass
 ``bench-netlist-fails``                                both runs fail on the broken netlist (4,095
