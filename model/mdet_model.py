@@ -474,11 +474,13 @@ def index_levels(index, constellation):
 
 
 def lms_update(h_re, h_im, y_re, y_im, indices, constellation, step):
-    """One LMS step on H (CHANNEL_FRACTION fraction bits) from the decided levels."""
+    """One LMS step on H (CHANNEL_FRACTION fraction bits) from the decided levels; returns the new H and
+    whether any rounded correction is nonzero."""
     shift = axis_shift(constellation)
     x = [index_levels(indices[s], constellation) for s in range(4)]
     new_re = [[0] * 4 for _ in range(4)]
     new_im = [[0] * 4 for _ in range(4)]
+    corrected = False
     for r in range(4):
         sum_re = sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4))
         sum_im = sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4))
@@ -488,19 +490,21 @@ def lms_update(h_re, h_im, y_re, y_im, indices, constellation, step):
             x_re, x_im = x[s]
             correction_re = round_shift(error_re * x_re + error_im * x_im, shift + step)
             correction_im = round_shift(error_im * x_re - error_re * x_im, shift + step)
+            corrected |= correction_re != 0 or correction_im != 0
             new_re[r][s] = saturate(h_re[r][s] + (correction_re << CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
             new_im[r][s] = saturate(h_im[r][s] + (correction_im << CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
-    return new_re, new_im
+    return new_re, new_im, corrected
 
 
 def track(word_value, y_re, y_im, indices, constellation, step, trace=None):
-    """Rebuild, LMS and re-QR of one tracked tone; returns the new word."""
+    """Rebuild, LMS and re-QR of one tracked tone; returns the new word. An update whose corrections all
+    round to zero keeps the stored word."""
     word = unpack_word(word_value)
     h_re, h_im = rebuild(word)
-    new_re, new_im = lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
-    new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word.order))
+    new_re, new_im, corrected = lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
+    new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word.order)) if corrected else word_value
     if trace is not None:
-        trace.update(h_re=h_re, h_im=h_im, new_re=new_re, new_im=new_im, word=new_word)
+        trace.update(h_re=h_re, h_im=h_im, new_re=new_re, new_im=new_im, corrected=corrected, word=new_word)
     return new_word
 
 

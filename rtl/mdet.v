@@ -99,6 +99,7 @@ module mdet #(
     wire [9:0]   update_index;
     wire [447:0] update_h;
     wire [4:0]   update_order;
+    wire         update_keep;
     wire         update_written;
 
     // Search input
@@ -295,6 +296,7 @@ module mdet #(
         .update_index   (update_index),
         .update_h       (update_h),
         .update_order   (update_order),
+        .update_keep    (update_keep),
         .update_written (update_written)
     );
 
@@ -404,6 +406,7 @@ module mdet #(
         .update_index            (update_index),
         .update_h                (update_h),
         .update_order            (update_order),
+        .update_keep             (update_keep),
         .decision_valid          (decision_valid),
         .decision_index          (decision_index),
         .decision_data           (decision_data),

@@ -22,6 +22,7 @@ module mdet_lms (
   input  wire         update_ready,
   output reg  [9:0]   update_index,
   output reg  [4:0]   update_order,
+  output reg          update_keep,
   output wire [447:0] update_h
 );
 
@@ -305,6 +306,21 @@ module mdet_lms (
 
   assign written = writing ? {saturated_im, saturated_re} : element[0];
   assign rotate = (running && !correcting) || writing;
+
+  // Keep the stored word when every correction rounds to zero
+  // A rounded correction is zero exactly when the doubled, shifted sum is 0 or -1. Without a
+  // correction the QR unit writes nothing back, so that the round trip of a refresh cannot move a
+  // static channel.
+  wire zero_re = &halved_re || !(|halved_re);
+  wire zero_im = &halved_im || !(|halved_im);
+
+  always @(posedge clk) begin
+    if (start) begin
+      update_keep <= 1'b1;
+    end else if (writing && !(zero_re && zero_im)) begin
+      update_keep <= 1'b0;
+    end
+  end
 
   // Buffer ownership from start to acceptance
   always @(posedge clk) begin

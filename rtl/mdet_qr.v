@@ -15,6 +15,7 @@ module mdet_qr (
   input  wire [9:0]   update_index,
   input  wire [447:0] update_h,
   input  wire [4:0]   update_order,
+  input  wire         update_keep,
 
   input  wire         rebuild_valid,
   output wire         rebuild_ready,
@@ -118,6 +119,7 @@ module mdet_qr (
   reg        job_tracker [0:AGES-1];
   reg  [9:0] job_index [0:AGES-1];
   reg  [4:0] job_order [0:AGES-1];
+  reg        job_keep [0:AGES-1];
 
   // Request buffer
   reg          buffer_valid;
@@ -125,6 +127,7 @@ module mdet_qr (
   reg  [9:0]   buffer_index;
   reg  [447:0] buffer_data;
   reg  [4:0]   buffer_order;
+  reg          buffer_keep;
 
   wire         order_ready;
   wire [7:0]   order;
@@ -219,6 +222,7 @@ module mdet_qr (
       buffer_index <= update_index;
       buffer_data <= update_h;
       buffer_order <= update_order;
+      buffer_keep <= update_keep;
     end else if (take_rebuild) begin
       buffer_kind <= REBUILD;
       buffer_data <= {64'd0, rebuild_word};
@@ -307,6 +311,7 @@ module mdet_qr (
     if (boundary) begin
       job_rebuild[0] <= buffer_kind == REBUILD;
       job_tracker[0] <= buffer_kind == UPDATE;
+      job_keep[0] <= buffer_kind == UPDATE && buffer_keep;
       job_index[0] <= buffer_index;
       job_order[0] <= buffer_kind == REBUILD ? buffer_data[372:368] : order_code;
     end
@@ -326,6 +331,7 @@ module mdet_qr (
         if (boundary) begin
           job_rebuild[k] <= job_rebuild[k-1];
           job_tracker[k] <= job_tracker[k-1];
+          job_keep[k] <= job_keep[k-1];
           job_index[k] <= job_index[k-1];
           job_order[k] <= job_order[k-1];
         end
@@ -688,25 +694,28 @@ module mdet_qr (
   // Store write port
   // The word is offered straight from its age until the job moves on, at least two cycles. The
   // store refuses a QR write only in a cycle with a data read to the same bank, and data reads
-  // come at least a slot apart, so the write always lands in time.
-  reg written;
+  // come at least a slot apart, so the write always lands in time. An update without a correction
+  // finishes there without a write and leaves the stored word as it was.
+  reg  written;
+  wire write_due = job_valid[FORWARD_AGE] && !job_rebuild[FORWARD_AGE] && phase >= FORWARD_PHASE[3:0] && !written;
+  wire write_done = write_due && (write_ready || job_keep[FORWARD_AGE]);
 
   always @(posedge clk) begin
     if (reset || boundary) begin
       written <= 1'b0;
-    end else if (write_valid && write_ready) begin
+    end else if (write_done) begin
       written <= 1'b1;
     end
   end
 
   always @* begin
-    write_valid = job_valid[FORWARD_AGE] && !job_rebuild[FORWARD_AGE] && phase >= FORWARD_PHASE[3:0] && !written;
+    write_valid = write_due && !job_keep[FORWARD_AGE];
     write_index = job_index[FORWARD_AGE];
     write_word = forward_word;
     write_tracker = job_tracker[FORWARD_AGE];
   end
 
-  assign update_written = write_valid && write_ready && write_tracker;
+  assign update_written = write_done && write_tracker;
 
   // Rebuilt channel in stream order
   wire [7:0] rebuilt_order;

@@ -40,6 +40,7 @@ module mdet_tracker (
   output wire [9:0]   update_index,
   output wire [447:0] update_h,
   output wire [4:0]   update_order,
+  output wire         update_keep,
   input  wire         update_written
 );
 
@@ -279,6 +280,7 @@ module mdet_tracker (
     .update_ready       (lms_update_ready),
     .update_index       (lms_update_index),
     .update_order       (update_order),
+    .update_keep        (update_keep),
     .update_h           (update_h)
   );
 

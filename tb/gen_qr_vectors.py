@@ -72,8 +72,15 @@ def tracked_update(rng):
     y_re = [rng.randint(-2048, 2047) for _ in range(4)]
     y_im = [rng.randint(-2048, 2047) for _ in range(4)]
     trace = {}
-    word = model.track(stored, y_re, y_im, indices, constellation, step, trace)
-    return model.unpack_word(stored).order, trace["new_re"], trace["new_im"], word
+    model.track(stored, y_re, y_im, indices, constellation, step, trace)
+    return corrected_update(stored, trace)
+
+
+def corrected_update(stored, trace):
+    """The QR unit's word for an update, whether or not the tracker keeps it."""
+    previous = model.unpack_word(stored).order
+    word = model.pack_word(model.sorted_qr(trace["new_re"], trace["new_im"], model.CHANNEL_FRACTION, previous))
+    return previous, trace["new_re"], trace["new_im"], word
 
 
 def drift_update(rng):
@@ -99,8 +106,8 @@ def drift_update(rng):
     indices = random_levels(rng, constellation)
     y_re, y_im = received(moved_re, moved_im, indices, constellation)
     trace = {}
-    word = model.track(stored, y_re, y_im, indices, constellation, step, trace)
-    return model.unpack_word(stored).order, trace["new_re"], trace["new_im"], word
+    model.track(stored, y_re, y_im, indices, constellation, step, trace)
+    return corrected_update(stored, trace)
 
 
 def random_update(rng):
@@ -210,12 +217,14 @@ def main():
         print(f"gen_qr_vectors: {len(chosen)} {name} updates, {kept_count} keep an order that a fresh sort "
               f"would change, {moved} leave the stored order")
 
-    # Write the updates with the stored order code
+    # Write the updates with the stored order code, one in six marked to keep the stored word
     with open(out / "update.hex", "w") as file:
         for _, (previous, h_re, h_im, word) in updates:
             index = rng.randrange(1024)
             code = model.order_code(previous)
-            value = (index << 840) | (code << 832) | (pack_channel(h_re, h_im, CHANNEL_BITS) << 384) | word
+            keep = int(rng.randrange(6) == 0)
+            value = ((keep << 850) | (index << 840) | (code << 832) | (pack_channel(h_re, h_im, CHANNEL_BITS) << 384)
+                     | word)
             file.write(f"{value:0213x}\n")
 
     # Write stored words with the channel the reverse replay gives

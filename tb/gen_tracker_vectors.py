@@ -63,15 +63,33 @@ def pack_matrix(h_re, h_im):
     return value
 
 
+def matched(h_re, h_im, indices, constellation, rng):
+    """y of the channel itself, off by at most one LSB per part, which leaves most corrections at zero."""
+    shift = model.axis_shift(constellation) + model.CHANNEL_FRACTION
+    x = [model.index_levels(index, constellation) for index in indices]
+    y_re = []
+    y_im = []
+    for r in range(4):
+        sum_re = sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4))
+        sum_im = sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4))
+        y_re.append(model.saturate((sum_re >> shift) + rng.choice((0, 0, 1, -1)), 12))
+        y_im.append(model.saturate((sum_im >> shift) + rng.choice((0, 0, 1, -1)), 12))
+    return y_re, y_im
+
+
 def tone_line(rng, index, cfg, symbol):
     constellation = cfg & 7
     step = (cfg >> 3) & 15
     word, h_re, h_im = channel(rng)
-    y_re, y_im = received(rng)
     indices = decisions(rng, constellation)
-    new_re, new_im = model.lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
+    if rng.random() < 0.3:
+        y_re, y_im = matched(h_re, h_im, indices, constellation, rng)
+    else:
+        y_re, y_im = received(rng)
+    new_re, new_im, corrected = model.lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
     data = sum((value & 0xFFF) << (12 * s) for s, value in enumerate(indices))
-    return (f"{index:03x}{cfg:02x}{symbol:02x}{model.join_samples(y_re, y_im):024x}{data:012x}"
+    keep = 0 if corrected else 1
+    return (f"{keep << 10 | index:03x}{cfg:02x}{symbol:02x}{model.join_samples(y_re, y_im):024x}{data:012x}"
             f"{word:096x}{pack_matrix(h_re, h_im):0112x}{pack_matrix(new_re, new_im):0112x}")
 
 
@@ -122,7 +140,8 @@ def main():
     header = f"// made by tb/gen_tracker_vectors.py --seed {arguments.seed} --tones {arguments.tones}\n"
     (out / "tones.hex").write_text(header + "\n".join(lines) + "\n")
     (out / "count.hex").write_text(header + f"{len(lines):08x}\n{RATE_TONES:08x}\n{FILL_TONES:08x}\n")
-    print(f"gen_tracker_vectors: wrote {len(lines)} tones to {out}")
+    kept = sum(int(line[0], 16) >> 2 for line in lines)
+    print(f"gen_tracker_vectors: wrote {len(lines)} tones to {out}, {kept} of them without a correction")
 
 
 if __name__ == "__main__":

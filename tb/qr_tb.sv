@@ -23,6 +23,7 @@ module qr_tb;
   logic [9:0]   update_index = '0;
   logic [447:0] update_h = '0;
   logic [4:0]   update_order = '0;
+  logic         update_keep = 1'b0;
 
   logic         rebuild_valid = 1'b0;
   logic         rebuild_ready;
@@ -81,6 +82,7 @@ module qr_tb;
     .update_index   (update_index),
     .update_h       (update_h),
     .update_order   (update_order),
+    .update_keep    (update_keep),
     .rebuild_valid  (rebuild_valid),
     .rebuild_ready  (rebuild_ready),
     .rebuild_word   (rebuild_word),
@@ -179,6 +181,7 @@ module qr_tb;
       update_valid = 1'b1;
       update_index = update_vectors[n][849:840];
       update_order = update_vectors[n][836:832];
+      update_keep = update_vectors[n][850];
       update_h = update_vectors[n][831:384];
       #0.2;
       while (!update_ready) begin
@@ -227,28 +230,40 @@ module qr_tb;
   end
 
   // Check written words
+  // An update marked to keep its word must finish without a store write.
+  wire tracker_write = write_valid && write_ready && write_tracker;
+
   always @(posedge clk) begin
-    if (!reset && update_written != (write_valid && write_ready && write_tracker)) begin
+    if (!reset && tracker_write && !update_written) begin
       errors <= errors + 1;
-      $display("qr_tb: cycle %0d, update_written does not match the write", cycle);
+      $display("qr_tb: cycle %0d, update write without update_written", cycle);
+    end
+    if (!reset && update_written) begin
+      if (updated >= update_count) begin
+        errors <= errors + 1;
+        $display("qr_tb: cycle %0d, unexpected update", cycle);
+      end else if (update_vectors[updated][850]) begin
+        if (tracker_write) begin
+          errors <= errors + 1;
+          $display("qr_tb: cycle %0d, update %0d keeps its word but wrote index %0d", cycle, updated, write_index);
+        end
+      end else if (!tracker_write) begin
+        errors <= errors + 1;
+        $display("qr_tb: cycle %0d, update %0d finished without a write", cycle, updated);
+      end else if (write_index != update_vectors[updated][849:840] || write_word != update_vectors[updated][383:0]) begin
+        errors <= errors + 1;
+        if (errors < 8) begin
+          $display("qr_tb: cycle %0d, update %0d index %0d word %h", cycle, updated, write_index, write_word);
+          $display("qr_tb:   expected index %0d word %h", update_vectors[updated][849:840], update_vectors[updated][383:0]);
+        end
+      end
+      if (updated < update_count && cycle - update_cycle[updated] > update_latency_most) begin
+        update_latency_most <= cycle - update_cycle[updated];
+      end
+      updated <= updated + 1;
     end
     if (!reset && write_valid && write_ready) begin
-      if (write_tracker) begin
-        if (updated >= update_count) begin
-          errors <= errors + 1;
-          $display("qr_tb: cycle %0d, unexpected update write", cycle);
-        end else if (write_index != update_vectors[updated][849:840] || write_word != update_vectors[updated][383:0]) begin
-          errors <= errors + 1;
-          if (errors < 8) begin
-            $display("qr_tb: cycle %0d, update %0d index %0d word %h", cycle, updated, write_index, write_word);
-            $display("qr_tb:   expected index %0d word %h", update_vectors[updated][849:840], update_vectors[updated][383:0]);
-          end
-        end
-        if (updated < update_count && cycle - update_cycle[updated] > update_latency_most) begin
-          update_latency_most <= cycle - update_cycle[updated];
-        end
-        updated <= updated + 1;
-      end else begin
+      if (!write_tracker) begin
         if (trained >= train_count) begin
           errors <= errors + 1;
           $display("qr_tb: cycle %0d, unexpected training write", cycle);

@@ -46,6 +46,7 @@ module tracker_tb;
   wire [9:0]   update_index;
   wire [447:0] update_h;
   wire [4:0]   update_order;
+  wire         update_keep;
   reg          update_written = 1'b0;
 
   mdet_tracker dut (
@@ -80,6 +81,7 @@ module tracker_tb;
     .update_index            (update_index),
     .update_h                (update_h),
     .update_order            (update_order),
+    .update_keep             (update_keep),
     .update_written          (update_written)
   );
 
@@ -120,6 +122,11 @@ module tracker_tb;
 
   function automatic [447:0] tone_new_h(input integer k);
     tone_new_h = tones[k][447:0];
+  endfunction
+
+  // Update without a correction, which the QR unit retires without a write
+  function automatic tone_keep(input integer k);
+    tone_keep = tones[k][1450];
   endfunction
 
   // Column order code of the stored word, which the update carries to the QR unit
@@ -222,6 +229,9 @@ module tracker_tb;
         end
         if (update_order !== tone_order(updates)) begin
           fail($sformatf("update %0d (index %0d): order %0d, expected %0d", updates, update_index, update_order, tone_order(updates)));
+        end
+        if (update_keep !== tone_keep(updates)) begin
+          fail($sformatf("update %0d (index %0d): keep %0d, expected %0d", updates, update_index, update_keep, tone_keep(updates)));
         end
         update_cycle[updates] = cycle;
         written_due[updates] = (mode == RANDOM) ? cycle + 10 + ($urandom % 90) : cycle + 80;
