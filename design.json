@@ -52,7 +52,7 @@
       "+test=ring_reset",
       "+test=backpressure +then=static_channel_4096",
       "+test=noisy +then=frontier_cut",
-      "+test=ring_window",
+      "+test=ring_window +then=walking_channel_4096",
       "+test=tracked_config",
       "+test=long_symbol"
     ]

@@ -872,6 +872,34 @@ def static_channel_4096():
     return case
 
 
+# A static channel with weak coupling. Once every correction of a refresh rounds to zero, the stored word has to stay
+# as it is, because writing back the round trip through rebuild and QR walks this channel away.
+WALKING_CHANNEL = (
+    ((896, -14), (10, -35), (13, -75), (0, -2)),
+    ((3, 74), (-894, -61), (9, 9), (72, 35)),
+    ((62, 92), (47, -14), (207, 966), (4, -4)),
+    ((20, 59), (-23, 7), (-14, -37), (-787, 269)),
+)
+
+
+def walking_channel_4096():
+    case = CaseBuilder("walking_channel_4096", 22, noise=0.0, estimate_noise=0.0)
+    case.check_levels = True
+    h = [[complex(re, im) for re, im in row] for row in WALKING_CHANNEL]
+
+    # 4096-QAM at steps 8 and 15, each written 2,000 cycles ahead of its own field of the same channel
+    for step in (8, 15):
+        print(f"  step {step}", flush=True)
+        case.config(config_value(6, step, 1))
+        case.idle(2000)
+        for tone in range(4):
+            case.truth[tone] = [list(row) for row in h]
+        case.field(4, fresh=False)
+        for _ in range(300):
+            case.symbol(4)
+    return case
+
+
 def backpressure():
     case = CaseBuilder("backpressure", 8, noise=2.0, drift=4.0)
     case.field(64)
@@ -920,6 +948,7 @@ CASES = {
     "static_channel": static_channel,
     "static_channel_256": static_channel_256,
     "static_channel_4096": static_channel_4096,
+    "walking_channel_4096": walking_channel_4096,
 }
 
 
