@@ -20,6 +20,9 @@ CHANNEL_FRACTION = 2
 # Norm margin per rank of the stored order, for the sort of a tracker update
 ORDER_MARGIN = 256
 
+# A tracker update whose corrections all round to zero keeps the stored word
+KEEP_UNCORRECTED = True
+
 # Levels per axis (real, imaginary) per constellation code, code 7 taken as 6
 CONSTELLATION_LEVELS = {
     0: (2, 1),
@@ -502,7 +505,9 @@ def track(word_value, y_re, y_im, indices, constellation, step, trace=None):
     word = unpack_word(word_value)
     h_re, h_im = rebuild(word)
     new_re, new_im, corrected = lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
-    new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word.order)) if corrected else word_value
+    new_word = word_value
+    if corrected or not KEEP_UNCORRECTED:
+        new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word.order))
     if trace is not None:
         trace.update(h_re=h_re, h_im=h_im, new_re=new_re, new_im=new_im, corrected=corrected, word=new_word)
     return new_word

@@ -1,31 +1,29 @@
 #!/usr/bin/env python3
-# Tracker round trip on static channels
+# Tracker refresh on static channels
 
 import argparse
 import cmath
 import collections
 import math
+import multiprocessing
 import random
 import sys
 
 import mdet_model as model
 
-# Fraction bits of the QR unit, fraction bits of the rebuilt channel, order margin per rank
+# Fraction bits of the QR unit, fraction bits of the rebuilt channel, order margin per rank, keep rule
 VARIANTS = {
-    "release-1.2": (4, 0, 0),
-    "qr-fraction": (6, 0, 0),
-    "channel-fraction": (6, 2, 0),
-    "present": (model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN),
-    "internal-4": (4, 4, 0),
-    "internal-6": (6, 6, 0),
+    "release-1.2": (4, 0, 0, False),
+    "release-1.3": (6, 2, 256, False),
+    "present": (model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED),
 }
 
-TRACKING = ((0x146, 200), (0x143, 200), (0x144, 200))
-TONES = 64
+# 4096-QAM at every step from 2 up that the hold measures by default
+HOLD_CONFIGS = "0x126,0x136,0x146,0x156,0x166,0x186,0x1f6"
 
 
 def use(name):
-    model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN = VARIANTS[name]
+    model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED = VARIANTS[name]
 
 
 def random_channel(rng):
@@ -39,12 +37,6 @@ def random_channel(rng):
             h_re[r][s] = round(value.real)
             h_im[r][s] = round(value.imag)
     return h_re, h_im
-
-
-def round_trip(word):
-    """Reverse replay and a new sorted QR with no correction, as a refresh whose error is zero."""
-    h_re, h_im = model.rebuild(word)
-    return model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, word.order)
 
 
 def distance(word, h_re, h_im):
@@ -87,7 +79,8 @@ def deviations(channels):
     for h_re, h_im in channels:
         word = model.sorted_qr(h_re, h_im)
         for _ in range(3):
-            word = round_trip(word)
+            rebuilt_re, rebuilt_im = model.rebuild(word)
+            word = model.sorted_qr(rebuilt_re, rebuilt_im, model.CHANNEL_FRACTION, word.order)
         result = deviation(word)
         if result is None:
             changed += 1
@@ -99,53 +92,40 @@ def deviations(channels):
     return rms, largest, moved, len(parts), changed
 
 
-def walks(channels, trips):
-    """Worst distance of each channel after 10 round trips and after all of them."""
-    early = collections.Counter()
-    late = collections.Counter()
-    moving = 0
-    for h_re, h_im in channels:
-        word = model.sorted_qr(h_re, h_im)
-        for trip in range(trips):
-            word = round_trip(word)
-            if trip == 9:
-                after_ten = word
-                early[math.ceil(distance(word, h_re, h_im))] += 1
-        late[math.ceil(distance(word, h_re, h_im))] += 1
-        moving += word.r_re != after_ten.r_re or word.r_im != after_ten.r_im
-    return early, late, moving
-
-
 def received(h_re, h_im, x, shift):
     y_re = [sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4)) >> shift for r in range(4)]
     y_im = [sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4)) >> shift for r in range(4)]
     return [model.saturate(v, 12) for v in y_re], [model.saturate(v, 12) for v in y_im]
 
 
-def tracking(config, symbols, seed):
-    """One field of 64 tones and noise-free symbols, every tone refreshed once in four symbols."""
+def hold(job):
+    """One channel as one tone, refreshed after every noise-free symbol from its own decisions."""
+    variant, number, (h_re, h_im), config, symbols = job
+    use(variant)
     constellation, step, _ = model.config_fields(config)
     real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
     shift = model.axis_shift(constellation)
-    rng = random.Random(seed)
-    channels = [random_channel(rng) for _ in range(TONES)]
-    words = [model.pack_word(model.sorted_qr(h_re, h_im)) for h_re, h_im in channels]
+    rng = random.Random(number * 4099 + config)
+    word = model.pack_word(model.sorted_qr(h_re, h_im))
     wrong = 0
     first_wrong = None
+    written = 0
+    worst = 0.0
     for symbol in range(symbols):
-        for tone in range(TONES):
-            indices = [rng.randrange(real_levels * imag_levels) for _ in range(4)]
-            x = [model.index_levels(index, constellation) for index in indices]
-            y_re, y_im = received(*channels[tone], x, shift)
-            decided, _ = model.detect(words[tone], y_re, y_im, constellation)
-            if decided != indices:
-                wrong += 1
-                if first_wrong is None:
-                    first_wrong = symbol
-            if (tone & 3) == (symbol & 3):
-                words[tone] = model.track(words[tone], y_re, y_im, decided, constellation, step)
-    worst = max(distance(model.unpack_word(word), *channel) for word, channel in zip(words, channels))
-    return wrong, first_wrong, worst
+        indices = [rng.randrange(real_levels * imag_levels) for _ in range(4)]
+        x = [model.index_levels(index, constellation) for index in indices]
+        y_re, y_im = received(h_re, h_im, x, shift)
+        decided, _ = model.detect(word, y_re, y_im, constellation)
+        if decided != indices:
+            wrong += 1
+            if first_wrong is None:
+                first_wrong = symbol
+        new_word = model.track(word, y_re, y_im, decided, constellation, step)
+        if new_word != word:
+            written += 1
+            word = new_word
+            worst = max(worst, distance(model.unpack_word(word), h_re, h_im))
+    return number, wrong, first_wrong, written, worst
 
 
 def histogram(counts):
@@ -153,12 +133,13 @@ def histogram(counts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="tracker round trip on static noise-free channels")
-    parser.add_argument("--variants", default="release-1.2,present", help="comma-separated: " + ", ".join(VARIANTS))
-    parser.add_argument("--channels", type=int, default=2000, help="channels of the round-trip measurements")
-    parser.add_argument("--trips", type=int, default=30, help="round trips of the walk")
-    parser.add_argument("--seeds", type=int, default=4, help="channel sets of each tracking run")
-    parser.add_argument("--parts", default="deviation,walk,tracking", help="comma-separated: deviation, walk, tracking")
+    parser = argparse.ArgumentParser(description="tracker refresh on static noise-free channels")
+    parser.add_argument("--variants", default="release-1.3,present", help="comma-separated: " + ", ".join(VARIANTS))
+    parser.add_argument("--channels", type=int, default=2000, help="channels drawn")
+    parser.add_argument("--symbols", type=int, default=1000, help="refreshed symbols of each hold run")
+    parser.add_argument("--configs", default=HOLD_CONFIGS, help="comma-separated CONFIG values of the hold runs")
+    parser.add_argument("--parts", default="trained,deviation,hold", help="comma-separated: trained, deviation, hold")
+    parser.add_argument("--jobs", type=int, default=8, help="processes of the hold runs")
     arguments = parser.parse_args()
     parts = arguments.parts.split(",")
 
@@ -169,7 +150,17 @@ def main():
         use(name)
         checked = name == "present"
         print(f"{name}: QR fraction {model.QR_FRACTION}, channel fraction {model.CHANNEL_FRACTION}, "
-              f"order margin {model.ORDER_MARGIN}", flush=True)
+              f"order margin {model.ORDER_MARGIN}, uncorrected words kept {model.KEEP_UNCORRECTED}", flush=True)
+
+        # distance of the trained word from the true channel
+        if "trained" in parts:
+            counts = collections.Counter()
+            largest = 0.0
+            for h_re, h_im in channels:
+                value = distance(model.sorted_qr(h_re, h_im), h_re, h_im)
+                counts[math.ceil(value * 4) / 4] += 1
+                largest = max(largest, value)
+            print(f"  trained words, worst part off the true channel (LSB: channels): {histogram(counts)}", flush=True)
 
         # deviation of one round trip with records and order held
         if "deviation" in parts:
@@ -178,23 +169,25 @@ def main():
                   f"0.5 LSB or more; {changed} of {len(channels)} channels changed records", flush=True)
             failed |= checked and moved > 0
 
-        # walk without correction
-        if "walk" in parts:
-            early, late, moving = walks(channels, arguments.trips)
-            print(f"  worst distance after 10 round trips (LSB: channels): {histogram(early)}", flush=True)
-            print(f"  after {arguments.trips}: {histogram(late)}; {moving} channels still moving after 10",
-                  flush=True)
-            failed |= checked and moving > 0
-
-        # tracking with refresh from the decisions
-        if "tracking" in parts:
-            for config, symbols in TRACKING:
-                for seed in range(1, arguments.seeds + 1):
-                    wrong, first_wrong, worst = tracking(config, symbols, seed)
-                    first = "-" if first_wrong is None else str(first_wrong)
-                    print(f"  CONFIG 0x{config:03x}, seed {seed}: {wrong} of {symbols * TONES} tones wrong, "
-                          f"first in symbol {first}, worst part {worst:.2f} LSB off", flush=True)
-                    failed |= checked and wrong > 0
+        # refresh from the decisions on every channel
+        if "hold" in parts:
+            for config in (int(value, 16) for value in arguments.configs.split(",")):
+                jobs = [(name, number, channel, config, arguments.symbols) for number, channel in enumerate(channels)]
+                with multiprocessing.Pool(arguments.jobs) as pool:
+                    results = pool.map(hold, jobs, chunksize=4)
+                wrong_runs = [result for result in results if result[1]]
+                wrong = sum(result[1] for result in results)
+                unwritten = sum(1 for result in results if result[3] == 0)
+                most = max(result[3] for result in results)
+                worst = collections.Counter(math.ceil(result[4]) for result in results if result[3])
+                print(f"  CONFIG 0x{config:03x}, {arguments.symbols} symbols: {wrong} tones wrong in "
+                      f"{len(wrong_runs)} of {len(results)} channels; {unwritten} channels never written, "
+                      f"at most {most} writes; worst part after a write (LSB: channels): {histogram(worst)}",
+                      flush=True)
+                for number, count, first, _, far in wrong_runs[:10]:
+                    print(f"    channel {number}: {count} wrong from symbol {first}, {far:.2f} LSB off", flush=True)
+                failed |= checked and wrong > 0
+    print("tracker_drift: FAIL" if failed else "tracker_drift: PASS")
     return 1 if failed else 0
 
 
