@@ -144,10 +144,16 @@ up at every data ``tone_last``. Data tone t of symbol n is selected for tracking
 enabled in its configuration, t is below N, and t modulo 4 equals n modulo 4.
 So a run of four full symbols refreshes every stored tone once. After
 the tone's decisions, the tracker rebuilds its channel, applies an LMS correction with step
-2^-step and the decided symbols, computes a new sorted QR and writes it back. Updates already
-selected finish when you disable refresh. With steps 2 to 15, the refresh keeps the stored channel
-of a static channel in place at every constellation when the decisions are right. Step 1 can walk
-it away at 4096-QAM, and step 0 at 16-QAM and above.
+2^-step and the decided symbols, computes a new sorted QR and writes it back. An update whose
+corrections all round to zero writes nothing and leaves the stored word as it was. Updates already
+selected finish when you disable refresh.
+
+When the channel is static and the decisions are right, steps 4 to 15 keep the stored channel in
+place at every constellation, and from step 7 up a channel trained within 4 LSB per part is never
+rewritten. Steps 2 and 3 hold it up to 1024-QAM. At 4096-QAM the rounding of their corrections can
+walk it several LSB away until tones are decided wrongly, on about one channel in 300 within 4,000
+symbols. Step 1 holds it up to 1024-QAM and walks it away at 4096-QAM, and step 0 holds it only at
+BPSK and QPSK.
 
 Ordering
 --------
@@ -170,7 +176,8 @@ These rules fix the outcome wherever two requests can meet on one tone word or o
    symbol. With full-length symbols this wait never holds.
 5. A data tone selected for tracking waits while the tracker queue holds 256 tones.
 
-An update is in flight from the cycle its data tone is taken until its new word is stored.
+An update is in flight from the cycle its data tone is taken until its new word is stored, or,
+for an update that keeps the stored word, until the QR unit's write slot for it.
 
 ``tone_ready`` is set one cycle ahead for the beat that the block expects next: the next column of a
 training tone, the next data tone of the current symbol, or, after a ``tone_last``, tone 0 of a new
@@ -210,7 +217,7 @@ Address Name      Access Reset         Contents
 1       TONES     r      0             decisions taken at the decision port
 2       SYMBOLS   r      0             data symbols ended by ``tone_last``
 3       FIELDS    r      0             good training fields
-4       UPDATES   r      0             tracker words written back
+4       UPDATES   r      0             tracker updates finished
 5       ERRORS    r      0             protocol errors
 6       STALLS    r      0             cycles with ``dec_valid`` high and ``dec_ready`` low
 7       ID        r      0x6D64_6574   block identifier

@@ -94,39 +94,54 @@ terms average +0.43 of a fraction LSB.
 Round trip of a refresh
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A refresh takes the stored R through the reverse replay and a new sorted QR. When the decisions are
-right and the channel is static, the LMS correction is small, and for an element less than about
-12 LSB off it rounds to zero at step 4. The round trip itself must then give back the word it
-started from. Otherwise an element can move by one LSB of R in the same direction on every refresh,
-and at 4096-QAM, where neighbouring levels lie 25 to 31 LSB apart in y, the decisions go wrong
-within a few tens of refreshes. R comes back unchanged when three conditions hold.
+A refresh takes the stored R through the reverse replay, the LMS correction and a new sorted QR.
+An update whose corrections all round to zero keeps the stored word: the QR unit still runs it,
+but nothing is written back. A static channel is held by this rule and not by the round trip,
+because the round trip cannot give back every word.
 
-* The new QR re-derives each part of R within half an LSB before it rounds. The deviation has two
-  independent parts. The floors of the micro-rotations and the truncation in comp add about 0.65
-  internal LSB rms per operation (measured below), and an element of R passes about 14 operations
-  in the reverse replay and the new QR, which gives 0.15 LSB of R rms with F = 4 and 0.038 LSB with
-  F = 6. The rounding of the rebuilt channel to the tracker's width adds a uniform error of up to
-  half an LSB of that width per part, which the QR spreads over a part of R with unit weights, so
-  it adds 0.29 LSB rms with whole LSBs and 0.072 LSB rms with two fraction bits. With F = 6 and
-  two fraction bits the deviation is 0.082 LSB rms, so half an LSB lies more than six standard
-  deviations out.
-* The new QR takes the same angle records. A rebuilt element lies on its recorded angle within the
-  deviation above, so a vectoring repeats its directions except where one of its decisions falls
-  within that distance of the element's angle. On a small element (a few hundred internal LSB)
-  that can happen on every round trip.
-* The new QR takes the same column order. Between a channel and the rebuild of its word, the coarse
-  norms of two columns move apart by up to 233 over 3,000 channels, so an update adds 256 per rank
-  that a column held in the stored order (see Sorted QR).
+Each micro-rotation of a vectoring takes its direction from the sign of a rebuilt value. Where a
+small element's angle lies within the rebuild deviation of a decision boundary, two round trips
+can record two directions. The two records give two R that both describe the channel, but the
+floors of the two paths differ, so an element can move by one LSB every second round trip. In
+channel 1331 of ``model/tracker_drift.py`` the record of a9 alternates between ``0x1D5`` and
+``0x2D5`` and Im R[2][3] climbs from -29 to -16 over 27 round trips. The records of 23 of its
+2,000 channels change within four round trips, and no width removes every boundary.
 
-``model/tracker_drift.py`` measures all three on 2,000 channels with diagonal magnitudes of 800 to
-1,000 and other elements of at most 120 at random phases. With the present widths, no part of R
-deviates by half an LSB or more (largest 0.31 LSB), and every tone of the tracking runs at CONFIG
-0x143, 0x144 and 0x146 is decided as sent, with the stored channels within 2.5 LSB of the true
-ones. Without a correction, 1,999 channels stop moving within ten round trips. In the other one,
-the phase of a 48-LSB element in row 3 alternates between two records whose inputs differ by one
-internal LSB, and R[2][3] moves by one LSB every two round trips. With the LMS at step 4 that
-channel stays within 10 LSB of the true one over 200 refreshes at 4096-QAM, 256-QAM and 64-QAM,
-and every tone is decided as sent, but the round trip alone does not hold it.
+The correction is zero for the whole life of a static channel when the stored channel is close
+enough. Let the stored channel lie within d LSB per part of the true channel h, let the decisions
+be right, and let no received part saturate. The received part is the floor of the true sum and
+the estimate is the floor of a sum that differs from it by at most 8d(2^S - 1)/2^S per part, since
+a level part is at most 2^S - 1. The two floors differ by at most E = ceil(8d), so a correction
+part is below 2E/2^step in magnitude before it rounds, and it rounds to zero when
+E <= 2^(step-2). This holds at every constellation.
+
+===== ==========================================
+Step  Largest d that is never corrected (LSB)
+===== ==========================================
+4     0.5
+5     1
+6     2
+7     4
+8     8
+===== ==========================================
+
+The trained word of a channel lies within 2.25 LSB per part of the true channel in all 2,000
+channels of ``model/tracker_drift.py`` (2 LSB or less in 1,995), from the rounding of R to 12 bits
+spread over a row of unit weights (up to about 1.4 LSB) and the floors. So from step 7 up a
+static channel is never written after its training, and its decisions are those of the trained
+word. The same holds from step 6 for the 1,995 channels within 2 LSB, and from step 5 for the 157
+within 1 LSB.
+
+At lower steps the rounding of the received sample and of the estimate gives corrections of one
+LSB now and then, and each corrected update writes a new word. Its QR re-derives each part of R
+within half an LSB before rounding when the records repeat. The floors of the micro-rotations and
+the truncation in comp add about 0.65 internal LSB rms per operation, and an element passes about
+14 operations, which gives 0.038 LSB of R rms at F = 6. The rounding of the rebuilt channel to two
+fraction bits adds 0.072 LSB rms, so the deviation is 0.082 LSB rms (largest 0.31 LSB over the
+2,000 channels). An update also keeps the stored column order unless another order wins by 256
+per rank, which covers the largest change of 233 seen between a channel and its rebuild (see
+Sorted QR). Where a record flips, an element can still move as in channel 1331, and only the LMS
+pulls it back. What remains at these steps is the rounding of the LMS (see Tracker).
 
 Sorted QR
 ~~~~~~~~~
@@ -265,15 +280,53 @@ added inside the gain sum of the last inverse rotation of the element, as 64 mor
 With the decided levels x_s of each stream and the tone's tracking step, the LMS correction is
 ``e_r = y_r - ((sum over s of H[r][s] x_s) >>> (S + 2))`` and
 ``H'[r][s] = sat(H[r][s] + (rnd(e_r conj(x_s), S + step) << 2), 14)``. The QR unit then runs the
-sorted QR of H' with the stored order and writes the new word. The error e_r keeps the floor,
+sorted QR of H' with the stored order and writes the new word, unless every rounded correction of
+the update is zero. Such an update keeps the stored word (see Round trip of a refresh), and it
+still counts in UPDATES. The LMS finds it from the doubled, shifted sum, which is 0 or -1 exactly
+when a correction rounds to zero. The error e_r keeps the floor,
 because the received samples are ``(H x lev) >>> S`` (see :doc:`interface`) and e_r is then exactly
 zero for the true channel. The correction is in whole LSBs, and its rounding bit enters as the carry
 of the sum with H[r][s].
 
 The update of row r scales its error by about ``1 - (sum over s of |x_s|^2) / 2^(2S + step)``. From
-step 2 up the factor stays between -1 and 1 for every set of levels at every constellation, so an
-update never makes the error of a row larger. At step 1 the outer 4096-QAM points give up to -2.9,
-and at step 0 every constellation from 16-QAM up exceeds -1 (see :doc:`interface`).
+step 2 up the factor stays between -1 and 1 for every set of levels at every constellation, so
+without rounding an update would never make the error of a row larger. At step 1 the outer
+4096-QAM points give up to -2.9, and at step 0 every constellation from 16-QAM up exceeds -1.
+
+The rounding leaves a static channel without a fixed point at low steps. Even where the stored
+channel is right to a fraction of an LSB, e_r is the difference of two floors and can be one or two
+LSB, and at steps 2 and 3 such an error times an outer level rounds to a correction of one LSB in a
+part that was right. The stored channel then wanders by several LSB, and at 4096-QAM, whose
+neighbouring levels lie 25 to 31 LSB apart in y, that can decide tones wrongly.
+``model/tracker_drift.py`` measures this with each of its 2,000 channels refreshed after every
+noise-free symbol from its own decisions:
+
+============= ===== ============ ================ ================ =========================
+Constellation Step  Symbols      Channels with    Channels never   Largest part off after a
+                                 wrong tones      written          write (LSB)
+============= ===== ============ ================ ================ =========================
+4096-QAM      2     4,000        7 of 2,000       0                12
+4096-QAM      3     4,000        6 of 2,000       135              14
+4096-QAM      4     4,000        0 of 2,000       1,991            4
+4096-QAM      5     4,000        0 of 2,000       2,000
+4096-QAM      6     4,000        0 of 2,000       2,000
+4096-QAM      8     4,000        0 of 2,000       2,000
+4096-QAM      15    4,000        0 of 2,000       2,000
+1024-QAM      2, 3  2,000        0 of 1,000       0 and 94         10 and 9
+256-QAM       2, 3  2,000        0 of 1,000       0 and 98         10 and 9
+64-QAM        2, 3  2,000        0 of 1,000       0 and 111        11 and 10
+16-QAM        2, 3  2,000        0 of 1,000       0 and 584        11 and 9
+QPSK          2, 3  2,000        0 of 1,000       216 and 1,000    10 and none
+BPSK          2, 3  2,000        0 of 1,000       1,000, both      none
+============= ===== ============ ================ ================ =========================
+
+The rows below 4096-QAM are runs with ``--channels 1000 --symbols 2000``. Steps 0 and 1 were run
+on 300 channels for 1,000 symbols at every constellation. Step 1 decided tones wrongly on 35
+channels at 4096-QAM and on none below, and step 0 on every channel from 16-QAM up and on none at
+BPSK and QPSK. With a large part off, the errors grow once decisions go wrong, so these steps lose
+the channel rather than wander.
+
+The interface lists the steps that held (see :doc:`interface`).
 
 Units
 -----
