@@ -8,14 +8,14 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
-This page describes the layouts of release 1.3, runs r35 (1,120 MHz) and r36 (1,160 MHz), built
-from the RTL of commit d8ec982 and the layout scripts of commit 66e8bc9. ``make handoff`` with
-``FLOW_RUN=r35`` wrote the 1,120 MHz hand-off, whose manifest names that run and the commit of its
-checkout. ``make handoff-1160`` wrote the 1,160 MHz views of r36, but they failed the stage's
-stand-alone check of their constraints (Port budgets). So r36 is not delivered as a clean hand-off.
-The figures of release 1.0 (commit 8681172, runs r20, r21 and r22-release) stand beside those of r35
-and r36 where they differ. A layout built at a later commit must be handed off again, and its
-manifest then names its own run and commit.
+This page describes the layouts of release 1.4, runs r37 (1,120 MHz) and r38 (1,160 MHz), built
+from the RTL of commit 69d6ebb and the layout scripts of commit 66e8bc9, which have not changed since
+r35. ``make handoff`` with ``FLOW_RUN=r37`` wrote the 1,120 MHz hand-off, whose manifest names that
+run and commit 33ae425 of a clean checkout. ``make handoff-1160`` with ``FLOW_RUN=r38`` wrote the
+1,160 MHz hand-off, which passed every check of its stage, and its manifest names that run and the
+commit of its checkout. The figures of release 1.0 (commit 8681172, runs r20, r21 and r22-release)
+stand beside those of r37 and r38 where they differ. A layout built at a later commit must be handed
+off again, and its manifest then names its own run and commit.
 
 Revisions
 ---------
@@ -26,27 +26,35 @@ database by a scripted timing ECO, which changes threshold voltages and sizes in
 buffers. A clean 1,160 MHz hand-off carries its ECO scripts.
 
 ================================ ================================ =====================================
-Item                             1,120 MHz (r35)                  1,160 MHz (r36)
+Item                             1,120 MHz (r37)                  1,160 MHz (r38)
 ================================ ================================ =====================================
 ``clk`` period                   892.8 ps                         862.0 ps
 Final database                   ``build/flow/layout/11_eco.odb`` ``build/eco1160/round1/layout/round1.odb``
 Written by                       ``make handoff``                 ``make handoff-1160``
 Hand-off folder                  ``build/flow/handoff/``          ``build/eco1160/round1/handoff/``
-Cells, taps, fill, decaps aside  177,027 (183,912 in 1.0)         181,213 (183,920 in 1.0)
-SLVT share of the cells          14.2% (19.2% in 1.0)             16.3% (19.3% in 1.0)
-Utilization of the core          56.1% (57.5% in 1.0)             56.6% (57.5% in 1.0)
-Change from the 1,120 MHz layout                                  4,186 cells added, 449 cells
-                                                                  swapped to SLVT, none moved
+Cells, taps, fill, decaps aside  177,443 (183,912 in 1.0)         182,181 (183,920 in 1.0)
+SLVT share of the cells          13.3% (19.2% in 1.0)             16.3% (19.3% in 1.0)
+Utilization of the core          56.2% (57.5% in 1.0)             56.7% (57.5% in 1.0)
+Change from the 1,120 MHz layout                                  4,738 cells added, 1,752 cells
+                                                                  resized in place, none moved
 Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``, as 1.0  the same file
 ================================ ================================ =====================================
 
 The cell counts, SLVT shares and utilizations are those of the final layout check of each run, and
-the change is the one that the ECO round of r36 reports.
+the change is the one that the ECO round of r38 reports, 2.56% of the 185,210 cells at its start.
 
 Changes from earlier releases
 -----------------------------
 
-Release 1.3 changes the tracker's arithmetic again. At 4096-QAM with refresh on, the tracker of
+Release 1.4 changes the tracker's refresh. Under release 1.3 a refresh at 4096-QAM with a large
+tracking step could still walk some static channels away, because the round trip of a refresh can
+move a small element by one LSB and the correction that would pull it back rounds to zero. A
+tracker update whose corrections all round to zero now keeps the stored word, since the QR unit
+retires it without a store write, and UPDATES still counts every finished update. So the decisions
+of tracked tones differ from 1.3's, and the netlist is synthesized again. The pins, the outline, the
+floorplan, the macro placement and the layout scripts are those of releases 1.3 and 1.2.
+
+Release 1.3 changed the tracker's arithmetic again. At 4096-QAM with refresh on, the tracker of
 release 1.2 still walked some static channels away until tones were decided wrongly. The QR unit now
 computes with six fraction bits instead of four, the rebuilt channel keeps two fraction bits (14-bit
 parts) through the tracker's LMS, and a tracker update keeps the stored column order unless another
@@ -57,7 +65,7 @@ the layout scripts are those of release 1.2.
 Release 1.2 mended the tracker's arithmetic, which made a static channel drift under refresh, and the
 two clock-domain crossings, which a reset could leave with an old or torn word. Its clock tree is
 built of BUFx8 and BUFx12 cells, where 1.0's used BUFx12 cells alone, and its scan chains are
-stitched along the trees. Release 1.3 keeps both.
+stitched along the trees. Releases 1.3 and 1.4 keep both.
 
 =================================== ===========================================================
 Redo from an earlier hand-off       Why
@@ -69,8 +77,9 @@ the SDCs of each mode and corner    the clock arrivals moved and the reference r
                                     them (tables under Clocks and Port budgets)
 power and IR figures                new cells (Power and supply)
 GDS                                 new cells and wires
-a reference model of the detector   the tracker's arithmetic changed in 1.2 and again in 1.3
-                                    (*mdet plan*, Arithmetic)
+a reference model of the detector   the tracker's arithmetic changed in 1.2 and 1.3, and its
+                                    refresh changed again in 1.4 (*mdet plan*, Arithmetic and
+                                    Tracker)
 reset sequences that read the ring  changed in 1.2. CONFIG turns valid at the second transfer
                                     after a core reset, and the counters read 0 soon after it
                                     asserts (Resets)
@@ -86,9 +95,7 @@ Each hand-off is written from the revision's final database in one make stage. S
 name the run, which the manifest records with the commit of the checkout and whether the checkout had
 changes or untracked files. Without it the run is recorded as ``unnamed``. The stage writes the
 manifest last, once every check has passed, so a folder without a manifest is no clean hand-off.
-The 1,160 MHz stage of r36 stopped at its stand-alone check (Port budgets). Its folder holds the GDS,
-the abstract, the netlists, the timing models, the SPEF files and the six SDCs, but no
-``mdet_timing.txt``, ``mdet.pins``, ``mdet_scan_chains.tsv``, ECO scripts or manifest.
+Both hand-offs of release 1.4 are complete.
 
 ================================================ =============================================================
 File                                             Contents
@@ -178,35 +185,35 @@ Clock        Pin        Functional mode    Scan shift Relation
 The constraints assume a ``BUFx4_ASAP7_75t_L`` driving every input, the clock pins included, and
 10 fF on every output. They carry 25 ps of setup uncertainty and 8 ps of hold, 5% on-chip
 variation on cells and wires, and 10% on the SRAMs. The block's own clock trees insert the delays
-below between each clock pin and its registers, measured by the hand-off stages of r35 and r36 as the
-mean over the rising-edge registers, SRAMs aside. The ECO of r36 keeps the tree's cells, and the
-means of the two revisions agree within 0.2 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for
-``clk``, and release 1.2 (r32) gave 410.2, 301.0 and 239.7 ps, so your tree must be balanced again
-for 1.3. The timing models carry these delays, so your tree balances the ``clk`` pin of each copy
+below between each clock pin and its registers, measured by the hand-off stages of r37 and r38 as the
+mean over the rising-edge registers, SRAMs aside. The ECO of r38 keeps the tree's cells, and the
+means of the two revisions agree within 0.1 ps. Release 1.0 gave 426.5, 315.2 and 252.6 ps for
+``clk``, and release 1.3 (r35) gave 418.7, 308.1 and 245.0 ps, so your tree must be balanced again
+for 1.4. The timing models carry these delays, so your tree balances the ``clk`` pin of each copy
 against your own registers with them in view.
 
 ========= ============ ========= ========= ========
 Revision  Clock        slow      typ       fast
 ========= ============ ========= ========= ========
-r35       ``clk``      418.7 ps  308.1 ps  245.0 ps
-r36       ``clk``      418.9 ps  308.2 ps  245.1 ps
-both      ``ring_clk`` 145.8 ps  106.9 ps  84.6 ps
+r37       ``clk``      428.6 ps  314.9 ps  250.6 ps
+r38       ``clk``      428.7 ps  315.0 ps  250.7 ps
+both      ``ring_clk`` 142.9 ps  105.4 ps  83.8 ps
 ========= ============ ========= ========= ========
 
 Skew costs a path only the difference between its own launch and capture clocks, so the project
 holds its bound of 5% of the period (44.6 ps at 1,120 MHz and 43.1 ps at 1,160 MHz) on every timed
-register path of ``clk`` at each corner. The final layout checks of r35 and r36 pass it, and hold the
+register path of ``clk`` at each corner. The final layout checks of r37 and r38 pass it, and hold the
 SRAM clock lead in the plan's window:
 
 ==================================== ================ ================ ==============================================
-Figure (final layout check)          SS, r35 / r36    FF, r35 / r36    Judged against
+Figure (final layout check)          SS, r37 / r38    FF, r37 / r38    Judged against
 ==================================== ================ ================ ==============================================
-Skew against setup, worst path       35.4 / 36.5 ps   22.6 / 23.1 ps   44.6 ps (r35), 43.1 ps (r36)
-Skew against hold, worst path        29.8 / 29.9 ps   17.9 / 17.7 ps   44.6 ps (r35), 43.1 ps (r36)
-Spread over all flip-flops           67.1 / 67.8 ps   35.6 / 35.9 ps   reported only
-SRAM clock pins ahead of the mean    40.2 to 51.2 /   23.1 to 29.1 /   30 to 50 ps, taken midway between the
-                                     40.4 to 51.3 ps  23.3 to 29.1 ps  corners, where the lead is 31.7 to 40.1 ps
-                                                                       (r35) and 31.8 to 40.2 ps (r36)
+Skew against setup, worst path       30.3 / 30.2 ps   17.5 / 17.7 ps   44.6 ps (r37), 43.1 ps (r38)
+Skew against hold, worst path        30.9 / 30.9 ps   19.2 / 19.2 ps   44.6 ps (r37), 43.1 ps (r38)
+Spread over all flip-flops           47.0 / 47.8 ps   26.7 / 26.7 ps   reported only
+SRAM clock pins ahead of the mean    41.3 to 48.3 /   21.0 to 25.0 /   30 to 50 ps, taken midway between the
+                                     41.5 to 48.4 ps  21.1 to 25.1 ps  corners, where the lead is 31.5 to 36.7 ps
+                                                                       (r37) and 31.6 to 36.8 ps (r38)
 ==================================== ================ ================ ==============================================
 
 The spread over all flip-flops is larger than the skew any path sees, because its earliest and latest
@@ -253,18 +260,18 @@ Test access
 Hold ``scan_en`` and ``test_mode`` at 0 in functional use. For scan shift, set both to 1 and run both
 clocks at 100 MHz. ``test_mode`` replaces each synchronized reset by its pin, so ``rst_n`` and
 ``ring_rst_n`` then act directly. Every flip-flop except the four of the reset synchronizers is on a
-chain of its own clock, 34,175 in all. The kit's scan flip-flops have only an inverted output, so a
-chain of odd length inverts. The hand-off of r35 traced the chains from its netlist, and
-``mdet_scan_chains.tsv`` lists their members in order. The 1,160 MHz stage of r36 stopped before its
-trace. The final layout check of r36 finds 16 chains with 34,175 flip-flops and core chains of 2,259
-to 2,260, as in r35. Release 1.3 has a new netlist, so the order, lengths and polarity of the chains
-differ from those of 1.2 and 1.0.
+chain of its own clock, 34,186 in all. The kit's scan flip-flops have only an inverted output, so a
+chain of odd length inverts. The hand-offs of r37 and r38 traced the chains from their netlists, and
+``mdet_scan_chains.tsv`` lists their members in order, the same in both. The final layout checks of
+r37 and r38 find 16 chains with 34,186 flip-flops and core chains of 2,260 to 2,261. Release 1.4 has
+a new netlist, so the order, lengths and polarity of the chains differ from those of 1.3 and
+earlier releases.
 
 ============================ ============ ========== =============
 Chains                       Clock        Flip-flops Polarity
 ============================ ============ ========== =============
-3, 5, 8, 10, 14              ``clk``      2,259 each inverting
-0 to 2, 4, 6, 7, 9, 11 to 13 ``clk``      2,260 each non-inverting
+2, 3, 7, 8, 12, 13           ``clk``      2,261 each inverting
+0, 1, 4 to 6, 9 to 11, 14    ``clk``      2,260 each non-inverting
 15                           ``ring_clk`` 280        non-inverting
 ============================ ============ ========== =============
 
@@ -308,18 +315,18 @@ contain no ``source`` line and no environment lookup. Because the clock arrival 
 there is one SDC for each mode and corner. Each number adds that register's arrival at the corner as
 a timer applies a reference register. The late arrival goes to a ``-max`` input budget and the early
 one to a ``-min`` input, while an output's ``-max`` budget is reduced by the early arrival and its
-``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC of r35 at the slow
-corner have ``-max 805.272`` (357.12 ps plus 448.152 ps) and ``-min 389.244``, and its decision
-outputs ``-max 57.156`` (446.4 ps less 389.244 ps) and ``-min -448.152``. A bound that ignores clock
+``-min`` budget by the late one. For example, the tone inputs of the 1,120 MHz SDC of r37 at the slow
+corner have ``-max 814.225`` (357.12 ps plus 457.105 ps) and ``-min 400.151``, and its decision
+outputs ``-max 46.249`` (446.4 ps less 400.151 ps) and ``-min -457.105``. A bound that ignores clock
 latency would drop that arrival again, so each reset pin's paths straight to the outputs get a bound
 of their own that keeps the flow's meaning.
 
 ============ ============ ========================= ========================= =========================
 Revision     Clock        slow, early to late       typ, early to late        fast, early to late
 ============ ============ ========================= ========================= =========================
-r35          ``clk``      389.2 to 448.2 ps         286.9 to 329.2 ps         228.2 to 261.8 ps
-r36          ``clk``      389.4 to 448.4 ps         287.3 to 329.1 ps         228.6 to 261.6 ps
-both         ``ring_clk`` 136.0 to 155.5 ps         100.0 to 113.9 ps         79.2 to 90.0 ps
+r37          ``clk``      400.2 to 457.1 ps         294.3 to 335.5 ps         234.3 to 266.9 ps
+r38          ``clk``      400.4 to 457.0 ps         294.3 to 335.7 ps         234.5 to 266.8 ps
+both         ``ring_clk`` 132.8 to 153.0 ps         98.6 to 112.6 ps          78.2 to 89.6 ps
 ============ ============ ========================= ========================= =========================
 
 Each hand-off stage loads each SDC in a fresh session with the hand-off netlist, the corner's SPEF
@@ -332,35 +339,27 @@ the ``source`` line kept, once with the period read from ``CORE_PERIOD`` and onc
 command, and requires the check to fail on each.
 
 ================================================ ===================== ======================
-Result of the stand-alone check                  1,120 MHz (r35)       1,160 MHz (r36)
+Result of the stand-alone check                  1,120 MHz (r37)       1,160 MHz (r38)
 ================================================ ===================== ======================
-SDCs checked                                     6 of 6                1 of 6, the slow
-                                                                       functional SDC
-SDCs that pass                                   6 of 6                none
+SDCs checked                                     6 of 6                6 of 6
+SDCs that pass                                   6 of 6                6 of 6
 Input slack against the flow's constraints       equal (0.000 ps)      equal (0.000 ps)
-Output slack below the flow's constraints, worst 37.7 ps (typ),        36.5 ps (slow)
-                                                 36.4 ps (slow)
-Port slacks below zero                           none                  2, ``clk`` and
-                                                                       ``dec_valid`` at
-                                                                       -2.7 ps of setup
-Broken copies failed                             3 of 3                not tried
-Stage result                                     passed                failed
+Output slack below the flow's constraints, worst 42.3 ps (slow)        42.3 ps (slow)
+Port slacks below zero                           none                  none
+Broken copies failed                             3 of 3                3 of 3
+Stage result                                     passed                passed
 ================================================ ===================== ======================
 
 The reference register is picked again for each layout, so the two revisions count ``clk`` from
 different registers at every corner. Outputs read a little tighter than in the flow because the plain
 numbers lose the clock reconvergence credit that a reference register earns. That credit is at most
-the register's spread from early to late arrival, which the check takes as its bound (58.9 ps for r35
-and 59.1 ps for r36 at the slow corner). At the slow corner the worst output is ``scan_out[7]`` in
-both revisions, its setup in r35 and its hold in r36. In r35 the worst over all six SDCs is the hold
-of ``scan_out[6]`` at the typical corner, 37.7 ps against a bound of 42.3 ps.
+the register's spread from early to late arrival, which the check takes as its bound (57.0 ps for r37
+and 56.6 ps for r38 at the slow corner). In both revisions the worst output of every SDC is
+``scan_out[13]``, and the worst over all six SDCs is its setup at the slow corner.
 
-The 1,160 MHz views of r36 failed this check, and they are not delivered as a clean hand-off. In
-``mdet_func_slow.sdc`` the ``clk`` and ``dec_valid`` ports have -2.7 ps of setup slack. Under the
-flow's own constraints in the same stage ``dec_valid`` has 11.3 ps, and the worst path of ``clk``
-has 9.4 ps. The gap stays within the bound, but a timer of the stand-alone SDC gets no clock
-reconvergence credit at the port, so the slack falls below zero. The stage stopped there. It did not
-check the other five SDCs or the broken copies.
+The check of the 1,160 MHz views of r38 compared 488 port slacks in each of the six SDCs and found
+none negative, and it failed each of the three broken copies. So the views of r38 are delivered in
+full, with their ECO scripts.
 
 If you time the netlist in OpenSTA or OpenROAD, use copies of the kit's SEQ Liberty files in which the
 ``CLK`` to ``GCLK`` arcs of the ``ICG`` cells have no ``when`` attribute, as the sign-off's copies
@@ -382,11 +381,13 @@ your own grid above the block must come out of the same 3%, since the two add.
 
 Power is the sign-off's at TT with the activity of the bench's workload run at the revision's
 period. The figures below are those of r32 and r33, the layouts of release 1.2, and were not measured
-again on r35 and r36. The SRAMs' share is an estimate. In r32 it is the 17.4 mW that their typical
-Liberty views give, with the 40.5 mW of the requirements' estimates added on top by the sign-off.
+again on r35 to r38, except that the sign-off of r37 (run r37-signoff) gives 143.8 mW for one copy
+at TT and a static drop of 1.47% on VDD and 0.95% on VSS. The SRAMs' share is an estimate. In r32
+it is the 17.4 mW that their typical Liberty views give, with the 40.5 mW of the requirements'
+estimates added on top by the sign-off.
 
 ================================ ======================= =========================
-Figure (not measured on r35/36)  1,120 MHz (r32)         1,160 MHz (r33)
+Figure (release 1.2 layouts)     1,120 MHz (r32)         1,160 MHz (r33)
 ================================ ======================= =========================
 Power of one copy at TT          138.5 mW                142.2 mW
 of it, the cells                 80.6 mW                 83.8 mW
@@ -399,23 +400,23 @@ Results
 -------
 
 The figures below come from the flow, the project's own final layout check and the hand-off stages
-of r35 and r36. This page gives no sign-off figures for r35 and r36.
+of r37 and r38. Apart from the power and drop of r37 under Power and supply, this page gives no
+sign-off figures for r37 and r38.
 
 ====================================== ================================ ================================
-Check                                  1,120 MHz (r35)                  1,160 MHz (r36)
+Check                                  1,120 MHz (r37)                  1,160 MHz (r38)
 ====================================== ================================ ================================
-Flow's own setup at SS, hold at FF     +19.9 ps, +10.0 ps               +9.5 ps, +12.0 ps
-Hand-off setup, slow / typ / fast      +19.9 / +123.1 / +185.2 ps       +9.4 / +111.9 / +178.6 ps
-Hand-off hold, slow / typ / fast       +11.9 / +10.0 / +4.6 ps          +11.9 / +10.3 / +5.0 ps
+Flow's own setup at SS, hold at FF     +5.9 ps, +10.6 ps                +6.6 ps, +11.3 ps
+Hand-off setup, slow / typ / fast      +5.9 / +171.5 / +224.0 ps        +6.6 / +157.4 / +208.7 ps
+Hand-off hold, slow / typ / fast       +20.7 / +17.0 / +10.6 ps         +21.1 / +17.1 / +11.3 ps
 Slew, capacitance (flow)               none over                        none over
 Router and antenna violations (router) 0, 0                             0, 0
 Own final layout check                 every finding passes             every finding passes
-Stand-alone check of the SDCs          passed, 6 of 6                   failed on the slow functional
-                                                                        SDC, not a clean hand-off
+Stand-alone check of the SDCs          passed, 6 of 6                   passed, 6 of 6
 ====================================== ================================ ================================
 
 The hand-off rows are the worst slack of the functional mode under the flow's own constraints, with
-the wires that each hand-off extracted, as the hand-off stage reports them. For r35,
+the wires that each hand-off extracted, as the hand-off stage reports them, and each hand-off's
 ``mdet_timing.txt`` gives them too. A sign-off's figures differ from them because the two extract
 the wires differently, not because of the views. On r28 the hand-off's SPEF, from the layout tool's
 extraction with the kit's rules, read 9.8% more wire capacitance than the sign-off's (239.6 pF
@@ -431,13 +432,10 @@ changed no worst slack, and moved only the ring inputs' setup, which has 4.9 ns 
 What is open
 ------------
 
-- The 1,160 MHz hand-off of r36 failed its stand-alone check (Port budgets), so it is not a clean
-  hand-off. Its stage did not check the other five SDCs or the broken copies, and wrote no timing
-  summary, pin order, chain list, ECO scripts or manifest.
-- Release 1.3 is made by one release run from a clean checkout, which writes the hand-offs of both
-  revisions again. That run has not been made.
-- The figures of the whole sign-off of r35 and r36 are not on this page, and the power and drop
-  figures are those of r32 and r33.
+- The manifest of the 1,160 MHz hand-off of r38 is still to be written again from a clean checkout
+  at the final commit of release 1.4, and then names its run and that commit.
+- The figures of the whole sign-off of r37 and r38 are not on this page. The power and drop figures
+  are those of r32 and r33, apart from the total power and drop of r37.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in
   the GDS.
 - The hand-off's stand-alone check runs in the team's place-and-route tool. Plain OpenSTA needs the

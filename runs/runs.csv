@@ -38,3 +38,5 @@ r34-release,48068da,final,20.5,0.0,12.0,0,0,27592
 r34-release,48068da,ECO round 1 at 862.0 ps,10.1,0.0,12.0,0,0,27594
 r35-tracker-round-trip,d8ec982,final,19.9,0.0,10.0,0,0,28806
 r36-eco1160-round1,d8ec982,ECO round 1 at 862.0 ps,9.5,0.0,12.0,0,0,29240
+r37-kept-words,69d6ebb,final,5.9,0.0,10.6,0,0,28882
+r38-eco1160-round1,69d6ebb,ECO round 1 at 862.0 ps,6.6,0.0,11.3,0,0,29353
