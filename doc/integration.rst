@@ -13,7 +13,7 @@ from the RTL of commit 69d6ebb and the layout scripts of commit 66e8bc9, which h
 r35. ``make handoff`` with ``FLOW_RUN=r37`` wrote the 1,120 MHz hand-off, whose manifest names that
 run and commit 33ae425 of a clean checkout. ``make handoff-1160`` with ``FLOW_RUN=r38`` wrote the
 1,160 MHz hand-off, which passed every check of its stage, and its manifest names that run and the
-commit of its checkout. The figures of release 1.0 (commit 8681172, runs r20, r21 and r22-release)
+commit ee0252e of a clean checkout. The figures of release 1.0 (commit 8681172, runs r20, r21 and r22-release)
 stand beside those of r37 and r38 where they differ. A layout built at a later commit must be handed
 off again, and its manifest then names its own run and commit.
 
@@ -432,8 +432,6 @@ changed no worst slack, and moved only the ring inputs' setup, which has 4.9 ns 
 What is open
 ------------
 
-- The manifest of the 1,160 MHz hand-off of r38 is still to be written again from a clean checkout
-  at the final commit of release 1.4, and then names its run and that commit.
 - The figures of the whole sign-off of r37 and r38 are not on this page. The power and drop figures
   are those of r32 and r33, apart from the total power and drop of r37.
 - The SRAMs' timing and power are typical estimates at every corner, and their layouts are not in

@@ -115,7 +115,8 @@ Hand-offs
 ``make handoff FLOW_RUN=r37`` wrote 19 views with every check passing and a clean manifest at
 commit 33ae425. ``make handoff-1160 FLOW_RUN=r38`` wrote 21 views, and its stand-alone check of
 every SDC found no port slack negative, so the 1,160 MHz views are delivered again, where r36's
-check had found ``dec_valid`` 2.7 ps short.
+check had found ``dec_valid`` 2.7 ps short. Written again from a clean checkout of commit ee0252e,
+its manifest is clean.
 
 Sign-off
 --------

@@ -147,7 +147,7 @@ runs r35 and r36 and their run r35-signoff.
 | clk skew on timed register paths, SS / FF | at most 5% of the period | 30.3 / 17.5 ps against setup, 30.9 / 19.2 ps against hold | 30.2 / 17.7 ps against setup, 30.9 / 19.2 ps against hold (limit 43.1 ps) | 35.4 / 22.6 and 35.4 / 23.1 ps against setup | `make check-final`, `check-final-1160` |
 | clk spread over all flip-flops, SS / FF | reported | 47.0 / 26.7 ps | 47.8 / 26.7 ps | 67.1 / 35.6 ps | `make check-final` |
 | SRAM clock lead before the register mean, midway | 30 to 50 ps (plan) | 31.5 to 36.7 ps | 31.6 to 36.8 ps | 31.7 to 40.1 ps | `make check-final` |
-| Hand-off views | written, every check passes | written, checks pass, manifest clean (run r37) | written, checks pass (run r38), manifest clean | r35 passes; r36's stand-alone SDC check failed (dec_valid 2.7 ps short) | `make handoff`, `handoff-1160` |
+| Hand-off views | written, every check passes | written, checks pass, manifest clean (run r37, commit 33ae425) | written, checks pass, manifest clean (run r38, commit ee0252e) | r35 passes; r36's stand-alone SDC check failed (dec_valid 2.7 ps short) | `make handoff`, `handoff-1160` |
 
 ## What is closed and what is open
 
