@@ -20,6 +20,9 @@ CHECKPOINT_FLAG = 1 << 32
 # Core reset held this long, with the counters read over the ring throughout
 LONG_RESET_CYCLES = 2000
 
+# Decisions held at the port this long with no beat offered, so that STALLS passes 0x8000 and 0x10000
+LONG_HOLD_CYCLES = 70000
+
 
 def config_value(constellation, step=4, refresh=1):
     return (refresh << 8) | (step << 4) | constellation
@@ -908,6 +911,9 @@ def backpressure():
     case.symbol(64, start=1, first=False)
     for _ in range(3):
         case.symbol(64)
+    # the last decisions wait at the port while no beat is offered, longer than a beat may wait
+    case.hold(LONG_HOLD_CYCLES)
+    case.idle(LONG_HOLD_CYCLES)
     return case
 
 

@@ -1495,6 +1495,9 @@ module mdet_tb;
     $display("mdet_tb: STALLS %0d", data);
     if (workload && data != 0) report_error("STALLS is not zero after the workload");
     if (test_name == "backpressure" && data == 0) report_error("STALLS is zero after the backpressure case");
+    // The long hold takes STALLS through 0x8000 and 0x10000, so the carry into the upper half is seen once
+    if (test_name == "backpressure" && data <= 32'h0001_0000)
+      report_error($sformatf("STALLS is %0d after the backpressure case, so it never carried into its upper half", data));
     ring_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID");
 
     // Cut a write to CONFIG with a read
