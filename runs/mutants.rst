@@ -139,3 +139,31 @@ the power-up mend, whose core side also waits 63 cycles after each core reset).
 The whole sign-off of r32 (RTL of commit 0a99d16) drew the same mutants and caught 28 of 30 and 16
 of 20, with the same survivors, 23, 25, 95, 100, 105 and 110.
 The sign-off of r33 drew and caught the same.
+
+Status counters past 0x7FFF
+---------------------------
+
+A fault outside the sign-off's draw passed every run: in ``rtl/mdet_counters.v``, the flag of the
+lower half's top taken from bits 14 to 3 instead of 15 to 3 (``low_upper = &low[14:3]``). Each
+counter then adds 0x10000 when its lower half passes 0x8000. No run counted that far: the largest
+count at the ports was TONES at 0x4400 (``tracked_config``), and STALLS stayed near 5,000.
+
+The ``backpressure`` case now holds ``dec_ready`` low for 70,000 cycles after its last symbol, with
+no beat offered, so STALLS reaches 74,922 through 0x8000 and 0x10000. The bench compares STALLS with
+its own count, as before, and now also fails the run unless STALLS ends above 0x10000. With the
+fault written into a copy of the RTL, that run fails and the other eleven pass::
+
+    mdet_tb: error at cycle 245491: STALLS reads 000224aa, expected 000124aa
+    BENCH FAIL backpressure: 3 errors
+
+The RTL as it is passes all twelve runs, and the bench with the old stimulus fails on the new
+check (``STALLS is 4925 after the backpressure case, so it never carried into its upper half``).
+``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 6`` with this bench
+(commit c6ab578) passed all five checks; the mutant check caught 28 of 30 and 16 of 20, with
+survivors 23, 25, 95, 100, 104 and 109 (104 and 109 are 105 and 110 above under new numbers).
+
+The six counters are one loop, so a fault in its text is in all six, and STALLS shows it. Still
+untested: the other five counters never pass 0x7FFF in any run, so a fault in one of their
+instances alone (the sign-off draws mutants by instance) above that count would pass; and no run
+carries a counter past 0xFFFF with a step of two, the path through ``low_near`` that only ERRORS
+uses (two protocol errors in one cycle). The most ERRORS counts in a run is 14.
