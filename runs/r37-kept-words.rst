@@ -146,6 +146,20 @@ four-state bench on both final netlists passed, and each failing twin failed as 
 The power at TT is 143.8 mW, 1.2% over release 1.1's target of 142.1 mW (r35: 142.0 mW), and the
 cell area 28,882 um2, 1.2% over its 28,551 um2. Neither cause was examined.
 
+Sign-off again with the longer backpressure run
+-----------------------------------------------
+
+The bench's ``backpressure`` run now holds decisions at the port for 70,000 cycles after its last
+symbol, so that STALLS carries into its upper half (commit c6ab578, ``runs/mutants.rst``). The RTL
+and layout scripts are unchanged. On a new machine with an empty build folder, ``make final
+eco-1160`` (commit b472efa) rebuilt r37 and r38 with the same flow figures: +5.9 / +10.6 ps and
++6.6 / +11.3 ps, and 4,738 cells added by the round. ``make signoff SIGNOFF_JOBS=8`` (run
+r37-signoff-2) then ended ``SIGNOFF PASS mdet`` (28 passed) and ``SIGNOFF PASS mdet_1160`` (29
+passed) and exited 0. Its recorded figures equal those of r37-signoff, so ``runs/signoff.csv`` did
+not change. The gate-level runs (24 of 24 on each revision), including the longer backpressure
+run, passed. Each mutant draw caught 28 of 30 and 16 of 20, with survivors 23, 25, 95, 100, 104
+and 109. The project's own scripts passed, and each failing twin failed as it should.
+
 Not checked
 -----------
 

@@ -41,6 +41,10 @@ with `--record` (`make signoff SIGNOFF_JOBS=8`, run r37-signoff) ended `SIGNOFF 
 wrote their figures to `runs/signoff.csv`. The project's own scripts that `make signoff` runs after
 them all passed, and each failing twin failed as it should. `.ci/run` passed on a clean clone of
 commit 5e5a8e0 with an empty HOME in 1,093 s. Release 1.4 has not been run with the release bars.
+The bench's backpressure run now takes STALLS past 0x10000 (commit c6ab578), so a status counter
+that carries into its upper half at the wrong count fails it. With that bench, the rebuilt r37 and
+r38 (same flow figures) ended `SIGNOFF PASS` again in run r37-signoff-2 (commit b472efa), with the
+same recorded figures and the project's scripts passing (`runs/r37-kept-words.rst`).
 
 **Release 1.3** was not released. It widened the QR unit to six fraction bits, kept two fraction
 bits in the rebuilt channel and kept the stored column order on a tracker update (runs r35 and r36,
@@ -172,6 +176,10 @@ Closed with this work:
   training. The plan's "Round trip of a refresh" gives the bound behind this, and the interface
   states the steps.
 - The 1,160 MHz hand-off's stand-alone SDC check passes on r38, so its views are delivered.
+- No bench run counted a status counter past 0x7FFF, so a counter whose lower half flagged its
+  top at 0x7FFF passed every run. The backpressure run now holds decisions at the port for
+  70,000 cycles and STALLS must end above 0x10000 (74,922); that fault fails it
+  (`runs/mutants.rst`).
 
 Open:
 
@@ -182,6 +190,9 @@ Open:
   which counted these two steps and so ended FAIL; the present script counts only the steps that
   the interface lists.
 - Release 1.4 has not been run with the release bars from a clean clone.
+- Only STALLS passes 0x7FFF in any run. A fault in one of the other five counters' instances
+  alone above that count, or in the carry of a step of two past 0xFFFF (ERRORS only), would pass
+  the bench.
 - The cell area is 28,882 um2 at 1,120 MHz, 1.2% over the 28,551 um2 that release 1.1 aimed at,
   from the wider QR lanes and element slots and the tracker's 448-bit landing buffers of 1.3.
 - Power at TT is 143.8 mW at 1,120 MHz, 1.2% over release 1.1's target of 142.1 mW (1.3: 142.0
