@@ -159,7 +159,7 @@ fault written into a copy of the RTL, that run fails and the other eleven pass::
 The RTL as it is passes all twelve runs, and the bench with the old stimulus fails on the new
 check (``STALLS is 4925 after the backpressure case, so it never carried into its upper half``).
 ``signoff run signoff/mdet.toml --only lock,design,bench,coverage,mutants -j 6`` with this bench
-(commit c6ab578) passed all five checks; the mutant check caught 28 of 30 and 16 of 20, with
+(commit 0535efc) passed all five checks; the mutant check caught 28 of 30 and 16 of 20, with
 survivors 23, 25, 95, 100, 104 and 109 (104 and 109 are 105 and 110 above under new numbers).
 
 The six counters are one loop, so a fault in its text is in all six, and STALLS shows it. Still

@@ -150,9 +150,9 @@ Sign-off again with the longer backpressure run
 -----------------------------------------------
 
 The bench's ``backpressure`` run now holds decisions at the port for 70,000 cycles after its last
-symbol, so that STALLS carries into its upper half (commit c6ab578, ``runs/mutants.rst``). The RTL
+symbol, so that STALLS carries into its upper half (commit 0535efc, ``runs/mutants.rst``). The RTL
 and layout scripts are unchanged. On a new machine with an empty build folder, ``make final
-eco-1160`` (commit b472efa) rebuilt r37 and r38 with the same flow figures: +5.9 / +10.6 ps and
+eco-1160`` (commit 0535efc) rebuilt r37 and r38 with the same flow figures: +5.9 / +10.6 ps and
 +6.6 / +11.3 ps, and 4,738 cells added by the round. ``make signoff SIGNOFF_JOBS=8`` (run
 r37-signoff-2) then ended ``SIGNOFF PASS mdet`` (28 passed) and ``SIGNOFF PASS mdet_1160`` (29
 passed) and exited 0. Its recorded figures equal those of r37-signoff, so ``runs/signoff.csv`` did

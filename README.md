@@ -41,9 +41,9 @@ with `--record` (`make signoff SIGNOFF_JOBS=8`, run r37-signoff) ended `SIGNOFF 
 wrote their figures to `runs/signoff.csv`. The project's own scripts that `make signoff` runs after
 them all passed, and each failing twin failed as it should. `.ci/run` passed on a clean clone of
 commit 5e5a8e0 with an empty HOME in 1,093 s. Release 1.4 has not been run with the release bars.
-The bench's backpressure run now takes STALLS past 0x10000 (commit c6ab578), so a status counter
+The bench's backpressure run now takes STALLS past 0x10000 (commit 0535efc), so a status counter
 that carries into its upper half at the wrong count fails it. With that bench, the rebuilt r37 and
-r38 (same flow figures) ended `SIGNOFF PASS` again in run r37-signoff-2 (commit b472efa), with the
+r38 (same flow figures) ended `SIGNOFF PASS` again in run r37-signoff-2 (commit 0535efc), with the
 same recorded figures and the project's scripts passing (`runs/r37-kept-words.rst`).
 
 **Release 1.3** was not released. It widened the QR unit to six fraction bits, kept two fraction
