@@ -46,7 +46,7 @@
       "+test=workload",
       "+test=short_symbols +then=static_channel",
       "+test=constellations +then=static_channel_256",
-      "+test=config_change",
+      "+test=config_change +then=large_channel_4096",
       "+test=malformed",
       "+test=core_reset",
       "+test=ring_reset",

@@ -903,6 +903,34 @@ def walking_channel_4096():
     return case
 
 
+# A static channel with large parts that step 4 must hold at 4096-QAM. A refresh that re-quantizes the angle records
+# at every round trip walks it away and, with the levels of seed 34, decides a tone of symbol 182 wrongly, so the case
+# ends with that symbol.
+LARGE_CHANNEL = (
+    ((-417, 1236), (1, 0), (-8, -6), (1, 3)),
+    ((38, -8), (-281, -1533), (1, -1), (-9, 30)),
+    ((30, 0), (0, 5), (-144, 1728), (102, 55)),
+    ((17, -7), (-110, 33), (-13, 4), (-80, -1656)),
+)
+LARGE_CHANNEL_SYMBOLS = 183
+
+
+def large_channel_4096():
+    case = CaseBuilder("large_channel_4096", 34, noise=0.0, estimate_noise=0.0)
+    case.check_levels = True
+    h = [[complex(re, im) for re, im in row] for row in LARGE_CHANNEL]
+
+    # 4096-QAM at step 4, written 2,000 cycles ahead of a field of the same channel on four tones
+    case.config(config_value(6, 4, 1))
+    case.idle(2000)
+    for tone in range(4):
+        case.truth[tone] = [list(row) for row in h]
+    case.field(4, fresh=False)
+    for _ in range(LARGE_CHANNEL_SYMBOLS):
+        case.symbol(4)
+    return case
+
+
 def backpressure():
     case = CaseBuilder("backpressure", 8, noise=2.0, drift=4.0)
     case.field(64)
@@ -955,6 +983,7 @@ CASES = {
     "static_channel_256": static_channel_256,
     "static_channel_4096": static_channel_4096,
     "walking_channel_4096": walking_channel_4096,
+    "large_channel_4096": large_channel_4096,
 }
 
 

@@ -23,6 +23,10 @@ ORDER_MARGIN = 256
 # A tracker update whose corrections all round to zero keeps the stored word
 KEEP_UNCORRECTED = True
 
+# Half-width of the window in which a tracker update's vectoring keeps a stored direction (QR units,
+# 2 LSB of R at six fraction bits); None turns the rule off
+KEEP_WINDOW = 128
+
 # Levels per axis (real, imaginary) per constellation code, code 7 taken as 6
 CONSTELLATION_LEVELS = {
     0: (2, 1),
@@ -94,14 +98,32 @@ def compensate(value, fraction):
     return saturate((scaled + 3) >> 3, value_width(fraction))
 
 
-def cordic_vector(x, y, fraction):
-    """Vectoring; returns x, y and the 11-bit angle record (q << 10 | d)."""
+def near_zero(value):
+    """True when value lies in the window of the stored-record rule, below KEEP_WINDOW in magnitude."""
+    return abs(value) < KEEP_WINDOW
+
+
+def cordic_vector(x, y, fraction, stored=None):
+    """Vectoring; returns x, y and the 11-bit angle record (q << 10 | d). A tracker update passes the
+    stored record of the angle: while the directions taken so far equal the stored ones, a quadrant or
+    direction that differs from the stored one is replaced by the stored one when the value that
+    decides it (x for the quadrant, y for a direction) lies in the window."""
     quadrant = 1 if x < 0 else 0
+    following = stored is not None
+    if following and quadrant != stored >> 10 and near_zero(x):
+        quadrant = stored >> 10
+    following = following and quadrant == stored >> 10
     if quadrant:
         x, y = -x, -y
     directions = 0
     for i in range(CORDIC_STEPS):
-        if y >= 0:
+        direction = 1 if y >= 0 else 0
+        if following:
+            kept = (stored >> i) & 1
+            if direction != kept and near_zero(y):
+                direction = kept
+            following = direction == kept
+        if direction:
             directions |= 1 << i
             x, y = x + (y >> i), y - (x >> i)
         else:
@@ -157,8 +179,8 @@ def column_order(norms, previous=None):
     return sorted(range(4), key=lambda c: (norms[c], c))
 
 
-def rotate_phase(a_re, a_im, row, column):
-    x, _, angle = cordic_vector(a_re[row][column], a_im[row][column], QR_FRACTION)
+def rotate_phase(a_re, a_im, row, column, stored=None):
+    x, _, angle = cordic_vector(a_re[row][column], a_im[row][column], QR_FRACTION, stored)
     a_re[row][column] = x
     a_im[row][column] = 0
     for j in range(column + 1, 4):
@@ -166,8 +188,8 @@ def rotate_phase(a_re, a_im, row, column):
     return angle
 
 
-def rotate_givens(a_re, a_im, upper, lower, column):
-    x, _, angle = cordic_vector(a_re[upper][column], a_re[lower][column], QR_FRACTION)
+def rotate_givens(a_re, a_im, upper, lower, column, stored=None):
+    x, _, angle = cordic_vector(a_re[upper][column], a_re[lower][column], QR_FRACTION, stored)
     a_re[upper][column] = x
     a_re[lower][column] = 0
     a_im[lower][column] = 0
@@ -177,11 +199,16 @@ def rotate_givens(a_re, a_im, upper, lower, column):
     return angle
 
 
-def sorted_qr(h_re, h_im, fraction=0, previous=None):
+def sorted_qr(h_re, h_im, fraction=0, stored=None):
     """Sorted QR of a 4x4 complex channel h[row][column] with 12 integer bits and the given fraction bits. A
-    tracker update passes the stored order as previous."""
+    tracker update passes the stored word: its order weighs in the sort, and while the update keeps that
+    order, each vectoring keeps the stored record near its decision boundaries."""
+    previous = None if stored is None else stored.order
     order = column_order(column_norms([[v >> fraction for v in row] for row in h_re],
                                       [[v >> fraction for v in row] for row in h_im]), previous)
+    records = None
+    if stored is not None and order == stored.order and KEEP_WINDOW is not None:
+        records = stored.angles
 
     # scale the sorted columns into the internal width
     a_re = [[h_re[r][order[k]] << (QR_FRACTION - fraction) for k in range(4)] for r in range(4)]
@@ -190,10 +217,11 @@ def sorted_qr(h_re, h_im, fraction=0, previous=None):
     # run the angle schedule
     angles = []
     for column, row, lower in SCHEDULE:
+        kept = None if records is None else records[len(angles)]
         if lower is None:
-            angles.append(rotate_phase(a_re, a_im, row, column))
+            angles.append(rotate_phase(a_re, a_im, row, column, kept))
         else:
-            angles.append(rotate_givens(a_re, a_im, row, lower, column))
+            angles.append(rotate_givens(a_re, a_im, row, lower, column, kept))
 
     # round R to 12 bits
     r_re = [[0] * 4 for _ in range(4)]
@@ -507,7 +535,7 @@ def track(word_value, y_re, y_im, indices, constellation, step, trace=None):
     new_re, new_im, corrected = lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
     new_word = word_value
     if corrected or not KEEP_UNCORRECTED:
-        new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word.order))
+        new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word))
     if trace is not None:
         trace.update(h_re=h_re, h_im=h_im, new_re=new_re, new_im=new_im, corrected=corrected, word=new_word)
     return new_word

@@ -99,6 +99,7 @@ module mdet #(
     wire [9:0]   update_index;
     wire [447:0] update_h;
     wire [4:0]   update_order;
+    wire [175:0] update_records;
     wire         update_keep;
     wire         update_written;
 
@@ -296,6 +297,7 @@ module mdet #(
         .update_index   (update_index),
         .update_h       (update_h),
         .update_order   (update_order),
+        .update_records (update_records),
         .update_keep    (update_keep),
         .update_written (update_written)
     );
@@ -406,6 +408,7 @@ module mdet #(
         .update_index            (update_index),
         .update_h                (update_h),
         .update_order            (update_order),
+        .update_records          (update_records),
         .update_keep             (update_keep),
         .decision_valid          (decision_valid),
         .decision_index          (decision_index),

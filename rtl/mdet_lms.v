@@ -15,6 +15,7 @@ module mdet_lms (
   input  wire [447:0] start_h,
   input  wire [9:0]   start_index,
   input  wire [4:0]   start_order,
+  input  wire [175:0] start_records,
   output wire         start_ready,
 
   output reg          holding,
@@ -22,6 +23,7 @@ module mdet_lms (
   input  wire         update_ready,
   output reg  [9:0]   update_index,
   output reg  [4:0]   update_order,
+  output reg  [175:0] update_records,
   output reg          update_keep,
   output wire [447:0] update_h
 );
@@ -89,6 +91,7 @@ module mdet_lms (
     if (start) begin
       update_index <= start_index;
       update_order <= start_order;
+      update_records <= start_records;
     end
   end
 

@@ -15,6 +15,7 @@ module mdet_qr (
   input  wire [9:0]   update_index,
   input  wire [447:0] update_h,
   input  wire [4:0]   update_order,
+  input  wire [175:0] update_records,
   input  wire         update_keep,
 
   input  wire         rebuild_valid,
@@ -50,6 +51,55 @@ module mdet_qr (
   localparam FORWARD_PHASE = FORWARD_END % SLOT;
   localparam REBUILD_AGE = REBUILD_END / SLOT;
   localparam REBUILD_PHASE = REBUILD_END % SLOT;
+
+  // Age in which the vectoring of an angle issues
+  function integer vector_age;
+    input integer angle;
+    integer n;
+    begin
+      vector_age = 0;
+      for (n = 0; n < FORWARD_OPS; n = n + 1) begin
+        if (OP_VECTOR[n] && {28'd0, OP_ANGLE[4*n +: 4]} == angle) begin
+          vector_age = {28'd0, OP_AGE[4*n +: 4]};
+        end
+      end
+    end
+  endfunction
+
+  // Stored record of an update at an age before its vectoring, where no record register serves
+  function stored_only;
+    input integer entry;
+    begin
+      stored_only = !RECORD_HELD[entry] && entry / ANGLES <= vector_age(entry % ANGLES);
+    end
+  endfunction
+
+  function integer stored_slot;
+    input integer entry;
+    integer m;
+    begin
+      stored_slot = 0;
+      for (m = 0; m < entry; m = m + 1) begin
+        stored_slot = stored_slot + (stored_only(m) ? 1 : 0);
+      end
+    end
+  endfunction
+
+  function integer last_vector_age;
+    input integer angles;
+    integer m;
+    begin
+      last_vector_age = 0;
+      for (m = 0; m < angles; m = m + 1) begin
+        if (vector_age(m) > last_vector_age) begin
+          last_vector_age = vector_age(m);
+        end
+      end
+    end
+  endfunction
+
+  localparam STORED_SLOTS = stored_slot(AGES * ANGLES);
+  localparam ORDER_AGES = last_vector_age(ANGLES) + 1;
 
   // Element number of row r, column c, part p
   function integer element;
@@ -120,6 +170,7 @@ module mdet_qr (
   reg  [9:0] job_index [0:AGES-1];
   reg  [4:0] job_order [0:AGES-1];
   reg        job_keep [0:AGES-1];
+  reg        job_same_order [0:ORDER_AGES-1];
 
   // Request buffer
   reg          buffer_valid;
@@ -128,6 +179,7 @@ module mdet_qr (
   reg  [447:0] buffer_data;
   reg  [4:0]   buffer_order;
   reg          buffer_keep;
+  reg  [175:0] buffer_records;
 
   wire         order_ready;
   wire [7:0]   order;
@@ -223,6 +275,7 @@ module mdet_qr (
       buffer_data <= update_h;
       buffer_order <= update_order;
       buffer_keep <= update_keep;
+      buffer_records <= update_records;
     end else if (take_rebuild) begin
       buffer_kind <= REBUILD;
       buffer_data <= {64'd0, rebuild_word};
@@ -312,6 +365,7 @@ module mdet_qr (
       job_rebuild[0] <= buffer_kind == REBUILD;
       job_tracker[0] <= buffer_kind == UPDATE;
       job_keep[0] <= buffer_kind == UPDATE && buffer_keep;
+      job_same_order[0] <= buffer_kind == UPDATE && order_code == buffer_order;
       job_index[0] <= buffer_index;
       job_order[0] <= buffer_kind == REBUILD ? buffer_data[372:368] : order_code;
     end
@@ -337,6 +391,14 @@ module mdet_qr (
         end
       end
     end
+
+    for (k = 1; k < ORDER_AGES; k = k + 1) begin : order_shift
+      always @(posedge clk) begin
+        if (boundary) begin
+          job_same_order[k] <= job_same_order[k-1];
+        end
+      end
+    end
   endgenerate
 
   // Lane results
@@ -357,6 +419,7 @@ module mdet_qr (
   wire [20*ELEMENT_SLOTS-1:0] element_bus;
   wire [14*RESULT_SLOTS-1:0]  result_bus;
   wire [11*RECORD_SLOTS-1:0]  record_bus;
+  wire [11*STORED_SLOTS-1:0]  stored_bus;
 
   // Jobs of the next cycle
   wire [3:0]      phase_next;
@@ -508,10 +571,14 @@ module mdet_qr (
         end
       end
 
+      // Carry an update's stored records to the age of each vectoring
+      // They move through the record registers that a rebuild reads, and through registers of their
+      // own where there are none.
       for (a = 0; a < ANGLES; a = a + 1) begin : angle
         localparam ENTRY = k * ANGLES + a;
         localparam PREVIOUS = (k == 0) ? ENTRY : ENTRY - ANGLES;
         localparam COUNT = RECORDER_COUNT[2*ENTRY +: 2];
+        localparam STORED = k <= vector_age(a);
 
         if (RECORD_HELD[ENTRY]) begin : held
           wire [COUNT:0]       hits;
@@ -542,7 +609,7 @@ module mdet_qr (
               if (|hits) begin
                 record <= landed;
               end else if (boundary) begin
-                record <= buffer_data[192 + 11*a +: 11];
+                record <= buffer_kind == REBUILD ? buffer_data[192 + 11*a +: 11] : buffer_records[11*a +: 11];
               end
             end
           end else if (RECORD_HELD[PREVIOUS]) begin : later
@@ -551,6 +618,14 @@ module mdet_qr (
                 record <= landed;
               end else if (boundary) begin
                 record <= record_bus[11*RECORD_SLOT[8*PREVIOUS +: 8] +: 11];
+              end
+            end
+          end else if (STORED) begin : landing_stored
+            always @(posedge clk) begin
+              if (|hits) begin
+                record <= landed;
+              end else if (boundary) begin
+                record <= stored_bus[11*stored_slot(PREVIOUS) +: 11];
               end
             end
           end else begin : landing
@@ -562,6 +637,32 @@ module mdet_qr (
           end
 
           assign record_bus[11*RECORD_SLOT[8*ENTRY +: 8] +: 11] = record;
+        end
+
+        if (stored_only(ENTRY)) begin : stored_held
+          reg [10:0] stored;
+
+          if (k == 0) begin : first
+            always @(posedge clk) begin
+              if (boundary) begin
+                stored <= buffer_records[11*a +: 11];
+              end
+            end
+          end else if (RECORD_HELD[PREVIOUS]) begin : from_record
+            always @(posedge clk) begin
+              if (boundary) begin
+                stored <= record_bus[11*RECORD_SLOT[8*PREVIOUS +: 8] +: 11];
+              end
+            end
+          end else begin : from_stored
+            always @(posedge clk) begin
+              if (boundary) begin
+                stored <= stored_bus[11*stored_slot(PREVIOUS) +: 11];
+              end
+            end
+          end
+
+          assign stored_bus[11*stored_slot(ENTRY) +: 11] = stored;
         end
       end
     end
@@ -581,6 +682,7 @@ module mdet_qr (
       wire [COUNT-1:0]    inverse_takes;
       wire [COUNT-1:0]    rebuild_takes;
       wire [COUNT-1:0]    follow_takes;
+      wire [COUNT-1:0]    keep_takes;
       wire [3*COUNT-1:0]  leader_terms;
       wire [11*COUNT-1:0] record_terms;
       wire [20*COUNT-1:0] u_terms;
@@ -604,9 +706,18 @@ module mdet_qr (
         assign follow_takes[i] = issue_hit[OP] && OP_FOLLOW[OP];
         assign leader_terms[3*i +: 3] = {3{issue_hit[OP]}} & OP_LEADER[3*OP +: 3];
 
-        if (OP_VECTOR[OP] || OP_FOLLOW[OP]) begin : no_record
+        // Give a vectoring its stored record, and the rule when its update keeps the stored order
+        if (OP_VECTOR[OP] && RECORD_HELD[RECORD]) begin : vector_record
+          assign keep_takes[i] = issue_hit[OP] && job_same_order[AGE];
+          assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & record_bus[11*RECORD_SLOT[8*RECORD +: 8] +: 11];
+        end else if (OP_VECTOR[OP]) begin : vector_stored
+          assign keep_takes[i] = issue_hit[OP] && job_same_order[AGE];
+          assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & stored_bus[11*stored_slot(RECORD) +: 11];
+        end else if (OP_FOLLOW[OP]) begin : no_record
+          assign keep_takes[i] = 1'b0;
           assign record_terms[11*i +: 11] = 11'd0;
         end else begin : read_record
+          assign keep_takes[i] = 1'b0;
           assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & record_bus[11*RECORD_SLOT[8*RECORD +: 8] +: 11];
         end
         assign u_terms[20*i +: 20] = {20{issue_hit[OP]}} & element_bus[20*U_SLOT +: 20];
@@ -634,6 +745,7 @@ module mdet_qr (
         .vectoring        (|vector_takes),
         .inverse          (|inverse_takes),
         .follow           (|follow_takes),
+        .keep_record      (|keep_takes),
         .leader           (leader),
         .record_in        (record),
         .u_in             (u),

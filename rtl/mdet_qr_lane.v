@@ -10,6 +10,7 @@ module mdet_qr_lane #(
   input  wire                vectoring,
   input  wire                inverse,
   input  wire                follow,
+  input  wire                keep_record,
   input  wire [2:0]          leader,
   input  wire [10:0]         record_in,
   input  wire signed [19:0]  u_in,
@@ -35,6 +36,7 @@ module mdet_qr_lane #(
   reg  [STEPS-1:1]   vector_mode;
   reg  [STEPS-1:1]   inverse_mode;
   reg  [STEPS-1:1]   follow_mode;
+  reg  [STEPS-1:1]   following;
   // Stage s of the arrays is at index s - 1
   reg  [2:0]         leader_lane [0:STEPS-2];
   reg  [9:0]         directions [0:STEPS-1];
@@ -44,7 +46,12 @@ module mdet_qr_lane #(
   wire [7:0]         leader_quadrants;
   wire [79:0]        leader_directions;
   wire               issue_quadrant;
+  wire               u_near;
+  wire               v_near;
+  wire               quadrant_kept;
+  wire               direction_kept;
   wire               v_not_positive;
+  wire               sign_direction;
   wire               first_direction;
   wire               first_used;
   wire signed [21:0] u_first;
@@ -54,14 +61,27 @@ module mdet_qr_lane #(
   assign leader_quadrants = {{(8-LANES){1'b0}}, lane_quadrants};
   assign leader_directions = {{(80-10*LANES){1'b0}}, lane_directions};
 
+  // Test the window of the stored record
+  // Keep the tests to wide AND and OR terms, with no carry chain, as they feed the first
+  // micro-rotation in the issue cycle.
+  assign u_near = (u_in[19:7] == 13'd0) || (&u_in[19:7] && u_in[6:0] != 7'd0);
+  assign v_near = (v_in[19:7] == 13'd0) || (&v_in[19:7] && v_in[6:0] != 7'd0);
+
   // Take the quadrant and the first direction
   // Negate after micro-rotation 0, which commutes with the negate as it has no shift. A vectoring
-  // then takes its first direction from the sign of the negated v.
-  assign issue_quadrant = vectoring ? u_in[19] : follow ? leader_quadrants[leader] : record_in[10];
+  // then takes its first direction from the sign of the negated v. Under keep_record, a quadrant or
+  // direction inside the window comes from record_in through the multiplexer of the other
+  // operations, which adds only to its select.
+  assign quadrant_kept = keep_record && (u_near || u_in[19] == record_in[10]);
+  assign direction_kept = quadrant_kept && v_near;
+  assign issue_quadrant = (vectoring && !(keep_record && u_near)) ? u_in[19] :
+                          follow                                  ? leader_quadrants[leader] :
+                                                                    record_in[10];
   assign v_not_positive = v_in[19] | (v_in == 20'd0);
-  assign first_direction = vectoring ? (issue_quadrant ? v_not_positive : !v_in[19]) :
-                           follow    ? leader_directions[10*leader] :
-                                       record_in[0];
+  assign sign_direction = issue_quadrant ? v_not_positive : !v_in[19];
+  assign first_direction = (vectoring && !direction_kept) ? sign_direction :
+                           follow                         ? leader_directions[10*leader] :
+                                                            record_in[0];
 
   mdet_cordic_stage #(.WIDTH(22), .FIRST(0), .COUNT(1)) micro_first (
     .vectoring      (1'b0),
@@ -82,6 +102,7 @@ module mdet_qr_lane #(
     vector_mode[1] <= vectoring;
     inverse_mode[1] <= inverse;
     follow_mode[1] <= follow;
+    following[1] <= quadrant_kept && (v_near || sign_direction == record_in[0]);
     leader_lane[0] <= leader;
     rebuild[1] <= issue_rebuild;
   end
@@ -97,6 +118,8 @@ module mdet_qr_lane #(
       wire signed [21:0] u_next;
       wire signed [21:0] v_next;
       wire [9:0]         merged;
+      wire               near;
+      wire               kept;
 
       // Follow the directions of the operation one stage ahead in the leader lane
       assign direction = follow_mode[s] ? leader_directions[10*leader_lane[s-1] + s] : directions[s-1][s];
@@ -109,8 +132,14 @@ module mdet_qr_lane #(
         assign v_start = v_stage[s-1];
       end
 
+      // Keep the stored direction inside the window while the record is followed
+      // Test the register ahead of the negate: the window is symmetric, and the negate would put a
+      // carry chain ahead of the test.
+      assign near = (v_stage[s-1][21:7] == 15'd0) || (&v_stage[s-1][21:7] && v_stage[s-1][6:0] != 7'd0);
+      assign kept = following[s] && near;
+
       mdet_cordic_stage #(.WIDTH(22), .FIRST(s), .COUNT(1)) micro (
-        .vectoring      (vector_mode[s]),
+        .vectoring      (vector_mode[s] && !kept),
         .inverse        (inverse_mode[s]),
         .directions_in  (direction),
         .u_in           (u_start),
@@ -133,6 +162,7 @@ module mdet_qr_lane #(
           vector_mode[s+1] <= vector_mode[s];
           inverse_mode[s+1] <= inverse_mode[s];
           follow_mode[s+1] <= follow_mode[s];
+          following[s+1] <= following[s] && used == directions[s-1][s];
           leader_lane[s] <= leader_lane[s-1];
         end
       end else begin : last

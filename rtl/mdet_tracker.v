@@ -40,6 +40,7 @@ module mdet_tracker (
   output wire [9:0]   update_index,
   output wire [447:0] update_h,
   output wire [4:0]   update_order,
+  output wire [175:0] update_records,
   output wire         update_keep,
   input  wire         update_written
 );
@@ -166,6 +167,7 @@ module mdet_tracker (
   reg  [447:0] landing [0:LANDINGS-1];
   reg  [9:0]   landing_index [0:LANDINGS-1];
   reg  [4:0]   landing_order [0:LANDINGS-1];
+  reg  [175:0] landing_records [0:LANDINGS-1];
   reg  [7:0]   landing_address [0:LANDINGS-1];
   reg  [1:0]   reserve;
   reg  [1:0]   land;
@@ -224,6 +226,7 @@ module mdet_tracker (
     if (rebuild_taken) begin
       landing_index[reserve] <= word_index;
       landing_order[reserve] <= word[372:368];
+      landing_records[reserve] <= word[367:192];
       landing_address[reserve] <= word_address;
     end
     if (rebuilt_valid) begin
@@ -274,12 +277,14 @@ module mdet_tracker (
     .start_h            (landing[leave]),
     .start_index        (landing_index[leave]),
     .start_order        (landing_order[leave]),
+    .start_records      (landing_records[leave]),
     .start_ready        (start_ready),
     .holding            (lms_holding),
     .update_valid       (lms_update_valid),
     .update_ready       (lms_update_ready),
     .update_index       (lms_update_index),
     .update_order       (update_order),
+    .update_records     (update_records),
     .update_keep        (update_keep),
     .update_h           (update_h)
   );

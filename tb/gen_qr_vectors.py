@@ -18,6 +18,12 @@ KEPT_ORDERS = 16
 # Updates whose ranked norms tie exactly
 TIED_UPDATES = 16
 
+# Least number of updates whose word the stored records change
+RULE_UPDATES = 40
+
+# Updates with channel parts across zero and at the window's edge
+WINDOW_UPDATES = 48
+
 
 def random_channel(rng):
     """A 4x4 complex 12-bit channel as h[row][column] parts."""
@@ -78,9 +84,28 @@ def tracked_update(rng):
 
 def corrected_update(stored, trace):
     """The QR unit's word for an update, whether or not the tracker keeps it."""
-    previous = model.unpack_word(stored).order
-    word = model.pack_word(model.sorted_qr(trace["new_re"], trace["new_im"], model.CHANNEL_FRACTION, previous))
-    return previous, trace["new_re"], trace["new_im"], word
+    word = model.pack_word(model.sorted_qr(trace["new_re"], trace["new_im"], model.CHANNEL_FRACTION,
+                                           model.unpack_word(stored)))
+    return stored, trace["new_re"], trace["new_im"], word
+
+
+def stored_word(rng, h_re, h_im, order):
+    """A stored word of the given order whose records come from the QR of a slightly moved copy of a
+    14-bit channel, or now and then at random."""
+    drift = rng.choice((0, 1, 3, 12))
+    limit = 1 << (CHANNEL_BITS - 1)
+    moved_re = [[model.clamp(v + rng.randint(-drift, drift), -limit, limit - 1) for v in row] for row in h_re]
+    moved_im = [[model.clamp(v + rng.randint(-drift, drift), -limit, limit - 1) for v in row] for row in h_im]
+    near = model.sorted_qr(moved_re, moved_im, model.CHANNEL_FRACTION)
+    angles = near.angles
+    if rng.random() < 0.15:
+        angles = [rng.getrandbits(11) for _ in model.SCHEDULE]
+    return model.pack_word(model.ChannelWord(near.r_re, near.r_im, angles, order))
+
+
+def stored_update(stored, h_re, h_im):
+    word = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, model.unpack_word(stored)))
+    return stored, h_re, h_im, word
 
 
 def drift_update(rng):
@@ -121,8 +146,9 @@ def random_update(rng):
     h_re = [[part() for _ in range(4)] for _ in range(4)]
     h_im = [[part() for _ in range(4)] for _ in range(4)]
     previous = model.order_from_code(rng.randrange(24))
-    word = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, previous))
-    return previous, h_re, h_im, word
+    if rng.random() < 0.5:
+        previous = fresh_order(h_re, h_im)
+    return stored_update(stored_word(rng, h_re, h_im, previous), h_re, h_im)
 
 
 def tied_update(rng):
@@ -147,8 +173,32 @@ def tied_update(rng):
     rng.shuffle(rest)
     place = rng.randrange(3)
     previous = rest[:place] + [second, first] + rest[place:]
-    word = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, previous))
-    return previous, h_re, h_im, word
+    return stored_update(stored_word(rng, h_re, h_im, previous), h_re, h_im)
+
+
+def window_update(rng):
+    """A channel with parts of at most a few LSBs, refreshed with some of them across zero, so that
+    vectorings decide in the window of the stored records from their first step."""
+    scale = rng.choice((40, 400, 3000))
+    small = rng.choice((2, 8, 10))
+    h_re = [[rng.randint(-scale, scale) for _ in range(4)] for _ in range(4)]
+    h_im = [[rng.randint(-scale, scale) for _ in range(4)] for _ in range(4)]
+    for part in (h_re, h_im):
+        for r in range(4):
+            for c in range(4):
+                if rng.random() < 0.4:
+                    part[r][c] = rng.randint(-small, small)
+    stored = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION))
+
+    # move the small parts across zero or to the window's edge
+    new_re = [row[:] for row in h_re]
+    new_im = [row[:] for row in h_im]
+    for part in (new_re, new_im):
+        for r in range(4):
+            for c in range(4):
+                if abs(part[r][c]) <= small and rng.random() < 0.5:
+                    part[r][c] = rng.choice((-part[r][c], -7, 7, -8, 8, part[r][c] + rng.randint(-2, 2)))
+    return stored_update(stored, new_re, new_im)
 
 
 def fresh_order(h_re, h_im):
@@ -164,6 +214,18 @@ def random_word(rng):
         diagonal = rng.choice((2047, -2048, rng.randint(-2048, 2047)))
         value = (value & ~(0xFFF << (12 * k))) | ((diagonal & 0xFFF) << (12 * k))
     return value | (rng.randrange(24) << 368)
+
+
+def rule_changes(update):
+    """Whether the stored records change the update's word."""
+    stored, h_re, h_im, word = update
+    window = model.KEEP_WINDOW
+    model.KEEP_WINDOW = None
+    try:
+        greedy = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, model.unpack_word(stored)))
+    finally:
+        model.KEEP_WINDOW = window
+    return greedy != word
 
 
 def main():
@@ -189,7 +251,7 @@ def main():
 
     # Draw updates: a third refreshed at random, a third drifted, a third random with any order
     kinds = (("refreshed", tracked_update), ("drifted", drift_update), ("random", random_update),
-             ("tied", tied_update))
+             ("tied", tied_update), ("window", window_update))
     updates = []
     for n in range(arguments.updates):
         name, draw = kinds[n % 3]
@@ -201,7 +263,7 @@ def main():
 
     # Add drifted updates until enough keep an order that a fresh sort would change
     def kept(update):
-        previous, h_re, h_im, word = update
+        stored, h_re, h_im, word = update
         return model.unpack_word(word).order != fresh_order(h_re, h_im)
 
     while sum(kept(update) for _, update in updates) < KEPT_ORDERS:
@@ -209,23 +271,37 @@ def main():
         if kept(update):
             updates.append(("drifted", update))
 
-    # Count how the stored order decided each kind of update
+    # Add updates across zero, and more until enough change with the stored records
+    for _ in range(WINDOW_UPDATES):
+        updates.append(("window", window_update(rng)))
+    while sum(rule_changes(update) for _, update in updates) < RULE_UPDATES:
+        updates.append(("window", window_update(rng)))
+
+    # Count how the stored order and records decided each kind of update
     for name, _ in kinds:
         chosen = [update for kind, update in updates if kind == name]
         kept_count = sum(kept(update) for update in chosen)
-        moved = sum(model.unpack_word(update[3]).order != update[0] for update in chosen)
+        moved = sum(model.unpack_word(update[3]).order != model.unpack_word(update[0]).order for update in chosen)
+        changed = sum(rule_changes(update) for update in chosen)
         print(f"gen_qr_vectors: {len(chosen)} {name} updates, {kept_count} keep an order that a fresh sort "
-              f"would change, {moved} leave the stored order")
+              f"would change, {moved} leave the stored order, {changed} change with the stored records")
+    print(f"gen_qr_vectors: {sum(rule_changes(update) for _, update in updates)} of {len(updates)} updates "
+          f"change with the stored records")
 
-    # Write the updates with the stored order code, one in six marked to keep the stored word
+    # Write the updates with the stored order code and records, one in six marked to keep the stored word
+    checked = 0
     with open(out / "update.hex", "w") as file:
-        for _, (previous, h_re, h_im, word) in updates:
+        for _, update in updates:
+            stored, h_re, h_im, word = update
             index = rng.randrange(1024)
-            code = model.order_code(previous)
+            code = (stored >> 368) & 0x1F
+            records = (stored >> 192) & ((1 << 176) - 1)
             keep = int(rng.randrange(6) == 0)
-            value = ((keep << 850) | (index << 840) | (code << 832) | (pack_channel(h_re, h_im, CHANNEL_BITS) << 384)
-                     | word)
-            file.write(f"{value:0213x}\n")
+            checked += int(not keep and rule_changes(update))
+            value = ((records << 851) | (keep << 850) | (index << 840) | (code << 832)
+                     | (pack_channel(h_re, h_im, CHANNEL_BITS) << 384) | word)
+            file.write(f"{value:0257x}\n")
+    print(f"gen_qr_vectors: {checked} written updates change with the stored records")
 
     # Write stored words with the channel the reverse replay gives
     with open(out / "rebuild.hex", "w") as file:

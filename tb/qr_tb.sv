@@ -23,6 +23,7 @@ module qr_tb;
   logic [9:0]   update_index = '0;
   logic [447:0] update_h = '0;
   logic [4:0]   update_order = '0;
+  logic [175:0] update_records = '0;
   logic         update_keep = 1'b0;
 
   logic         rebuild_valid = 1'b0;
@@ -38,10 +39,10 @@ module qr_tb;
   logic         write_tracker;
   logic         update_written;
 
-  // Training: index, 12-bit channel, word; update: index, stored order, 14-bit channel, word;
-  // rebuild: word, 14-bit channel
+  // Training: index, 12-bit channel, word; update: stored records, keep, index, stored order,
+  // 14-bit channel, word; rebuild: word, 14-bit channel
   logic [779:0] train_vectors [0:MAX_VECTORS-1];
-  logic [851:0] update_vectors [0:MAX_VECTORS-1];
+  logic [1026:0] update_vectors [0:MAX_VECTORS-1];
   logic [831:0] rebuild_vectors [0:MAX_VECTORS-1];
   logic [15:0]  counts [0:2];
 
@@ -82,6 +83,7 @@ module qr_tb;
     .update_index   (update_index),
     .update_h       (update_h),
     .update_order   (update_order),
+    .update_records (update_records),
     .update_keep    (update_keep),
     .rebuild_valid  (rebuild_valid),
     .rebuild_ready  (rebuild_ready),
@@ -181,6 +183,7 @@ module qr_tb;
       update_valid = 1'b1;
       update_index = update_vectors[n][849:840];
       update_order = update_vectors[n][836:832];
+      update_records = update_vectors[n][1026:851];
       update_keep = update_vectors[n][850];
       update_h = update_vectors[n][831:384];
       #0.2;

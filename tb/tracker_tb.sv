@@ -46,6 +46,7 @@ module tracker_tb;
   wire [9:0]   update_index;
   wire [447:0] update_h;
   wire [4:0]   update_order;
+  wire [175:0] update_records;
   wire         update_keep;
   reg          update_written = 1'b0;
 
@@ -81,6 +82,7 @@ module tracker_tb;
     .update_index            (update_index),
     .update_h                (update_h),
     .update_order            (update_order),
+    .update_records          (update_records),
     .update_keep             (update_keep),
     .update_written          (update_written)
   );
@@ -132,6 +134,11 @@ module tracker_tb;
   // Column order code of the stored word, which the update carries to the QR unit
   function automatic [4:0] tone_order(input integer k);
     tone_order = tones[k][1268:1264];
+  endfunction
+
+  // Angle records of the stored word, which the update carries beside the order
+  function automatic [175:0] tone_records(input integer k);
+    tone_records = tones[k][1263:1088];
   endfunction
 
   // Bench state
@@ -229,6 +236,9 @@ module tracker_tb;
         end
         if (update_order !== tone_order(updates)) begin
           fail($sformatf("update %0d (index %0d): order %0d, expected %0d", updates, update_index, update_order, tone_order(updates)));
+        end
+        if (update_records !== tone_records(updates)) begin
+          fail($sformatf("update %0d (index %0d): records %h, expected %h", updates, update_index, update_records, tone_records(updates)));
         end
         if (update_keep !== tone_keep(updates)) begin
           fail($sformatf("update %0d (index %0d): keep %0d, expected %0d", updates, update_index, update_keep, tone_keep(updates)));
