@@ -11,12 +11,25 @@ import sys
 
 import mdet_model as model
 
-# Fraction bits of the QR unit, fraction bits of the rebuilt channel, order margin per rank, keep rule
+# Fraction bits of the QR unit, fraction bits of the rebuilt channel, order margin per rank, keep rule,
+# window of the stored records
 VARIANTS = {
-    "release-1.2": (4, 0, 0, False),
-    "release-1.3": (6, 2, 256, False),
-    "present": (model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED),
+    "release-1.2": (4, 0, 0, False, None),
+    "release-1.3": (6, 2, 256, False, None),
+    "release-1.4": (6, 2, 256, True, None),
+    "present": (model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED,
+                model.KEEP_WINDOW),
 }
+
+# Diagonal magnitudes of the channels drawn; a full-scale channel has each row scaled so that its largest
+# received part at 4096-QAM lies between 1,900 and 2,046
+SIZES = {
+    "plan": (800, 1000),
+    "large": (1300, 1900),
+    "full": (800, 1000),
+}
+FULL_SCALE = (1900, 2046)
+
 
 # 4096-QAM at every step from 2 up that the hold measures by default
 HOLD_CONFIGS = "0x126,0x136,0x146,0x156,0x166,0x186,0x1f6"
@@ -33,20 +46,33 @@ def listed(config):
 
 
 def use(name):
-    model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED = VARIANTS[name]
+    (model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED,
+     model.KEEP_WINDOW) = VARIANTS[name]
 
 
-def random_channel(rng):
-    """Diagonal magnitudes 800 to 1,000, others at most 120, random phases."""
-    h_re = [[0] * 4 for _ in range(4)]
-    h_im = [[0] * 4 for _ in range(4)]
-    for r in range(4):
-        for s in range(4):
-            magnitude = rng.uniform(800, 1000) if r == s else rng.uniform(0, 120)
-            value = cmath.rect(magnitude, rng.uniform(0, 2 * math.pi))
-            h_re[r][s] = round(value.real)
-            h_im[r][s] = round(value.imag)
-    return h_re, h_im
+def row_peak(h_re, h_im, r):
+    """Largest received part of row r at 4096-QAM."""
+    return sum(abs(h_re[r][s]) + abs(h_im[r][s]) for s in range(4)) * 63 / 64
+
+
+def random_channel(rng, size="plan"):
+    """Diagonal magnitudes of the size given, others at most 120, random phases. A channel whose samples
+    could saturate is drawn again."""
+    low, high = SIZES[size]
+    while True:
+        h = [[None] * 4 for _ in range(4)]
+        for r in range(4):
+            for s in range(4):
+                magnitude = rng.uniform(low, high) if r == s else rng.uniform(0, 120)
+                h[r][s] = cmath.rect(magnitude, rng.uniform(0, 2 * math.pi))
+            if size == "full":
+                peak = sum(abs(v.real) + abs(v.imag) for v in h[r]) * 63 / 64
+                scale = rng.uniform(*FULL_SCALE) / peak
+                h[r] = [v * scale for v in h[r]]
+        h_re = [[round(v.real) for v in row] for row in h]
+        h_im = [[round(v.imag) for v in row] for row in h]
+        if all(row_peak(h_re, h_im, r) < 2047 for r in range(4)):
+            return h_re, h_im
 
 
 def distance(word, h_re, h_im):
@@ -58,7 +84,8 @@ def distance(word, h_re, h_im):
 
 
 def deviation(word):
-    """R of a round trip before its rounding, less the stored R, with the stored records and order."""
+    """R of a round trip before its rounding, less the stored R, with the stored order and, where the update
+    rule keeps them, the stored records."""
     h_re, h_im = model.rebuild(word)
     order = word.order
     scale = model.QR_FRACTION - model.CHANNEL_FRACTION
@@ -66,10 +93,11 @@ def deviation(word):
     a_im = [[h_im[r][order[k]] << scale for k in range(4)] for r in range(4)]
     angles = []
     for column, row, lower in model.SCHEDULE:
+        stored = None if model.KEEP_WINDOW is None else word.angles[len(angles)]
         if lower is None:
-            angles.append(model.rotate_phase(a_re, a_im, row, column))
+            angles.append(model.rotate_phase(a_re, a_im, row, column, stored))
         else:
-            angles.append(model.rotate_givens(a_re, a_im, row, lower, column))
+            angles.append(model.rotate_givens(a_re, a_im, row, lower, column, stored))
     if angles != word.angles:
         return None
     unit = 1 << model.QR_FRACTION
@@ -90,7 +118,7 @@ def deviations(channels):
         word = model.sorted_qr(h_re, h_im)
         for _ in range(3):
             rebuilt_re, rebuilt_im = model.rebuild(word)
-            word = model.sorted_qr(rebuilt_re, rebuilt_im, model.CHANNEL_FRACTION, word.order)
+            word = model.sorted_qr(rebuilt_re, rebuilt_im, model.CHANNEL_FRACTION, word)
         result = deviation(word)
         if result is None:
             changed += 1
@@ -117,10 +145,10 @@ def hold(job):
     shift = model.axis_shift(constellation)
     rng = random.Random(number * 4099 + config)
     word = model.pack_word(model.sorted_qr(h_re, h_im))
+    worst = distance(model.unpack_word(word), h_re, h_im)
     wrong = 0
     first_wrong = None
     written = 0
-    worst = 0.0
     for symbol in range(symbols):
         indices = [rng.randrange(real_levels * imag_levels) for _ in range(4)]
         x = [model.index_levels(index, constellation) for index in indices]
@@ -146,6 +174,8 @@ def main():
     parser = argparse.ArgumentParser(description="tracker refresh on static noise-free channels")
     parser.add_argument("--variants", default="release-1.3,present", help="comma-separated: " + ", ".join(VARIANTS))
     parser.add_argument("--channels", type=int, default=2000, help="channels drawn")
+    parser.add_argument("--size", default="plan", help="diagonal magnitudes: " + ", ".join(
+        f"{name} ({low} to {high})" for name, (low, high) in SIZES.items()))
     parser.add_argument("--symbols", type=int, default=1000, help="refreshed symbols of each hold run")
     parser.add_argument("--configs", default=HOLD_CONFIGS, help="comma-separated CONFIG values of the hold runs")
     parser.add_argument("--parts", default="trained,deviation,hold", help="comma-separated: trained, deviation, hold")
@@ -154,7 +184,7 @@ def main():
     parts = arguments.parts.split(",")
 
     rng = random.Random(1)
-    channels = [random_channel(rng) for _ in range(arguments.channels)]
+    channels = [random_channel(rng, arguments.size) for _ in range(arguments.channels)]
     failed = False
     for name in arguments.variants.split(","):
         use(name)
@@ -189,10 +219,11 @@ def main():
                 wrong = sum(result[1] for result in results)
                 unwritten = sum(1 for result in results if result[3] == 0)
                 most = max(result[3] for result in results)
-                worst = collections.Counter(math.ceil(result[4]) for result in results if result[3])
+                worst = collections.Counter(math.ceil(result[4]) for result in results)
                 print(f"  CONFIG 0x{config:03x}, {arguments.symbols} symbols: {wrong} tones wrong in "
                       f"{len(wrong_runs)} of {len(results)} channels; {unwritten} channels never written, "
-                      f"at most {most} writes; worst part after a write (LSB: channels): {histogram(worst)}",
+                      f"at most {most} writes; worst part off, trained or after a write (LSB: channels): "
+                      f"{histogram(worst)}",
                       flush=True)
                 for number, count, first, _, far in wrong_runs[:10]:
                     print(f"    channel {number}: {count} wrong from symbol {first}, {far:.2f} LSB off", flush=True)
