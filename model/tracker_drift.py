@@ -110,6 +110,29 @@ def deviation(word):
     return parts
 
 
+def opposed_records(samples=2000000):
+    """Records that a vectoring produces on angles from -99 to 99 degrees, and those whose remaining
+    micro-rotations from some step on point against that step's direction at the recorded angle, with
+    the largest such tail in degrees."""
+    steps = [math.degrees(math.atan(2.0 ** -i)) for i in range(model.CORDIC_STEPS)]
+    records = set()
+    for k in range(samples + 1):
+        rest = -99.0 + 198.0 * k / samples
+        directions = []
+        for step in steps:
+            direction = 1 if rest >= 0 else -1
+            directions.append(direction)
+            rest -= direction * step
+        records.add(tuple(directions))
+    opposed = {}
+    for directions in records:
+        for i in range(model.CORDIC_STEPS):
+            tail = sum(d * step for d, step in zip(directions[i:], steps[i:]))
+            if (1 if tail >= 0 else -1) != directions[i]:
+                opposed[directions] = max(opposed.get(directions, 0.0), abs(tail))
+    return len(records), opposed
+
+
 def deviations(channels):
     """Settle each channel by three round trips, then measure the next one."""
     parts = []
@@ -130,17 +153,24 @@ def deviations(channels):
     return rms, largest, moved, len(parts), changed
 
 
-def received(h_re, h_im, x, shift):
-    y_re = [sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4)) >> shift for r in range(4)]
-    y_im = [sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4)) >> shift for r in range(4)]
-    return [model.saturate(v, 12) for v in y_re], [model.saturate(v, 12) for v in y_im]
+def received(h_re, h_im, x, shift, noise=0.0, rng=None):
+    """Received parts, with Gaussian noise of the given deviation in LSB per part when it is nonzero."""
+    def sample(value):
+        if noise:
+            value += math.floor(rng.gauss(0.0, noise) * (1 << shift))
+        return model.saturate(value >> shift, 12)
+
+    y_re = [sample(sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4))) for r in range(4)]
+    y_im = [sample(sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4))) for r in range(4)]
+    return y_re, y_im
 
 
 def hold(job):
-    """One channel as one tone, refreshed after every noise-free symbol from its own decisions."""
-    variant, number, (h_re, h_im), config, symbols = job
+    """One channel as one tone, refreshed after every symbol from its own decisions when CONFIG enables it."""
+    variant, number, (h_re, h_im), config, symbols, noise = job
     use(variant)
-    constellation, step, _ = model.config_fields(config)
+    constellation, step, refresh = model.config_fields(config)
+    noise_rng = random.Random(number * 7919 + config)
     real_levels, imag_levels = model.CONSTELLATION_LEVELS[constellation]
     shift = model.axis_shift(constellation)
     rng = random.Random(number * 4099 + config)
@@ -152,12 +182,14 @@ def hold(job):
     for symbol in range(symbols):
         indices = [rng.randrange(real_levels * imag_levels) for _ in range(4)]
         x = [model.index_levels(index, constellation) for index in indices]
-        y_re, y_im = received(h_re, h_im, x, shift)
+        y_re, y_im = received(h_re, h_im, x, shift, noise, noise_rng)
         decided, _ = model.detect(word, y_re, y_im, constellation)
         if decided != indices:
             wrong += 1
             if first_wrong is None:
                 first_wrong = symbol
+        if not refresh:
+            continue
         new_word = model.track(word, y_re, y_im, decided, constellation, step)
         if new_word != word:
             written += 1
@@ -178,10 +210,20 @@ def main():
         f"{name} ({low} to {high})" for name, (low, high) in SIZES.items()))
     parser.add_argument("--symbols", type=int, default=1000, help="refreshed symbols of each hold run")
     parser.add_argument("--configs", default=HOLD_CONFIGS, help="comma-separated CONFIG values of the hold runs")
-    parser.add_argument("--parts", default="trained,deviation,hold", help="comma-separated: trained, deviation, hold")
+    parser.add_argument("--parts", default="trained,deviation,hold",
+                        help="comma-separated: records, trained, deviation, hold")
+    parser.add_argument("--noise", type=float, default=0.0, help="Gaussian noise of the received parts (LSB)")
     parser.add_argument("--jobs", type=int, default=8, help="processes of the hold runs")
     arguments = parser.parse_args()
     parts = arguments.parts.split(",")
+
+    # records whose tail opposes a direction, independent of the variant
+    if "records" in parts:
+        count, opposed = opposed_records()
+        largest = max(opposed.values(), default=0.0)
+        print(f"records: {count} produced, {len(opposed)} with a tail against a direction, largest tail "
+              f"{largest:.4f} degrees ({math.sin(math.radians(largest)) * 2047:.2f} LSB of an element of 2,047)",
+              flush=True)
 
     rng = random.Random(1)
     channels = [random_channel(rng, arguments.size) for _ in range(arguments.channels)]
@@ -212,7 +254,8 @@ def main():
         # refresh from the decisions on every channel
         if "hold" in parts:
             for config in (int(value, 16) for value in arguments.configs.split(",")):
-                jobs = [(name, number, channel, config, arguments.symbols) for number, channel in enumerate(channels)]
+                jobs = [(name, number, channel, config, arguments.symbols, arguments.noise)
+                        for number, channel in enumerate(channels)]
                 with multiprocessing.Pool(arguments.jobs) as pool:
                     results = pool.map(hold, jobs, chunksize=4)
                 wrong_runs = [result for result in results if result[1]]
@@ -229,7 +272,7 @@ def main():
                     print(f"    channel {number}: {count} wrong from symbol {first}, {far:.2f} LSB off", flush=True)
                 if wrong and not listed(config):
                     print(f"    CONFIG 0x{config:03x} is not listed as holding a static channel", flush=True)
-                failed |= checked and wrong > 0 and listed(config)
+                failed |= checked and wrong > 0 and listed(config) and not arguments.noise
     print("tracker_drift: FAIL" if failed else "tracker_drift: PASS")
     return 1 if failed else 0
 
