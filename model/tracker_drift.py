@@ -79,7 +79,7 @@ def distance(word, h_re, h_im):
     """Worst part of the rebuilt channel against the true one, in LSB of the 12-bit channel."""
     s_re, s_im = model.rebuild(word)
     shift = model.CHANNEL_FRACTION
-    return max(max(abs(s_re[r][s] - (h_re[r][s] << shift)), abs(s_im[r][s] - (h_im[r][s] << shift)))
+    return max(max(abs(s_re[r][s] - h_re[r][s] * (1 << shift)), abs(s_im[r][s] - h_im[r][s] * (1 << shift)))
                for r in range(4) for s in range(4)) / (1 << shift)
 
 
@@ -157,8 +157,8 @@ def received(h_re, h_im, x, shift, noise=0.0, rng=None):
     """Received parts, with Gaussian noise of the given deviation in LSB per part when it is nonzero."""
     def sample(value):
         if noise:
-            value += math.floor(rng.gauss(0.0, noise) * (1 << shift))
-        return model.saturate(value >> shift, 12)
+            value += rng.gauss(0.0, noise) * (1 << shift)
+        return model.saturate(math.floor(value / (1 << shift)), 12)
 
     y_re = [sample(sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4))) for r in range(4)]
     y_im = [sample(sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4))) for r in range(4)]
@@ -167,7 +167,7 @@ def received(h_re, h_im, x, shift, noise=0.0, rng=None):
 
 def hold(job):
     """One channel as one tone, refreshed after every symbol from its own decisions when CONFIG enables it."""
-    variant, number, (h_re, h_im), config, symbols, noise = job
+    variant, number, (h_re, h_im), config, symbols, noise, drift = job
     use(variant)
     constellation, step, refresh = model.config_fields(config)
     noise_rng = random.Random(number * 7919 + config)
@@ -188,6 +188,9 @@ def hold(job):
             wrong += 1
             if first_wrong is None:
                 first_wrong = symbol
+        if drift:
+            h_re = [[v + noise_rng.gauss(0.0, drift / math.sqrt(2.0)) for v in row] for row in h_re]
+            h_im = [[v + noise_rng.gauss(0.0, drift / math.sqrt(2.0)) for v in row] for row in h_im]
         if not refresh:
             continue
         new_word = model.track(word, y_re, y_im, decided, constellation, step)
@@ -213,6 +216,8 @@ def main():
     parser.add_argument("--parts", default="trained,deviation,hold",
                         help="comma-separated: records, trained, deviation, hold")
     parser.add_argument("--noise", type=float, default=0.0, help="Gaussian noise of the received parts (LSB)")
+    parser.add_argument("--drift", type=float, default=0.0,
+                        help="random walk of every channel part per symbol (LSB), which makes the channel move")
     parser.add_argument("--jobs", type=int, default=8, help="processes of the hold runs")
     arguments = parser.parse_args()
     parts = arguments.parts.split(",")
@@ -254,7 +259,7 @@ def main():
         # refresh from the decisions on every channel
         if "hold" in parts:
             for config in (int(value, 16) for value in arguments.configs.split(",")):
-                jobs = [(name, number, channel, config, arguments.symbols, arguments.noise)
+                jobs = [(name, number, channel, config, arguments.symbols, arguments.noise, arguments.drift)
                         for number, channel in enumerate(channels)]
                 with multiprocessing.Pool(arguments.jobs) as pool:
                     results = pool.map(hold, jobs, chunksize=4)
@@ -272,7 +277,7 @@ def main():
                     print(f"    channel {number}: {count} wrong from symbol {first}, {far:.2f} LSB off", flush=True)
                 if wrong and not listed(config):
                     print(f"    CONFIG 0x{config:03x} is not listed as holding a static channel", flush=True)
-                failed |= checked and wrong > 0 and listed(config) and not arguments.noise
+                failed |= checked and wrong > 0 and listed(config) and not arguments.noise and not arguments.drift
     print("tracker_drift: FAIL" if failed else "tracker_drift: PASS")
     return 1 if failed else 0
 
