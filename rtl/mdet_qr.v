@@ -127,6 +127,14 @@ module mdet_qr (
     end
   endfunction
 
+  // Test whether a value lies in the window of the stored-record rule, below 128 in magnitude
+  function near_window;
+    input [19:0] value;
+    begin
+      near_window = (value[19:7] == 13'd0) || (&value[19:7] && value[6:0] != 7'd0);
+    end
+  endfunction
+
   genvar k;
   genvar e;
   genvar i;
@@ -437,10 +445,21 @@ module mdet_qr (
     end
   endgenerate
 
+  wire [ORDER_AGES-1:0] same_order_next;
+
+  assign same_order_next[0] = boundary ? buffer_kind == UPDATE && order_code == buffer_order : job_same_order[0];
+
+  generate
+    for (k = 1; k < ORDER_AGES; k = k + 1) begin : next_order
+      assign same_order_next[k] = boundary ? job_same_order[k-1] : job_same_order[k];
+    end
+  endgenerate
+
   // Issue and landing strobes of every operation
   // Register the issue strobes a cycle ahead, since the operand multiplexers and the first
   // micro-rotation share the issue cycle.
   reg  [OPS-1:0] issue_hit;
+  wire [OPS-1:0] keep_hit;
   wire [OPS-1:0] land_hit;
 
   generate
@@ -457,6 +476,23 @@ module mdet_qr (
         end else begin
           issue_hit[n] <= phase_next == ISSUE_PHASE[3:0] && valid_next[AGE] && rebuild_next[AGE] == IS_REBUILD;
         end
+      end
+
+      // Register the rule of a vectoring apart from its issue strobe, which already drives the operands
+      if (OP_VECTOR[n] && !IS_REBUILD) begin : keep_strobe
+        reg strobe;
+
+        always @(posedge clk) begin
+          if (reset) begin
+            strobe <= 1'b0;
+          end else begin
+            strobe <= phase_next == ISSUE_PHASE[3:0] && valid_next[AGE] && !rebuild_next[AGE] && same_order_next[AGE];
+          end
+        end
+
+        assign keep_hit[n] = strobe;
+      end else begin : no_keep
+        assign keep_hit[n] = 1'b0;
       end
 
       assign land_hit[n] = phase == LAND_PHASE[3:0] && lane_valid[LANE] && lane_rebuild[LANE] == IS_REBUILD;
@@ -683,6 +719,8 @@ module mdet_qr (
       wire [COUNT-1:0]    rebuild_takes;
       wire [COUNT-1:0]    follow_takes;
       wire [COUNT-1:0]    keep_takes;
+      wire [COUNT-1:0]    u_near_terms;
+      wire [COUNT-1:0]    v_near_terms;
       wire [3*COUNT-1:0]  leader_terms;
       wire [11*COUNT-1:0] record_terms;
       wire [20*COUNT-1:0] u_terms;
@@ -707,17 +745,25 @@ module mdet_qr (
         assign leader_terms[3*i +: 3] = {3{issue_hit[OP]}} & OP_LEADER[3*OP +: 3];
 
         // Give a vectoring its stored record, and the rule when its update keeps the stored order
-        if (OP_VECTOR[OP] && RECORD_HELD[RECORD]) begin : vector_record
-          assign keep_takes[i] = issue_hit[OP] && job_same_order[AGE];
-          assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & record_bus[11*RECORD_SLOT[8*RECORD +: 8] +: 11];
-        end else if (OP_VECTOR[OP]) begin : vector_stored
-          assign keep_takes[i] = issue_hit[OP] && job_same_order[AGE];
-          assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & stored_bus[11*stored_slot(RECORD) +: 11];
-        end else if (OP_FOLLOW[OP]) begin : no_record
+        // The window tests run on the element registers beside the operand multiplexers, so that they
+        // add no depth ahead of the first micro-rotation.
+        if (OP_VECTOR[OP] && OP < FORWARD_OPS) begin : vector_keep
+          assign keep_takes[i] = keep_hit[OP];
+          assign u_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*U_SLOT +: 20]);
+          assign v_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*V_SLOT +: 20]);
+        end else begin : no_keep
           assign keep_takes[i] = 1'b0;
+          assign u_near_terms[i] = 1'b0;
+          assign v_near_terms[i] = 1'b0;
+        end
+
+        if (OP_VECTOR[OP] && RECORD_HELD[RECORD]) begin : vector_record
+          assign record_terms[11*i +: 11] = {11{keep_hit[OP]}} & record_bus[11*RECORD_SLOT[8*RECORD +: 8] +: 11];
+        end else if (OP_VECTOR[OP]) begin : vector_stored
+          assign record_terms[11*i +: 11] = {11{keep_hit[OP]}} & stored_bus[11*stored_slot(RECORD) +: 11];
+        end else if (OP_FOLLOW[OP]) begin : no_record
           assign record_terms[11*i +: 11] = 11'd0;
         end else begin : read_record
-          assign keep_takes[i] = 1'b0;
           assign record_terms[11*i +: 11] = {11{issue_hit[OP]}} & record_bus[11*RECORD_SLOT[8*RECORD +: 8] +: 11];
         end
         assign u_terms[20*i +: 20] = {20{issue_hit[OP]}} & element_bus[20*U_SLOT +: 20];
@@ -746,6 +792,8 @@ module mdet_qr (
         .inverse          (|inverse_takes),
         .follow           (|follow_takes),
         .keep_record      (|keep_takes),
+        .u_near           (|u_near_terms),
+        .v_near           (|v_near_terms),
         .leader           (leader),
         .record_in        (record),
         .u_in             (u),

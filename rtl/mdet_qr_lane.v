@@ -11,6 +11,8 @@ module mdet_qr_lane #(
   input  wire                inverse,
   input  wire                follow,
   input  wire                keep_record,
+  input  wire                u_near,
+  input  wire                v_near,
   input  wire [2:0]          leader,
   input  wire [10:0]         record_in,
   input  wire signed [19:0]  u_in,
@@ -46,8 +48,6 @@ module mdet_qr_lane #(
   wire [7:0]         leader_quadrants;
   wire [79:0]        leader_directions;
   wire               issue_quadrant;
-  wire               u_near;
-  wire               v_near;
   wire               quadrant_kept;
   wire               direction_kept;
   wire               v_not_positive;
@@ -60,12 +60,6 @@ module mdet_qr_lane #(
   // Widen the leader buses to eight lanes, so that no lane number reads past their ends
   assign leader_quadrants = {{(8-LANES){1'b0}}, lane_quadrants};
   assign leader_directions = {{(80-10*LANES){1'b0}}, lane_directions};
-
-  // Test the window of the stored record
-  // Keep the tests to wide AND and OR terms, with no carry chain, as they feed the first
-  // micro-rotation in the issue cycle.
-  assign u_near = (u_in[19:7] == 13'd0) || (&u_in[19:7] && u_in[6:0] != 7'd0);
-  assign v_near = (v_in[19:7] == 13'd0) || (&v_in[19:7] && v_in[6:0] != 7'd0);
 
   // Take the quadrant and the first direction
   // Negate after micro-rotation 0, which commutes with the negate as it has no shift. A vectoring
