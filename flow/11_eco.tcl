@@ -36,11 +36,14 @@ puts "flow: [trim_sram_leads] SRAM clock cluster starts sized again"
 # Buffer the test pins' nets for slew
 # The functional constraints hold scan_en and test_mode constant, and the timer then gives their nets no slew, so
 # repair would leave them alone; the scan enable reaches the test enable of every inferred clock gate, whose
-# slew limit the sign-off holds it to. The pins are freed for the repair and held again after it.
+# slew limit the sign-off holds it to. The pins are freed for the repair and held again after it. The repair
+# keeps a margin of 2 ps, as the round of the 1,160 MHz revision does, because the routed wires of its buffers
+# left a clock gate's test enable 0.01 ps over the limit without it (run r39).
 set test_pins [get_ports {scan_en test_mode}]
 unset_case_analysis $test_pins
 puts "flow: [electrical_misses] pins over their slew or capacitance limit with the test pins free"
-repair_design
+set test_slew_margin 2
+repair_design -slew_margin $test_slew_margin
 set_case_analysis 0 $test_pins
 
 # Put a buffer or an inverter between every port and the logic

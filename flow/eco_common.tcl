@@ -30,7 +30,9 @@ proc hold_ends_under {margin} {
 # Count the pins over their slew or capacitance limit
 proc electrical_misses {} {
     with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-    regexp -all -line {\(VIOLATED\)\s*$} $text
+    set misses [regexp -all -line {\(VIOLATED\)\s*$} $text]
+    if {$misses > 0} { puts $text }
+    return $misses
 }
 
 # Take out the fill and lock every cell where it stands
