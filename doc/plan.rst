@@ -75,6 +75,13 @@ micro-rotations for i from 0 to 9. When y is zero or positive, d[i] is 1 and the
 ``x, y = x + (y >>> i), y - (x >>> i)``. Otherwise d[i] is 0 and the step is
 ``x, y = x - (y >>> i), y + (x >>> i)``. Both lines use the old x and y.
 
+A tracker update that keeps the stored column order vectors with the stored record of the angle
+at hand, and keeps it wherever the new value lies near a decision boundary. The quadrant is the
+stored one when the two differ and |x| < 128. Then, as long as every direction taken equals the
+stored one, a direction that differs from the stored one is replaced by it when |y| < 128, which is
+2 LSB of R at the gain of the step. From the first direction that differs, the vectoring goes on
+from the sign alone. A training tone, and an update whose order changes, vector from the sign only.
+
 Rotation of (u, v) by a record applies the negation when q is set, then the ten steps with the
 recorded directions. Inverse rotation runs the ten steps for i from 0 to 9 with every direction
 reversed, and then the negation when q is set.
@@ -95,17 +102,37 @@ Round trip of a refresh
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A refresh takes the stored R through the reverse replay, the LMS correction and a new sorted QR.
-An update whose corrections all round to zero keeps the stored word: the QR unit still runs it,
-but nothing is written back. A static channel is held by this rule and not by the round trip,
-because the round trip cannot give back every word.
+Two rules keep this round trip from moving a static channel. An update whose corrections all round
+to zero keeps the stored word: the QR unit still runs it, but nothing is written back. An update
+that is written keeps the stored angle records wherever its correction leaves an angle near its
+stored value (see CORDIC).
 
-Each micro-rotation of a vectoring takes its direction from the sign of a rebuilt value. Where a
-small element's angle lies within the rebuild deviation of a decision boundary, two round trips
-can record two directions. The two records give two R that both describe the channel, but the
-floors of the two paths differ, so an element can move by one LSB every second round trip. In
-channel 1331 of ``model/tracker_drift.py`` the record of a9 alternates between ``0x1D5`` and
-``0x2D5`` and Im R[2][3] climbs from -29 to -16 over 27 round trips. The records of 23 of its
-2,000 channels change within four round trips, and no width removes every boundary.
+The word cannot describe every channel exactly. A vectoring drops the residual of its last
+micro-rotation, up to 0.11 degrees of the element it turns, which is 4 LSB on an element of 2,047.
+Without the second rule, every written update derived each record again from the sign of the
+rebuilt value. An element near a decision boundary then drew a new record, and with it a new
+residual, on each write, and on a static channel these moves could repeat in one direction faster
+than the LMS pulls them back. At step 4 the LMS removes only a few per cent of an element's error
+per update.
+
+The written update does the following to each element when every vectoring keeps its record. Let Q
+be the rotations of the stored records, so that the rebuilt channel is ``H = Q R`` plus the floors
+of the reverse replay, and let C be the correction. The QR then applies the inverse of Q to
+``H + C`` and gives ``R + Q^-1 C`` plus the floors of both passes, which ``model/tracker_drift.py``
+measures at 0.082 LSB of R rms and 0.31 LSB at most on channels of every size. The new R is
+``R + rnd(Q^-1 C + e)`` above the diagonal, with |e| below 0.5. So a part of R moves only where its
+share of the correction is nonzero, never against that share, and by less than the share plus half
+an LSB. The shares below the diagonal are dropped. The round trip then adds no movement of its own,
+and the update is the LMS step on R in the frame of the stored records, rounded to whole LSBs.
+
+A vectoring keeps its record when, at each micro-rotation whose sign differs from the stored
+direction, the deciding value is below 2 LSB at the gain of the step (up to 1.65). On the rebuilt
+channel alone that value is the floor error, except in 4 of the 894 records that a vectoring can
+produce. Their remaining micro-rotations from micro-rotation 1 on point against its direction by up
+to 0.074 degrees, which is 2.65 LSB on an element of 2,047 before the gain, so on large elements
+these records can change once when a write comes. The correction adds its share, up to 1.65 LSB
+for a correction of one LSB in one part. A larger correction, or a real change of the channel,
+moves the records on, and the stored channel follows it with the resolution of the word.
 
 The correction is zero for the whole life of a static channel when the stored channel is close
 enough. Let the stored channel lie within d LSB per part of the true channel h, let the decisions
@@ -125,23 +152,24 @@ Step  Largest d that is never corrected (LSB)
 8     8
 ===== ==========================================
 
-The trained word of a channel lies within 2.25 LSB per part of the true channel in all 2,000
-channels of ``model/tracker_drift.py`` (2 LSB or less in 1,995), from the rounding of R to 12 bits
-spread over a row of unit weights (up to about 1.4 LSB) and the floors. So from step 7 up a
-static channel is never written after its training, and its decisions are those of the trained
-word. The same holds from step 6 for the 1,995 channels within 2 LSB, and from step 5 for the 157
-within 1 LSB.
+The trained word lies off the true channel by the rounding of R to 12 bits spread over a row of
+unit weights (up to about 1.4 LSB), the dropped residuals and the floors. ``model/tracker_drift.py``
+measures the worst part of the trained word in 2,000 channels of each size:
 
-At lower steps the rounding of the received sample and of the estimate gives corrections of one
-LSB now and then, and each corrected update writes a new word. Its QR re-derives each part of R
-within half an LSB before rounding when the records repeat. The floors of the micro-rotations and
-the truncation in comp add about 0.65 internal LSB rms per operation, and an element passes about
-14 operations, which gives 0.038 LSB of R rms at F = 6. The rounding of the rebuilt channel to two
-fraction bits adds 0.072 LSB rms, so the deviation is 0.082 LSB rms (largest 0.31 LSB over the
-2,000 channels). An update also keeps the stored column order unless another order wins by 256
-per rank, which covers the largest change of 233 seen between a channel and its rebuild (see
-Sorted QR). Where a record flips, an element can still move as in channel 1331, and only the LMS
-pulls it back. What remains at these steps is the rounding of the LMS (see Tracker).
+================================================= ===================== ==========================
+Channels                                          Worst part (LSB)      Channels within 2 LSB
+================================================= ===================== ==========================
+Diagonal 800 to 1,000, others at most 120         2.25                  1,995
+Diagonal 1,300 to 1,900, others at most 120       3.75                  457
+Rows scaled to 1,900 to 2,046 at 4096-QAM         3.5                   998
+================================================= ===================== ==========================
+
+So from step 7 up a static channel of any size is never written after its training, and its
+decisions are those of the trained word. At lower steps the rounding of the received sample and
+of the estimate gives corrections of an LSB or two, and the updates that carry them are written
+with the stored records. An update also keeps the stored column order unless another order wins by
+256 per rank, which covers the largest change of 233 seen between a channel and its rebuild (see
+Sorted QR). What remains at these steps is the rounding of the LMS (see Tracker).
 
 Sorted QR
 ~~~~~~~~~
