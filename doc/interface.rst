@@ -149,11 +149,15 @@ corrections all round to zero writes nothing and leaves the stored word as it wa
 selected finish when you disable refresh.
 
 When the channel is static and the decisions are right, steps 4 to 15 keep the stored channel in
-place at every constellation, and from step 7 up a channel trained within 4 LSB per part is never
-rewritten. Steps 2 and 3 hold it up to 1024-QAM. At 4096-QAM the rounding of their corrections can
-walk it several LSB away until tones are decided wrongly, on about one channel in 300 within 4,000
-symbols. Step 1 holds it up to 1024-QAM and walks it away at 4096-QAM, and step 0 holds it only at
-BPSK and QPSK.
+place at every constellation, for every channel whose samples cannot saturate, and from step 7 up a
+channel trained within 4 LSB per part is never rewritten. Steps 2 and 3 hold it up to 1024-QAM. At
+4096-QAM the rounding of their corrections walks it several LSB away. It decided no tone wrongly in
+400 model channels over 4,000 symbols, but these two steps are not listed as holding it there. Step
+1 holds it up to 1024-QAM and walks it away at 4096-QAM, and step 0 holds it only at BPSK and QPSK.
+
+A written update keeps the stored angle records unless its correction moves an angle out of a
+window of about 2 LSB of R, so a channel that changes steadily is followed in steps of that size.
+At 4096-QAM this follows a drifting channel more slowly than each correction alone would.
 
 Ordering
 --------

@@ -77,8 +77,8 @@ micro-rotations for i from 0 to 9. When y is zero or positive, d[i] is 1 and the
 
 A tracker update that keeps the stored column order vectors with the stored record of the angle
 at hand, and keeps it wherever the new value lies near a decision boundary. The quadrant is the
-stored one when the two differ and |x| < 128. Then, as long as every direction taken equals the
-stored one, a direction that differs from the stored one is replaced by it when |y| < 128, which is
+stored one when the two differ and ``|x| < 128``. Then, as long as every direction taken equals the
+stored one, a direction that differs from the stored one is replaced by it when ``|y| < 128``, which is
 2 LSB of R at the gain of the step. From the first direction that differs, the vectoring goes on
 from the sign alone. A training tone, and an update whose order changes, vector from the sign only.
 
@@ -120,7 +120,7 @@ be the rotations of the stored records, so that the rebuilt channel is ``H = Q R
 of the reverse replay, and let C be the correction. The QR then applies the inverse of Q to
 ``H + C`` and gives ``R + Q^-1 C`` plus the floors of both passes, which ``model/tracker_drift.py``
 measures at 0.082 LSB of R rms and 0.31 LSB at most on channels of every size. The new R is
-``R + rnd(Q^-1 C + e)`` above the diagonal, with |e| below 0.5. So a part of R moves only where its
+``R + rnd(Q^-1 C + e)`` above the diagonal, with e below 0.5 in magnitude. So a part of R moves only where its
 share of the correction is nonzero, never against that share, and by less than the share plus half
 an LSB. The shares below the diagonal are dropped. The round trip then adds no movement of its own,
 and the update is the LMS step on R in the frame of the stored records, rounded to whole LSBs.
@@ -308,8 +308,8 @@ added inside the gain sum of the last inverse rotation of the element, as 64 mor
 With the decided levels x_s of each stream and the tone's tracking step, the LMS correction is
 ``e_r = y_r - ((sum over s of H[r][s] x_s) >>> (S + 2))`` and
 ``H'[r][s] = sat(H[r][s] + (rnd(e_r conj(x_s), S + step) << 2), 14)``. The QR unit then runs the
-sorted QR of H' with the stored order and writes the new word, unless every rounded correction of
-the update is zero. Such an update keeps the stored word (see Round trip of a refresh), and it
+sorted QR of H' with the stored order and records and writes the new word, unless every rounded
+correction of the update is zero. Such an update keeps the stored word (see Round trip of a refresh), and it
 still counts in UPDATES. The LMS finds it from the doubled, shifted sum, which is 0 or -1 exactly
 when a correction rounds to zero. The error e_r keeps the floor,
 because the received samples are ``(H x lev) >>> S`` (see :doc:`interface`) and e_r is then exactly
@@ -324,35 +324,49 @@ without rounding an update would never make the error of a row larger. At step 1
 The rounding leaves a static channel without a fixed point at low steps. Even where the stored
 channel is right to a fraction of an LSB, e_r is the difference of two floors and can be one or two
 LSB, and at steps 2 and 3 such an error times an outer level rounds to a correction of one LSB in a
-part that was right. The stored channel then wanders by several LSB, and at 4096-QAM, whose
-neighbouring levels lie 25 to 31 LSB apart in y, that can decide tones wrongly.
-``model/tracker_drift.py`` measures this with each of its 2,000 channels refreshed after every
-noise-free symbol from its own decisions:
+part that was right. The stored channel then wanders by several LSB. At 4096-QAM, whose neighbouring
+levels lie 25 to 31 LSB apart in y, that can decide tones wrongly. ``model/tracker_drift.py``
+measures this with each channel refreshed after every noise-free symbol from its own decisions, on
+channels of the three sizes of "Round trip of a refresh" (plan, large and full scale):
 
-============= ===== ============ ================ ================ =========================
-Constellation Step  Symbols      Channels with    Channels never   Largest part off after a
-                                 wrong tones      written          write (LSB)
-============= ===== ============ ================ ================ =========================
-4096-QAM      2     4,000        7 of 2,000       0                12
-4096-QAM      3     4,000        6 of 2,000       135              14
-4096-QAM      4     4,000        0 of 2,000       1,991            4
-4096-QAM      5     4,000        0 of 2,000       2,000
-4096-QAM      6     4,000        0 of 2,000       2,000
-4096-QAM      8     4,000        0 of 2,000       2,000
-4096-QAM      15    4,000        0 of 2,000       2,000
-1024-QAM      2, 3  2,000        0 of 1,000       0 and 94         10 and 9
-256-QAM       2, 3  2,000        0 of 1,000       0 and 98         10 and 9
-64-QAM        2, 3  2,000        0 of 1,000       0 and 111        11 and 10
-16-QAM        2, 3  2,000        0 of 1,000       0 and 584        11 and 9
-QPSK          2, 3  2,000        0 of 1,000       216 and 1,000    10 and none
-BPSK          2, 3  2,000        0 of 1,000       1,000, both      none
-============= ===== ============ ================ ================ =========================
+============= ======== ============ ================= ================ ================ ===============
+Constellation Step     Size         Channels, symbols Channels with    Channels never   Worst part off
+                                                      wrong tones      written          (LSB)
+============= ======== ============ ================= ================ ================ ===============
+4096-QAM      4        plan         500, 4,000        0                500              3
+4096-QAM      4        large        500, 4,000        0                447              4
+4096-QAM      4        full scale   500, 4,000        0                470              4
+4096-QAM      5, 6, 8,  large, full 200, 4,000        0                all              4
+              15
+1024-QAM to   4        large, full  300, 2,000        0                279 to 300       4
+BPSK
+4096-QAM      2, 3     plan         200, 4,000        0                0 and 37         8 and 3
+4096-QAM      2, 3     full scale   200, 4,000        0                0 and 4          11 and 5
+1024-QAM,     2, 3     plan         100, 2,000        0                0 and 23 to 77   9 and 3
+256-QAM,
+16-QAM
+4096-QAM      1        plan         100, 1,000        8                0                327
+1024-QAM      1        plan         100, 1,000        0                0                11
+16-QAM        0        plan         100, 1,000        100              0                3,046
+QPSK          0        plan         100, 1,000        0                0                103
+============= ======== ============ ================= ================ ================ ===============
 
-The rows below 4096-QAM are runs with ``--channels 1000 --symbols 2000``. Steps 0 and 1 were run
-on 300 channels for 1,000 symbols at every constellation. Step 1 decided tones wrongly on 35
-channels at 4096-QAM and on none below, and step 0 on every channel from 16-QAM up and on none at
-BPSK and QPSK. With a large part off, the errors grow once decisions go wrong, so these steps lose
-the channel rather than wander.
+The worst part counts the trained word as well as every written one. The same runs with the
+records derived again on every write (``--variants release-1.4``) wrote 257 of 500 large channels
+at step 4 and 4096-QAM and took them up to 17 LSB away. Steps 2 and 3 at 4096-QAM decided no tone wrongly in 400
+channels, where that variant had walked 7 and 6 of 2,000 away. The runs are too short to show a
+rate that low, so the interface does not list these steps as holding. With a large part off, the
+errors of steps 0 and 1 grow once decisions go wrong, so these steps lose the channel rather than
+wander.
+
+The stored records make the refresh follow a changing channel more slowly at 4096-QAM, because a
+record moves on only when one update's share of the correction leaves the window. With every part
+of 100 channels moving by a random walk of 0.5 LSB per symbol (``--drift 0.5``, 300 symbols), step
+4 at 4096-QAM decides 5,263 tones wrongly against 3,143 with the records derived again on every
+write, and step 2 decides 638 against 165. At 16-QAM and step 2 neither decides a tone wrongly. On a
+static channel with Gaussian noise of 3 LSB per part (``--noise 3``, 200 channels of the plan's size,
+2,000 symbols), step 4 at 4096-QAM decides 160 tones wrongly against 3,620, and the trained word
+without refresh 59.
 
 The interface lists the steps that held (see :doc:`interface`).
 
