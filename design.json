@@ -54,7 +54,9 @@
       "+test=noisy +then=frontier_cut",
       "+test=ring_window +then=walking_channel_4096",
       "+test=tracked_config",
-      "+test=long_symbol"
+      "+test=long_symbol",
+      "+test=turning_channel",
+      "+test=small_channel"
     ]
   },
   "spec": "doc/interface.rst",

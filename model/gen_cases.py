@@ -931,6 +931,82 @@ def large_channel_4096():
     return case
 
 
+# Four channels of the plan's size that turn by 0.0006 (n + 1) rad in symbol n, at the reset CONFIG (64-QAM, step 4)
+# with each tone refreshed one symbol in four. A refresh that keeps a stored record while the corrected value stays
+# within 2 LSB of R of a decision boundary drops the share of the correction that would turn an angle, and with the
+# levels of seed TURNING_SEED it lets the stored channels fall behind until tones are decided wrongly.
+TURNING_CHANNELS = (
+    (((701, 461), (-18, -21), (-113, 6), (-49, -36)),
+     ((34, 26), (762, -489), (-102, 21), (94, -39)),
+     ((68, 4), (89, -54), (-89, -835), (83, -48)),
+     ((-3, 57), (-8, 3), (-24, -50), (420, -716))),
+    (((618, -552), (56, -19), (-55, -8), (-26, 16)),
+     ((40, -82), (680, -546), (-9, -38), (-10, -19)),
+     ((-2, -15), (-2, -101), (209, -894), (17, -6)),
+     ((-16, 29), (-6, 35), (-14, -1), (-228, -851))),
+    (((-555, -818), (-10, -2), (104, -10), (-40, -47)),
+     ((-6, -73), (704, -528), (47, -73), (25, -5)),
+     ((3, 9), (1, 0), (341, -935), (13, 19)),
+     ((1, -97), (46, -57), (-9, -56), (330, -785))),
+    (((120, 964), (-44, 34), (-11, 9), (62, 33)),
+     ((3, 93), (726, 642), (-11, 47), (-48, -41)),
+     ((33, -53), (-26, -1), (-370, -882), (-15, 1)),
+     ((42, 70), (41, -11), (105, 10), (563, -579))),
+)
+TURNING_RATE = 0.0006
+TURNING_SYMBOLS = 450
+TURNING_SEED = 1
+
+
+def turned_channel(channel, angle):
+    """Every part of an integer channel turned by angle (rad) and rounded."""
+    c, s = math.cos(angle), math.sin(angle)
+    return [[complex(round(re * c - im * s), round(re * s + im * c)) for re, im in row] for row in channel]
+
+
+def turning_channel():
+    case = CaseBuilder("turning_channel", TURNING_SEED, noise=0.0, estimate_noise=0.0)
+    case.check_levels = True
+
+    # a field of the four channels at the reset CONFIG, then symbols on the channels turned further each symbol
+    for tone, channel in enumerate(TURNING_CHANNELS):
+        case.truth[tone] = turned_channel(channel, 0.0)
+    case.field(4, fresh=False)
+    for n in range(TURNING_SYMBOLS):
+        for tone, channel in enumerate(TURNING_CHANNELS):
+            case.truth[tone] = turned_channel(channel, TURNING_RATE * (n + 1))
+        case.symbol(4)
+    return case
+
+
+# A one-tone channel with every part within 3 LSB, and received vectors that make the update of symbol 0 at QPSK and
+# step 0 correct R[3][3] to about zero. A vectoring that keeps a stored quadrant or direction there could end with a
+# negative x and write a negative diagonal.
+SMALL_CHANNEL = (
+    ((2, 1), (3, 3), (-2, -3), (2, 0)),
+    ((2, -1), (-3, -1), (3, 2), (3, -2)),
+    ((3, 2), (-1, 0), (-2, -2), (-3, -2)),
+    ((-2, 1), (-2, 0), (2, 0), (-1, 2)),
+)
+SMALL_CHANNEL_SAMPLES = ((-328, 1444), (1019, -1544), (1685, -40), (2035, -203))
+
+
+def small_channel():
+    case = CaseBuilder("small_channel", 35, noise=0.0, estimate_noise=0.0)
+
+    # a field of one tone, QPSK at step 0 written 2,000 cycles ahead of four one-tone symbols
+    h_re = [[re for re, _ in row] for row in SMALL_CHANNEL]
+    h_im = [[im for _, im in row] for row in SMALL_CHANNEL]
+    case.exact_field([(h_re, h_im)])
+    case.config(config_value(1, 0, 1))
+    case.idle(2000)
+    y_re = [re for re, _ in SMALL_CHANNEL_SAMPLES]
+    y_im = [im for _, im in SMALL_CHANNEL_SAMPLES]
+    for _ in range(4):
+        case.exact_symbol([(y_re, y_im, [0, 0, 0, 0])])
+    return case
+
+
 def backpressure():
     case = CaseBuilder("backpressure", 8, noise=2.0, drift=4.0)
     case.field(64)
@@ -984,6 +1060,8 @@ CASES = {
     "static_channel_4096": static_channel_4096,
     "walking_channel_4096": walking_channel_4096,
     "large_channel_4096": large_channel_4096,
+    "turning_channel": turning_channel,
+    "small_channel": small_channel,
 }
 
 

@@ -27,6 +27,13 @@ KEEP_UNCORRECTED = True
 # 2 LSB of R at six fraction bits); None turns the rule off
 KEEP_WINDOW = 128
 
+# Least value, in QR units, of the other coordinate for which the window keeps a stored quadrant or direction, so
+# that a kept step cannot take x below zero (4 LSB of R); None drops the bound
+KEEP_LEAST = 256
+
+# Only an update whose every correction is below one LSB before its rounding keeps the stored records
+KEEP_GATED = True
+
 # Levels per axis (real, imaginary) per constellation code, code 7 taken as 6
 CONSTELLATION_LEVELS = {
     0: (2, 1),
@@ -98,19 +105,21 @@ def compensate(value, fraction):
     return saturate((scaled + 3) >> 3, value_width(fraction))
 
 
-def near_zero(value):
-    """True when value lies in the window of the stored-record rule, below KEEP_WINDOW in magnitude."""
-    return abs(value) < KEEP_WINDOW
+def near_zero(value, other):
+    """True when value lies in the window of the stored-record rule, below KEEP_WINDOW in magnitude, and
+    other, the coordinate that the kept step adds to or takes from, is at least KEEP_LEAST."""
+    return abs(value) < KEEP_WINDOW and (KEEP_LEAST is None or other >= KEEP_LEAST)
 
 
 def cordic_vector(x, y, fraction, stored=None):
     """Vectoring; returns x, y and the 11-bit angle record (q << 10 | d). A tracker update passes the
     stored record of the angle: while the directions taken so far equal the stored ones, a quadrant or
     direction that differs from the stored one is replaced by the stored one when the value that
-    decides it (x for the quadrant, y for a direction) lies in the window."""
+    decides it (x for the quadrant, y for a direction) lies in the window and the other coordinate
+    (|y| for the quadrant, x for a direction) is large enough that x stays positive."""
     quadrant = 1 if x < 0 else 0
     following = stored is not None
-    if following and quadrant != stored >> 10 and near_zero(x):
+    if following and quadrant != stored >> 10 and near_zero(x, abs(y)):
         quadrant = stored >> 10
     following = following and quadrant == stored >> 10
     if quadrant:
@@ -120,7 +129,7 @@ def cordic_vector(x, y, fraction, stored=None):
         direction = 1 if y >= 0 else 0
         if following:
             kept = (stored >> i) & 1
-            if direction != kept and near_zero(y):
+            if direction != kept and near_zero(y, x):
                 direction = kept
             following = direction == kept
         if direction:
@@ -199,15 +208,15 @@ def rotate_givens(a_re, a_im, upper, lower, column, stored=None):
     return angle
 
 
-def sorted_qr(h_re, h_im, fraction=0, stored=None):
+def sorted_qr(h_re, h_im, fraction=0, stored=None, follow=True):
     """Sorted QR of a 4x4 complex channel h[row][column] with 12 integer bits and the given fraction bits. A
-    tracker update passes the stored word: its order weighs in the sort, and while the update keeps that
-    order, each vectoring keeps the stored record near its decision boundaries."""
+    tracker update passes the stored word: its order weighs in the sort, and when follow is set and the
+    update keeps that order, each vectoring keeps the stored record near its decision boundaries."""
     previous = None if stored is None else stored.order
     order = column_order(column_norms([[v >> fraction for v in row] for row in h_re],
                                       [[v >> fraction for v in row] for row in h_im]), previous)
     records = None
-    if stored is not None and order == stored.order and KEEP_WINDOW is not None:
+    if stored is not None and follow and order == stored.order and KEEP_WINDOW is not None:
         records = stored.angles
 
     # scale the sorted columns into the internal width
@@ -505,13 +514,15 @@ def index_levels(index, constellation):
 
 
 def lms_update(h_re, h_im, y_re, y_im, indices, constellation, step):
-    """One LMS step on H (CHANNEL_FRACTION fraction bits) from the decided levels; returns the new H and
-    whether any rounded correction is nonzero."""
+    """One LMS step on H (CHANNEL_FRACTION fraction bits) from the decided levels; returns the new H, whether
+    any rounded correction is nonzero, and whether any correction is a whole LSB or more before its rounding
+    (its sum shifted down by S + step is neither 0 nor -1)."""
     shift = axis_shift(constellation)
     x = [index_levels(indices[s], constellation) for s in range(4)]
     new_re = [[0] * 4 for _ in range(4)]
     new_im = [[0] * 4 for _ in range(4)]
     corrected = False
+    whole = False
     for r in range(4):
         sum_re = sum(h_re[r][s] * x[s][0] - h_im[r][s] * x[s][1] for s in range(4))
         sum_im = sum(h_re[r][s] * x[s][1] + h_im[r][s] * x[s][0] for s in range(4))
@@ -519,25 +530,31 @@ def lms_update(h_re, h_im, y_re, y_im, indices, constellation, step):
         error_im = y_im[r] - (sum_im >> (shift + CHANNEL_FRACTION))
         for s in range(4):
             x_re, x_im = x[s]
-            correction_re = round_shift(error_re * x_re + error_im * x_im, shift + step)
-            correction_im = round_shift(error_im * x_re - error_re * x_im, shift + step)
+            sum_re = error_re * x_re + error_im * x_im
+            sum_im = error_im * x_re - error_re * x_im
+            correction_re = round_shift(sum_re, shift + step)
+            correction_im = round_shift(sum_im, shift + step)
+            whole |= (sum_re >> (shift + step)) not in (0, -1) or (sum_im >> (shift + step)) not in (0, -1)
             corrected |= correction_re != 0 or correction_im != 0
             new_re[r][s] = saturate(h_re[r][s] + (correction_re << CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
             new_im[r][s] = saturate(h_im[r][s] + (correction_im << CHANNEL_FRACTION), 12 + CHANNEL_FRACTION)
-    return new_re, new_im, corrected
+    return new_re, new_im, corrected, whole
 
 
 def track(word_value, y_re, y_im, indices, constellation, step, trace=None):
     """Rebuild, LMS and re-QR of one tracked tone; returns the new word. An update whose corrections all
-    round to zero keeps the stored word."""
+    round to zero keeps the stored word. The QR follows the stored records only when no correction is a
+    whole LSB before its rounding."""
     word = unpack_word(word_value)
     h_re, h_im = rebuild(word)
-    new_re, new_im, corrected = lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
+    new_re, new_im, corrected, whole = lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
+    follow = not (whole and KEEP_GATED)
     new_word = word_value
     if corrected or not KEEP_UNCORRECTED:
-        new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word))
+        new_word = pack_word(sorted_qr(new_re, new_im, CHANNEL_FRACTION, word, follow))
     if trace is not None:
-        trace.update(h_re=h_re, h_im=h_im, new_re=new_re, new_im=new_im, corrected=corrected, word=new_word)
+        trace.update(h_re=h_re, h_im=h_im, new_re=new_re, new_im=new_im, corrected=corrected, follow=follow,
+                     word=new_word)
     return new_word
 
 

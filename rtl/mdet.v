@@ -101,6 +101,7 @@ module mdet #(
     wire [4:0]   update_order;
     wire [175:0] update_records;
     wire         update_keep;
+    wire         update_follow;
     wire         update_written;
 
     // Search input
@@ -299,6 +300,7 @@ module mdet #(
         .update_order   (update_order),
         .update_records (update_records),
         .update_keep    (update_keep),
+        .update_follow  (update_follow),
         .update_written (update_written)
     );
 
@@ -410,6 +412,7 @@ module mdet #(
         .update_order            (update_order),
         .update_records          (update_records),
         .update_keep             (update_keep),
+        .update_follow           (update_follow),
         .decision_valid          (decision_valid),
         .decision_index          (decision_index),
         .decision_data           (decision_data),

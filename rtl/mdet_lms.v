@@ -25,6 +25,7 @@ module mdet_lms (
   output reg  [4:0]   update_order,
   output reg  [175:0] update_records,
   output reg          update_keep,
+  output reg          update_follow,
   output wire [447:0] update_h
 );
 
@@ -322,6 +323,20 @@ module mdet_lms (
       update_keep <= 1'b1;
     end else if (writing && !(zero_re && zero_im)) begin
       update_keep <= 1'b0;
+    end
+  end
+
+  // Follow the stored records only when no correction is a whole LSB before its rounding
+  // A correction is below one LSB exactly when the shifted sum is 0 or -1. A larger correction is a
+  // change of the channel, whose share in every angle the QR unit then takes from the signs.
+  wire small_re = &delta_re || !(|delta_re);
+  wire small_im = &delta_im || !(|delta_im);
+
+  always @(posedge clk) begin
+    if (start) begin
+      update_follow <= 1'b1;
+    end else if (writing && !(small_re && small_im)) begin
+      update_follow <= 1'b0;
     end
   end
 

@@ -17,6 +17,7 @@ module mdet_qr (
   input  wire [4:0]   update_order,
   input  wire [175:0] update_records,
   input  wire         update_keep,
+  input  wire         update_follow,
 
   input  wire         rebuild_valid,
   output wire         rebuild_ready,
@@ -135,6 +136,14 @@ module mdet_qr (
     end
   endfunction
 
+  // Test whether a value is at least 256 in magnitude, the least other coordinate of a kept step
+  function at_least;
+    input [19:0] value;
+    begin
+      at_least = value[19] ? !(&value[19:8] && value[7:0] != 8'd0) : value[18:8] != 11'd0;
+    end
+  endfunction
+
   genvar k;
   genvar e;
   genvar i;
@@ -178,7 +187,7 @@ module mdet_qr (
   reg  [9:0] job_index [0:AGES-1];
   reg  [4:0] job_order [0:AGES-1];
   reg        job_keep [0:AGES-1];
-  reg        job_same_order [0:ORDER_AGES-1];
+  reg        job_follow [0:ORDER_AGES-1];
 
   // Request buffer
   reg          buffer_valid;
@@ -187,6 +196,7 @@ module mdet_qr (
   reg  [447:0] buffer_data;
   reg  [4:0]   buffer_order;
   reg          buffer_keep;
+  reg          buffer_follow;
   reg  [175:0] buffer_records;
 
   wire         order_ready;
@@ -283,6 +293,7 @@ module mdet_qr (
       buffer_data <= update_h;
       buffer_order <= update_order;
       buffer_keep <= update_keep;
+      buffer_follow <= update_follow;
       buffer_records <= update_records;
     end else if (take_rebuild) begin
       buffer_kind <= REBUILD;
@@ -373,7 +384,7 @@ module mdet_qr (
       job_rebuild[0] <= buffer_kind == REBUILD;
       job_tracker[0] <= buffer_kind == UPDATE;
       job_keep[0] <= buffer_kind == UPDATE && buffer_keep;
-      job_same_order[0] <= buffer_kind == UPDATE && order_code == buffer_order;
+      job_follow[0] <= buffer_kind == UPDATE && buffer_follow && order_code == buffer_order;
       job_index[0] <= buffer_index;
       job_order[0] <= buffer_kind == REBUILD ? buffer_data[372:368] : order_code;
     end
@@ -403,7 +414,7 @@ module mdet_qr (
     for (k = 1; k < ORDER_AGES; k = k + 1) begin : order_shift
       always @(posedge clk) begin
         if (boundary) begin
-          job_same_order[k] <= job_same_order[k-1];
+          job_follow[k] <= job_follow[k-1];
         end
       end
     end
@@ -445,13 +456,14 @@ module mdet_qr (
     end
   endgenerate
 
-  wire [ORDER_AGES-1:0] same_order_next;
+  wire [ORDER_AGES-1:0] follow_next;
 
-  assign same_order_next[0] = boundary ? buffer_kind == UPDATE && order_code == buffer_order : job_same_order[0];
+  assign follow_next[0] = boundary ? buffer_kind == UPDATE && buffer_follow && order_code == buffer_order :
+                                         job_follow[0];
 
   generate
     for (k = 1; k < ORDER_AGES; k = k + 1) begin : next_order
-      assign same_order_next[k] = boundary ? job_same_order[k-1] : job_same_order[k];
+      assign follow_next[k] = boundary ? job_follow[k-1] : job_follow[k];
     end
   endgenerate
 
@@ -486,7 +498,7 @@ module mdet_qr (
           if (reset) begin
             strobe <= 1'b0;
           end else begin
-            strobe <= phase_next == ISSUE_PHASE[3:0] && valid_next[AGE] && !rebuild_next[AGE] && same_order_next[AGE];
+            strobe <= phase_next == ISSUE_PHASE[3:0] && valid_next[AGE] && !rebuild_next[AGE] && follow_next[AGE];
           end
         end
 
@@ -749,8 +761,10 @@ module mdet_qr (
         // add no depth ahead of the first micro-rotation.
         if (OP_VECTOR[OP] && OP < FORWARD_OPS) begin : vector_keep
           assign keep_takes[i] = keep_hit[OP];
-          assign u_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*U_SLOT +: 20]);
-          assign v_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*V_SLOT +: 20]);
+          assign u_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*U_SLOT +: 20]) &&
+                                   at_least(element_bus[20*V_SLOT +: 20]);
+          assign v_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*V_SLOT +: 20]) &&
+                                   at_least(element_bus[20*U_SLOT +: 20]);
         end else begin : no_keep
           assign keep_takes[i] = 1'b0;
           assign u_near_terms[i] = 1'b0;

@@ -113,6 +113,7 @@ module mdet_qr_lane #(
       wire signed [21:0] v_next;
       wire [9:0]         merged;
       wire               near;
+      wire               least;
       wire               kept;
 
       // Follow the directions of the operation one stage ahead in the leader lane
@@ -130,7 +131,17 @@ module mdet_qr_lane #(
       // Test the register ahead of the negate: the window is symmetric, and the negate would put a
       // carry chain ahead of the test.
       assign near = (v_stage[s-1][21:7] == 15'd0) || (&v_stage[s-1][21:7] && v_stage[s-1][6:0] != 7'd0);
-      assign kept = following[s] && near;
+
+      // Keep a direction only while x is at least 256, so that the kept step leaves it positive
+      // At stage 1, x is the register negated under the quadrant: -u >= 256 when u <= -256.
+      if (s == 1) begin : least_negate
+        assign least = quadrant[1] ? (u_stage[0][21] && !(&u_stage[0][21:8] && u_stage[0][7:0] != 8'd0)) :
+                                     (!u_stage[0][21] && u_stage[0][20:8] != 13'd0);
+      end else begin : least_plain
+        assign least = !u_stage[s-1][21] && u_stage[s-1][20:8] != 13'd0;
+      end
+
+      assign kept = following[s] && near && least;
 
       mdet_cordic_stage #(.WIDTH(22), .FIRST(s), .COUNT(1)) micro (
         .vectoring      (vector_mode[s] && !kept),

@@ -42,6 +42,7 @@ module mdet_tracker (
   output wire [4:0]   update_order,
   output wire [175:0] update_records,
   output wire         update_keep,
+  output wire         update_follow,
   input  wire         update_written
 );
 
@@ -286,6 +287,7 @@ module mdet_tracker (
     .update_order       (update_order),
     .update_records     (update_records),
     .update_keep        (update_keep),
+    .update_follow      (update_follow),
     .update_h           (update_h)
   );
 

@@ -24,6 +24,9 @@ RULE_UPDATES = 40
 # Updates with channel parts across zero and at the window's edge
 WINDOW_UPDATES = 48
 
+# Least number of updates whose word the bound on the other coordinate of a kept step changes
+LEAST_UPDATES = 20
+
 
 def random_channel(rng):
     """A 4x4 complex 12-bit channel as h[row][column] parts."""
@@ -228,6 +231,29 @@ def rule_changes(update):
     return greedy != word
 
 
+def least_changes(update):
+    """Whether the bound on the other coordinate of a kept step changes the update's word."""
+    stored, h_re, h_im, word = update
+    least = model.KEEP_LEAST
+    model.KEEP_LEAST = None
+    try:
+        unbounded = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, model.unpack_word(stored)))
+    finally:
+        model.KEEP_LEAST = least
+    return unbounded != word
+
+
+def tiny_update(rng):
+    """A channel with every part within 3 LSB, refreshed with some parts moved by an LSB or two, where a kept
+    quadrant or direction without the bound could take x below zero."""
+    h_re = [[rng.randint(-3, 3) for _ in range(4)] for _ in range(4)]
+    h_im = [[rng.randint(-3, 3) for _ in range(4)] for _ in range(4)]
+    stored = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION))
+    new_re = [[v + rng.choice((0, 0, -1, 1, -2, 2)) for v in row] for row in h_re]
+    new_im = [[v + rng.choice((0, 0, -1, 1, -2, 2)) for v in row] for row in h_im]
+    return stored_update(stored, new_re, new_im)
+
+
 def main():
     parser = argparse.ArgumentParser(description="write QR unit bench vectors")
     parser.add_argument("--out", default="build/qr/vectors", help="output folder")
@@ -251,7 +277,7 @@ def main():
 
     # Draw updates: a third refreshed at random, a third drifted, a third random with any order
     kinds = (("refreshed", tracked_update), ("drifted", drift_update), ("random", random_update),
-             ("tied", tied_update), ("window", window_update))
+             ("tied", tied_update), ("window", window_update), ("tiny", tiny_update))
     updates = []
     for n in range(arguments.updates):
         name, draw = kinds[n % 3]
@@ -277,19 +303,30 @@ def main():
     while sum(rule_changes(update) for _, update in updates) < RULE_UPDATES:
         updates.append(("window", window_update(rng)))
 
+    # Add updates of tiny channels until enough change with the bound of a kept step
+    while sum(least_changes(update) for _, update in updates) < LEAST_UPDATES:
+        update = tiny_update(rng)
+        if least_changes(update):
+            updates.append(("tiny", update))
+
     # Count how the stored order and records decided each kind of update
     for name, _ in kinds:
         chosen = [update for kind, update in updates if kind == name]
         kept_count = sum(kept(update) for update in chosen)
         moved = sum(model.unpack_word(update[3]).order != model.unpack_word(update[0]).order for update in chosen)
         changed = sum(rule_changes(update) for update in chosen)
+        bounded = sum(least_changes(update) for update in chosen)
         print(f"gen_qr_vectors: {len(chosen)} {name} updates, {kept_count} keep an order that a fresh sort "
-              f"would change, {moved} leave the stored order, {changed} change with the stored records")
+              f"would change, {moved} leave the stored order, {changed} change with the stored records, "
+              f"{bounded} with the bound of a kept step")
     print(f"gen_qr_vectors: {sum(rule_changes(update) for _, update in updates)} of {len(updates)} updates "
           f"change with the stored records")
 
     # Write the updates with the stored order code and records, one in six marked to keep the stored word
+    # and one in five not to follow the stored records
     checked = 0
+    bounded = 0
+    unfollowed = 0
     with open(out / "update.hex", "w") as file:
         for _, update in updates:
             stored, h_re, h_im, word = update
@@ -297,11 +334,20 @@ def main():
             code = (stored >> 368) & 0x1F
             records = (stored >> 192) & ((1 << 176) - 1)
             keep = int(rng.randrange(6) == 0)
-            checked += int(not keep and rule_changes(update))
-            value = ((records << 851) | (keep << 850) | (index << 840) | (code << 832)
+            follow = int(rng.randrange(5) != 0)
+            if follow:
+                checked += int(not keep and rule_changes(update))
+                bounded += int(not keep and least_changes(update))
+            else:
+                changed = int(not keep and rule_changes(update))
+                unfollowed += changed
+                word = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, model.unpack_word(stored),
+                                                       follow=False))
+            value = ((records << 851) | (keep << 850) | (index << 840) | (follow << 837) | (code << 832)
                      | (pack_channel(h_re, h_im, CHANNEL_BITS) << 384) | word)
             file.write(f"{value:0257x}\n")
-    print(f"gen_qr_vectors: {checked} written updates change with the stored records")
+    print(f"gen_qr_vectors: {checked} written updates change with the stored records, {bounded} with the bound of "
+          f"a kept step; {unfollowed} written updates that the stored records would change do not follow them")
 
     # Write stored words with the channel the reverse replay gives
     with open(out / "rebuild.hex", "w") as file:

@@ -86,10 +86,11 @@ def tone_line(rng, index, cfg, symbol):
         y_re, y_im = matched(h_re, h_im, indices, constellation, rng)
     else:
         y_re, y_im = received(rng)
-    new_re, new_im, corrected = model.lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
+    new_re, new_im, corrected, whole = model.lms_update(h_re, h_im, y_re, y_im, indices, constellation, step)
     data = sum((value & 0xFFF) << (12 * s) for s, value in enumerate(indices))
     keep = 0 if corrected else 1
-    return (f"{keep << 10 | index:03x}{cfg:02x}{symbol:02x}{model.join_samples(y_re, y_im):024x}{data:012x}"
+    follow = 0 if whole else 1
+    return (f"{follow << 11 | keep << 10 | index:03x}{cfg:02x}{symbol:02x}{model.join_samples(y_re, y_im):024x}{data:012x}"
             f"{word:096x}{pack_matrix(h_re, h_im):0112x}{pack_matrix(new_re, new_im):0112x}")
 
 

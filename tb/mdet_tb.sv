@@ -138,6 +138,7 @@ module mdet_tb;
   int expect_count = 0;
   int training_beats = 0;
   int data_beats = 0;
+  int data_symbols = 0;
   int core_resets = 0;
   int ring_resets = 0;
   int config_writes = 0;
@@ -1204,7 +1205,10 @@ module mdet_tb;
     stimulus_count = -1;
     for (int i = 0; i < STIMULUS_DEPTH && stimulus_count < 0; i++) begin
       case (stimulus[i][103:100])
-        EVENT_BEAT: if (stimulus[i][98]) training_beats++; else data_beats++;
+        EVENT_BEAT: begin
+          if (stimulus[i][98]) training_beats++; else data_beats++;
+          if (!stimulus[i][98] && stimulus[i][97]) data_symbols++;
+        end
         EVENT_CONFIG: config_writes++;
         EVENT_IDLE: begin
           idle_total += longint'(stimulus[i][31:0]);
@@ -1676,7 +1680,9 @@ module mdet_tb;
              config_writes, core_resets, ring_resets, holds, exact, latency_checked);
 
     // Start the watchdog
-    watchdog_ns = period_ns * (40000.0 + 16.0 * (training_beats + data_beats) + real'(idle_total) + real'(hold_total)
+    // A short symbol can wait for the tracker update of the symbol before, about 350 cycles.
+    watchdog_ns = period_ns * (40000.0 + 16.0 * (training_beats + data_beats) + 512.0 * data_symbols
+                               + real'(idle_total) + real'(hold_total)
                                + 2.0 * real'(reset_hold_total)
                                + 4000.0 * (config_writes + core_resets + ring_resets) + 20000.0);
     fork

@@ -25,6 +25,7 @@ module qr_tb;
   logic [4:0]   update_order = '0;
   logic [175:0] update_records = '0;
   logic         update_keep = 1'b0;
+  logic         update_follow = 1'b0;
 
   logic         rebuild_valid = 1'b0;
   logic         rebuild_ready;
@@ -85,6 +86,7 @@ module qr_tb;
     .update_order   (update_order),
     .update_records (update_records),
     .update_keep    (update_keep),
+    .update_follow  (update_follow),
     .rebuild_valid  (rebuild_valid),
     .rebuild_ready  (rebuild_ready),
     .rebuild_word   (rebuild_word),
@@ -185,6 +187,7 @@ module qr_tb;
       update_order = update_vectors[n][836:832];
       update_records = update_vectors[n][1026:851];
       update_keep = update_vectors[n][850];
+      update_follow = update_vectors[n][837];
       update_h = update_vectors[n][831:384];
       #0.2;
       while (!update_ready) begin

@@ -48,6 +48,7 @@ module tracker_tb;
   wire [4:0]   update_order;
   wire [175:0] update_records;
   wire         update_keep;
+  wire         update_follow;
   reg          update_written = 1'b0;
 
   mdet_tracker dut (
@@ -84,6 +85,7 @@ module tracker_tb;
     .update_order            (update_order),
     .update_records          (update_records),
     .update_keep             (update_keep),
+    .update_follow           (update_follow),
     .update_written          (update_written)
   );
 
@@ -129,6 +131,10 @@ module tracker_tb;
   // Update without a correction, which the QR unit retires without a write
   function automatic tone_keep(input integer k);
     tone_keep = tones[k][1450];
+  endfunction
+
+  function automatic tone_follow(input integer k);
+    tone_follow = tones[k][1451];
   endfunction
 
   // Column order code of the stored word, which the update carries to the QR unit
@@ -242,6 +248,9 @@ module tracker_tb;
         end
         if (update_keep !== tone_keep(updates)) begin
           fail($sformatf("update %0d (index %0d): keep %0d, expected %0d", updates, update_index, update_keep, tone_keep(updates)));
+        end
+        if (update_follow !== tone_follow(updates)) begin
+          fail($sformatf("update %0d (index %0d): follow %0d, expected %0d", updates, update_index, update_follow, tone_follow(updates)));
         end
         update_cycle[updates] = cycle;
         written_due[updates] = (mode == RANDOM) ? cycle + 10 + ($urandom % 90) : cycle + 80;
