@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Tracker refresh on static channels
+# Tracker refresh on static and turning channels
 
 import argparse
 import cmath
@@ -12,13 +12,15 @@ import sys
 import mdet_model as model
 
 # Fraction bits of the QR unit, fraction bits of the rebuilt channel, order margin per rank, keep rule,
-# window of the stored records
+# window of the stored records, least other coordinate of a kept step, and whether only an update without a
+# whole-LSB correction follows the records; "window-only" is the window without the bound and the gate
 VARIANTS = {
-    "release-1.2": (4, 0, 0, False, None),
-    "release-1.3": (6, 2, 256, False, None),
-    "release-1.4": (6, 2, 256, True, None),
+    "release-1.2": (4, 0, 0, False, None, None, False),
+    "release-1.3": (6, 2, 256, False, None, None, False),
+    "release-1.4": (6, 2, 256, True, None, None, False),
+    "window-only": (6, 2, 256, True, 128, None, False),
     "present": (model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED,
-                model.KEEP_WINDOW),
+                model.KEEP_WINDOW, model.KEEP_LEAST, model.KEEP_GATED),
 }
 
 # Diagonal magnitudes of the channels drawn; a full-scale channel has each row scaled so that its largest
@@ -47,7 +49,7 @@ def listed(config):
 
 def use(name):
     (model.QR_FRACTION, model.CHANNEL_FRACTION, model.ORDER_MARGIN, model.KEEP_UNCORRECTED,
-     model.KEEP_WINDOW) = VARIANTS[name]
+     model.KEEP_WINDOW, model.KEEP_LEAST, model.KEEP_GATED) = VARIANTS[name]
 
 
 def row_peak(h_re, h_im, r):
@@ -165,9 +167,18 @@ def received(h_re, h_im, x, shift, noise=0.0, rng=None):
     return y_re, y_im
 
 
+def turned(h_re, h_im, angle):
+    """Every part of an integer channel turned by angle (rad) and rounded."""
+    c, s = math.cos(angle), math.sin(angle)
+    return ([[round(h_re[r][k] * c - h_im[r][k] * s) for k in range(4)] for r in range(4)],
+            [[round(h_re[r][k] * s + h_im[r][k] * c) for k in range(4)] for r in range(4)])
+
+
 def hold(job):
-    """One channel as one tone, refreshed after every symbol from its own decisions when CONFIG enables it."""
-    variant, number, (h_re, h_im), config, symbols, noise, drift = job
+    """One channel as one tone, refreshed from its own decisions when CONFIG enables it: after every symbol,
+    or with a turn in the symbols n with n mod 4 equal to the channel's number mod 4."""
+    variant, number, (h_re, h_im), config, symbols, noise, drift, turn = job
+    trained_re, trained_im = h_re, h_im
     use(variant)
     constellation, step, refresh = model.config_fields(config)
     noise_rng = random.Random(number * 7919 + config)
@@ -180,6 +191,8 @@ def hold(job):
     first_wrong = None
     written = 0
     for symbol in range(symbols):
+        if turn:
+            h_re, h_im = turned(trained_re, trained_im, turn * (symbol + 1))
         indices = [rng.randrange(real_levels * imag_levels) for _ in range(4)]
         x = [model.index_levels(index, constellation) for index in indices]
         y_re, y_im = received(h_re, h_im, x, shift, noise, noise_rng)
@@ -191,7 +204,7 @@ def hold(job):
         if drift:
             h_re = [[v + noise_rng.gauss(0.0, drift / math.sqrt(2.0)) for v in row] for row in h_re]
             h_im = [[v + noise_rng.gauss(0.0, drift / math.sqrt(2.0)) for v in row] for row in h_im]
-        if not refresh:
+        if not refresh or (turn and symbol % 4 != number % 4):
             continue
         new_word = model.track(word, y_re, y_im, decided, constellation, step)
         if new_word != word:
@@ -206,7 +219,7 @@ def histogram(counts):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="tracker refresh on static noise-free channels")
+    parser = argparse.ArgumentParser(description="tracker refresh on static, noisy, drifting or turning channels")
     parser.add_argument("--variants", default="release-1.3,present", help="comma-separated: " + ", ".join(VARIANTS))
     parser.add_argument("--channels", type=int, default=2000, help="channels drawn")
     parser.add_argument("--size", default="plan", help="diagonal magnitudes: " + ", ".join(
@@ -218,6 +231,9 @@ def main():
     parser.add_argument("--noise", type=float, default=0.0, help="Gaussian noise of the received parts (LSB)")
     parser.add_argument("--drift", type=float, default=0.0,
                         help="random walk of every channel part per symbol (LSB), which makes the channel move")
+    parser.add_argument("--turn", type=float, default=0.0,
+                        help="turn of every channel part per symbol (rad), which makes the channel turn by turn (n + 1) in "
+                             "symbol n from its trained value, each channel refreshed one symbol in four")
     parser.add_argument("--jobs", type=int, default=8, help="processes of the hold runs")
     arguments = parser.parse_args()
     parts = arguments.parts.split(",")
@@ -259,7 +275,8 @@ def main():
         # refresh from the decisions on every channel
         if "hold" in parts:
             for config in (int(value, 16) for value in arguments.configs.split(",")):
-                jobs = [(name, number, channel, config, arguments.symbols, arguments.noise, arguments.drift)
+                jobs = [(name, number, channel, config, arguments.symbols, arguments.noise, arguments.drift,
+                         arguments.turn)
                         for number, channel in enumerate(channels)]
                 with multiprocessing.Pool(arguments.jobs) as pool:
                     results = pool.map(hold, jobs, chunksize=4)
@@ -277,7 +294,7 @@ def main():
                     print(f"    channel {number}: {count} wrong from symbol {first}, {far:.2f} LSB off", flush=True)
                 if wrong and not listed(config):
                     print(f"    CONFIG 0x{config:03x} is not listed as holding a static channel", flush=True)
-                failed |= checked and wrong > 0 and listed(config) and not arguments.noise and not arguments.drift
+                failed |= checked and wrong > 0 and listed(config) and not arguments.noise and not arguments.drift and not arguments.turn
     print("tracker_drift: FAIL" if failed else "tracker_drift: PASS")
     return 1 if failed else 0
 
