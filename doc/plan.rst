@@ -75,12 +75,17 @@ micro-rotations for i from 0 to 9. When y is zero or positive, d[i] is 1 and the
 ``x, y = x + (y >>> i), y - (x >>> i)``. Otherwise d[i] is 0 and the step is
 ``x, y = x - (y >>> i), y + (x >>> i)``. Both lines use the old x and y.
 
-A tracker update that keeps the stored column order vectors with the stored record of the angle
-at hand, and keeps it wherever the new value lies near a decision boundary. The quadrant is the
-stored one when the two differ and ``|x| < 128``. Then, as long as every direction taken equals the
-stored one, a direction that differs from the stored one is replaced by it when ``|y| < 128``, which is
-2 LSB of R at the gain of the step. From the first direction that differs, the vectoring goes on
-from the sign alone. A training tone, and an update whose order changes, vector from the sign only.
+A tracker update that keeps the stored column order, and whose every correction is below one LSB
+before its rounding (see Tracker), vectors with the stored record of the angle at hand, and keeps
+it wherever the new value lies near a decision boundary. The quadrant is the stored one when the
+two differ, ``|x| < 128`` and ``|y| >= 256``. A quadrant that differs from the stored one and is
+taken ends the rule, as a direction does. Then, as long as every direction taken equals the stored
+one, a direction that differs from the stored one is replaced by it when ``|y| < 128`` and
+``x >= 256``. 128 is 2 LSB of R at the gain of the step. From the first direction that differs,
+the vectoring goes on from the sign alone. A kept step takes at most 128 from an x of at least 256,
+and a step from the sign never makes x smaller, so no vectoring ends with x below zero and no R[k][k]
+is negative. A training tone, an update whose order changes and an update with a correction of a whole LSB or
+more vector from the sign only.
 
 Rotation of (u, v) by a record applies the negation when q is set, then the ten steps with the
 recorded directions. Inverse rotation runs the ten steps for i from 0 to 9 with every direction
@@ -104,8 +109,9 @@ Round trip of a refresh
 A refresh takes the stored R through the reverse replay, the LMS correction and a new sorted QR.
 Two rules keep this round trip from moving a static channel. An update whose corrections all round
 to zero keeps the stored word: the QR unit still runs it, but nothing is written back. An update
-that is written keeps the stored angle records wherever its correction leaves an angle near its
-stored value (see CORDIC).
+that is written, and whose every correction is below one LSB before its rounding, keeps the stored
+angle records wherever its correction leaves an angle near its stored value (see CORDIC). An update
+with a correction of a whole LSB or more derives every record from the signs.
 
 The word cannot describe every channel exactly. A vectoring drops the residual of its last
 micro-rotation, up to 0.11 degrees of the element it turns, which is 4 LSB on an element of 2,047.
@@ -125,14 +131,22 @@ share of the correction is nonzero, never against that share, and by less than t
 an LSB. The shares below the diagonal are dropped. The round trip then adds no movement of its own,
 and the update is the LMS step on R in the frame of the stored records, rounded to whole LSBs.
 
+A dropped share is not lost. The stored channel did not move by it, so it stays in the error e_r
+of the next update of the tone, and a channel that keeps changing makes that error grow. The first
+update in which a correction reaches a whole LSB before its rounding derives every record from the
+signs and takes the share in, as every written update did before the stored records were kept. A
+kept update corrects each part by at most one LSB, and the window holds an angle only while the
+corrections are that small.
+
 A vectoring keeps its record when, at each micro-rotation whose sign differs from the stored
 direction, the deciding value is below 2 LSB at the gain of the step (up to 1.65). On the rebuilt
 channel alone that value is the floor error, except in 4 of the 894 records that a vectoring can
 produce. Their remaining micro-rotations from micro-rotation 1 on point against its direction by up
 to 0.074 degrees, which is 2.65 LSB on an element of 2,047 before the gain, so on large elements
 these records can change once when a write comes. The correction adds its share, up to 1.65 LSB
-for a correction of one LSB in one part. A larger correction, or a real change of the channel,
-moves the records on, and the stored channel follows it with the resolution of the word.
+for a correction of one LSB in one part. A larger share moves the records on, and so does every
+update with a whole-LSB correction, which a real change of the channel brings within a few
+updates. The stored channel then follows it with the resolution of the word.
 
 The correction is zero for the whole life of a static channel when the stored channel is close
 enough. Let the stored channel lie within d LSB per part of the true channel h, let the decisions
@@ -166,8 +180,8 @@ Rows scaled to 1,900 to 2,046 at 4096-QAM         3.5                   998
 
 So from step 7 up a static channel of any size is never written after its training, and its
 decisions are those of the trained word. At lower steps the rounding of the received sample and
-of the estimate gives corrections of an LSB or two, and the updates that carry them are written
-with the stored records. An update also keeps the stored column order unless another order wins by
+of the estimate gives corrections of an LSB or two, and the updates that carry them are written,
+with the stored records where every correction is below one LSB before its rounding. An update also keeps the stored column order unless another order wins by
 256 per rank, which covers the largest change of 233 seen between a channel and its rebuild (see
 Sorted QR). What remains at these steps is the rounding of the LMS (see Tracker).
 
@@ -308,10 +322,12 @@ added inside the gain sum of the last inverse rotation of the element, as 64 mor
 With the decided levels x_s of each stream and the tone's tracking step, the LMS correction is
 ``e_r = y_r - ((sum over s of H[r][s] x_s) >>> (S + 2))`` and
 ``H'[r][s] = sat(H[r][s] + (rnd(e_r conj(x_s), S + step) << 2), 14)``. The QR unit then runs the
-sorted QR of H' with the stored order and records and writes the new word, unless every rounded
-correction of the update is zero. Such an update keeps the stored word (see Round trip of a refresh), and it
+sorted QR of H' with the stored order and writes the new word, unless every rounded correction of
+the update is zero. Such an update keeps the stored word (see Round trip of a refresh), and it
 still counts in UPDATES. The LMS finds it from the doubled, shifted sum, which is 0 or -1 exactly
-when a correction rounds to zero. The error e_r keeps the floor,
+when a correction rounds to zero. The QR follows the stored records (see CORDIC) only when no
+correction is a whole LSB before its rounding, that is when both parts of every
+``(e_r conj(x_s)) >>> (S + step)`` are 0 or -1. The error e_r keeps the floor,
 because the received samples are ``(H x lev) >>> S`` (see :doc:`interface`) and e_r is then exactly
 zero for the true channel. The correction is in whole LSBs, and its rounding bit enters as the carry
 of the sum with H[r][s].
