@@ -47,16 +47,14 @@
       "+test=short_symbols +then=static_channel",
       "+test=constellations +then=static_channel_256",
       "+test=config_change +then=large_channel_4096",
-      "+test=malformed",
+      "+test=malformed +then=turning_channel",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +then=small_channel",
       "+test=backpressure +then=static_channel_4096",
       "+test=noisy +then=frontier_cut",
       "+test=ring_window +then=walking_channel_4096",
       "+test=tracked_config",
-      "+test=long_symbol",
-      "+test=turning_channel",
-      "+test=small_channel"
+      "+test=long_symbol"
     ]
   },
   "spec": "doc/interface.rst",
