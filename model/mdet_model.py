@@ -27,8 +27,9 @@ KEEP_UNCORRECTED = True
 # 2 LSB of R at six fraction bits); None turns the rule off
 KEEP_WINDOW = 128
 
-# Least value, in QR units, of the other coordinate for which the window keeps a stored quadrant or direction, so
-# that a kept step cannot take x below zero (4 LSB of R); None drops the bound
+# Least value, in QR units, of the other coordinate for which the window keeps a stored quadrant or direction in the
+# vectoring that gives a diagonal element, so that a kept step cannot take x below zero (4 LSB of R); None drops
+# the bound
 KEEP_LEAST = 256
 
 # Only an update whose every correction is below one LSB before its rounding keeps the stored records
@@ -105,21 +106,23 @@ def compensate(value, fraction):
     return saturate((scaled + 3) >> 3, value_width(fraction))
 
 
-def near_zero(value, other):
-    """True when value lies in the window of the stored-record rule, below KEEP_WINDOW in magnitude, and
-    other, the coordinate that the kept step adds to or takes from, is at least KEEP_LEAST."""
-    return abs(value) < KEEP_WINDOW and (KEEP_LEAST is None or other >= KEEP_LEAST)
+def near_zero(value, other, bounded):
+    """True when value lies in the window of the stored-record rule, below KEEP_WINDOW in magnitude, and, in
+    a bounded vectoring, other, the coordinate that the kept step adds to or takes from, is at least
+    KEEP_LEAST."""
+    return abs(value) < KEEP_WINDOW and (not bounded or KEEP_LEAST is None or other >= KEEP_LEAST)
 
 
-def cordic_vector(x, y, fraction, stored=None):
+def cordic_vector(x, y, fraction, stored=None, bounded=False):
     """Vectoring; returns x, y and the 11-bit angle record (q << 10 | d). A tracker update passes the
     stored record of the angle: while the directions taken so far equal the stored ones, a quadrant or
     direction that differs from the stored one is replaced by the stored one when the value that
-    decides it (x for the quadrant, y for a direction) lies in the window and the other coordinate
-    (|y| for the quadrant, x for a direction) is large enough that x stays positive."""
+    decides it (x for the quadrant, y for a direction) lies in the window. In the vectoring that gives a
+    diagonal element (bounded), the other coordinate (|y| for the quadrant, x for a direction) must also
+    be large enough that x stays positive."""
     quadrant = 1 if x < 0 else 0
     following = stored is not None
-    if following and quadrant != stored >> 10 and near_zero(x, abs(y)):
+    if following and quadrant != stored >> 10 and near_zero(x, abs(y), bounded):
         quadrant = stored >> 10
     following = following and quadrant == stored >> 10
     if quadrant:
@@ -129,7 +132,7 @@ def cordic_vector(x, y, fraction, stored=None):
         direction = 1 if y >= 0 else 0
         if following:
             kept = (stored >> i) & 1
-            if direction != kept and near_zero(y, x):
+            if direction != kept and near_zero(y, x, bounded):
                 direction = kept
             following = direction == kept
         if direction:
@@ -164,6 +167,9 @@ def cordic_inverse(u, v, angle, fraction):
 
 # Sorted QR
 
+# The last angle of each column, whose vectoring gives the diagonal element
+DIAGONAL_ANGLES = tuple(max(a for a, (column, _, _) in enumerate(SCHEDULE) if column == k) for k in range(4))
+
 
 class ChannelWord:
     """Unpacked channel word: R (12-bit), 16 angle records, column order."""
@@ -188,8 +194,8 @@ def column_order(norms, previous=None):
     return sorted(range(4), key=lambda c: (norms[c], c))
 
 
-def rotate_phase(a_re, a_im, row, column, stored=None):
-    x, _, angle = cordic_vector(a_re[row][column], a_im[row][column], QR_FRACTION, stored)
+def rotate_phase(a_re, a_im, row, column, stored=None, bounded=False):
+    x, _, angle = cordic_vector(a_re[row][column], a_im[row][column], QR_FRACTION, stored, bounded)
     a_re[row][column] = x
     a_im[row][column] = 0
     for j in range(column + 1, 4):
@@ -197,8 +203,8 @@ def rotate_phase(a_re, a_im, row, column, stored=None):
     return angle
 
 
-def rotate_givens(a_re, a_im, upper, lower, column, stored=None):
-    x, _, angle = cordic_vector(a_re[upper][column], a_re[lower][column], QR_FRACTION, stored)
+def rotate_givens(a_re, a_im, upper, lower, column, stored=None, bounded=False):
+    x, _, angle = cordic_vector(a_re[upper][column], a_re[lower][column], QR_FRACTION, stored, bounded)
     a_re[upper][column] = x
     a_re[lower][column] = 0
     a_im[lower][column] = 0
@@ -227,10 +233,11 @@ def sorted_qr(h_re, h_im, fraction=0, stored=None, follow=True):
     angles = []
     for column, row, lower in SCHEDULE:
         kept = None if records is None else records[len(angles)]
+        bounded = len(angles) in DIAGONAL_ANGLES
         if lower is None:
-            angles.append(rotate_phase(a_re, a_im, row, column, kept))
+            angles.append(rotate_phase(a_re, a_im, row, column, kept, bounded))
         else:
-            angles.append(rotate_givens(a_re, a_im, row, lower, column, kept))
+            angles.append(rotate_givens(a_re, a_im, row, lower, column, kept, bounded))
 
     # round R to 12 bits
     r_re = [[0] * 4 for _ in range(4)]

@@ -136,6 +136,9 @@ module mdet_qr (
     end
   endfunction
 
+  // The last angle of each column, whose vectoring gives the diagonal element
+  localparam [15:0] DIAGONAL_ANGLES = 16'b1100_1000_0100_0000;
+
   // Test whether a value is at least 256 in magnitude, the least other coordinate of a kept step
   function at_least;
     input [19:0] value;
@@ -731,6 +734,7 @@ module mdet_qr (
       wire [COUNT-1:0]    rebuild_takes;
       wire [COUNT-1:0]    follow_takes;
       wire [COUNT-1:0]    keep_takes;
+      wire [COUNT-1:0]    bound_takes;
       wire [COUNT-1:0]    u_near_terms;
       wire [COUNT-1:0]    v_near_terms;
       wire [3*COUNT-1:0]  leader_terms;
@@ -756,17 +760,22 @@ module mdet_qr (
         assign follow_takes[i] = issue_hit[OP] && OP_FOLLOW[OP];
         assign leader_terms[3*i +: 3] = {3{issue_hit[OP]}} & OP_LEADER[3*OP +: 3];
 
-        // Give a vectoring its stored record, and the rule when its update keeps the stored order
+        // Give a vectoring its stored record, and the rule when its update follows the stored records
         // The window tests run on the element registers beside the operand multiplexers, so that they
-        // add no depth ahead of the first micro-rotation.
+        // add no depth ahead of the first micro-rotation. The vectoring that gives a diagonal element,
+        // the last of its column, also needs 256 in the other coordinate.
         if (OP_VECTOR[OP] && OP < FORWARD_OPS) begin : vector_keep
+          localparam BOUND = DIAGONAL_ANGLES[OP_ANGLE[4*OP +: 4]];
+
           assign keep_takes[i] = keep_hit[OP];
+          assign bound_takes[i] = keep_hit[OP] && BOUND;
           assign u_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*U_SLOT +: 20]) &&
-                                   at_least(element_bus[20*V_SLOT +: 20]);
+                                   (!BOUND || at_least(element_bus[20*V_SLOT +: 20]));
           assign v_near_terms[i] = keep_hit[OP] && near_window(element_bus[20*V_SLOT +: 20]) &&
-                                   at_least(element_bus[20*U_SLOT +: 20]);
+                                   (!BOUND || at_least(element_bus[20*U_SLOT +: 20]));
         end else begin : no_keep
           assign keep_takes[i] = 1'b0;
+          assign bound_takes[i] = 1'b0;
           assign u_near_terms[i] = 1'b0;
           assign v_near_terms[i] = 1'b0;
         end
@@ -806,6 +815,7 @@ module mdet_qr (
         .inverse          (|inverse_takes),
         .follow           (|follow_takes),
         .keep_record      (|keep_takes),
+        .bound_record     (|bound_takes),
         .u_near           (|u_near_terms),
         .v_near           (|v_near_terms),
         .leader           (leader),

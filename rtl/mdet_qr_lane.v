@@ -11,6 +11,7 @@ module mdet_qr_lane #(
   input  wire                inverse,
   input  wire                follow,
   input  wire                keep_record,
+  input  wire                bound_record,
   input  wire                u_near,
   input  wire                v_near,
   input  wire [2:0]          leader,
@@ -39,6 +40,7 @@ module mdet_qr_lane #(
   reg  [STEPS-1:1]   inverse_mode;
   reg  [STEPS-1:1]   follow_mode;
   reg  [STEPS-1:1]   following;
+  reg  [STEPS-1:1]   bounded;
   // Stage s of the arrays is at index s - 1
   reg  [2:0]         leader_lane [0:STEPS-2];
   reg  [9:0]         directions [0:STEPS-1];
@@ -97,6 +99,7 @@ module mdet_qr_lane #(
     inverse_mode[1] <= inverse;
     follow_mode[1] <= follow;
     following[1] <= quadrant_kept && (v_near || sign_direction == record_in[0]);
+    bounded[1] <= bound_record;
     leader_lane[0] <= leader;
     rebuild[1] <= issue_rebuild;
   end
@@ -132,8 +135,9 @@ module mdet_qr_lane #(
       // carry chain ahead of the test.
       assign near = (v_stage[s-1][21:7] == 15'd0) || (&v_stage[s-1][21:7] && v_stage[s-1][6:0] != 7'd0);
 
-      // Keep a direction only while x is at least 256, so that the kept step leaves it positive
-      // At stage 1, x is the register negated under the quadrant: -u >= 256 when u <= -256.
+      // In the vectoring that gives a diagonal element, keep a direction only while x is at least 256, so
+      // that the kept step leaves it positive. At stage 1, x is the register negated under the quadrant:
+      // -u >= 256 when u <= -256.
       if (s == 1) begin : least_negate
         assign least = quadrant[1] ? (u_stage[0][21] && !(&u_stage[0][21:8] && u_stage[0][7:0] != 8'd0)) :
                                      (!u_stage[0][21] && u_stage[0][20:8] != 13'd0);
@@ -141,7 +145,7 @@ module mdet_qr_lane #(
         assign least = !u_stage[s-1][21] && u_stage[s-1][20:8] != 13'd0;
       end
 
-      assign kept = following[s] && near && least;
+      assign kept = following[s] && near && (!bounded[s] || least);
 
       mdet_cordic_stage #(.WIDTH(22), .FIRST(s), .COUNT(1)) micro (
         .vectoring      (vector_mode[s] && !kept),
@@ -168,6 +172,7 @@ module mdet_qr_lane #(
           inverse_mode[s+1] <= inverse_mode[s];
           follow_mode[s+1] <= follow_mode[s];
           following[s+1] <= following[s] && used == directions[s-1][s];
+          bounded[s+1] <= bounded[s];
           leader_lane[s] <= leader_lane[s-1];
         end
       end else begin : last
