@@ -78,14 +78,17 @@ micro-rotations for i from 0 to 9. When y is zero or positive, d[i] is 1 and the
 A tracker update that keeps the stored column order, and whose every correction is below one LSB
 before its rounding (see Tracker), vectors with the stored record of the angle at hand, and keeps
 it wherever the new value lies near a decision boundary. The quadrant is the stored one when the
-two differ, ``|x| < 128`` and ``|y| >= 256``. A quadrant that differs from the stored one and is
-taken ends the rule, as a direction does. Then, as long as every direction taken equals the stored
-one, a direction that differs from the stored one is replaced by it when ``|y| < 128`` and
-``x >= 256``. 128 is 2 LSB of R at the gain of the step. From the first direction that differs,
-the vectoring goes on from the sign alone. A kept step takes at most 128 from an x of at least 256,
-and a step from the sign never makes x smaller, so no vectoring ends with x below zero and no R[k][k]
-is negative. A training tone, an update whose order changes and an update with a correction of a whole LSB or
-more vector from the sign only.
+two differ and ``|x| < 128``. A quadrant that differs from the stored one and is taken ends the
+rule, as a direction does. Then, as long as every direction taken equals the stored one, a
+direction that differs from the stored one is replaced by it when ``|y| < 128``, which is 2 LSB of
+R at the gain of the step. From the first direction that differs, the vectoring goes on from the
+sign alone. The last vectoring of each column, which gives R[k][k], keeps a quadrant only when also
+``|y| >= 256`` and a direction only when also ``x >= 256``. There a kept quadrant leaves x above
+-128 with ``|y|`` of at least 256, which the next step, from the sign, adds to x; a kept direction
+takes at most 128 from an x of at least 256; and a step from the sign never makes x smaller. So no
+R[k][k] is negative. An earlier vectoring may end with x below zero; that x is an element that a later vectoring of its
+column turns. A training tone, an update whose order changes and an update with a correction of a
+whole LSB or more vector from the sign only.
 
 Rotation of (u, v) by a record applies the negation when q is set, then the ten steps with the
 recorded directions. Inverse rotation runs the ten steps for i from 0 to 9 with every direction
