@@ -219,28 +219,26 @@ def random_word(rng):
     return value | (rng.randrange(24) << 368)
 
 
+def changes_without(update, setting):
+    """Whether the update's word changes when the model setting of that name is None."""
+    stored, h_re, h_im, word = update
+    saved = getattr(model, setting)
+    setattr(model, setting, None)
+    try:
+        other = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, model.unpack_word(stored)))
+    finally:
+        setattr(model, setting, saved)
+    return other != word
+
+
 def rule_changes(update):
     """Whether the stored records change the update's word."""
-    stored, h_re, h_im, word = update
-    window = model.KEEP_WINDOW
-    model.KEEP_WINDOW = None
-    try:
-        greedy = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, model.unpack_word(stored)))
-    finally:
-        model.KEEP_WINDOW = window
-    return greedy != word
+    return changes_without(update, "KEEP_WINDOW")
 
 
 def least_changes(update):
     """Whether the bound on the other coordinate of a kept step changes the update's word."""
-    stored, h_re, h_im, word = update
-    least = model.KEEP_LEAST
-    model.KEEP_LEAST = None
-    try:
-        unbounded = model.pack_word(model.sorted_qr(h_re, h_im, model.CHANNEL_FRACTION, model.unpack_word(stored)))
-    finally:
-        model.KEEP_LEAST = least
-    return unbounded != word
+    return changes_without(update, "KEEP_LEAST")
 
 
 def tiny_update(rng):
