@@ -355,19 +355,19 @@ Constellation Step     Size         Channels, symbols Channels with    Channels 
 4096-QAM      4        plan         500, 4,000        0                500              3
 4096-QAM      4        large        500, 4,000        0                447              4
 4096-QAM      4        full scale   500, 4,000        0                470              4
-4096-QAM      5, 6, 8,  large, full 200, 4,000        0                all              4
+4096-QAM      5, 6, 8,  large, full 100, 4,000        0                all              4
               15
-1024-QAM to   4        large, full  300, 2,000        0                279 to 300       4
+1024-QAM to   4        large, full  100, 2,000        0                90 to 100        4
 BPSK
 4096-QAM      2, 3     plan         200, 4,000        0                0 and 37         8 and 3
-4096-QAM      2, 3     full scale   200, 4,000        0                0 and 4          11 and 5
-1024-QAM,     2, 3     plan         100, 2,000        0                0 and 23 to 77   9 and 3
+4096-QAM      2, 3     full scale   200, 4,000        0                0 and 4          14 and 10
+1024-QAM,     2, 3     plan         100, 2,000        0                0 and 23 to 77   7 and 3
 256-QAM,
 16-QAM
-4096-QAM      1        plan         100, 1,000        8                0                327
-1024-QAM      1        plan         100, 1,000        0                0                11
+4096-QAM      1        plan         100, 1,000        12               0                269
+1024-QAM      1        plan         100, 1,000        0                0                10
 16-QAM        0        plan         100, 1,000        100              0                3,046
-QPSK          0        plan         100, 1,000        0                0                103
+QPSK          0        plan         100, 1,000        0                0                132
 ============= ======== ============ ================= ================ ================ ===============
 
 The worst part counts the trained word as well as every written one. The same runs with the
@@ -378,14 +378,15 @@ rate that low, so the interface does not list these steps as holding. With a lar
 errors of steps 0 and 1 grow once decisions go wrong, so these steps lose the channel rather than
 wander.
 
-The stored records make the refresh follow a changing channel more slowly at 4096-QAM, because a
-record moves on only when one update's share of the correction leaves the window. With every part
-of 100 channels moving by a random walk of 0.5 LSB per symbol (``--drift 0.5``, 300 symbols), step
-4 at 4096-QAM decides 5,263 tones wrongly against 3,143 with the records derived again on every
-write, and step 2 decides 638 against 165. At 16-QAM and step 2 neither decides a tone wrongly. On a
-static channel with Gaussian noise of 3 LSB per part (``--noise 3``, 200 channels of the plan's size,
-2,000 symbols), step 4 at 4096-QAM decides 160 tones wrongly against 3,620, and the trained word
-without refresh 59.
+A written update with a correction of a whole LSB derives its records from the signs, as every
+write of release 1.4 did, so a channel that really changes moves the records on. With every part of
+100 channels moving by a random walk of 0.5 LSB per symbol (``--drift 0.5``, 300 symbols), step 4
+at 4096-QAM decides 4,227 tones wrongly, against 3,143 with the records derived again on every write
+and 5,263 with the window alone (``--variants window-only``), and step 2 decides 91, against 165
+and 638. At 16-QAM and step 2 none decides a tone wrongly. On a static channel with Gaussian noise
+of 3 LSB per part (``--noise 3``, 200 channels of the plan's size, 2,000 symbols), step 4 at
+4096-QAM decides 178 tones wrongly, against 3,620 and 160, and the trained word without refresh 59.
+The interface gives the turns per symbol that the refresh follows, measured with ``--turn``.
 
 The interface lists the steps that held (see :doc:`interface`).
 

@@ -167,3 +167,12 @@ untested: the other five counters never pass 0x7FFF in any run, so a fault in on
 instances alone (the sign-off draws mutants by instance) above that count would pass; and no run
 carries a counter past 0xFFFF with a step of two, the path through ``low_near`` that only ERRORS
 uses (two protocol errors in one cycle). The most ERRORS counts in a run is 14.
+
+Survivors on the gated stored-record refresh
+--------------------------------------------
+
+The whole sign-off of r43 (RTL of commit 1d7ab7b, whose bench adds the turning and small channel
+cases to the malformed and ring reset runs) drew its mutants from that RTL and caught 28 of 30 in
+the general draw and 16 of 20 in the control draw, with two and one proved equivalent. The
+survivors are 23, 25, 95, 100, 103 and 108, the same mutants as 23, 25, 95, 100, 104 and 109
+above under new numbers.
