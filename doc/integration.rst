@@ -8,6 +8,12 @@ the south edge. You place it from its abstract, time it from its Liberty models,
 baseband spine and supply it from flip-chip bumps directly above it. What the ports do is given in
 *mdet interface*, and the design in *mdet plan*.
 
+Release 1.5's layouts, runs r43 (1,120 MHz) and r44 (1,160 MHz), are built from the RTL of commit
+1d7ab7b with the layout scripts of commit 126d953 and have not been handed off. Their pins, outline,
+abstract, floorplan and macro placement are those of release 1.4, and the table under Revisions
+gives their final layout checks beside 1.4's. Every other figure on this page is of release 1.4's
+hand-offs until release 1.5 is handed off.
+
 This page describes the layouts of release 1.4, runs r37 (1,120 MHz) and r38 (1,160 MHz), built
 from the RTL of commit 69d6ebb and the layout scripts of commit 66e8bc9, which have not changed since
 r35. ``make handoff`` with ``FLOW_RUN=r37`` wrote the 1,120 MHz hand-off, whose manifest names that
@@ -38,13 +44,29 @@ Utilization of the core          56.2% (57.5% in 1.0)             56.7% (57.5% i
 Change from the 1,120 MHz layout                                  4,738 cells added, 1,752 cells
                                                                   resized in place, none moved
 Abstract ``mdet.lef``            SHA-256 ``cc8fbcac...``, as 1.0  the same file
+Release 1.5: cells               189,318 (r43)                    189,327 (r44)
+Release 1.5: SLVT share          13.9% (r43)                      14.2% (r44)
+Release 1.5: utilization         57.8% (r43)                      57.8% (r44)
+Release 1.5: change                                               9 cells added, 636 cells resized in
+                                                                  place, none moved
 ================================ ================================ =====================================
 
 The cell counts, SLVT shares and utilizations are those of the final layout check of each run, and
-the change is the one that the ECO round of r38 reports, 2.56% of the 185,210 cells at its start.
+the change is the one that the ECO round of r38 reports, 2.56% of the 185,210 cells at its start,
+and of r44, 0.00% of the 197,085 cells at its start.
 
 Changes from earlier releases
 -----------------------------
+
+Release 1.5 changes the tracker's refresh again. A written update keeps the stored angle records
+while the corrected value stays within 2 LSB of R of a CORDIC decision boundary, but only when no
+correction of the update is a whole LSB before its rounding; the last vectoring of each column keeps
+a step only when x stays positive. Large static channels at 4096-QAM and step 4 are then held, a
+slowly turning channel is followed as in release 1.4, and no stored diagonal is negative. The
+decisions of tracked tones differ from 1.4's, the netlist is synthesized again and the cell area
+grows by 4.8%. The pins, the outline, the floorplan and the macro placement are those of release
+1.4, and the layout scripts differ only in the base ECO, which repairs the test pins' nets with a
+2 ps slew margin.
 
 Release 1.4 changes the tracker's refresh. Under release 1.3 a refresh at 4096-QAM with a large
 tracking step could still walk some static channels away, because the round trip of a refresh can

@@ -155,9 +155,52 @@ channel trained within 4 LSB per part is never rewritten. Steps 2 and 3 hold it 
 400 model channels over 4,000 symbols, but these two steps are not listed as holding it there. Step
 1 holds it up to 1024-QAM and walks it away at 4096-QAM, and step 0 holds it only at BPSK and QPSK.
 
-A written update keeps the stored angle records unless its correction moves an angle out of a
-window of about 2 LSB of R, so a channel that changes steadily is followed in steps of that size.
-At 4096-QAM this follows a drifting channel more slowly than each correction alone would.
+A written update whose every correction is below one LSB before its rounding keeps the stored
+angle records unless its correction moves an angle out of a window of about 2 LSB of R. An update
+with a larger correction derives every record from the new channel, so a channel that changes is
+followed from the first update whose error gives a correction of a whole LSB. With every part of a
+channel turning by a constant angle per symbol and each tone refreshed once in four symbols, the
+model decides every tone as sent up to these turns, on 40 channels of the plan's size and 40 at
+full scale over 1,000 symbols each. Each turn is the fastest of a ladder of halving turns at which
+the model decided every tone as sent, and so did every slower turn that was run; "at least" marks
+the fastest turn tried. 64-QAM at step 4, for example, follows 400 µrad per symbol, a residual
+phase drift of about 4.7 Hz at 13.6 µs a symbol.
+
+============= ================ ===============================
+Constellation Step             Turn followed (µrad per symbol)
+============= ================ ===============================
+BPSK          0                at least 8,000
+              1 to 3           4,000
+              4                2,000
+              5                1,000
+              6 to 15          500
+QPSK          0                1,000
+              1, 2             at least 4,000
+              3                2,000
+              4, 5             1,000
+              6                500
+              7 to 15          250
+16-QAM        1 to 3           at least 2,000
+              4                1,000
+              5                500
+              6                250
+              7 to 15          125
+64-QAM        1, 2             400
+              3                at least 800
+              4                400
+              5                200
+              6                100
+              7 to 15          50
+256-QAM       1 to 3           200
+              4                100
+              5 to 15          25
+1024-QAM      1 to 3           100
+              4 to 15          12.5
+4096-QAM      4 to 15          6.25
+============= ================ ===============================
+
+A faster turn can lose the channel, and the larger steps follow only slow turns, because their
+corrections round to zero until the stored channel is several LSB away.
 
 Ordering
 --------
