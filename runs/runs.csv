@@ -40,3 +40,9 @@ r35-tracker-round-trip,d8ec982,final,19.9,0.0,10.0,0,0,28806
 r36-eco1160-round1,d8ec982,ECO round 1 at 862.0 ps,9.5,0.0,12.0,0,0,29240
 r37-kept-words,69d6ebb,final,5.9,0.0,10.6,0,0,28882
 r38-eco1160-round1,69d6ebb,ECO round 1 at 862.0 ps,6.6,0.0,11.3,0,0,29353
+r39-stored-records,27123b8,final,5.4,0.0,11.6,0,0,29778
+r40-eco1160-round1,27123b8,ECO round 1 at 862.0 ps,7.7,0.0,12.0,0,0,
+r41-gated-records,427b775,final,22.7,0.0,11.2,0,0,
+r42-eco1160-round1,427b775,ECO round 1 at 862.0 ps,9.6,0.0,12.0,0,0,
+r43-gated-records,1d7ab7b,final,11.5,0.0,11.9,0,0,30273
+r44-eco1160-round1,1d7ab7b,ECO round 1 at 862.0 ps,8.1,0.0,12.0,0,0,30273
