@@ -48,7 +48,9 @@ RTL is that of 1d7ab7b) ended `SIGNOFF PASS mdet` (28 passed) and `SIGNOFF PASS 
 wrote their figures to `runs/signoff.csv`. The project's own scripts that `make signoff` runs after
 them were run by hand beside the two sign-offs on the same build, with the same targets and
 options, and all passed while each failing twin failed; `make signoff` itself was stopped after
-the two sign-offs. Release 1.5 has not been run with the release bars.
+the two sign-offs. `.ci/run` passed on a clean clone of commit 99fa3a7 with an empty HOME in
+1,345 s, of which the proof of the placed netlist took about 1,100 s (663 s for the whole run at
+the previous landing). Release 1.5 has not been run with the release bars.
 
 **Release 1.4** mends the tracker refresh on static channels at 4096-QAM and is built again from
 synthesis (runs r37 and r38, `runs/r37-kept-words.rst`):
